@@ -1,0 +1,79 @@
+{
+  "top": "tdec",
+  "files": [
+    "rtl/tdec_pkg.sv",
+    "rtl/tdec_clock_gate.sv",
+    "rtl/tdec_sync.sv",
+    "rtl/tdec_reset_sync.sv",
+    "rtl/tdec_sram.sv",
+    "rtl/tdec_unpacker.sv",
+    "rtl/tdec_packet_queue.sv",
+    "rtl/tdec_return_stack.sv",
+    "rtl/tdec_walker.sv",
+    "rtl/tdec_formatter.sv",
+    "rtl/tdec_channel.sv",
+    "rtl/tdec_record_arbiter.sv",
+    "rtl/tdec_ahb_slave.sv",
+    "rtl/tdec_reg_bank.sv",
+    "rtl/tdec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tdec_tb",
+    "files": [
+      "tb/tdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tdec_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

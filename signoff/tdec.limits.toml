@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------
+# tdec.limits.toml    trace decoder sign-off limits
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "sky130hd"
+cells = 48000
+
+# ------------------------------------------------------------------
+# Timing, mode func
+# ------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 1.2
+
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["func"]
+period_ns      = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name      = ["trc0_*", "trc1_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------
+# Timing, mode shift
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------
+# Drivers and loads, every mode
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
+# ------------------------------------------------------------------
+# Power, layers and goals
+# ------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 3
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met5"
+
+[[goal]]
+figure = "bench_window_cycles"
+max    = 3.0
