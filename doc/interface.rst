@@ -306,9 +306,9 @@ Each case below is a walk error.
 * A branch with no map bit left, an uninferable jump that the head entry
   does not allow (5.3), a format 1 or 2 entry in stop, or an error entry
   from the unpacker in walk or stop.
-* 2,048 windows walked without taking a map bit or retiring an entry.
-  A window is one read of four words, made for each step of the walk
-  (section 5.7).
+* 2,048 windows in a row walked without taking a map bit or retiring an
+  entry (5.7). The error is found at the first instruction of the next
+  window.
 
 A walk error emits an error record, increments ``ERRWALKn`` (an error
 entry from the unpacker emits the record but is counted only in
@@ -322,10 +322,12 @@ unsync emits no record.
 -----------
 
 The walker reads the image in windows of four words, starting at the word
-that holds ``pc``. It walks as many instructions as the window holds
-until a block ends, an entry is retired or runs out of map bits, or the
-window's last whole instruction is walked. The next window starts at the
-next ``pc``. A window is fetched at most every third ``clk_core`` cycle;
+that holds ``pc``. It walks the instructions that lie wholly in the
+window, one after the other, and the window ends after the first of them
+that ends a block, takes the head entry's last map bit, or retires the
+head entry, or after the last one that lies wholly in the window. The
+next window starts at the next ``pc``. A format 3 entry or an error entry
+is taken without a window. A window is fetched at most every third ``clk_core`` cycle;
 with the queue never empty and records never held back the walker fetches
 a window every third cycle. The counters ``WINDOWSn`` and ``SPANn`` count
 the fetches.
