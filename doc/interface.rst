@@ -397,8 +397,9 @@ Code   Cause       Block ended by
 The slave follows AHB-Lite. A transfer starts when ``hsel``, ``hready``
 and ``htrans[1]`` are high at a rising edge of ``hclk``. Only word
 transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are served. Every served
-transfer crosses to ``clk_core`` and takes about seven ``hclk`` cycles,
-during which ``hreadyout`` is low. Idle and busy transfers get an OKAY
+transfer crosses to ``clk_core`` and takes seven to ten ``hclk`` cycles
+(seven for a register, up to ten for an image read), during which
+``hreadyout`` is low. Idle and busy transfers get an OKAY
 response with no wait state.
 
 An ERROR response is two cycles long: ``hresp`` high with ``hreadyout``
@@ -431,7 +432,9 @@ otherwise.
   ``RAS_DEPTH`` to ``DEPTHn``, or a write to ``BASEn`` or ``DEPTHn`` while
   channel N is enabled.
 * An image transfer to a channel that is not idle (``STATUS``).
-* ``rst_n`` is low, or rose less than four ``hclk`` cycles before.
+* ``rst_n`` is low, or rose less than four ``hclk`` cycles before. A
+  transfer that starts within three ``hclk`` cycles after ``rst_n`` falls
+  may instead complete normally if the core answered it first (section 9).
 
 8 Registers
 ===========
@@ -493,9 +496,11 @@ The outcome of requests that meet on one resource is given below.
   whose request reached the core is done whole, one that did not is not
   done; the master cannot tell which. The next transfer after
   ``hresetn`` rises is served normally.
-* A transfer hit by ``rst_n``: it gets an ERROR response. A write that
-  reached the core before ``rst_n`` fell may have been done. Register
-  writes are lost anyway, since every register resets.
+* A transfer hit by ``rst_n``: it gets an ERROR response, unless the core
+  had already answered it when ``rst_n`` fell, in which case it completes
+  normally. A write that reached the core before ``rst_n`` fell may have
+  been done. Register writes are lost anyway, since every register
+  resets.
 
 10 Resets
 =========

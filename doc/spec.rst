@@ -6,6 +6,295 @@
 tdec specification
 ==================
 
+1 Design
+========
+
+The trace decoder ``tdec`` rebuilds the instruction flow of two RISC-V
+harts from their branch traces. Each of its two channels takes a
+bit-packed stream of trace packets, walks its hart's program image in
+windows of four words and emits a block record for each run of
+instructions that retired one after the other. Both channels share one
+80-bit record link. The images, the configuration and the error counters
+are reached over a 32-bit AHB-Lite port on ``hclk``. What is seen at the
+ports and registers is defined in the tdec interface description, and
+this specification does not repeat it.
+
+The block is implemented flat, as one level named ``tdec``, with the
+sky130hd cells of the sky130A PDK. The core clock ``clk_core`` runs at
+75 MHz. The two channels are instances ``u_ch0`` and ``u_ch1`` of one
+module, ``tdec_channel``, and are not hardened on their own. Each channel
+holds its 8 KB image in four ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros of 512 words of 32 bits, so the block contains eight macros. The
+planned size is about 36,000 placed cells in a 4:1 outline.
+
+Timing figures in this document are for the slow corner ``ss_100C_1v60``
+unless another corner is named. Figures marked as estimates are to be
+replaced by the runs named in section 11.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+Each channel contains the units in the table below. The planned cell
+counts are logic cells before scan, clock tree and repair.
+
+=================  =====================  ======================================  =======
+Unit               Module                 Function                                Cells
+=================  =====================  ======================================  =======
+unpacker           ``tdec_unpacker``      ingress link, bit buffer and aligner,   2,500
+                                          field extraction, image range check,
+                                          realignment at a flagged word
+packet queue       ``tdec_packet_queue``  16 entries of 60 bits (4.2)             2,000
+walker             ``tdec_walker``        walk loop, window decode, map use,      6,000
+                                          target select, fetch address, walk
+                                          limit
+return stack       ``tdec_return_stack``  ``RAS_DEPTH`` entries of 13 bits (4.3)  1,300
+formatter          ``tdec_formatter``     block records, four-entry record FIFO   800
+image memory       ``tdec_sram`` (4)      one macro each, port 0 only             macro
+=================  =====================  ======================================  =======
+
+The units shared by both channels are listed below.
+
+==================  =======================  ====================================  =======
+Unit                Module                   Function                              Cells
+==================  =======================  ====================================  =======
+record arbiter      ``tdec_record_arbiter``  alternates the two record FIFOs onto  300
+                                             ``rec_*``
+AHB-Lite slave      ``tdec_ahb_slave``       ``hclk`` side of the register         400
+                                             bridge, wait states, ERROR response
+register bank       ``tdec_reg_bank``        ``clk_core`` side of the bridge,      1,800
+                                             registers, counters, image access
+                                             stage for each channel
+clock gate          ``tdec_clock_gate``      ``sdlclkp`` with test enable          as used
+synchronizer        ``tdec_sync``            two-flop synchronizer                 as used
+reset synchronizer  ``tdec_reset_sync``      ``rst_async_n`` and ``rst_sync_n``    1
+==================  =======================  ====================================  =======
+
+The channels come to 12,600 cells each and the shared units to 2,500, so
+the planned logic is about 28,000 cells with the wrappers. Section 10.1
+derives the placed count from it.
+
+2.2 Return-stack depth
+----------------------
+
+``RAS_DEPTH`` is the number of return-stack entries in each channel. It
+may be set from 16 to 48, and 32 is the default. It is the deepest
+encoder stack that the block supports. The depth in use is set by
+``DEPTHn`` to the encoder's own depth, because a stack of any other depth
+loses returns that the encoder predicted or predicts returns that it
+reported.
+
+Each entry costs about 40 cells in each channel (13 flip-flops, their
+select and their share of the read path), so a step of 16 entries moves
+the block by about 1,300 cells, or 3.6% of the planned size.
+``RAS_DEPTH`` is set once, after the first synthesis and placement. The
+value 32 is kept when the placed count is then within 1,300 cells of
+36,000. Otherwise the depth from 16 to 48 that comes nearest is taken. If
+none comes within reach, the planned size is corrected and reported, and
+no logic is added to reach it. A depth below 32 is reported with the
+size, since encoders with a deeper stack are then not supported.
+
+2.3 Pipeline
+------------
+
+The unpacker takes one word per cycle. The shortest packet (format 3)
+is 35 bits long, so at most one packet is completed per word and the
+unpacker writes at most one queue entry per cycle. The queue decouples
+the unpacker from the walker, and ``trcN_ready`` falls when it is full.
+
+The walker runs the three-cycle loop of section 3. A window ends at the
+first instruction that ends a block, so a channel makes at most one
+record per window, and two channels make at most two records every three
+cycles. This is within the one record per cycle of the shared link.
+Format 3 and error entries are taken without a window and can come
+faster for a short time, and the record FIFO and the queue then hold the
+walker back.
+
+3 Walk loop
+===========
+
+3.1 Cycles
+----------
+
+Each channel fetches a window every third ``clk_core`` cycle in a loop
+of three cycles. The table below gives the work in each cycle.
+
+=====  ===========================  ===========================  =================================
+Cycle  From                         To                           Work
+=====  ===========================  ===========================  =================================
+1      fetch address, registered    read-data registers          macro read, transport over the
+       inside the macro                                          128-bit read bus, pre-decode of
+                                                                 each halfword
+2      read-data registers          window-end registers         instruction boundaries, classes,
+                                                                 prefix count of branches, map bit
+                                                                 of each branch, first end of the
+                                                                 window, length, targets of every
+                                                                 halfword position
+3      window-end registers         macro address pins           target select, return-stack push
+                                                                 and pop, map shift, row and read
+                                                                 select of each macro
+=====  ===========================  ===========================  =================================
+
+A window is the four words starting at the word that holds ``pc``. Words
+are interleaved over the four macros of a channel by word address bits
+[1:0] (section 7.1), so each window reads one word from each macro.
+
+3.2 Usable time
+---------------
+
+The period is 13.333 ns. Less the setup uncertainty of 0.4 ns, a path
+must arrive by 12.933 ns. Sign-off derates cells and nets by 5% on the
+late side, so a path of underated delay ``d`` arrives at ``1.05 d``. A
+register-to-register stage therefore has about 12.3 ns of underated
+delay, clock-to-output and setup included.
+
+The stage estimates below use these sky130hd figures at
+``ss_100C_1v60``, at an input transition of 0.2 to 0.3 ns and a few
+gate loads.
+
+===============================================  ===========
+Cell or step                                     Delay (ns)
+===============================================  ===========
+NAND2 or AOI level                               0.15 to 0.3
+2:1 mux                                          0.8
+full adder, or 4:1 mux                           1.2
+scan flip-flop ``sdfxtp_2``, clock to output     0.73
+scan flip-flop ``sdfxtp_2``, setup               0.47
+macro, clock fall to read data (typical, +10%)   0.58
+macro, address setup (typical, +10%)             0.11
+===============================================  ===========
+
+The macro figures rest on its typical view and are estimates (section
+7.3).
+
+3.3 Cycle 1
+-----------
+
+The macro registers the row at the rising edge that starts cycle 1 and
+drives read data after the falling edge. The read data must reach the
+read-data registers at the channel's cluster centre, up to about 750 um
+away (section 9.3). A buffer stands beside each ``dout0`` pin, because
+the macro's view allows only 27.6 fF on those pins, which is about
+100 um of wire. The steps are given below.
+
+==================================================  ==========
+Step                                                Time (ns)
+==================================================  ==========
+falling edge at the macro clock pin                 6.67
+read data valid at the macro pin (estimate)         7.25
+buffer at the pin, 750 um with one repeater         0.80
+pre-decode of each halfword (four gate levels)      1.00
+setup of the read-data register                     0.47
+arrival, with 5% derate on the last three rows      9.63
+==================================================  ==========
+
+Cycle 1 keeps about 3.3 ns of slack against 12.933 ns. Pre-decode finds
+for each halfword its length and its class, read both as a 16-bit
+instruction and as the low half of a 32-bit one. Note that a slower
+macro read takes directly from this slack.
+
+3.4 Cycle 2
+-----------
+
+Cycle 2 decides the window. The branches of the window are counted in
+order, each takes its map bit, and the first instruction that ends the
+window fixes its length and the number of map bits used. The steps on
+the longest path are given below.
+
+==================================================  ==========
+Step                                                Delay (ns)
+==================================================  ==========
+clock to output of the read-data register           0.73
+fan-out of the window to the decoders               0.30
+instruction boundaries from ``pc``'s halfword       1.40
+classes qualified by boundary                       0.20
+prefix count of branches (three adder levels)       3.60
+map bit of each branch, 8:1 select of bits 7:0      2.00
+first end of the window (eight-way priority)        1.20
+length, map bits used and end position (8:1)        1.80
+setup of the window-end register                    0.47
+total, underated                                    11.70
+total, with 5% derate                               12.29
+==================================================  ==========
+
+Cycle 2 keeps about 0.65 ns against 12.933 ns, which is less than the
+setup margin carried after placement (section 10.3). It is therefore the
+stage that decides the loop. If the trial netlist confirms the estimate,
+the boundary chain moves to cycle 1, computed for both possible start
+halfwords, and cycle 2 only selects between the two results with a 2:1
+mux. That trades about 0.8 ns of cycle 2 for 1.6 ns of the 3.3 ns slack
+of cycle 1.
+
+The targets of every halfword position (``pc`` plus the branch or
+``jal`` offset, on 13 bits) are computed beside this path and
+registered with the window end. Immediate extraction and a
+parallel-prefix adder take about 4 ns, well inside the cycle.
+
+3.5 Cycle 3
+-----------
+
+Cycle 3 turns the window end into the next fetch. The steps on the path
+to the macro address pins are given below.
+
+==================================================  ==========
+Step                                                Delay (ns)
+==================================================  ==========
+clock to output of the window-end register          0.73
+walk decision from the window end, head entry and   1.00
+stack state (four gate levels)
+next address source, 4:1 select of end target,      1.20
+stack top, packet address and next window
+row of each macro, increment of word bits [10:2]    1.60
+and select by macro index
+buffer and wire to the macro, up to 750 um          0.60
+driver placed against the pin (section 7.4)         0.30
+macro address setup (estimate)                      0.11
+total, with 5% derate on the cells and wire         5.81
+==================================================  ==========
+
+Cycle 3 keeps about 7.1 ns. The address pins lie within about 400 um of
+the cluster centre (section 9.3), so the 750 um taken here is a bound.
+The map shift by the bits used (two levels of 4:1 mux, about 2.5 ns),
+the return-stack push and pop, and the update of ``count`` end in
+registers and run beside this path.
+
+3.6 Map alignment and targets
+-----------------------------
+
+The unconsumed map bits are kept right-aligned, so the k-th branch of a
+window takes map bit k. If the map were kept in place, cycle 2 would add
+the bits used so far to each prefix count (1.2 ns) and select from 31
+bits (3.0 ns) instead of 8 (2.0 ns). That adds 2.2 ns and leaves cycle 2
+about 1.7 ns short (tdec design review, finding R11). The shift that
+realigns the map moves to cycle 3, which has room for it.
+
+The targets are precomputed for every halfword position in cycle 2, so
+cycle 3 only selects. A target computed in cycle 3 would put the
+immediate select and a 13-bit adder in series before the source select.
+That costs about 4 ns with a parallel-prefix adder and about 8 ns with a
+ripple adder. The stage would not fit with the ripple adder, and the
+fast one would take most of the margin that the wire to four macros
+needs until its length is known from placement.
+
+3.7 Windows and throughput
+--------------------------
+
+The window rule is given in the tdec interface description, section 5.7.
+A window holds eight halfwords, and ``pc`` is in its first or second, so
+at least seven halfwords from ``pc`` are read and a whole 32-bit
+instruction at ``pc`` is always held. A window whose start row is 511
+flags the words beyond the image end, so a walk out of the image is seen
+and never wraps.
+
+The walker issues the next fetch address at the end of cycle 3, so
+windows follow each other with no gap. With the queue never empty and
+records never held back, each channel fetches one window every three
+cycles, which is 25 million windows per second at 75 MHz. The walk limit
+of 2,048 windows (interface description, section 5.6) is reached after
+6,144 cycles, or 82 us.
+
 4 Unit interfaces
 =================
 
@@ -93,3 +382,696 @@ synchronously, so that a core reset never changes a macro input between
 clock edges. Only ``trc_ready`` and the record valid at the block's output
 take ``rst_async_n``, so that they fall as soon as ``rst_n`` does.
 Registers that only hold data have no reset.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, each on the port of its name, listed below.
+They are asynchronous to each other in mode ``func``. Hold uncertainty
+is 0.05 ns for both clocks in every mode.
+
+============  ============  ============  =================  ===============================
+Clock         Period func   Period shift  Setup uncertainty  Domain
+============  ============  ============  =================  ===============================
+``clk_core``  13.333 ns     50 ns         0.4 ns             channels, macros, register
+                                                             bank, arbiter
+``hclk``      20 ns         50 ns         0.6 ns             AHB-Lite slave
+============  ============  ============  =================  ===============================
+
+5.2 Modes
+---------
+
+The two timing modes are listed below. Capture runs with ``scan_en`` low
+at the shift frequency, so its paths are those of ``func`` at a longer
+period, and it is not a mode of its own.
+
+=========  ===========  =============  =============================================
+Mode       ``scan_en``  ``scan_mode``  Clocks
+=========  ===========  =============  =============================================
+func       0            0              ``clk_core`` 75 MHz, ``hclk`` 50 MHz,
+                                       asynchronous
+shift      1            1              both ports driven in phase by the tester at
+                                       20 MHz, under the same clock names
+=========  ===========  =============  =============================================
+
+5.3 Port budgets
+----------------
+
+The budgets at the ports are given below, as a share of the clock period
+that the neighbouring block takes. Every input is driven by a
+``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF. The ready
+signals take the budget of their link.
+
+=========================================  ========  ========  =============  ============
+Ports                                      Clock     Mode      Input delay    Output delay
+=========================================  ========  ========  =============  ============
+``trc0_*``, ``trc1_*``                     clk_core  func      5.3 ns         5.3 ns
+``rec_*``                                  clk_core  func      6.0 ns         6.0 ns
+``hresetn``, ``hsel`` to ``hrdata``        hclk      func      10 ns          10 ns
+``scan_*``                                 both      func      10 ns          10 ns
+every port                                 both      shift     10 ns          10 ns
+``rst_n``                                  none      any       asynchronous   none
+=========================================  ========  ========  =============  ============
+
+5.4 Core reset
+--------------
+
+``rst_n`` is asynchronous. The reset synchronizer makes two resets from
+it, which are given below. Both follow ``rst_n`` directly while
+``scan_mode`` is high.
+
+=================  ============================  ==========================  ===========================
+Reset              Asserted                      Released                    Taken by
+=================  ============================  ==========================  ===========================
+``rst_async_n``    as soon as ``rst_n`` falls    at the second ``clk_core``  ``trcN_ready`` and the
+                                                 edge after ``rst_n`` rises  record valid at the output
+``rst_sync_n``     at the second ``clk_core``    at the second ``clk_core``  every other ``clk_core``
+                   edge after ``rst_n`` falls    edge after ``rst_n`` rises  register with a reset
+=================  ============================  ==========================  ===========================
+
+Either edge can take one cycle more when the first flip-flop resolves
+late. ``rst_async_n`` lets the ready and valid outputs fall at once, as
+the tdec interface description, section 10.1, requires.
+
+Every register that feeds a macro pin takes ``rst_sync_n``. An
+asynchronous reset would change a macro's select, write enable or
+address whenever ``rst_n`` falls. Inside the macro's setup window this
+can write a wrong word or corrupt the word being written (tdec design
+review, case C6). With ``rst_sync_n`` the macro pins change only after a
+clock edge, and an image write in flight is done whole or not at all.
+
+The minimum length of ``rst_n`` (40 ns, interface description, section
+10.1) follows from the two synchronizers that must see it.
+
+* The AHB-Lite slave samples ``rst_n`` through a two-flop synchronizer.
+  While it sees the core in reset it answers ERROR and drops its
+  request. It must never miss a core reset, because the core ignores a
+  request that is already high when it leaves reset (section 5.6), and a
+  slave that kept its request high would wait for ever. A low level of
+  two ``hclk`` periods contains two ``hclk`` edges, and at least one of
+  them lies clear of both transitions of ``rst_n`` and samples it
+  cleanly.
+* ``rst_sync_n`` samples ``rst_n`` in the same way at ``clk_core``. Two
+  ``clk_core`` periods (26.7 ns) would give one clean sample and a reset
+  of at least one whole cycle. The 40 ns set by ``hclk`` is three
+  ``clk_core`` periods, so the core side has one period of margin.
+
+No pipeline of the core needs the reset for more than one edge. The
+walk loop, the queue pointers, the record FIFO and the bridge state are
+all reset at the same edge, and the macros keep their contents.
+
+5.5 AHB reset
+-------------
+
+``hresetn`` resets only the AHB-Lite slave, and the channels keep
+running. The system releases it on an ``hclk`` rising edge, as AHB-Lite
+requires, so the slave's registers take it without a synchronizer and it
+is timed as an AHB input (tdec design review, finding R5). The registers
+are reset as soon as it falls, and a transfer can start in the first
+cycle after it rises.
+
+One ``hclk`` period is enough, because no handshake depends on the
+length of ``hresetn``. The slave's request falls with the reset and
+stays low until the slave has seen the core's acknowledge low. Its
+acknowledge synchronizer resets to 1, so after the release the slave
+takes the core as busy until the real acknowledge has been sampled. The
+core drops its acknowledge only after it has seen the request low.
+The core therefore always sees the request fall, however short the
+reset, and a transfer that it was performing is finished whole
+(interface description, section 9). The one-period minimum keeps the
+assertion and the release of ``hresetn`` on separate ``hclk`` edges, so
+that the release meets the recovery check as an input.
+
+5.6 Release and the first access
+--------------------------------
+
+The core's request synchronizer resets to 1, and the core takes a
+request only after it has seen the request low. A request that is high
+when the core leaves reset belongs to a transfer that the slave has
+answered, or will answer, with ERROR. Taking it would perform a write
+that the master was told had failed.
+
+After ``rst_n`` rises the core is ready for a new request within 80 ns,
+which is four ``hclk`` periods. This is derived below.
+
+=============================================================  =========
+Step after ``rst_n`` rises                                     At most
+=============================================================  =========
+``rst_sync_n`` released (two edges, one more if late)          40 ns
+request synchronizer shows the low request (two edges)         66.7 ns
+capture armed (one edge)                                       80 ns
+=============================================================  =========
+
+The slave sees the rise through its own synchronizer two or three
+``hclk`` edges after it, and holds its ERROR answer for two more edges. A
+transfer that starts at one of the first four ``hclk`` edges after the
+rise therefore gets ERROR. A transfer that starts later is served, from
+the fifth edge, or the sixth when a synchronizer resolves late. Its
+request rises one edge after it starts, at least 100 ns after the rise,
+when the core is ready.
+
+When ``rst_n`` falls, the slave sees it two or three ``hclk`` edges
+later. A transfer that the core acknowledged before its own reset took
+effect can still complete with OKAY within that time. Its access was
+then done whole. Every transfer still waiting when the slave sees the
+reset gets ERROR.
+
+5.7 Both resets
+---------------
+
+When both resets are low, every register of the block is reset. Either
+may be released first, and each release behaves as if it were alone.
+If ``hresetn`` rises first, the slave serves no transfer until the core
+is ready, as above. If ``rst_n`` rises first, the slave holds its
+request low, and the core arms its capture as soon as its synchronizer
+shows that. The slave's acknowledge and core-reset synchronizers both
+reset to 1 and have the same depth, so after ``hresetn`` a transfer in
+the first cycle is taken, and its request is raised only once both have
+sampled the core. If the core is still in reset at that point, the
+transfer gets ERROR.
+
+6 Clock-domain crossing
+=======================
+
+6.1 Register bridge
+-------------------
+
+The register bridge is the only functional crossing. The slave holds
+each transfer in ``hclk`` registers and raises a level request. The
+register bank performs the transfer in ``clk_core`` (a register access,
+or an image read or write through port 0 of the addressed macro) and
+raises a level acknowledge, with the read data and the error flag held
+in ``clk_core`` registers. Each side drops its level when it sees the
+other's, so the handshake has four phases. The crossing signals are
+listed below.
+
+=========================  ========  ========  =====  ========================  =============================
+Signal                     From      To        Width  Scheme                    Reset
+=========================  ========  ========  =====  ========================  =============================
+request                    hclk      clk_core  1      two-flop synchronizer     0 at the slave, 1 in the
+                                                                                core's synchronizer
+address, write, write      hclk      clk_core  46     qualified by the          none
+data                                                  synchronized request
+acknowledge                clk_core  hclk      1      two-flop synchronizer     0 in the core, 1 in the
+                                                                                slave's synchronizer
+read data, error flag      clk_core  hclk      33     qualified by the          none
+                                                      synchronized acknowledge
+``rst_n``                  pin       hclk      1      two-flop synchronizer     1, by ``hresetn``
+``rst_n``                  pin       clk_core  1      reset synchronizer        none
+=========================  ========  ========  =====  ========================  =============================
+
+The slave loads the request payload in the address phase and the first
+data-phase cycle, and keeps it until it has seen the acknowledge. The
+core loads it once, at the edge after its synchronized request rises.
+The core loads the response payload with the acknowledge and keeps it
+until it sees the request low. The payload registers have no reset, so a
+reset of one side never changes data that the other side is still
+reading (tdec design review, finding R6). Each side starts a transfer
+only when it sees the other side idle, so a reset of either side alone
+leaves no stale request.
+
+``scan_en`` and ``scan_mode`` are static in mode ``func``. The trace,
+record and AHB-Lite ports are synchronous to their clocks.
+
+6.2 Transfer latency
+--------------------
+
+A served transfer takes about seven ``hclk`` cycles. The table below
+derives it for a register write. Edges are counted from the ``hclk``
+edge that ends the address phase, and ``clk_core`` edges run at an
+unknown phase.
+
+====================================================  ===============
+Step                                                  Time (ns)
+====================================================  ===============
+address phase taken, ``hreadyout`` falls              0
+write data held, request raised                       20
+request through the core's synchronizer (two edges)   33.3 to 46.7
+payload taken (one edge)                              46.7 to 60
+register written, acknowledge raised (one edge)       60 to 73.3
+acknowledge through the slave's synchronizer          80 to 100
+``hreadyout`` raised (one edge)                       120
+transfer ends at the next edge                        140
+====================================================  ===============
+
+A register transfer thus ends at the seventh ``hclk`` edge. An image
+access passes the register bank's stage to the channel and the macro
+cycle, which adds two ``clk_core`` cycles for a write and three for a
+read. It ends at the eighth edge for a write and the ninth for a read.
+Each synchronizer that resolves late adds one cycle of its clock.
+
+7 Memories
+==========
+
+7.1 Organization
+----------------
+
+Each channel holds its image in four macros. Word ``w`` of the image
+(``w`` from 0 to 2,047, which is ``haddr[12:2]`` for an AHB access) is
+held in macro ``w[1:0]`` at row ``w[10:2]``. A window that starts at
+word ``w`` reads one word from each macro. Macro ``k`` reads row
+``w[10:2]`` when ``k`` is at least ``w[1:0]``, and row ``w[10:2] + 1``
+otherwise. The row increment carries out of row 511 into a flag that
+marks the word as beyond the image end (tdec design review, finding
+R4).
+
+7.2 Ports
+---------
+
+Only port 0 (read and write) is used. Its pins lie on one long edge and
+at the lower end of one short edge, so all the used pins of a macro
+face one corner. The walker reads through it while the channel runs.
+The register bank reads and writes through it only while the channel is
+idle, and the channel selects between the two at the macro pins (section
+4.3). Port 1 is tied off, with ``csb1`` high and ``clk1`` and ``addr1``
+low, by tie cells in the rows beside each macro (section 9.2).
+
+7.3 Timing view
+---------------
+
+The macros have a typical view only (1.8 V, 25 C). Sign-off derates it
+by 10%, and every figure that rests on it is an estimate. These are the
+read time of cycle 1, the address setup of cycle 3, the hold at the
+macro pins and the 6 mW of each macro in the power grid. The macro
+gives read data after the falling edge of its clock, so the read has
+half a period. Its minimum period (1.96 ns) and pulse width (0.98 ns)
+are far from those of ``clk_core``. Each ``dout0`` pin may drive only
+27.6 fF, so a buffer is placed beside it.
+
+7.4 Pin transition limit
+------------------------
+
+The macro's view sets a 0.04 ns transition limit on ``addr0[8:0]`` and
+``wmask0[3:0]``, 13 pins on each macro and 104 in all, which no
+sky130hd cell meets at the slow corner (tdec design review, finding R8).
+Each of these pins gets its own driver placed against it. A drive-8
+buffer with 10 um of wire to the pin reaches about 0.05 to 0.06 ns at
+``ss_100C_1v60`` (estimate). The constraints set the transition limit of
+those pins to what the placed drivers reach, and the sign-off
+configuration lists the pins with this reason. The slew at these pins is
+checked at the slow corner after the first placement and on the routed
+layout.
+
+8 Scan and clock gating
+=======================
+
+8.1 Chains
+----------
+
+Every flip-flop is a scan flip-flop in one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``. With about 5,000 flip-flops (section
+10.1) a chain holds about 625, and the chains are balanced to within 1%,
+so they differ by at most six flip-flops. The chains are ordered by
+location after the first global placement, which keeps scan wiring
+short.
+
+The ``hclk`` flip-flops (about 100, all in the west column) are placed at
+the head of the chains that start there. Each such chain passes once
+from the ``hclk`` tree to the ``clk_core`` tree, through a lockup latch.
+The latch is transparent while ``hclk`` is low, so it holds the last
+``hclk`` bit for half a period, and a ``clk_core`` flip-flop whose clock
+arrives late still takes the right bit. At 20 MHz that half period is
+25 ns, far more than any skew between the two trees.
+
+8.2 Shift
+---------
+
+In mode ``shift`` both clock ports are driven in phase at 20 MHz.
+``scan_mode`` bypasses the core reset synchronizer, and ``rst_n`` and
+``hresetn`` are held high while the chains shift. A chain load takes
+about 625 cycles, or 31 us. ``scan_en`` reaches every scan flip-flop and
+clock gate through a buffer tree, and its 10 ns budget is loose at a
+50 ns period.
+
+8.3 Clock gating
+----------------
+
+Every register group with an enable is clocked through
+``tdec_clock_gate``, a latch-based ``sdlclkp`` gate. Examples are the
+queue entries, the return-stack entries, the record FIFO entries, the
+bridge payloads and the counters. The gate's test enable is
+``scan_en``, so every gate is open while the chains shift, and the
+functional enables act in capture. Each gate is placed near its
+registers, and its enable is timed to the rising edge like a register
+input.
+
+9 Floorplan and clocking
+========================
+
+9.1 Outline
+-----------
+
+The outline is a 4:1 rectangle, fixed at RTL freeze from 45%
+utilization. Utilization counts standard cells, taps and macros over the
+core area, on the synthesized netlist with scan. The trial floorplan
+uses the estimate below, and the final outline is set at RTL freeze from
+that netlist.
+
+==========================================================  ============
+Quantity                                                    Value
+==========================================================  ============
+standard cells and taps (section 10.2, estimate)            0.42 mm2
+eight macros of 683.1 um by 416.54 um                       2.28 mm2
+core area at 45% utilization                                6.0 mm2
+core outline at 4:1                                         4.90 mm by
+                                                            1.225 mm
+==========================================================  ============
+
+9.2 Macros
+----------
+
+The eight macros form two clusters, one for each channel, of two columns
+by two rows. The rows lie 20 um inside the north and south core edges,
+and the east column of channel 1 lies 20 um inside the east edge. The
+20 um hold seven rows of cells, with taps and the port 1 tie cells,
+beside every outer macro edge (tdec design review, finding R9). Rows
+narrower than 14 um beside a macro would get no taps. The two columns of
+a cluster are 60 um apart.
+
+Each macro is turned so that its port 0 long edge faces the horizontal
+spine between the rows and its short-edge pins face the gap between the
+columns. The trial positions (lower left corner) are given below. Which
+macro of a channel takes which position is free, because every window
+reads all four.
+
+=======  ==========  ===========  ===========  ===========
+Channel  Position    x (um)       y (um)       Orientation
+=======  ==========  ===========  ===========  ===========
+0        north-west  300.0        788.5        FN
+0        north-east  1,043.1      788.5        N
+0        south-west  300.0        20.0         S
+0        south-east  1,043.1      20.0         FS
+1        north-west  3,453.8      788.5        FN
+1        north-east  4,196.9      788.5        N
+1        south-west  3,453.8      20.0         S
+1        south-east  4,196.9      20.0         FS
+=======  ==========  ===========  ===========  ===========
+
+The spine between the rows is about 352 um high. Positions snap to the
+placement grid in the floorplan script.
+
+9.3 Regions
+-----------
+
+The regions of the trial floorplan are given below from west to east.
+
+==============  ===============  ==========================================================
+x (um)          Region           Contents
+==============  ===============  ==========================================================
+0 to 300        west column      AHB-Lite slave, synchronizers, register bank, AHB, clock,
+                                 reset and scan pins
+300 to 1,726    channel 0        four macros, with the walker, read-data registers and
+                                 return stack at the centre of the spine
+1,726 to 3,454  centre           unpacker, packet queue and formatter of each channel,
+                                 record arbiter
+3,454 to 4,880  channel 1        as channel 0
+==============  ===============  ==========================================================
+
+The cluster centre lies in the gap between the columns, on the middle of
+the spine. From there the farthest ``dout0`` pin is about 740 um of
+Manhattan distance away, the ``din0`` pins about 500 um and the address
+pins about 390 um. The walk loop's estimates take 750 um for all of
+them.
+
+9.4 Pins
+--------
+
+The pins are placed by edge, as given below.
+
+======  ============================================================  =====  =======
+Edge    Ports                                                         Pins   Layer
+======  ============================================================  =====  =======
+south   ``trc0_*`` (west half of the centre), ``trc1_*`` (east half)  70     met2
+north   ``rec_*``, over the centre region                             82     met2
+west    AHB-Lite ``hresetn`` to ``hrdata``                            91     met3
+west    ``clk_core``, ``hclk``, ``rst_n``                             3      met3
+west    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``         18     met3
+======  ============================================================  =====  =======
+
+The 112 west pins spread over about 1,185 um, about 10 um apart. No pin
+is placed on the east edge.
+
+9.5 Layers and power grid
+-------------------------
+
+Signals route on met1 to met4. The power grid has met4 straps
+(vertical) and met5 straps (horizontal) over met1 rails. The met5 straps
+cross the macros and connect through via4 to each macro's met4 supply
+ring. The block's supply pins are its met5 straps, where the chip grid
+joins it.
+
+The static IR drop is held to 3% of the supply on each rail (54 mV at
+1.80 V), counting 6 mW for each macro. The macros take 48 mW and the
+logic about 20 mW at 75 MHz (estimate), about 38 mA on each rail at
+1.80 V. The drop is measured from the met5 pins, and the chip grid's own
+drop to those pins is outside this figure.
+
+9.6 Clocks
+----------
+
+``clk_core`` enters on the west edge and runs as a trunk along the spine
+to the west column, both cluster centres and the centre region. The
+macro clock pins are sinks of the tree like the registers and are
+balanced with them. ``hclk`` serves only the west column. Clock nets are
+built only from clock buffers and inverters. The skew within
+``clk_core`` is held to 0.7 ns, and the transition at every pin of
+either tree to 0.6 ns at every corner and mode.
+
+10 Sizes and margins
+====================
+
+The figures in this section are the plan, derived from the units and
+the cell library. Each is an estimate until the run named with it
+confirms it.
+
+10.1 Cells
+----------
+
+The flip-flops follow from the widths of the units, as given below.
+
+=========================  ==============  ==================================================
+Unit                       Flip-flops      Derivation
+=========================  ==============  ==================================================
+unpacker                   140             128-bit bit buffer, fill level and state
+packet queue               970             16 entries of 60 bits, two pointers
+walker                     490             128 read data, 64 pre-decode, 104 targets, 40
+                                           window end, 60 head entry, ``pc``, ``start``,
+                                           ``count``, map, limit counter, state
+return stack               422             32 entries of 13 bits, count
+formatter                  167             four records of 41 bits, pointers
+one channel                2,189
+two channels               4,378
+register bank              490             registers, counters, span counters, bridge
+                                           payload and response, image stages
+AHB-Lite slave and others  110             transfer state, payload, read data, synchronizers
+block                      about 5,000
+=========================  ==============  ==================================================
+
+The placed count builds up from the planned logic as shown below.
+
+=================================================================  ==========
+Part                                                               Cells
+=================================================================  ==========
+planned logic (section 2.1)                                        28,000
+registers that synthesis keeps instead of merging (about 5%)       1,400
+clock tree buffers and clock gates                                 450
+drivers at the macro address and mask pins                         104
+buffers beside the ``dout0`` pins                                  256
+port 1 tie cells and lockup latches                                40
+repair for transition, capacitance, fan-out and hold (estimate)    5,800
+placed cells                                                       36,000
+=================================================================  ==========
+
+The placed count leaves out taps, fill and decap, which would otherwise
+more than double it (tdec design review, finding R12). The first
+synthesis and the first placement replace these figures, and the runs
+table records the count by unit.
+
+10.2 Area and utilization
+-------------------------
+
+A scan flip-flop ``sdfxtp_2`` takes 27.5 um2. The other 31,000 cells are
+taken at 7.2 um2 on average, a mix of gates, muxes and buffers. About
+45,000 tap cells of 1.25 um2 serve 3.7 mm2 of rows. The area comes to
+the figures below.
+
+============================  ============
+Part                          Area (mm2)
+============================  ============
+5,000 flip-flops              0.14
+31,000 other cells            0.22
+45,000 taps                   0.06
+standard cells and taps       0.42
+eight macros                  2.28
+total at 45% utilization      6.0
+============================  ============
+
+The standard cells fill only about 11% of the rows. Congestion is set by
+the read buses and the address fan-back in each cluster and by the
+unpacker's aligner, not by density.
+
+10.3 Setup margins
+------------------
+
+Each stage of the flow carries a setup margin that covers its drift to
+routed extraction. An endpoint that meets the margin after placement or
+after clock tree synthesis must not fail after routed extraction. The
+margins are derived below for a loop stage of about 12 ns, of which about
+2 ns depend on wire.
+
+=================================================  ===============  =============
+Source of drift                                    After placement  After CTS
+=================================================  ===============  =============
+clock skew and latency on a local path             0.3 ns           built
+routed length and layers against the estimate      0.3 ns           0.3 ns
+(about 15% of 2 ns)
+extraction against the per-layer RC                0.1 ns           0.1 ns
+margin                                             0.7 ns           0.4 ns
+=================================================  ===============  =============
+
+The margins are 5% and 3% of the period. The runs record, for every
+endpoint, its slack at each stage against its routed slack. If any
+endpoint that met the margin fails after routing, the margin is raised
+and the run record gives the new figure and the reason.
+
+10.4 Hold margin
+----------------
+
+Hold is checked at the fast corner ``ff_n40C_1v95`` as well as at the
+slow one, with 0.05 ns of uncertainty. Hold repair after clock tree
+synthesis aims at 0.1 ns of slack, which covers the change of local skew
+when the clock nets are routed. The macro hold figures rest on the
+typical view (section 7.3).
+
+10.5 Electrical limits
+----------------------
+
+The electrical limits are given below.
+
+==========================================  ============
+Limit                                       Value
+==========================================  ============
+transition, data nets                       1.2 ns
+transition, every pin of a clock tree       0.6 ns
+transition, macro address and mask pins     section 7.4
+skew within ``clk_core``                    0.7 ns
+static IR drop on each rail                 3%
+==========================================  ============
+
+10.6 Parasitic correlation
+--------------------------
+
+The technology set-up writes a resistance and a capacitance for each
+routing layer. On the routed layout, the delay of each of the 1,000
+worst ``clk_core`` paths is computed twice, once from those per-layer
+values and once from the extracted parasitics. The two must agree within
+5% on every path. A layer whose paths miss gets new values from the
+extraction, and the run record gives them with the figures before and
+after.
+
+11 Verification plan
+====================
+
+11.1 Reference model
+--------------------
+
+The reference model in ``model/`` contains an RV32IC program builder and
+executor, a trace encoder with implicit return, and a decoder that
+follows the tdec interface description. Each case runs a program,
+encodes the retired path into packets and decodes them. The decoded
+records must match the blocks of the executed path, so the model checks
+the encoder and the decoder against each other. The case files in
+``tests/cases/`` hold the image, the trace words and the expected
+records, and name the model script that generated them.
+
+11.2 Testbench runs
+-------------------
+
+The self-checking testbench drives both trace links, the record link
+and the AHB-Lite port, and compares the records of each channel, in
+order, with the model's. The order between channels is free (interface
+description, section 6.1) and is not checked beyond the alternation
+rule. The runs are listed below with the review items that each covers
+(tdec design review).
+
+===============  =========================================================  ==================
+Run              Contents                                                   Review items
+===============  =========================================================  ==================
+workload         both channels, ingress never empty, ``rec_ready`` high,    R1
+                 periodic syncs, window interval printed
+back-pressure    random ``trcN_valid`` gaps and ``rec_ready`` low spells,   none
+                 full queue and full record FIFO
+AHB              every register, image load and read-back, every ERROR      none
+                 case and meeting request of interface sections 7.3
+                 and 9
+core reset       ``rst_n`` in mid-traffic and during image writes, an       R6, R7, C6
+                 access in the first cycle after it ends, image read back
+AHB reset        ``hresetn`` in mid-transfer, a write and a read in the     R5, R6
+                 first cycle after it rises
+reset lengths    both resets at their minimum length, alone and together,   R6, C6
+                 from a random start state, in each cycle of a bridge
+                 transfer
+errors           format errors, subformats 2 and 3, walk errors of          R4, R7, C3, C4, C5
+                 interface section 5.6, the walk limit, counter saturation
+stack            calls and returns past the depth in use at 32 and 16,      R2, R3
+                 reported returns (longjmp, context switch, unwind)
+disable          disable and enable in mid-stream, image access while the   R7
+                 channel is not idle
+review cases     idle loop then trap sync, sync after branches, and the     R1, C1, C2, C3, C5
+                 cases of review items C1 to C5 with their addresses
+===============  =========================================================  ==================
+
+The workload run prints ``FIGURE window_cycles N``, the cycles from the
+first to the last window fetch divided by the windows fetched less one,
+for the slower channel. Its limit is 3.0. All runs together stay within
+the time that sign-off allows, since the same runs are repeated on the
+netlists.
+
+11.3 Resets
+-----------
+
+The reset runs check the rules of section 5 against the tdec interface
+description, section 10. Each reset is applied alone in mid-traffic, and
+an access is made in the first cycle after each reset ends. Both resets
+are applied at their minimum lengths (40 ns and one ``hclk`` period),
+alone and together, from a random start state of the registers, and
+with the assertion swept over every cycle of a transfer between the
+clocks. After each reset the image is read back and the next transfer is
+checked for the response that section 5.6 gives.
+
+11.4 Scan flush
+---------------
+
+A script of the project simulates the netlist with scan in mode
+``shift``. It shifts a pattern through each of the eight chains and
+checks it at ``scan_out`` after as many cycles as the chain is long,
+which also confirms the chain lengths and the lockup latches.
+
+11.5 Four-state simulation
+--------------------------
+
+A short four-state simulation starts every register at X, applies both
+resets and checks that no control output (``trc0_ready``,
+``trc1_ready``, ``rec_valid``, ``hreadyout`` and ``hresp``) is unknown
+from the first edge of each clock after its reset is released.
+
+11.6 Layout and synthesis runs
+------------------------------
+
+The review items that the testbench cannot cover are checked by the
+runs below.
+
+==========================================================================  ============
+Run                                                                         Review items
+==========================================================================  ============
+slew at the macro address and mask pins, slow corner, first placement and   R8
+routed layout
+first full layout pass, routing and LVS with no open on a macro pin         R9
+first synthesis, cell count by unit in the runs table                       R10
+placed slow-corner timing of the walk loop on the trial netlist, each       R11
+stage with at least the placement margin of section 10.3
+first full layout pass, placed-cell count by the project's own script       R12
+==========================================================================  ============

@@ -1,0 +1,120 @@
+.. ====================================================================
+.. design_review.rst      review findings of the tdec plan
+.. ====================================================================
+
+==================
+tdec design review
+==================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work by working
+concrete cases through it. Findings R1 to R12 came from the first
+review of the plan. Cases C1 to C6 came from a later review of the
+revised plan, and their fixes are in the tdec interface description.
+Sections named below without a document are those of the tdec
+specification, and runs are those of its section 11.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+R1   Firmware idles in ``wfi`` followed by ``c.j``   high      The walker walks only as far as the queued      review cases and
+     back to it. Fetching a window every third                 entries define, and waits where it is with no   workload runs
+     cycle regardless, the walker loops, sends a               entry queued (interface description, 5.1 and
+     record each time round and never looks at the             5.3).
+     queue, and the trap sync that follows fills
+     the queue until ``trc0_ready`` falls.
+R2   ``longjmp`` returns to the ``setjmp`` site.     high      Formats 1 and 2 carry ``irreport`` and          stack run
+     The encoder's stack does not predict it and               ``irdepth``. A return at the reported depth
+     reports the address, but the walker's stack               takes the packet address and pops (interface
+     is not empty. It pops the call site, walks                description, 5.4).
+     the wrong path and applies the queued address
+     to a later jump.
+R3   ``RAS_DEPTH`` of 24 under a 32-entry encoder    medium    ``RAS_DEPTH`` is the deepest encoder stack      stack run, depth in use
+     at call depth 28 loses the four outer                     supported, and ``DEPTHn`` sets the depth in     32 and 16
+     returns. A depth of 40 at call depth 35                   use, where the oldest entry is dropped
+     predicts a return that the encoder reported.              (section 2.2).
+R4   A ``jal`` at offset 0x1F00 with +0x400 lands    medium    Targets and next addresses carry an             errors run
+     at 0x0300 in a 13-bit offset, and a window at             out-of-image bit, the row carry out of 511 is
+     word 2046 reads row 0 for its last two words.             flagged, and a walk out of the image is a walk
+     Wrong code is walked and no error record is               error (section 7.1).
+     sent.
+R5   With a two-flop synchronizer on ``hresetn``,    high      ``hresetn`` is released by the system on an     AHB reset run
+     a write in the first cycle after it rises                 ``hclk`` edge and taken directly, timed as an
+     gets OKAY while the slave is still in reset,              AHB input (section 5.5).
+     and is lost.
+R6   ``rst_n`` clears the core's read data and       high      The payload registers have no reset, and the    core reset, AHB reset
+     acknowledge while the slave's synchronizer                core takes the payload once, on the rising      and reset lengths runs
+     still shows the acknowledge, so the master                edge of its synchronized request. Only the
+     gets zero with OKAY. In the mirror case the               request, the acknowledge and the state
+     core samples a payload that ``hresetn`` is                machines are reset (section 6.1).
+     clearing.
+R7   After an unknown format, or a core reset        high      A format 3 packet starts at bit 0 of a word     errors, core reset and
+     while the capture block keeps streaming, the              flagged by ``trcN_sync``. After an error, a     disable runs
+     unpacker cannot find the next packet start,               reset or an enable the unpacker discards input
+     and each misread header is another error or               up to a flagged word (interface description,
+     a false reload.                                           3.4).
+R8   The address and mask pins, 13 on each macro,    high      Each such pin has its own driver placed         slew at those pins at the
+     carry a 0.04 ns transition limit that no                  against it, the constraints set the             slow corner, first
+     sky130hd cell meets at the slow corner.                   transition that the drivers reach, and the      placement and routed
+                                                               sign-off configuration lists the pins with      layout
+                                                               that reason (section 7.4).
+R9   With the macro rows flush with the core         medium    The macros lie 20 um inside the north, south    first full layout pass,
+     edges, the port 1 clock, address and select               and east core edges, with rows, taps and the    routing and LVS with no
+     pins of all eight macros face the boundary,               tie cells there (section 9.2).                  open on a macro pin
+     where no tie cell or track reaches them.
+R10  With an 8 KB aligned image, bits 31:13 of       medium    Stack entries and queued addresses hold the     first synthesis, cell
+     every return-stack entry equal the base, so               12-bit halfword offset and an out-of-image      count by unit in the
+     31-bit entries spend about 1,150 flip-flops               flag (sections 4.2 and 4.3), and the cell       runs table
+     on constants.                                             plan was redone.
+R11  In cycle 2, a prefix count (3.6 ns), the        medium    The unconsumed map is kept right-aligned, so    placed slow-corner timing
+     bits used plus the prefix (1.2 ns), a 31:1                the k-th branch takes bit k, and the shift      of the loop on the trial
+     map select (3.0 ns), the first taken branch               moves to cycle 3. Targets are computed for      netlist, each stage with
+     (1.2 ns) and an 8:1 length select (1.8 ns),               every halfword in cycle 2 (sections 3.4 to      the placement margin
+     with clock-to-output and setup, come to about             3.6).
+     12.5 ns against about 12.3 ns usable.
+R12  About 3.7 mm2 of rows need about 45,000 tap     low       The placed count leaves out taps, fill and      first full layout pass,
+     cells, which would more than double a count               decap. Utilization still counts taps (section   placed-cell count by the
+     of all placed instances.                                  10.1).                                          project's own script
+===  ==============================================  ========  ==============================================  ========================
+
+3 Second review
+===============
+
+The cases of the second review are listed below.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+C1   With nothing queued the walker walks ahead.     high      The walker never walks without an entry that    review cases run
+     The hart is interrupted after 0x110, but the              defines the walk (interface description, 5.1
+     walker goes on to a forward ``jal`` at 0x120              and 5.3).
+     and reports instructions that never retired.
+C2   In 0x100, 0x104 and a ``jr`` at 0x108 back to   high      Formats 1 and 2 and the queue entry carry       review cases run
+     0x104, a packet address of 0x104 may be the               ``discon`` (interface description, 3.2 and
+     jump's target or the last instruction                     5.3, and section 4.2).
+     retired, and the walker cannot tell which.
+C3   A ``jal`` at 0x100 with +0x4100 leaves the      medium    Addresses are judged on the full 32 bits, and   errors and review cases
+     image, but its offset wraps into the image                the walker flags a ``jal`` whose immediate      runs
+     and the walk goes on there.                               reaches 8 KB or more (interface description,
+                                                               4.2 and 5.6).
+C4   Error recovery ignores the syncs already        medium    In unsync the walker drops entries up to the    errors run
+     queued, so decoding restarts later than the               next format 3 while the unpacker keeps
+     stream allows, and an unpacker error is not               running. An unpacker error reaches the walker
+     kept in order with the packets before it.                 as an error entry, in order (interface
+                                                               description, 3.4 and 5.6).
+C5   A packet that does not fit the walk, in a       high      A walk error after 2,048 windows in a row       errors and review cases
+     loop without branches, keeps the walker going             without taking a map bit or retiring an entry   runs
+     round with no map bit taken and no entry                  (interface description, 5.6).
+     retired, and the channel hangs.
+C6   A core reset changes the macro address and      medium    Every register that feeds a macro takes         core reset and reset
+     control pins between clock edges, and inside              ``rst_sync_n``, asserted and released on        lengths runs
+     the setup window it can corrupt an image                  clock edges (sections 4.4 and 5.4).
+     write.
+===  ==============================================  ========  ==============================================  ========================
