@@ -322,8 +322,11 @@ unsync emits no record.
 -----------
 
 The walker reads the image in windows of four words, starting at the word
-that holds ``pc``. It walks the instructions that lie wholly in the
-window, one after the other, and the window ends after the first of them
+that holds ``pc``. An instruction lies in the window when all of its
+halfwords, judged from its first halfword, are among the window's eight;
+this test is made before the stop test of 5.3 and before any walk error.
+The walker walks the instructions that lie in the window, one after the
+other, and the window ends after the first of them
 that ends a block, takes the head entry's last map bit, or retires the
 head entry, or after the last one that lies wholly in the window. The
 next window starts at the next ``pc``. A format 3 entry or an error entry
