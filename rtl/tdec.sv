@@ -5,7 +5,7 @@
 module tdec
   import tdec_pkg::*;
 #(
-  parameter int RAS_DEPTH = 32
+  parameter int RAS_DEPTH = 48
 ) (
   input  logic                clk_core,
   // The core reset is also synchronized as data into hclk
