@@ -1,0 +1,319 @@
+# ==================================================================
+# place.tcl    placement, scan stitching and legality
+# ==================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $::env(FLOW_DIR)/scan.odb
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# ------------------------------------------------------------------
+# Constraints and wire model
+# ------------------------------------------------------------------
+
+# A constraint that names nothing is a fault here, not a warning
+set unmatched 0
+foreach sdc $::env(FLOW_SDC) {
+  tee -variable sdc_log [list read_sdc $sdc]
+  foreach line [split $sdc_log \n] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+      puts "constraint: $line"
+      incr unmatched
+    }
+  }
+}
+if {$unmatched} {
+  error "$unmatched constraints match nothing"
+}
+
+source $::env(FLOW_RC)
+set dont_use {}
+set list_file [open $::env(FLOW_DONT_USE)]
+foreach line [split [read $list_file] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend dont_use {*}$line
+  }
+}
+close $list_file
+set_dont_use [get_lib_cells $dont_use]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    error "macro $name is turned [$inst getOrient]"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+
+# The floorplan's regions steer the first pass only. Buffers that the
+# timing passes and repairs add join no region, and the placer would
+# push them out of every region box, far from their loads.
+global_placement -density $place_density -random_seed $place_seed
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------
+# Scan chains and repair
+# ------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+buffer_ports
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+
+# ------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose -report_file_name $::env(FLOW_DIR)/place_legality.rpt
+global_connect
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  error "$open_pins supply pins are unconnected"
+}
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -error_file $::env(FLOW_DIR)/place_$net.rpt
+}
+
+# ------------------------------------------------------------------
+# Timing checks
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# The timer's check also lists endpoints that only a max_delay from an
+# unclocked port bounds (the reset synchronizer inputs), so an endpoint
+# counts as open only when no path to it has a required time.
+tee -quiet -variable setup_log {check_setup -unconstrained_endpoints -verbose}
+set open_ends 0
+foreach line [split $setup_log \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || ![llength [find_timing_paths -to $pin -path_delay max]]} {
+    puts "constraint: $name is unconstrained"
+    incr open_ends
+  }
+}
+if {$open_ends} {
+  error "$open_ends unconstrained endpoints"
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+set placed     0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] eq $tap_cell} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {![regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr placed
+  }
+}
+puts [format "report: utilization %.2f %% (cells %.0f, taps %.0f, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] \
+  $cell_area $tap_area $macro_area $core_area]
+puts "report: placed cells $placed (taps, fill and decap left out)"
+
+# The scan enable must reach its cells through a buffer tree
+set level [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_buffers 0
+set enable_pins  0
+set widest       0
+set depth        0
+while {[llength $level]} {
+  incr depth
+  set next {}
+  foreach net $level {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if {[[$load getMTerm] getName] eq "A" && [regexp {__(buf|inv|clkbuf)_} [$master getName]]} {
+        incr tree_buffers
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        incr enable_pins
+      }
+    }
+  }
+  set level $next
+}
+puts "report: scan enable tree of $tree_buffers buffers in $depth levels to $enable_pins pins, widest net $widest loads"
+if {$widest > $max_fanout} {
+  error "scan enable tree has a net of $widest loads"
+}
+
+# Every port 1 input of a macro has a tie cell beside it
+set far_ties 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set port1 0
+    foreach pattern $sram_port1_inputs {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set port1 1
+      }
+    }
+    if {!$port1} {
+      continue
+    }
+    set tie ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set tie [$driver getInst]
+      }
+    }
+    set pin [$iterm getBBox]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$tie eq "" || [[$tie getMaster] getName] ne $tie_cell} {
+      puts "tie: $name is not driven by a tie cell"
+      incr far_ties
+      continue
+    }
+    set tie_box [$tie getBBox]
+    set distance [expr {abs([$pin xMin] - [$tie_box xMin]) + abs([$pin yMin] - [$tie_box yMin])}]
+    if {$distance > $max_tie_distance * $dbu} {
+      puts "tie: [$tie getName] is [um $distance] um from $name"
+      incr far_ties
+    }
+  }
+}
+if {$far_ties} {
+  error "$far_ties port 1 pins lack a tie cell within $max_tie_distance um"
+}
+
+# ------------------------------------------------------------------
+# Static IR drop
+# ------------------------------------------------------------------
+
+# The chip grid may reach the met5 straps only at the block's west and
+# east edges, so the drop is taken with sources at the strap ends, each
+# macro at its power budget and the cells at a fixed input activity.
+foreach inst $macros {
+  set_pdnsim_inst_power -inst [string map {\\ {}} [$inst getName]] -power $sram_power
+}
+set_power_activity -input -activity $ir_activity
+foreach net [list $power_net $ground_net] {
+  set volts [expr {$net eq $power_net ? $supply_volts : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  set sources [open $::env(FLOW_DIR)/place_$net.vsrc w]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} {
+        continue
+      }
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set size [um [$box getDY]]
+      puts $sources "[um [expr {[$box xMin] + [$box getDY] / 2}]],$y,$size,$volts"
+      puts $sources "[um [expr {[$box xMax] - [$box getDY] / 2}]],$y,$size,$volts"
+    }
+  }
+  close $sources
+  tee -variable ir_log [list analyze_power_grid -net $net -corner slow \
+    -vsrc $::env(FLOW_DIR)/place_$net.vsrc]
+  if {![regexp {Worstcase IR drop\s*:\s*(\S+)} $ir_log -> drop]} {
+    error "no IR drop reported for $net"
+  }
+  set percent [expr {100.0 * $drop / $supply_volts}]
+  puts [format "report: IR drop on %s %.2f mV, %.2f %% of %.2f V" $net [expr {1000 * $drop}] $percent $supply_volts]
+  if {$percent > $ir_limit} {
+    error "IR drop on $net is over $ir_limit %"
+  }
+}
+
+report_tns
+report_wns
+report_worst_slack -max -digits 3
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner slow -path_delay max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db      $::env(FLOW_DIR)/place.odb
+write_def     $::env(FLOW_DIR)/place.def
+write_verilog $::env(FLOW_DIR)/place.v
