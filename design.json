@@ -53,7 +53,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload",
+      "+test=backpressure +case=random_depth32_b +seed=1",
+      "+test=ahb +case=format3_subformat2 +seed=2",
+      "+test=core_reset +case=random_shallow +seed=3",
+      "+test=ahb_reset +case=random_depth16_b +seed=4",
+      "+test=reset_min +case=unwind +seed=5",
+      "+test=errors +cases=walk_errors,error_with_queued_sync,realign_unknown_format,format3_subformat2,jump_out_of_image,run_off_image_end,branch_below_image,target_beyond_image,count_full +seed=6",
+      "+test=stack +cases=stack_depth,random_depth16_a,random_shallow,longjmp +seed=7",
+      "+test=disable +case=context_switch +seed=8",
+      "+test=review +cases=idle_loop_trap,periodic_sync,sync_after_branches,trap,longjmp,context_switch,unwind,interrupt_before_jump,revisited_stop_address,walk_limit +intact=random_depth32_a +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

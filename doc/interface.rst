@@ -154,8 +154,9 @@ only when all of its bits are held, or when a flagged word has been
 received. If a flagged word starts before the end of the packet that is
 being read, or before the end of its header, the bits up to that word are
 discarded with no error and reading starts again at bit 0 of the flagged
-word. A format 0 header is padding when a flagged word follows within 77
-bits of it, and a format error otherwise.
+word. A format 0 header is padding when the next flagged word starts
+fewer than 77 bits after the header's first bit, and a format error
+otherwise.
 
 The unpacker discards every word until it receives a flagged word, and
 reads from that word on, in each of these cases:
@@ -500,8 +501,10 @@ The outcome of requests that meet on one resource is given below.
   done; the master cannot tell which. The next transfer after
   ``hresetn`` rises is served normally.
 * A transfer hit by ``rst_n``: it gets an ERROR response, unless the core
-  had already answered it when ``rst_n`` fell, in which case it completes
-  normally. A write that reached the core before ``rst_n`` fell may have
+  answered it before its reset took effect. The slave sees ``rst_n``
+  through a two-flop synchronizer, so such a transfer completes normally
+  at most three ``hclk`` cycles after ``rst_n`` falls; any transfer still
+  open after that gets an ERROR response. A write that reached the core before ``rst_n`` fell may have
   been done. Register writes are lost anyway, since every register
   resets.
 
