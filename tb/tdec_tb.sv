@@ -1,0 +1,2037 @@
+// ====================================================================
+// tdec_tb.sv    self-checking top-level testbench of tdec
+// ====================================================================
+
+`timescale 1ns/1ps
+
+module tdec_tb;
+
+  // ==================================================================
+  // Address map, limits and codes
+  // ==================================================================
+
+  localparam logic [15:0] IMAGE0   = 16'h0000;
+  localparam logic [15:0] IMAGE1   = 16'h2000;
+  localparam logic [15:0] CTRL     = 16'h4000;
+  localparam logic [15:0] STATUS   = 16'h4004;
+  localparam logic [15:0] BASE0    = 16'h4008;
+  localparam logic [15:0] BASE1    = 16'h400C;
+  localparam logic [15:0] DEPTH0   = 16'h4010;
+  localparam logic [15:0] DEPTH1   = 16'h4014;
+  localparam logic [15:0] ERRFMT0  = 16'h4018;
+  localparam logic [15:0] ERRWALK0 = 16'h401C;
+  localparam logic [15:0] ERRFMT1  = 16'h4020;
+  localparam logic [15:0] ERRWALK1 = 16'h4024;
+  localparam logic [15:0] PARAM    = 16'h4028;
+  localparam logic [15:0] WINDOWS0 = 16'h402C;
+  localparam logic [15:0] SPAN0    = 16'h4030;
+  localparam logic [15:0] WINDOWS1 = 16'h4034;
+  localparam logic [15:0] SPAN1    = 16'h4038;
+
+  localparam int IMAGE_WORDS = 2048;
+  localparam int MAX_STREAM  = 32768;
+  localparam int MAX_RECORDS = 16384;
+  localparam int RING        = 1024;
+
+  // Expected AHB responses
+  localparam int OKAY   = 0;
+  localparam int ERROR  = 1;
+  localparam int EITHER = 2;
+
+  // Record checking per channel
+  localparam int EXPECT_NONE    = 0;
+  localparam int EXPECT_LIST    = 1;
+  localparam int EXPECT_IGNORED = 2;
+
+  // Round-robin check: a stall this long with a short next block
+  // leaves a record waiting in both channels.
+  localparam int RR_STALL     = 450;
+  localparam int RR_MAX_COUNT = 30;
+
+  // ==================================================================
+  // Clocks
+  // ==================================================================
+
+  real core_period = 13.333;
+  real hclk_period = 20.0;
+  real hclk_phase  = 7.071;
+
+  logic clk_core = 1'b0;
+  logic hclk     = 1'b0;
+
+  initial begin : core_clock_driver
+    real low;
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    low  = $rtoi(core_period * 500.0) / 1000.0;
+    high = core_period - low;
+    forever begin
+      #(low);
+      clk_core = 1'b1;
+      #(high);
+      clk_core = 1'b0;
+    end
+  end
+
+  // The phase keeps hclk edges off the clk_core edges at the start
+  initial begin : hclk_driver
+    void'($value$plusargs("hclk_phase=%f", hclk_phase));
+    #(hclk_phase);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period / 2.0);
+      hclk = 1'b0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  // ==================================================================
+  // Design under test
+  // ==================================================================
+
+  logic        rst_n;
+  logic        hresetn;
+
+  logic        trc_valid [2];
+  logic [31:0] trc_data  [2];
+  logic        trc_sync  [2];
+  wire         trc0_ready;
+  wire         trc1_ready;
+
+  wire         rec_valid;
+  logic        rec_ready;
+  wire  [79:0] rec_data;
+
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  wire         hready;
+  wire         hreadyout;
+  wire         hresp;
+  wire  [31:0] hrdata;
+
+  wire  [7:0]  scan_out;
+
+  tdec dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .trc0_valid (trc_valid[0]),
+    .trc0_ready (trc0_ready),
+    .trc0_data  (trc_data[0]),
+    .trc0_sync  (trc_sync[0]),
+    .trc1_valid (trc_valid[1]),
+    .trc1_ready (trc1_ready),
+    .trc1_data  (trc_data[1]),
+    .trc1_sync  (trc_sync[1]),
+    .rec_valid  (rec_valid),
+    .rec_ready  (rec_ready),
+    .rec_data   (rec_data),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (8'd0),
+    .scan_out   (scan_out)
+  );
+
+  // ==================================================================
+  // Outputs sampled at the clock edges
+  // ==================================================================
+
+  // Inputs are driven 1 ns after an edge and outputs are taken at the
+  // edge itself, so every check reads what the design saw.
+  logic [1:0]  s_trc_ready;
+  logic        s_rec_valid;
+  logic [79:0] s_rec_data;
+  logic        s_rst_n;
+
+  always @(posedge clk_core) begin
+    s_trc_ready <= {trc1_ready, trc0_ready};
+    s_rec_valid <= rec_valid;
+    s_rec_data  <= rec_data;
+    s_rst_n     <= rst_n;
+  end
+
+  logic        s_hreadyout;
+  logic        s_hresp;
+  logic [31:0] s_hrdata;
+  logic        s_hready;
+  logic        s_hresetn;
+
+  always @(posedge hclk) begin
+    s_hreadyout <= hreadyout;
+    s_hresp     <= hresp;
+    s_hrdata    <= hrdata;
+    s_hready    <= hready;
+    s_hresetn   <= hresetn;
+  end
+
+  // Core reset history
+  int      core_reset_falls = 0;
+  realtime core_reset_fall  = -1.0e9;
+  realtime core_reset_rise  = -1.0e9;
+  bit      checks_on        = 1'b0;
+
+  // ==================================================================
+  // Reporting and random numbers
+  // ==================================================================
+
+  int failures          = 0;
+  int records_compared  = 0;
+  int transfers_checked = 0;
+  int words_sent        = 0;
+  int checks_done       = 0;
+  int rr_checks         = 0;
+  int sweep_points      = 0;
+  int cases_run         = 0;
+
+  // Stimulus draws from its own generator, so that both simulators see
+  // the same sequence for one seed.
+  int unsigned random_state = 32'h2545_F491;
+
+  // ==================================================================
+  // Case files
+  // ==================================================================
+
+  string       case_name;
+  int          image_count   [2];
+  int          image_word    [2][IMAGE_WORDS];
+  logic [31:0] image_value   [2][IMAGE_WORDS];
+  int          stream_length [2];
+  logic [32:0] stream_words  [2][MAX_STREAM];
+  int          expect_count  [2];
+  logic [79:0] expect_record [2][MAX_RECORDS];
+  logic [31:0] config_base   [2];
+  logic [31:0] config_depth  [2];
+  int          config_errfmt [2];
+  int          config_errwalk[2];
+  int          config_windows[2];
+
+  // ==================================================================
+  // AHB-Lite master
+  // ==================================================================
+
+  // Requests wait in a ring, and the master puts the next address on
+  // the bus during the data phase of the one before.
+  logic        request_write   [RING];
+  logic [15:0] request_address [RING];
+  logic [31:0] request_data    [RING];
+  logic [2:0]  request_size    [RING];
+  logic [31:0] request_read    [RING];
+  bit          request_done    [RING];
+  bit          request_error   [RING];
+  bit          request_aborted [RING];
+  realtime     request_start   [RING];
+  realtime     request_end     [RING];
+  int          posted    = 0;
+  int          issued    = 0;
+  int          completed = 0;
+
+  // Bus state
+  localparam int PHASE_NONE  = 0;
+  localparam int PHASE_DUT   = 1;
+  localparam int PHASE_IDLE  = 2;
+  localparam int PHASE_OTHER = 3;
+
+  bit   ahb_on        = 1'b0;
+  bit   ahb_noise     = 1'b0;
+  bit   ahb_pipelined = 1'b1;
+  bit   ahb_ghost     = 1'b0;
+  int   address_kind  = PHASE_NONE;
+  int   address_id;
+  int   data_owner    = PHASE_NONE;
+  int   data_id;
+  bit   error_first;
+  int   data_waits;
+  int   other_waits;
+  logic other_ready   = 1'b1;
+  bit   reset_edge_before = 1'b0;
+
+  bit   hready_garbage_on = 1'b0;
+  logic hready_garbage;
+
+  assign hready = hready_garbage_on ? hready_garbage
+                : (data_owner == PHASE_DUT || data_owner == PHASE_IDLE) ? hreadyout : other_ready;
+
+  // ==================================================================
+  // Trace ingress and record link
+  // ==================================================================
+
+  bit   stream_running  [2];
+  int   stream_position [2];
+  int   stream_stop     [2];
+  int   gap_percent     [2];
+  int   stream_delay    [2];
+  bit   ingress_garbage [2];
+  bit   channel_enabled [2];
+  bit   ctrl_pending    = 1'b0;
+  int   core_edges      = 0;
+  int   edges_released  = 0;
+
+  int          expect_mode  [2];
+  int          received     [2];
+  int          mismatches   [2];
+  bit          link_pending = 1'b0;
+  logic [79:0] link_data;
+  int          link_resets;
+  int          ready_mode    = 0;
+  int          ready_percent = 100;
+  int          stall_left    = 0;
+  int          stall_cycles  = 0;
+  int          last_stall    = 0;
+  bit          rr_armed      = 1'b0;
+  int          rr_first;
+  int          last_record_edge = 0;
+
+  // ==================================================================
+  // Images and test state
+  // ==================================================================
+
+  logic [31:0] shadow       [2][IMAGE_WORDS];
+  bit          shadow_known [2][IMAGE_WORDS];
+  bit          image_fill   = 1'b0;
+  logic [31:0] ras_depth    = 32'd32;
+
+  string       case_list      [$];
+  bit          background_on  = 1'b0;
+  int          background_ids [$];
+
+  // ==================================================================
+  // Procedures
+  // ==================================================================
+
+  // Procedures are static methods of one class, so that the simulator
+  // compiles each of them once instead of at every call.
+  class bench;
+
+    // ==================================================================
+    // Reporting and random numbers
+    // ==================================================================
+
+    static function automatic void fail(string message);
+      failures++;
+      if (failures <= 100) begin
+        $display("FAIL %0.3f ns  %s", $realtime, message);
+      end else if (failures == 101) begin
+        $display("FAIL further failures are counted but not printed");
+      end
+    endfunction
+
+    static function automatic void check(bit condition, string message);
+      checks_done++;
+      if (!condition) begin
+        fail(message);
+      end
+    endfunction
+
+    static function automatic int unsigned random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function automatic int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    static function automatic bit random_percent(int percent);
+      return int'(random_word() % 100) < percent;
+    endfunction
+
+    static function automatic string record_text(logic [79:0] record);
+      return $sformatf("ch %0d cause %0d count %0d end %08h start %08h",
+                       record[79], record[78:76], record[75:64], record[63:32], record[31:0]);
+    endfunction
+
+    static function automatic string register_name(logic [15:0] address);
+      case (address)
+        CTRL:     return "CTRL";
+        STATUS:   return "STATUS";
+        BASE0:    return "BASE0";
+        BASE1:    return "BASE1";
+        DEPTH0:   return "DEPTH0";
+        DEPTH1:   return "DEPTH1";
+        ERRFMT0:  return "ERRFMT0";
+        ERRWALK0: return "ERRWALK0";
+        ERRFMT1:  return "ERRFMT1";
+        ERRWALK1: return "ERRWALK1";
+        PARAM:    return "PARAM";
+        WINDOWS0: return "WINDOWS0";
+        SPAN0:    return "SPAN0";
+        WINDOWS1: return "WINDOWS1";
+        SPAN1:    return "SPAN1";
+        default:  return $sformatf("0x%04h", address);
+      endcase
+    endfunction
+
+    // ==================================================================
+    // Case files
+    // ==================================================================
+
+    // Drop a comment and surrounding blanks
+    static function automatic string clean_line(string line);
+      int first;
+      int last;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line.getc(i) == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      end
+      first = 0;
+      last  = line.len() - 1;
+      while (first <= last && (line.getc(first) == " " || line.getc(first) == "\t")) first++;
+      while (last >= first && (line.getc(last) == " " || line.getc(last) == "\t"
+                               || line.getc(last) == "\n" || line.getc(last) == "\r")) last--;
+      if (last < first) return "";
+      return line.substr(first, last);
+    endfunction
+
+    static function automatic int count_fields(string line);
+      int  fields = 0;
+      bit  in_field = 1'b0;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line.getc(i) == " " || line.getc(i) == "\t") begin
+          in_field = 1'b0;
+        end else if (!in_field) begin
+          in_field = 1'b1;
+          fields++;
+        end
+      end
+      return fields;
+    endfunction
+
+    static task automatic read_case(string name);
+      int          file;
+      string       path;
+      string       line;
+      string       text;
+      string       key;
+      int          number;
+      logic [31:0] value;
+      logic [31:0] word;
+      logic [31:0] fields [4];
+      string       channel_text;
+
+      case_name = name;
+      for (int c = 0; c < 2; c++) begin
+        image_count[c]    = 0;
+        stream_length[c]  = 0;
+        expect_count[c]   = 0;
+        config_base[c]    = 32'd0;
+        config_depth[c]   = 32'd0;
+        config_errfmt[c]  = -1;
+        config_errwalk[c] = -1;
+        config_windows[c] = -1;
+      end
+
+      // Configuration
+      path = {"tests/cases/", name, "/config.txt"};
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("case %s: cannot open %s", name, path));
+        return;
+      end
+      while ($fgets(line, file) > 0) begin
+        text = clean_line(line);
+        if (text.len() == 0) continue;
+        if (count_fields(text) != 2 || $sscanf(text, "%s %h", key, value) != 2) begin
+          fail($sformatf("case %s: config.txt line not understood: %s", name, text));
+          continue;
+        end
+        case (key)
+          "base0":    config_base[0]    = value;
+          "base1":    config_base[1]    = value;
+          "depth0":   config_depth[0]   = value;
+          "depth1":   config_depth[1]   = value;
+          "errfmt0":  config_errfmt[0]  = int'(value);
+          "errfmt1":  config_errfmt[1]  = int'(value);
+          "errwalk0": config_errwalk[0] = int'(value);
+          "errwalk1": config_errwalk[1] = int'(value);
+          "windows0": config_windows[0] = int'(value);
+          "windows1": config_windows[1] = int'(value);
+          default:    fail($sformatf("case %s: config.txt key not known: %s", name, key));
+        endcase
+      end
+      $fclose(file);
+
+      for (int c = 0; c < 2; c++) begin
+        channel_text = (c == 0) ? "0" : "1";
+
+        // Image
+        path = {"tests/cases/", name, "/image", channel_text, ".txt"};
+        file = $fopen(path, "r");
+        if (file != 0) begin
+          while ($fgets(line, file) > 0) begin
+            text = clean_line(line);
+            if (text.len() == 0) continue;
+            if (count_fields(text) != 2 || $sscanf(text, "%h %h", word, value) != 2 || word >= IMAGE_WORDS) begin
+              fail($sformatf("case %s: image%s.txt line not understood: %s", name, channel_text, text));
+              continue;
+            end
+            if (image_count[c] < IMAGE_WORDS) begin
+              image_word[c][image_count[c]]  = int'(word);
+              image_value[c][image_count[c]] = value;
+              image_count[c]++;
+            end
+          end
+          $fclose(file);
+        end
+
+        // Stream
+        path = {"tests/cases/", name, "/stream", channel_text, ".txt"};
+        file = $fopen(path, "r");
+        if (file != 0) begin
+          while ($fgets(line, file) > 0) begin
+            text = clean_line(line);
+            if (text.len() == 0) continue;
+            if (count_fields(text) != 2 || $sscanf(text, "%h %h", fields[0], fields[1]) != 2 || fields[0] > 1) begin
+              fail($sformatf("case %s: stream%s.txt line not understood: %s", name, channel_text, text));
+              continue;
+            end
+            if (stream_length[c] >= MAX_STREAM) begin
+              fail($sformatf("case %s: stream%s.txt longer than %0d words", name, channel_text, MAX_STREAM));
+              break;
+            end
+            stream_words[c][stream_length[c]] = {fields[0][0], fields[1]};
+            stream_length[c]++;
+          end
+          $fclose(file);
+        end
+
+        // Expected records
+        path = {"tests/cases/", name, "/expect", channel_text, ".txt"};
+        file = $fopen(path, "r");
+        if (file != 0) begin
+          while ($fgets(line, file) > 0) begin
+            text = clean_line(line);
+            if (text.len() == 0) continue;
+            if (count_fields(text) != 4
+                || $sscanf(text, "%h %h %h %h", fields[0], fields[1], fields[2], fields[3]) != 4
+                || fields[0] > 6 || fields[1] > 32'hFFF) begin
+              fail($sformatf("case %s: expect%s.txt line not understood: %s", name, channel_text, text));
+              continue;
+            end
+            if (expect_count[c] >= MAX_RECORDS) begin
+              fail($sformatf("case %s: expect%s.txt longer than %0d records", name, channel_text, MAX_RECORDS));
+              break;
+            end
+            expect_record[c][expect_count[c]] = {c[0], fields[0][2:0], fields[1][11:0], fields[2], fields[3]};
+            expect_count[c]++;
+          end
+          $fclose(file);
+        end
+      end
+
+      if (stream_length[0] == 0 && stream_length[1] == 0) begin
+        fail($sformatf("case %s: no stream found", name));
+      end
+      $display("CASE %s: %0d and %0d words, %0d and %0d records expected",
+               name, stream_length[0], stream_length[1], expect_count[0], expect_count[1]);
+    endtask
+
+    // ==================================================================
+    // AHB-Lite master
+    // ==================================================================
+
+    static function automatic void finish_request(int id, bit error, bit aborted, logic [31:0] data);
+      int slot = id % RING;
+      request_error[slot]   = error;
+      request_aborted[slot] = aborted;
+      request_read[slot]    = data;
+      request_end[slot]     = $realtime - 1.0;
+      request_done[slot]    = 1'b1;
+      completed++;
+    endfunction
+
+    static task automatic drive_idle_bus();
+      int choice;
+      hsel   = 1'b0;
+      htrans = 2'b00;
+      address_kind = PHASE_NONE;
+      if (!ahb_noise) return;
+      choice = random_range(0, 5);
+      haddr  = 16'(random_word());
+      hwrite = random_word() % 2 == 1;
+      hsize  = 3'(random_word());
+      if (choice == 1) begin
+        hsel   = 1'b1;
+        address_kind = PHASE_IDLE;
+      end else if (choice == 2) begin
+        htrans = 2'b10;
+        address_kind = PHASE_OTHER;
+      end
+    endtask
+
+    static task automatic ahb_step();
+      int slot;
+
+      // Edge just passed
+      if (s_hresetn !== 1'b1) begin
+        if (address_kind == PHASE_DUT) finish_request(address_id, 1'b0, 1'b1, 32'd0);
+        if (data_owner == PHASE_DUT) finish_request(data_id, 1'b0, 1'b1, 32'd0);
+        address_kind      = PHASE_NONE;
+        data_owner        = PHASE_NONE;
+        other_ready       = 1'b1;
+        reset_edge_before = 1'b1;
+      end else begin
+        if (reset_edge_before && checks_on) begin
+          check(s_hreadyout === 1'b1 && s_hresp === 1'b0,
+                $sformatf("hresetn low at the last edge but hreadyout %b hresp %b", s_hreadyout, s_hresp));
+        end
+        reset_edge_before = 1'b0;
+        if (checks_on && ($isunknown(s_hreadyout) || $isunknown(s_hresp))) begin
+          fail($sformatf("hreadyout %b or hresp %b unknown after reset", s_hreadyout, s_hresp));
+        end
+
+        // Data phase
+        case (data_owner)
+          PHASE_DUT: begin
+            slot = data_id % RING;
+            if (s_hreadyout === 1'b1) begin
+              if (s_hresp === 1'b1 && !error_first) begin
+                fail($sformatf("%s: ERROR response without its first cycle", register_name(request_address[slot])));
+              end
+              if (s_hresp !== 1'b1 && error_first) begin
+                fail($sformatf("%s: first ERROR cycle followed by OKAY", register_name(request_address[slot])));
+              end
+              finish_request(data_id, s_hresp === 1'b1, 1'b0, s_hrdata);
+              transfers_checked++;
+              data_owner = PHASE_NONE;
+            end else begin
+              if (error_first) begin
+                fail($sformatf("%s: first ERROR cycle not followed by the second", register_name(request_address[slot])));
+              end
+              error_first = s_hresp === 1'b1;
+              data_waits++;
+              if (data_waits > 64) begin
+                fail($sformatf("%s: hreadyout low for 64 cycles", register_name(request_address[slot])));
+                finish_request(data_id, 1'b0, 1'b1, 32'd0);
+                data_owner = PHASE_NONE;
+              end
+            end
+          end
+          PHASE_IDLE: begin
+            if (checks_on) begin
+              check(s_hreadyout === 1'b1 && s_hresp === 1'b0,
+                    $sformatf("idle transfer got hreadyout %b hresp %b", s_hreadyout, s_hresp));
+            end
+            data_owner = PHASE_NONE;
+          end
+          PHASE_OTHER: begin
+            if (s_hready === 1'b1) begin
+              data_owner = PHASE_NONE;
+            end
+          end
+          default: ;
+        endcase
+
+        // Address phase taken at this edge
+        if (s_hready === 1'b1) begin
+          case (address_kind)
+            PHASE_DUT: begin
+              slot = address_id % RING;
+              data_owner = PHASE_DUT;
+              data_id    = address_id;
+              error_first = 1'b0;
+              data_waits  = 0;
+              request_start[slot] = $realtime - 1.0;
+              hwdata = request_data[slot];
+            end
+            PHASE_IDLE: begin
+              data_owner = PHASE_IDLE;
+              if (ahb_noise) hwdata = random_word();
+            end
+            PHASE_OTHER: begin
+              data_owner  = PHASE_OTHER;
+              other_waits = random_range(0, 2);
+              if (ahb_noise) hwdata = random_word();
+            end
+            default: begin
+              if (ahb_noise && data_owner != PHASE_DUT) hwdata = random_word();
+            end
+          endcase
+          address_kind = PHASE_NONE;
+        end
+      end
+
+      // Wait states of the other slave
+      if (data_owner == PHASE_OTHER) begin
+        other_ready = (other_waits == 0);
+        if (other_waits > 0) other_waits--;
+      end else begin
+        other_ready = 1'b1;
+      end
+
+      // Next address phase, unless one is held by a wait state
+      if (address_kind == PHASE_NONE || address_kind == PHASE_IDLE) begin
+        if (hresetn === 1'b1 && issued < posted && (ahb_pipelined || data_owner != PHASE_DUT)) begin
+          slot = issued % RING;
+          hsel   = 1'b1;
+          haddr  = request_address[slot];
+          htrans = 2'b10;
+          hwrite = request_write[slot];
+          hsize  = request_size[slot];
+          address_kind = PHASE_DUT;
+          address_id   = issued;
+          issued++;
+        end else if (hresetn !== 1'b1 && ahb_ghost) begin
+          // A write while hresetn is low must start nothing
+          hsel   = 1'b1;
+          haddr  = BASE1;
+          htrans = 2'b10;
+          hwrite = 1'b1;
+          hsize  = 3'd2;
+          hwdata = 32'hFFFF_E000;
+          address_kind = PHASE_NONE;
+        end else begin
+          drive_idle_bus();
+        end
+      end
+    endtask
+
+    static task automatic ahb_post(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size, output int id);
+      int slot;
+      while (posted - completed >= RING / 2) @(posedge hclk);
+      id   = posted;
+      slot = id % RING;
+      request_write[slot]   = write;
+      request_address[slot] = address;
+      request_data[slot]    = data;
+      request_size[slot]    = size;
+      request_done[slot]    = 1'b0;
+      request_error[slot]   = 1'b0;
+      request_aborted[slot] = 1'b0;
+      request_start[slot]   = -1.0;
+      posted++;
+    endtask
+
+    static task automatic ahb_wait(int id);
+      while (!request_done[id % RING]) @(posedge hclk);
+    endtask
+
+    static task automatic ahb_wait_all();
+      while (completed < posted) @(posedge hclk);
+    endtask
+
+    // Judge one finished request against the expected response
+    static function automatic void judge(int id, int expect_response, string what);
+      int    slot = id % RING;
+      string times;
+      times = $sformatf("(address phase at %0.1f ns, response at %0.1f ns)", request_start[slot], request_end[slot]);
+      if (request_aborted[slot]) begin
+        fail($sformatf("%s: transfer aborted %s", what, times));
+      end else if (expect_response == OKAY && request_error[slot]) begin
+        fail($sformatf("%s: ERROR response, OKAY expected %s", what, times));
+      end else if (expect_response == ERROR && !request_error[slot]) begin
+        fail($sformatf("%s: OKAY response, ERROR expected %s", what, times));
+      end
+      checks_done++;
+    endfunction
+
+    static task automatic ahb_access(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size,
+                              int expect_response, output logic [31:0] read_data, output bit error);
+      int id;
+      ahb_post(write, address, data, size, id);
+      ahb_wait(id);
+      judge(id, expect_response, $sformatf("%s %s size %0d", write ? "write" : "read", register_name(address), size));
+      read_data = request_read[id % RING];
+      error     = request_error[id % RING];
+    endtask
+
+    static task automatic reg_write(logic [15:0] address, logic [31:0] data, int expect_response = OKAY);
+      logic [31:0] unused;
+      bit          error;
+      ahb_access(1'b1, address, data, 3'd2, expect_response, unused, error);
+    endtask
+
+    static task automatic reg_read(logic [15:0] address, output logic [31:0] data, input int expect_response = OKAY);
+      bit error;
+      ahb_access(1'b0, address, 32'd0, 3'd2, expect_response, data, error);
+    endtask
+
+    static task automatic reg_check(logic [15:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      bit          error;
+      ahb_access(1'b0, address, 32'd0, 3'd2, OKAY, data, error);
+      if (!error) begin
+        check(data === expected, $sformatf("%s: %s reads %08h, expected %08h", what, register_name(address), data, expected));
+      end
+    endtask
+
+    // ==================================================================
+    // Trace ingress and record link
+    // ==================================================================
+
+    static task automatic ingress_step(int c);
+      bit accepted;
+      bit ready;
+      ready    = (c == 0) ? s_trc_ready[0] : s_trc_ready[1];
+      accepted = trc_valid[c] === 1'b1 && ready === 1'b1;
+      if (accepted) words_sent++;
+
+      if (stream_running[c] && stream_delay[c] > 0) begin
+        stream_delay[c]--;
+        trc_valid[c] = 1'b0;
+      end else if (stream_running[c] && stream_position[c] < stream_length[c] && stream_position[c] < stream_stop[c]) begin
+        if (accepted) stream_position[c]++;
+        if (trc_valid[c] === 1'b1 && !accepted) return;
+        if (stream_position[c] >= stream_length[c] || stream_position[c] >= stream_stop[c]
+            || random_percent(gap_percent[c])) begin
+          trc_valid[c] = 1'b0;
+          trc_data[c]  = random_word();
+          trc_sync[c]  = random_word() % 2 == 1;
+        end else begin
+          trc_valid[c] = 1'b1;
+          trc_data[c]  = stream_words[c][stream_position[c]][31:0];
+          trc_sync[c]  = stream_words[c][stream_position[c]][32];
+        end
+      end else if (ingress_garbage[c]) begin
+        trc_valid[c] = random_word() % 2 == 1;
+        trc_data[c]  = random_word();
+        trc_sync[c]  = random_word() % 2 == 1;
+      end else begin
+        trc_valid[c] = 1'b0;
+      end
+    endtask
+
+    static task automatic monitor_step();
+      bit          moved;
+      int          ch;
+      int          other;
+      logic [79:0] expected;
+
+      // Core reset at this edge
+      if (s_rst_n !== 1'b1) begin
+        check(s_rec_valid === 1'b0, $sformatf("rec_valid %b while rst_n is low", s_rec_valid));
+        check(s_trc_ready === 2'b00, $sformatf("trc_ready %b while rst_n is low", s_trc_ready));
+        link_pending = 1'b0;
+        rr_armed     = 1'b0;
+        last_stall   = 0;
+        stall_cycles = 0;
+        return;
+      end
+      if ($isunknown(s_rec_valid) || $isunknown(s_trc_ready)) begin
+        fail($sformatf("rec_valid %b or trc_ready %b unknown after reset", s_rec_valid, s_trc_ready));
+      end
+
+      // Ready while disabled
+      for (int c = 0; c < 2; c++) begin
+        if (!channel_enabled[c] && !ctrl_pending && edges_released >= 4) begin
+          check(s_trc_ready[c] === 1'b1, $sformatf("trc%0d_ready low while the channel is disabled", c));
+        end
+      end
+
+      // Link rule
+      if (link_pending && link_resets == core_reset_falls) begin
+        if (s_rec_valid !== 1'b1) begin
+          fail($sformatf("rec_valid fell before the record moved: %s", record_text(link_data)));
+        end else if (s_rec_data !== link_data) begin
+          fail($sformatf("rec_data changed before the record moved: %s became %s",
+                         record_text(link_data), record_text(s_rec_data)));
+        end
+        checks_done++;
+      end
+
+      moved = s_rec_valid === 1'b1 && rec_ready === 1'b1;
+      if (moved) begin
+        ch = s_rec_data[79];
+        last_record_edge = core_edges;
+        if (expect_mode[ch] == EXPECT_NONE) begin
+          fail($sformatf("record not expected: %s", record_text(s_rec_data)));
+        end else if (expect_mode[ch] == EXPECT_LIST) begin
+          if (received[ch] >= expect_count[ch]) begin
+            fail($sformatf("case %s: record beyond the %0d expected: %s",
+                           case_name, expect_count[ch], record_text(s_rec_data)));
+          end else begin
+            expected = expect_record[ch][received[ch]];
+            records_compared++;
+            if (s_rec_data !== expected) begin
+              mismatches[ch]++;
+              if (mismatches[ch] <= 4) begin
+                fail($sformatf("case %s: record %0d of channel %0d is %s, expected %s",
+                               case_name, received[ch], ch, record_text(s_rec_data), record_text(expected)));
+              end else begin
+                failures++;
+              end
+            end
+          end
+        end
+        received[ch]++;
+
+        // Round robin after a long stall
+        if (rr_armed) begin
+          rr_checks++;
+          check(ch != rr_first, $sformatf("round robin: channel %0d sent twice in a row after a stall with both channels waiting", ch));
+          rr_armed = 1'b0;
+        end
+        if (last_stall >= RR_STALL) begin
+          other = 1 - ch;
+          if (expect_mode[other] == EXPECT_LIST && expect_mode[ch] == EXPECT_LIST
+              && received[other] < expect_count[other]
+              && expect_record[other][received[other]][75:64] <= RR_MAX_COUNT
+              && stream_running[other] && channel_enabled[other]) begin
+            rr_armed = 1'b1;
+            rr_first = ch;
+          end
+        end
+        last_stall   = 0;
+      end
+
+      link_pending = s_rec_valid === 1'b1 && rec_ready !== 1'b1;
+      link_data    = s_rec_data;
+      link_resets  = core_reset_falls;
+    endtask
+
+    static task automatic ready_step();
+      if (ready_mode == 0) begin
+        rec_ready = 1'b1;
+      end else if (stall_left > 0) begin
+        stall_left--;
+        rec_ready = 1'b0;
+      end else if (ready_mode == 2 && random_word() % 1500 == 0) begin
+        stall_left = RR_STALL + 20;
+        rec_ready  = 1'b0;
+      end else begin
+        rec_ready = random_percent(ready_percent);
+      end
+      if (rec_ready !== 1'b1) begin
+        stall_cycles++;
+      end else begin
+        if (stall_cycles > 0) last_stall = stall_cycles;
+        stall_cycles = 0;
+      end
+    endtask
+
+    // ==================================================================
+    // Images, configuration and cases
+    // ==================================================================
+
+    static function automatic logic [15:0] image_address(int c, int word);
+      return ((c == 0) ? IMAGE0 : IMAGE1) + 16'(4 * word);
+    endfunction
+
+    // A case lists every word that its walk reads, so only listed words
+    // that differ from the last load are written. A fill writes zeros to
+    // the rest, for a read-back of the whole image.
+    static task automatic load_images();
+      logic [31:0] target [IMAGE_WORDS];
+      bit          wanted [IMAGE_WORDS];
+      int          ids    [$];
+      int          id;
+      int          word;
+
+      for (int c = 0; c < 2; c++) begin
+        for (int w = 0; w < IMAGE_WORDS; w++) begin
+          target[w] = shadow_known[c][w] ? shadow[c][w] : 32'd0;
+          wanted[w] = image_fill;
+        end
+        for (int i = 0; i < image_count[c]; i++) begin
+          word = image_word[c][i];
+          target[word] = image_value[c][i];
+          wanted[word] = 1'b1;
+        end
+        for (int w = 0; w < IMAGE_WORDS; w++) begin
+          if (wanted[w] && !(shadow_known[c][w] && shadow[c][w] === target[w])) begin
+            ahb_post(1'b1, image_address(c, w), target[w], 3'd2, id);
+            ids.push_back(id);
+            shadow[c][w]       = target[w];
+            shadow_known[c][w] = 1'b1;
+          end
+          if (ids.size() == RING / 4 || (w == IMAGE_WORDS - 1 && ids.size() > 0)) begin
+            ahb_wait_all();
+            foreach (ids[i]) judge(ids[i], OKAY, $sformatf("image load of channel %0d", c));
+            ids.delete();
+          end
+        end
+      end
+    endtask
+
+    // Read back words of an image and compare with the shadow copy
+    static task automatic check_image(int c, int first, int last, string what);
+      int ids   [$];
+      int words [$];
+      int id;
+      int slot;
+      // Results are taken before their ring slots come round again
+      for (int w = first; w <= last; w++) begin
+        if (shadow_known[c][w]) begin
+          ahb_post(1'b0, image_address(c, w), 32'd0, 3'd2, id);
+          ids.push_back(id);
+          words.push_back(w);
+        end
+        if (ids.size() == RING / 4 || (w == last && ids.size() > 0)) begin
+          ahb_wait_all();
+          foreach (ids[i]) begin
+            slot = ids[i] % RING;
+            judge(ids[i], OKAY, $sformatf("%s: read of channel %0d word %0d", what, c, words[i]));
+            if (!request_error[slot] && !request_aborted[slot]) begin
+              check(request_read[slot] === shadow[c][words[i]],
+                    $sformatf("%s: channel %0d word %0d reads %08h, expected %08h",
+                              what, c, words[i], request_read[slot], shadow[c][words[i]]));
+            end
+          end
+          ids.delete();
+          words.delete();
+        end
+      end
+    endtask
+
+    // A word hit by a reset holds its old or its new value. Further reads
+    // after an ERROR only learn the value for later checks.
+    static task automatic learn_word(int c, int word, logic [31:0] old_value, logic [31:0] new_value);
+      logic [31:0] data;
+      bit          error;
+      shadow_known[c][word] = 1'b0;
+      for (int attempt = 0; attempt < 5; attempt++) begin
+        ahb_access(1'b0, image_address(c, word), 32'd0, 3'd2, (attempt == 0) ? OKAY : EITHER, data, error);
+        if (!error) begin
+          check(data === old_value || data === new_value,
+                $sformatf("channel %0d word %0d reads %08h after a reset hit its write (old %08h, new %08h)",
+                          c, word, data, old_value, new_value));
+          shadow[c][word]       = data;
+          shadow_known[c][word] = 1'b1;
+          return;
+        end
+        repeat (20) @(posedge hclk);
+      end
+      fail($sformatf("channel %0d word %0d could not be read after a reset", c, word));
+    endtask
+
+    static task automatic set_ctrl(logic [1:0] enable);
+      ctrl_pending = 1'b1;
+      reg_write(CTRL, {30'd0, enable});
+      channel_enabled[0] = enable[0];
+      channel_enabled[1] = enable[1];
+      ctrl_pending = 1'b0;
+    endtask
+
+    // Both channels off and idle
+    static task automatic stop_channels();
+      logic [31:0] status;
+      set_ctrl(2'b00);
+      reg_read(STATUS, status);
+      check(status[1:0] === 2'b11, $sformatf("STATUS %08h: channels not idle after disable", status));
+    endtask
+
+    static task automatic apply_config();
+      reg_write(BASE0, config_base[0]);
+      reg_write(BASE1, config_base[1]);
+      reg_write(DEPTH0, (config_depth[0] == 0) ? ras_depth : config_depth[0]);
+      reg_write(DEPTH1, (config_depth[1] == 0) ? ras_depth : config_depth[1]);
+      reg_check(BASE0, config_base[0] & 32'hFFFF_E000, "configuration");
+      reg_check(BASE1, config_base[1] & 32'hFFFF_E000, "configuration");
+      reg_check(DEPTH0, (config_depth[0] == 0) ? ras_depth : config_depth[0], "configuration");
+      reg_check(DEPTH1, (config_depth[1] == 0) ? ras_depth : config_depth[1], "configuration");
+      reg_write(ERRFMT0, 32'd0);
+      reg_write(ERRWALK0, 32'd0);
+      reg_write(ERRFMT1, 32'd0);
+      reg_write(ERRWALK1, 32'd0);
+      reg_write(WINDOWS0, 32'd0);
+      reg_write(WINDOWS1, 32'd0);
+    endtask
+
+    static task automatic start_streams(logic [1:0] channels, int gap0, int gap1, int delay1 = 0);
+      gap_percent[0]  = gap0;
+      gap_percent[1]  = gap1;
+      stream_delay[0] = 0;
+      stream_delay[1] = delay1;
+      for (int c = 0; c < 2; c++) begin
+        if (channels[c]) begin
+          stream_position[c] = 0;
+          stream_stop[c]     = MAX_STREAM;
+          received[c]        = 0;
+          mismatches[c]      = 0;
+          expect_mode[c]     = EXPECT_LIST;
+          stream_running[c]  = 1'b1;
+        end else begin
+          expect_mode[c]     = EXPECT_NONE;
+        end
+      end
+    endtask
+
+    static task automatic stop_streams();
+      stream_running[0] = 1'b0;
+      stream_running[1] = 1'b0;
+    endtask
+
+    static function automatic bit records_complete(logic [1:0] channels);
+      for (int c = 0; c < 2; c++) begin
+        if (channels[c] && received[c] < expect_count[c]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Wait for every expected record; give up when none comes for a while
+    static task automatic wait_records(logic [1:0] channels, int quiet_limit = 8000);
+      last_record_edge = core_edges;
+      while (!records_complete(channels)) begin
+        @(posedge clk_core);
+        if (core_edges - last_record_edge > quiet_limit) begin
+          for (int c = 0; c < 2; c++) begin
+            if (channels[c] && received[c] < expect_count[c]) begin
+              fail($sformatf("case %s: channel %0d stopped after %0d of %0d records (%0d of %0d words sent); next expected %s",
+                             case_name, c, received[c], expect_count[c], stream_position[c], stream_length[c],
+                             record_text(expect_record[c][received[c]])));
+            end
+          end
+          break;
+        end
+      end
+      // No record may follow the end of the streams
+      for (int c = 0; c < 2; c++) begin
+        while (channels[c] && stream_running[c] && stream_position[c] < stream_length[c]
+               && core_edges - last_record_edge <= quiet_limit) @(posedge clk_core);
+      end
+      repeat (2000) @(posedge clk_core);
+    endtask
+
+    // Wait for a number of records of each channel, within a limit
+    static task automatic wait_received(int count0, int count1, int limit = 20000);
+      int start = core_edges;
+      while (received[0] < count0 || received[1] < count1) begin
+        @(posedge clk_core);
+        if (core_edges - start > limit) begin
+          fail($sformatf("case %s: %0d and %0d records after %0d cycles, %0d and %0d awaited",
+                         case_name, received[0], received[1], limit, count0, count1));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic check_counters(logic [1:0] channels);
+      for (int c = 0; c < 2; c++) begin
+        if (!channels[c]) continue;
+        if (config_errfmt[c] >= 0) reg_check((c == 0) ? ERRFMT0 : ERRFMT1, config_errfmt[c], $sformatf("case %s", case_name));
+        if (config_errwalk[c] >= 0) reg_check((c == 0) ? ERRWALK0 : ERRWALK1, config_errwalk[c], $sformatf("case %s", case_name));
+        if (config_windows[c] >= 0) reg_check((c == 0) ? WINDOWS0 : WINDOWS1, config_windows[c], $sformatf("case %s", case_name));
+      end
+    endtask
+
+    // One case from the start: load, configure, stream, compare
+    static task automatic run_case(string name, int gap = 0, int mode = 0, int percent = 100, int delay1 = 0);
+      logic [1:0] channels;
+      read_case(name);
+      stop_channels();
+      load_images();
+      if ($test$plusargs("read_back")) begin
+        check_image(0, 0, IMAGE_WORDS - 1, "image after load");
+        check_image(1, 0, IMAGE_WORDS - 1, "image after load");
+      end
+      apply_config();
+      channels = {stream_length[1] > 0, stream_length[0] > 0};
+      ready_mode    = mode;
+      ready_percent = percent;
+      set_ctrl(channels);
+      start_streams(channels, gap, gap, delay1);
+      wait_records(channels);
+      check_counters(channels);
+      stop_streams();
+      cases_run++;
+    endtask
+
+    // Read the configuration registers and counters after a core reset
+    static task automatic check_reset_values(string what);
+      logic [31:0] data;
+      reg_check(CTRL,     32'd0, what);
+      reg_check(STATUS,   32'h3, what);
+      reg_check(BASE0,    32'd0, what);
+      reg_check(BASE1,    32'd0, what);
+      reg_check(DEPTH0,   ras_depth, what);
+      reg_check(DEPTH1,   ras_depth, what);
+      reg_check(ERRFMT0,  32'd0, what);
+      reg_check(ERRWALK0, 32'd0, what);
+      reg_check(ERRFMT1,  32'd0, what);
+      reg_check(ERRWALK1, 32'd0, what);
+      reg_check(PARAM,    ras_depth, what);
+      reg_check(WINDOWS0, 32'd0, what);
+      reg_check(SPAN0,    32'd0, what);
+      reg_check(WINDOWS1, 32'd0, what);
+      reg_check(SPAN1,    32'd0, what);
+    endtask
+
+    // ==================================================================
+    // Resets
+    // ==================================================================
+
+    static task automatic core_reset(realtime length);
+      rst_n           = 1'b0;
+      core_reset_fall = $realtime;
+      channel_enabled[0] = 1'b0;
+      channel_enabled[1] = 1'b0;
+      #(length);
+      rst_n           = 1'b1;
+      core_reset_rise = $realtime;
+    endtask
+
+    // hresetn moves half a nanosecond after an hclk edge
+    static task automatic ahb_reset(int cycles);
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b0;
+      repeat (cycles) @(posedge hclk);
+      #0.5;
+      hresetn = 1'b1;
+    endtask
+
+    // Wait out the core reset window of the AHB-Lite port
+    static task automatic wait_after_core_reset();
+      #0.1;
+      while ($realtime < core_reset_rise + 6.0 * hclk_period) @(posedge hclk);
+    endtask
+
+    // Response of a transfer against a core reset from fall to rise. The
+    // synchronizers leave one hclk cycle free at each end of the window.
+    static function automatic int core_reset_response(int id, realtime fall, realtime rise);
+      int slot = id % RING;
+      realtime start  = request_start[slot];
+      realtime finish = request_end[slot];
+      if (finish < fall) return OKAY;
+      if (finish < fall + hclk_period) return EITHER;
+      if (start < rise + 3.0 * hclk_period) return ERROR;
+      if (start < rise + 5.0 * hclk_period) return EITHER;
+      return OKAY;
+    endfunction
+
+    // ==================================================================
+    // Tests
+    // ==================================================================
+
+    static function automatic void cases_from_plusargs(string fallback);
+      string text;
+      int    start = 0;
+      if (!$value$plusargs("cases=%s", text)) begin
+        if (!$value$plusargs("case=%s", text)) text = fallback;
+      end
+      case_list.delete();
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text.getc(i) == ",") begin
+          if (i > start) case_list.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      if (case_list.size() == 0) fail("no case given (+case=NAME or +cases=A,B)");
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Sustained workload and the window figure
+    // ------------------------------------------------------------------
+
+    static task automatic test_workload();
+      logic [31:0] windows [2];
+      logic [31:0] span    [2];
+      real         figure  = 0.0;
+      real         mean;
+      cases_from_plusargs("workload");
+      run_case(case_list[0], 0, 0, 100);
+      reg_read(WINDOWS0, windows[0]);
+      reg_read(SPAN0,    span[0]);
+      reg_read(WINDOWS1, windows[1]);
+      reg_read(SPAN1,    span[1]);
+      for (int c = 0; c < 2; c++) begin
+        if (stream_length[c] == 0) continue;
+        $display("channel %0d: %0d windows in %0d cycles", c, windows[c], span[c]);
+        if (windows[c] < 2) begin
+          fail($sformatf("channel %0d fetched %0d windows", c, windows[c]));
+          continue;
+        end
+        mean = real'(span[c]) / real'(windows[c] - 1);
+        if (mean > figure) figure = mean;
+      end
+      $display("FIGURE window_cycles %0.3f", figure);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Back-pressure on records and starved ingress
+    // ------------------------------------------------------------------
+
+    static task automatic test_backpressure();
+      cases_from_plusargs("random");
+      foreach (case_list[i]) begin
+        run_case(case_list[i], 30, 2, 60);
+        run_case(case_list[i], 70, 1, 25, 700);
+      end
+      $display("round-robin checks %0d", rr_checks);
+    endtask
+
+    // ------------------------------------------------------------------
+    // AHB-Lite port
+    // ------------------------------------------------------------------
+
+    static task automatic test_ahb();
+      logic [31:0] data;
+      logic [31:0] pattern;
+      bit          error;
+      int          word;
+      int          ids [$];
+      int          id;
+
+      // Reset values, one transfer at a time
+      ahb_pipelined = 1'b0;
+      check_reset_values("reset value");
+
+      // Read-write registers, bits not listed
+      reg_write(CTRL, 32'hFFFF_FFFC);
+      reg_check(CTRL, 32'd0, "CTRL reserved bits");
+      reg_write(BASE0, 32'hFFFF_FFFF);
+      reg_check(BASE0, 32'hFFFF_E000, "BASE0 all ones");
+      reg_write(BASE1, 32'hA5A5_A5A5);
+      reg_check(BASE1, 32'hA5A5_A000, "BASE1 pattern");
+      reg_write(BASE0, 32'h5A5A_5A5A);
+      reg_check(BASE0, 32'h5A5A_4000, "BASE0 pattern");
+      reg_check(BASE1, 32'hA5A5_A000, "BASE1 kept");
+      reg_write(BASE0, 32'd0);
+      reg_write(BASE1, 32'd0);
+      for (int depth = 1; depth <= ras_depth; depth = depth * 2 + 1) begin
+        reg_write(DEPTH0, depth);
+        reg_write(DEPTH1, ras_depth + 1 - depth);
+        reg_check(DEPTH0, depth, "DEPTH0 value");
+        reg_check(DEPTH1, ras_depth + 1 - depth, "DEPTH1 value");
+      end
+      reg_write(DEPTH0, ras_depth);
+      reg_write(DEPTH1, ras_depth);
+
+      // Bad depth
+      for (int k = 0; k < 3; k++) begin
+        data = (k == 0) ? 32'd0 : (k == 1) ? ras_depth + 1 : 32'd63;
+        reg_write(DEPTH0, data, ERROR);
+        reg_write(DEPTH1, data, ERROR);
+      end
+      reg_check(DEPTH0, ras_depth, "DEPTH0 after refused writes");
+      reg_check(DEPTH1, ras_depth, "DEPTH1 after refused writes");
+
+      // Read-only registers
+      reg_write(STATUS, 32'hFFFF_FFF0, ERROR);
+      reg_write(PARAM, 32'd5, ERROR);
+      reg_check(STATUS, 32'h3, "STATUS after a refused write");
+      reg_check(PARAM, ras_depth, "PARAM after a refused write");
+
+      // Unmapped and unnamed addresses
+      for (int k = 0; k < 8; k++) begin
+        logic [15:0] address;
+        address = (k == 0) ? 16'h403C : (k == 1) ? 16'h4040 : (k == 2) ? 16'h4044 : (k == 3) ? 16'h4FFC
+                : (k == 4) ? 16'h5000 : (k == 5) ? 16'h8000 : (k == 6) ? 16'hC000 : 16'hFFFC;
+        ahb_access(1'b0, address, 32'd0, 3'd2, ERROR, data, error);
+        ahb_access(1'b1, address, 32'h0000_0003, 3'd2, ERROR, data, error);
+      end
+      reg_check(CTRL, 32'd0, "CTRL after unmapped writes");
+
+      // Size and alignment
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        ahb_access(1'b1, CTRL, 32'h3, 3'(size), ERROR, data, error);
+        ahb_access(1'b0, PARAM, 32'd0, 3'(size), ERROR, data, error);
+        ahb_access(1'b1, IMAGE1 + 16'h0010, 32'h1234_5678, 3'(size), ERROR, data, error);
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        ahb_access(1'b1, CTRL + 16'(offset), 32'h3, 3'd2, ERROR, data, error);
+        ahb_access(1'b0, STATUS + 16'(offset), 32'd0, 3'd2, ERROR, data, error);
+        ahb_access(1'b1, IMAGE0 + 16'(offset), 32'hFFFF_FFFF, 3'd2, ERROR, data, error);
+        ahb_access(1'b0, IMAGE1 + 16'(offset), 32'd0, 3'd2, ERROR, data, error);
+      end
+      reg_check(CTRL, 32'd0, "CTRL after refused sizes");
+
+      // Image words: walking ones and zeros of the word address, and a
+      // different value in each channel
+      ahb_pipelined = 1'b1;
+      ahb_noise     = 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        for (int bit_index = -1; bit_index < 11; bit_index++) begin
+          for (int invert = 0; invert < 2; invert++) begin
+            word = (bit_index < 0) ? 0 : (1 << bit_index);
+            if (invert == 1) word = (~word) & (IMAGE_WORDS - 1);
+            pattern = {5'(c), 5'(bit_index + 1), 1'(invert), 10'(word), 11'(word)} ^ 32'h9E37_79B9;
+            ahb_post(1'b1, image_address(c, word), pattern, 3'd2, id);
+            ids.push_back(id);
+            shadow[c][word]       = pattern;
+            shadow_known[c][word] = 1'b1;
+          end
+        end
+        for (int w = 0; w < 8; w++) begin
+          pattern = random_word();
+          ahb_post(1'b1, image_address(c, 1000 + w), pattern, 3'd2, id);
+          ids.push_back(id);
+          shadow[c][1000 + w]       = pattern;
+          shadow_known[c][1000 + w] = 1'b1;
+        end
+      end
+      ahb_wait_all();
+      foreach (ids[i]) judge(ids[i], OKAY, "image write");
+      check_image(0, 0, IMAGE_WORDS - 1, "image read-back");
+      check_image(1, 0, IMAGE_WORDS - 1, "image read-back");
+
+      // Writes refused while a channel runs
+      set_ctrl(2'b01);
+      ahb_access(1'b1, image_address(0, 3), 32'hDEAD_0003, 3'd2, ERROR, data, error);
+      ahb_access(1'b0, image_address(0, 3), 32'd0, 3'd2, ERROR, data, error);
+      ahb_access(1'b1, image_address(1, 3), 32'h0000_1003, 3'd2, OKAY, data, error);
+      shadow[1][3]       = 32'h0000_1003;
+      shadow_known[1][3] = 1'b1;
+      reg_write(BASE0, 32'h0001_0000, ERROR);
+      reg_write(DEPTH0, 32'd4, ERROR);
+      reg_write(BASE1, 32'h0002_0000, OKAY);
+      reg_write(DEPTH1, 32'd4, OKAY);
+      reg_check(BASE0, 32'd0, "BASE0 after a write while enabled");
+      reg_check(DEPTH0, ras_depth, "DEPTH0 after a write while enabled");
+      reg_check(CTRL, 32'h1, "CTRL with channel 0 on");
+      set_ctrl(2'b10);
+      reg_write(BASE1, 32'h0003_0000, ERROR);
+      reg_write(DEPTH1, 32'd5, ERROR);
+      reg_check(BASE1, 32'h0002_0000, "BASE1 after a write while enabled");
+      reg_check(DEPTH1, 32'd4, "DEPTH1 after a write while enabled");
+      ahb_access(1'b1, image_address(1, 4), 32'hDEAD_0004, 3'd2, ERROR, data, error);
+      ahb_access(1'b0, image_address(1, 3), 32'd0, 3'd2, ERROR, data, error);
+      reg_write(BASE0, 32'h0004_0000, OKAY);
+      reg_check(BASE0, 32'h0004_0000, "BASE0 written while channel 0 is off");
+      stop_channels();
+      reg_write(BASE0, 32'd0);
+      reg_write(BASE1, 32'd0);
+      reg_write(DEPTH1, ras_depth);
+      check_image(0, 0, 7, "image after refused writes");
+      check_image(1, 0, 7, "image after refused writes");
+
+      // Counters cleared by writes: a case with errors fills them
+      cases_from_plusargs("");
+      if (case_list.size() == 0) begin
+        fail("no error case given for the counter test");
+      end else begin
+        test_counters(case_list[0]);
+      end
+      ahb_noise = 1'b0;
+    endtask
+
+    static task automatic test_counters(string name);
+      logic [31:0] value [16];
+      logic [15:0] counters [8] = '{ERRFMT0, ERRWALK0, ERRFMT1, ERRWALK1, WINDOWS0, SPAN0, WINDOWS1, SPAN1};
+      logic [31:0] data;
+      bit          any_error;
+      run_case(name);
+      for (int i = 0; i < 8; i++) reg_read(counters[i], value[i]);
+      any_error = value[0] != 0 || value[1] != 0 || value[2] != 0 || value[3] != 0;
+      check(any_error, $sformatf("case %s left every error counter at 0", name));
+      check(value[4] > 1 || value[6] > 1, $sformatf("case %s fetched no windows", name));
+      for (int i = 0; i < 4; i++) begin
+        if (value[i] != 0) begin
+          reg_write(counters[i], 32'hFFFF_FFFF);
+          reg_check(counters[i], 32'd0, "error counter after a write");
+        end
+      end
+
+      // WINDOWS and SPAN clear together
+      reg_write(SPAN0, 32'h1234_5678);
+      reg_check(WINDOWS0, 32'd0, "WINDOWS0 after a write to SPAN0");
+      reg_check(SPAN0, 32'd0, "SPAN0 after a write to SPAN0");
+      reg_read(WINDOWS1, data);
+      reg_write(WINDOWS1, 32'h0000_0001);
+      reg_check(WINDOWS1, 32'd0, "WINDOWS1 after a write to WINDOWS1");
+      reg_check(SPAN1, 32'd0, "SPAN1 after a write to WINDOWS1");
+      stop_channels();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Core reset in mid-traffic
+    // ------------------------------------------------------------------
+
+    static task automatic background_traffic();
+      int id;
+      while (background_on) begin
+        if (random_percent(50)) begin
+          ahb_post(1'b0, PARAM, 32'd0, 3'd2, id);
+        end else begin
+          ahb_post(1'b1, ERRFMT1, 32'd0, 3'd2, id);
+        end
+        background_ids.push_back(id);
+        ahb_wait(id);
+        repeat (random_range(0, 2)) @(posedge hclk);
+      end
+    endtask
+
+    static task automatic judge_background(realtime fall, realtime rise);
+      int slot;
+      int expect_response;
+      foreach (background_ids[i]) begin
+        slot = background_ids[i] % RING;
+        expect_response = core_reset_response(background_ids[i], fall, rise);
+        judge(background_ids[i], expect_response,
+              $sformatf("%s %s from %0.1f to %0.1f ns, core reset %0.1f to %0.1f ns",
+                        request_write[slot] ? "write" : "read", register_name(request_address[slot]),
+                        request_start[slot], request_end[slot], fall, rise));
+        if (!request_write[slot] && !request_error[slot] && !request_aborted[slot]) begin
+          check(request_read[slot] === ras_depth, $sformatf("PARAM reads %08h", request_read[slot]));
+        end
+      end
+      background_ids.delete();
+    endtask
+
+    static task automatic test_core_reset();
+      realtime fall;
+      realtime rise;
+      int      first_id;
+      cases_from_plusargs("random");
+      read_case(case_list[0]);
+      stop_channels();
+      load_images();
+      apply_config();
+      for (int round = 0; round < 2; round++) begin
+        // Traffic on both sides
+        ready_mode    = 1;
+        ready_percent = 70;
+        set_ctrl(2'b11);
+        start_streams(2'b11, 20, 20);
+        wait_received(expect_count[0] / 3 + round, expect_count[1] / 3);
+        background_on = 1'b1;
+        fork
+          background_traffic();
+        join_none
+        repeat (random_range(10, 40)) @(posedge hclk);
+        #(random_range(0, 13000) / 1000.0);
+
+        // Reset; everything received so far is a prefix of the case
+        fall = $realtime;
+        rst_n = 1'b0;
+        channel_enabled[0] = 1'b0;
+        channel_enabled[1] = 1'b0;
+        #0.5;
+        expect_mode[0] = EXPECT_NONE;
+        expect_mode[1] = EXPECT_NONE;
+        stop_streams();
+        ingress_garbage[0] = 1'b1;
+        ingress_garbage[1] = 1'b1;
+        #(100.0 + random_range(0, 20000) / 1000.0);
+
+        // Words and a transfer in the first cycle after the release
+        background_on = 1'b0;
+        ahb_wait_all();
+        ingress_garbage[0] = 1'b0;
+        ingress_garbage[1] = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          stream_position[c] = 0;
+          stream_stop[c]     = 4;
+          stream_running[c]  = 1'b1;
+        end
+        @(posedge hclk);
+        #0.5;
+        rise  = $realtime;
+        rst_n = 1'b1;
+        ahb_post(1'b0, PARAM, 32'd0, 3'd2, first_id);
+        background_ids.push_back(first_id);
+        ahb_wait(first_id);
+        judge_background(fall, rise);
+        repeat (8) @(posedge clk_core);
+        stop_streams();
+
+        // Registers back at reset, then a full run
+        wait_after_core_reset();
+        check_reset_values("after a core reset");
+        apply_config();
+        set_ctrl(2'b11);
+        start_streams(2'b11, 20, 20);
+        wait_records(2'b11);
+        stop_streams();
+        stop_channels();
+      end
+      cases_run++;
+    endtask
+
+    // ------------------------------------------------------------------
+    // AHB reset in mid-traffic
+    // ------------------------------------------------------------------
+
+    static task automatic test_ahb_reset();
+      int          ids [$];
+      int          id;
+      int          slot;
+      logic [31:0] data;
+      cases_from_plusargs("random");
+      read_case(case_list[0]);
+      stop_channels();
+      load_images();
+      apply_config();
+      ready_mode    = 1;
+      ready_percent = 80;
+      set_ctrl(2'b11);
+      start_streams(2'b11, 10, 10);
+      ahb_ghost = 1'b1;
+      for (int pulse = 0; pulse < 6; pulse++) begin
+        wait_received((pulse + 1) * expect_count[0] / 8, (pulse + 1) * expect_count[1] / 8);
+
+        // Reads and clears in flight
+        for (int i = 0; i < 3; i++) begin
+          ahb_post(i == 1, (i == 1) ? ERRFMT0 : PARAM, 32'd0, 3'd2, id);
+          ids.push_back(id);
+        end
+        while (issued < posted) @(posedge hclk);
+        repeat (random_range(0, 9)) @(posedge hclk);
+        fork
+          ahb_reset(random_range(1, 3));
+        join_none
+        @(negedge hresetn);
+
+        // Waiting transfers start in the first cycle after the release
+        if (pulse % 2 == 0) begin
+          ahb_post(1'b1, CTRL, 32'h3, 3'd2, id);
+          judge_after_ahb_reset(id, 1'b1, 32'h3);
+          ahb_post(1'b0, CTRL, 32'd0, 3'd2, id);
+          judge_after_ahb_reset(id, 1'b0, 32'h3);
+        end else begin
+          ahb_post(1'b0, CTRL, 32'd0, 3'd2, id);
+          judge_after_ahb_reset(id, 1'b0, 32'h3);
+          ahb_post(1'b1, CTRL, 32'h3, 3'd2, id);
+          judge_after_ahb_reset(id, 1'b1, 32'h3);
+        end
+        ahb_wait_all();
+        foreach (ids[i]) begin
+          slot = ids[i] % RING;
+          if (!request_aborted[slot]) judge(ids[i], OKAY, $sformatf("transfer before an AHB reset, %s", register_name(request_address[slot])));
+          if (!request_aborted[slot] && !request_write[slot]) check(request_read[slot] === ras_depth, "PARAM read before an AHB reset");
+        end
+        ids.delete();
+      end
+      ahb_ghost = 1'b0;
+      wait_records(2'b11);
+      reg_check(BASE1, config_base[1], "BASE1 after writes during AHB reset");
+      stop_streams();
+      stop_channels();
+      cases_run++;
+    endtask
+
+    // The transfer posted during the reset starts at the first edge after it
+    static task automatic judge_after_ahb_reset(int id, input bit write, input logic [31:0] expected);
+      int slot = id % RING;
+      ahb_wait(id);
+      judge(id, OKAY, $sformatf("%s of CTRL in the first cycle after hresetn", write ? "write" : "read"));
+      if (!write && !request_error[slot]) check(request_read[slot] === expected, $sformatf("CTRL reads %08h after hresetn", request_read[slot]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets at their minimum lengths and across a transfer
+    // ------------------------------------------------------------------
+
+    static task automatic test_reset_min();
+      logic [31:0] data;
+      cases_from_plusargs("random");
+
+      // Both resets at their minimum, from the random start
+      fork
+        begin
+          @(posedge hclk);
+          #0.5;
+          hresetn = 1'b0;
+          @(posedge hclk);
+          #0.5;
+          hresetn = 1'b1;
+        end
+        begin
+          #(random_range(0, 20000) / 1000.0);
+          core_reset(40.0);
+        end
+      join
+      start_checks();
+      read_depth();
+      check_reset_values("after both resets at minimum length");
+      run_case(case_list[0], 10, 1, 80);
+
+      // Core reset alone at its minimum, in mid-traffic
+      set_ctrl(2'b11);
+      start_streams(2'b11, 10, 10);
+      wait_received(expect_count[0] / 2, expect_count[1] / 2);
+      #(random_range(0, 13333) / 1000.0);
+      expect_mode[0] = EXPECT_IGNORED;
+      expect_mode[1] = EXPECT_IGNORED;
+      core_reset(40.0);
+      stop_streams();
+      expect_mode[0] = EXPECT_NONE;
+      expect_mode[1] = EXPECT_NONE;
+      wait_after_core_reset();
+      check_reset_values("after a minimum core reset");
+      apply_config();
+      set_ctrl(2'b11);
+      start_streams(2'b11, 10, 10);
+      wait_records(2'b11);
+      stop_streams();
+
+      // AHB reset alone at its minimum, in mid-traffic
+      start_streams(2'b11, 10, 10);
+      wait_received(expect_count[0] / 2, expect_count[1] / 2);
+      ahb_reset(1);
+      reg_check(CTRL, 32'h3, "after a minimum AHB reset");
+      wait_records(2'b11);
+      stop_streams();
+      stop_channels();
+
+      // Each reset in each cycle of a transfer
+      reset_sweep();
+      cases_run++;
+    endtask
+
+    // Depth of the return stack
+    static task automatic read_depth();
+      logic [31:0] data;
+      wait_after_core_reset();
+      reg_read(PARAM, data);
+      ras_depth = {26'd0, data[5:0]};
+      check(data[31:6] == 0 && data[5:0] >= 1, $sformatf("PARAM reads %08h", data));
+    endtask
+
+    static task automatic start_checks();
+      // Outputs count only once both resets have acted
+      checks_on = 1'b1;
+      ahb_on    = 1'b1;
+    endtask
+
+    // Sweep the start of a minimum reset over one transfer to the idle
+    // channel 1: an image write, a register write and an image read.
+    static task automatic reset_sweep();
+      int          id;
+      int          slot;
+      int          word;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      realtime     start;
+      realtime     fall;
+      realtime     rise;
+      int          expect_response;
+      string       operation_name [3] = '{"image write", "BASE1 write", "image read"};
+
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int operation = 0; operation < 3; operation++) begin
+          for (int step = 0; step < 26; step++) begin
+            word = 64 + 3 * step + 80 * operation + 320 * kind;
+            for (int w = word - 1; w <= word + 1; w++) begin
+              if (!shadow_known[1][w]) begin
+                reg_write(image_address(1, w), 32'd0);
+                shadow[1][w]       = 32'd0;
+                shadow_known[1][w] = 1'b1;
+              end
+            end
+            old_value = shadow[1][word];
+            new_value = random_word();
+            reg_write(BASE1, 32'h0000_2000);
+
+            // Transfer, then the reset after a swept delay
+            case (operation)
+              0: ahb_post(1'b1, image_address(1, word), new_value, 3'd2, id);
+              1: ahb_post(1'b1, BASE1, new_value, 3'd2, id);
+              default: ahb_post(1'b0, image_address(1, word), 32'd0, 3'd2, id);
+            endcase
+            slot = id % RING;
+            while (request_start[slot] < 0.0 && !request_done[slot]) #0.5;
+            start = request_start[slot];
+            if (start + 2.0 + 7.0 * step > $realtime) #(start + 2.0 + 7.0 * step - $realtime);
+            if (kind == 0) begin
+              fall = $realtime;
+              core_reset(40.0);
+              rise = $realtime;
+            end else begin
+              ahb_reset(1);
+            end
+            ahb_wait(id);
+
+            // Outcome of the transfer
+            if (kind == 0) begin
+              expect_response = (request_end[slot] < fall) ? OKAY
+                              : (request_end[slot] < fall + hclk_period) ? EITHER : ERROR;
+              judge(id, expect_response, $sformatf("%s with rst_n low %0.1f ns after its address phase (%0.1f to %0.1f ns)",
+                                                    operation_name[operation], fall - start, fall, rise));
+              wait_after_core_reset();
+              reg_check(BASE1, 32'd0, "BASE1 after a core reset");
+            end else begin
+              if (!request_aborted[slot]) judge(id, OKAY, $sformatf("%s finished before hresetn", operation_name[operation]));
+              reg_read(BASE1, data);
+              if (operation == 1) begin
+                check(data === 32'h0000_2000 || data === (new_value & 32'hFFFF_E000),
+                      $sformatf("BASE1 reads %08h after an AHB reset hit its write of %08h", data, new_value));
+              end else begin
+                check(data === 32'h0000_2000, $sformatf("BASE1 reads %08h after an AHB reset", data));
+              end
+            end
+
+            // The image word is old or new, and stays so
+            if (operation == 0) begin
+              learn_word(1, word, old_value, new_value);
+            end else if (operation == 2 && !request_error[slot] && !request_aborted[slot]) begin
+              check(request_read[slot] === old_value, $sformatf("word %0d read %08h, expected %08h", word, request_read[slot], old_value));
+            end
+            check_image(1, word - 1, word + 1, "words near a reset transfer");
+            sweep_points++;
+          end
+        end
+      end
+      $display("reset sweep: %0d points", sweep_points);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Case lists
+    // ------------------------------------------------------------------
+
+    static task automatic test_case_list(string fallback);
+      cases_from_plusargs(fallback);
+      foreach (case_list[i]) begin
+        run_case(case_list[i], (i % 3 == 2) ? 25 : 0, (i % 2 == 1) ? 1 : 0, 70);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Channel disable and enable in mid-stream
+    // ------------------------------------------------------------------
+
+    static task automatic test_disable();
+      logic [31:0] status;
+      cases_from_plusargs("random");
+      read_case(case_list[0]);
+      stop_channels();
+      load_images();
+      apply_config();
+      ready_mode    = 1;
+      ready_percent = 80;
+      set_ctrl(2'b11);
+      start_streams(2'b11, 15, 15);
+      for (int c = 0; c < 2; c++) begin
+        wait_received((c == 0) ? expect_count[0] / 4 : 0, (c == 1) ? expect_count[1] / 2 : 0);
+        set_ctrl(c == 0 ? 2'b10 : 2'b01);
+
+        // Records still in the FIFO are sent and must be a prefix
+        repeat (300) @(posedge clk_core);
+        reg_read(STATUS, status);
+        check(status[c] === 1'b1 && status[c + 2] === 1'b0,
+              $sformatf("STATUS %08h after channel %0d was disabled", status, c));
+        check(received[c] <= expect_count[c], $sformatf("channel %0d sent too many records before the disable", c));
+        stream_running[c] = 1'b0;
+        repeat (20) @(posedge clk_core);
+
+        // Enable and start again at the first sync
+        set_ctrl(2'b11);
+        stream_position[c] = 0;
+        received[c]        = 0;
+        mismatches[c]      = 0;
+        stream_running[c]  = 1'b1;
+      end
+      wait_records(2'b11);
+      stop_streams();
+      stop_channels();
+      cases_run++;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Image intact after a core reset in a walk
+    // ------------------------------------------------------------------
+
+    static task automatic test_image_intact(string name);
+      int          id;
+      int          slot;
+      int          word;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+
+      read_case(name);
+      stop_channels();
+      image_fill = 1'b1;
+      load_images();
+      image_fill = 1'b0;
+      for (int round = 0; round < 6; round++) begin
+        apply_config();
+        ready_mode = 0;
+        set_ctrl(2'b01);
+        start_streams(2'b01, 0, 0);
+        expect_mode[1] = EXPECT_NONE;
+        wait_received(2 + round, 0);
+        expect_mode[0] = EXPECT_IGNORED;
+
+        // Image write to channel 1, core reset just before a clk_core edge
+        word      = 1500 + round;
+        old_value = shadow[1][word];
+        new_value = random_word();
+        ahb_post(1'b1, image_address(1, word), new_value, 3'd2, id);
+        slot = id % RING;
+        while (request_start[slot] < 0.0 && !request_done[slot]) @(posedge hclk);
+        repeat (1 + round) @(posedge hclk);
+        @(posedge clk_core);
+        #(core_period - 0.3);
+        core_reset(40.0);
+        stop_streams();
+        expect_mode[0] = EXPECT_NONE;
+        ahb_wait(id);
+        wait_after_core_reset();
+        learn_word(1, word, old_value, new_value);
+      end
+      check_image(0, 0, IMAGE_WORDS - 1, "image after core resets");
+      check_image(1, 0, IMAGE_WORDS - 1, "image after core resets");
+      cases_run++;
+    endtask
+
+    static task automatic test_review();
+      string intact;
+      test_case_list("");
+      if (!$value$plusargs("intact=%s", intact)) intact = case_list[0];
+      test_image_intact(intact);
+    endtask
+
+  endclass
+
+  // ==================================================================
+  // Processes
+  // ==================================================================
+
+  always @(negedge rst_n) begin
+    core_reset_falls++;
+    core_reset_fall = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_reset_rise = $realtime;
+  end
+
+  // Outputs fall with rst_n, not at the next edge
+  always @(negedge rst_n) begin
+    #0.2;
+    if (checks_on && !rst_n && (trc0_ready !== 1'b0 || trc1_ready !== 1'b0 || rec_valid !== 1'b0)) begin
+      bench::fail($sformatf("rst_n fell but trc0_ready %b trc1_ready %b rec_valid %b did not follow",
+                            trc0_ready, trc1_ready, rec_valid));
+    end
+  end
+
+  always @(posedge hclk) begin
+    #1;
+    if (ahb_on) bench::ahb_step();
+  end
+
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      trc_valid[c]       = 1'b0;
+      trc_data[c]        = 32'd0;
+      trc_sync[c]        = 1'b0;
+      stream_running[c]  = 1'b0;
+      stream_position[c] = 0;
+      stream_stop[c]     = MAX_STREAM;
+      gap_percent[c]     = 0;
+      stream_delay[c]    = 0;
+      ingress_garbage[c] = 1'b0;
+      channel_enabled[c] = 1'b0;
+      expect_mode[c]     = EXPECT_NONE;
+      received[c]        = 0;
+      mismatches[c]      = 0;
+    end
+    rec_ready = 1'b1;
+    hsel      = 1'b0;
+    haddr     = 16'd0;
+    htrans    = 2'b00;
+    hwrite    = 1'b0;
+    hsize     = 3'd2;
+    hwdata    = 32'd0;
+  end
+
+  always @(posedge clk_core) begin
+    #1;
+    core_edges++;
+    edges_released = (s_rst_n === 1'b1) ? edges_released + 1 : 0;
+    if (checks_on) bench::monitor_step();
+    for (int c = 0; c < 2; c++) bench::ingress_step(c);
+    bench::ready_step();
+  end
+
+  // ==================================================================
+  // Main sequence
+  // ==================================================================
+
+  string test_name;
+  real   watchdog_us = 2000.0;
+  int    seed;
+
+  // Every run ends within its own time limit
+  initial begin : watchdog
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    case (name)
+      "workload":     watchdog_us = 3000.0;
+      "ahb":          watchdog_us = 2000.0;
+      "review":       watchdog_us = 8000.0;
+      default:        watchdog_us = 5000.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("FAIL watchdog at %0.1f us", watchdog_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin : main
+    logic [31:0] data;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
+    $display("tdec_tb: test %s, clk_core %0.3f ns, hclk %0.3f ns", test_name, core_period, hclk_period);
+
+    // Garbage on every input until the resets act
+    for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b1;
+    if (test_name == "reset_min") begin
+      rst_n   = 1'b1;
+      hresetn = 1'b1;
+      repeat (30) begin
+        @(posedge hclk);
+        #1;
+        hsel      = $urandom;
+        haddr     = $urandom;
+        htrans    = $urandom;
+        hwrite    = $urandom;
+        hsize     = $urandom;
+        hwdata    = $urandom;
+        rec_ready = $urandom;
+        hready_garbage    = $urandom;
+        hready_garbage_on = 1'b1;
+      end
+      hready_garbage_on = 1'b0;
+    end else begin
+      rst_n   = 1'b0;
+      hresetn = 1'b0;
+      repeat (4) @(posedge hclk);
+      #0.5;
+      hresetn = 1'b1;
+      #(bench::random_range(0, 5000) / 1000.0);
+      rst_n = 1'b1;
+      bench::start_checks();
+    end
+    for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b0;
+
+    if (test_name != "reset_min") bench::read_depth();
+
+    case (test_name)
+      "workload":     bench::test_workload();
+      "backpressure": bench::test_backpressure();
+      "ahb":          bench::test_ahb();
+      "core_reset":   bench::test_core_reset();
+      "ahb_reset":    bench::test_ahb_reset();
+      "reset_min":    bench::test_reset_min();
+      "errors":       bench::test_case_list("");
+      "stack":        bench::test_case_list("");
+      "disable":      bench::test_disable();
+      "review":       bench::test_review();
+      default:        bench::fail($sformatf("test %s not known", test_name));
+    endcase
+
+    $display("checked: %0d records, %0d transfers, %0d words sent, %0d other checks, %0d cases, %0.1f us",
+             records_compared, transfers_checked, words_sent, checks_done, cases_run, $realtime / 1000.0);
+    if (failures == 0 && records_compared + transfers_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
