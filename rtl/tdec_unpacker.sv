@@ -238,9 +238,9 @@ module tdec_unpacker
 
   // A flagged word inside the packet cuts it: the bits up to that
   // word are dropped and reading restarts at its bit 0. A format 0
-  // header is padding when a flagged word starts at most 77 bits
-  // after it, which covers two word boundaries, or three from bit 19
-  // of a word on.
+  // header is padding when a flagged word starts fewer than 77 bits
+  // after its first bit, which covers two word boundaries, or three
+  // from bit 20 of a word on.
   always_comb begin
     drop            = 2'd0;
     ptr_next        = ptr;
@@ -283,7 +283,7 @@ module tdec_unpacker
               drop            = 2'd1;
               ptr_next        = 5'd0;
               state_next      = PADDING;
-              boundaries_next = ptr >= 5'd19 ? 2'd3 : 2'd2;
+              boundaries_next = ptr >= 5'd20 ? 2'd3 : 2'd2;
             end
 
             2'd1: begin
