@@ -38,6 +38,11 @@ module tdec_tb;
   localparam int ERROR  = 1;
   localparam int EITHER = 2;
 
+  // Ingress sources: case file, or streams built for the counter tests
+  localparam int PATTERN_FILE         = 0;
+  localparam int PATTERN_FORMAT_ERROR = 1;
+  localparam int PATTERN_SYNC_OUTSIDE = 2;
+
   // Record checking per channel
   localparam int EXPECT_NONE    = 0;
   localparam int EXPECT_LIST    = 1;
@@ -113,37 +118,54 @@ module tdec_tb;
   wire         hresp;
   wire  [31:0] hrdata;
 
+  logic        scan_en   = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in   = 8'd0;
   wire  [7:0]  scan_out;
+
+  // Port copies, written only by module-level processes. Verilator does
+  // not wake the design on a write from a class task, so the tasks write
+  // the variables above and the processes below copy them to the ports.
+  logic        trc_valid_port [2];
+  logic [31:0] trc_data_port  [2];
+  logic        trc_sync_port  [2];
+  logic        rec_ready_port;
+  logic        hsel_port;
+  logic [15:0] haddr_port;
+  logic [1:0]  htrans_port;
+  logic        hwrite_port;
+  logic [2:0]  hsize_port;
+  logic [31:0] hwdata_port;
 
   tdec dut (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
     .hclk       (hclk),
     .hresetn    (hresetn),
-    .trc0_valid (trc_valid[0]),
+    .trc0_valid (trc_valid_port[0]),
     .trc0_ready (trc0_ready),
-    .trc0_data  (trc_data[0]),
-    .trc0_sync  (trc_sync[0]),
-    .trc1_valid (trc_valid[1]),
+    .trc0_data  (trc_data_port[0]),
+    .trc0_sync  (trc_sync_port[0]),
+    .trc1_valid (trc_valid_port[1]),
     .trc1_ready (trc1_ready),
-    .trc1_data  (trc_data[1]),
-    .trc1_sync  (trc_sync[1]),
+    .trc1_data  (trc_data_port[1]),
+    .trc1_sync  (trc_sync_port[1]),
     .rec_valid  (rec_valid),
-    .rec_ready  (rec_ready),
+    .rec_ready  (rec_ready_port),
     .rec_data   (rec_data),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hwdata     (hwdata),
+    .hsel       (hsel_port),
+    .haddr      (haddr_port),
+    .htrans     (htrans_port),
+    .hwrite     (hwrite_port),
+    .hsize      (hsize_port),
+    .hwdata     (hwdata_port),
     .hready     (hready),
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .hrdata     (hrdata),
-    .scan_en    (1'b0),
-    .scan_mode  (1'b0),
-    .scan_in    (8'd0),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
@@ -179,10 +201,12 @@ module tdec_tb;
     s_hresetn   <= hresetn;
   end
 
-  // Core reset history
+  // Reset history
   int      core_reset_falls = 0;
   realtime core_reset_fall  = -1.0e9;
   realtime core_reset_rise  = -1.0e9;
+  realtime ahb_reset_fall   = -1.0e9;
+  realtime ahb_reset_rise   = -1.0e9;
   bit      checks_on        = 1'b0;
 
   // ==================================================================
@@ -219,6 +243,10 @@ module tdec_tb;
   int          config_errfmt [2];
   int          config_errwalk[2];
   int          config_windows[2];
+  int          config_span   [2];
+  logic [127:0] packer_value [2];
+  int           packer_width [2];
+  bit           packer_flag  [2];
 
   // ==================================================================
   // AHB-Lite master
@@ -236,6 +264,7 @@ module tdec_tb;
   bit          request_aborted [RING];
   realtime     request_start   [RING];
   realtime     request_end     [RING];
+  realtime     previous_end = -1.0e9;
   int          posted    = 0;
   int          issued    = 0;
   int          completed = 0;
@@ -276,6 +305,8 @@ module tdec_tb;
   int   gap_percent     [2];
   int   stream_delay    [2];
   bit   ingress_garbage [2];
+  int   stream_pattern  [2];
+  logic [31:0] pattern_address [2];
   bit   channel_enabled [2];
   bit   ctrl_pending    = 1'b0;
   int   core_edges      = 0;
@@ -415,6 +446,73 @@ module tdec_tb;
       return fields;
     endfunction
 
+    static function automatic void clear_case(string name);
+      case_name = name;
+      for (int c = 0; c < 2; c++) begin
+        image_count[c]    = 0;
+        stream_length[c]  = 0;
+        expect_count[c]   = 0;
+        config_base[c]    = 32'd0;
+        config_depth[c]   = 32'd0;
+        config_errfmt[c]  = -1;
+        config_errwalk[c] = -1;
+        config_windows[c] = -1;
+        config_span[c]    = -1;
+        stream_pattern[c] = PATTERN_FILE;
+        packer_value[c]   = '0;
+        packer_width[c]   = 0;
+        packer_flag[c]    = 1'b0;
+      end
+    endfunction
+
+    // ==================================================================
+    // Streams built in the bench
+    // ==================================================================
+
+    // Packets go in least significant bit first. A flagged packet
+    // starts a new word, with zero padding before it.
+    static function automatic void pack_packet(int c, logic [63:0] value, int width, bit flagged);
+      if (flagged && packer_width[c] > 0) pack_flush(c);
+      if (flagged) packer_flag[c] = 1'b1;
+      packer_value[c] |= 128'(value & ((64'd1 << width) - 64'd1)) << packer_width[c];
+      packer_width[c] += width;
+      while (packer_width[c] >= 32) begin
+        stream_words[c][stream_length[c]] = {packer_flag[c], packer_value[c][31:0]};
+        stream_length[c]++;
+        packer_flag[c]  = 1'b0;
+        packer_value[c] = packer_value[c] >> 32;
+        packer_width[c] -= 32;
+      end
+    endfunction
+
+    static function automatic void pack_flush(int c);
+      if (packer_width[c] > 0) begin
+        packer_width[c] = 32;
+        pack_packet(c, 64'd0, 0, 1'b0);
+      end
+    endfunction
+
+    static function automatic void pack_sync(int c, logic [31:0] address, logic [1:0] subformat = 2'd0);
+      pack_packet(c, {29'd0, address[31:1], subformat, 2'd3}, 35, 1'b1);
+    endfunction
+
+    static function automatic void pack_address(int c, logic [31:0] address, bit discon);
+      pack_packet(c, {23'd0, 6'd0, 1'b0, discon, address[31:1], 2'd2}, 41, 1'b0);
+    endfunction
+
+    static function automatic void add_image(int c, int first, int last, logic [31:0] value);
+      for (int w = first; w <= last; w++) begin
+        image_word[c][image_count[c]]  = w;
+        image_value[c][image_count[c]] = value;
+        image_count[c]++;
+      end
+    endfunction
+
+    static function automatic void add_record(int c, logic [2:0] cause, int count, logic [31:0] last, logic [31:0] first);
+      expect_record[c][expect_count[c]] = {c[0], cause, 12'(count), last, first};
+      expect_count[c]++;
+    endfunction
+
     static task automatic read_case(string name);
       int          file;
       string       path;
@@ -427,17 +525,7 @@ module tdec_tb;
       logic [31:0] fields [4];
       string       channel_text;
 
-      case_name = name;
-      for (int c = 0; c < 2; c++) begin
-        image_count[c]    = 0;
-        stream_length[c]  = 0;
-        expect_count[c]   = 0;
-        config_base[c]    = 32'd0;
-        config_depth[c]   = 32'd0;
-        config_errfmt[c]  = -1;
-        config_errwalk[c] = -1;
-        config_windows[c] = -1;
-      end
+      clear_case(name);
 
       // Configuration
       path = {"tests/cases/", name, "/config.txt"};
@@ -554,6 +642,7 @@ module tdec_tb;
       request_aborted[slot] = aborted;
       request_read[slot]    = data;
       request_end[slot]     = $realtime - 1.0;
+      if (!aborted) previous_end = request_end[slot];
       request_done[slot]    = 1'b1;
       completed++;
     endfunction
@@ -570,12 +659,40 @@ module tdec_tb;
       hsize  = 3'(random_word());
       if (choice == 1) begin
         hsel   = 1'b1;
+        htrans = {1'b0, random_word() % 2 == 1};
         address_kind = PHASE_IDLE;
       end else if (choice == 2) begin
         htrans = 2'b10;
         address_kind = PHASE_OTHER;
       end
     endtask
+
+    // A register transfer takes seven cycles up to its completing edge,
+    // an image transfer seven to ten. One whose address phase falls in
+    // the completing cycle of the transfer before waits two more cycles,
+    // while the four-phase handshake returns to idle. Transfers near a
+    // reset are left out.
+    static function automatic void check_duration(int slot);
+      realtime latest;
+      int      gap;
+      int      extra;
+      latest = core_reset_fall;
+      if (core_reset_rise > latest) latest = core_reset_rise;
+      if (ahb_reset_fall > latest) latest = ahb_reset_fall;
+      if (ahb_reset_rise > latest) latest = ahb_reset_rise;
+      if (!checks_on || latest > request_start[slot] - 12.0 * hclk_period) return;
+      gap   = $rtoi((request_start[slot] - previous_end) / hclk_period + 0.5);
+      extra = (gap == 0) ? 2 : 0;
+      if (request_address[slot] >= CTRL) begin
+        check(data_waits == 6 + extra || (gap == 1 && data_waits >= 6 && data_waits <= 8),
+              $sformatf("%s %s: OKAY after %0d cycles, %0d expected",
+                        request_write[slot] ? "write" : "read", register_name(request_address[slot]), data_waits + 1, 7 + extra));
+      end else begin
+        check(data_waits >= 6 && data_waits <= 9 + extra + ((gap == 1) ? 2 : 0),
+              $sformatf("image %s at 0x%04h: OKAY after %0d cycles, 7 to %0d expected",
+                        request_write[slot] ? "write" : "read", request_address[slot], data_waits + 1, 10 + extra));
+      end
+    endfunction
 
     static task automatic ahb_step();
       int slot;
@@ -609,6 +726,7 @@ module tdec_tb;
               if (s_hresp !== 1'b1 && error_first) begin
                 fail($sformatf("%s: first ERROR cycle followed by OKAY", register_name(request_address[slot])));
               end
+              if (s_hresp !== 1'b1) check_duration(slot);
               finish_request(data_id, s_hresp === 1'b1, 1'b0, s_hrdata);
               transfers_checked++;
               data_owner = PHASE_NONE;
@@ -777,6 +895,31 @@ module tdec_tb;
     // Trace ingress and record link
     // ==================================================================
 
+    // Word of the running stream. The built streams are periodic, so
+    // they hold no storage and may run past MAX_STREAM.
+    static function automatic logic [32:0] stream_word(int c, int position);
+      logic [34:0]  packet;
+      logic [104:0] period;
+      int           offset;
+      case (stream_pattern[c])
+        PATTERN_FORMAT_ERROR: begin
+          // Flagged format 3 with subformat 2 or 3, completed by the next word
+          if (position % 2 == 0) begin
+            return {1'b1, 28'(position * 32'h9E37_79B9), (position % 4 == 0) ? 4'hB : 4'hF};
+          end
+          return {1'b0, 32'(position * 32'h85EB_CA6B)};
+        end
+        PATTERN_SYNC_OUTSIDE: begin
+          // Format 3 packets back to back, outside the image
+          packet = {pattern_address[c][31:1], 2'd0, 2'd3};
+          period = {packet, packet, packet};
+          offset = (32 * position) % 35;
+          return {position == 0, period[offset +: 32]};
+        end
+        default: return stream_words[c][position];
+      endcase
+    endfunction
+
     static task automatic ingress_step(int c);
       bit accepted;
       bit ready;
@@ -797,8 +940,7 @@ module tdec_tb;
           trc_sync[c]  = random_word() % 2 == 1;
         end else begin
           trc_valid[c] = 1'b1;
-          trc_data[c]  = stream_words[c][stream_position[c]][31:0];
-          trc_sync[c]  = stream_words[c][stream_position[c]][32];
+          {trc_sync[c], trc_data[c]} = stream_word(c, stream_position[c]);
         end
       end else if (ingress_garbage[c]) begin
         trc_valid[c] = random_word() % 2 == 1;
@@ -1119,13 +1261,35 @@ module tdec_tb;
         if (config_errfmt[c] >= 0) reg_check((c == 0) ? ERRFMT0 : ERRFMT1, config_errfmt[c], $sformatf("case %s", case_name));
         if (config_errwalk[c] >= 0) reg_check((c == 0) ? ERRWALK0 : ERRWALK1, config_errwalk[c], $sformatf("case %s", case_name));
         if (config_windows[c] >= 0) reg_check((c == 0) ? WINDOWS0 : WINDOWS1, config_windows[c], $sformatf("case %s", case_name));
+        check_span(c);
+      end
+    endtask
+
+    // Windows are fetched at most every third cycle, and exactly so
+    // where a case gives the span
+    static task automatic check_span(int c);
+      logic [31:0] windows;
+      logic [31:0] span;
+      reg_read((c == 0) ? WINDOWS0 : WINDOWS1, windows);
+      reg_read((c == 0) ? SPAN0 : SPAN1, span);
+      if (windows == 0) begin
+        check(span == 0, $sformatf("case %s: SPAN%0d reads %0d with no window fetched", case_name, c, span));
+      end else begin
+        check(span >= 3 * (windows - 1), $sformatf("case %s: %0d windows of channel %0d in %0d cycles", case_name, windows, c, span));
+      end
+      if (config_span[c] >= 0) begin
+        check(span == config_span[c], $sformatf("case %s: SPAN%0d reads %0d, expected %0d", case_name, c, span, config_span[c]));
       end
     endtask
 
     // One case from the start: load, configure, stream, compare
     static task automatic run_case(string name, int gap = 0, int mode = 0, int percent = 100, int delay1 = 0);
-      logic [1:0] channels;
       read_case(name);
+      run_loaded_case(gap, mode, percent, delay1);
+    endtask
+
+    static task automatic run_loaded_case(int gap = 0, int mode = 0, int percent = 100, int delay1 = 0);
+      logic [1:0] channels;
       stop_channels();
       load_images();
       if ($test$plusargs("read_back")) begin
@@ -1194,14 +1358,15 @@ module tdec_tb;
       while ($realtime < core_reset_rise + 6.0 * hclk_period) @(posedge hclk);
     endtask
 
-    // Response of a transfer against a core reset from fall to rise. The
-    // synchronizers leave one hclk cycle free at each end of the window.
+    // Response of a transfer against a core reset from fall to rise. A
+    // transfer that the core answered first may still complete normally
+    // up to three hclk cycles after the fall, through the synchronizer.
     static function automatic int core_reset_response(int id, realtime fall, realtime rise);
       int slot = id % RING;
       realtime start  = request_start[slot];
       realtime finish = request_end[slot];
       if (finish < fall) return OKAY;
-      if (finish < fall + hclk_period) return EITHER;
+      if (finish <= fall + 3.0 * hclk_period) return EITHER;
       if (start < rise + 3.0 * hclk_period) return ERROR;
       if (start < rise + 5.0 * hclk_period) return EITHER;
       return OKAY;
@@ -1253,6 +1418,34 @@ module tdec_tb;
         if (mean > figure) figure = mean;
       end
       $display("FIGURE window_cycles %0.3f", figure);
+      test_window_rate();
+    endtask
+
+    // Straight-line code up to a reported stop, with the stop entry
+    // queued and records never held back, so a window every third cycle
+    static task automatic test_window_rate();
+      clear_case("window_rate");
+      add_image(0, 0, 263, 32'h0000_0013);
+      pack_sync(0, 32'h0000_0000);
+      pack_address(0, 32'h0000_0400, 1'b0);
+      pack_flush(0);
+      add_record(0, 3'd4, 257, 32'h0000_0400, 32'h0000_0000);
+      config_windows[0] = 65;
+      config_span[0]    = 3 * 64;
+
+      config_base[1] = 32'h0000_2000;
+      add_image(1, 0, 263, 32'h0001_0001);
+      pack_sync(1, 32'h0000_2000);
+      pack_address(1, 32'h0000_23FE, 1'b0);
+      pack_flush(1);
+      add_record(1, 3'd4, 512, 32'h0000_23FE, 32'h0000_2000);
+      config_windows[1] = 64;
+      config_span[1]    = 3 * 63;
+      for (int c = 0; c < 2; c++) begin
+        config_errfmt[c]  = 0;
+        config_errwalk[c] = 0;
+      end
+      run_loaded_case(0, 0, 100);
     endtask
 
     // ------------------------------------------------------------------
@@ -1412,6 +1605,74 @@ module tdec_tb;
         test_counters(case_list[0]);
       end
       ahb_noise = 1'b0;
+      test_error_counters();
+    endtask
+
+    // Error floods with no record: format errors and format 3 packets
+    // outside the image, which are counted in unsync
+    static task automatic flood(int pattern0, int words0, int pattern1, int words1);
+      int words [2];
+      int pattern [2];
+      words   = '{words0, words1};
+      pattern = '{pattern0, pattern1};
+      stop_channels();
+      for (int c = 0; c < 2; c++) begin
+        stream_pattern[c]  = pattern[c];
+        stream_length[c]   = words[c];
+        stream_stop[c]     = words[c];
+        stream_position[c] = 0;
+        expect_mode[c]     = EXPECT_NONE;
+        gap_percent[c]     = 0;
+        stream_delay[c]    = 0;
+      end
+      for (int c = 0; c < 2; c++) begin
+        reg_write((c == 0) ? ERRFMT0 : ERRFMT1, 32'd0);
+        reg_write((c == 0) ? ERRWALK0 : ERRWALK1, 32'd0);
+      end
+      set_ctrl(2'b11);
+      stream_running[0] = 1'b1;
+      stream_running[1] = 1'b1;
+      while (stream_position[0] < words[0] || stream_position[1] < words[1]) @(posedge clk_core);
+      repeat (50) @(posedge clk_core);
+      stop_streams();
+    endtask
+
+    static task automatic test_error_counters();
+      int outside = 65536 * 35 / 32 + 4;
+      clear_case("error_counters");
+      reg_write(BASE0, 32'h0000_0000);
+      reg_write(BASE1, 32'h0000_2000);
+      reg_write(WINDOWS0, 32'd0);
+      reg_write(WINDOWS1, 32'd0);
+      pattern_address[0] = 32'h8000_0000;
+      pattern_address[1] = 32'h4000_2000;
+
+      // Each counter stops at 0xFFFF
+      flood(PATTERN_FORMAT_ERROR, 2 * 65536 + 4, PATTERN_SYNC_OUTSIDE, outside);
+      reg_check(ERRFMT0,  32'h0000_FFFF, "format error flood");
+      reg_check(ERRWALK0, 32'd0,         "format error flood");
+      reg_check(ERRFMT1,  32'd0,         "sync flood outside the image");
+      reg_check(ERRWALK1, 32'h0000_FFFF, "sync flood outside the image");
+      flood(PATTERN_SYNC_OUTSIDE, outside, PATTERN_FORMAT_ERROR, 2 * 65536 + 4);
+      reg_check(ERRFMT0,  32'd0,         "sync flood outside the image");
+      reg_check(ERRWALK0, 32'h0000_FFFF, "sync flood outside the image");
+      reg_check(ERRFMT1,  32'h0000_FFFF, "format error flood");
+      reg_check(ERRWALK1, 32'd0,         "format error flood");
+
+      // Short bursts count exactly: 8 words hold 7 packets of 35 bits
+      flood(PATTERN_SYNC_OUTSIDE, 8, PATTERN_FORMAT_ERROR, 10);
+      reg_check(ERRFMT0,  32'd0, "seven syncs outside the image");
+      reg_check(ERRWALK0, 32'd7, "seven syncs outside the image");
+      reg_check(ERRFMT1,  32'd5, "five format errors");
+      reg_check(ERRWALK1, 32'd0, "five format errors");
+      reg_check(WINDOWS0, 32'd0, "error floods");
+      reg_check(WINDOWS1, 32'd0, "error floods");
+      reg_check(SPAN0,    32'd0, "error floods");
+      reg_check(SPAN1,    32'd0, "error floods");
+      stop_channels();
+      stream_pattern[0] = PATTERN_FILE;
+      stream_pattern[1] = PATTERN_FILE;
+      cases_run++;
     endtask
 
     static task automatic test_counters(string name);
@@ -1675,7 +1936,36 @@ module tdec_tb;
 
       // Each reset in each cycle of a transfer
       reset_sweep();
+      test_scan_reset();
       cases_run++;
+    endtask
+
+    // With scan_mode high, rst_n reaches the registers directly, so the
+    // ingress is ready at the first clk_core edge after the release
+    // instead of the third.
+    static task automatic test_scan_reset();
+      for (int mode = 0; mode < 2; mode++) begin
+        logic [1:0] ready [4];
+        @(posedge clk_core);
+        scan_mode = mode[0];
+        repeat (2) @(posedge clk_core);
+        #(core_period / 2.0);
+        core_reset(4.0 * core_period);
+        for (int edge_index = 0; edge_index < 4; edge_index++) begin
+          @(posedge clk_core);
+          #1;
+          ready[edge_index] = {trc1_ready, trc0_ready};
+        end
+        if (mode == 1) begin
+          check(ready[0] === 2'b11, $sformatf("scan_mode high: trc_ready %b after the first edge after rst_n rose", ready[0]));
+        end else begin
+          check(ready[1] === 2'b00 && ready[2] === 2'b11,
+                $sformatf("trc_ready %b, %b, %b after the edges after rst_n rose", ready[0], ready[1], ready[2]));
+        end
+        scan_mode = 1'b0;
+        wait_after_core_reset();
+        check_reset_values(mode == 1 ? "after a core reset in scan mode" : "after a core reset");
+      end
     endtask
 
     // Depth of the return stack
@@ -1744,8 +2034,7 @@ module tdec_tb;
 
             // Outcome of the transfer
             if (kind == 0) begin
-              expect_response = (request_end[slot] < fall) ? OKAY
-                              : (request_end[slot] < fall + hclk_period) ? EITHER : ERROR;
+              expect_response = core_reset_response(id, fall, rise);
               judge(id, expect_response, $sformatf("%s with rst_n low %0.1f ns after its address phase (%0.1f to %0.1f ns)",
                                                     operation_name[operation], fall - start, fall, rise));
               wait_after_core_reset();
@@ -1897,6 +2186,9 @@ module tdec_tb;
     core_reset_rise = $realtime;
   end
 
+  always @(negedge hresetn) ahb_reset_fall = $realtime;
+  always @(posedge hresetn) ahb_reset_rise = $realtime;
+
   // Outputs fall with rst_n, not at the next edge
   always @(negedge rst_n) begin
     #0.2;
@@ -1909,6 +2201,12 @@ module tdec_tb;
   always @(posedge hclk) begin
     #1;
     if (ahb_on) bench::ahb_step();
+    hsel_port   = hsel;
+    haddr_port  = haddr;
+    htrans_port = htrans;
+    hwrite_port = hwrite;
+    hsize_port  = hsize;
+    hwdata_port = hwdata;
   end
 
   initial begin
@@ -1943,6 +2241,10 @@ module tdec_tb;
     if (checks_on) bench::monitor_step();
     for (int c = 0; c < 2; c++) bench::ingress_step(c);
     bench::ready_step();
+    trc_valid_port = trc_valid;
+    trc_data_port  = trc_data;
+    trc_sync_port  = trc_sync;
+    rec_ready_port = rec_ready;
   end
 
   // ==================================================================
@@ -1959,7 +2261,7 @@ module tdec_tb;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     case (name)
       "workload":     watchdog_us = 3000.0;
-      "ahb":          watchdog_us = 2000.0;
+      "ahb":          watchdog_us = 8000.0;
       "review":       watchdog_us = 8000.0;
       default:        watchdog_us = 5000.0;
     endcase
@@ -1994,8 +2296,14 @@ module tdec_tb;
         rec_ready = $urandom;
         hready_garbage    = $urandom;
         hready_garbage_on = 1'b1;
+        scan_en   = $urandom;
+        scan_mode = $urandom;
+        scan_in   = $urandom;
       end
       hready_garbage_on = 1'b0;
+      scan_en   = 1'b0;
+      scan_mode = 1'b0;
+      scan_in   = 8'd0;
     end else begin
       rst_n   = 1'b0;
       hresetn = 1'b0;
