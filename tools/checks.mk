@@ -1,0 +1,299 @@
+# ====================================================================
+# checks.mk    the project's own sign-off scripts
+# ====================================================================
+
+TDEC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD     ?= $(TDEC_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+PYTHON    ?= python3
+OPENROAD  ?= openroad
+ROUTER    ?= laypnr
+POPPY     ?= poppy
+
+FLOW_DIR      ?= $(BUILD)/flow
+TECH_DIR      ?= $(BUILD)/tech
+FINAL_STAGE   ?= final
+FLOW_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+FLOW_CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+FLOW_SRAM_LEF ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_SRAM_LIB ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+# --------------------------------------------------------------------
+# Inputs and targets
+# --------------------------------------------------------------------
+
+# The stage under check, and where its layout is read from
+CHECK_STAGE    ?= $(FINAL_STAGE)
+CHECK_FLOW_DIR ?= $(FLOW_DIR)
+CHECK_THREADS  ?= 4
+
+CHECKS_DIR     := $(BUILD)/checks
+CHECK_WORK     := $(CHECKS_DIR)/$(CHECK_STAGE)
+CHECK_NETLIST  := $(CHECK_FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_LAYOUT   := $(CHECK_FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_CHAINS   := $(CHECK_FLOW_DIR)/scan_chains.txt
+CHECK_LEFS     := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF)
+CHECK_CASES    := $(TDEC_ROOT)/tests/cases/checks
+
+KIT_MODELS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+KIT_LIBS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
+
+# Targets: planned placed cells, utilization at the floorplan, clock
+# slew and skew, estimate against extraction
+PLANNED_CELLS      ?= 36000
+FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
+CLOCK_SLEW_LIMIT   := 0.6
+CLOCK_SKEW_LIMIT   := 0.7
+RC_PATHS           := 1000
+RC_TOLERANCE       := 5.0
+RC_CORNERS         ?= slow
+
+# Corners: cell library and extraction rules
+CORNERS         := slow fast typical
+MODES           := func shift
+corner_lib_slow    := ss_100C_1v60
+corner_lib_fast    := ff_n40C_1v95
+corner_lib_typical := tt_025C_1v80
+corner_rc_slow     := max
+corner_rc_fast     := min
+corner_rc_typical  := nom
+
+# Only a routed stage has wires to extract, so an earlier stage is timed
+# on the placement estimate
+ROUTED_STAGES := route final eco
+check_routed  := $(filter $(CHECK_STAGE),$(ROUTED_STAGES))
+
+# --------------------------------------------------------------------
+# Tool commands
+# --------------------------------------------------------------------
+
+# The simulator takes a file list after these options
+SIM_FLUSH      = $(POPPY) sim --top scan_flush_tb --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify -f
+SIM_FOUR_STATE = $(POPPY) sim --top four_state_tb --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify -f
+
+# One corner and mode for the timing scripts: $(1) corner, $(2) mode,
+# $(3) clocks, $(4) parasitics (a SPEF, placement or global_routing)
+timing_env = CHECK_LEFS="$(CHECK_LEFS)" \
+  CHECK_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd__$(corner_lib_$(1)).lib $(FLOW_SRAM_LIB)" \
+  CHECK_SDC=constraints/tdec_$(2).sdc CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+  CHECK_CLOCKS=$(3) CHECK_PARASITICS=$(4) CHECK_RC=$(TECH_DIR)/layer_rc_$(corner_rc_$(1)).tcl \
+  CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DEF=$(CHECK_LAYOUT) CHECK_THREADS=$(CHECK_THREADS)
+
+# The layout's own parasitics at a corner
+stage_parasitics = $(if $(check_routed),$(CHECK_WORK)/$(1).spef,placement)
+
+# Runs a check into its log, shows its verdicts and figures, and keeps
+# its status: $(1) log, $(2) command
+define run_check
+	@mkdir -p $(dir $(1))
+	@cd $(TDEC_ROOT) && $(2) > $(1) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|FIGURE|Error|over|beyond|escape|lost|unannotated|drift|routed|registers|macros|paths)' $(1); \
+	  [ $$status -eq 0 ] || echo "see $(1)"; exit $$status
+endef
+
+# Runs a check on a bad input, which must fail for the reasons given:
+# $(1) log, $(2) command, $(3) lines that must appear
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@cd $(TDEC_ROOT) && $(2) > $(1) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|FIGURE|Error)' $(1); missing=""; \
+	  for line in $(3); do grep -q "^$$line" $(1) || missing="$$missing '$$line'"; done; \
+	  if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+	    echo "failed on the bad input, as it must"; \
+	  else \
+	    echo "the check did not fail on the bad input as it must (status $$status, lines missing:$$missing)"; false; \
+	  fi
+endef
+
+# --------------------------------------------------------------------
+# Scan flush and four-state simulation
+# --------------------------------------------------------------------
+
+check-scan-flush:
+	$(call run_check,$(CHECK_WORK)/scan_flush.log,$(PYTHON) scripts/scan_flush.py \
+	  --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --sram-model $(SRAM_MODEL) \
+	  --cells $(KIT_MODELS) --work $(CHECK_WORK)/scan_flush --simulator "$(SIM_FLUSH)")
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(call run_check,$(CHECKS_DIR)/rtl/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	  --design design.json --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
+	  --work $(CHECKS_DIR)/rtl/four_state --simulator "$(SIM_FOUR_STATE)")
+
+check-four-state-netlist:
+	$(call run_check,$(CHECK_WORK)/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	  --netlist $(CHECK_NETLIST) --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
+	  --work $(CHECK_WORK)/four_state --simulator "$(SIM_FOUR_STATE)")
+
+# --------------------------------------------------------------------
+# Outline, utilization and placed cells
+# --------------------------------------------------------------------
+
+check-block-size:
+	$(call run_check,$(CHECK_WORK)/block_size.log,$(PYTHON) scripts/block_size.py \
+	  --def $(CHECK_LAYOUT) --floorplan $(FLOORPLAN_DEF) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS))
+
+# --------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------
+
+$(CHECK_WORK)/%.spef: $(CHECK_LAYOUT) $(TDEC_ROOT)/scripts/extract_rc.tcl
+	@mkdir -p $(dir $@)
+	cd $(TDEC_ROOT) && CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_RULES=$(KIT_RULES).$(corner_rc_$*).calibre CHECK_OUT=$@ CHECK_THREADS=$(CHECK_THREADS) \
+	  $(OPENROAD) -exit -no_init scripts/extract_rc.tcl > $(CHECK_WORK)/extract_$*.log 2>&1 \
+	  || (tail -5 $(CHECK_WORK)/extract_$*.log; false)
+
+# --------------------------------------------------------------------
+# Clock-tree slew, every corner and mode
+# --------------------------------------------------------------------
+
+CLOCK_SLEW_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),clock-slew-$(corner)-$(mode)))
+run_corner = $(word 1,$(subst -, ,$(1)))
+run_mode   = $(word 2,$(subst -, ,$(1)))
+
+check-clock-slew: $(CLOCK_SLEW_RUNS)
+
+$(CLOCK_SLEW_RUNS): clock-slew-%: $(if $(check_routed),$(foreach corner,$(CORNERS),$(CHECK_WORK)/$(corner).spef))
+	$(call run_check,$(CHECK_WORK)/clock_slew_$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(call stage_parasitics,$(call run_corner,$*))) \
+	  CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -exit -no_init scripts/clock_slew.tcl)
+
+# --------------------------------------------------------------------
+# Skew within clk_core, every corner
+# --------------------------------------------------------------------
+
+CLOCK_SKEW_RUNS := $(foreach corner,$(CORNERS),clock-skew-$(corner))
+
+check-clock-skew: $(CLOCK_SKEW_RUNS)
+
+$(CLOCK_SKEW_RUNS): clock-skew-%: $(if $(check_routed),$(CHECK_WORK)/%.spef)
+	$(call run_check,$(CHECK_WORK)/clock_skew_$*.log,$(call timing_env,$*,func,propagated,$(call stage_parasitics,$*)) \
+	  CHECK_CLOCK=clk_core CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -exit -no_init scripts/clock_skew.tcl)
+
+# --------------------------------------------------------------------
+# Per-layer RC against extraction
+# --------------------------------------------------------------------
+
+# The worst paths and their extracted delays come from OpenROAD, since
+# the router lacks OpenSTA's inner commands. The estimate is the
+# router's own, on its global routes, as the flow sees it.
+RC_RUNS := $(foreach corner,$(RC_CORNERS),rc-correlation-$(corner))
+
+check-rc-correlation: $(RC_RUNS)
+
+$(CHECK_WORK)/rc_paths_%.txt: $(CHECK_WORK)/%.spef $(TDEC_ROOT)/scripts/rc_correlation.tcl
+	$(call run_check,$(CHECK_WORK)/rc_paths_$*.log,$(call timing_env,$*,func,propagated,$<) \
+	  CHECK_STEP=extracted CHECK_CLOCK=clk_core CHECK_PATHS=$(RC_PATHS) \
+	  CHECK_PATHS_FILE=$@ $(OPENROAD) -exit -no_init scripts/rc_correlation.tcl)
+
+$(RC_RUNS): rc-correlation-%: $(CHECK_WORK)/rc_paths_%.txt
+	$(call run_check,$(CHECK_WORK)/rc_correlation_$*.log,$(call timing_env,$*,func,propagated,global_routing) \
+	  CHECK_STEP=estimated CHECK_TOLERANCE=$(RC_TOLERANCE) CHECK_OUT=$(CHECK_WORK)/rc_compared_$*.txt \
+	  CHECK_PATHS_FILE=$< $(ROUTER) -exit scripts/rc_correlation.tcl)
+
+# --------------------------------------------------------------------
+# Stage setup margins against routed extraction
+# --------------------------------------------------------------------
+
+# Placement and clock-tree slack as the router saw it at those stages,
+# the route stage on its global routes, and the routed layout extracted
+MARGIN_DIR := $(CHECK_WORK)/margins
+
+check-stage-margins: $(CHECK_WORK)/slow.spef
+	$(call run_check,$(MARGIN_DIR)/place.log,$(call timing_env,slow,func,ideal,placement) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/place.def CHECK_OUT=$(MARGIN_DIR)/place.txt \
+	  $(ROUTER) -exit scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/cts.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/cts.def CHECK_OUT=$(MARGIN_DIR)/cts.txt \
+	  $(ROUTER) -exit scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/route.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/route.def CHECK_OUT=$(MARGIN_DIR)/route.txt \
+	  $(ROUTER) -exit scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/routed.log,$(call timing_env,slow,func,propagated,$<) \
+	  CHECK_OUT=$(MARGIN_DIR)/routed.txt $(OPENROAD) -exit -no_init scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/judge.log,$(PYTHON) scripts/stage_margins.py \
+	  --settings flow/settings.tcl --stage place=$(MARGIN_DIR)/place.txt \
+	  --stage cts=$(MARGIN_DIR)/cts.txt --stage route=$(MARGIN_DIR)/route.txt \
+	  --routed $(MARGIN_DIR)/routed.txt)
+
+# --------------------------------------------------------------------
+# All checks, and each on its bad input
+# --------------------------------------------------------------------
+
+OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
+  check-clock-slew check-clock-skew check-rc-correlation check-stage-margins
+
+# Every check runs, and the summary names those that failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; else echo "own checks passed"; fi
+
+BAD_DIR := $(CHECKS_DIR)/bad
+
+check-scan-flush-fails:
+	$(call expect_failure,$(BAD_DIR)/scan_flush.log,$(PYTHON) scripts/scan_flush.py \
+	  --netlist $(CHECK_CASES)/tdec_bad.v --chains $(CHECK_CASES)/scan_chains_bad.txt \
+	  --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) --work $(BAD_DIR)/scan_flush \
+	  --simulator "$(SIM_FLUSH)",'FAIL  chain 2' 'FAIL  chain 5')
+
+check-four-state-fails:
+	$(call expect_failure,$(BAD_DIR)/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	  --netlist $(CHECK_CASES)/tdec_bad.v --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
+	  --work $(BAD_DIR)/four_state --simulator "$(SIM_FOUR_STATE)",'FAIL  hresp')
+
+check-block-size-fails:
+	$(call expect_failure,$(BAD_DIR)/block_size.log,$(PYTHON) scripts/block_size.py \
+	  --def $(CHECK_CASES)/block_size_bad.def --floorplan $(CHECK_CASES)/block_size_bad.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS),'FAIL  aspect ratio' \
+	  'FAIL  utilization' 'FAIL  placed cells')
+
+check-clock-slew-fails:
+	$(call expect_failure,$(BAD_DIR)/clock_slew.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(OPENROAD) -exit -no_init scripts/clock_slew.tcl,'FAIL  clock slew')
+
+check-clock-skew-fails:
+	$(call expect_failure,$(BAD_DIR)/clock_skew.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_CLOCK=clk_core CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(OPENROAD) -exit -no_init scripts/clock_skew.tcl,'FAIL  skew')
+
+# The bad per-layer table puts every layer at twice its capacitance, on
+# the layout and paths of the real run
+check-rc-correlation-fails: $(CHECK_WORK)/rc_paths_slow.txt
+	$(call expect_failure,$(BAD_DIR)/rc_correlation.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  CHECK_RC=$(CHECK_CASES)/layer_rc_bad.tcl CHECK_STEP=estimated CHECK_TOLERANCE=$(RC_TOLERANCE) \
+	  CHECK_OUT=$(BAD_DIR)/rc_compared.txt \
+	  CHECK_PATHS_FILE=$(CHECK_WORK)/rc_paths_slow.txt $(ROUTER) -exit scripts/rc_correlation.tcl,'FAIL  $(RC_PATHS) paths')
+
+check-stage-margins-fails:
+	$(call expect_failure,$(BAD_DIR)/stage_margins.log,$(PYTHON) scripts/stage_margins.py \
+	  --settings $(CHECK_CASES)/margins_bad/settings.tcl \
+	  --stage place=$(CHECK_CASES)/margins_bad/place.txt --stage cts=$(CHECK_CASES)/margins_bad/cts.txt \
+	  --routed $(CHECK_CASES)/margins_bad/routed.txt,'FAIL  place' 'FAIL  cts')
+
+OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
+  check-clock-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails
+
+own-checks-fail:
+	@failed=""; \
+	for check in $(OWN_CHECKS_FAIL); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad inputs not caught:$$failed"; false; else echo "every check failed on its bad input"; fi
+
+.PHONY: own-checks own-checks-fail check-scan-flush check-four-state check-four-state-rtl \
+  check-four-state-netlist check-block-size check-clock-slew check-clock-skew \
+  check-rc-correlation check-stage-margins \
+  check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
+  check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
+  $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS)
