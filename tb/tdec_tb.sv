@@ -500,6 +500,10 @@ module tdec_tb;
       pack_packet(c, {23'd0, 6'd0, 1'b0, discon, address[31:1], 2'd2}, 41, 1'b0);
     endfunction
 
+    static function automatic void pack_full_map(int c, logic [30:0] map);
+      pack_packet(c, {26'd0, map, 5'd0, 2'd1}, 38, 1'b0);
+    endfunction
+
     static function automatic void add_image(int c, int first, int last, logic [31:0] value);
       for (int w = first; w <= last; w++) begin
         image_word[c][image_count[c]]  = w;
@@ -1288,7 +1292,7 @@ module tdec_tb;
       run_loaded_case(gap, mode, percent, delay1);
     endtask
 
-    static task automatic run_loaded_case(int gap = 0, int mode = 0, int percent = 100, int delay1 = 0);
+    static task automatic run_loaded_case(int gap = 0, int mode = 0, int percent = 100, int delay1 = 0, int hold = 0);
       logic [1:0] channels;
       stop_channels();
       load_images();
@@ -1301,6 +1305,7 @@ module tdec_tb;
       ready_mode    = mode;
       ready_percent = percent;
       set_ctrl(channels);
+      stall_left = hold;
       start_streams(channels, gap, gap, delay1);
       wait_records(channels);
       check_counters(channels);
@@ -1637,6 +1642,13 @@ module tdec_tb;
       stop_streams();
     endtask
 
+    // Optionally clear one counter, then read all four
+    static task automatic check_error_counters(logic [15:0] expected [4], string what, logic [15:0] clear = 16'd0);
+      logic [15:0] counters [4] = '{ERRFMT0, ERRWALK0, ERRFMT1, ERRWALK1};
+      if (clear != 16'd0) reg_write(clear, 32'h0000_FFFF);
+      for (int i = 0; i < 4; i++) reg_check(counters[i], {16'd0, expected[i]}, what);
+    endtask
+
     static task automatic test_error_counters();
       int outside = 65536 * 35 / 32 + 4;
       clear_case("error_counters");
@@ -1647,17 +1659,15 @@ module tdec_tb;
       pattern_address[0] = 32'h8000_0000;
       pattern_address[1] = 32'h4000_2000;
 
-      // Each counter stops at 0xFFFF
+      // Each counter stops at 0xFFFF, and a write clears only its own
       flood(PATTERN_FORMAT_ERROR, 2 * 65536 + 4, PATTERN_SYNC_OUTSIDE, outside);
-      reg_check(ERRFMT0,  32'h0000_FFFF, "format error flood");
-      reg_check(ERRWALK0, 32'd0,         "format error flood");
-      reg_check(ERRFMT1,  32'd0,         "sync flood outside the image");
-      reg_check(ERRWALK1, 32'h0000_FFFF, "sync flood outside the image");
+      check_error_counters('{16'hFFFF, 16'd0, 16'd0, 16'hFFFF}, "floods of format errors and syncs outside");
+      check_error_counters('{16'hFFFF, 16'd0, 16'd0, 16'd0}, "after a write to ERRWALK1", ERRWALK1);
+      check_error_counters('{16'd0, 16'd0, 16'd0, 16'd0}, "after a write to ERRFMT0", ERRFMT0);
       flood(PATTERN_SYNC_OUTSIDE, outside, PATTERN_FORMAT_ERROR, 2 * 65536 + 4);
-      reg_check(ERRFMT0,  32'd0,         "sync flood outside the image");
-      reg_check(ERRWALK0, 32'h0000_FFFF, "sync flood outside the image");
-      reg_check(ERRFMT1,  32'h0000_FFFF, "format error flood");
-      reg_check(ERRWALK1, 32'd0,         "format error flood");
+      check_error_counters('{16'd0, 16'hFFFF, 16'hFFFF, 16'd0}, "floods of syncs outside and format errors");
+      check_error_counters('{16'd0, 16'hFFFF, 16'd0, 16'd0}, "after a write to ERRFMT1", ERRFMT1);
+      check_error_counters('{16'd0, 16'd0, 16'd0, 16'd0}, "after a write to ERRWALK0", ERRWALK0);
 
       // Short bursts count exactly: 8 words hold 7 packets of 35 bits
       flood(PATTERN_SYNC_OUTSIDE, 8, PATTERN_FORMAT_ERROR, 10);
@@ -2013,6 +2023,10 @@ module tdec_tb;
             new_value = random_word();
             reg_write(BASE1, 32'h0000_2000);
 
+            // Every other AHB reset point starts an hclk cycle later, so
+            // that both phases of hclk against clk_core are met
+            if (kind == 1 && step % 2 == 1) @(posedge hclk);
+
             // Transfer, then the reset after a swept delay
             case (operation)
               0: ahb_post(1'b1, image_address(1, word), new_value, 3'd2, id);
@@ -2067,6 +2081,65 @@ module tdec_tb;
     // ------------------------------------------------------------------
     // Case lists
     // ------------------------------------------------------------------
+
+    // Packets cut by a flagged word two words on: a branch header, the
+    // tail of a branch packet and an address header, each with no error
+    // and no entry. Records are held back at first, so the queue is full
+    // when a format 0 header becomes an error.
+    static task automatic test_realign_cuts();
+      logic [31:0] base;
+      clear_case("realign_cuts");
+      for (int c = 0; c < 2; c++) begin
+        base = (c == 0) ? 32'h0000_0000 : 32'hFFFF_E000;
+        config_base[c] = base;
+        add_image(c, 0, 63, 32'hC001_C001);
+        add_image(c, 64, 131, 32'h0001_0001);
+
+        // Ends at bit 30, then a full branch map cut at its header
+        pack_sync(c, base);
+        repeat (3) pack_full_map(c, 31'h7FFF_FFFF);
+        pack_address(c, base + 32'hBA, 1'b0);
+        pack_packet(c, 64'b0000001, 7, 1'b0);
+        add_record(c, 3'd4, 94, base + 32'hBA, base);
+
+        // Ends at bit 12, then eight map bits and a tail cut two words on
+        pack_sync(c, base + 32'h100);
+        pack_address(c, base + 32'h140, 1'b0);
+        pack_packet(c, {29'd0, 20'hF_FFFF, 8'hA5, 5'd8, 2'd1}, 35, 1'b0);
+        add_record(c, 3'd4, 33, base + 32'h140, base + 32'h100);
+
+        // An address header cut two words on
+        pack_sync(c, base);
+        repeat (3) pack_full_map(c, 31'h7FFF_FFFF);
+        pack_address(c, base + 32'hBA, 1'b0);
+        pack_packet(c, {30'd0, 32'h1234_5678, 2'd2}, 34, 1'b0);
+        add_record(c, 3'd4, 94, base + 32'hBA, base);
+
+        // Enough records to fill the record path and the queue
+        repeat (16) begin
+          pack_sync(c, base + 32'h100);
+          pack_address(c, base + 32'h140, 1'b0);
+          add_record(c, 3'd4, 33, base + 32'h140, base + 32'h100);
+        end
+
+        // 104 bits of zeros up to the next flagged word: a format error in stop
+        pack_packet(c, 64'd0, 64, 1'b0);
+        add_record(c, 3'd6, 0, base + 32'h140, base + 32'h140);
+        pack_sync(c, base + 32'h100);
+        pack_address(c, base + 32'h140, 1'b0);
+        add_record(c, 3'd4, 33, base + 32'h140, base + 32'h100);
+
+        // A branch met with no map bit left
+        pack_sync(c, base);
+        pack_address(c, base + 32'h100, 1'b1);
+        pack_flush(c);
+        add_record(c, 3'd6, 0, base, base);
+        config_errfmt[c]  = 1;
+        config_errwalk[c] = 1;
+        config_windows[c] = 117;
+      end
+      run_loaded_case(0, 1, 100, 0, 3000);
+    endtask
 
     static task automatic test_case_list(string fallback);
       cases_from_plusargs(fallback);
@@ -2325,7 +2398,10 @@ module tdec_tb;
       "core_reset":   bench::test_core_reset();
       "ahb_reset":    bench::test_ahb_reset();
       "reset_min":    bench::test_reset_min();
-      "errors":       bench::test_case_list("");
+      "errors": begin
+        bench::test_case_list("");
+        bench::test_realign_cuts();
+      end
       "stack":        bench::test_case_list("");
       "disable":      bench::test_disable();
       "review":       bench::test_review();
