@@ -69,10 +69,17 @@ if {$estimated} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    if {[info exists route_layer_adjustments]} {
-      foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    # The route stage reads its constraints before the global route, which
+    # picks layers by slack; the estimate must see the same routes.
+    estimate_parasitics -placement
+    set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
+    read_sdc $::env(CHECK_SDC)
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
     }
     global_route
   }

@@ -5,8 +5,8 @@
 """Writes the run-time technology files of the flow into one folder.
 
 The kit is only tightened or trimmed: cells are barred, clock cells are
-listed, limits are set and per-layer RC values are derived from the kit's
-own extraction rules. Nothing under PDK_ROOT is changed.
+listed, limits are set and per-layer RC values are taken from the kit's
+extraction rules and fitted to extraction. Nothing under PDK_ROOT is changed.
 """
 
 import argparse
@@ -42,9 +42,10 @@ PIN_SLEW_MARGIN = 1.5
 # Routing context of a wire
 # --------------------------------------------------------------------
 
-# Layers as the extraction rules number them (1 is li1)
+# Layers as the extraction rules number them (1 is li1), and each cut
+# with the layer it lands on
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
-VIAS = {"mcon": "mcon", "via": "via", "via2": "via2", "via3": "via3", "via4": "via4"}
+VIAS = {"mcon": "li1", "via": "met1", "via2": "met2", "via3": "met3", "via4": "met4"}
 
 # Share of each layer covered by other wires, as a placed and routed block
 # with macros is seen by a wire that crosses it: cell internals on li1,
@@ -54,6 +55,26 @@ COVER = {"li1": 0.35, "met1": 0.35, "met2": 0.45, "met3": 0.40, "met4": 0.35, "m
 # Chance that a neighbour on the same layer lies on the next track, on the
 # track after it, or further off, for each side of the wire.
 NEIGHBOUR = [(1, 0.40), (2, 0.30), (None, 0.30)]
+
+# --------------------------------------------------------------------
+# Capacitance fitted to extraction
+# --------------------------------------------------------------------
+
+# Capacitance of the signal layers per um of global route (fF/um), fitted
+# by least squares to the total capacitance of the routed block's
+# extracted nets, one fit for each rules set. The global routes were made
+# with the constraints and the layer adjustments of the route stage, and
+# clock nets were left out. The values replace the cover and neighbour
+# model above on these layers, because global routes run 12 % longer than
+# the detailed routes (met3 40 %) and the model overstated crowding, which
+# together put the estimate 18 % above extracted capacitance. Refit them
+# whenever the floorplan or the routing layers change. li1 and met5 carry
+# no signal wire, so they keep the model.
+FITTED_CAPACITANCE = {
+    "min": {"met1": 0.1403, "met2": 0.1243, "met3": 0.1411, "met4": 0.1445},
+    "nom": {"met1": 0.1562, "met2": 0.1362, "met3": 0.1569, "met4": 0.1585},
+    "max": {"met1": 0.1626, "met2": 0.1541, "met3": 0.1632, "met4": 0.1770},
+}
 
 CORNERS = {"slow": "max", "fast": "min", "typical": "nom"}
 
@@ -119,9 +140,14 @@ def layer_rc(tables, level, pitch, width):
     return capacitance, resistance
 
 
+def cut_resistance(layers, geometry, landing):
+    """One square of the landing layer, which is all that extraction counts at a cut."""
+    return layers[landing][1] * geometry[landing][1]
+
+
 def parse_tech_lef(path):
-    """Routing layers {name: (pitch, width)} and cut resistances {name: ohm}."""
-    layers, cuts, name, kind = {}, {}, None, None
+    """Routing layers {name: (pitch, width)}."""
+    layers, name, kind = {}, None, None
     pitch = width = None
     for line in path.read_text().splitlines():
         words = line.split()
@@ -133,13 +159,11 @@ def parse_tech_lef(path):
             pitch = float(words[1])
         elif name and kind == "ROUTING" and words[:1] == ["WIDTH"] and width is None:
             width = float(words[1])
-        elif name and kind == "CUT" and words[:1] == ["RESISTANCE"]:
-            cuts[name] = float(words[1])
         elif name and words[:2] == ["END", name]:
             if kind == "ROUTING":
                 layers[name] = (pitch, width)
             name = None
-    return layers, cuts
+    return layers
 
 
 # --------------------------------------------------------------------
@@ -284,17 +308,25 @@ def main():
     write(out / "limits.tcl", text)
 
     # Per-layer RC
-    geometry, _ = parse_tech_lef(Path(str(TECH_LEF).format("nom")))
-    values = {}
+    # Cuts take one square of their landing layer instead of the kit's cut
+    # resistance (up to 23 ohm at max), because extraction reads a
+    # technology LEF without cut resistance and counts only that metal.
+    geometry = parse_tech_lef(Path(str(TECH_LEF).format("nom")))
+    values, modelled = {}, {}
     for rules in ("min", "nom", "max"):
         tables = parse_rules(Path(str(RCX_RULES).format(rules)))
-        _, cuts = parse_tech_lef(Path(str(TECH_LEF).format(rules)))
         values[rules] = {"layers": {}, "vias": {}}
+        modelled[rules] = {}
         for level, name in enumerate(LAYERS, start=1):
             pitch, width = geometry[name]
-            values[rules]["layers"][name] = layer_rc(tables, level, pitch, width)
-        for name in VIAS:
-            values[rules]["vias"][name] = cuts[name] / 1000.0
+            capacitance, resistance = layer_rc(tables, level, pitch, width)
+            modelled[rules][name] = capacitance
+            fitted = FITTED_CAPACITANCE[rules].get(name)
+            if fitted is not None:
+                capacitance = fitted / 1000.0
+            values[rules]["layers"][name] = (capacitance, resistance)
+        for name, landing in VIAS.items():
+            values[rules]["vias"][name] = cut_resistance(values[rules]["layers"], geometry, landing)
 
     def commands(rules, corner):
         where = f"-corner {corner} " if corner else ""
@@ -316,10 +348,11 @@ def main():
         text = banner(f"layer_rc_{rules}.tcl", f"per-layer RC, {rules} rules, one corner")
         write(out / f"layer_rc_{rules}.tcl", text + commands(rules, None))
 
-    table = ["layer  rules  C (fF/um)  R (ohm/um)"]
+    table = ["layer  rules  C (fF/um)  C model (fF/um)  R (ohm/um)"]
     for rules in ("min", "nom", "max"):
         for name, (capacitance, resistance) in values[rules]["layers"].items():
-            table.append(f"{name:<6} {rules:<6} {capacitance * 1000:9.4f}  {resistance * 1000:10.4f}")
+            table.append(f"{name:<6} {rules:<6} {capacitance * 1000:9.4f}  {modelled[rules][name] * 1000:15.4f}"
+                         f"  {resistance * 1000:10.4f}")
     write(out / "layer_rc.txt", "\n".join(table) + "\n")
 
     # Macro views
