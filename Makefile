@@ -14,6 +14,7 @@ export TDEC_ROOT BUILD
 include tools/synth.mk
 include tools/sim.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .PHONY: all test cases check-cases bench-signoff early ci signoff clean
 
@@ -35,7 +36,7 @@ check-cases:
 # --------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/tdec.toml
-CI_CHECKS      := lock,design,bench
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 bench-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
