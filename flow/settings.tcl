@@ -96,3 +96,77 @@ set sram_power          0.006
 set ir_activity         0.2
 set supply_volts        1.8
 set ir_limit            3.0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_slew_limit    0.6
+
+# Where these cells abut a neighbour, the two npc shapes can meet with a
+# step under 0.27 um, which breaks npc.2. One site on each side keeps them
+# apart in every legalization from the tree on. The list covers each such
+# pair among the kit's cells that the technology set-up does not bar.
+set npc_padding_cells   {
+  sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21bo_1
+  sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__a21boi_1
+  sky130_fd_sc_hd__a21boi_2 sky130_fd_sc_hd__a222oi_1
+  sky130_fd_sc_hd__a22o_1 sky130_fd_sc_hd__a2bb2o_1
+  sky130_fd_sc_hd__a2bb2o_2 sky130_fd_sc_hd__a311oi_1
+  sky130_fd_sc_hd__a32oi_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2b_1
+  sky130_fd_sc_hd__and2b_2 sky130_fd_sc_hd__and3_1 sky130_fd_sc_hd__and3b_1
+  sky130_fd_sc_hd__and4b_1 sky130_fd_sc_hd__and4b_2
+  sky130_fd_sc_hd__and4bb_1 sky130_fd_sc_hd__and4bb_2
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__conb_1
+  sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_2
+  sky130_fd_sc_hd__dlrtp_2 sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__fa_2
+  sky130_fd_sc_hd__fa_4 sky130_fd_sc_hd__fah_1 sky130_fd_sc_hd__ha_2
+  sky130_fd_sc_hd__maj3_2 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2
+  sky130_fd_sc_hd__mux4_1 sky130_fd_sc_hd__nand4bb_1
+  sky130_fd_sc_hd__nand4bb_2 sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__o2bb2a_1 sky130_fd_sc_hd__o2bb2a_2
+  sky130_fd_sc_hd__o32ai_2 sky130_fd_sc_hd__sdfrbp_2
+  sky130_fd_sc_hd__sdfrtp_2 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__sdfsbp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__sdfstp_4 sky130_fd_sc_hd__xnor3_1
+  sky130_fd_sc_hd__xnor3_2 sky130_fd_sc_hd__xnor3_4 sky130_fd_sc_hd__xor3_1
+  sky130_fd_sc_hd__xor3_2 sky130_fd_sc_hd__xor3_4
+}
+set cts_setup_margin    0.10
+set cts_hold_margin     0.10
+set hclk_delay_cell     sky130_fd_sc_hd__clkbuf_2
+
+# Placement estimates overstate the long clk_core trunk by about 1 ns, so
+# hclk stops short of it here and meets it on extracted wires
+set hclk_delay_gap      0.50
+set hclk_delay_limit    16
+set hclk_delay_offset   10.0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set route_threads       8
+set layer_adjustments   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set route_setup_margin  0.05
+set route_hold_margin   0.05
+set route_start_slack   -0.20
+set route_iterations    64
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+
+# ------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------
+
+set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+set eco_setup_margin    0.05
+set eco_hold_margin     0.05
+set eco_antenna_rounds  3
+set eco_spef_slow       ss_100C_1v60
+set eco_spef_fast       ff_n40C_1v95

@@ -1,0 +1,172 @@
+# ==================================================================
+# route.tcl    global routing, repair, antennas and detailed routing
+# ==================================================================
+
+source flow/settings.tcl
+set_thread_count $route_threads
+
+read_db $::env(FLOW_DIR)/cts.odb
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set block [ord::get_db_block]
+
+proc read_list {path} {
+  set names {}
+  set list_file [open $path]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend names {*}$line
+    }
+  }
+  close $list_file
+  return $names
+}
+
+# ------------------------------------------------------------------
+# Constraints and wire model
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc -mode func $sdc
+}
+foreach sdc $::env(FLOW_SHIFT_SDC) {
+  read_sdc -mode shift $sdc
+}
+define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
+set_mode func
+source $::env(FLOW_RC)
+set_dont_use [get_lib_cells [read_list $::env(FLOW_DONT_USE)]]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach setting $::env(FLOW_TOOL_SETTINGS) {
+  {*}$setting
+}
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+# The placer never sees these adjustments: read there, they inflate the
+# cells of a flat block and pack the rest.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $npc_padding_cells -left 1 -right 1
+
+global_route -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
+estimate_parasitics -global_routing
+puts [format "report: global route, setup %.3f ns, hold %.3f ns" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" \
+  $setup_slack [sta::worst_slack -min]]
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose -report_file_name $::env(FLOW_DIR)/route_legality.rpt
+
+# Detailed routing of a layout that misses by far only costs time
+if {$setup_slack < $route_start_slack} {
+  error [format "setup slack %.3f ns on global routes is below %.3f ns" $setup_slack $route_start_slack]
+}
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $::env(FLOW_DIR)/route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+# A report that holds text but no marker line was not understood
+set markers 0
+set lines   0
+if {[file exists $::env(FLOW_DIR)/route_drc.rpt]} {
+  set report [open $::env(FLOW_DIR)/route_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string trim $line] ne ""} {
+      incr lines
+    }
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $report
+}
+if {$lines && !$markers} {
+  error "route_drc.rpt has $lines lines and no marker"
+}
+set antenna_nets [check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt]
+puts "report: router markers $markers, antenna violations $antenna_nets"
+
+# ------------------------------------------------------------------
+# Macro pins
+# ------------------------------------------------------------------
+
+# Every macro signal pin on a net with another pin must have wire, the
+# port 1 ties too. The port 1 read data is left open.
+set bare_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      puts "unrouted: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+      incr bare_pins
+    }
+  }
+}
+puts "report: unrouted macro pins $bare_pins"
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_checks -corner slow -path_delay max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db  $::env(FLOW_DIR)/route.odb
+write_def $::env(FLOW_DIR)/route.def
+
+if {$markers || $antenna_nets || $bare_pins} {
+  error "$markers router markers, $antenna_nets antenna violations, $bare_pins unrouted macro pins"
+}
