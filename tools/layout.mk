@@ -1,5 +1,5 @@
 # ====================================================================
-# layout.mk    floorplan, power grid, scan and placement
+# layout.mk    floorplan to routed layout, GDS and ECO
 # ====================================================================
 
 TDEC_ROOT := $(or $(TDEC_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))..))
@@ -17,6 +17,7 @@ KIT_LIB   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # Inputs, each of which may be given on the command line
 FLOW_NETLIST   ?= $(BUILD)/synth/1_2_yosys.v
 FLOW_SDC       ?= $(TDEC_ROOT)/constraints/tdec_func.sdc
+FLOW_SHIFT_SDC ?= $(TDEC_ROOT)/constraints/tdec_shift.sdc
 FLOW_TECH_LEF  ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 FLOW_CELL_LEF  ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 FLOW_SRAM_LEF  ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -25,9 +26,31 @@ FLOW_SLOW_LIBS ?= $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_SRAM_LIB)
 FLOW_FAST_LIBS ?= $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FLOW_SRAM_LIB)
 FLOW_RC        ?= $(TECH_DIR)/layer_rc.tcl
 FLOW_DONT_USE  ?= $(TECH_DIR)/dont_use.txt
+FLOW_CLOCK_CELLS ?= $(TECH_DIR)/clock_cells.txt
+FLOW_CELL_GDS  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FLOW_SRAM_GDS  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+FLOW_LYT       ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+FLOW_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_CELL_LEF FLOW_SRAM_LEF \
-  FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_RC FLOW_DONT_USE
+# laypnr's own settings, which OpenROAD lacks. Its repair buffers nets
+# against crosstalk that no limit asks for, and would swap the input
+# buffers for inverter pairs, which sign-off takes for logic at the port.
+# Its tree builder spends skew on timing unless -max_skew bounds it.
+# Sign-off allows 0.15 ns of clock slew at the typical corner. A sink slew
+# of 0.3 ns at the slow corner came to 0.1504 ns there on 7 pins, and
+# 0.27 ns leaves room.
+FLOW_TOOL_SETTINGS ?= {set_signoff_parts -noise_cures 0} {set_opt_config -keep_port_buffers 1}
+FLOW_CTS_OPTIONS   ?= -max_skew 0.5 -max_sink_slew 0.27
+
+# The stage whose layout is handed to sign-off: final, or eco once it runs
+FINAL_STAGE ?= final
+
+# Parasitics that the ECO reads, from sign-off's last timing run
+ECO_SPEF_DIR ?= $(BUILD)/signoff/timing_try/parasitics
+
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_TECH_LEF FLOW_CELL_LEF FLOW_SRAM_LEF \
+  FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_RC FLOW_DONT_USE FLOW_CLOCK_CELLS \
+  FLOW_TOOL_SETTINGS FLOW_CTS_OPTIONS FLOW_RCX_RULES ECO_SPEF_DIR
 
 PLACED_DEF := $(FLOW_DIR)/place.def
 
@@ -37,7 +60,7 @@ $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_DONT_USE): | $(TECH_DIR)/tec
 endif
 
 .PHONY: floorplan pdn scan place place-picture check-floorplan check-floorplan-fails \
-  eqcheck-placed FORCE
+  eqcheck-placed cts route final gds eco route-picture layout timing-try FORCE
 FORCE:
 
 # --------------------------------------------------------------------
@@ -95,10 +118,74 @@ $(FLOW_DIR)/stamps/place.sha: $(PLACE_INPUTS) FORCE
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/stamps/place.sha
 	$(call flow_run,place,place)
 
+CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(FLOW_DIR)/stamps/tool.txt $(FLOW_SLOW_LIBS) \
+  $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+  $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(FLOW_DIR)/stamps/tool.txt $(FLOW_SLOW_LIBS) \
+  $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+  $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+FINAL_INPUTS := $(FLOW_DIR)/route.odb $(TDEC_ROOT)/flow/final.tcl $(FLOW_SLOW_LIBS) \
+  $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RCX_RULES) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+  $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+ECO_INPUTS   := $(FLOW_DIR)/final.odb $(TDEC_ROOT)/flow/eco.tcl $(TDEC_ROOT)/flow/final.tcl \
+  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RCX_RULES) $(FLOW_DONT_USE) \
+  $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl) \
+  $(wildcard $(ECO_SPEF_DIR)/*.spef)
+
+# The tool settings change the tree and the repairs, so they are an input
+$(FLOW_DIR)/stamps/tool.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(FLOW_TOOL_SETTINGS) | $(FLOW_CTS_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/stamps/cts.sha: $(CTS_INPUTS) FORCE
+	$(call flow_stamp,$(CTS_INPUTS),Common|Placement|Clock tree)
+
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/stamps/cts.sha
+	$(call flow_run,cts,cts)
+
+$(FLOW_DIR)/stamps/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call flow_stamp,$(ROUTE_INPUTS),Common|Placement|Clock tree|Routing)
+
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/stamps/route.sha
+	$(call flow_run,route,route)
+
+$(FLOW_DIR)/stamps/final.sha: $(FINAL_INPUTS) FORCE
+	$(call flow_stamp,$(FINAL_INPUTS),Common|Final)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/stamps/final.sha
+	$(call flow_run,final,final)
+
+$(FLOW_DIR)/stamps/eco.sha: $(ECO_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_INPUTS),Common|Clock tree|Routing|Final|ECO)
+
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v &: $(FLOW_DIR)/stamps/eco.sha
+	$(call flow_run,eco,eco)
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
+eco: $(FLOW_DIR)/eco.gds $(FLOW_DIR)/eco.png
+gds: $(FLOW_DIR)/final.gds
+layout: $(FLOW_DIR)/$(FINAL_STAGE).gds $(FLOW_DIR)/$(FINAL_STAGE).png
+
+# --------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------
+
+# The .lyt names its LEFs relative to the DEF's folder, which holds none,
+# and the vias are then lost with a warning only. The merge is given every
+# LEF with its full path and fails unless the DEF's vias all arrive.
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(TDEC_ROOT)/scripts/merge_gds.py $(FLOW_LYT)
+	$(PYTHON) $(TDEC_ROOT)/scripts/merge_gds.py --def $< --lyt $(FLOW_LYT) \
+	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_SRAM_LEF) \
+	  --gds $(FLOW_CELL_GDS) --gds $(FLOW_SRAM_GDS) --out $@ \
+	  > $(FLOW_DIR)/logs/gds_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds_$*.log; false)
+	@grep -h '^report:' $(FLOW_DIR)/logs/gds_$*.log || true
 
 # --------------------------------------------------------------------
 # Pictures
@@ -111,6 +198,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(TDEC_ROOT)/flow/picture.tcl
 	  > $(FLOW_DIR)/logs/picture_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture_$*.log; false)
 
 place-picture: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
+route-picture: $(FLOW_DIR)/cts.png $(FLOW_DIR)/route.png
 
 # --------------------------------------------------------------------
 # Checks
@@ -136,6 +224,16 @@ check-floorplan-fails:
 	  else \
 	    echo "check_floorplan did not fail on tests/cases/floorplan_bad.def as it must"; false; \
 	  fi
+
+# Sign-off's timing checks, on the stage that the configuration names as
+# it stands, so that a change upstream does not start a new layout
+timing-try:
+	@test -f $(FLOW_DIR)/$(FINAL_STAGE).def -a -f $(FLOW_DIR)/$(FINAL_STAGE).gds || \
+	  (echo "build/flow/$(FINAL_STAGE).def or .gds is missing"; false)
+	@grep -q 'build/flow/$(FINAL_STAGE).def' $(TDEC_ROOT)/signoff/tdec.toml || \
+	  (echo "signoff/tdec.toml does not name build/flow/$(FINAL_STAGE).def"; false)
+	cd $(TDEC_ROOT) && $(or $(SIGNOFF),signoff) run signoff/tdec.toml \
+	  --only slack,electrical,clocks --out $(BUILD)/signoff/timing_try
 
 # The placed netlist holds the scan chains, so the proof holds scan_en low
 eqcheck-placed: $(FLOW_DIR)/place.v
