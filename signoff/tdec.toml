@@ -29,6 +29,7 @@ sdc  = ["constraints/tdec_shift.sdc"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_macro_model.sv"]
 
 # ------------------------------------------------------------------
