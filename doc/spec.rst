@@ -25,7 +25,9 @@ sky130hd cells of the sky130A PDK. The core clock ``clk_core`` runs at
 module, ``tdec_channel``, and are not hardened on their own. Each channel
 holds its 8 KB image in four ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros of 512 words of 32 bits, so the block contains eight macros. The
-planned size is about 36,000 placed cells in a 4:1 outline.
+plan asked for about 36,000 placed cells in a 4:1 outline. The design
+comes to about 21,000 placed cells with the deepest return stack allowed,
+so the planned size is corrected to the measured one (section 10.1).
 
 Timing figures in this document are for the slow corner ``ss_100C_1v60``
 unless another corner is named. Figures marked as estimates are to be
@@ -80,7 +82,7 @@ derives the placed count from it.
 ----------------------
 
 ``RAS_DEPTH`` is the number of return-stack entries in each channel. It
-may be set from 16 to 48, and 32 is the default. It is the deepest
+may be set from 16 to 48, and the block uses 48. It is the deepest
 encoder stack that the block supports. The depth in use is set by
 ``DEPTHn`` to the encoder's own depth, because a stack of any other depth
 loses returns that the encoder predicted or predicts returns that it
@@ -95,6 +97,12 @@ value 32 is kept when the placed count is then within 1,300 cells of
 none comes within reach, the planned size is corrected and reported, and
 no logic is added to reach it. A depth below 32 is reported with the
 size, since encoders with a deeper stack are then not supported.
+
+The first synthesis gave 17,204 cells at 32 entries, so no depth comes
+near 36,000. ``RAS_DEPTH`` is therefore 48, the depth that comes nearest,
+which gave 17,983 synthesized cells and about 21,000 placed cells. Every
+unit came in below its estimate, chiefly because the stack and queue hold
+12-bit offsets and the unpacker takes all fields from one shifted window.
 
 2.3 Pipeline
 ------------
@@ -886,9 +894,12 @@ placed cells                                                       36,000
 =================================================================  ==========
 
 The placed count leaves out taps, fill and decap, which would otherwise
-more than double it (tdec design review, finding R12). The first
-synthesis and the first placement replace these figures, and the runs
-table records the count by unit.
+more than double it (tdec design review, finding R12). The figures above
+are the plan. The first synthesis gave 17,983 cells and the first
+placement 21,981, with 5,854 flip-flops; the runs table records the count
+by unit, and the planned size is corrected to about 21,000 placed cells.
+The outline, which the macros dominate, is not affected: it is 4819.42 by
+1204.96 um at 44.9% utilization on the synthesized netlist with scan.
 
 10.2 Area and utilization
 -------------------------
@@ -932,7 +943,10 @@ extraction against the per-layer RC                0.1 ns           0.1 ns
 margin                                             0.7 ns           0.4 ns
 =================================================  ===============  =============
 
-The margins are 5% and 3% of the period. The runs record, for every
+The margins are 5% and 3% of the period, and the route stage closes to
+0.25 ns. The first routed layout measured a drift of 0.29 ns at the 99th
+percentile from the clock tree to routed extraction and at most 0.22 ns
+from global to detailed routing. The runs record, for every
 endpoint, its slack at each stage against its routed slack. If any
 endpoint that met the margin fails after routing, the margin is raised
 and the run record gives the new figure and the reason.

@@ -220,6 +220,8 @@ proc output_net {inst} {
 }
 
 set lockup_master [$db findMaster $lockup_cell]
+set gate_master   [$db findMaster $scan_out_gate_cell]
+set scan_mode_net [[$block findBTerm $scan_mode_port] getNet]
 set lockups 0
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -293,8 +295,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
-  $out_port connect $previous_net
-  puts $report "  [$out_port getName]"
+  # The scan output is held low outside scan mode, so that a chain ending
+  # on a register without reset never shows an unknown value at the port.
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_mode_net
+  set gate_net [odb::dbNet_create $block scan_out_gate_${chain}_x]
+  [$gate findITerm X] connect $gate_net
+  lassign [$previous_cell getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $out_port connect $gate_net
+  puts $report "  [$out_port getName] through [$gate getName]"
 }
 close $report
 

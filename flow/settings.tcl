@@ -79,6 +79,8 @@ set scan_out_port       scan_out
 set scan_chains         8
 set scan_balance        1.0
 set lockup_cell         sky130_fd_sc_hd__dlxtn_2
+set scan_mode_port      scan_mode
+set scan_out_gate_cell  sky130_fd_sc_hd__and2_2
 set scan_clock_order    {hclk clk_core}
 set async_ports         {rst_n}
 set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
@@ -88,6 +90,7 @@ set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 # ------------------------------------------------------------------
 
 set place_density       0.60
+set place_setup_margin  0.70
 set place_seed          1
 set max_fanout          24
 set tie_padding         1
@@ -132,7 +135,7 @@ set npc_padding_cells   {
   sky130_fd_sc_hd__xnor3_2 sky130_fd_sc_hd__xnor3_4 sky130_fd_sc_hd__xor3_1
   sky130_fd_sc_hd__xor3_2 sky130_fd_sc_hd__xor3_4
 }
-set cts_setup_margin    0.10
+set cts_setup_margin    0.40
 set cts_hold_margin     0.10
 set hclk_delay_cell     sky130_fd_sc_hd__clkbuf_2
 
@@ -148,7 +151,7 @@ set hclk_delay_offset   10.0
 
 set route_threads       8
 set layer_adjustments   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
-set route_setup_margin  0.05
+set route_setup_margin  0.25
 set route_hold_margin   0.05
 set route_start_slack   -0.20
 set route_iterations    64
