@@ -136,6 +136,7 @@ module tdec_tb;
   logic        hwrite_port;
   logic [2:0]  hsize_port;
   logic [31:0] hwdata_port;
+  logic        scan_mode_port = 1'b0;
 
   tdec dut (
     .clk_core   (clk_core),
@@ -164,7 +165,7 @@ module tdec_tb;
     .hresp      (hresp),
     .hrdata     (hrdata),
     .scan_en    (scan_en),
-    .scan_mode  (scan_mode),
+    .scan_mode  (scan_mode_port),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -2318,6 +2319,7 @@ module tdec_tb;
     trc_data_port  = trc_data;
     trc_sync_port  = trc_sync;
     rec_ready_port = rec_ready;
+    scan_mode_port = scan_mode;
   end
 
   // ==================================================================
