@@ -16,7 +16,7 @@ include tools/sim.mk
 include tools/layout.mk
 include tools/checks.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci signoff clean
+.PHONY: all test cases check-cases bench-signoff early ci signoff picture clean
 
 # --------------------------------------------------------------------
 # Tests
@@ -46,7 +46,21 @@ early: $(PLACED_DEF)
 
 ci: check-cases bench-signoff place check-floorplan eqcheck-placed early
 
-all: place
+# The whole sign-off: every stage from a clean checkout to GDS, the ECO
+# stage included, then the sign-off command and the project's own checks.
+# Both always run; the target fails if either does.
+signoff: layout eco
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/tdec || status=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-fail || status=1; \
+	exit $$status
+
+# The README's layout picture, rendered from the final DEF and committed
+picture: $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(TDEC_ROOT)/doc/tdec_layout.png \
+	  FLOW_PICTURE_RESOLUTION=6 openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+all: layout
 
 clean:
 	rm -rf $(BUILD)/*

@@ -118,10 +118,6 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 
-# Each stage closes to its own setup margin, which covers the drift that
-# later stages add (specification, sizes and margins)
-repair_timing -setup -setup_margin $place_setup_margin
-
 # ------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------

@@ -221,6 +221,7 @@ proc output_net {inst} {
 
 set lockup_master [$db findMaster $lockup_cell]
 set gate_master   [$db findMaster $scan_out_gate_cell]
+set buffer_master [$db findMaster $scan_out_buffer_cell]
 set scan_mode_net [[$block findBTerm $scan_mode_port] getNet]
 set lockups 0
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
@@ -305,8 +306,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [$previous_cell getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  $out_port connect $gate_net
-  puts $report "  [$out_port getName] through [$gate getName]"
+
+  # Port buffer of its own, since the port buffering leaves a gate's
+  # output that it did not create unbuffered
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gate_net
+  set buffer_net [odb::dbNet_create $block scan_out_buffer_${chain}_x]
+  [$buffer findITerm X] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $out_port connect $buffer_net
+  puts $report "  [$out_port getName] through [$gate getName] and [$buffer getName]"
 }
 close $report
 

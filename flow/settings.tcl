@@ -81,6 +81,7 @@ set scan_balance        1.0
 set lockup_cell         sky130_fd_sc_hd__dlxtn_2
 set scan_mode_port      scan_mode
 set scan_out_gate_cell  sky130_fd_sc_hd__and2_2
+set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
 set scan_clock_order    {hclk clk_core}
 set async_ports         {rst_n}
 set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
@@ -90,6 +91,9 @@ set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 # ------------------------------------------------------------------
 
 set place_density       0.60
+# Stated only: the placed design is judged against it, and is not
+# repaired to it, because repair before the clock tree also buffers the
+# gated clock nets as data
 set place_setup_margin  0.70
 set place_seed          1
 set max_fanout          24

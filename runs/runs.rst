@@ -1,0 +1,26 @@
+.. ====================================================================
+.. runs.rst    table of the tdec runs
+.. ====================================================================
+
+=============
+tdec runs
+=============
+
+Each run that reached a stage is listed below, with its commit. Setup is
+the worst slack at the slow corner (ss_100C_1v60, 5% derate), hold the
+worst at the fast corner (ff_n40C_1v95); "ideal" marks timing before the
+clock tree. Area is standard-cell area without taps, fill and decap.
+
+=====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
+Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC  Cells   Area um2
+=====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
+001    945a3c6   synthesis      met (estimate)  --      --         --        --   17,983  207,544
+002    28b0715   placement      +0.182 ideal    0       --         --        --   21,981  266,053
+003    7d9d737   route (final)  +1.094          0       +0.079     0         0    21,735  275,464
+004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
+005    SIGNOFF   sign-off       SETUP           0       HOLD       0         0    CELLS   AREA
+=====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
+
+Run 004 changed only the per-layer RC, so its figure is placement timing
+of run 003's netlist with the fitted values. Run 005 is the whole
+sign-off run of the final layout.
