@@ -238,3 +238,62 @@ timing-try:
 # The placed netlist holds the scan chains, so the proof holds scan_en low
 eqcheck-placed: $(FLOW_DIR)/place.v
 	$(MAKE) --no-print-directory -f $(TDEC_ROOT)/tools/synth.mk eqcheck NETLIST=$(FLOW_DIR)/place.v SCAN=1
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_DB        := $(FLOW_DIR)/$(FINAL_STAGE).odb
+VIEWS_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEWS_CORNERS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Extraction rules of each corner; the macro has a typical view only,
+# which serves at every corner
+VIEWS_RC_ss_100C_1v60 := max
+VIEWS_RC_tt_025C_1v80 := nom
+VIEWS_RC_ff_n40C_1v95 := min
+
+VIEWS_INPUTS := $(VIEWS_DB) $(TDEC_ROOT)/flow/views.tcl $(TDEC_ROOT)/flow/settings.tcl
+VIEWS_SDC_INPUTS := $(TDEC_ROOT)/scripts/handoff_sdc.py $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+
+define views_run
+	@mkdir -p $(VIEWS_DIR)/logs
+	cd $(TDEC_ROOT) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) $(2) \
+	  $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	  || (grep -h '^views:\|Error' $(VIEWS_DIR)/logs/$(1).log; tail -20 $(VIEWS_DIR)/logs/$(1).log; false)
+	@grep -h '^views:' $(VIEWS_DIR)/logs/$(1).log || true
+endef
+
+# The hand-off SDC stands alone, with the project's sourced files inlined
+$(VIEWS_DIR)/tdec_%.sdc: $(TDEC_ROOT)/constraints/tdec_%.sdc $(VIEWS_SDC_INPUTS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(TDEC_ROOT)/scripts/handoff_sdc.py --root $(TDEC_ROOT) --out $@ $<
+
+# The timing model counts the driving cell of the clock port into every
+# arc, so its SDC leaves set_driving_cell out.
+$(VIEWS_DIR)/model/tdec_func.sdc: $(TDEC_ROOT)/constraints/tdec_func.sdc $(VIEWS_SDC_INPUTS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(TDEC_ROOT)/scripts/handoff_sdc.py --root $(TDEC_ROOT) --drop set_driving_cell --out $@ $<
+
+$(VIEWS_DIR)/tdec.lef $(VIEWS_DIR)/tdec.v &: $(VIEWS_INPUTS)
+	$(call views_run,abstract)
+
+# One corner a session, each with its own Liberty and extraction rules
+$(VIEWS_DIR)/tdec_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/model/tdec_func.sdc $(FLOW_SRAM_LIB)
+	$(call views_run,$*,VIEWS_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$*.lib $(FLOW_SRAM_LIB)" \
+	  VIEWS_RULES=$(VIEWS_RULES_DIR)/rules.openrcx.sky130A.$(VIEWS_RC_$*).calibre \
+	  VIEWS_SDC=$(VIEWS_DIR)/model/tdec_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/tdec_$(VIEWS_RC_$*).spef)
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_DIR)/tdec_$(VIEWS_RC_$(corner)).spef: $(VIEWS_DIR)/tdec_$(corner).lib))
+
+$(VIEWS_DIR)/tdec.gds: $(FLOW_DIR)/$(FINAL_STAGE).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+VIEWS := $(VIEWS_DIR)/tdec.lef $(VIEWS_DIR)/tdec.v $(VIEWS_DIR)/tdec.gds \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tdec_$(corner).lib $(VIEWS_DIR)/tdec_$(VIEWS_RC_$(corner)).spef) \
+  $(VIEWS_DIR)/tdec_func.sdc $(VIEWS_DIR)/tdec_shift.sdc
+
+.PHONY: views
+views: $(VIEWS)
