@@ -18,7 +18,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 002    28b0715   placement      +0.182 ideal    0       --         --        --   21,981  266,053
 003    7d9d737   route (final)  +1.094          0       +0.079     0         0    21,735  275,464
 004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
-005    SIGNOFF   sign-off       SETUP           0       HOLD       0         0    CELLS   AREA
+005    cb6741f   sign-off       +1.197          0       +0.066     0         0    22,074  275,368
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
