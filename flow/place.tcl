@@ -116,7 +116,7 @@ source flow/scan_stitch.tcl
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # ------------------------------------------------------------------
 # Detailed placement

@@ -97,6 +97,9 @@ set place_density       0.60
 set place_setup_margin  0.70
 set place_seed          1
 set max_fanout          24
+# The global route and the router may put a long net on different
+# layers, so repeaters bound what that costs in estimated delay
+set max_wire_length     800.0
 set tie_padding         1
 set max_tie_distance    60.0
 set sram_power          0.006
