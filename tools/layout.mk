@@ -73,7 +73,7 @@ FORCE:
 define flow_stamp
 	@mkdir -p $(dir $@)
 	@( sha256sum $(1) && awk -v sections='|$(2)|' \
-	  '/^# [A-Z]/ { section = substr($$0, 3) } index(sections, "|" section "|") { print }' \
+	  '/^# -+$$/ { ruler = NR; next } /^# [A-Z]/ && NR == ruler + 1 { section = substr($$0, 3) } index(sections, "|" section "|") { print }' \
 	  $(TDEC_ROOT)/flow/settings.tcl ) > $@.list
 	@sha256sum < $@.list > $@.new && rm -f $@.list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow $(notdir $(basename $@)): inputs changed"; fi
