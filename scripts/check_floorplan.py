@@ -347,6 +347,11 @@ def check_chains(layout, settings, report):
                         output = pin_net.get((owner, "X")) or pin_net.get((owner, "Y"))
                         if output:
                             upcoming.append(output)
+                    elif pin == "A" and master == text(settings["scan_out_gate_cell"]):
+                        # the gate that holds a scan output low outside scan mode
+                        output = pin_net.get((owner, "X"))
+                        if output:
+                            upcoming.append(output)
             level = upcoming
         return found
 
