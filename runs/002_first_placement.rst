@@ -14,17 +14,17 @@ stitching by location and detailed placement.
 
 The results are listed below.
 
-==========================================  ===========================
+==========================================  ==============================================
 Item                                        Figure
-==========================================  ===========================
+==========================================  ==============================================
 Die                                         4819.42 x 1204.96 um (4.00:1)
 Utilization at floorplan / after placement  44.89% / 45.27%
 Placed cells (taps, fill, decap left out)   21,981
 Scan                                        8 chains of 731 to 732, 5 lockup latches
-Worst setup slack, slow corner, ideal clock +0.182 ns (``u_ch0/u_walker/end_source_q[1]``)
+Worst setup slack, slow, ideal clocks       +0.182 ns (``u_ch0/u_walker/end_source_q[1]``)
 Total negative slack                        0
 Static IR drop (flow's own estimate)        0.47% VDD, 0.40% VSS
-==========================================  ===========================
+==========================================  ==============================================
 
 The worst path is the walker's cycle 2, from the read-data registers to a
 window-end register, as the specification expects. The unpacker and
