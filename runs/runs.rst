@@ -19,8 +19,9 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 003    7d9d737   route (final)  +1.094          0       +0.079     0         0    21,735  275,464
 004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
 005    cb6741f   sign-off       +1.197          0       +0.066     0         0    22,074  275,368
+006    6aedc97   sign-off       +1.247          0       +0.062     0         0    22,243  276,538
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
-of run 003's netlist with the fitted values. Run 005 is the whole
-sign-off run of the final layout.
+of run 003's netlist with the fitted values. Runs 005 and 006 are whole
+sign-off runs; both gave SIGNOFF PASS.
