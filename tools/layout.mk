@@ -60,7 +60,7 @@ $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_DONT_USE): | $(TECH_DIR)/tec
 endif
 
 .PHONY: floorplan pdn scan place place-picture check-floorplan check-floorplan-fails \
-  eqcheck-placed cts route final gds eco route-picture layout timing-try FORCE
+  equiv-placed cts route final gds eco route-picture layout timing-try FORCE
 FORCE:
 
 # --------------------------------------------------------------------
@@ -236,7 +236,7 @@ timing-try:
 	  --only slack,electrical,clocks --out $(BUILD)/signoff/timing_try
 
 # The placed netlist holds the scan chains, so the proof holds scan_en low
-eqcheck-placed: $(FLOW_DIR)/place.v
+equiv-placed: $(FLOW_DIR)/place.v
 	$(MAKE) --no-print-directory -f $(TDEC_ROOT)/tools/synth.mk eqcheck NETLIST=$(FLOW_DIR)/place.v SCAN=1
 
 # --------------------------------------------------------------------
