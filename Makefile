@@ -44,7 +44,7 @@ bench-signoff:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-ci: check-cases bench-signoff place check-floorplan check-floorplan-fails eqcheck-placed early
+ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early
 
 # The whole sign-off: every stage from a clean checkout to GDS, the ECO
 # stage included, then the sign-off command and the project's own checks.
