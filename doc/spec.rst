@@ -26,7 +26,7 @@ module, ``tdec_channel``, and are not hardened on their own. Each channel
 holds its 8 KB image in four ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros of 512 words of 32 bits, so the block contains eight macros. The
 plan asked for about 36,000 placed cells in a 4:1 outline. The design
-comes to about 21,000 placed cells with the deepest return stack allowed,
+comes to about 22,000 placed cells with the deepest return stack allowed,
 so the planned size is corrected to the measured one (section 10.1).
 
 Timing figures in this document are for the slow corner ``ss_100C_1v60``
@@ -100,7 +100,7 @@ size, since encoders with a deeper stack are then not supported.
 
 The first synthesis gave 17,204 cells at 32 entries, so no depth comes
 near 36,000. ``RAS_DEPTH`` is therefore 48, the depth that comes nearest,
-which gave 17,983 synthesized cells and about 21,000 placed cells. Every
+which gave 17,983 synthesized cells and about 22,000 placed cells. Every
 unit came in below its estimate, chiefly because the stack and queue hold
 12-bit offsets and the unpacker takes all fields from one shifted window.
 
@@ -897,7 +897,7 @@ The placed count leaves out taps, fill and decap, which would otherwise
 more than double it (tdec design review, finding R12). The figures above
 are the plan. The first synthesis gave 17,983 cells and the first
 placement 21,981, with 5,854 flip-flops; the runs table records the count
-by unit, and the planned size is corrected to about 21,000 placed cells.
+by unit, and the planned size is corrected to about 22,000 placed cells.
 The outline, which the macros dominate, is not affected: it is 4819.42 by
 1204.96 um at 44.9% utilization on the synthesized netlist with scan.
 
