@@ -9,45 +9,13 @@ if {![info exists final_stage]} {
   set_thread_count $threads
   set final_stage final
 
-  read_db $::env(FLOW_DIR)/route.odb
-  define_corners slow fast
-  foreach lib $::env(FLOW_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FLOW_FAST_LIBS) {
-    read_liberty -corner fast $lib
-  }
+  set input_db route.odb
   set ::clock_tree_built 1
-  foreach sdc $::env(FLOW_SDC) {
-    read_sdc -mode func $sdc
-  }
-  foreach sdc $::env(FLOW_SHIFT_SDC) {
-    read_sdc -mode shift $sdc
-  }
-  define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
-  define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
-  set_mode func
-  source $::env(FLOW_RC)
-  foreach setting $::env(FLOW_TOOL_SETTINGS) {
-    {*}$setting
-  }
-}
-proc read_list {path} {
-  set names {}
-  set list_file [open $path]
-  foreach line [split [read $list_file] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
-      lappend names {*}$line
-    }
-  }
-  close $list_file
-  return $names
+  source flow/load.tcl
 }
 
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set out   $::env(FLOW_DIR)/$final_stage
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set out $::env(FLOW_DIR)/$final_stage
 
 # ------------------------------------------------------------------
 # Fill and legality

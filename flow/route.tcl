@@ -5,49 +5,11 @@
 source flow/settings.tcl
 set_thread_count $route_threads
 
-read_db $::env(FLOW_DIR)/cts.odb
-define_corners slow fast
-foreach lib $::env(FLOW_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FLOW_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-set block [ord::get_db_block]
-
-proc read_list {path} {
-  set names {}
-  set list_file [open $path]
-  foreach line [split [read $list_file] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
-      lappend names {*}$line
-    }
-  }
-  close $list_file
-  return $names
-}
-
-# ------------------------------------------------------------------
-# Constraints and wire model
-# ------------------------------------------------------------------
-
+set input_db cts.odb
 set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc -mode func $sdc
-}
-foreach sdc $::env(FLOW_SHIFT_SDC) {
-  read_sdc -mode shift $sdc
-}
-define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
-define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
-set_mode func
-source $::env(FLOW_RC)
+source flow/load.tcl
 set_dont_use [get_lib_cells [read_list $::env(FLOW_DONT_USE)]]
 set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach setting $::env(FLOW_TOOL_SETTINGS) {
-  {*}$setting
-}
 
 # ------------------------------------------------------------------
 # Global routing

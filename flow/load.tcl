@@ -1,0 +1,51 @@
+# ==================================================================
+# load.tcl    design, libraries and constraints of a layout stage
+# ==================================================================
+
+read_db $::env(FLOW_DIR)/$input_db
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set block [ord::get_db_block]
+
+proc read_list {path} {
+  set names {}
+  set list_file [open $path]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend names {*}$line
+    }
+  }
+  close $list_file
+  return $names
+}
+
+# ------------------------------------------------------------------
+# Constraints and wire model
+# ------------------------------------------------------------------
+
+# Shift mode only once the clock trees exist
+proc read_constraints {} {
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc -mode func $sdc
+  }
+  if {$::clock_tree_built} {
+    foreach sdc $::env(FLOW_SHIFT_SDC) {
+      read_sdc -mode shift $sdc
+    }
+    define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
+    set_mode func
+  }
+}
+
+read_constraints
+source $::env(FLOW_RC)
+foreach setting $::env(FLOW_TOOL_SETTINGS) {
+  {*}$setting
+}
