@@ -118,16 +118,16 @@ $(FLOW_DIR)/stamps/place.sha: $(PLACE_INPUTS) FORCE
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/stamps/place.sha
 	$(call flow_run,place,place)
 
-CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(FLOW_DIR)/stamps/tool.txt $(FLOW_SLOW_LIBS) \
-  $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
+  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
-ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(FLOW_DIR)/stamps/tool.txt $(FLOW_SLOW_LIBS) \
-  $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
+  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
-FINAL_INPUTS := $(FLOW_DIR)/route.odb $(TDEC_ROOT)/flow/final.tcl $(FLOW_SLOW_LIBS) \
+FINAL_INPUTS := $(FLOW_DIR)/route.odb $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) \
   $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RCX_RULES) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
-ECO_INPUTS   := $(FLOW_DIR)/final.odb $(TDEC_ROOT)/flow/eco.tcl $(TDEC_ROOT)/flow/final.tcl \
+ECO_INPUTS   := $(FLOW_DIR)/final.odb $(TDEC_ROOT)/flow/eco.tcl $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl \
   $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RCX_RULES) $(FLOW_DONT_USE) \
   $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl) \
   $(wildcard $(ECO_SPEF_DIR)/*.spef)
