@@ -39,7 +39,8 @@ set_max_transition 1.2 [current_design]
 set_max_transition -clock_path 0.6 [get_clocks {clk_core hclk}]
 
 # The macro address and write-mask pins (addr0, wmask0) carry 0.04 ns in the
-# macro's Liberty, which no cell reaches. The timer takes no pin in
-# set_max_transition, so their limit of 0.17 ns, what a buf_2 placed against
-# the pin reaches at the slow corner, stands in the run-time macro view that
-# the technology set-up writes.
+# macro's Liberty, which no cell reaches. The run-time macro view that the
+# technology set-up writes drops that limit, and the timer takes no pin in
+# set_max_transition, so the project's macro-pin slew check holds each of
+# these pins to 0.17 ns, what a buf_2 placed against the pin reaches at the
+# slow corner, at every corner and mode.

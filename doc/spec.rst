@@ -675,13 +675,15 @@ are far from those of ``clk_core``. Each ``dout0`` pin may drive only
 The macro's view sets a 0.04 ns transition limit on ``addr0[8:0]`` and
 ``wmask0[3:0]``, 13 pins on each macro and 104 in all, which no
 sky130hd cell meets at the slow corner (tdec design review, finding R8).
-Each of these pins gets its own driver placed against it. A drive-8
-buffer with 10 um of wire to the pin reaches about 0.05 to 0.06 ns at
-``ss_100C_1v60`` (estimate). The constraints set the transition limit of
-those pins to what the placed drivers reach, and the sign-off
-configuration lists the pins with this reason. The slew at these pins is
-checked at the slow corner after the first placement and on the routed
-layout.
+Each of these pins gets its own driver placed against it. A ``buf_2``
+with 25 um of wire to the pin reaches about 0.11 ns at ``ss_100C_1v60``
+(estimate from the kit's tables), and the pins are held to 0.17 ns, that
+figure with a margin of 1.5. The technology set-up may only tighten or
+remove a kit limit, so the run-time macro view drops the 0.04 ns limit
+and does not replace it. The project's macro-pin slew check holds every
+such pin to 0.17 ns on the routed layout at every corner and mode, and
+fails the sign-off where one is over. The sign-off configuration lists
+the pins with this reason.
 
 8 Scan and clock gating
 =======================

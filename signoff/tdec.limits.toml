@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 48000
+cells = 36000
 
 # ------------------------------------------------------------------
 # Timing, mode func
@@ -97,3 +97,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_window_cycles"
 max    = 3.0
+
+# Outline fixed at RTL freeze: 4819.42 by 1204.96 um
+[[goal]]
+figure = "die_area_um2"
+min    = 5807100.0
+max    = 5807300.0

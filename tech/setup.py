@@ -252,12 +252,15 @@ def sram_lef(text):
     return "\n".join(out) + "\n"
 
 
-def sram_lib(text, pin_slew):
-    """Replaces the 0.04 ns pin limit, which no cell meets, by what a driver at the pin reaches."""
-    limited = re.compile(r"^(\s*)max_transition\s*:\s*0\.04\s*;\s*$", re.M)
+def sram_lib(text):
+    """Removes the 0.04 ns pin limit, which no cell meets. The set-up may only
+    tighten or remove a kit limit, so the limit is not replaced: the
+    project's macro-pin slew check holds these pins to what a driver placed
+    against the pin reaches (macro_pin_slew.txt)."""
+    limited = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
     if not limited.search(text):
         raise SystemExit(f"{SRAM_LIB}: no 0.04 ns max_transition found")
-    return limited.sub(lambda found: f"{found.group(1)}max_transition : {pin_slew:.3f} ;", text)
+    return limited.sub("", text)
 
 
 # --------------------------------------------------------------------
@@ -361,7 +364,7 @@ def main():
     reached = driver_slew(CELL_LIB, PIN_DRIVER, PIN_DRIVER_INPUT_SLEW, pin_cap + wire)
     pin_slew = round(reached * PIN_SLEW_MARGIN + 0.005, 2)
     write(out / f"{SRAM}.lef", sram_lef(SRAM_LEF.read_text()))
-    write(out / f"{SRAM}.lib", sram_lib(SRAM_LIB.read_text(), pin_slew))
+    write(out / f"{SRAM}.lib", sram_lib(SRAM_LIB.read_text()))
     write(out / "macro_pin_slew.txt",
           f"driver {PIN_DRIVER} at {PIN_DRIVER_INPUT_SLEW} ns input slew, load {(pin_cap + wire) * 1000:.2f} fF: "
           f"{reached:.3f} ns; pin limit {pin_slew:.2f} ns\n")
