@@ -119,6 +119,7 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/s
 	$(call flow_run,place,place)
 
 CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
+  $(wildcard $(TDEC_ROOT)/flow/clock_*.tcl) \
   $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
