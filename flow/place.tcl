@@ -118,6 +118,24 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
+# Every net that reaches a clock pin is kept out of timing repair, which
+# would otherwise buffer the gated clock nets as data. The clock tree is
+# built on them in the next stage, so the mark is lifted again after.
+set clock_nets {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+        [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      lappend clock_nets [sta::db_to_sta_net [$iterm getNet]]
+    }
+  }
+}
+set clock_nets [lsort -unique $clock_nets]
+set_dont_touch $clock_nets
+repair_timing -setup -setup_margin $place_setup_margin
+unset_dont_touch $clock_nets
+puts "report: placement repaired to a setup margin of $place_setup_margin ns, [llength $clock_nets] clock nets kept out"
+
 # ------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------

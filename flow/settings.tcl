@@ -91,9 +91,6 @@ set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 # ------------------------------------------------------------------
 
 set place_density       0.60
-# Stated only: the placed design is judged against it, and is not
-# repaired to it, because repair before the clock tree also buffers the
-# gated clock nets as data
 set place_setup_margin  0.70
 set place_seed          1
 set max_fanout          24
