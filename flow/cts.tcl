@@ -17,7 +17,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 set_placement_padding -masters $npc_padding_cells -left 1 -right 1
-clock_tree_synthesis -buf_list [read_list $::env(FLOW_CLOCK_CELLS)] {*}$::env(FLOW_CTS_OPTIONS)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/clock_trunk.tcl
 
 # The port budgets count from the mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again. Shift mode
@@ -27,9 +28,9 @@ read_constraints
 estimate_parasitics -placement
 
 # In shift mode the tester drives both clocks in phase, and the bridge
-# paths from hclk to clk_core then need hold. The short hclk tree is
-# delayed at its root to the mean arrival of clk_core instead of padding
-# each of those paths.
+# paths from the delayed clock to the trunk clock then need hold. The
+# short tree of the delayed clock is delayed at its root to the mean
+# arrival of the trunk clock instead of padding each of those paths.
 proc mean_arrival {clock} {
   set sum 0.0
   set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
@@ -38,22 +39,21 @@ proc mean_arrival {clock} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set core_arrival [mean_arrival clk_core]
-set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
-set pin_box [[$block findBTerm hclk] getBBox]
-set root_x  [expr {[$pin_box xMax] / double($dbu) + $hclk_delay_offset}]
+set core_arrival [mean_arrival $clock_trunk_clock]
+set pin_box [[$block findBTerm $clock_delayed] getBBox]
+set root_x  [expr {[$pin_box xMax] / double($dbu) + $clock_delay_offset}]
 set root_y  [expr {([$pin_box yMin] + [$pin_box yMax]) / (2.0 * $dbu)}]
-for {set count 0} {$count < $hclk_delay_limit} {incr count} {
-  set gap [expr {$core_arrival - [mean_arrival hclk]}]
-  if {$gap < $hclk_delay_gap} {
+for {set count 0} {$count < $clock_delay_limit} {incr count} {
+  set gap [expr {$core_arrival - [mean_arrival $clock_delayed]}]
+  if {$gap < $clock_delay_gap} {
     break
   }
-  insert_buffer -net hclk -buffer_cell $hclk_delay_cell -location [list $root_x $root_y] \
-    -buffer_name hclk_delay -net_name hclk_delay
+  insert_buffer -net $clock_delayed -buffer_cell $clock_delay_cell -location [list $root_x $root_y] \
+    -buffer_name ${clock_delayed}_delay -net_name ${clock_delayed}_delay
   estimate_parasitics -placement
 }
-puts [format "report: hclk delayed by %d cells, mean arrival %.3f ns against %.3f ns of clk_core" \
-  $count [mean_arrival hclk] $core_arrival]
+puts [format "report: %s delayed by %d cells, mean arrival %.3f ns against %.3f ns of %s" \
+  $clock_delayed $count [mean_arrival $clock_delayed] $core_arrival $clock_trunk_clock]
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -95,7 +95,16 @@ proc clock_arrival {pin} {
   return ""
 }
 
-set macro_pins [get_pins -quiet */u_macro/clk0]
+set macro_pins {}
+foreach cell [get_cells *] {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+}
 foreach pin [get_pins -of_objects [get_cells -hier *]] {
   if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
     lappend tree_pins $pin
@@ -115,7 +124,7 @@ if {$worst_slew > $clock_slew_limit} {
   error "clock slew over $clock_slew_limit ns"
 }
 
-foreach clock {clk_core hclk} {
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set latencies {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set latency [clock_arrival $pin]

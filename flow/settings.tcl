@@ -109,6 +109,15 @@ set ir_limit            3.0
 # ------------------------------------------------------------------
 
 set clock_slew_limit    0.6
+set clock_trunk_clock   clk_core
+set clock_clusters      {channel0 u_ch0/* channel1 u_ch1/*}
+set clock_trunk_cell    sky130_fd_sc_hd__clkbuf_16
+set clock_entry_offset  10.0
+set clock_trunk_step    600.0
+set clock_tap_span      800.0
+set clock_pad_cell      sky130_fd_sc_hd__clkbuf_4
+set clock_pad_gap       0.10
+set clock_pad_limit     16
 
 # Where these cells abut a neighbour, the two npc shapes can meet with a
 # step under 0.27 um, which breaks npc.2. One site on each side keeps them
@@ -141,13 +150,14 @@ set npc_padding_cells   {
 }
 set cts_setup_margin    0.40
 set cts_hold_margin     0.10
-set hclk_delay_cell     sky130_fd_sc_hd__clkbuf_2
+set clock_delayed       hclk
+set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
 
-# Placement estimates overstate the long clk_core trunk by about 1 ns, so
-# hclk stops short of it here and meets it on extracted wires
-set hclk_delay_gap      0.50
-set hclk_delay_limit    16
-set hclk_delay_offset   10.0
+# Placement estimates overstate the long clk_core trunk, so hclk stops
+# short of it here and meets it on extracted wires
+set clock_delay_gap     0.50
+set clock_delay_limit   24
+set clock_delay_offset  10.0
 
 # ------------------------------------------------------------------
 # Routing
