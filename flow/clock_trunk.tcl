@@ -174,6 +174,18 @@ puts [format "report: clock trunk of %d segments and %d taps on the spine at y %
 # delay of the trees already standing below it. So the nets behind the
 # clock gates are built first, and then one tree under each tap and on
 # each other clock's port.
+# Each macro clock pin gets a driver of its own against the pin, so that
+# the wire into the macro stays short. A long one there drew an antenna
+# load cell from the route stage's repair, which is no clock cell.
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    insert_buffer -load_pins [sta::db_to_sta_pin $iterm] -buffer_cell $clock_macro_cell \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_macro -net_name clock_macro_net
+  }
+}
+
 detailed_placement
 foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
@@ -204,6 +216,10 @@ foreach clock [all_clocks] {
 }
 puts "report: leaf trees on [llength $gated_nets] gated nets, then on [llength $root_nets] tap and clock nets"
 
+# The tap trees add to the spread between taps, so they get a skew
+# limit of their own in place of the flow's, which the builder would
+# otherwise spend on purpose
+#
 # Given nets of its own choosing, the builder picks root and inner cells
 # from the whole library, so every other buffer and inverter is barred
 # while it runs
@@ -215,7 +231,8 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__inv_* */*__clkdlybuf*}] {
 }
 set_dont_use $barred
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS)
-clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS)
+clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
+  -max_skew $clock_tap_skew
 unset_dont_use $barred
 estimate_parasitics -placement
 

@@ -115,7 +115,9 @@ set clock_trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set clock_entry_offset  10.0
 set clock_trunk_step    600.0
 set clock_tap_span      800.0
+set clock_tap_skew      0.30
 set clock_pad_cell      sky130_fd_sc_hd__clkbuf_4
+set clock_macro_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_pad_gap       0.10
 set clock_pad_limit     16
 
