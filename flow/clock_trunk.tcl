@@ -172,8 +172,8 @@ puts [format "report: clock trunk of %d segments and %d taps on the spine at y %
 # The trunk is legalized and kept as built. The builder grows a tree on
 # a net only when given it, and balances a tree against the insertion
 # delay of the trees already standing below it. So the nets behind the
-# clock gates are built first, and then one tree under each tap and on
-# each other clock's port.
+# clock gates and the macro drivers are built first, and then one tree
+# under each tap and on each other clock's port.
 # Each macro clock pin gets a driver of its own against the pin, so that
 # the wire into the macro stays short. A long one there drew an antenna
 # load cell from the route stage's repair, which is no clock cell.
@@ -214,7 +214,7 @@ foreach clock [all_clocks] {
     }
   }
 }
-puts "report: leaf trees on [llength $gated_nets] gated nets, then on [llength $root_nets] tap and clock nets"
+puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers, then on [llength $root_nets] tap and clock nets"
 
 # The tap trees add to the spread between taps, so they get a skew
 # limit of their own in place of the flow's, which the builder would
