@@ -112,6 +112,7 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # ------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+source flow/macro_pins.tcl
 
 buffer_ports
 set_max_fanout $max_fanout [current_design]

@@ -101,6 +101,10 @@ set max_fanout          24
 # layers, so repeaters bound what that costs in estimated delay
 set max_wire_length     800.0
 set tie_padding         1
+set macro_slew_pins     {addr0* wmask0*}
+set macro_slew_pin_count 104
+set macro_driver_cell   sky130_fd_sc_hd__buf_2
+set macro_driver_gap    2.0
 set max_tie_distance    60.0
 set sram_power          0.006
 set ir_activity         0.2
