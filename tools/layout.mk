@@ -91,7 +91,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRA
 PDN_INPUTS       := $(FLOW_DIR)/floorplan.odb $(TDEC_ROOT)/flow/pdn.tcl
 SCAN_INPUTS      := $(FLOW_DIR)/pdn.odb $(TDEC_ROOT)/flow/scan_replace.tcl
 PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl \
-  $(TDEC_ROOT)/flow/scan_stitch.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
+  $(TDEC_ROOT)/flow/scan_stitch.tcl $(TDEC_ROOT)/flow/macro_pins.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
   $(FLOW_DONT_USE) $(FLOW_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 
 $(FLOW_DIR)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
