@@ -896,12 +896,20 @@ placed cells                                                       36,000
 =================================================================  ==========
 
 The placed count leaves out taps, fill and decap, which would otherwise
-more than double it (tdec design review, finding R12). The figures above
-are the plan. The first synthesis gave 17,983 cells and the first
-placement 21,981, with 5,854 flip-flops; the runs table records the count
-by unit, and the planned size is corrected to about 22,000 placed cells.
-The outline, which the macros dominate, is not affected: it is 4819.42 by
-1204.96 um at 44.9% utilization on the synthesized netlist with scan.
+more than double it (tdec design review, finding R12).
+
+The figures above are the plan. The first synthesis gave 17,983 cells
+and the first placement 21,981, with 5,854 flip-flops (runs 001 and 002,
+which give the count by unit). Every unit came in below its estimate
+with ``RAS_DEPTH`` at its maximum of 48. The stack and queue entries
+hold 12-bit offsets (finding R10), the unpacker takes every field from
+one fixed window after a single shifter, and the walker precomputes
+targets per halfword with 13-bit adders. The planned size is therefore
+corrected to 22,000 placed cells, and the placed count must lie within
+10% of it (19,800 to 24,200). The project's size check judges the routed
+layout against this corrected plan. The outline, which the macros
+dominate, is not affected. It is 4819.42 by 1204.96 um at 44.9%
+utilization on the synthesized netlist with scan.
 
 10.2 Area and utilization
 -------------------------
