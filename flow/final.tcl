@@ -129,7 +129,23 @@ puts "report: clock tree cells $tree_cells, cells on clock nets outside the cloc
 
 # Spread of the late arrival over the registers of each clock, clock
 # gates left out, and of the macros against them
-foreach clock {clk_core hclk} {
+set macro_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_cells [get_cells [string map {\\ {}} [$inst getName]]]
+  }
+}
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects $macro_cells] {
+  if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+    lappend macro_clock_pins $pin
+  }
+}
+foreach clock [all_clocks] {
+  if {![llength [get_property $clock sources]]} {
+    continue
+  }
+  set clock [get_name $clock]
   set latencies {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
@@ -142,7 +158,7 @@ foreach clock {clk_core hclk} {
     [expr {[lindex $latencies end] - [lindex $latencies 0]}] [lindex $latencies 0] \
     [lindex $latencies end] [llength $latencies]]
 }
-set latencies [lsort -real [lmap pin [get_pins */u_macro/clk0] {get_property $pin arrival_max_rise}]]
+set latencies [lsort -real [lmap pin $macro_clock_pins {get_property $pin arrival_max_rise}]]
 puts [format "report: macro clocks %.3f to %.3f ns" [lindex $latencies 0] [lindex $latencies end]]
 report_clock_latency -corner slow
 report_clock_skew -setup -corner slow
@@ -161,8 +177,17 @@ report_checks -corner slow -path_delay max
 report_checks -corner fast -path_delay min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The macro address and mask pins against the data limit
-foreach pin [get_pins {*/u_macro/addr0* */u_macro/wmask0*}] {
+# The macro pins that the specification bounds in slew
+foreach pin [get_pins -of_objects $macro_cells] {
+  set bound 0
+  foreach pattern $macro_slew_pins {
+    if {[string match $pattern [get_property $pin lib_pin_name]]} {
+      set bound 1
+    }
+  }
+  if {!$bound} {
+    continue
+  }
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {![info exists worst_macro_slew] || $slew > $worst_macro_slew} {
     set worst_macro_slew $slew
