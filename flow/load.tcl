@@ -29,11 +29,21 @@ proc read_list {path} {
 # Constraints and wire model
 # ------------------------------------------------------------------
 
+# Both modes hold the scan enable constant, and a constant net gets no
+# slew repair, yet the enable switches between shift and capture and
+# sign-off judges its tree. Mode func leaves it free in the flow, and
+# untimed, since it changes only between tester phases.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_false_path -from [get_ports $::scan_enable_port]
+}
+
 # Shift mode only once the clock trees exist
 proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc -mode func $sdc
   }
+  free_scan_enable
   if {$::clock_tree_built} {
     foreach sdc $::env(FLOW_SHIFT_SDC) {
       read_sdc -mode shift $sdc

@@ -117,7 +117,13 @@ source flow/macro_pins.tcl
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+
+# Both modes hold the scan enable constant, and a constant net gets no
+# slew repair, yet the enable switches between shift and capture and
+# sign-off judges its tree. It is freed for the repair only.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 # ------------------------------------------------------------------
 # Detailed placement
