@@ -48,10 +48,11 @@ ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-
 
 # The whole sign-off: every stage from a clean checkout to GDS, the ECO
 # stage included, then the sign-off command and the project's own checks.
-# Both always run; the target fails if either does.
+# Both always run; the target fails if either does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff: layout eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/tdec || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tdec || status=1; \
 	$(MAKE) --no-print-directory own-checks own-checks-fail || status=1; \
 	exit $$status
 
