@@ -76,7 +76,9 @@ foreach {name low high} $regions {
 
 # Each sink of the clock port goes to the part of the block that holds
 # it, and each part's tap stands on the spine at the mean x of its
-# sinks. A part without sinks gets no tap.
+# sinks. The macro clock pins of a cluster get a tap of their own, so
+# that they are balanced with the registers as a whole. A part without
+# sinks gets no tap.
 set root_term [$block findBTerm $clock_trunk_clock]
 set root_net  [$root_term getNet]
 set sinks     [$root_net getITerms]
@@ -85,22 +87,24 @@ set part_xs    [dict create]
 foreach iterm $sinks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set macro [[[$iterm getInst] getMaster] isBlock]
   set chosen [lindex $cluster_names end]
-  foreach {name low high} $parts {
+  foreach {name low high} [expr {$macro ? $regions : $parts}] {
     if {$x >= $low && $x <= $high} {
-      set chosen $name
+      set chosen [expr {$macro ? "${name}_macros" : $name}]
     }
   }
   dict lappend part_sinks $chosen $iterm
   dict lappend part_xs $chosen $x
 }
-set taps {}
 foreach {name low high} $parts {
-  if {[dict exists $part_xs $name]} {
-    lappend taps [list [expr {round([mean [dict get $part_xs $name]])}] $name]
-  } else {
+  if {![dict exists $part_xs $name]} {
     puts "report: clock part $name holds no sink of $clock_trunk_clock and gets no tap"
   }
+}
+set taps {}
+dict for {name xs} $part_xs {
+  lappend taps [list [expr {round([mean $xs])}] $name]
 }
 set taps [lsort -integer -index 0 $taps]
 
@@ -264,30 +268,46 @@ proc tree_arrival {net} {
 }
 
 # Each tap is padded to the latest of them with delay cells ahead of
-# its tap buffer, which still drives the tree
-set arrivals [dict create]
-dict for {name net} $tap_nets {
-  dict set arrivals $name [tree_arrival [sta::db_to_sta_net $net]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+# its tap buffer, which still drives the tree. A pad also loads the
+# trunk, so the taps are measured again after every round, against the
+# latest tap as first measured.
 set pad_cells {}
+set pad_counts [dict create]
+set before [dict create]
 dict for {name net} $tap_nets {
-  set tap_cell [[$net getFirstOutput] getInst]
-  set box [$tap_cell getBBox]
-  set location [list [microns [$box xMin]] [microns [$box yMin]]]
-  set input [get_pins [$tap_cell getName]/A]
-  unset_dont_touch [get_cells [$tap_cell getName]]
-  set count 0
-  while {$latest - [tree_arrival [sta::db_to_sta_net $net]] > $clock_pad_gap && $count < $clock_pad_limit} {
-    lappend pad_cells [insert_buffer -load_pins $input -buffer_cell $clock_pad_cell \
-      -location $location -buffer_name clock_pad -net_name clock_pad_net]
-    estimate_parasitics -placement
-    incr count
+  dict set before $name [tree_arrival [sta::db_to_sta_net $net]]
+  dict set pad_counts $name 0
+}
+set arrivals $before
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 0} {$round < $clock_pad_limit} {incr round} {
+  set padded 0
+  dict for {name net} $tap_nets {
+    if {$latest - [dict get $arrivals $name] <= $clock_pad_gap} {
+      continue
+    }
+    set tap_cell [[$net getFirstOutput] getInst]
+    set box [$tap_cell getBBox]
+    unset_dont_touch [get_cells [$tap_cell getName]]
+    lappend pad_cells [insert_buffer -load_pins [get_pins [$tap_cell getName]/A] \
+      -buffer_cell $clock_pad_cell -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_pad -net_name clock_pad_net]
+    set_dont_touch [get_cells [$tap_cell getName]]
+    dict incr pad_counts $name
+    incr padded
   }
-  set_dont_touch [get_cells [$tap_cell getName]]
-  puts [format "report: clock tap %s tree %.3f ns, padded by %d cells to %.3f ns" $name \
-    [dict get $arrivals $name] $count [tree_arrival [sta::db_to_sta_net $net]]]
+  if {!$padded} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name net} $tap_nets {
+    dict set arrivals $name [tree_arrival [sta::db_to_sta_net $net]]
+  }
 }
 foreach cell $pad_cells {
   set_dont_touch $cell
+}
+dict for {name net} $tap_nets {
+  puts [format "report: clock tap %s tree %.3f ns, padded by %d cells to %.3f ns" $name \
+    [dict get $before $name] [dict get $pad_counts $name] [dict get $arrivals $name]]
 }

@@ -120,10 +120,10 @@ set clock_entry_offset  10.0
 set clock_trunk_step    600.0
 set clock_tap_span      800.0
 set clock_tap_skew      0.30
-set clock_pad_cell      sky130_fd_sc_hd__clkbuf_4
+set clock_pad_cell      sky130_fd_sc_hd__clkbuf_2
 set clock_macro_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_pad_gap       0.10
-set clock_pad_limit     16
+set clock_pad_limit     20
 
 # Where these cells abut a neighbour, the two npc shapes can meet with a
 # step under 0.27 um, which breaks npc.2. One site on each side keeps them
