@@ -38,7 +38,8 @@ foreach pin $sinks {
   dict set wanted [get_full_name [get_cells -of_objects $pin]] {}
 }
 
-# The DEF escapes brackets and keeps the flat names otherwise
+# The DEF escapes brackets and keeps the flat names otherwise. A macro
+# counts at its middle, since its corner lies on a region's edge.
 set places [dict create]
 set macro_boxes {}
 set def [open $::env(CHECK_DEF)]
@@ -48,7 +49,7 @@ while {[gets $def line] >= 0} {
   }
   set name [string map {\\ {}} $name]
   if {[dict exists $wanted $name]} {
-    dict set places $name $x
+    dict set places $name [expr {$master eq $sram_cell ? $x + [$macro_master getWidth] / 2 : $x}]
   }
   if {$master eq $sram_cell} {
     lappend macro_boxes $name $x
