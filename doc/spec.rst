@@ -842,13 +842,88 @@ drop to those pins is outside this figure.
 9.6 Clocks
 ----------
 
-``clk_core`` enters on the west edge and runs as a trunk along the spine
-to the west column, both cluster centres and the centre region. The
-macro clock pins are sinks of the tree like the registers and are
-balanced with them. ``hclk`` serves only the west column. Clock nets are
-built only from clock buffers and inverters. The skew within
-``clk_core`` is held to 0.7 ns, and the transition at every pin of
-either tree to 0.6 ns at every corner and mode.
+``clk_core`` enters on the west edge and runs as a trunk of clock
+buffers along the middle line of the spine, from an entry buffer beside
+the pin to the last tap in channel 1. The trunk is cut into equal
+segments of at most 600 um, each ending in a ``clkbuf_16``. Such a
+stage takes about 0.39 ns at the slow corner on the placement estimate,
+with a slew of 0.17 ns, while a stage of 1,200 um took 1.18 ns, so
+longer segments save no time (run 007). The trunk of the current layout
+is given below.
+
+================================  ==========================================
+Quantity                          Value
+================================  ==========================================
+entry buffer                      x 10 um, y 468 um, beside the pin
+spine line                        y 600.2 um, midway between the macro rows
+segments                          8 of 525 um
+trunk cells                       9 ``clkbuf_16``, the entry buffer included
+last tap                          x 4,080 um
+================================  ==========================================
+
+The regions of section 9.3 are found from the macro boxes, and each is
+cut into parts no wider than 800 um. The registers and clock gates of a
+part hang on one tap, a ``clkbuf_16`` on the spine at the mean x of
+those sinks, which takes its input from the trunk segment that passes
+it, so a tap adds no stage to the trunk. With one tap for each region
+the centre's tree spanned both channels' queues and arrived last, at
+4.9 ns, against 4.4 ns with parts of 800 um (run 007). The four macro
+clock pins of each cluster have a tap of their own at the cluster
+centre, and each pin has a ``clkbuf_4`` against it, which keeps the
+wire into the macro short. The west column holds no ``clk_core`` sink
+of its own, because its 31 ``clk_core`` registers lie behind a clock
+gate of the register bank in channel 0, so it has no tap. The taps of
+run 007 are listed below.
+
+=======================  ============  ======  ===============  ===========
+Tap                      x (um)        Sinks   Trunk segment    Pad cells
+=======================  ============  ======  ===============  ===========
+channel 0, west part     663           43      1                12
+channel 0, macros        1,019         4       2                16
+channel 0, east part     1,435         26      2                9
+centre, first part       1,905         164     3                4
+centre, second part      2,332         6       4                5
+centre, third part       3,197         146     6                0
+channel 1, west part     3,432         25      6                1
+channel 1, macros        4,080         4       8                3
+=======================  ============  ======  ===============  ===========
+
+The tree builder grows the leaf trees in two passes. The first builds a
+tree on every net behind a clock gate or macro driver. The second builds
+one tree under each tap, which balances the gates and macro drivers
+against the trees that already stand below them, with a skew limit of
+0.30 ns of its own, so that no skew is spent on purpose inside a tap.
+The cells of both passes are clock buffers and inverters only. A tap
+whose sinks arrive early is then padded with ``clkbuf_2`` cells ahead of
+its tap buffer, until its mean arrival at the slow corner on the
+placement estimate lies within 0.1 ns of the latest tap's. The macro
+clocks are thus balanced with the registers that read and address
+them.
+
+``hclk`` serves only the west column. Its tree is delayed at its root by
+``clkbuf_2`` cells until its mean arrival lies no more than 0.5 ns before
+that of ``clk_core``, so that the bridge paths between the two trees
+meet hold in mode ``shift``. The skew within ``clk_core`` is held to
+0.7 ns, and the transition at every pin of either tree to 0.6 ns at
+every corner and mode. The routed layout of run 007 gives the figures
+below, on extracted parasitics, with the macro clock pins counted among
+the sinks.
+
+==========================================  ========  ========  ========
+Figure                                      Slow      Typical   Fast
+==========================================  ========  ========  ========
+insertion delay, earliest sink (ns)         4.217     2.352     1.566
+insertion delay, latest sink (ns)           4.696     2.622     1.748
+skew within ``clk_core`` (ns)               0.480     0.270     0.181
+skew in the west column (ns)                0.007     0.005     0.004
+skew in channel 0 (ns)                      0.257     0.162     0.104
+skew in the centre (ns)                     0.399     0.233     0.153
+skew in channel 1 (ns)                      0.214     0.111     0.075
+worst clock slew at any pin (ns)            0.459     0.297     0.221
+==========================================  ========  ========  ========
+
+The clock network takes 3.45 mW of the block's 33.3 mW at the typical
+corner, with the data inputs at an activity of 0.2 (run 007).
 
 10 Sizes and margins
 ====================
@@ -954,12 +1029,22 @@ margin                                             0.7 ns           0.4 ns
 =================================================  ===============  =============
 
 The margins are 5% and 3% of the period, and the route stage closes to
-0.25 ns. The first routed layout measured a drift of 0.29 ns at the 99th
-percentile from the clock tree to routed extraction and at most 0.22 ns
-from global to detailed routing. The runs record, for every
-endpoint, its slack at each stage against its routed slack. If any
-endpoint that met the margin fails after routing, the margin is raised
-and the run record gives the new figure and the reason.
+0.25 ns. Placement is repaired to its margin with ideal clocks. Every
+net that reaches a clock pin is kept out of that repair, because it
+would otherwise buffer the gated clock nets as data, and the clock tree
+is built on those nets in the next stage. The first routed layout
+measured a drift of 0.29 ns at the 99th percentile from the clock tree
+to routed extraction and at most 0.22 ns from global to detailed
+routing. The runs record, for every endpoint, its slack at each stage
+against its routed slack. If any endpoint that met the margin fails
+after routing, the margin is raised and the run record gives the new
+figure and the reason.
+
+On the layout of run 007, the endpoints whose slack at a stage lay less
+than 2 ns above its margin drifted by at most 0.29 ns from placement and
+0.04 ns from the clock tree, well within both margins. Larger drifts, up
+to 6.5 ns from placement and 2.2 ns from the clock tree, occur only at
+endpoints with more than 3.5 ns and 3.1 ns of slack at those stages.
 
 10.4 Hold margin
 ----------------

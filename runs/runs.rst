@@ -20,8 +20,10 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
 005    cb6741f   sign-off       +1.197          0       +0.066     0         0    22,074  275,368
 006    6aedc97   sign-off       +1.247          0       +0.062     0         0    22,243  276,538
+007    6b810e2   route (final)  +1.170          0       +0.073     0         0    22,056  286,456
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
 of run 003's netlist with the fitted values. Runs 005 and 006 are whole
-sign-off runs; both gave SIGNOFF PASS.
+sign-off runs; both gave SIGNOFF PASS. Run 007 built the clock trunk and
+repaired placement to its margin, and its figures are the final stage's.
