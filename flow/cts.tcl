@@ -28,9 +28,9 @@ read_constraints
 estimate_parasitics -placement
 
 # In shift mode the tester drives both clocks in phase, and the bridge
-# paths from the delayed clock to the trunk clock then need hold. The
-# short tree of the delayed clock is delayed at its root to the mean
-# arrival of the trunk clock instead of padding each of those paths.
+# paths between the two trees then need hold. The other clock's short
+# tree is delayed at its root to the trunk clock's mean arrival instead
+# of padding each of those paths.
 proc mean_arrival {clock} {
   set sum 0.0
   set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
