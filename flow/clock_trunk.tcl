@@ -224,9 +224,9 @@ puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers,
 # limit of their own in place of the flow's, which the builder would
 # otherwise spend on purpose
 #
-# Given nets of its own choosing, the builder picks root and inner cells
-# from the whole library, so every other buffer and inverter is barred
-# while it runs
+# Given a list of nets, the builder picks root and inner cells from the
+# whole library, so every other buffer and inverter is barred while it
+# runs
 set barred {}
 foreach cell [get_lib_cells -quiet {*/*__buf_* */*__inv_* */*__clkdlybuf*}] {
   if {![get_property $cell dont_use] && [get_name $cell] ni $clock_masters} {
