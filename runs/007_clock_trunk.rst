@@ -36,16 +36,16 @@ as below.
    report: clock tap centre_3 tree 4.432 ns, padded by 0 cells to 4.367 ns
    report: clock tap channel1_1 tree 4.350 ns, padded by 1 cells to 4.504 ns
 
-Four faults showed on the way, each mended at its cause. Given nets of
-its own choosing, the builder took ``buf_16`` and ``inv_16`` cells for
-roots and inner levels in spite of the buffer list (116 cells, which the
-final stage refused), so every other buffer and inverter is barred while
-it runs. Listed only the tap nets, it left the gated nets unbuilt (7.9 ns
-of slew at a register), so the gated nets are built first and the taps
-after. With the flow's skew limit of 0.5 ns it spent up to 355 ps of
-skew on purpose inside each tap tree, on top of the spread between taps,
-so the tap trees get a limit of 0.30 ns (commit c0e86e9). A long leaf
-wire into a macro clock pin drew a ``buf_1`` antenna load from the route
+Four faults of the builder showed on the way. Given a list of nets to
+build, it took ``buf_16`` and ``inv_16`` cells for roots and inner
+levels in spite of the buffer list (116 cells, which the final stage
+refused), so every other buffer and inverter is barred while it runs.
+Given only the tap nets, it left the gated nets unbuilt (7.9 ns of slew
+at a register), so the gated nets are built first and the taps after.
+With the flow's skew limit of 0.5 ns it spent up to 355 ps of skew on
+purpose inside each tap tree, on top of the spread between taps, so the
+tap trees get a limit of 0.30 ns (commit c0e86e9). A long leaf wire
+into a macro clock pin drew a ``buf_1`` antenna load from the route
 stage's antenna repair, so each macro clock pin has a ``clkbuf_4``
 against it.
 
