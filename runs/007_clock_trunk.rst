@@ -171,6 +171,20 @@ set on the placement estimate at the slow corner, and after routing the
 region means spread by 0.13 ns there. The clock slew at the typical
 corner leaves sign-off 12 ps.
 
+``make own-checks`` on the final layout passed the scan flush (8 of 8
+chains), both four-state runs, clock slew, skew and stage margins. Two
+checks failed, both on items that stand in ``signoff/pending``. The size
+check still judges 22,056 placed cells against 36,000. The RC check
+found 3 of the 1,000 worst paths beyond 5%, worst +13.79%, all from the
+``scan_in`` and ``rec_ready`` ports, where the builder's tree on main at
+the merge had 1, at +28.15%:
+
+.. code-block:: text
+
+   beyond  +13.79 %  estimated 0.716 ns, extracted 0.629 ns  scan_in[1] to u_ch0/u_walker/u_stack/entry_q[503]$_DFF_P_/SCD
+   beyond  -8.37 %  estimated 0.837 ns, extracted 0.914 ns  scan_in[0] to u_ch0/u_queue/g_entry[8].held[14]$_DFF_P_/SCD
+   beyond  +8.04 %  estimated 2.309 ns, extracted 2.138 ns  rec_ready to u_ch0/u_formatter/read_index[0]$_DFFE_PP_/D
+
 ``flow/clock_report.tcl`` is a report, not a check, and has no make
 target. It was run as ``openroad -exit -no_init flow/clock_report.tcl``
 with the ``CHECK_*`` variables that ``tools/checks.mk`` gives the clock
