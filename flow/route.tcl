@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_dont_use [get_lib_cells [read_list $::env(FLOW_DONT_USE)]]
 set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/long_nets.tcl
 
 # ------------------------------------------------------------------
 # Global routing
@@ -22,6 +23,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 set_placement_padding -masters $npc_padding_cells -left 1 -right 1
+puts "report: [assign_long_net_layers] nets over $long_net_length um kept to $long_net_layers"
 
 global_route -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -37,6 +39,10 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+
+# Repair splits and moves long nets. The RC check assigns layers again on
+# the final placement, so the route does the same before its last update.
+assign_long_net_layers
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
@@ -86,6 +92,14 @@ if {$lines && !$markers} {
 }
 set antenna_nets [check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt]
 puts "report: router markers $markers, antenna violations $antenna_nets"
+with_output_to_variable net_routing {report_net_routing -violators}
+set off_layers 0
+foreach line [lrange [split $net_routing \n] 1 end] {
+  if {[string trim $line] ne ""} {
+    incr off_layers
+  }
+}
+puts "report: long nets off their layers $off_layers"
 
 # ------------------------------------------------------------------
 # Macro pins

@@ -158,6 +158,8 @@ set hclk_delay_offset   10.0
 
 set route_threads       8
 set layer_adjustments   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set long_net_length     300.0
+set long_net_layers     met3-met4
 set route_setup_margin  0.25
 set route_hold_margin   0.05
 set route_start_slack   -0.20

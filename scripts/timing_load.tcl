@@ -72,6 +72,8 @@ if {$estimated} {
     foreach {layer adjustment} $layer_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
+    source flow/long_nets.tcl
+    assign_long_net_layers
 
     # The route stage reads its constraints before the global route, which
     # picks layers by slack; the estimate must see the same routes.
