@@ -145,64 +145,165 @@ foreach inst $flops {
 # Chains
 # ------------------------------------------------------------------
 
-# Bands of equal count from south to north. Each chain leaves the
-# west edge along the lower half of its band and returns along the
-# upper half, one clock after the other, so that it needs a single
-# lockup latch where it passes from the hclk tree to clk_core.
-set by_y {}
+# Each chain starts at the free flop nearest its scan input port and ends
+# at the free flop nearest its scan output port, so that the port nets,
+# which carry the tightest scan budgets, stay short. The flops of the
+# first clock of scan_clock_order form the head of the chain whose input
+# port lies nearest their centre, so that one chain alone passes between
+# the clocks, through one lockup latch. The other flops are cut into
+# bands of equal count from south to north, each going to the chain
+# whose ends lie nearest it. A band is walked east along its lower half
+# and back along its upper half, so that it begins and ends at its
+# western end, nearest the ports.
+proc port_location {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "port $name is not placed"
+  }
+  return [list $x $y]
+}
+
+proc distance {inst x y} {
+  return [expr {abs([dict get $::flop_info $inst x] - $x) + abs([dict get $::flop_info $inst y] - $y)}]
+}
+
+proc nearest {candidates x y} {
+  set best ""
+  foreach inst $candidates {
+    set span [distance $inst $x $y]
+    if {$best eq "" || $span < $best_span} {
+      set best $inst
+      set best_span $span
+    }
+  }
+  return $best
+}
+
+set head_clock [lindex $scan_clock_order 0]
+set base  [expr {$flop_count / $scan_chains}]
+set extra [expr {$flop_count % $scan_chains}]
+set free {}
+set head_flops {}
 foreach inst $flops {
+  if {[dict get $flop_info $inst clock] eq $head_clock} {
+    lappend head_flops $inst
+  } else {
+    lappend free $inst
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  dict set chain_length $chain [expr {$base + ($chain < $extra ? 1 : 0)}]
+  dict set in_location $chain [port_location "$scan_in_port\[$chain\]"]
+  dict set out_location $chain [port_location "$scan_out_port\[$chain\]"]
+  dict set heads $chain {}
+}
+
+# Head of the first clock, walked from the port to each next nearest flop
+set head_chain ""
+if {[llength $head_flops]} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $head_flops {
+    incr sum_x [dict get $flop_info $inst x]
+    incr sum_y [dict get $flop_info $inst y]
+  }
+  set centre_x [expr {$sum_x / [llength $head_flops]}]
+  set centre_y [expr {$sum_y / [llength $head_flops]}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [dict get $in_location $chain] x y
+    set span [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$head_chain eq "" || $span < $head_span} {
+      set head_chain $chain
+      set head_span $span
+    }
+  }
+  if {[llength $head_flops] >= [dict get $chain_length $head_chain]} {
+    error "[llength $head_flops] $head_clock flops do not fit one chain"
+  }
+  lassign [dict get $in_location $head_chain] x y
+  set walk {}
+  set left $head_flops
+  while {[llength $left]} {
+    set next [nearest $left $x $y]
+    lappend walk $next
+    set left [lsearch -all -inline -exact -not $left $next]
+    set x [dict get $flop_info $next x]
+    set y [dict get $flop_info $next y]
+  }
+  dict set heads $head_chain $walk
+}
+
+# Heads and tails of the other clock
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain ne $head_chain} {
+    set head [nearest $free {*}[dict get $in_location $chain]]
+    dict set heads $chain [list $head]
+    set free [lsearch -all -inline -exact -not $free $head]
+  }
+  set candidates {}
+  foreach inst $free {
+    if {$inst ni $first_stages} {
+      lappend candidates $inst
+    }
+  }
+  set tail [nearest $candidates {*}[dict get $out_location $chain]]
+  if {$tail eq ""} {
+    error "no flop left to end chain $chain"
+  }
+  dict set tails $chain $tail
+  set free [lsearch -all -inline -exact -not $free $tail]
+}
+
+# Bands, in the order of the mean height of each chain's two ends
+set order {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [lindex [dict get $heads $chain] 0]
+  set last [dict get $tails $chain]
+  lappend order [list $chain [expr {[dict get $flop_info $first y] + [dict get $flop_info $last y]}]]
+}
+set by_y {}
+foreach inst $free {
   lappend by_y [list $inst [dict get $flop_info $inst y] [dict get $flop_info $inst x]]
 }
 set by_y [lsort -integer -index 1 $by_y]
 
-set base  [expr {$flop_count / $scan_chains}]
-set extra [expr {$flop_count % $scan_chains}]
 set start 0
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+foreach entry [lsort -integer -index 1 $order] {
+  set chain [lindex $entry 0]
+  set length [expr {[dict get $chain_length $chain] - [llength [dict get $heads $chain]] - 1}]
   set band [lrange $by_y $start [expr {$start + $length - 1}]]
   incr start $length
 
   set middle [lindex $band [expr {$length / 2}] 1]
-  set cells {}
-  foreach clock $scan_clock_order {
-    set outbound {}
-    set inbound {}
-    foreach entry $band {
-      lassign $entry inst y x
-      if {[dict get $flop_info $inst clock] ne $clock} {
-        continue
-      }
-      if {$y < $middle} {
-        lappend outbound $entry
-      } else {
-        lappend inbound $entry
-      }
-    }
-    foreach entry [lsort -integer -index 2 $outbound] {
-      lappend cells [lindex $entry 0]
-    }
-    foreach entry [lsort -integer -decreasing -index 2 $inbound] {
-      lappend cells [lindex $entry 0]
+  set outbound {}
+  set inbound {}
+  foreach item $band {
+    if {[lindex $item 1] < $middle} {
+      lappend outbound $item
+    } else {
+      lappend inbound $item
     }
   }
-
-  # The last cell must not be a synchronizer's first stage
-  set last [expr {[llength $cells] - 1}]
-  set spare $last
-  while {$spare >= 0 && [lindex $cells $spare] in $first_stages} {
-    incr spare -1
+  set cells [dict get $heads $chain]
+  foreach item [lsort -integer -index 2 $outbound] {
+    lappend cells [lindex $item 0]
   }
-  if {$spare < 0} {
-    error "chain $chain holds only synchronizer first stages"
+  foreach item [lsort -integer -decreasing -index 2 $inbound] {
+    lappend cells [lindex $item 0]
   }
-  if {$spare != $last} {
-    set moved [lindex $cells $spare]
-    set cells [lreplace $cells $spare $spare]
-    lappend cells $moved
-  }
-  lappend chains $cells
+  lappend cells [dict get $tails $chain]
+  dict set chain_cells $chain $cells
+}
+if {$start != [llength $by_y]} {
+  error "bands took $start of [llength $by_y] flops"
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains [dict get $chain_cells $chain]
 }
 
 # ------------------------------------------------------------------
@@ -331,6 +432,15 @@ foreach cells $chains {
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 puts "scan: $flop_count cells in $scan_chains chains of $shortest to $longest, $lockups lockup latches, [llength $first_stages] synchronizer first stages"
+set port_span 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set cells [lindex $chains $chain]
+  set port_span [expr {max($port_span,
+    [distance [lindex $cells 0] {*}[dict get $in_location $chain]],
+    [distance [lindex $cells end] {*}[dict get $out_location $chain]])}]
+}
+puts [format "scan: longest span from a scan port to its chain end %.0f um" \
+  [expr {$port_span / double([$block getDbUnitsPerMicron])}]]
 if {100.0 * ($longest - $shortest) / $longest > $scan_balance && $longest - $shortest > 1} {
   error "scan chains differ by more than $scan_balance %"
 }
