@@ -61,20 +61,33 @@ NEIGHBOUR = [(1, 0.40), (2, 0.30), (None, 0.30)]
 # --------------------------------------------------------------------
 
 # Capacitance of the signal layers per um of global route (fF/um), fitted
-# by least squares to the total capacitance of the routed block's
-# extracted nets, one fit for each rules set. The global routes were made
-# with the constraints and the layer adjustments of the route stage, and
-# clock nets were left out. The values replace the cover and neighbour
-# model above on these layers, because global routes run 12 % longer than
-# the detailed routes (met3 40 %) and the model overstated crowding, which
-# together put the estimate 18 % above extracted capacitance. Refit them
-# whenever the floorplan or the routing layers change. li1 and met5 carry
-# no signal wire, so they keep the model.
-FITTED_CAPACITANCE = {
-    "min": {"met1": 0.1403, "met2": 0.1243, "met3": 0.1411, "met4": 0.1445},
-    "nom": {"met1": 0.1562, "met2": 0.1362, "met3": 0.1569, "met4": 0.1585},
-    "max": {"met1": 0.1626, "met2": 0.1541, "met3": 0.1632, "met4": 0.1770},
-}
+# to extraction by scripts/layer_capacitance.py (make layer-capacitance)
+# and committed beside this file. The values replace the cover and
+# neighbour model above on those layers, because global routes run longer
+# than the drawn wires and the model overstated crowding. li1 and met5
+# carry no signal wire, so they keep the model.
+CAPACITANCE_TABLE = Path(__file__).resolve().parent / "layer_capacitance.txt"
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+
+
+def read_capacitance(path):
+    """{rules: {layer: fF/um}} from the fitted table."""
+    table, header = {}, None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "rules":
+            header = words
+            continue
+        if header is None or len(words) != len(header):
+            raise SystemExit(f"{path}: not a row of the table: {line}")
+        row = dict(zip(header, words))
+        table[words[0]] = {layer: float(row[layer]) for layer in SIGNAL_LAYERS}
+    if sorted(table) != ["max", "min", "nom"]:
+        raise SystemExit(f"{path}: rows min, nom and max expected")
+    return table
+
 
 CORNERS = {"slow": "max", "fast": "min", "typical": "nom"}
 
@@ -280,6 +293,8 @@ def write(path, text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/tech", help="output folder")
+    parser.add_argument("--capacitance", default=CAPACITANCE_TABLE, type=Path,
+                        help="fitted capacitance table")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -315,6 +330,7 @@ def main():
     # resistance (up to 23 ohm at max), because extraction reads a
     # technology LEF without cut resistance and counts only that metal.
     geometry = parse_tech_lef(Path(str(TECH_LEF).format("nom")))
+    fitted_capacitance = read_capacitance(args.capacitance)
     values, modelled = {}, {}
     for rules in ("min", "nom", "max"):
         tables = parse_rules(Path(str(RCX_RULES).format(rules)))
@@ -324,7 +340,7 @@ def main():
             pitch, width = geometry[name]
             capacitance, resistance = layer_rc(tables, level, pitch, width)
             modelled[rules][name] = capacitance
-            fitted = FITTED_CAPACITANCE[rules].get(name)
+            fitted = fitted_capacitance[rules].get(name)
             if fitted is not None:
                 capacitance = fitted / 1000.0
             values[rules]["layers"][name] = (capacitance, resistance)
@@ -359,7 +375,9 @@ def main():
     write(out / "layer_rc.txt", "\n".join(table) + "\n")
 
     # Macro views
-    wire = values["max"]["layers"]["met2"][0] * PIN_STUB_UM
+    # The stub is drawn wire beside the pin, so it takes the kit's value
+    # and not the fit, which is per um of global route
+    wire = modelled["max"]["met2"] * PIN_STUB_UM
     pin_cap = float(re.search(r"capacitance\s*:\s*([\d.]+)", SRAM_LIB.read_text().split("bus(addr0)")[1]).group(1))
     reached = driver_slew(CELL_LIB, PIN_DRIVER, PIN_DRIVER_INPUT_SLEW, pin_cap + wire)
     pin_slew = round(reached * PIN_SLEW_MARGIN + 0.005, 2)
