@@ -34,7 +34,7 @@ FORCE:
 # Technology set-up
 # --------------------------------------------------------------------
 
-TECH_INPUTS := $(TDEC_ROOT)/tech/setup.py \
+TECH_INPUTS := $(TDEC_ROOT)/tech/setup.py $(TDEC_ROOT)/tech/layer_capacitance.txt \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__$(corner).tlef) \
   $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre) \

@@ -1,0 +1,68 @@
+# ====================================================================
+# rc_fit.mk    per-layer capacitance fit and long-net layers
+# ====================================================================
+
+# Included after checks.mk, whose layout, corners, extraction and timing
+# settings it shares. The layout is the routed stage CHECK_STAGE.
+
+FIT_WORK      := $(CHECK_WORK)/fit
+FIT_TABLE     ?= $(TDEC_ROOT)/tech/layer_capacitance.txt
+FIT_SOURCE    ?= the $(CHECK_STAGE) layout in $(CHECK_FLOW_DIR)
+FIT_BAD_TABLE := $(CHECK_CASES)/layer_capacitance_bad.txt
+LONG_NET_SPAN ?= 300
+
+# Extraction of each rules set: min, nom and max
+FIT_SPEFS := $(CHECK_WORK)/fast.spef $(CHECK_WORK)/typical.spef $(CHECK_WORK)/slow.spef
+.SECONDARY: $(FIT_SPEFS)
+
+FIT_LENGTHS := $(foreach layer,met1 met2 met3 met4,$(FIT_WORK)/length_$(layer).spef)
+FIT_COMMAND = $(PYTHON) scripts/layer_capacitance.py --lengths $(FIT_WORK)/length \
+  --kinds $(FIT_WORK)/kinds.txt --spef-min $(CHECK_WORK)/fast.spef --spef-nom $(CHECK_WORK)/typical.spef \
+  --spef-max $(CHECK_WORK)/slow.spef
+
+.PHONY: net-layers layer-capacitance check-layer-capacitance check-layer-capacitance-fails
+
+# --------------------------------------------------------------------
+# Wire by layer
+# --------------------------------------------------------------------
+
+# The global route is the one that the RC check's estimate makes at the
+# slow corner, with the nets of its worst paths and the length on each
+# layer that the estimate counts
+$(FIT_WORK)/global.txt $(FIT_WORK)/kinds.txt $(FIT_WORK)/path_nets.txt $(FIT_LENGTHS) &: $(CHECK_LAYOUT) \
+    $(CHECK_WORK)/rc_paths_slow.txt $(TDEC_ROOT)/scripts/net_layers.tcl $(TDEC_ROOT)/scripts/timing_load.tcl \
+    $(TDEC_ROOT)/flow/long_nets.tcl $(TDEC_ROOT)/flow/settings.tcl $(TECH_DIR)/layer_rc_max.tcl
+	$(call run_check,$(FIT_WORK)/global.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  LAYERS_STEP=global LAYERS_OUT=$(FIT_WORK)/global.txt LAYERS_KINDS=$(FIT_WORK)/kinds.txt \
+	  LAYERS_PATH_NETS=$(FIT_WORK)/path_nets.txt CHECK_PATHS_FILE=$(CHECK_WORK)/rc_paths_slow.txt \
+	  LAYERS_ESTIMATE=$(FIT_WORK)/length \
+	  $(ROUTER) -exit scripts/net_layers.tcl)
+
+$(FIT_WORK)/drawn.txt: $(CHECK_LAYOUT) $(TDEC_ROOT)/scripts/net_layers.tcl
+	$(call run_check,$(FIT_WORK)/drawn.log,LAYERS_STEP=drawn LAYERS_OUT=$@ \
+	  CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(CHECK_LEFS)" $(ROUTER) -threads 1 -exit scripts/net_layers.tcl)
+
+# Global-route layer against drawn layer of every net over LONG_NET_SPAN um
+net-layers: $(FIT_WORK)/drawn.txt $(FIT_WORK)/global.txt
+	@cd $(TDEC_ROOT) && $(PYTHON) scripts/net_layers.py --drawn $(FIT_WORK)/drawn.txt \
+	  --global-route $(FIT_WORK)/global.txt --kinds $(FIT_WORK)/kinds.txt \
+	  --path-nets $(FIT_WORK)/path_nets.txt --min-length $(LONG_NET_SPAN) \
+	  --out $(FIT_WORK)/long_nets.txt | tee $(FIT_WORK)/net_layers.log
+
+# --------------------------------------------------------------------
+# Capacitance fit
+# --------------------------------------------------------------------
+
+# Writes the table that the technology set-up reads
+layer-capacitance: $(FIT_LENGTHS) $(FIT_SPEFS)
+	cd $(TDEC_ROOT) && $(FIT_COMMAND) --source "$(FIT_SOURCE)" --out $(FIT_TABLE)
+
+# The committed table must come out of a refit of the given layout
+check-layer-capacitance: $(FIT_LENGTHS) $(FIT_SPEFS)
+	$(call run_check,$(FIT_WORK)/check.log,$(FIT_COMMAND) --source "$(FIT_SOURCE)" \
+	  --out $(FIT_WORK)/layer_capacitance.txt --compare $(FIT_TABLE))
+
+# The bad table holds met3 at the max rules 0.010 fF/um too high
+check-layer-capacitance-fails: $(FIT_LENGTHS) $(FIT_SPEFS)
+	$(call expect_failure,$(BAD_DIR)/layer_capacitance.log,$(FIT_COMMAND) --source "$(FIT_SOURCE)" \
+	  --out $(BAD_DIR)/layer_capacitance.txt --compare $(FIT_BAD_TABLE),'FAIL  met3 max')
