@@ -36,13 +36,6 @@ puts [format "report: global route, setup %.3f ns, hold %.3f ns" \
 
 global_route -start_incremental
 repair_design
-
-# Scan enable is a constant in both modes, so no repair sees a transition
-# on its tree, while sign-off bounds the slew there all the same. One
-# repair runs with that constant lifted.
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
