@@ -983,10 +983,48 @@ static IR drop on each rail                 3%
 The technology set-up writes a resistance and a capacitance for each
 routing layer. On the routed layout, the delay of each of the 1,000
 worst ``clk_core`` paths is computed twice, once from those per-layer
-values and once from the extracted parasitics. The two must agree within
-5% on every path. A layer whose paths miss gets new values from the
-extraction, and the run record gives them with the figures before and
-after.
+values on a new global route of the layout and once from the extracted
+parasitics. The two must agree within 5% on every path at the slow
+corner (max rules). The fast corner (min rules) is reported as a second
+figure.
+
+Every net whose pins span more than 300 um (half the perimeter of their
+bounding box), clock nets included, is kept to met3 and met4, both in
+the route stage and in the global route of the estimate. Left free, the
+global route and the detailed router chose between met1/met2 and
+met3/met4 for such a net each in its own way, and the two pairs differ
+about seven times in resistance per um.
+
+The resistance of each layer comes from the kit's extraction rules. The
+capacitance per um of met1 to met4 is fitted to extraction, once for
+each rules set (min, nom and max). A least-squares fit without an
+offset sets each net's extracted capacitance equal to the sum, over the
+four layers, of the capacitance per um times the net's length on that
+layer. The length is the one that the estimate counts on its global
+route, which is shorter than the router's reported global-route length
+by about a gcell a wire. Clock nets are left out, and li1 and met5 keep
+the set-up's own model. The inputs of the fit are listed below.
+
+======================  ================================================
+Input                   Source
+======================  ================================================
+routed layout           final stage of the flow
+extracted capacitance   the kit's OpenRCX rules, min, nom and max
+length per layer        the estimate's global route at the slow corner,
+                        with 1 fF/um on one layer at a time
+clock nets              nets that carry a clock in mode func
+======================  ================================================
+
+``make layer-capacitance`` fits the layout in the build and writes the
+table ``tech/layer_capacitance.txt``, which the technology set-up reads.
+``make check-layer-capacitance`` fits it again and passes when every
+value of the table lies within 0.005 fF/um of the refit. That is the
+largest change between refits of successive layouts, each built with
+the table of the one before (run 008). The table must be fitted again
+when the floorplan, the routing layers, the long-net rule above or the
+extraction rules change, and whenever the reproduction check fails.
+Because the table is an input of synthesis and of every layout stage, a
+new table is followed by a rebuild and a second check.
 
 11 Verification plan
 ====================
