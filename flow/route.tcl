@@ -53,7 +53,24 @@ puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" \
 # Antennas
 # ------------------------------------------------------------------
 
+# Clock nets take diodes only, since a load gate or repeater there would
+# be a cell outside the clock lists on the tree. Long clock nets on the
+# upper layers gave such a gate on a macro clock net.
+set clock_nets {}
+set other_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  } elseif {[$net getSigType] ni {POWER GROUND}} {
+    lappend other_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $clock_nets]
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+unset_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_nets $other_nets]
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+unset_dont_touch [get_nets $other_nets]
 check_placement -verbose -report_file_name $::env(FLOW_DIR)/route_legality.rpt
 
 # Detailed routing of a layout that misses by far only costs time
