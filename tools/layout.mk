@@ -121,8 +121,8 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/s
 CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
   $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
-ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(TDEC_ROOT)/flow/long_nets.tcl $(TDEC_ROOT)/flow/load.tcl \
-  $(FLOW_DIR)/stamps/tool.txt \
+ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(TDEC_ROOT)/flow/long_nets.tcl \
+  $(TDEC_ROOT)/tools/net_routing.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
   $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 FINAL_INPUTS := $(FLOW_DIR)/route.odb $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) \

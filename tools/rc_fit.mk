@@ -31,7 +31,8 @@ FIT_COMMAND = $(PYTHON) scripts/layer_capacitance.py --lengths $(FIT_WORK)/lengt
 # layer that the estimate counts
 $(FIT_WORK)/global.txt $(FIT_WORK)/kinds.txt $(FIT_WORK)/path_nets.txt $(FIT_LENGTHS) &: $(CHECK_LAYOUT) \
     $(CHECK_WORK)/rc_paths_slow.txt $(TDEC_ROOT)/scripts/net_layers.tcl $(TDEC_ROOT)/scripts/timing_load.tcl \
-    $(TDEC_ROOT)/flow/long_nets.tcl $(TDEC_ROOT)/flow/settings.tcl $(TECH_DIR)/layer_rc_max.tcl
+    $(TDEC_ROOT)/flow/long_nets.tcl $(TDEC_ROOT)/tools/net_routing.tcl $(TDEC_ROOT)/flow/settings.tcl \
+    $(TECH_DIR)/layer_rc_max.tcl
 	$(call run_check,$(FIT_WORK)/global.log,$(call timing_env,slow,func,propagated,global_routing) \
 	  LAYERS_STEP=global LAYERS_OUT=$(FIT_WORK)/global.txt LAYERS_KINDS=$(FIT_WORK)/kinds.txt \
 	  LAYERS_PATH_NETS=$(FIT_WORK)/path_nets.txt CHECK_PATHS_FILE=$(CHECK_WORK)/rc_paths_slow.txt \
