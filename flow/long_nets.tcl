@@ -6,6 +6,8 @@
 # checks that make their own global route, so that both give the same
 # nets the same layers.
 
+source tools/net_routing.tcl
+
 # Nets whose pins span more than long_net_length (half perimeter of their
 # bounding box) keep to long_net_layers, clock nets too. Without it, the
 # global route and the detailed router chose met1/met2 or met3/met4 for
@@ -48,7 +50,6 @@ proc assign_long_net_layers {} {
     }
   }
 
-  set_net_routing -reset [get_nets $other_nets]
-  set_net_routing -layers $::long_net_layers [get_nets $long_nets]
+  keep_net_layers $long_nets $other_nets $::long_net_layers
   return [llength $long_nets]
 }

@@ -109,14 +109,7 @@ if {$lines && !$markers} {
 }
 set antenna_nets [check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt]
 puts "report: router markers $markers, antenna violations $antenna_nets"
-with_output_to_variable net_routing {report_net_routing -violators}
-set off_layers 0
-foreach line [lrange [split $net_routing \n] 1 end] {
-  if {[string trim $line] ne ""} {
-    incr off_layers
-  }
-}
-puts "report: long nets off their layers $off_layers"
+puts "report: long nets off their layers [nets_off_layers]"
 
 # ------------------------------------------------------------------
 # Macro pins
