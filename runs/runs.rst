@@ -20,8 +20,14 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
 005    cb6741f   sign-off       +1.197          0       +0.066     0         0    22,074  275,368
 006    6aedc97   sign-off       +1.247          0       +0.062     0         0    22,243  276,538
+008    dddae81   route (final)  +1.309          0       +0.095     0         0    22,635  283,574
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
 of run 003's netlist with the fitted values. Runs 005 and 006 are whole
 sign-off runs; both gave SIGNOFF PASS.
+
+Run 008 keeps long nets on met3 and met4, orders the scan chains from
+their ports and fits the capacitance table again. Its RC check passes
+at the slow corner and leaves 19 short input paths beyond 5% at the fast
+corner.
