@@ -1,5 +1,5 @@
 # ==================================================================
-# long_nets.tcl    upper layers for long signal nets
+# long_nets.tcl    upper layers for long nets
 # ==================================================================
 
 # Sourced after flow/settings.tcl by the route stage and by the timing

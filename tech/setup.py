@@ -63,9 +63,9 @@ NEIGHBOUR = [(1, 0.40), (2, 0.30), (None, 0.30)]
 # Capacitance of the signal layers per um of global route (fF/um), fitted
 # to extraction by scripts/layer_capacitance.py (make layer-capacitance)
 # and committed beside this file. The values replace the cover and
-# neighbour model above on those layers, because global routes run longer
-# than the drawn wires and the model overstated crowding. li1 and met5
-# carry no signal wire, so they keep the model.
+# neighbour model above on those layers, which overstated crowding
+# against extraction. li1 and met5 carry no signal wire, so they keep
+# the model.
 CAPACITANCE_TABLE = Path(__file__).resolve().parent / "layer_capacitance.txt"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
