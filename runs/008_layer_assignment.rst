@@ -115,7 +115,9 @@ max    0.1694, 0.1494, 0.1743, 0.1653      0.1626, 0.1541, 0.1632, 0.1770
 =========
 
 The final layout of commit dddae81, after the merge of main, is set
-against the layout of commit 0a9220c below. The RC figures are those of
+against the layout of commit 0a9220c below. The later commits of this
+run move the router's own commands into a tools file and change
+comments, and give the same routed database. The RC figures are those of
 ``make check-rc-correlation RC_CORNERS="slow fast"``.
 
 ======================================  ======================  ======================
