@@ -177,7 +177,9 @@ below the 300 um span, behind a ``buf_1`` port buffer. The estimate
 counts 209 um of the 280 um drawn, so it sees 25 fF where extraction
 finds 35 fF, and 0.12 ns of slew where extraction finds 0.35 ns.
 
-The ECO stage was not run. Its antenna repair is not held to diodes on
-clock nets. The whole sign-off, the four-state runs and ``make views``
-were not run. The placed-cell check still judges the planned 36,000 and
-fails (22,635, ratio 0.629).
+The ECO stage was not run, and its antenna repair is not held to diodes
+on clock nets. The whole sign-off and ``make views`` were not run. The
+equivalence of the placed netlist, sign-off's early run on the placed
+layout and the four-state run of the final netlist passed. The
+placed-cell check still judges the planned 36,000 and fails (22,635,
+ratio 0.629).
