@@ -173,9 +173,11 @@ At the fast corner, 19 short input paths from ``trc0_data`` and
 ``trc1_data`` stay beyond 5%, worst -16.64% (``trc0_data[26]`` to
 ``u_ch0/u_unpacker/joined[90]``, 0.330 ns estimated against 0.396 ns
 extracted). Their port nets run about 280 um on met2 from the south edge,
-below the 300 um span, behind a ``buf_1`` port buffer. The estimate
-counts 209 um of the 280 um drawn, so it sees 25 fF where extraction
-finds 35 fF, and 0.12 ns of slew where extraction finds 0.35 ns.
+below the 300 um span, behind a ``buf_1`` port buffer. On that path the
+estimate counts 209 um of the 277 um run, so the buffer drives 31 fF
+where extraction finds 40 fF, and its delay is 0.220 ns against
+0.276 ns. The layers agree, so the miss lies in the length that the
+estimate counts on such a net.
 
 The ECO stage was not run, and its antenna repair is not held to diodes
 on clock nets. The whole sign-off and ``make views`` were not run. The
