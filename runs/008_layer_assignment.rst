@@ -35,16 +35,16 @@ global route to met1 as drawn on 376 nets (121 mm) and the other way on
 (55 mm) and down on 55 nets (10 mm). The nets whose met1/met2 share
 changed by more than half are counted by kind below.
 
-==================  ======  =======  ========  ========
-Kind                Nets    Moved    Drawn     Moved
-==================  ======  =======  ========  ========
-logic               1,075   110      453 mm    36.5 mm
-timing buffers      373     33       268 mm    15.1 mm
-port buffers        74      35       29 mm     11.4 mm
-repeater chains     229     20       133 mm    9.4 mm
-scan data only      19      9        11 mm     5.5 mm
-scan ports          8       1        4 mm      0.3 mm
-==================  ======  =======  ========  ========
+==================  ======  ==========  ========  ===========
+Kind                Nets    Nets moved  Drawn     Wire moved
+==================  ======  ==========  ========  ===========
+logic               1,075   110         453 mm    36.5 mm
+timing buffers      373     33          268 mm    15.1 mm
+port buffers        74      35          29 mm     11.4 mm
+repeater chains     229     20          133 mm    9.4 mm
+scan data only      19      9           11 mm     5.5 mm
+scan ports          8       1           4 mm      0.3 mm
+==================  ======  ==========  ========  ===========
 
 The 113 long clock nets moved the same way, from 40.5 mm of met1/met2 in
 the global route to 16.5 mm as drawn. The 717 um scan net on the
@@ -71,8 +71,7 @@ layer range met3-met4 on nets over 300 um  45 mm, 14 mm
 
 With met1 nearly closed to the global route, the router still drew 38%
 of the long-net wire on met1. A met1 adjustment of 0.10 left the global
-route's met1 share at 31.7% (global route only), so capacity does not
-bind its choice.
+route's met1 share at 31.7%, so capacity does not bind its choice.
 
 3 Fix
 =====
@@ -88,7 +87,8 @@ Three changes went into the run.
   beyond 5% at the slow corner.
 * Each scan chain starts at the flop nearest its ``scan_in`` port and
   ends at the flop nearest its ``scan_out`` port. The ``hclk`` flops
-  form the head of one chain, so one lockup latch is left of six. The
+  form the head of one chain, so the chains need one lockup latch
+  instead of six. The
   longest span from a scan port to its chain end fell from 2.5 mm to
   0.72 mm, and the chains stay at 731 to 732 flops.
 * The capacitance table was fitted again with ``make layer-capacitance``
@@ -123,11 +123,11 @@ comments, and give the same routed database. The RC figures are those of
 ======================================  ======================  ======================
 Figure                                  0a9220c                 dddae81
 ======================================  ======================  ======================
-RC slow: worst, 99th pct, mean          -5.05%, 3.45%, -0.27%   +4.93%, 4.34%, +1.26%
-RC slow: paths beyond 5%                1                       0
-RC fast: worst, 99th pct, mean          -11.04%, 9.02%, -0.12%  -16.64%, 5.57%, +0.83%
-RC fast: paths beyond 5%                78                      19
-long nets: moved up, moved down         127 mm, 183 mm          19 mm, 8 mm
+RC slow, worst, 99th pct, mean          -5.05%, 3.45%, -0.27%   +4.93%, 4.34%, +1.26%
+RC slow, paths beyond 5%                1                       0
+RC fast, worst, 99th pct, mean          -11.04%, 9.02%, -0.12%  -16.64%, 5.57%, +0.83%
+RC fast, paths beyond 5%                78                      19
+long nets, moved up and down            127 mm, 183 mm          19 mm, 8 mm
 setup slow, hold fast (final stage)     +1.308 ns, +0.069 ns    +1.309 ns, +0.095 ns
 DRC markers, antenna violations         0, 0                    0, 0
 gcell edges over adjusted capacity      10                      121, none over tracks
@@ -159,8 +159,7 @@ includes the macro pin drivers merged from main.
 ============
 
 The slow corner passes in this run, but not with much room. Three
-rebuilds before the merge, with the same changes and the fitted table,
-gave 1, 81 and 61 paths beyond 5%. In those runs the estimate put the
+rebuilds before the merge, with the fitted table, gave 1, 81 and 61 paths beyond 5%. In those runs the estimate put the
 clock arrival up to 0.28 ns above extraction, against 0.04 to 0.14 ns in
 this run and 0.10 to 0.17 ns on 0a9220c. The upper levels of the clock
 tree carry the tree's non-default rule, with twice the spacing on met3
