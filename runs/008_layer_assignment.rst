@@ -159,14 +159,20 @@ includes the macro pin drivers merged from main.
 ============
 
 The slow corner passes in this run, but not with much room. Three
-rebuilds before the merge, with the fitted table, gave 1, 81 and 61 paths beyond 5%. In those runs the estimate put the
-clock arrival up to 0.28 ns above extraction, against 0.04 to 0.14 ns in
-this run and 0.10 to 0.17 ns on 0a9220c. The upper levels of the clock
-tree carry the tree's non-default rule, with twice the spacing on met3
-and met4, and their nets extract 17 to 28% below the per-layer value. In
-one of those runs ``clknet_2_0_0_clk_core`` came to 338 fF estimated and
-242 fF extracted. Per-layer values cannot follow that rule, and the fit
-leaves clock nets out.
+rebuilds before the merge, with the fitted table, gave 1, 81 and 61
+paths beyond 5%. In those runs the estimate put the clock arrival up to
+0.28 ns above extraction, against 0.04 to 0.14 ns in this run and 0.10
+to 0.17 ns on 0a9220c. The clock nets are left out of the fit, and the
+global route of a net with many sinks runs longer than the tree that the
+router draws. In this run the clock nets are 139.5 mm long in the
+estimate and 118.6 mm as drawn, and their capacitance is 22.9 pF
+estimated against 20.9 pF extracted. The table times the drawn length
+gives 19.6 pF, so the per-um values are not at fault. On
+``clknet_0_u_ch0_u_formatter__004_`` the estimate counts 1,789 um where
+1,350 um are drawn. A probe with the clock tree's non-default rule
+turned off left the clock arrival 0.09 to 0.17 ns above extraction, with
+1 path beyond 5% at the slow corner and 14 at the fast one, so the wider
+spacing of that rule is not the cause.
 
 At the fast corner, 19 short input paths from ``trc0_data`` and
 ``trc1_data`` stay beyond 5%, worst -16.64% (``trc0_data[26]`` to
