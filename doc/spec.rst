@@ -698,10 +698,12 @@ so they differ by at most six flip-flops. The chains are ordered by
 location after the first global placement, which keeps scan wiring
 short.
 
-The ``hclk`` flip-flops (about 100, all in the west column) are placed at
-the head of the chains that start there. Each such chain passes once
-from the ``hclk`` tree to the ``clk_core`` tree, through a lockup latch.
-The latch is transparent while ``hclk`` is low, so it holds the last
+Each chain starts at the flip-flop nearest its ``scan_in`` pin and ends
+at the one nearest its ``scan_out`` pin, which keeps the port nets of
+mode shift short (run 008). The ``hclk`` flip-flops (about 100, all in
+the west column) form the head of one chain, which passes once from the
+``hclk`` tree to the ``clk_core`` tree, through a lockup latch. The
+latch is transparent while ``hclk`` is low, so it holds the last
 ``hclk`` bit for half a period, and a ``clk_core`` flip-flop whose clock
 arrives late still takes the right bit. At 20 MHz that half period is
 25 ns, far more than any skew between the two trees.
