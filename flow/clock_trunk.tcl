@@ -222,7 +222,9 @@ puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers,
 
 # The tap trees add to the spread between taps, so they get a skew
 # limit of their own in place of the flow's, which the builder would
-# otherwise spend on purpose
+# otherwise spend on purpose. Their leaves also delay the registers that
+# no gate drives, and routing slows those edges, so the sink slew is
+# held tighter there too.
 #
 # Given a list of nets, the builder picks root and inner cells from the
 # whole library, so every other buffer and inverter is barred while it
@@ -236,7 +238,7 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__inv_* */*__clkdlybuf*}] {
 set_dont_use $barred
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS)
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
-  -max_skew $clock_tap_skew
+  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew
 unset_dont_use $barred
 estimate_parasitics -placement
 

@@ -123,6 +123,7 @@ set clock_tap_span      800.0
 # The tap trees are held well below the flow's skew limit, because their
 # skew adds to the spread that remains between the taps
 set clock_tap_skew      0.30
+set clock_tap_sink_slew 0.22
 set clock_pad_cell      sky130_fd_sc_hd__clkbuf_2
 set clock_macro_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_pad_gap       0.10
