@@ -127,7 +127,11 @@ puts [format "FIGURE clock_region_skew_ns %.3f %s %s" [expr {[lindex $all end] -
   $clock_trunk_clock $corner]
 
 # Each tap of the trunk, found by the name that the clock tree script
-# gives its buffer
+# gives its buffer, over the same sinks as the regions
+set sink_names [dict create]
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] {}
+}
 proc tree_pins {net} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -148,6 +152,9 @@ puts [format "%-14s %6s %9s %9s %9s %9s" tap sinks "min ns" "mean ns" "max ns" "
 foreach cell [lsort [lmap cell [get_cells -quiet clock_tap_*] {get_full_name $cell}]] {
   set values {}
   foreach pin [tree_pins [get_nets -of_objects [get_pins $cell/X]]] {
+    if {![dict exists $sink_names [get_full_name $pin]]} {
+      continue
+    }
     set time [get_property $pin arrival_max_rise]
     if {[string is double -strict $time] && abs($time) < 1e6} {
       lappend values $time
