@@ -856,10 +856,10 @@ is given below.
 ================================  ==========================================
 Quantity                          Value
 ================================  ==========================================
-entry buffer                      x 10 um, y 468 um, beside the pin
+entry buffer                      x 11 um, y 476 um, beside the pin
 spine line                        y 600.2 um, midway between the macro rows
-segments                          8 of 525 um
-trunk cells                       9 ``clkbuf_16``, the entry buffer included
+segments                          7 of 599 um
+trunk cells                       8 ``clkbuf_16``, the entry buffer included
 last tap                          x 4,080 um
 ================================  ==========================================
 
@@ -880,22 +880,24 @@ run 007 are listed below.
 =======================  ============  ======  ===============  ===========
 Tap                      x (um)        Sinks   Trunk segment    Pad cells
 =======================  ============  ======  ===============  ===========
-channel 0, west part     663           43      1                12
-channel 0, macros        1,019         4       2                16
-channel 0, east part     1,435         26      2                9
-centre, first part       1,905         164     3                4
-centre, second part      2,332         6       4                5
-centre, third part       3,197         146     6                0
-channel 1, west part     3,432         25      6                1
-channel 1, macros        4,080         4       8                3
+channel 0, west part     745           44      1                14
+channel 0, macros        1,019         4       1                20
+channel 0, east part     1,422         26      2                11
+centre, first part       1,872         144     3                9
+centre, second part      2,754         11      4                5
+centre, third part       3,167         158     5                0
+channel 1, west part     3,438         27      5                1
+channel 1, macros        4,080         4       7                6
 =======================  ============  ======  ===============  ===========
 
 The tree builder grows the leaf trees in two passes. The first builds a
 tree on every net behind a clock gate or macro driver. The second builds
 one tree under each tap, which balances the gates and macro drivers
 against the trees that already stand below them, with a skew limit of
-0.30 ns of its own, so that no skew is spent on purpose inside a tap.
-The cells of both passes are clock buffers and inverters only. A tap
+0.30 ns of its own, so that no skew is spent on purpose inside a tap,
+and a sink slew of 0.22 ns at the slow corner, since routing slows the
+leaves that delay the registers no gate drives. The cells of both passes
+are clock buffers and inverters only. A tap
 whose sinks arrive early is then padded with ``clkbuf_2`` cells ahead of
 its tap buffer, until its mean arrival at the slow corner on the
 placement estimate lies within 0.1 ns of the latest tap's. The macro
@@ -914,17 +916,17 @@ the sinks.
 ==========================================  ========  ========  ========
 Figure                                      Slow      Typical   Fast
 ==========================================  ========  ========  ========
-insertion delay, earliest sink (ns)         4.217     2.352     1.566
-insertion delay, latest sink (ns)           4.696     2.622     1.748
-skew within ``clk_core`` (ns)               0.480     0.270     0.181
-skew in the west column (ns)                0.007     0.005     0.004
-skew in channel 0 (ns)                      0.257     0.162     0.104
-skew in the centre (ns)                     0.399     0.233     0.153
-skew in channel 1 (ns)                      0.214     0.111     0.075
-worst clock slew at any pin (ns)            0.459     0.297     0.221
+insertion delay, earliest sink (ns)         4.689     2.626     1.738
+insertion delay, latest sink (ns)           5.262     2.900     1.918
+skew within ``clk_core`` (ns)               0.574     0.274     0.180
+skew in the west column (ns)                0.031     0.018     0.015
+skew in channel 0 (ns)                      0.254     0.159     0.114
+skew in the centre (ns)                     0.574     0.274     0.180
+skew in channel 1 (ns)                      0.161     0.079     0.052
+worst clock slew at any pin (ns)            0.498     0.301     0.221
 ==========================================  ========  ========  ========
 
-The clock network takes 3.45 mW of the block's 33.3 mW at the typical
+The clock network takes 3.25 mW of the block's 33.3 mW at the typical
 corner, with the data inputs at an activity of 0.2 (run 007).
 
 10 Sizes and margins
@@ -1042,11 +1044,12 @@ against its routed slack. If any endpoint that met the margin fails
 after routing, the margin is raised and the run record gives the new
 figure and the reason.
 
-On the layout of run 007, the endpoints whose slack at a stage lay less
-than 2 ns above its margin drifted by at most 0.29 ns from placement and
-0.04 ns from the clock tree, well within both margins. Larger drifts, up
-to 6.5 ns from placement and 2.2 ns from the clock tree, occur only at
-endpoints with more than 3.5 ns and 3.1 ns of slack at those stages.
+On the layout of run 007 no endpoint that met a margin failed after
+routing, but the margins do not cover every endpoint's drift. Of the
+endpoints whose slack at a stage lay less than 2 ns above its margin,
+13 drifted by more than 0.70 ns from placement (up to 1.27 ns, scan
+inputs of the register bank) and 23 by more than 0.40 ns from the clock
+tree (up to 0.83 ns, macro address pins).
 
 10.4 Hold margin
 ----------------

@@ -20,7 +20,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 004    efa6bf6   RC fit         +0.587 ideal    0       --         --        --   --      --
 005    cb6741f   sign-off       +1.197          0       +0.066     0         0    22,074  275,368
 006    6aedc97   sign-off       +1.247          0       +0.062     0         0    22,243  276,538
-007    6b810e2   route (final)  +1.170          0       +0.073     0         0    22,056  286,456
+007    e95e2a1   route (final)  +0.643          0       +0.079     0         0    22,898  283,587
 008    dddae81   route (final)  +1.309          0       +0.095     0         0    22,635  283,574
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
