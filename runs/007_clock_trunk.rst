@@ -188,9 +188,10 @@ of channel 0 took 20 pads, the round limit. The clock slew at the
 typical corner leaves sign-off 14.5 ps.
 
 ``make own-checks`` on the final layout passed the scan flush (8 of 8
-chains), both four-state runs, clock slew, skew and stage margins. The
-size check still judges the placed cells against 36,000, which stands in
-``signoff/pending``.
+chains), both four-state runs, clock slew, skew, stage margins and the
+RC check (none of the 1,000 worst paths beyond 5%, worst +3.65%). The
+size check failed, because it still judges the 22,898 placed cells
+against 36,000, which stands in ``signoff/pending``.
 
 ``flow/clock_report.tcl`` is a report, not a check, and has no make
 target. It was run as ``openroad -exit -no_init flow/clock_report.tcl``
