@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 # ==================================================================
-# stage_margins.py    stage setup margins against routed slack
+# stage_margins.py    stage setup margins against routed drift
 # ==================================================================
 
 import argparse
+import math
 import re
 import statistics
 import sys
 
 LISTED = 20
+
+# Endpoints that only one side times, as a share of the routed ones
+UNMATCHED_LIMIT = 0.01
 
 # ------------------------------------------------------------------
 # Readers
@@ -39,7 +43,55 @@ def read_slacks(path):
 
 def percentile(values, share):
     ordered = sorted(values)
-    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+# ------------------------------------------------------------------
+# Judgement
+# ------------------------------------------------------------------
+
+
+def judge(name, slacks, routed, margin):
+    """Prints the stage's drift figures and returns its number of faults."""
+    common = [pin for pin in slacks if pin in routed]
+    if not common:
+        print(f"FAIL  {name:<6} no endpoint in common with the routed layout")
+        return 1
+    faults = 0
+    unmatched = len(set(slacks) ^ set(routed))
+    if unmatched > UNMATCHED_LIMIT * len(routed):
+        print(f"FAIL  {name:<6} {unmatched} endpoints are timed at only one of {name} and routed")
+        faults += 1
+
+    # Drift is what an endpoint's slack loses from the stage to routed
+    # extraction. One that drifts by more than the margin would fail
+    # after routing had it met the margin exactly.
+    drift = {pin: slacks[pin] - routed[pin] for pin in common}
+    worst_pin = max(drift, key=drift.get)
+    tail = percentile(drift.values(), 0.999)
+    over = sorted(((value, pin) for pin, value in drift.items() if value > margin), reverse=True)
+    escaped = [pin for pin in common if routed[pin] < 0.0 and slacks[pin] >= margin]
+
+    print(f"drift  {name:<6} {len(common)} endpoints, worst {drift[worst_pin]:+.3f} ns at {worst_pin}, "
+          f"99.9th percentile {tail:+.3f} ns, 99th {percentile(drift.values(), 0.99):+.3f} ns, "
+          f"mean {statistics.mean(drift.values()):+.3f} ns")
+    for value, pin in over[:LISTED]:
+        print(f"over   {name:<6} {pin}  drift {value:+.3f} ns: {slacks[pin]:+.3f} ns at {name}, "
+              f"{routed[pin]:+.3f} ns routed")
+    if len(over) > LISTED:
+        print(f"over   {name:<6} and {len(over) - LISTED} more")
+    for pin in sorted(escaped, key=routed.get)[:LISTED]:
+        print(f"escape {name:<6} {pin}  {slacks[pin]:+.3f} ns at {name}, {routed[pin]:+.3f} ns routed")
+
+    faults += bool(over) + bool(escaped)
+    print(f"{'FAIL' if over or escaped else 'PASS'}  {name:<6} margin {margin:.3f} ns: "
+          f"{len(over)} endpoints drift by more, {len(escaped)} met it and fail after routed extraction")
+    print(f"FIGURE setup_margin_{name}_ns {margin:.3f}")
+    print(f"FIGURE setup_drift_{name}_worst_ns {drift[worst_pin]:.3f}")
+    print(f"FIGURE setup_drift_{name}_p999_ns {tail:.3f}")
+    print(f"FIGURE setup_drift_{name}_over_margin {len(over)}")
+    print(f"FIGURE setup_margin_escapes_{name} {len(escaped)}")
+    return faults
 
 
 def main():
@@ -63,41 +115,18 @@ def main():
         print(f"FAIL  stage margins cannot be judged: {error}")
         return 1
 
-    failed = 0
-    failing = {pin for pin, slack in routed.items() if slack < 0.0}
-    print(f"routed   {len(routed)} endpoints, {len(failing)} with negative setup slack, "
-          f"worst {min(routed.values()):.3f} ns")
+    failing = sum(slack < 0.0 for slack in routed.values())
+    print(f"routed   {len(routed)} endpoints, {failing} with negative setup slack, "
+          f"worst {min(routed.values()):+.3f} ns")
 
+    faults = 0
     for name, slacks in stages:
-        common = [pin for pin in slacks if pin in routed]
-        if not common:
-            print(f"FAIL  {name:<6} no endpoint in common with the routed layout")
-            failed += 1
-            continue
-
-        # Drift is what the stage's slack loses by routed extraction
-        drift = [slacks[pin] - routed[pin] for pin in common]
-        needed = max((slacks[pin] for pin in common if pin in failing), default=None)
-        print(f"drift  {name:<6} {len(common)} endpoints, worst {max(drift):+.3f} ns, "
-              f"99th percentile {percentile(drift, 0.99):+.3f} ns, mean {statistics.mean(drift):+.3f} ns")
-        print(f"FIGURE setup_drift_{name}_ns {max(drift):.3f}")
-
         if name not in margins:
             print(f"FAIL  {name:<6} no {name}_setup_margin in {args.settings}")
-            failed += 1
+            faults += 1
             continue
-        margin = margins[name]
-        escaped = sorted((routed[pin], slacks[pin], pin) for pin in common
-                         if pin in failing and slacks[pin] >= margin)
-        for routed_slack, stage_slack, pin in escaped[:LISTED]:
-            print(f"escape {name:<6} {pin}  {stage_slack:+.3f} ns at {name}, {routed_slack:+.3f} ns routed")
-        floor = f", a margin above {needed:.3f} ns would hold them" if needed is not None else ""
-        print(f"{'FAIL' if escaped else 'PASS'}  {name:<6} margin {margin:.3f} ns: {len(escaped)} "
-              f"endpoints met it and fail after routed extraction{floor}")
-        print(f"FIGURE setup_margin_escapes_{name} {len(escaped)}")
-        failed += bool(escaped)
-
-    return 1 if failed else 0
+        faults += judge(name, slacks, routed, margins[name])
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

@@ -2,9 +2,10 @@
 # settings.tcl    stage margins that the margin check must fail
 # ==================================================================
 
-# Endpoint u_a/D meets both margins before routing and fails after
-# extraction. u_b/D fails too but stays below the margins, and u_c/D
-# meets every stage.
+# Every endpoint passes after routing. u_a/D drifts by more than the
+# placement and clock-tree margins, u_b/D and u_c/D stay within every
+# margin, and the route stage holds all three.
 
 set place_setup_margin  0.30
 set cts_setup_margin    0.10
+set route_setup_margin  0.10
