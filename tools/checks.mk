@@ -274,11 +274,14 @@ check-rc-correlation-fails: $(CHECK_WORK)/rc_paths_slow.txt
 	  CHECK_OUT=$(BAD_DIR)/rc_compared.txt \
 	  CHECK_PATHS_FILE=$(CHECK_WORK)/rc_paths_slow.txt $(ROUTER) -exit scripts/rc_correlation.tcl,'FAIL  $(RC_PATHS) paths')
 
+# Every endpoint of the bad input passes after routing, so only the drift
+# against the margins can fail it
 check-stage-margins-fails:
 	$(call expect_failure,$(BAD_DIR)/stage_margins.log,$(PYTHON) scripts/stage_margins.py \
 	  --settings $(CHECK_CASES)/margins_bad/settings.tcl \
 	  --stage place=$(CHECK_CASES)/margins_bad/place.txt --stage cts=$(CHECK_CASES)/margins_bad/cts.txt \
-	  --routed $(CHECK_CASES)/margins_bad/routed.txt,'FAIL  place' 'FAIL  cts')
+	  --stage route=$(CHECK_CASES)/margins_bad/route.txt --routed $(CHECK_CASES)/margins_bad/routed.txt, \
+	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails
