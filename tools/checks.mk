@@ -41,9 +41,12 @@ KIT_LIBS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
 
-# Targets: planned placed cells, utilization at the floorplan, clock
-# slew and skew, estimate against extraction
-PLANNED_CELLS      ?= 36000
+# Targets: placed cells, utilization at the floorplan, clock slew and
+# skew, estimate against extraction. The placed cells are judged against
+# the corrected plan (tdec specification, section 10.1), not the
+# requirements' estimate of 36,000.
+PLANNED_CELLS           := 22000
+PLANNED_CELLS_TOLERANCE := 10
 FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
 CLOCK_SLEW_LIMIT   := 0.6
 CLOCK_SKEW_LIMIT   := 0.7
@@ -136,7 +139,8 @@ check-four-state-netlist:
 check-block-size:
 	$(call run_check,$(CHECK_WORK)/block_size.log,$(PYTHON) scripts/block_size.py \
 	  --def $(CHECK_LAYOUT) --floorplan $(FLOORPLAN_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS))
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS) \
+	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE))
 
 # --------------------------------------------------------------------
 # Extraction
@@ -253,7 +257,8 @@ check-four-state-fails:
 check-block-size-fails:
 	$(call expect_failure,$(BAD_DIR)/block_size.log,$(PYTHON) scripts/block_size.py \
 	  --def $(CHECK_CASES)/block_size_bad.def --floorplan $(CHECK_CASES)/block_size_bad.def \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS),'FAIL  aspect ratio' \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS) \
+	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE),'FAIL  aspect ratio' \
 	  'FAIL  utilization' 'FAIL  placed cells')
 
 check-clock-slew-fails:
