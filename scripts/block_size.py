@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=45.0, help="percent at the floorplan")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="percentage points")
     parser.add_argument("--cells", type=int, required=True, help="planned placed cells")
-    parser.add_argument("--cells-tolerance", type=float, default=10.0, help="percent")
+    parser.add_argument("--cells-tolerance", type=float, required=True, help="percent")
     args = parser.parse_args()
 
     try:
