@@ -42,13 +42,16 @@ KIT_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
 
 # Targets: placed cells, utilization at the floorplan, clock slew and
-# skew, estimate against extraction. The placed cells are judged against
-# the corrected plan (tdec specification, section 10.1), not the
-# requirements' estimate of 36,000.
+# skew, macro pin slew, estimate against extraction. The placed cells are
+# judged against the corrected plan (tdec specification, section 10.1),
+# not the requirements' estimate of 36,000, and the macro pin limit is
+# the one that the technology set-up derives (section 7.4).
 PLANNED_CELLS           := 22000
 PLANNED_CELLS_TOLERANCE := 10
 FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
 CLOCK_SLEW_LIMIT   := 0.6
+MACRO_PIN_SLEW     := $(TECH_DIR)/macro_pin_slew.txt
+MACRO_PIN_COUNT    := 104
 CLOCK_SKEW_LIMIT   := 0.7
 RC_PATHS           := 1000
 RC_TOLERANCE       := 5.0
@@ -168,6 +171,24 @@ $(CLOCK_SLEW_RUNS): clock-slew-%: $(if $(check_routed),$(foreach corner,$(CORNER
 	  CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -exit -no_init scripts/clock_slew.tcl)
 
 # --------------------------------------------------------------------
+# Macro address and mask pin slew, every corner and mode
+# --------------------------------------------------------------------
+
+MACRO_PIN_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),macro-pin-slew-$(corner)-$(mode)))
+
+# Every corner and mode runs, so that each figure is seen where one fails
+check-macro-pin-slew:
+	@failed=""; \
+	for run in $(MACRO_PIN_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || failed="$$failed $$run"; \
+	done; \
+	[ -z "$$failed" ] || { echo "macro pin slew over or unread at:$$failed"; false; }
+
+$(MACRO_PIN_RUNS): macro-pin-slew-%: $(if $(check_routed),$(foreach corner,$(CORNERS),$(CHECK_WORK)/$(corner).spef))
+	$(call run_check,$(CHECK_WORK)/macro_pin_slew_$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(call stage_parasitics,$(call run_corner,$*))) \
+	  CHECK_PIN_SLEW_FILE=$(MACRO_PIN_SLEW) CHECK_PIN_COUNT=$(MACRO_PIN_COUNT) $(ROUTER) -exit scripts/macro_pin_slew.tcl)
+
+# --------------------------------------------------------------------
 # Skew within clk_core, every corner
 # --------------------------------------------------------------------
 
@@ -230,7 +251,7 @@ check-stage-margins: $(CHECK_WORK)/slow.spef
 # --------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
-  check-clock-slew check-clock-skew check-rc-correlation check-stage-margins
+  check-clock-slew check-macro-pin-slew check-clock-skew check-rc-correlation check-stage-margins
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -266,6 +287,13 @@ check-clock-slew-fails:
 	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	  $(OPENROAD) -exit -no_init scripts/clock_slew.tcl,'FAIL  clock slew')
 
+# One pin of the bad layout is driven by a clkbuf_1 from far across the die
+check-macro-pin-slew-fails:
+	$(call expect_failure,$(BAD_DIR)/macro_pin_slew.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_CASES)/macro_pin_bad.def CHECK_PIN_SLEW_FILE=$(MACRO_PIN_SLEW) \
+	  CHECK_PIN_COUNT=$(MACRO_PIN_COUNT) $(ROUTER) -exit scripts/macro_pin_slew.tcl,'over   sram_5/addr0\[3\]' \
+	  'FAIL  macro pin slew at slow func')
+
 check-clock-skew-fails:
 	$(call expect_failure,$(BAD_DIR)/clock_skew.log,$(call timing_env,slow,func,propagated,placement) \
 	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_CLOCK=clk_core CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
@@ -289,7 +317,8 @@ check-stage-margins-fails:
 	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
-  check-clock-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails
+  check-clock-slew-fails check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails \
+  check-stage-margins-fails
 
 own-checks-fail:
 	@failed=""; \
@@ -300,8 +329,8 @@ own-checks-fail:
 	if [ -n "$$failed" ]; then echo "bad inputs not caught:$$failed"; false; else echo "every check failed on its bad input"; fi
 
 .PHONY: own-checks own-checks-fail check-scan-flush check-four-state check-four-state-rtl \
-  check-four-state-netlist check-block-size check-clock-slew check-clock-skew \
+  check-four-state-netlist check-block-size check-clock-slew check-macro-pin-slew check-clock-skew \
   check-rc-correlation check-stage-margins \
   check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
-  check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
-  $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS)
+  check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
+  $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS)
