@@ -51,8 +51,9 @@ def percentile(values, share):
 # ------------------------------------------------------------------
 
 
-def judge(name, slacks, routed, margin):
-    """Prints the stage's drift figures and returns its number of faults."""
+def judge(name, slacks, routed, margin, listing):
+    """Prints the stage's drift figures, lists every endpoint over its
+    margin, and returns the stage's number of faults."""
     common = [pin for pin in slacks if pin in routed]
     if not common:
         print(f"FAIL  {name:<6} no endpoint in common with the routed layout")
@@ -75,11 +76,17 @@ def judge(name, slacks, routed, margin):
     print(f"drift  {name:<6} {len(common)} endpoints, worst {drift[worst_pin]:+.3f} ns at {worst_pin}, "
           f"99.9th percentile {tail:+.3f} ns, 99th {percentile(drift.values(), 0.99):+.3f} ns, "
           f"mean {statistics.mean(drift.values()):+.3f} ns")
+    for value, pin in over:
+        listing.write(f"{name} {pin} {value:.4f} {slacks[pin]:.4f} {routed[pin]:.4f}\n")
     for value, pin in over[:LISTED]:
         print(f"over   {name:<6} {pin}  drift {value:+.3f} ns: {slacks[pin]:+.3f} ns at {name}, "
               f"{routed[pin]:+.3f} ns routed")
     if len(over) > LISTED:
-        print(f"over   {name:<6} and {len(over) - LISTED} more")
+        print(f"over   {name:<6} and {len(over) - LISTED} more in {listing.name}")
+    if over:
+        print(f"drift  {name:<6} endpoints over the margin have at least "
+              f"{min(slacks[pin] for _, pin in over):+.3f} ns at {name} and "
+              f"{min(routed[pin] for _, pin in over):+.3f} ns routed")
     for pin in sorted(escaped, key=routed.get)[:LISTED]:
         print(f"escape {name:<6} {pin}  {slacks[pin]:+.3f} ns at {name}, {routed[pin]:+.3f} ns routed")
 
@@ -100,6 +107,7 @@ def main():
     parser.add_argument("--stage", action="append", required=True, metavar="NAME=SLACKS",
                         help="endpoint slacks of a stage, in flow order")
     parser.add_argument("--routed", required=True, help="endpoint slacks after routed extraction")
+    parser.add_argument("--list", required=True, help="every endpoint over its margin, to a file")
     args = parser.parse_args()
 
     try:
@@ -120,12 +128,14 @@ def main():
           f"worst {min(routed.values()):+.3f} ns")
 
     faults = 0
-    for name, slacks in stages:
-        if name not in margins:
-            print(f"FAIL  {name:<6} no {name}_setup_margin in {args.settings}")
-            faults += 1
-            continue
-        faults += judge(name, slacks, routed, margins[name])
+    with open(args.list, "w") as listing:
+        listing.write("stage endpoint drift stage_slack routed_slack\n")
+        for name, slacks in stages:
+            if name not in margins:
+                print(f"FAIL  {name:<6} no {name}_setup_margin in {args.settings}")
+                faults += 1
+                continue
+            faults += judge(name, slacks, routed, margins[name], listing)
     return 1 if faults else 0
 
 
