@@ -244,7 +244,7 @@ check-stage-margins: $(CHECK_WORK)/slow.spef
 	$(call run_check,$(MARGIN_DIR)/judge.log,$(PYTHON) scripts/stage_margins.py \
 	  --settings flow/settings.tcl --stage place=$(MARGIN_DIR)/place.txt \
 	  --stage cts=$(MARGIN_DIR)/cts.txt --stage route=$(MARGIN_DIR)/route.txt \
-	  --routed $(MARGIN_DIR)/routed.txt)
+	  --routed $(MARGIN_DIR)/routed.txt --list $(MARGIN_DIR)/over_margin.txt)
 
 # --------------------------------------------------------------------
 # Worst paths on record
@@ -346,7 +346,8 @@ check-stage-margins-fails:
 	$(call expect_failure,$(BAD_DIR)/stage_margins.log,$(PYTHON) scripts/stage_margins.py \
 	  --settings $(CHECK_CASES)/margins_bad/settings.tcl \
 	  --stage place=$(CHECK_CASES)/margins_bad/place.txt --stage cts=$(CHECK_CASES)/margins_bad/cts.txt \
-	  --stage route=$(CHECK_CASES)/margins_bad/route.txt --routed $(CHECK_CASES)/margins_bad/routed.txt, \
+	  --stage route=$(CHECK_CASES)/margins_bad/route.txt --routed $(CHECK_CASES)/margins_bad/routed.txt \
+	  --list $(BAD_DIR)/over_margin.txt, \
 	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
