@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_dont_use [get_lib_cells [read_list $::env(FLOW_DONT_USE)]]
 set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/long_nets.tcl
 
 # ------------------------------------------------------------------
 # Global routing
@@ -22,6 +23,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 set_placement_padding -masters $npc_padding_cells -left 1 -right 1
+puts "report: [assign_long_net_layers] nets over $long_net_length um kept to $long_net_layers"
 
 global_route -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -37,6 +39,10 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
+
+# Repair splits and moves long nets. The RC check assigns layers again on
+# the final placement, so the route does the same before its last update.
+assign_long_net_layers
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
@@ -47,7 +53,24 @@ puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" \
 # Antennas
 # ------------------------------------------------------------------
 
+# Clock nets take diodes only, since a load gate or repeater there would
+# be a cell outside the clock lists on the tree. Long clock nets on the
+# upper layers gave such a gate on a macro clock net.
+set clock_nets {}
+set other_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  } elseif {[$net getSigType] ni {POWER GROUND}} {
+    lappend other_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $clock_nets]
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+unset_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_nets $other_nets]
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+unset_dont_touch [get_nets $other_nets]
 check_placement -verbose -report_file_name $::env(FLOW_DIR)/route_legality.rpt
 
 # Detailed routing of a layout that misses by far only costs time
@@ -86,6 +109,7 @@ if {$lines && !$markers} {
 }
 set antenna_nets [check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt]
 puts "report: router markers $markers, antenna violations $antenna_nets"
+puts "report: long nets off their layers [nets_off_layers]"
 
 # ------------------------------------------------------------------
 # Macro pins
