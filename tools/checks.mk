@@ -41,11 +41,17 @@ KIT_LIBS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
 
-# Targets: planned placed cells, utilization at the floorplan, clock
-# slew and skew, estimate against extraction
-PLANNED_CELLS      ?= 36000
+# Targets: placed cells, utilization at the floorplan, clock slew and
+# skew, macro pin slew, estimate against extraction. The placed cells are
+# judged against the corrected plan (tdec specification, section 10.1),
+# not the requirements' estimate of 36,000, and the macro pin limit is
+# the one that the technology set-up derives (section 7.4).
+PLANNED_CELLS           := 22000
+PLANNED_CELLS_TOLERANCE := 10
 FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
 CLOCK_SLEW_LIMIT   := 0.6
+MACRO_PIN_SLEW     := $(TECH_DIR)/macro_pin_slew.txt
+MACRO_PIN_COUNT    := 104
 CLOCK_SKEW_LIMIT   := 0.7
 RC_PATHS           := 1000
 RC_TOLERANCE       := 5.0
@@ -136,7 +142,8 @@ check-four-state-netlist:
 check-block-size:
 	$(call run_check,$(CHECK_WORK)/block_size.log,$(PYTHON) scripts/block_size.py \
 	  --def $(CHECK_LAYOUT) --floorplan $(FLOORPLAN_DEF) \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS))
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS) \
+	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE))
 
 # --------------------------------------------------------------------
 # Extraction
@@ -162,6 +169,24 @@ check-clock-slew: $(CLOCK_SLEW_RUNS)
 $(CLOCK_SLEW_RUNS): clock-slew-%: $(if $(check_routed),$(foreach corner,$(CORNERS),$(CHECK_WORK)/$(corner).spef))
 	$(call run_check,$(CHECK_WORK)/clock_slew_$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(call stage_parasitics,$(call run_corner,$*))) \
 	  CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OPENROAD) -exit -no_init scripts/clock_slew.tcl)
+
+# --------------------------------------------------------------------
+# Macro address and mask pin slew, every corner and mode
+# --------------------------------------------------------------------
+
+MACRO_PIN_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),macro-pin-slew-$(corner)-$(mode)))
+
+# Every corner and mode runs, so that each figure is seen where one fails
+check-macro-pin-slew:
+	@failed=""; \
+	for run in $(MACRO_PIN_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$run || failed="$$failed $$run"; \
+	done; \
+	[ -z "$$failed" ] || { echo "macro pin slew over or unread at:$$failed"; false; }
+
+$(MACRO_PIN_RUNS): macro-pin-slew-%: $(if $(check_routed),$(foreach corner,$(CORNERS),$(CHECK_WORK)/$(corner).spef))
+	$(call run_check,$(CHECK_WORK)/macro_pin_slew_$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(call stage_parasitics,$(call run_corner,$*))) \
+	  CHECK_PIN_SLEW_FILE=$(MACRO_PIN_SLEW) CHECK_PIN_COUNT=$(MACRO_PIN_COUNT) $(ROUTER) -exit scripts/macro_pin_slew.tcl)
 
 # --------------------------------------------------------------------
 # Skew within clk_core, every corner
@@ -219,14 +244,47 @@ check-stage-margins: $(CHECK_WORK)/slow.spef
 	$(call run_check,$(MARGIN_DIR)/judge.log,$(PYTHON) scripts/stage_margins.py \
 	  --settings flow/settings.tcl --stage place=$(MARGIN_DIR)/place.txt \
 	  --stage cts=$(MARGIN_DIR)/cts.txt --stage route=$(MARGIN_DIR)/route.txt \
-	  --routed $(MARGIN_DIR)/routed.txt)
+	  --routed $(MARGIN_DIR)/routed.txt --list $(MARGIN_DIR)/over_margin.txt)
+
+# --------------------------------------------------------------------
+# Worst paths on record
+# --------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, on the layout's own
+# extraction, as report_checks prints them. A report is a check and a
+# path group, or "all" for the worst endpoints of every group together.
+WORST_PATHS      := $(CHECK_WORK)/worst_paths.txt
+WORST_PATH_DIR   := $(CHECK_WORK)/worst_paths
+WORST_PATH_COUNT := 5
+WORST_PATH_RUNS  := worst-paths-slow-func worst-paths-slow-shift worst-paths-fast-func worst-paths-fast-shift
+
+worst_reports_slow_func  := setup:clk_core setup:hclk
+worst_reports_slow_shift := setup:all
+worst_reports_fast_func  := hold:all
+worst_reports_fast_shift := hold:all
+
+$(WORST_PATH_RUNS): worst-paths-%: $(CHECK_WORK)/slow.spef $(CHECK_WORK)/fast.spef
+	@rm -f $(WORST_PATHS) $(WORST_PATH_DIR)/$*.txt
+	$(call run_check,$(WORST_PATH_DIR)/$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(CHECK_WORK)/$(call run_corner,$*).spef) \
+	  CHECK_PATH_COUNT=$(WORST_PATH_COUNT) CHECK_REPORTS="$(worst_reports_$(subst -,_,$*))" \
+	  CHECK_OUT=$(WORST_PATH_DIR)/$*.txt $(ROUTER) -exit scripts/worst_paths.tcl)
+
+worst-paths: $(WORST_PATH_RUNS)
+	@rm -f $(WORST_PATHS)
+	@( echo "# Worst timing paths of the $(CHECK_STAGE) layout of commit $$(git -C $(TDEC_ROOT) describe --always --dirty)," \
+	     "on its own extraction"; \
+	   echo "# Generated by make worst-paths (scripts/worst_paths.tcl); do not edit."; \
+	   echo; \
+	   cat $(WORST_PATH_RUNS:worst-paths-%=$(WORST_PATH_DIR)/%.txt) ) > $(WORST_PATHS).partial
+	@mv $(WORST_PATHS).partial $(WORST_PATHS)
+	@echo "worst paths: $$(grep -c '^Startpoint: ' $(WORST_PATHS)) written to $(WORST_PATHS)"
 
 # --------------------------------------------------------------------
 # All checks, and each on its bad input
 # --------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
-  check-clock-slew check-clock-skew check-rc-correlation check-stage-margins
+  check-clock-slew check-macro-pin-slew check-clock-skew check-rc-correlation check-stage-margins
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -253,13 +311,21 @@ check-four-state-fails:
 check-block-size-fails:
 	$(call expect_failure,$(BAD_DIR)/block_size.log,$(PYTHON) scripts/block_size.py \
 	  --def $(CHECK_CASES)/block_size_bad.def --floorplan $(CHECK_CASES)/block_size_bad.def \
-	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS),'FAIL  aspect ratio' \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS) \
+	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE),'FAIL  aspect ratio' \
 	  'FAIL  utilization' 'FAIL  placed cells')
 
 check-clock-slew-fails:
 	$(call expect_failure,$(BAD_DIR)/clock_slew.log,$(call timing_env,slow,func,propagated,placement) \
 	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	  $(OPENROAD) -exit -no_init scripts/clock_slew.tcl,'FAIL  clock slew')
+
+# One pin of the bad layout is driven by a clkbuf_1 from far across the die
+check-macro-pin-slew-fails:
+	$(call expect_failure,$(BAD_DIR)/macro_pin_slew.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_CASES)/macro_pin_bad.def CHECK_PIN_SLEW_FILE=$(MACRO_PIN_SLEW) \
+	  CHECK_PIN_COUNT=$(MACRO_PIN_COUNT) $(ROUTER) -exit scripts/macro_pin_slew.tcl,'over   sram_5/addr0\[3\]' \
+	  'FAIL  macro pin slew at slow func')
 
 check-clock-skew-fails:
 	$(call expect_failure,$(BAD_DIR)/clock_skew.log,$(call timing_env,slow,func,propagated,placement) \
@@ -274,14 +340,19 @@ check-rc-correlation-fails: $(CHECK_WORK)/rc_paths_slow.txt
 	  CHECK_OUT=$(BAD_DIR)/rc_compared.txt \
 	  CHECK_PATHS_FILE=$(CHECK_WORK)/rc_paths_slow.txt $(ROUTER) -exit scripts/rc_correlation.tcl,'FAIL  $(RC_PATHS) paths')
 
+# Every endpoint of the bad input passes after routing, so only the drift
+# against the margins can fail it
 check-stage-margins-fails:
 	$(call expect_failure,$(BAD_DIR)/stage_margins.log,$(PYTHON) scripts/stage_margins.py \
 	  --settings $(CHECK_CASES)/margins_bad/settings.tcl \
 	  --stage place=$(CHECK_CASES)/margins_bad/place.txt --stage cts=$(CHECK_CASES)/margins_bad/cts.txt \
-	  --routed $(CHECK_CASES)/margins_bad/routed.txt,'FAIL  place' 'FAIL  cts')
+	  --stage route=$(CHECK_CASES)/margins_bad/route.txt --routed $(CHECK_CASES)/margins_bad/routed.txt \
+	  --list $(BAD_DIR)/over_margin.txt, \
+	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
-  check-clock-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails
+  check-clock-slew-fails check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails \
+  check-stage-margins-fails
 
 own-checks-fail:
 	@failed=""; \
@@ -292,8 +363,8 @@ own-checks-fail:
 	if [ -n "$$failed" ]; then echo "bad inputs not caught:$$failed"; false; else echo "every check failed on its bad input"; fi
 
 .PHONY: own-checks own-checks-fail check-scan-flush check-four-state check-four-state-rtl \
-  check-four-state-netlist check-block-size check-clock-slew check-clock-skew \
+  check-four-state-netlist check-block-size check-clock-slew check-macro-pin-slew check-clock-skew \
   check-rc-correlation check-stage-margins \
   check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
-  check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
-  $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS)
+  check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
+  worst-paths $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS) $(WORST_PATH_RUNS)
