@@ -15,6 +15,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/views.mk
 
 .PHONY: all test cases check-cases bench-signoff early ci signoff picture clean
 
