@@ -26,6 +26,8 @@ foreach pin [all_registers -clock_pins] {{
     puts "unclocked: [get_full_name $pin]"
   }}
 }}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 puts "session: done"
 """
 
@@ -118,6 +120,8 @@ def main():
                    f"{len(free_in)} free" + (f": {sample(free_in)}" if free_in else ""))
     verdicts.check(not free_out, "outputs", f"{len(outputs)} outputs, {len(free_out)} without an output delay"
                    + (f": {sample(free_out)}" if free_out else ""))
+    slack = dict(re.findall(r"^worst slack (max|min) (\S+)", log, re.M))
+    verdicts.figure(f"worst setup slack {slack.get('max', 'none')} ns, hold slack {slack.get('min', 'none')} ns")
     verdicts.exit()
 
 
