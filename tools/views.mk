@@ -32,7 +32,7 @@ VIEWS_INPUTS     := $(VIEWS_DB) $(TDEC_ROOT)/flow/views.tcl $(TDEC_ROOT)/flow/se
 VIEWS_SDC_INPUTS := $(TDEC_ROOT)/scripts/handoff_sdc.py $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 VIEWS_SPEFS      := $(foreach corner,$(VIEWS_CORNERS),$(call views_spef,$(corner)))
 
-.PHONY: views check-views check-views-fail
+.PHONY: views view-figures check-views check-views-fail
 
 # --------------------------------------------------------------------
 # Views
@@ -153,6 +153,19 @@ check-views:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "view checks failed:$$failed"; false; else echo "view checks passed"; fi
+
+# Figures of the integration notes, from the timing models
+VIEW_FIGURE_GROUPS := 'trace-inputs=trc*_data*,trc*_valid,trc*_sync' 'trace-ready=trc*_ready' \
+  'record-ready=rec_ready' 'records=rec_valid,rec_data*' \
+  'ahb-inputs=hresetn,hsel,haddr*,htrans*,hwrite,hsize*,hwdata*,hready' \
+  'ahb-outputs=hreadyout,hresp,hrdata*' 'scan-inputs=scan_en,scan_mode,scan_in*' \
+  'scan-outputs=scan_out*' 'core-reset=rst_n'
+
+view-figures: $(VIEWS_MODELS)
+	@cd $(TDEC_ROOT) && $(PYTHON) scripts/views/model_figures.py --clock clk_core --clock hclk \
+	  $(foreach group,$(VIEW_FIGURE_GROUPS),--group $(group)) \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	    --model $(mode) $(corner) $(VIEWS_DIR)/$(VIEWS_NAME)_$(mode)_$(corner).lib))
 
 # --------------------------------------------------------------------
 # View checks on their bad inputs
