@@ -14,63 +14,128 @@ the sky130A PDK. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and about 22,000 placed cells, has one supply pair at 1.80 V and
 two clocks, ``clk_core`` (75 MHz) and ``hclk`` (50 MHz). Its ports and
 their behaviour are defined in the tdec interface description. The chip
-sees the block only through the views below.
+sees the block only through the views of section 2.
+
+Each table below names the source of its figures. Figures from the
+views were made by ``make views`` and ``make check-views`` on the layout
+built at commit 0a9220c, which no run record holds yet. They are to be
+replaced by those of the release run, and every such table has one row
+per corner or group so that it can be updated in place.
 
 2 Views
 =======
 
-The views are made from the routed layout by ``make views`` and are
-written to ``build/views``. They are listed below.
+2.1 Files
+---------
 
-=========================  ==============================================
-File                       Contents
-=========================  ==============================================
-``tdec.gds``               signed-off layout
-``tdec.lef``               abstract: outline, pins, obstructions
-``tdec.v``                 routed netlist, without supply pins and
-                           without tap, fill and decap cells
-``tdec_max.spef``          parasitics, max extraction rules
-``tdec_nom.spef``          parasitics, nominal extraction rules
-``tdec_min.spef``          parasitics, min extraction rules
-``tdec_ss_100C_1v60.lib``  timing model, slow corner
-``tdec_tt_025C_1v80.lib``  timing model, typical corner
-``tdec_ff_n40C_1v95.lib``  timing model, fast corner
-``tdec_func.sdc``          functional constraints
-``tdec_shift.sdc``         scan shift constraints
-=========================  ==============================================
+``make views`` writes the views into ``build/views`` from the signed-off
+layout. They are listed below with their use at the chip.
 
-The parasitics are extracted with the PDK's rules of each corner. Each
-timing model is written in a session of its own with that corner's cell
-library and parasitics, as paired below. A session holding several
-corners would give every model the slow corner's clock-to-output delays,
-which hides hold failures at the chip. The models are written from the
-functional constraints without ``set_driving_cell``, because the driving
-cell of a clock port would otherwise be counted into every arc.
+==================================  ==============================================  =====================================
+File                                Contents                                        Use at the chip
+==================================  ==============================================  =====================================
+``tdec.gds``                        merged layout, pins on the pin and drawing      GDS merge, DRC and LVS
+                                    datatypes
+``tdec.lef``                        abstract: outline, pins, obstructions           floorplan, grid and routing
+``tdec.v``                          routed netlist without supply pins and          flat timing of the block with the
+                                    without tap, fill and decap cells               parasitics and the SDC
+``tdec_pwr.v``                      routed netlist of every cell with its supply    LVS of the chip
+                                    pins (``VPWR``, ``VGND``, ``VPB``, ``VNB``,
+                                    and ``vccd1``, ``vssd1`` on the macros), and
+                                    the ports ``VDD`` and ``VSS``
+``tdec_min.spef``, ``_nom``,        parasitics of each extraction corner            flat timing of the block
+``_max``
+``tdec_func_CORNER.lib``            timing model of mode ``func``, one a corner     chip timing with the block as a cell
+``tdec_shift_CORNER.lib``           timing model of mode ``shift``, one a corner    chip timing in scan shift
+``tdec_func.sdc``,                  the block's constraints of each mode, stand     flat timing of the block
+``tdec_shift.sdc``                  alone
+==================================  ==============================================  =====================================
 
-============  ==================  ==============
-Corner        Cell library        Parasitics
-============  ==================  ==============
-slow          ``ss_100C_1v60``    ``tdec_max``
-typical       ``tt_025C_1v80``    ``tdec_nom``
-fast          ``ff_n40C_1v95``    ``tdec_min``
-============  ==================  ==============
+The corners pair a cell library with a set of the PDK's extraction
+rules, as listed below. The macros have a typical view only, which
+serves at every corner (section 9).
 
-The timing models cover mode ``func`` only. Scan shift is timed on the
-netlist and parasitics with ``tdec_shift.sdc``. Both SDC files are
-stand-alone copies of the block's constraints. Their port delays are
-referred to the mean clock arrival at the block's registers.
+=======  ==================  ===========  ===============
+Corner   Cell library        Extraction   Parasitics
+=======  ==================  ===========  ===============
+slow     ``ss_100C_1v60``    max          ``tdec_max``
+typical  ``tt_025C_1v80``    nominal      ``tdec_nom``
+fast     ``ff_n40C_1v95``    min          ``tdec_min``
+=======  ==================  ===========  ===============
 
-``make views`` stops if the abstract's pins differ from the ports or lie
-on other edges than the floorplan's, if a timing model lacks a port or
-gives an implausible setup, hold or clock-to-output arc, or if a net
-with a load has no parasitics.
+2.2 How the views are made
+--------------------------
+
+The abstract blocks li1 and met1 to met4 over the whole outline, because
+the block's signal wiring and grid fill them. On met5 it holds the
+supply straps as the pins ``VDD`` and ``VSS``, and it blocks met5 only
+where the block has other metal there, which is nowhere today.
+
+Each timing model is written in a session of its own with one corner's
+cell library and parasitics. A session holding several corners would
+give every model the slow corner's clock-to-output delays, which hides
+hold failures at the chip. The models are written from the hand-off
+constraints without ``set_driving_cell``, because the driving cell of a
+clock port would otherwise be counted into every arc. Path exceptions
+with ``-to`` or ``-through`` are left out of the models, so a model can be
+tighter than the block's own timing.
+
+The hand-off SDC copies inline the project's constraints and resolve the
+port budgets to plain SDC (section 5.1). They read in a plain OpenSTA
+session with ``tdec.v``, the cell and macro Liberty and the parasitics.
+
+2.3 Checks
+----------
+
+``make check-views`` runs a short check on each view, and
+``make check-views-fail`` runs each on its bad input in
+``tests/cases/views``, where it must fail. The checks are listed below.
+
+=========  ==============================================================  ===============================
+View       Checked                                                         Bad input
+=========  ==============================================================  ===============================
+GDS        one top cell ``tdec``, every placed master defined with a       another top cell, an undefined
+           layout, a label and a pin shape on every pin of the abstract,   cell, no labels, a short
+           extent and outline equal to the die                             outline
+netlists   ports equal the abstract's pins, every supply pin of every      one supply pin left open
+           instance on its supply, cell counts equal the layout's
+SPEF       design name, every connected net annotated, total               another design, one net
+           capacitance rising from min to nom to max
+LEF        a supply pin over every met5 strap of its net, no met5          met5 blocked over the whole
+           obstruction over free met5 or over a pin, signal pins equal     outline
+           the ports
+Liberty    reads in OpenSTA without a warning, every port present,         a model with four ports
+           every arc finite and inside its clock's period,
+           clock-to-output falling from the slow corner to the fast
+SDC        nothing sourced, no warning in OpenSTA with the netlist,        an SDC that sources the budget
+           cell Liberty and parasitics, every clock propagated and on      procedures from a file outside
+           every register, every port constrained, at every corner         the hand-off
+=========  ==============================================================  ===============================
+
+The plain OpenSTA session of the SDC check reports the worst slack of
+each mode and corner, listed below (views of commit 0a9220c). ``make
+view-figures`` prints the latency, period and arc figures of sections 4
+and 5 from the timing models.
+
+=====  =======  ============  ==========
+Mode   Corner   Setup slack   Hold slack
+=====  =======  ============  ==========
+func   slow     +1.278 ns     +0.310 ns
+func   typical  +2.036 ns     +0.184 ns
+func   fast     +2.337 ns     +0.107 ns
+shift  slow     +21.256 ns    +0.310 ns
+shift  typical  +22.716 ns    +0.184 ns
+shift  fast     +23.338 ns    +0.107 ns
+=====  =======  ============  ==========
 
 3 Outline and pins
 ==================
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
-left corner. The pins are placed as given below. Positions are pin
-centres from the block origin. No pin lies on the east edge.
+left corner. The pins are placed as given below (views of commit
+0a9220c). Positions are pin centres from the block origin. No pin lies
+on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide, and a met2
+pin 0.14 um wide and 0.485 um deep.
 
 ======  =======================================  ====  =====  ==================
 Edge    Ports                                    Pins  Layer  Position (um)
@@ -85,148 +150,297 @@ south   ``trc1_*``                               35    met2   x 3,114.9 to 3,255
 north   ``rec_*``                                82    met2   x 1,740.4 to 3,359.1
 ======  =======================================  ====  =====  ==================
 
-The block routes signals on met1 to met4 and carries its grid on met4 and
-met5. The abstract obstructs met1 to met5 over the whole outline, so the
-chip must route no signal over the block.
+The chip must route no signal over the block on met1 to met4. met5
+between the supply straps is free, but a chip signal there would couple
+into the block's met4 wiring, which the block's timing does not include,
+so it is kept for the chip grid.
 
-4 Supply
+4 Clocks
 ========
 
-The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5
-straps, 3.2 um wide. The straps of the two nets alternate every 13.6 um,
-so each net has a pitch of 27.2 um. The ``VDD`` straps lie at
-y = 17.44 + 27.2 k um and the ``VSS`` straps at y = 31.04 + 27.2 k um
-from the block origin, and they run from x = 5.52 um to 4,813.90 um.
-Short ``VSS`` straps at y = 6.90 um and 1,179.90 um cross the macro
-clusters. The macro supplies ``vccd1`` and ``vssd1`` are joined to
-``VDD`` and ``VSS`` inside the block.
+4.1 Modes
+---------
 
-met5 is the top metal, so the chip grid joins the block on met5 itself.
-The chip's met5 straps are given the same width, pitch and phase, and
-the block is placed so that its straps coincide with chip straps of the
-same net. Each chip strap then overlaps only pins of its own net as it
-crosses the block.
+Both clocks enter on the west edge and each drives its own tree. Their
+relation in each mode is given below.
 
-5 Clocks
-========
+=======  ============  ============  ==================================================
+Mode     ``clk_core``  ``hclk``      Relation
+=======  ============  ============  ==================================================
+func     13.333 ns     20 ns         asynchronous, with the register bridge's paths
+                                     bounded at one period of the receiving clock
+shift    50 ns         50 ns         driven in phase by the tester, timed as
+                                     synchronous
+=======  ============  ============  ==================================================
 
-Both clocks enter on the west edge and each drives its own tree. They
-are asynchronous to each other in mode ``func``. The latencies from each
-clock port to the block's registers, read from the timing models at
-zero input transition, are listed below together with the models'
-minimum periods. The early latency is the model's minimum clock tree
-path and the late latency its maximum, both for the rising edge.
+The setup uncertainty is 0.4 ns on ``clk_core`` and 0.6 ns on ``hclk``,
+and the hold uncertainty 0.05 ns on both. The chip's own skew to the two
+ports in mode ``shift`` must stay well inside the 25 ns half period that
+the lockup latches give (section 7).
 
-=========  ============  =============  ============  ==============
-Corner     Clock         Early latency  Late latency  Minimum period
-=========  ============  =============  ============  ==============
-slow       ``clk_core``  3.361 ns       3.738 ns      12.120 ns
-slow       ``hclk``      3.571 ns       3.638 ns      4.739 ns
-typical    ``clk_core``  1.852 ns       2.035 ns      6.153 ns
-typical    ``hclk``      1.927 ns       1.976 ns      2.565 ns
-fast       ``clk_core``  1.226 ns       1.344 ns      4.037 ns
-fast       ``hclk``      1.278 ns       1.315 ns      1.758 ns
-=========  ============  =============  ============  ==============
+4.2 Latency and minimum period
+------------------------------
+
+The latencies from each clock port to the block's registers are read
+from the timing models at zero input transition, for the rising edge.
+They are listed below with the models' minimum periods, which are the
+same in both modes (views of commit 0a9220c).
+
+=======  ============  =============  ============  ==============
+Corner   Clock         Early latency  Late latency  Minimum period
+=======  ============  =============  ============  ==============
+slow     ``clk_core``  3.241 ns       3.614 ns      12.014 ns
+slow     ``hclk``      3.224 ns       3.309 ns      4.829 ns
+typical  ``clk_core``  1.749 ns       1.965 ns      6.131 ns
+typical  ``hclk``      1.739 ns       1.800 ns      2.649 ns
+fast     ``clk_core``  1.153 ns       1.300 ns      3.935 ns
+fast     ``hclk``      1.155 ns       1.198 ns      1.792 ns
+=======  ============  =============  ============  ==============
 
 The chip's tree must deliver each clock to the block's port earlier, by
 the block's latency at that corner, than to the chip registers that
-exchange data with the block. The port budgets of section 6 assume this
+exchange data with the block. The port budgets of section 5 assume this
 balance.
 
-6 Port budgets
-==============
+5 Port timing
+=============
 
-Each budget below is the time that the chip spends outside the block,
-measured from the mean clock arrival at the block's registers. The
-block spends the rest of the period. Every input is driven by a
-``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF.
+5.1 Budgets
+-----------
 
-======================================  ==========  ======  ============  ===========
-Ports                                   Clock       Period  Chip's share  Block's share
-======================================  ==========  ======  ============  ===========
-``trc0_*``, ``trc1_*``                  clk_core    13.333  5.3 ns        8.033 ns
-``rec_*``                               clk_core    13.333  6.0 ns        7.333 ns
-``hresetn``, ``hsel`` to ``hrdata``     hclk        20.0    10.0 ns       10.0 ns
-``scan_*`` (mode ``func``)              clk_core    13.333  10.0 ns       3.333 ns
-every port (mode ``shift``)             both        50.0    10.0 ns       40.0 ns
-======================================  ==========  ======  ============  ===========
+Each budget is the time that the chip spends outside the block, counted
+from the mean clock arrival at the block's registers. The block spends
+the rest of the period, less the setup uncertainty. Every input is
+driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF. The
+budgets of each mode are given below. Every ``-min`` delay is 0.
 
-The clock setup uncertainty (0.4 ns on ``clk_core``, 0.6 ns on
-``hclk``) is taken from the block's share. ``rst_n`` has no budget and is
+======================================  =====  ==========  ======  ============
+Ports                                   Mode   Clock       Period  Chip's share
+======================================  =====  ==========  ======  ============
+``trc0_*``, ``trc1_*``                  func   clk_core    13.333  5.3 ns
+``rec_*``                               func   clk_core    13.333  6.0 ns
+``hresetn``, ``hsel`` to ``hrdata``     func   hclk        20.0    10.0 ns
+``scan_*``                              func   clk_core    13.333  10.0 ns
+``rst_n``                               func   none        --      none
+``hresetn``, ``hsel`` to ``hrdata``     shift  hclk        50.0    10.0 ns
+every other port                        shift  clk_core    50.0    10.0 ns
+======================================  =====  ==========  ======  ============
+
+``rst_n`` is asynchronous in mode ``func``. It has no budget and is
 bounded inside the block at one ``clk_core`` period.
 
-The arcs of a few ports, read from the timing models at zero input
-transition and the smallest table load, are given below. They are
-referred to the clock edge at the block's port, so they contain the
-latency of section 5. A setup or hold value is the worst over the bus
-and both data edges, and a clock-to-output value is the range over the
-bus and both edges.
+The project's own constraints find the mean arrival while they are read.
+The hand-off SDC resolves it. Each budget there is set with
+``-reference_pin`` on the clock pin of the register whose arrival is
+nearest the mean of its clock at every corner, and a comment in the file
+gives the mean arrivals below and names that pin (views of commit
+0a9220c). They count from the clock edge at the source, through the
+``buf_2`` that drives the port and with the on-chip-variation derates,
+so they lie above the models' latencies of section 4.2. The reference
+pins are found again whenever the views are made.
 
-=======  ===================  ==================  ============================  ==========================
-Corner   ``trc0_data`` setup  ``trc0_data`` hold  ``rec_data`` clock-to-output  ``hrdata`` clock-to-output
-=======  ===================  ==================  ============================  ==========================
-slow     -1.302 ns            2.841 ns            4.213 to 5.254 ns             4.779 to 5.066 ns
-typical  -0.828 ns            1.613 ns            2.297 to 2.812 ns             2.542 to 2.690 ns
-fast     -0.643 ns            1.084 ns            1.513 to 1.835 ns             1.665 to 1.770 ns
-=======  ===================  ==================  ============================  ==========================
+=======  ============  ============  ============
+Corner   Extraction    ``clk_core``  ``hclk``
+=======  ============  ============  ============
+slow     max           3.731 ns      3.341 ns
+typical  nominal       2.032 ns      1.808 ns
+fast     min           1.349 ns      1.204 ns
+=======  ============  ============  ============
+
+5.2 Arcs of the timing models
+-----------------------------
+
+The arcs below are read from the models of mode ``func`` at zero clock
+transition and a 20 fF load, and are referred to the clock edge at the
+block's port, so they contain the latency of section 4.2. A setup or
+hold value is the worst over the group and both data edges, and a
+clock-to-output value is the range over the group and both edges
+(views of commit 0a9220c).
+
+=============================  ================  ==================  ==================  ==================
+Ports                          Arc               Slow                Typical             Fast
+=============================  ================  ==================  ==================  ==================
+``trcN_data``, ``_valid``,     setup             -0.137 ns           -0.292 ns           -0.279 ns
+``_sync``
+``trcN_data``, ``_valid``,     hold              2.882 ns            1.578 ns            1.039 ns
+``_sync``
+``trcN_ready``                 clock-to-output   4.867 to 5.049 ns   2.595 to 2.665 ns   1.707 to 1.745 ns
+``rec_ready``                  setup             1.005 ns            0.397 ns            0.126 ns
+``rec_ready``                  hold              2.159 ns            1.220 ns            0.833 ns
+``rec_valid``, ``rec_data``    clock-to-output   4.555 to 5.396 ns   2.436 to 2.859 ns   1.603 to 1.861 ns
+AHB-Lite inputs                setup             1.880 ns            0.583 ns            0.212 ns
+AHB-Lite inputs                hold              2.853 ns            1.503 ns            0.993 ns
+AHB-Lite outputs               clock-to-output   4.379 to 4.918 ns   2.348 to 2.613 ns   1.552 to 1.711 ns
+=============================  ================  ==================  ==================  ==================
 
 The hold values are large because the data reach the registers well
-before the clock does. With the chip's tree balanced as in section 5,
+before the clock does. With the chip's tree balanced as in section 4.2,
 they are met by the chip's own clock-to-output delay.
 
-7 Resets
+In mode ``shift`` the same arcs hold, and the scan ports add those below
+(views of commit 0a9220c). A ``scan_in`` value is the worst over both
+clocks. ``scan_out`` is held low in mode ``func`` and has no arc there.
+
+=============================  ================  ==================  ==================  ==================
+Ports                          Arc               Slow                Typical             Fast
+=============================  ================  ==================  ==================  ==================
+``scan_in``                    setup             -1.299 ns           -0.704 ns           -0.500 ns
+``scan_in``                    hold              2.906 ns            1.600 ns            1.065 ns
+``scan_out``                   clock-to-output   4.807 to 6.947 ns   2.588 to 3.656 ns   1.690 to 2.339 ns
+``rst_n``                      setup             7.077 ns            3.556 ns            2.150 ns
+``rst_n``                      hold              2.473 ns            1.352 ns            0.903 ns
+=============================  ================  ==================  ==================  ==================
+
+6 Resets
 ========
 
-Both resets are active low. Their minimum lengths, from the tdec
-interface description, section 10, are given below.
+Both resets are active low. Their behaviour and minimum lengths, from
+the tdec interface description, section 10, are given below.
 
-===========  ====================  ===========================  ==================
-Reset        Asserted              Released                     Minimum length
-===========  ====================  ===========================  ==================
-``rst_n``    asynchronously        through a two-flop           40 ns
-                                   synchronizer into
-                                   ``clk_core``
-``hresetn``  asynchronously        on an ``hclk`` rising edge   one ``hclk`` period
-===========  ====================  ===========================  ==================
+===========  ======================  ===========================  ==================
+Reset        Asserted                Released                     Minimum length
+===========  ======================  ===========================  ==================
+``rst_n``    asynchronously          through a two-flop           40 ns
+                                     synchronizer into
+                                     ``clk_core``
+``hresetn``  asynchronously          on an ``hclk`` rising edge   one ``hclk`` period
+===========  ======================  ===========================  ==================
 
 ``rst_n`` must be held for two ``hclk`` periods, which is also three
-``clk_core`` periods, so both synchronizers see it. ``hresetn`` is timed
-as an AHB-Lite input. Both resets may be low together, and each is then
-released as if alone.
+``clk_core`` periods, so that the synchronizers of both clocks see it.
+While it is low, ``trc0_ready``, ``trc1_ready`` and ``rec_valid`` are low
+and every AHB-Lite transfer gets an ERROR response. It resets every
+register, and the image contents are kept. A transfer that starts at one
+of the first four ``hclk`` edges after ``rst_n`` rises gets ERROR, and
+later transfers are served.
 
-8 Scan
+``hresetn`` resets only the AHB-Lite slave, and the channels keep
+running. The system must release it on an ``hclk`` rising edge, because
+it is timed as an AHB-Lite input with the budget of section 5.1. Both
+resets may be low together, and each is then released as if alone. In
+mode ``shift`` both are held high.
+
+7 Scan
 ======
 
 Every flip-flop is in one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. ``scan_en`` high shifts the chains, and ``scan_mode``
-high bypasses the core reset synchronizer so that ``rst_n`` reaches the
-registers directly. The tester drives ``clk_core`` and ``hclk`` in phase
-at 20 MHz, and ``rst_n`` and ``hresetn`` are held high while the chains
-shift. A chain passes from the ``hclk`` tree to the ``clk_core`` tree
-through a lockup latch. In functional operation the chip must hold
-``scan_en`` and ``scan_mode`` low, and ``scan_out`` is then low.
+``scan_out[i]``. The chains and the shift are given below (views of
+commit 0a9220c).
 
-9 Static IR drop
-================
+==============================  ===================================================
+Item                            Value
+==============================  ===================================================
+chains                          8, 5,854 flip-flops, 731 to 732 in each
+lockup latches                  6, ``sky130_fd_sc_hd__dlxtn_2``, one in each chain
+                                that passes from the ``hclk`` tree to ``clk_core``
+shift enable                    ``scan_en`` high, through a buffer tree to every
+                                scan flip-flop and clock gate
+test mode                       ``scan_mode`` high, bypasses the core reset
+                                synchronizer so that ``rst_n`` reaches the registers
+shift rate                      20 MHz on both clock ports, in phase
+chain load                      732 cycles, 36.6 us
+==============================  ===================================================
+
+A latch is transparent while ``hclk`` is low, so it holds the last
+``hclk`` bit for half a period (25 ns at 20 MHz). ``rst_n`` and
+``hresetn`` are held high while the chains shift. In functional
+operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
+``scan_out`` is then low.
+
+8 Power grid
+============
+
+8.1 Straps
+----------
+
+The block's grid has met1 rails under the cell rows, vertical met4
+straps and horizontal met5 straps. The supply pins ``VDD`` and ``VSS``
+are the met5 straps, listed below with their lower edges from the block
+origin (views of commit 0a9220c). The straps of the two nets alternate
+every 13.6 um, so each net has a pitch of 27.2 um.
+
+=======  ==========  ======  ======  ===================================  ==================
+Net      Straps      Width   Pitch   Lower edges, y (um)                  Extent, x (um)
+=======  ==========  ======  ======  ===================================  ==================
+``VDD``  44          3.2 um  27.2    17.44 + 27.2 k, k = 0 to 43          5.52 to 4,813.90
+``VSS``  43          3.2 um  27.2    31.04 + 27.2 k, k = 0 to 42          5.52 to 4,813.90
+``VSS``  4           3.2 um  --      6.90 and 1,179.90, over each macro   276.72 to 1,747.12
+                                     cluster                              and 3,323.12 to
+                                                                          4,813.90
+=======  ==========  ======  ======  ===================================  ==================
+
+The macro supplies ``vccd1`` and ``vssd1`` are joined to ``VDD`` and
+``VSS`` inside the block through each macro's met4 ring. The met4
+straps (1.6 um wide, 54.4 um pitch) are internal and blocked.
+
+8.2 Tie to the chip grid
+------------------------
+
+met5 is the top metal, so the chip grid joins the block on met5 itself.
+The chip's met5 straps are given the same width, pitch and phase, and
+the block is placed so that its straps continue chip straps of the same
+net. The abstract leaves met5 open over the whole outline apart from the
+pins, so each chip strap can run on across the block or end on the
+block's strap at the west or east edge.
 
 The static drop inside the block is held to 3% of the supply on each
 rail (54 mV at 1.80 V), counting 6 mW for each macro. The block draws
 about 38 mA on each rail at 75 MHz (estimate). The drop is measured from
-the met5 pins with every strap fed, so the chip grid must reach every
-strap, and its own drop to the pins comes on top of this budget.
+the met5 pins with every strap fed, and the chip grid's own drop to the
+pins is outside this budget, so the chip grid must reach every strap.
+The figures are below (run 006, with the typical-only macro view).
 
-10 Estimates
-============
+==========================================  ==========
+Case                                        Drop
+==========================================  ==========
+every met5 strap fed                        0.03%
+each strap fed only at its two ends         0.45%
+==========================================  ==========
+
+9 Estimates
+===========
 
 The macros have a typical view only (1.80 V, 25 C), which is used at
-every corner with a derate of 0.90 on early and 1.10 on late delays. The
-figures below rest on it and are estimates:
+every corner with a derate of 0.90 on early and 1.10 on late delays.
+The figures below rest on it and are estimates (views of commit 0a9220c,
+plain OpenSTA session, mode ``func``).
 
-- the read, address setup and hold paths at the macro pins inside the
-  block (2.98 ns of setup slack through the macro outputs at the slow
-  corner),
-- the 6 mW of each macro in the static drop of section 9.
+=============================================  ======================
+Figure                                         Value
+=============================================  ======================
+setup slack through the macro read data        +2.92 ns, slow corner
+setup slack at the macro address pins          +1.89 ns, slow corner
+hold slack at the macro input pins             +0.20 ns, fast corner
+power of each macro in the static drop         6 mW
+=============================================  ======================
 
-The minimum periods of section 5 are set by paths without a macro, and
-the port arcs of section 6 pass through no macro. The latencies of
-section 5 count the macro clock pins only as loads of the tree.
+The minimum periods of section 4.2 are set by paths without a macro, and
+the port arcs of section 5.2 pass through no macro. The latencies count
+the macro clock pins only as loads of the tree.
+
+10 Open items
+=============
+
+The items below are open at the block. The first two stand in the
+sign-off configuration's list of open items.
+
+==================================  ======================================================  ============
+Item                                Figure                                                  Source
+==================================  ======================================================  ============
+placed cells                        22,243 against the planned 36,000 (ratio 0.62), with    runs 001,
+                                    no logic added to reach a size                          002, 006
+per-layer RC on one path            1 of the 1,000 worst ``clk_core`` paths beyond 5%       runs 004,
+                                    (+5.16%, 0.035 ns) from ``scan_in[1]``, with the        006
+                                    other 999 within 5% (mean +0.25%)
+short core reset                    one mutant alive, the lost reset of a walker error      block
+                                    flag, which only a ``rst_n`` shorter than 40 ns shows   README,
+                                                                                            section 3
+per-layer RC fit                    fitted by scripts outside the repository, to be         run 004
+                                    repeated when the floorplan or layers change
+macro timing view                   typical only, every figure of section 9 an estimate     section 9
+timing models                       exceptions with ``-to`` or ``-through`` left out, so    section 2.2
+                                    the models may be tighter than the block
+==================================  ======================================================  ============
+
+The surviving mutant makes a difference only with a shorter core reset,
+so the chip must hold ``rst_n`` low for at least 40 ns.
