@@ -237,6 +237,9 @@ if {$step eq "model"} {
     read_liberty $lib
   }
   set ::clock_tree_built 1
+
+  # The constraints go ahead of the parasitics, since a load set after
+  # them is timed wrongly until they are read again.
   read_sdc [setting VIEWS_SDC]
   read_spef [setting VIEWS_SPEF]
   write_timing_model -library_name [file rootname [file tail $lib_out]] -cell_name $design $lib_out.partial

@@ -1,5 +1,8 @@
-# Bad input of the SDC check: constraints that read the port-budget
-# procedures from a file outside the hand-off.
+# ==================================================================
+# tdec_sources_outside.sdc    constraints that the SDC check must fail
+# ==================================================================
+
+# The port budgets come from procedures in a file outside the hand-off.
 
 create_clock -name clk_core -period 13.333 [get_ports clk_core]
 create_clock -name hclk     -period 20.000 [get_ports hclk]
