@@ -44,7 +44,9 @@ def budget_note(corners, budgets, used):
         "# The port budgets count from the mean clock arrival at the block's\n",
         "# registers. Each is referred here to the clock pin of the register\n",
         "# whose arrival is nearest that mean at every corner. The mean\n",
-        "# arrivals from the clock port, in ns, are listed below.\n",
+        "# arrivals below are in ns from the clock's edge at its source, with\n",
+        "# the port's driving cell and the derates set above. A tool that takes\n",
+        "# no reference pin can add the mean arrival of its corner to each delay.\n",
         "#\n",
         "#   " + "  ".join(["Clock".ljust(10)] + [c.ljust(w) for c, w in zip(corners, widths)]
                          + ["Reference pin"]).rstrip() + "\n",
