@@ -18,7 +18,7 @@ sees the block only through the views of section 2.
 
 Each table below names the source of its figures. Figures from the
 views were made by ``make views`` and ``make check-views`` on the layout
-built at commit 0a9220c, which no run record holds yet. They are to be
+built at commit a1b26c0, which no run record holds yet. They are to be
 replaced by those of the release run, and every such table has one row
 per corner or group so that it can be updated in place.
 
@@ -113,19 +113,19 @@ SDC        nothing sourced, no warning in OpenSTA with the netlist,        an SD
 =========  ==============================================================  ===============================
 
 The plain OpenSTA session of the SDC check reports the worst slack of
-each mode and corner, listed below (views of commit 0a9220c). ``make
+each mode and corner, listed below (views of commit a1b26c0). ``make
 view-figures`` prints the latency, period and arc figures of sections 4
 and 5 from the timing models.
 
 =====  =======  ============  ==========
 Mode   Corner   Setup slack   Hold slack
 =====  =======  ============  ==========
-func   slow     +1.278 ns     +0.310 ns
-func   typical  +2.036 ns     +0.184 ns
-func   fast     +2.337 ns     +0.107 ns
-shift  slow     +21.256 ns    +0.310 ns
-shift  typical  +22.716 ns    +0.184 ns
-shift  fast     +23.338 ns    +0.107 ns
+func   slow     +1.358 ns     +0.321 ns
+func   typical  +2.067 ns     +0.144 ns
+func   fast     +2.350 ns     +0.071 ns
+shift  slow     +21.453 ns    +0.321 ns
+shift  typical  +22.777 ns    +0.144 ns
+shift  fast     +23.357 ns    +0.071 ns
 =====  =======  ============  ==========
 
 3 Outline and pins
@@ -133,7 +133,7 @@ shift  fast     +23.338 ns    +0.107 ns
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
 left corner. The pins are placed as given below (views of commit
-0a9220c). Positions are pin centres from the block origin. No pin lies
+a1b26c0). Positions are pin centres from the block origin. No pin lies
 on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide, and a met2
 pin 0.14 um wide and 0.485 um deep.
 
@@ -184,17 +184,17 @@ the lockup latches give (section 7).
 The latencies from each clock port to the block's registers are read
 from the timing models at zero input transition, for the rising edge.
 They are listed below with the models' minimum periods, which are the
-same in both modes (views of commit 0a9220c).
+same in both modes (views of commit a1b26c0).
 
 =======  ============  =============  ============  ==============
 Corner   Clock         Early latency  Late latency  Minimum period
 =======  ============  =============  ============  ==============
-slow     ``clk_core``  3.241 ns       3.614 ns      12.014 ns
-slow     ``hclk``      3.224 ns       3.309 ns      4.829 ns
-typical  ``clk_core``  1.749 ns       1.965 ns      6.131 ns
-typical  ``hclk``      1.739 ns       1.800 ns      2.649 ns
-fast     ``clk_core``  1.153 ns       1.300 ns      3.935 ns
-fast     ``hclk``      1.155 ns       1.198 ns      1.792 ns
+slow     ``clk_core``  2.848 ns       3.188 ns      11.861 ns
+slow     ``hclk``      2.977 ns       3.094 ns      4.637 ns
+typical  ``clk_core``  1.564 ns       1.768 ns      6.131 ns
+typical  ``hclk``      1.607 ns       1.677 ns      2.595 ns
+fast     ``clk_core``  1.046 ns       1.175 ns      3.880 ns
+fast     ``hclk``      1.070 ns       1.112 ns      1.777 ns
 =======  ============  =============  ============  ==============
 
 The chip's tree must deliver each clock to the block's port earlier, by
@@ -234,7 +234,7 @@ The hand-off SDC resolves it. Each budget there is set with
 ``-reference_pin`` on the clock pin of the register whose arrival is
 nearest the mean of its clock at every corner, and a comment in the file
 gives the mean arrivals below and names that pin (views of commit
-0a9220c). They count from the clock edge at the source, through the
+a1b26c0). They count from the clock edge at the source, through the
 ``buf_2`` that drives the port and with the on-chip-variation derates,
 so they lie above the models' latencies of section 4.2. The reference
 pins are found again whenever the views are made.
@@ -242,9 +242,9 @@ pins are found again whenever the views are made.
 =======  ============  ============  ============
 Corner   Extraction    ``clk_core``  ``hclk``
 =======  ============  ============  ============
-slow     max           3.731 ns      3.341 ns
-typical  nominal       2.032 ns      1.808 ns
-fast     min           1.349 ns      1.204 ns
+slow     max           3.333 ns      3.107 ns
+typical  nominal       1.837 ns      1.683 ns
+fast     min           1.231 ns      1.121 ns
 =======  ============  ============  ============
 
 5.2 Arcs of the timing models
@@ -255,22 +255,22 @@ transition and a 20 fF load, and are referred to the clock edge at the
 block's port, so they contain the latency of section 4.2. A setup or
 hold value is the worst over the group and both data edges, and a
 clock-to-output value is the range over the group and both edges
-(views of commit 0a9220c).
+(views of commit a1b26c0).
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``trcN_data``, ``_valid``,     setup             -0.137 ns           -0.292 ns           -0.279 ns
+``trcN_data``, ``_valid``,     setup             0.328 ns            -0.088 ns           -0.168 ns
 ``_sync``
-``trcN_data``, ``_valid``,     hold              2.882 ns            1.578 ns            1.039 ns
+``trcN_data``, ``_valid``,     hold              2.242 ns            1.290 ns            0.893 ns
 ``_sync``
-``trcN_ready``                 clock-to-output   4.867 to 5.049 ns   2.595 to 2.665 ns   1.707 to 1.745 ns
-``rec_ready``                  setup             1.005 ns            0.397 ns            0.126 ns
-``rec_ready``                  hold              2.159 ns            1.220 ns            0.833 ns
-``rec_valid``, ``rec_data``    clock-to-output   4.555 to 5.396 ns   2.436 to 2.859 ns   1.603 to 1.861 ns
-AHB-Lite inputs                setup             1.880 ns            0.583 ns            0.212 ns
-AHB-Lite inputs                hold              2.853 ns            1.503 ns            0.993 ns
-AHB-Lite outputs               clock-to-output   4.379 to 4.918 ns   2.348 to 2.613 ns   1.552 to 1.711 ns
+``trcN_ready``                 clock-to-output   4.373 to 4.552 ns   2.348 to 2.460 ns   1.558 to 1.624 ns
+``rec_ready``                  setup             1.508 ns            0.617 ns            0.231 ns
+``rec_ready``                  hold              1.478 ns            0.884 ns            0.639 ns
+``rec_valid``, ``rec_data``    clock-to-output   3.864 to 4.951 ns   2.098 to 2.644 ns   1.397 to 1.733 ns
+AHB-Lite inputs                setup             0.627 ns            0.117 ns            -0.056 ns
+AHB-Lite inputs                hold              2.594 ns            1.429 ns            0.965 ns
+AHB-Lite outputs               clock-to-output   4.131 to 4.610 ns   2.219 to 2.464 ns   1.468 to 1.615 ns
 =============================  ================  ==================  ==================  ==================
 
 The hold values are large because the data reach the registers well
@@ -278,17 +278,17 @@ before the clock does. With the chip's tree balanced as in section 4.2,
 they are met by the chip's own clock-to-output delay.
 
 In mode ``shift`` the same arcs hold, and the scan ports add those below
-(views of commit 0a9220c). A ``scan_in`` value is the worst over both
+(views of commit a1b26c0). A ``scan_in`` value is the worst over both
 clocks. ``scan_out`` is held low in mode ``func`` and has no arc there.
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``scan_in``                    setup             -1.299 ns           -0.704 ns           -0.500 ns
-``scan_in``                    hold              2.906 ns            1.600 ns            1.065 ns
-``scan_out``                   clock-to-output   4.807 to 6.947 ns   2.588 to 3.656 ns   1.690 to 2.339 ns
-``rst_n``                      setup             7.077 ns            3.556 ns            2.150 ns
-``rst_n``                      hold              2.473 ns            1.352 ns            0.903 ns
+``scan_in``                    setup             0.048 ns            -0.135 ns           -0.126 ns
+``scan_in``                    hold              2.416 ns            1.347 ns            0.911 ns
+``scan_out``                   clock-to-output   4.300 to 6.618 ns   2.316 to 3.493 ns   1.527 to 2.231 ns
+``rst_n``                      setup             7.703 ns            3.897 ns            2.347 ns
+``rst_n``                      hold              2.192 ns            1.215 ns            0.811 ns
 =============================  ================  ==================  ==================  ==================
 
 6 Resets
@@ -325,7 +325,7 @@ mode ``shift`` both are held high.
 
 Every flip-flop is in one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains and the shift are given below (views of
-commit 0a9220c).
+commit a1b26c0).
 
 ==============================  ===================================================
 Item                            Value
@@ -356,7 +356,7 @@ operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
 The block's grid has met1 rails under the cell rows, vertical met4
 straps and horizontal met5 straps. The supply pins ``VDD`` and ``VSS``
 are the met5 straps, listed below with their lower edges from the block
-origin (views of commit 0a9220c). The straps of the two nets alternate
+origin (views of commit a1b26c0). The straps of the two nets alternate
 every 13.6 um, so each net has a pitch of 27.2 um.
 
 =======  ==========  ======  ======  ===================================  ==================
@@ -402,15 +402,15 @@ each strap fed only at its two ends         0.45%
 
 The macros have a typical view only (1.80 V, 25 C), which is used at
 every corner with a derate of 0.90 on early and 1.10 on late delays.
-The figures below rest on it and are estimates (views of commit 0a9220c,
+The figures below rest on it and are estimates (views of commit a1b26c0,
 plain OpenSTA session, mode ``func``).
 
 =============================================  ======================
 Figure                                         Value
 =============================================  ======================
-setup slack through the macro read data        +2.92 ns, slow corner
-setup slack at the macro address pins          +1.89 ns, slow corner
-hold slack at the macro input pins             +0.20 ns, fast corner
+setup slack through the macro read data        +3.12 ns, slow corner
+setup slack at the macro address pins          +2.33 ns, slow corner
+hold slack at the macro input pins             +0.17 ns, fast corner
 power of each macro in the static drop         6 mW
 =============================================  ======================
 
