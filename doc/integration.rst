@@ -18,7 +18,7 @@ sees the block only through the views of section 2.
 
 Each table below names the source of its figures. Figures from the
 views were made by ``make views`` and ``make check-views`` on the layout
-built at commit a1b26c0, which no run record holds yet. They are to be
+built at commit 638e065, which no run record holds yet. They are to be
 replaced by those of the release run, and every such table has one row
 per corner or group so that it can be updated in place.
 
@@ -113,19 +113,19 @@ SDC        nothing sourced, no warning in OpenSTA with the netlist,        an SD
 =========  ==============================================================  ===============================
 
 The plain OpenSTA session of the SDC check reports the worst slack of
-each mode and corner, listed below (views of commit a1b26c0). ``make
+each mode and corner, listed below (views of commit 638e065). ``make
 view-figures`` prints the latency, period and arc figures of sections 4
 and 5 from the timing models.
 
 =====  =======  ============  ==========
 Mode   Corner   Setup slack   Hold slack
 =====  =======  ============  ==========
-func   slow     +1.358 ns     +0.321 ns
-func   typical  +2.067 ns     +0.144 ns
-func   fast     +2.350 ns     +0.071 ns
-shift  slow     +21.453 ns    +0.321 ns
-shift  typical  +22.777 ns    +0.144 ns
-shift  fast     +23.357 ns    +0.071 ns
+func   slow     +1.213 ns     +0.218 ns
+func   typical  +2.035 ns     +0.153 ns
+func   fast     +2.342 ns     +0.086 ns
+shift  slow     +20.412 ns    +0.218 ns
+shift  typical  +22.313 ns    +0.153 ns
+shift  fast     +23.092 ns    +0.086 ns
 =====  =======  ============  ==========
 
 3 Outline and pins
@@ -133,7 +133,7 @@ shift  fast     +23.357 ns    +0.071 ns
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
 left corner. The pins are placed as given below (views of commit
-a1b26c0). Positions are pin centres from the block origin. No pin lies
+638e065). Positions are pin centres from the block origin. No pin lies
 on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide, and a met2
 pin 0.14 um wide and 0.485 um deep.
 
@@ -141,12 +141,12 @@ pin 0.14 um wide and 0.485 um deep.
 Edge    Ports                                    Pins  Layer  Position (um)
 ======  =======================================  ====  =====  ==================
 west    ``scan_*``                               18    met3   y 30.9 to 1,169.3
-west    ``clk_core``                             1     met3   y 467.5
-west    ``hclk``                                 1     met3   y 785.7
-west    ``rst_n``                                1     met3   y 871.4
-west    ``hresetn``, ``hsel`` to ``hrdata``      91    met3   y 475.7 to 1,173.3
-south   ``trc0_*``                               35    met2   x 1,839.8 to 1,980.5
-south   ``trc1_*``                               35    met2   x 3,114.9 to 3,255.6
+west    ``clk_core``                             1     met3   y 475.7
+west    ``hclk``                                 1     met3   y 724.5
+west    ``rst_n``                                1     met3   y 532.8
+west    ``hresetn``, ``hsel`` to ``hrdata``      91    met3   y 479.7 to 1,173.3
+south   ``trc0_*``                               35    met2   x 1,835.6 to 1,976.4
+south   ``trc1_*``                               35    met2   x 3,106.6 to 3,247.4
 north   ``rec_*``                                82    met2   x 1,740.4 to 3,359.1
 ======  =======================================  ====  =====  ==================
 
@@ -176,7 +176,7 @@ shift    50 ns         50 ns         driven in phase by the tester, timed as
 The setup uncertainty is 0.4 ns on ``clk_core`` and 0.6 ns on ``hclk``,
 and the hold uncertainty 0.05 ns on both. The chip's own skew to the two
 ports in mode ``shift`` must stay well inside the 25 ns half period that
-the lockup latches give (section 7).
+the lockup latch gives (section 7).
 
 4.2 Latency and minimum period
 ------------------------------
@@ -184,17 +184,17 @@ the lockup latches give (section 7).
 The latencies from each clock port to the block's registers are read
 from the timing models at zero input transition, for the rising edge.
 They are listed below with the models' minimum periods, which are the
-same in both modes (views of commit a1b26c0).
+same in both modes (views of commit 638e065).
 
 =======  ============  =============  ============  ==============
 Corner   Clock         Early latency  Late latency  Minimum period
 =======  ============  =============  ============  ==============
-slow     ``clk_core``  2.848 ns       3.188 ns      11.861 ns
-slow     ``hclk``      2.977 ns       3.094 ns      4.637 ns
-typical  ``clk_core``  1.564 ns       1.768 ns      6.131 ns
-typical  ``hclk``      1.607 ns       1.677 ns      2.595 ns
-fast     ``clk_core``  1.046 ns       1.175 ns      3.880 ns
-fast     ``hclk``      1.070 ns       1.112 ns      1.777 ns
+slow     ``clk_core``  3.302 ns       3.701 ns      12.105 ns
+slow     ``hclk``      3.315 ns       3.394 ns      4.760 ns
+typical  ``clk_core``  1.833 ns       2.040 ns      6.350 ns
+typical  ``hclk``      1.789 ns       1.834 ns      2.614 ns
+fast     ``clk_core``  1.232 ns       1.361 ns      4.452 ns
+fast     ``hclk``      1.187 ns       1.224 ns      1.795 ns
 =======  ============  =============  ============  ==============
 
 The chip's tree must deliver each clock to the block's port earlier, by
@@ -234,17 +234,17 @@ The hand-off SDC resolves it. Each budget there is set with
 ``-reference_pin`` on the clock pin of the register whose arrival is
 nearest the mean of its clock at every corner, and a comment in the file
 gives the mean arrivals below and names that pin (views of commit
-a1b26c0). They count from the clock edge at the source, through the
+638e065). They count from the clock edge at the source, through the
 ``buf_2`` that drives the port and with the on-chip-variation derates,
-so they lie above the models' latencies of section 4.2. The reference
+which the models' latencies of section 4.2 leave out. The reference
 pins are found again whenever the views are made.
 
 =======  ============  ============  ============
 Corner   Extraction    ``clk_core``  ``hclk``
 =======  ============  ============  ============
-slow     max           3.333 ns      3.107 ns
-typical  nominal       1.837 ns      1.683 ns
-fast     min           1.231 ns      1.121 ns
+slow     max           3.698 ns      3.424 ns
+typical  nominal       2.046 ns      1.858 ns
+fast     min           1.369 ns      1.234 ns
 =======  ============  ============  ============
 
 5.2 Arcs of the timing models
@@ -255,22 +255,22 @@ transition and a 20 fF load, and are referred to the clock edge at the
 block's port, so they contain the latency of section 4.2. A setup or
 hold value is the worst over the group and both data edges, and a
 clock-to-output value is the range over the group and both edges
-(views of commit a1b26c0).
+(views of commit 638e065).
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``trcN_data``, ``_valid``,     setup             0.328 ns            -0.088 ns           -0.168 ns
+``trcN_data``, ``_valid``,     setup             -0.028 ns           -0.261 ns           -0.270 ns
 ``_sync``
-``trcN_data``, ``_valid``,     hold              2.242 ns            1.290 ns            0.893 ns
+``trcN_data``, ``_valid``,     hold              2.677 ns            1.540 ns            1.036 ns
 ``_sync``
-``trcN_ready``                 clock-to-output   4.373 to 4.552 ns   2.348 to 2.460 ns   1.558 to 1.624 ns
-``rec_ready``                  setup             1.508 ns            0.617 ns            0.231 ns
-``rec_ready``                  hold              1.478 ns            0.884 ns            0.639 ns
-``rec_valid``, ``rec_data``    clock-to-output   3.864 to 4.951 ns   2.098 to 2.644 ns   1.397 to 1.733 ns
-AHB-Lite inputs                setup             0.627 ns            0.117 ns            -0.056 ns
-AHB-Lite inputs                hold              2.594 ns            1.429 ns            0.965 ns
-AHB-Lite outputs               clock-to-output   4.131 to 4.610 ns   2.219 to 2.464 ns   1.468 to 1.615 ns
+``trcN_ready``                 clock-to-output   4.878 to 5.009 ns   2.617 to 2.714 ns   1.730 to 1.784 ns
+``rec_ready``                  setup             1.156 ns            0.403 ns            0.140 ns
+``rec_ready``                  hold              2.064 ns            1.235 ns            0.858 ns
+``rec_valid``, ``rec_data``    clock-to-output   4.432 to 5.827 ns   2.417 to 3.128 ns   1.608 to 2.035 ns
+AHB-Lite inputs                setup             -0.294 ns           -0.062 ns           -0.013 ns
+AHB-Lite inputs                hold              2.956 ns            1.557 ns            1.038 ns
+AHB-Lite outputs               clock-to-output   4.456 to 5.152 ns   2.398 to 2.737 ns   1.587 to 1.787 ns
 =============================  ================  ==================  ==================  ==================
 
 The hold values are large because the data reach the registers well
@@ -278,17 +278,17 @@ before the clock does. With the chip's tree balanced as in section 4.2,
 they are met by the chip's own clock-to-output delay.
 
 In mode ``shift`` the same arcs hold, and the scan ports add those below
-(views of commit a1b26c0). A ``scan_in`` value is the worst over both
+(views of commit 638e065). A ``scan_in`` value is the worst over both
 clocks. ``scan_out`` is held low in mode ``func`` and has no arc there.
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``scan_in``                    setup             0.048 ns            -0.135 ns           -0.126 ns
-``scan_in``                    hold              2.416 ns            1.347 ns            0.911 ns
-``scan_out``                   clock-to-output   4.300 to 6.618 ns   2.316 to 3.493 ns   1.527 to 2.231 ns
-``rst_n``                      setup             7.703 ns            3.897 ns            2.347 ns
-``rst_n``                      hold              2.192 ns            1.215 ns            0.811 ns
+``scan_in``                    setup             0.177 ns            -0.074 ns           -0.069 ns
+``scan_in``                    hold              2.794 ns            1.551 ns            1.039 ns
+``scan_out``                   clock-to-output   4.856 to 5.732 ns   2.621 to 3.037 ns   1.724 to 1.952 ns
+``rst_n``                      setup             8.518 ns            4.211 ns            2.471 ns
+``rst_n``                      hold              2.789 ns            1.524 ns            1.011 ns
 =============================  ================  ==================  ==================  ==================
 
 6 Resets
@@ -325,14 +325,17 @@ mode ``shift`` both are held high.
 
 Every flip-flop is in one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains and the shift are given below (views of
-commit a1b26c0).
+commit 638e065).
 
 ==============================  ===================================================
 Item                            Value
 ==============================  ===================================================
-chains                          8, 5,854 flip-flops, 731 to 732 in each
-lockup latches                  6, ``sky130_fd_sc_hd__dlxtn_2``, one in each chain
-                                that passes from the ``hclk`` tree to ``clk_core``
+chains                          8, 5,854 flip-flops, 731 to 732 in each, from the
+                                flip-flop nearest ``scan_in[i]`` to the one nearest
+                                ``scan_out[i]``
+lockup latches                  1, ``sky130_fd_sc_hd__dlxtn_2``, in the one chain
+                                that starts with the ``hclk`` flip-flops and passes
+                                to the ``clk_core`` tree
 shift enable                    ``scan_en`` high, through a buffer tree to every
                                 scan flip-flop and clock gate
 test mode                       ``scan_mode`` high, bypasses the core reset
@@ -341,7 +344,7 @@ shift rate                      20 MHz on both clock ports, in phase
 chain load                      732 cycles, 36.6 us
 ==============================  ===================================================
 
-A latch is transparent while ``hclk`` is low, so it holds the last
+The latch is transparent while ``hclk`` is low, so it holds the last
 ``hclk`` bit for half a period (25 ns at 20 MHz). ``rst_n`` and
 ``hresetn`` are held high while the chains shift. In functional
 operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
@@ -356,7 +359,7 @@ operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
 The block's grid has met1 rails under the cell rows, vertical met4
 straps and horizontal met5 straps. The supply pins ``VDD`` and ``VSS``
 are the met5 straps, listed below with their lower edges from the block
-origin (views of commit a1b26c0). The straps of the two nets alternate
+origin (views of commit 638e065). The straps of the two nets alternate
 every 13.6 um, so each net has a pitch of 27.2 um.
 
 =======  ==========  ======  ======  ===================================  ==================
@@ -402,15 +405,15 @@ each strap fed only at its two ends         0.45%
 
 The macros have a typical view only (1.80 V, 25 C), which is used at
 every corner with a derate of 0.90 on early and 1.10 on late delays.
-The figures below rest on it and are estimates (views of commit a1b26c0,
+The figures below rest on it and are estimates (views of commit 638e065,
 plain OpenSTA session, mode ``func``).
 
 =============================================  ======================
 Figure                                         Value
 =============================================  ======================
-setup slack through the macro read data        +3.12 ns, slow corner
-setup slack at the macro address pins          +2.33 ns, slow corner
-hold slack at the macro input pins             +0.17 ns, fast corner
+setup slack through the macro read data        +2.08 ns, slow corner
+setup slack at the macro address pins          +2.74 ns, slow corner
+hold slack at the macro input pins             +0.25 ns, fast corner
 power of each macro in the static drop         6 mW
 =============================================  ======================
 
@@ -422,21 +425,23 @@ the macro clock pins only as loads of the tree.
 =============
 
 The items below are open at the block. The first two stand in the
-sign-off configuration's list of open items.
+sign-off configuration's list of open items, where they still carry
+the figures of run 006. The figures below are the latest recorded.
 
 ==================================  ======================================================  ============
 Item                                Figure                                                  Source
 ==================================  ======================================================  ============
-placed cells                        22,243 against the planned 36,000 (ratio 0.62), with    runs 001,
-                                    no logic added to reach a size                          002, 006
-per-layer RC on one path            1 of the 1,000 worst ``clk_core`` paths beyond 5%       runs 004,
-                                    (+5.16%, 0.035 ns) from ``scan_in[1]``, with the        006
-                                    other 999 within 5% (mean +0.25%)
+placed cells                        22,635 placed cells, which the check still judges       run 008
+                                    against the planned 36,000 (ratio 0.629), where the
+                                    specification, section 10.1, now plans 22,000 within
+                                    10%
+per-layer RC                        0 of the 1,000 worst ``clk_core`` paths beyond 5% at    run 008
+                                    the slow corner (worst +4.93%), 19 at the fast corner
+                                    (worst -16.64%, short paths from ``trc0_data`` and
+                                    ``trc1_data``)
 short core reset                    one mutant alive, the lost reset of a walker error      block
                                     flag, which only a ``rst_n`` shorter than 40 ns shows   README,
                                                                                             section 3
-per-layer RC fit                    fitted by scripts outside the repository, to be         run 004
-                                    repeated when the floorplan or layers change
 macro timing view                   typical only, every figure of section 9 an estimate     section 9
 timing models                       exceptions with ``-to`` or ``-through`` left out, so    section 2.2
                                     the models may be tighter than the block
