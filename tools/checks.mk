@@ -284,7 +284,8 @@ worst-paths: $(WORST_PATH_RUNS)
 # --------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
-  check-clock-slew check-macro-pin-slew check-clock-skew check-rc-correlation check-stage-margins
+  check-clock-slew check-macro-pin-slew check-clock-skew check-rc-correlation check-layer-capacitance \
+  check-stage-margins
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -352,7 +353,7 @@ check-stage-margins-fails:
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails \
-  check-stage-margins-fails
+  check-layer-capacitance-fails check-stage-margins-fails
 
 own-checks-fail:
 	@failed=""; \
