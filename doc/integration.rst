@@ -424,17 +424,18 @@ the macro clock pins only as loads of the tree.
 10 Open items
 =============
 
-The items below are open at the block. The first two stand in the
-sign-off configuration's list of open items, where they still carry
-the figures of run 006. The figures below are the latest recorded.
+The items below are open at the block or still listed as open. The
+first two stand in the sign-off configuration's list of open items,
+where they carry the figures of run 006. The figures below are the
+latest recorded.
 
 ==================================  ======================================================  ============
 Item                                Figure                                                  Source
 ==================================  ======================================================  ============
-placed cells                        22,635 placed cells, which the check still judges       run 008
-                                    against the planned 36,000 (ratio 0.629), where the
-                                    specification, section 10.1, now plans 22,000 within
-                                    10%
+placed cells                        22,716 placed cells, ratio 1.033 to the corrected       size check,
+                                    plan of 22,000 within 10% that the size check now       layout of
+                                    judges, so the listed item awaits a run record to       commit
+                                    close                                                   638e065
 per-layer RC                        0 of the 1,000 worst ``clk_core`` paths beyond 5% at    run 008
                                     the slow corner (worst +4.93%), 19 at the fast corner
                                     (worst -16.64%, short paths from ``trc0_data`` and
