@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/rc_fit.mk
+include tools/views.mk
 
 .PHONY: all test cases check-cases bench-signoff early ci signoff picture clean
 
