@@ -1049,7 +1049,9 @@ routing, but the margins do not cover every endpoint's drift. Of the
 endpoints whose slack at a stage lay less than 2 ns above its margin,
 13 drifted by more than 0.70 ns from placement (up to 1.27 ns, scan
 inputs of the register bank) and 23 by more than 0.40 ns from the clock
-tree (up to 0.83 ns, macro address pins).
+tree (up to 0.83 ns, macro address pins). Over all endpoints, 1,772
+drifted past the placement margin, 712 past the CTS margin and 99 past
+the route margin.
 
 10.4 Hold margin
 ----------------

@@ -167,13 +167,22 @@ placement  0.70 ns  +6.865 ns    +1.487 ns    1,772               13, up to 1.27
 CTS        0.40 ns  +2.352 ns    +0.813 ns    712                 23, up to 0.829 ns
 =========  =======  ===========  ===========  ==================  ========================
 
-No endpoint that met a margin failed after routing, so the present
-check passes, but the margins do not cover every endpoint's drift. The
-near ones from placement are the scan inputs of the register bank's
-``wdata`` registers (placed slack 1.82 ns, routed 0.55 ns), and from the
-tree the address pins of two channel 0 macros (2.29 ns after the tree,
-1.47 ns routed). A check that judges every endpoint's drift against its
-stage's margin will list them.
+No endpoint that met a margin failed after routing, but the margins do
+not cover every endpoint's drift. The near ones from placement are the
+scan inputs of the register bank's ``wdata`` registers (placed slack
+1.82 ns, routed 0.55 ns), and from the tree the address pins of two
+channel 0 macros (2.29 ns after the tree, 1.47 ns routed). The stage
+margin check as merged from main judges every endpoint's drift, and
+fails at all three stages, as it does on the builder's tree of main at
+0f07c7f, below.
+
+==========  ===================================  ===================================
+Stage       Endpoints over the margin, before    Endpoints over the margin, after
+==========  ===================================  ===================================
+placement   340                                  1,772
+CTS         809                                  712
+route       12                                   99
+==========  ===================================  ===================================
 
 4 Open and unchecked
 ====================
@@ -187,11 +196,16 @@ the skew inside the centre's taps make most of the skew. The macro tap
 of channel 0 took 20 pads, the round limit. The clock slew at the
 typical corner leaves sign-off 14.5 ps.
 
-``make own-checks`` on the final layout passed the scan flush (8 of 8
-chains), both four-state runs, clock slew, skew, stage margins and the
-RC check (none of the 1,000 worst paths beyond 5%, worst +3.65%). The
-size check failed, because it still judges the 22,898 placed cells
-against 36,000, which stands in ``signoff/pending``.
+``make own-checks`` on the final layout, with the checks merged from
+main, passed the scan flush (8 of 8 chains), both four-state runs, the
+placed cells against the corrected plan (22,898 against 22,000), clock
+slew, macro pin slew, skew and the RC check (none of the 1,000 worst
+paths beyond 5%, worst +3.65%). Two checks failed. The stage margin
+check fails as in section 3. The capacitance table's reproduction check
+finds met2 at the max rules 0.0053 fF/um off its refit on this layout
+(0.1494 against 0.1441 fF/um), over its 0.0050 fF/um tolerance, where
+main's layout stays within 0.0038 fF/um. The table is fitted on the
+layout, so the new clock nets move it, and it was not refitted here.
 
 ``flow/clock_report.tcl`` is a report, not a check, and has no make
 target. It was run as ``openroad -exit -no_init flow/clock_report.tcl``
