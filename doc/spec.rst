@@ -844,13 +844,90 @@ drop to those pins is outside this figure.
 9.6 Clocks
 ----------
 
-``clk_core`` enters on the west edge and runs as a trunk along the spine
-to the west column, both cluster centres and the centre region. The
-macro clock pins are sinks of the tree like the registers and are
-balanced with them. ``hclk`` serves only the west column. Clock nets are
-built only from clock buffers and inverters. The skew within
-``clk_core`` is held to 0.7 ns, and the transition at every pin of
-either tree to 0.6 ns at every corner and mode.
+``clk_core`` enters on the west edge and runs as a trunk of clock
+buffers along the middle line of the spine, from an entry buffer beside
+the pin to the last tap in channel 1. The trunk is cut into equal
+segments of at most 600 um, each ending in a ``clkbuf_16``. Such a
+stage takes about 0.39 ns at the slow corner on the placement estimate,
+with a slew of 0.17 ns, while a stage of 1,200 um took 1.18 ns, so
+longer segments save no time (run 007). The trunk of the current layout
+is given below.
+
+================================  ==========================================
+Quantity                          Value
+================================  ==========================================
+entry buffer                      x 11 um, y 476 um, beside the pin
+spine line                        y 600.2 um, midway between the macro rows
+segments                          7 of 599 um
+trunk cells                       8 ``clkbuf_16``, the entry buffer included
+last tap                          x 4,080 um
+================================  ==========================================
+
+The regions of section 9.3 are found from the macro boxes, and each is
+cut into parts no wider than 800 um. The registers and clock gates of a
+part hang on one tap, a ``clkbuf_16`` on the spine at the mean x of
+those sinks, which takes its input from the trunk segment that passes
+it, so a tap adds no stage to the trunk. With one tap for each region
+the centre's tree spanned both channels' queues and arrived last, at
+4.9 ns, against 4.4 ns with parts of 800 um (run 007). The four macro
+clock pins of each cluster have a tap of their own at the cluster
+centre, and each pin has a ``clkbuf_4`` against it, which keeps the
+wire into the macro short. The west column holds no ``clk_core`` sink
+of its own, because its 31 ``clk_core`` registers lie behind a clock
+gate of the register bank in channel 0, so it has no tap. The taps of
+run 007 are listed below.
+
+=======================  ============  ======  ===============  ===========
+Tap                      x (um)        Sinks   Trunk segment    Pad cells
+=======================  ============  ======  ===============  ===========
+channel 0, west part     745           44      1                14
+channel 0, macros        1,019         4       1                20
+channel 0, east part     1,422         26      2                11
+centre, first part       1,872         144     3                9
+centre, second part      2,754         11      4                5
+centre, third part       3,167         158     5                0
+channel 1, west part     3,438         27      5                1
+channel 1, macros        4,080         4       7                6
+=======================  ============  ======  ===============  ===========
+
+The tree builder grows the leaf trees in two passes. The first builds a
+tree on every net behind a clock gate or macro driver. The second builds
+one tree under each tap, which balances the gates and macro drivers
+against the trees that already stand below them, with a skew limit of
+0.30 ns of its own, so that no skew is spent on purpose inside a tap,
+and a sink slew of 0.22 ns at the slow corner, since routing slows the
+leaves that delay the registers no gate drives. The cells of both passes
+are clock buffers and inverters only. A tap
+whose sinks arrive early is then padded with ``clkbuf_2`` cells ahead of
+its tap buffer, until its mean arrival at the slow corner on the
+placement estimate lies within 0.1 ns of the latest tap's. The macro
+clocks are thus balanced with the registers that read and address
+them.
+
+``hclk`` serves only the west column. Its tree is delayed at its root by
+``clkbuf_2`` cells until its mean arrival lies no more than 0.5 ns before
+that of ``clk_core``, so that the bridge paths between the two trees
+meet hold in mode ``shift``. The skew within ``clk_core`` is held to
+0.7 ns, and the transition at every pin of either tree to 0.6 ns at
+every corner and mode. The routed layout of run 007 gives the figures
+below, on extracted parasitics, with the macro clock pins counted among
+the sinks.
+
+==========================================  ========  ========  ========
+Figure                                      Slow      Typical   Fast
+==========================================  ========  ========  ========
+insertion delay, earliest sink (ns)         4.689     2.626     1.738
+insertion delay, latest sink (ns)           5.262     2.900     1.918
+skew within ``clk_core`` (ns)               0.574     0.274     0.180
+skew in the west column (ns)                0.031     0.018     0.015
+skew in channel 0 (ns)                      0.254     0.159     0.114
+skew in the centre (ns)                     0.574     0.274     0.180
+skew in channel 1 (ns)                      0.161     0.079     0.052
+worst clock slew at any pin (ns)            0.498     0.301     0.221
+==========================================  ========  ========  ========
+
+The clock network takes 3.25 mW of the block's 33.3 mW at the typical
+corner, with the data inputs at an activity of 0.2 (run 007).
 
 10 Sizes and margins
 ====================
@@ -956,12 +1033,25 @@ margin                                             0.7 ns           0.4 ns
 =================================================  ===============  =============
 
 The margins are 5% and 3% of the period, and the route stage closes to
-0.25 ns. The first routed layout measured a drift of 0.29 ns at the 99th
-percentile from the clock tree to routed extraction and at most 0.22 ns
-from global to detailed routing. The runs record, for every
-endpoint, its slack at each stage against its routed slack. If any
-endpoint that met the margin fails after routing, the margin is raised
-and the run record gives the new figure and the reason.
+0.25 ns. Placement is repaired to its margin with ideal clocks. Every
+net that reaches a clock pin is kept out of that repair, because it
+would otherwise buffer the gated clock nets as data, and the clock tree
+is built on those nets in the next stage. The first routed layout
+measured a drift of 0.29 ns at the 99th percentile from the clock tree
+to routed extraction and at most 0.22 ns from global to detailed
+routing. The runs record, for every endpoint, its slack at each stage
+against its routed slack. If any endpoint that met the margin fails
+after routing, the margin is raised and the run record gives the new
+figure and the reason.
+
+On the layout of run 007 no endpoint that met a margin failed after
+routing, but the margins do not cover every endpoint's drift. Of the
+endpoints whose slack at a stage lay less than 2 ns above its margin,
+13 drifted by more than 0.70 ns from placement (up to 1.27 ns, scan
+inputs of the register bank) and 23 by more than 0.40 ns from the clock
+tree (up to 0.83 ns, macro address pins). Over all endpoints, 1,772
+drifted past the placement margin, 712 past the CTS margin and 99 past
+the route margin.
 
 10.4 Hold margin
 ----------------

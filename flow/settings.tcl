@@ -91,9 +91,6 @@ set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 # ------------------------------------------------------------------
 
 set place_density       0.60
-# Stated only: the placed design is judged against it, and is not
-# repaired to it, because repair before the clock tree also buffers the
-# gated clock nets as data
 set place_setup_margin  0.70
 set place_seed          1
 set max_fanout          24
@@ -116,6 +113,21 @@ set ir_limit            3.0
 # ------------------------------------------------------------------
 
 set clock_slew_limit    0.6
+set clock_trunk_clock   clk_core
+set clock_clusters      {channel0 u_ch0/* channel1 u_ch1/*}
+set clock_trunk_cell    sky130_fd_sc_hd__clkbuf_16
+set clock_entry_offset  10.0
+set clock_trunk_step    600.0
+set clock_tap_span      800.0
+
+# The tap trees are held well below the flow's skew limit, because their
+# skew adds to the spread that remains between the taps
+set clock_tap_skew      0.30
+set clock_tap_sink_slew 0.22
+set clock_pad_cell      sky130_fd_sc_hd__clkbuf_2
+set clock_macro_cell    sky130_fd_sc_hd__clkbuf_4
+set clock_pad_gap       0.10
+set clock_pad_limit     20
 
 # Where these cells abut a neighbour, the two npc shapes can meet with a
 # step under 0.27 um, which breaks npc.2. One site on each side keeps them
@@ -148,13 +160,14 @@ set npc_padding_cells   {
 }
 set cts_setup_margin    0.40
 set cts_hold_margin     0.10
-set hclk_delay_cell     sky130_fd_sc_hd__clkbuf_2
+set clock_delayed       hclk
+set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
 
-# Placement estimates overstate the long clk_core trunk by about 1 ns, so
-# hclk stops short of it here and meets it on extracted wires
-set hclk_delay_gap      0.50
-set hclk_delay_limit    16
-set hclk_delay_offset   10.0
+# Placement estimates overstate the long clk_core trunk, so hclk stops
+# short of it here and meets it on extracted wires
+set clock_delay_gap     0.50
+set clock_delay_limit   24
+set clock_delay_offset  10.0
 
 # ------------------------------------------------------------------
 # Routing
