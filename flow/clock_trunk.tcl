@@ -224,7 +224,7 @@ puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers,
 # limit of their own in place of the flow's, which the builder would
 # otherwise spend on purpose. Their leaves also delay the registers that
 # no gate drives, and routing slows those edges, so the sink slew is
-# held tighter there too.
+# held tighter there and behind the gates too.
 #
 # Given a list of nets, the builder picks root and inner cells from the
 # whole library, so every other buffer and inverter is barred while it
@@ -236,7 +236,8 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__inv_* */*__clkdlybuf*}] {
   }
 }
 set_dont_use $barred
-clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS)
+clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS) \
+  -max_sink_slew $clock_tap_sink_slew
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
   -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew
 unset_dont_use $barred
