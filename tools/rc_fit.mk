@@ -7,7 +7,7 @@
 
 FIT_WORK      := $(CHECK_WORK)/fit
 FIT_TABLE     ?= $(TDEC_ROOT)/tech/layer_capacitance.txt
-FIT_SOURCE    ?= the $(CHECK_STAGE) layout in $(CHECK_FLOW_DIR)
+FIT_SOURCE    ?= the $(CHECK_STAGE) layout of commit $(shell git -C $(TDEC_ROOT) rev-parse --short HEAD)
 FIT_BAD_TABLE := $(CHECK_CASES)/layer_capacitance_bad.txt
 LONG_NET_SPAN ?= 300
 
