@@ -894,9 +894,10 @@ The tree builder grows the leaf trees in two passes. The first builds a
 tree on every net behind a clock gate or macro driver. The second builds
 one tree under each tap, which balances the gates and macro drivers
 against the trees that already stand below them, with a skew limit of
-0.30 ns of its own, so that no skew is spent on purpose inside a tap,
-and a sink slew of 0.22 ns at the slow corner, since routing slows the
-leaves that delay the registers no gate drives. The cells of both passes
+0.30 ns of its own, so that no skew is spent on purpose inside a tap.
+Both passes build to a sink slew of 0.22 ns at the slow corner, since
+routing slows the leaves (with 0.27 ns behind the gates, one gated tree
+reached 0.62 ns at the tree stage, run 009). The cells of both passes
 are clock buffers and inverters only. A tap
 whose sinks arrive early is then padded with ``clkbuf_2`` cells ahead of
 its tap buffer, until its mean arrival at the slow corner on the
