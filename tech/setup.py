@@ -27,6 +27,9 @@ RCX_RULES = PDK / "libs.tech/openlane/rules.openrcx.sky130A.{}.calibre"
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_LEF = PDK / f"libs.ref/sky130_sram_macros/lef/{SRAM}.lef"
 SRAM_LIB = PDK / f"libs.ref/sky130_sram_macros/lib/{SRAM}_TT_1p8V_25C.lib"
+CELL_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+CELL_GDS = PDK / "libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds"
+MCON_GDS = (67, 44)
 
 MAX_SLEW_DATA = 1.2
 MAX_SLEW_CLOCK = 0.6
@@ -265,6 +268,60 @@ def sram_lef(text):
     return "\n".join(out) + "\n"
 
 
+def cell_lef(text, gds_path):
+    """Adds to each cell's obstructions the mcon shapes that its layout
+    holds and its abstract leaves out. The router otherwise drops its own
+    via onto a pin beside such a contact, and the two merge into one
+    contact longer than ct.1_b allows."""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(gds_path))
+    layer = layout.layer(*MCON_GDS)
+
+    def missing(name, body):
+        declared, current = [], None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                current = words[1]
+            elif words[:1] == ["RECT"] and current == "mcon":
+                declared.append([float(word) for word in words[1:5]])
+        if not layout.has_cell(name):
+            return []
+        found = []
+        for shape in layout.cell(layout.cell_by_name(name)).shapes(layer).each():
+            box = shape.bbox().to_dtype(layout.dbu)
+            if not any(x0 < box.right and box.left < x1 and y0 < box.top and box.bottom < y1
+                       for x0, y0, x1, y1 in declared):
+                found.append(box)
+        return found
+
+    added = 0
+
+    def patch(macro):
+        nonlocal added
+        name, body = macro.group(1), macro.group(2)
+        boxes = missing(name, body)
+        if not boxes:
+            return macro.group(0)
+        added += len(boxes)
+        rects = "".join(f"      RECT {box.left:.6f} {box.bottom:.6f} {box.right:.6f} {box.top:.6f} ;\n"
+                        for box in boxes)
+        block = f"    LAYER mcon ;\n{rects}"
+        if re.search(r"^  OBS\s*$", body, re.M):
+            body = re.sub(r"^(  OBS\s*\n)", lambda found: found.group(1) + block, body, count=1, flags=re.M)
+        else:
+            body += f"  OBS\n{block}  END\n"
+        return f"MACRO {name}\n{body}END {name}"
+
+    text = re.sub(r"^MACRO (\S+)\n(.*?)^END \1", patch, text, flags=re.M | re.S)
+    if not added:
+        raise SystemExit(f"{gds_path}: no contact missing from {CELL_LEF}, so the check itself is suspect")
+    print(f"cell abstract: {added} contacts added to the obstructions")
+    return text
+
+
 def sram_lib(text):
     """Removes the 0.04 ns pin limit, which no cell meets. The set-up may only
     tighten or remove a kit limit, so the limit is not replaced: the
@@ -381,6 +438,7 @@ def main():
     pin_cap = float(re.search(r"capacitance\s*:\s*([\d.]+)", SRAM_LIB.read_text().split("bus(addr0)")[1]).group(1))
     reached = driver_slew(CELL_LIB, PIN_DRIVER, PIN_DRIVER_INPUT_SLEW, pin_cap + wire)
     pin_slew = round(reached * PIN_SLEW_MARGIN + 0.005, 2)
+    write(out / CELL_LEF.name, cell_lef(CELL_LEF.read_text(), CELL_GDS))
     write(out / f"{SRAM}.lef", sram_lef(SRAM_LEF.read_text()))
     write(out / f"{SRAM}.lib", sram_lib(SRAM_LIB.read_text()))
     write(out / "macro_pin_slew.txt",
