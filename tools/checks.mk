@@ -15,7 +15,7 @@ FLOW_DIR      ?= $(BUILD)/flow
 TECH_DIR      ?= $(BUILD)/tech
 FINAL_STAGE   ?= final
 FLOW_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-FLOW_CELL_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+FLOW_CELL_LEF ?= $(TECH_DIR)/sky130_fd_sc_hd_merged.lef
 FLOW_SRAM_LEF ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_SRAM_LIB ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 

@@ -19,7 +19,7 @@ FLOW_NETLIST   ?= $(BUILD)/synth/1_2_yosys.v
 FLOW_SDC       ?= $(TDEC_ROOT)/constraints/tdec_func.sdc
 FLOW_SHIFT_SDC ?= $(TDEC_ROOT)/constraints/tdec_shift.sdc
 FLOW_TECH_LEF  ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-FLOW_CELL_LEF  ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+FLOW_CELL_LEF  ?= $(TECH_DIR)/sky130_fd_sc_hd_merged.lef
 FLOW_SRAM_LEF  ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_SRAM_LIB  ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 FLOW_SLOW_LIBS ?= $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_SRAM_LIB)
@@ -56,7 +56,7 @@ PLACED_DEF := $(FLOW_DIR)/place.def
 
 # The technology set-up writes the macro views, wire model and cell bars
 ifdef TECH_INPUTS
-$(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_DONT_USE): | $(TECH_DIR)/tech.mk
+$(FLOW_CELL_LEF) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_DONT_USE): | $(TECH_DIR)/tech.mk
 endif
 
 .PHONY: floorplan pdn scan place place-picture check-floorplan check-floorplan-fails \
