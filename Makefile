@@ -55,7 +55,8 @@ ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-
 signoff: layout eco
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tdec || status=1; \
-	$(MAKE) --no-print-directory own-checks own-checks-fail || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-fail || status=1; \
 	exit $$status
 
 # The README's layout picture, rendered from the final DEF and committed
