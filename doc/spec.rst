@@ -675,7 +675,9 @@ are far from those of ``clk_core``. Each ``dout0`` pin may drive only
 The macro's view sets a 0.04 ns transition limit on ``addr0[8:0]`` and
 ``wmask0[3:0]``, 13 pins on each macro and 104 in all, which no
 sky130hd cell meets at the slow corner (tdec design review, finding R8).
-Each of these pins gets its own driver placed against it. A ``buf_2``
+Each address pin gets its own driver placed against it and fixed there
+after placement, and the mask pins are tied high, since every write
+takes a whole word. A ``buf_2``
 with 25 um of wire to the pin reaches about 0.11 ns at ``ss_100C_1v60``
 (estimate from the kit's tables), and the pins are held to 0.17 ns, that
 figure with a margin of 1.5. The technology set-up may only tighten or
@@ -1045,14 +1047,16 @@ against its routed slack. If any endpoint that met the margin fails
 after routing, the margin is raised and the run record gives the new
 figure and the reason.
 
-On the layout of run 007 no endpoint that met a margin failed after
-routing, but the margins do not cover every endpoint's drift. Of the
-endpoints whose slack at a stage lay less than 2 ns above its margin,
-13 drifted by more than 0.70 ns from placement (up to 1.27 ns, scan
-inputs of the register bank) and 23 by more than 0.40 ns from the clock
-tree (up to 0.83 ns, macro address pins). Over all endpoints, 1,772
-drifted past the placement margin, 712 past the CTS margin and 99 past
-the route margin.
+On the release layout (run 011) no endpoint that met a margin failed
+after routing, but the margins do not cover every endpoint's drift.
+Over all 12,295 endpoints, 2,317 drifted past the placement margin,
+1,533 past the CTS margin and 66 past the route margin, with worst
+drifts of 6.67, 2.21 and 0.51 ns. The drift grows with the slack. Of the
+endpoints whose slack after placement lay under 2.7 ns, 9 drifted past
+0.70 ns (up to 0.89 ns, a ``scan_in`` port path into the register bank).
+Of those under 2.4 ns after the clock tree, one drifted past 0.40 ns
+(0.63 ns, a walker register). The margins stand as derived above, and
+the miss is listed as open.
 
 10.4 Hold margin
 ----------------

@@ -22,6 +22,9 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 006    6aedc97   sign-off       +1.247          0       +0.062     0         0    22,243  276,538
 007    e95e2a1   route (final)  +0.643          0       +0.079     0         0    22,898  283,587
 008    dddae81   route (final)  +1.309          0       +0.095     0         0    22,635  283,574
+009    7de17c0   sign-off       +1.017          0       +0.086     0         0    23,005  282,543
+010    7de17c0   RC check       --              --      --         --        --   --      --
+011    7de17c0   stage margins  --              --      --         --        --   --      --
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -33,3 +36,8 @@ Run 008 keeps long nets on met3 and met4, orders the scan chains from
 their ports and fits the capacitance table again. Its RC check passes
 at the slow corner and leaves 19 short input paths beyond 5% at the fast
 corner.
+
+Run 009 is the closing run: a clean ``make signoff`` of commit 7de17c0
+with an empty build folder, which gave SIGNOFF PASS and passed every
+project check but the per-layer RC and the stage margins. Runs 010 and
+011 record those two measured results on its layout.
