@@ -10,6 +10,10 @@ import sys
 import tomllib
 from collections import defaultdict
 
+# One-input buffers and inverters of the kit, repair's double buffers and
+# delay cells among them
+REPEATER = r"__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_"
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
@@ -343,7 +347,7 @@ def check_chains(layout, settings, report):
                     master = components[owner][0]
                     if pin == "SCD" or (pin == "D" and master == settings["lockup_cell"]):
                         found.append((owner, pin))
-                    elif pin == "A" and re.search(r"__(buf|inv|clkbuf|clkinv)_", master):
+                    elif pin == "A" and re.search(REPEATER, master):
                         output = pin_net.get((owner, "X")) or pin_net.get((owner, "Y"))
                         if output:
                             upcoming.append(output)
