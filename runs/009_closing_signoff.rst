@@ -103,6 +103,13 @@ its abstract leaves out. The technology set-up now adds the 41 such
 contacts of 24 cells to the obstructions of a run-time cell abstract,
 and no merged contact is longer than 0.17 um on this layout.
 
+The floorplan check of CI, which ``make signoff`` does not run, then
+failed on this layout. It had not followed chain 5 through a
+``bufbuf_8`` that repair put between a queue register and the register
+bank's scan input. The check now knows every one-input buffer and delay
+cell of the kit and passes on this layout (8 chains of 731 to 732 cells,
+one lockup latch), and it still fails on its bad input.
+
 4 Not run or open
 =================
 
