@@ -11,16 +11,17 @@ tdec integration notes
 
 ``tdec`` is handed over as one hardened block on the sky130hd cells of
 the sky130A PDK. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros and about 22,000 placed cells, has one supply pair at 1.80 V and
+macros and about 23,000 placed cells, has one supply pair at 1.80 V and
 two clocks, ``clk_core`` (75 MHz) and ``hclk`` (50 MHz). Its ports and
 their behaviour are defined in the tdec interface description. The chip
 sees the block only through the views of section 2.
 
-Each table below names the source of its figures. Figures from the
-views were made by ``make views`` and ``make check-views`` on the layout
-built at commit 638e065, which no run record holds yet. They are to be
-replaced by those of the release run, and every such table has one row
-per corner or group so that it can be updated in place.
+Each table below names the source of its figures. The figures come from
+the release layout, the final stage of commit 7de17c0, on which the
+sign-off command gave SIGNOFF PASS in run 009. The views were made from
+that layout by ``make views``, and their figures by ``make check-views``
+and ``make view-figures``. Figures that were not measured again on the
+release layout are marked as such.
 
 2 Views
 =======
@@ -113,42 +114,42 @@ SDC        nothing sourced, no warning in OpenSTA with the netlist,        an SD
 =========  ==============================================================  ===============================
 
 The plain OpenSTA session of the SDC check reports the worst slack of
-each mode and corner, listed below (views of commit 638e065). ``make
-view-figures`` prints the latency, period and arc figures of sections 4
-and 5 from the timing models.
+each mode and corner, listed below (views of the release layout, run
+009). ``make view-figures`` prints the latency, period and arc figures
+of sections 4 and 5 from the timing models.
 
 =====  =======  ============  ==========
 Mode   Corner   Setup slack   Hold slack
 =====  =======  ============  ==========
-func   slow     +1.213 ns     +0.218 ns
-func   typical  +2.035 ns     +0.153 ns
-func   fast     +2.342 ns     +0.086 ns
-shift  slow     +20.412 ns    +0.218 ns
-shift  typical  +22.313 ns    +0.153 ns
-shift  fast     +23.092 ns    +0.086 ns
+func   slow     +1.031 ns     +0.330 ns
+func   typical  +1.954 ns     +0.154 ns
+func   fast     +2.305 ns     +0.085 ns
+shift  slow     +20.533 ns    +0.330 ns
+shift  typical  +22.321 ns    +0.154 ns
+shift  fast     +23.064 ns    +0.085 ns
 =====  =======  ============  ==========
 
 3 Outline and pins
 ==================
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
-left corner. The pins are placed as given below (views of commit
-638e065). Positions are pin centres from the block origin. No pin lies
-on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide, and a met2
-pin 0.14 um wide and 0.485 um deep.
+left corner. The pins are placed as given below (views of the release
+layout, run 009). Positions are pin centres from the block origin. No
+pin lies on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide,
+and a met2 pin 0.14 um wide and 0.485 um deep.
 
-======  =======================================  ====  =====  ==================
+======  =======================================  ====  =====  ======================
 Edge    Ports                                    Pins  Layer  Position (um)
-======  =======================================  ====  =====  ==================
-west    ``scan_*``                               18    met3   y 30.9 to 1,169.3
-west    ``clk_core``                             1     met3   y 475.7
-west    ``hclk``                                 1     met3   y 724.5
-west    ``rst_n``                                1     met3   y 532.8
-west    ``hresetn``, ``hsel`` to ``hrdata``      91    met3   y 479.7 to 1,173.3
-south   ``trc0_*``                               35    met2   x 1,835.6 to 1,976.4
-south   ``trc1_*``                               35    met2   x 3,106.6 to 3,247.4
-north   ``rec_*``                                82    met2   x 1,740.4 to 3,359.1
-======  =======================================  ====  =====  ==================
+======  =======================================  ====  =====  ======================
+west    ``scan_*``                               18    met3   y 30.94 to 1,169.26
+west    ``clk_core``                             1     met3   y 483.82
+west    ``hclk``                                 1     met3   y 675.58
+west    ``rst_n``                                1     met3   y 532.78
+west    ``hresetn``, ``hsel`` to ``hrdata``      91    met3   y 491.98 to 1,173.34
+south   ``trc0_*``                               35    met2   x 1,831.49 to 1,972.25
+south   ``trc1_*``                               35    met2   x 3,102.47 to 3,243.23
+north   ``rec_*``                                82    met2   x 1,740.41 to 3,359.15
+======  =======================================  ====  =====  ======================
 
 The chip must route no signal over the block on met1 to met4. met5
 between the supply straps is free, but a chip signal there would couple
@@ -184,17 +185,17 @@ the lockup latch gives (section 7).
 The latencies from each clock port to the block's registers are read
 from the timing models at zero input transition, for the rising edge.
 They are listed below with the models' minimum periods, which are the
-same in both modes (views of commit 638e065).
+same in both modes (views of the release layout, run 009).
 
 =======  ============  =============  ============  ==============
 Corner   Clock         Early latency  Late latency  Minimum period
 =======  ============  =============  ============  ==============
-slow     ``clk_core``  3.302 ns       3.701 ns      12.105 ns
-slow     ``hclk``      3.315 ns       3.394 ns      4.760 ns
-typical  ``clk_core``  1.833 ns       2.040 ns      6.350 ns
-typical  ``hclk``      1.789 ns       1.834 ns      2.614 ns
-fast     ``clk_core``  1.232 ns       1.361 ns      4.452 ns
-fast     ``hclk``      1.187 ns       1.224 ns      1.795 ns
+slow     ``clk_core``  4.229 ns       4.730 ns      12.041 ns
+slow     ``hclk``      4.385 ns       4.492 ns      4.635 ns
+typical  ``clk_core``  2.351 ns       2.569 ns      6.150 ns
+typical  ``hclk``      2.347 ns       2.414 ns      2.532 ns
+fast     ``clk_core``  1.570 ns       1.690 ns      4.484 ns
+fast     ``hclk``      1.548 ns       1.596 ns      1.731 ns
 =======  ============  =============  ============  ==============
 
 The chip's tree must deliver each clock to the block's port earlier, by
@@ -233,18 +234,18 @@ The project's own constraints find the mean arrival while they are read.
 The hand-off SDC resolves it. Each budget there is set with
 ``-reference_pin`` on the clock pin of the register whose arrival is
 nearest the mean of its clock at every corner, and a comment in the file
-gives the mean arrivals below and names that pin (views of commit
-638e065). They count from the clock edge at the source, through the
-``buf_2`` that drives the port and with the on-chip-variation derates,
-which the models' latencies of section 4.2 leave out. The reference
-pins are found again whenever the views are made.
+gives the mean arrivals below and names that pin (views of the release
+layout, run 009). They count from the clock edge at the source, through
+the ``buf_2`` that drives the port and with the on-chip-variation
+derates, which the models' latencies of section 4.2 leave out. The
+reference pins are found again whenever the views are made.
 
 =======  ============  ============  ============
 Corner   Extraction    ``clk_core``  ``hclk``
 =======  ============  ============  ============
-slow     max           3.698 ns      3.424 ns
-typical  nominal       2.046 ns      1.858 ns
-fast     min           1.369 ns      1.234 ns
+slow     max           4.561 ns      4.554 ns
+typical  nominal       2.513 ns      2.445 ns
+fast     min           1.669 ns      1.615 ns
 =======  ============  ============  ============
 
 5.2 Arcs of the timing models
@@ -255,22 +256,22 @@ transition and a 20 fF load, and are referred to the clock edge at the
 block's port, so they contain the latency of section 4.2. A setup or
 hold value is the worst over the group and both data edges, and a
 clock-to-output value is the range over the group and both edges
-(views of commit 638e065).
+(views of the release layout, run 009).
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``trcN_data``, ``_valid``,     setup             -0.028 ns           -0.261 ns           -0.270 ns
+``trcN_data``, ``_valid``,     setup             -0.866 ns           -0.741 ns           -0.590 ns
 ``_sync``
-``trcN_data``, ``_valid``,     hold              2.677 ns            1.540 ns            1.036 ns
+``trcN_data``, ``_valid``,     hold              3.574 ns            2.037 ns            1.387 ns
 ``_sync``
-``trcN_ready``                 clock-to-output   4.878 to 5.009 ns   2.617 to 2.714 ns   1.730 to 1.784 ns
-``rec_ready``                  setup             1.156 ns            0.403 ns            0.140 ns
-``rec_ready``                  hold              2.064 ns            1.235 ns            0.858 ns
-``rec_valid``, ``rec_data``    clock-to-output   4.432 to 5.827 ns   2.417 to 3.128 ns   1.608 to 2.035 ns
-AHB-Lite inputs                setup             -0.294 ns           -0.062 ns           -0.013 ns
-AHB-Lite inputs                hold              2.956 ns            1.557 ns            1.038 ns
-AHB-Lite outputs               clock-to-output   4.456 to 5.152 ns   2.398 to 2.737 ns   1.587 to 1.787 ns
+``trcN_ready``                 clock-to-output   5.827 to 5.947 ns   3.150 to 3.226 ns   2.065 to 2.132 ns
+``rec_ready``                  setup             -0.048 ns           -0.235 ns           -0.289 ns
+``rec_ready``                  hold              3.210 ns            1.823 ns            1.221 ns
+``rec_valid``, ``rec_data``    clock-to-output   5.163 to 6.538 ns   2.834 to 3.565 ns   1.882 to 2.340 ns
+AHB-Lite inputs                setup             -0.369 ns           -0.111 ns           -0.030 ns
+AHB-Lite inputs                hold              3.896 ns            2.095 ns            1.386 ns
+AHB-Lite outputs               clock-to-output   5.570 to 5.935 ns   2.975 to 3.153 ns   1.959 to 2.067 ns
 =============================  ================  ==================  ==================  ==================
 
 The hold values are large because the data reach the registers well
@@ -278,17 +279,18 @@ before the clock does. With the chip's tree balanced as in section 4.2,
 they are met by the chip's own clock-to-output delay.
 
 In mode ``shift`` the same arcs hold, and the scan ports add those below
-(views of commit 638e065). A ``scan_in`` value is the worst over both
-clocks. ``scan_out`` is held low in mode ``func`` and has no arc there.
+(views of the release layout, run 009). A ``scan_in`` value is the worst
+over both clocks. ``scan_out`` is held low in mode ``func`` and has no
+arc there.
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``scan_in``                    setup             0.177 ns            -0.074 ns           -0.069 ns
-``scan_in``                    hold              2.794 ns            1.551 ns            1.039 ns
-``scan_out``                   clock-to-output   4.856 to 5.732 ns   2.621 to 3.037 ns   1.724 to 1.952 ns
-``rst_n``                      setup             8.518 ns            4.211 ns            2.471 ns
-``rst_n``                      hold              2.789 ns            1.524 ns            1.011 ns
+``scan_in``                    setup             -1.084 ns           -0.551 ns           -0.384 ns
+``scan_in``                    hold              3.821 ns            2.122 ns            1.415 ns
+``scan_out``                   clock-to-output   5.718 to 6.190 ns   3.058 to 3.302 ns   2.006 to 2.143 ns
+``rst_n``                      setup             7.696 ns            3.750 ns            2.170 ns
+``rst_n``                      hold              3.482 ns            1.888 ns            1.206 ns
 =============================  ================  ==================  ==================  ==================
 
 6 Resets
@@ -324,8 +326,8 @@ mode ``shift`` both are held high.
 ======
 
 Every flip-flop is in one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. The chains and the shift are given below (views of
-commit 638e065).
+``scan_out[i]``. The chains and the shift are given below (views of the
+release layout, run 009).
 
 ==============================  ===================================================
 Item                            Value
@@ -359,8 +361,8 @@ operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
 The block's grid has met1 rails under the cell rows, vertical met4
 straps and horizontal met5 straps. The supply pins ``VDD`` and ``VSS``
 are the met5 straps, listed below with their lower edges from the block
-origin (views of commit 638e065). The straps of the two nets alternate
-every 13.6 um, so each net has a pitch of 27.2 um.
+origin (views of the release layout, run 009). The straps of the two
+nets alternate every 13.6 um, so each net has a pitch of 27.2 um.
 
 =======  ==========  ======  ======  ===================================  ==================
 Net      Straps      Width   Pitch   Lower edges, y (um)                  Extent, x (um)
@@ -388,32 +390,40 @@ block's strap at the west or east edge.
 
 The static drop inside the block is held to 3% of the supply on each
 rail (54 mV at 1.80 V), counting 6 mW for each macro. The block draws
-about 38 mA on each rail at 75 MHz (estimate). The drop is measured from
-the met5 pins with every strap fed, and the chip grid's own drop to the
-pins is outside this budget, so the chip grid must reach every strap.
-The figures are below (run 006, with the typical-only macro view).
+about 40 mA on each rail at 75 MHz (71.2 mW in run 009, estimate). The
+drop is measured from the met5 pins with every strap fed, and the chip
+grid's own drop to the pins is outside this budget, so the chip grid
+must reach every strap.
 
-==========================================  ==========
-Case                                        Drop
-==========================================  ==========
-every met5 strap fed                        0.03%
-each strap fed only at its two ends         0.45%
-==========================================  ==========
+The figures are below and rest on the typical-only macro view. The drop
+with every strap fed is the sign-off command's figure in run 009 on the
+release layout. The drop with each strap fed only at its two ends was
+taken at placement in the same build of commit 7de17c0.
+
+==========================================  ======  ======
+Case                                        VDD     VSS
+==========================================  ======  ======
+every met5 strap fed                        0.03%   0.03%
+each strap fed only at its two ends         0.45%   0.37%
+==========================================  ======  ======
 
 9 Estimates
 ===========
 
 The macros have a typical view only (1.80 V, 25 C), which is used at
 every corner with a derate of 0.90 on early and 1.10 on late delays.
-The figures below rest on it and are estimates (views of commit 638e065,
-plain OpenSTA session, mode ``func``).
+The figures below rest on it and are estimates. The slack figures come
+from a plain OpenSTA session in mode ``func`` on the views of the
+release layout (run 009), with the hand-off SDC and the parasitics of
+each corner. The macro power is the value that the flow and the sign-off
+configuration set for the static drop.
 
 =============================================  ======================
 Figure                                         Value
 =============================================  ======================
-setup slack through the macro read data        +2.08 ns, slow corner
-setup slack at the macro address pins          +2.74 ns, slow corner
-hold slack at the macro input pins             +0.25 ns, fast corner
+setup slack through the macro read data        +2.20 ns, slow corner
+setup slack at the macro address pins          +1.64 ns, slow corner
+hold slack at the macro input pins             +0.20 ns, fast corner
 power of each macro in the static drop         6 mW
 =============================================  ======================
 
@@ -424,28 +434,31 @@ the macro clock pins only as loads of the tree.
 10 Open items
 =============
 
-The items below are open at the block or still listed as open. The
-first two stand in the sign-off configuration's list of open items,
-where they carry the figures of run 006. The figures below are the
-latest recorded.
+The items below are open at the block. The first two stand in the
+sign-off configuration's list of open items with the figures given here,
+which were measured on the release layout.
 
 ==================================  ======================================================  ============
 Item                                Figure                                                  Source
 ==================================  ======================================================  ============
-placed cells                        22,716 placed cells, ratio 1.033 to the corrected       size check,
-                                    plan of 22,000 within 10% that the size check now       layout of
-                                    judges, so the listed item awaits a run record to       commit
-                                    close                                                   638e065
-per-layer RC                        0 of the 1,000 worst ``clk_core`` paths beyond 5% at    run 008
-                                    the slow corner (worst +4.93%), 19 at the fast corner
-                                    (worst -16.64%, short paths from ``trc0_data`` and
-                                    ``trc1_data``)
+per-layer RC                        1 of the 1,000 worst ``clk_core`` paths beyond 5% at    run 010
+                                    the slow corner (-5.54%, ``scan_in[1]`` into the
+                                    register bank), 9 at the fast corner (worst -8.91%,
+                                    short ``trc0_data`` port paths)
+stage margins                       2,317 endpoints drift past the 0.70 ns placement        run 011
+                                    margin (worst +6.674 ns), 1,533 past the 0.40 ns
+                                    clock-tree margin (worst +2.205 ns) and 66 past the
+                                    0.25 ns route margin (worst +0.513 ns), and none that
+                                    met a margin fails after routing
 short core reset                    one mutant alive, the lost reset of a walker error      block
                                     flag, which only a ``rst_n`` shorter than 40 ns shows   README,
                                                                                             section 3
 macro timing view                   typical only, every figure of section 9 an estimate     section 9
 timing models                       exceptions with ``-to`` or ``-through`` left out, so    section 2.2
                                     the models may be tighter than the block
+met5 supply join                    the chip-level join of the block's met5 supply pins     block
+                                    has not been tried                                      README,
+                                                                                            section 3
 ==================================  ======================================================  ============
 
 The surviving mutant makes a difference only with a shorter core reset,
