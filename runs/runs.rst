@@ -25,6 +25,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 009    7de17c0   sign-off       +1.017          0       +0.086     0         0    23,005  282,543
 010    7de17c0   RC check       --              --      --         --        --   --      --
 011    7de17c0   stage margins  --              --      --         --        --   --      --
+012    1295cd3   sign-off       +1.017          0       +0.086     0         0    23,005  282,543
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -41,3 +42,12 @@ Run 009 is the closing run: a clean ``make signoff`` of commit 7de17c0
 with an empty build folder, which gave SIGNOFF PASS and passed every
 project check but the per-layer RC and the stage margins. Runs 010 and
 011 record those two measured results on its layout.
+
+Run 012 repeated the closing run on the release commit 1295cd3 (tag
+``tdec-1.0``) from a clean checkout: ``make signoff`` and then
+``make views check-views check-views-fail``, 32 minutes in all. The
+sign-off command gave SIGNOFF PASS with 30 checks passed, its record
+check finding every main figure within 2% of run 009's, and every
+project figure came out as in run 009. The per-layer RC and the stage
+margins failed as listed, every check failed on its bad input, and
+every view check passed and failed on its bad input.
