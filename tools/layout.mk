@@ -90,7 +90,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRA
   $(FLOW_SLOW_LIBS) $(TDEC_ROOT)/flow/floorplan.tcl
 PDN_INPUTS       := $(FLOW_DIR)/floorplan.odb $(TDEC_ROOT)/flow/pdn.tcl
 SCAN_INPUTS      := $(FLOW_DIR)/pdn.odb $(TDEC_ROOT)/flow/scan_replace.tcl
-PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl \
+PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl $(TDEC_ROOT)/flow/clock_plan.tcl \
   $(TDEC_ROOT)/flow/scan_stitch.tcl $(TDEC_ROOT)/flow/macro_pins.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
   $(FLOW_DONT_USE) $(FLOW_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 
