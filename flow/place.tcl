@@ -39,6 +39,8 @@ foreach sdc $::env(FLOW_SDC) {
 if {$unmatched} {
   error "$unmatched constraints match nothing"
 }
+source flow/clock_plan.tcl
+plan_clock_gate_lead
 
 source $::env(FLOW_RC)
 set dont_use {}

@@ -102,6 +102,15 @@ set macro_slew_pins     {addr0* wmask0*}
 set macro_slew_pin_count 104
 set macro_driver_cell   sky130_fd_sc_hd__buf_2
 set macro_driver_gap    2.0
+
+# The tree clocks a gate ahead of its registers, so placement times each
+# gate's clock pin early by base + step x log2(registers) ns (slow corner),
+# as fitted on the built trunk (tdec specification, section 10.3)
+set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+set clock_gate_in       CLK
+set clock_gate_out      GCLK
+set clock_gate_lead     {0.11 0.17}
+
 set max_tie_distance    60.0
 set sram_power          0.006
 set ir_activity         0.2

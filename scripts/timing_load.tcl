@@ -137,4 +137,9 @@ switch -- $::env(CHECK_CLOCKS) {
 read_sdc $::env(CHECK_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Before the tree, the clock as placement planned it
+  source flow/settings.tcl
+  source flow/clock_plan.tcl
+  plan_clock_gate_lead
 }
