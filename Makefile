@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/rc_fit.mk
 include tools/views.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci signoff picture clean
+.PHONY: all test cases check-cases bench-signoff early ci signoff picture tags clean
 
 # --------------------------------------------------------------------
 # Tests
@@ -63,6 +63,10 @@ signoff: layout eco
 picture: $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(TDEC_ROOT)/doc/tdec_layout.png \
 	  FLOW_PICTURE_RESOLUTION=6 openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Annotated tags of every release in the release table
+tags:
+	$(PYTHON) scripts/release_tags.py --table doc/releases.rst
 
 all: layout
 

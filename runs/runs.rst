@@ -43,8 +43,8 @@ with an empty build folder, which gave SIGNOFF PASS and passed every
 project check but the per-layer RC and the stage margins. Runs 010 and
 011 record those two measured results on its layout.
 
-Run 012 repeated the closing run on the release commit 1295cd3 (tag
-``tdec-1.0``) from a clean checkout: ``make signoff`` and then
+Run 012 repeated the closing run on the commit of release 1.0, 1295cd3
+(tdec releases), from a clean checkout: ``make signoff`` and then
 ``make views check-views check-views-fail``, 32 minutes in all. The
 sign-off command gave SIGNOFF PASS with 30 checks passed, its record
 check finding every main figure within 2% of run 009's, and every
