@@ -247,6 +247,48 @@ check-stage-margins: $(CHECK_WORK)/slow.spef
 	  --routed $(MARGIN_DIR)/routed.txt --list $(MARGIN_DIR)/over_margin.txt)
 
 # --------------------------------------------------------------------
+# Stage setup drift by cause
+# --------------------------------------------------------------------
+
+# The worst path of every endpoint on the stage margins' own inputs, and
+# each endpoint's drift split into clock, inserted or resized cells, and
+# the same cells and nets. It reports and judges nothing, so it fails
+# only when a stage cannot be timed or read.
+DRIFT_DIR := $(CHECK_WORK)/drift
+
+stage-drift: $(CHECK_WORK)/slow.spef
+	$(call run_check,$(DRIFT_DIR)/place.log,$(call timing_env,slow,func,ideal,placement) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/place.def CHECK_OUT=$(DRIFT_DIR)/place.txt \
+	  $(ROUTER) -exit scripts/stage_paths.tcl)
+	$(call run_check,$(DRIFT_DIR)/cts.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/cts.def CHECK_OUT=$(DRIFT_DIR)/cts.txt \
+	  $(ROUTER) -exit scripts/stage_paths.tcl)
+	$(call run_check,$(DRIFT_DIR)/route.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/route.def CHECK_OUT=$(DRIFT_DIR)/route.txt \
+	  $(ROUTER) -exit scripts/stage_paths.tcl)
+	$(call run_check,$(DRIFT_DIR)/routed.log,$(call timing_env,slow,func,propagated,$<) \
+	  CHECK_OUT=$(DRIFT_DIR)/routed.txt $(OPENROAD) -exit -no_init scripts/stage_paths.tcl)
+	$(call run_check,$(DRIFT_DIR)/split.log,$(PYTHON) scripts/stage_drift.py \
+	  --settings flow/settings.tcl --stage place=$(DRIFT_DIR)/place.txt \
+	  --stage cts=$(DRIFT_DIR)/cts.txt --stage route=$(DRIFT_DIR)/route.txt \
+	  --routed $(DRIFT_DIR)/routed.txt --table $(DRIFT_DIR)/drift_table.txt)
+
+# A sound placement file beside a clock-tree file whose slack disagrees
+# with its times, a route-stage point without its delay and a routed
+# file cut short
+stage-drift-fails:
+	$(call expect_failure,$(BAD_DIR)/stage_drift.log,$(PYTHON) scripts/stage_drift.py \
+	  --settings $(CHECK_CASES)/drift_bad/settings.tcl \
+	  --stage place=$(CHECK_CASES)/drift_bad/place.txt --stage cts=$(CHECK_CASES)/drift_bad/cts.txt \
+	  --stage route=$(CHECK_CASES)/drift_bad/route.txt --routed $(CHECK_CASES)/drift_bad/routed.txt \
+	  --table $(BAD_DIR)/drift_table.txt, \
+	  'FAIL  stage drift cannot be measured: .*cts.txt:3: slack is not' \
+	  'FAIL  stage drift cannot be measured: .*route.txt:8: unread line' \
+	  'FAIL  stage drift cannot be measured: .*routed.txt: no endpoint count')
+
+.PHONY: stage-drift stage-drift-fails
+
+# --------------------------------------------------------------------
 # Worst paths on record
 # --------------------------------------------------------------------
 
