@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-# The three parts must sum to the drift within this, in ns
+# Times that must agree, such as the parts and the drift, in ns
 TOLERANCE = 0.001
 
 # Hold repair names each buffer it inserts holdN
@@ -247,7 +247,7 @@ def percentile(values, share):
 # ------------------------------------------------------------------
 
 
-def summary(stage, margin, rows, over):
+def summary(stage, margin, rows):
     """Worst, 99.9th percentile and count over the margin of each part,
     of the three parts and of the drift."""
     print(f"drift  {stage:<6} {'part':<34} {'worst':>8} {'99.9th':>8} {'over':>6}")
@@ -258,7 +258,7 @@ def summary(stage, margin, rows, over):
     for label, key, values in series:
         print(f"drift  {stage:<6} {label:<34} {max(values):+8.3f} {percentile(values, 0.999):+8.3f} "
               f"{sum(value > margin for value in values):>6}")
-    for label, key, values in series[len(PARTS):]:
+    for _, key, values in series[len(PARTS):]:
         print(f"FIGURE drift_{stage}_{key}_worst_ns {max(values):.3f}")
         print(f"FIGURE drift_{stage}_{key}_over_margin {sum(value > margin for value in values)}")
 
@@ -302,7 +302,7 @@ def report_stage(stage, margin, routed, table):
           f"routed, {len(over)} over the {margin:.3f} ns margin")
     print(f"drift  {stage.name:<6} {len(moved)} start elsewhere routed, {sum(rows[e][2] for e in over)} of them over "
           f"the margin; {untimed} resized cells on routed paths were not timed at {stage.name} on the same pins")
-    summary(stage.name, margin, rows, over)
+    summary(stage.name, margin, rows)
 
     # CRPR alone, which the clock part holds
     crpr = {endpoint: stage.paths[endpoint].crpr - routed.paths[endpoint].crpr for endpoint in common}
