@@ -82,7 +82,7 @@ endef
 define flow_run
 	@mkdir -p $(FLOW_DIR)/logs
 	cd $(TDEC_ROOT) && $(ROUTER) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
-	  || (tail -30 $(FLOW_DIR)/logs/$(2).log; false)
+	  || (tail -30 $(FLOW_DIR)/logs/$(2).log; rm -f $(FLOW_DIR)/stamps/$(2).sha; false)
 	@grep -h '^\(outline\|utilization\|scan\|report\|taps\):' $(FLOW_DIR)/logs/$(2).log || true
 endef
 
