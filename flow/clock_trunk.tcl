@@ -230,7 +230,7 @@ puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers,
 # whole library, so every other buffer and inverter is barred while it
 # runs
 set barred {}
-foreach cell [get_lib_cells -quiet {*/*__buf_* */*__inv_* */*__clkdlybuf*}] {
+foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__inv_* */*__clkdlybuf* */*__dly*}] {
   if {![get_property $cell dont_use] && [get_name $cell] ni $clock_masters} {
     lappend barred $cell
   }
