@@ -1,0 +1,119 @@
+# ====================================================================
+# scan_exception_unheld.sdc    functional constraints with scan_en left free
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------
+
+create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name hclk     -period 20.000 [get_ports hclk]
+
+# Scan mode held off
+# Bad input: scan_en is left without case analysis, so SCE is not held low
+# at the scan flops whose SCD is taken out below
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/tdec_common.tcl
+
+# --------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the registers
+# --------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ahb  [at_mean_arrival hclk]
+
+# Trace ingress
+set trace_in  [get_ports {trc0_valid trc0_sync trc0_data[*] trc1_valid trc1_sync trc1_data[*]}]
+set trace_out [get_ports {trc0_ready trc1_ready}]
+set_input_delay  {*}$core -max 5.3 $trace_in
+set_input_delay  {*}$core -min 0.0 $trace_in
+set_output_delay {*}$core -max 5.3 $trace_out
+set_output_delay {*}$core -min 0.0 $trace_out
+
+# Records
+set record_in  [get_ports rec_ready]
+set record_out [get_ports {rec_valid rec_data[*]}]
+set_input_delay  {*}$core -max 6.0 $record_in
+set_input_delay  {*}$core -min 0.0 $record_in
+set_output_delay {*}$core -max 6.0 $record_out
+set_output_delay {*}$core -min 0.0 $record_out
+
+# AHB-Lite, with hresetn timed as an AHB input
+set ahb_in  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay  {*}$ahb -max 10.0 $ahb_in
+set_input_delay  {*}$ahb -min 0.0  $ahb_in
+set_output_delay {*}$ahb -max 10.0 $ahb_out
+set_output_delay {*}$ahb -min 0.0  $ahb_out
+
+# Scan
+set scan_in  [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max 10.0 $scan_in
+set_input_delay  {*}$core -min 0.0  $scan_in
+set_output_delay {*}$core -max 10.0 $scan_out
+set_output_delay {*}$core -min 0.0  $scan_out
+
+# --------------------------------------------------------------------
+# Scan data
+# --------------------------------------------------------------------
+
+# Mode func holds scan_en low, so every scan flop's SCE is constant 0 and
+# no SCD input is captured. Paths into SCD from the flop's own clock are
+# not timed here. An SCD input fed from the other clock (through a lockup
+# latch, or from scan_in at the head of an hclk chain) stays timed under
+# the crossing bounds below, which sign-off requires of every crossing.
+proc scan_data_pins {clock sources} {
+  set names [dict create]
+  foreach source $sources {
+    dict set names [get_full_name $source] 1
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "lib_pin_name == SCD"] {
+    set own 1
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {![dict exists $names [get_full_name $start]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Scan data from clk_core registers and the scan inputs into clk_core flops
+set_false_path -to [scan_data_pins clk_core [concat [all_registers -clock clk_core -clock_pins] [get_ports scan_in[*]]]]
+# Scan data from hclk registers into hclk flops
+set_false_path -to [scan_data_pins hclk [all_registers -clock hclk -clock_pins]]
+
+# --------------------------------------------------------------------
+# Register bridge between hclk and clk_core
+# --------------------------------------------------------------------
+
+# Asynchronous crossing through two-flop synchronizers on the level request
+# and acknowledge; payloads are held until the receiving side takes them two
+# edges after the synchronized level. Each path is bounded at one period of
+# the receiving clock, and hold is not checked across.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# Asynchronous crossing, no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# Acknowledge and held read data back to hclk, bounded at one hclk period.
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+# Asynchronous crossing, no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# --------------------------------------------------------------------
+# Core reset
+# --------------------------------------------------------------------
+
+# rst_n is asynchronous. With scan_mode low it reaches the reset
+# synchronizers of both clocks, and no register through the scan bypass
+# multiplexer. It is bounded at one clk_core period.
+set_max_delay 13.333 -from [get_ports rst_n]
+# Asynchronous input, no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_n]
