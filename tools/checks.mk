@@ -189,6 +189,22 @@ $(MACRO_PIN_RUNS): macro-pin-slew-%: $(if $(check_routed),$(foreach corner,$(COR
 	  CHECK_PIN_SLEW_FILE=$(MACRO_PIN_SLEW) CHECK_PIN_COUNT=$(MACRO_PIN_COUNT) $(ROUTER) -exit scripts/macro_pin_slew.tcl)
 
 # --------------------------------------------------------------------
+# Scan data exceptions, functional and shift modes
+# --------------------------------------------------------------------
+
+# Exceptions and case analysis do not change with the corner, so the
+# slow corner on the placement estimate is enough at any stage. Clocks
+# are ideal before the clock tree is built.
+SCAN_EXCEPTION_RUNS   := scan-exception-func scan-exception-shift
+scan_exception_clocks := $(if $(filter floorplan pdn scan place,$(CHECK_STAGE)),ideal,propagated)
+
+check-scan-exception: $(SCAN_EXCEPTION_RUNS)
+
+$(SCAN_EXCEPTION_RUNS): scan-exception-%:
+	$(call run_check,$(CHECK_WORK)/scan_exception_$*.log,$(call timing_env,slow,$*,$(scan_exception_clocks),placement) \
+	  CHECK_OUT=$(CHECK_WORK)/scan_exception_$*.sdc $(OPENROAD) -exit -no_init scripts/scan_exception.tcl)
+
+# --------------------------------------------------------------------
 # Skew within clk_core, every corner
 # --------------------------------------------------------------------
 
@@ -326,8 +342,8 @@ worst-paths: $(WORST_PATH_RUNS)
 # --------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
-  check-clock-slew check-macro-pin-slew check-clock-skew check-rc-correlation check-layer-capacitance \
-  check-stage-margins
+  check-clock-slew check-macro-pin-slew check-scan-exception check-clock-skew check-rc-correlation \
+  check-layer-capacitance check-stage-margins
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -375,6 +391,22 @@ check-clock-skew-fails:
 	  CHECK_DEF=$(CHECK_CASES)/clock_bad.def CHECK_CLOCK=clk_core CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  $(OPENROAD) -exit -no_init scripts/clock_skew.tcl,'FAIL  skew')
 
+# The wide exception also takes in a D pin and a macro pin, the unheld
+# constraints leave scan_en free, and the shift constraints carry the
+# functional scan data exceptions
+check-scan-exception-fails:
+	$(call expect_failure,$(BAD_DIR)/scan_exception_wide.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_SDC=$(CHECK_CASES)/scan_exception_wide.sdc CHECK_OUT=$(BAD_DIR)/scan_exception_wide.sdc \
+	  $(OPENROAD) -exit -no_init scripts/scan_exception.tcl,'FAIL  D pins in scan data exceptions: 1' \
+	  'FAIL  macro pins in scan data exceptions: 1')
+	$(call expect_failure,$(BAD_DIR)/scan_exception_unheld.log,$(call timing_env,slow,func,propagated,placement) \
+	  CHECK_SDC=$(CHECK_CASES)/scan_exception_unheld.sdc CHECK_OUT=$(BAD_DIR)/scan_exception_unheld.sdc \
+	  $(OPENROAD) -exit -no_init scripts/scan_exception.tcl,'FAIL  SCE held at 0')
+	$(call expect_failure,$(BAD_DIR)/scan_exception_shift.log,$(call timing_env,slow,shift,propagated,placement) \
+	  CHECK_SDC=$(CHECK_CASES)/scan_exception_shift.sdc CHECK_OUT=$(BAD_DIR)/scan_exception_shift.sdc \
+	  $(OPENROAD) -exit -no_init scripts/scan_exception.tcl,'FAIL  no exception at shift names' \
+	  'FAIL  every SCD pin timed at shift')
+
 # The bad per-layer table puts every layer at twice its capacitance, on
 # the layout and paths of the real run
 check-rc-correlation-fails: $(CHECK_WORK)/rc_paths_slow.txt
@@ -394,8 +426,8 @@ check-stage-margins-fails:
 	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
-  check-clock-slew-fails check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails \
-  check-layer-capacitance-fails check-stage-margins-fails
+  check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
+  check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails
 
 own-checks-fail:
 	@failed=""; \
@@ -407,7 +439,9 @@ own-checks-fail:
 
 .PHONY: own-checks own-checks-fail check-scan-flush check-four-state check-four-state-rtl \
   check-four-state-netlist check-block-size check-clock-slew check-macro-pin-slew check-clock-skew \
-  check-rc-correlation check-stage-margins \
+  check-rc-correlation check-stage-margins check-scan-exception \
   check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
   check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
-  worst-paths $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS) $(WORST_PATH_RUNS)
+  check-scan-exception-fails \
+  worst-paths $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS) $(WORST_PATH_RUNS) \
+  $(SCAN_EXCEPTION_RUNS)
