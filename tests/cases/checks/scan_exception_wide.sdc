@@ -61,38 +61,38 @@ set_output_delay {*}$core -min 0.0  $scan_out
 # --------------------------------------------------------------------
 
 # Mode func holds scan_en low, so every scan flop's SCE is constant 0 and
-# no SCD input is captured. Paths into SCD from the flop's own clock are
-# not timed here. An SCD input fed from the other clock (through a lockup
-# latch, or from scan_in at the head of an hclk chain) stays timed under
-# the crossing bounds below, which sign-off requires of every crossing.
-proc scan_data_pins {clock sources} {
+# no SCD input is captured. Paths into SCD are not timed here, except
+# where a source of the other clock feeds it (a lockup latch, or scan_in
+# at the head of an hclk chain). Those hops stay under the crossing bounds
+# below, which sign-off requires of every crossing.
+proc scan_data_pins {clock foreign} {
   set names [dict create]
-  foreach source $sources {
+  foreach source $foreign {
     dict set names [get_full_name $source] 1
   }
   set pins {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "lib_pin_name == SCD"] {
-    set own 1
+    set crossing 0
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      if {![dict exists $names [get_full_name $start]]} {
-        set own 0
+      if {[dict exists $names [get_full_name $start]]} {
+        set crossing 1
       }
     }
-    if {$own} {
+    if {!$crossing} {
       lappend pins $pin
     }
   }
   return $pins
 }
 
-# Scan data from clk_core registers and the scan inputs into clk_core flops
+# Scan data of the clk_core flops, fed from clk_core registers and scan_in
 # Bad input: the exception also takes in a flop's D pin and a macro's chip
 # select, which the scan exception check must reject
 set_false_path -to [concat \
-  [scan_data_pins clk_core [concat [all_registers -clock clk_core -clock_pins] [get_ports scan_in[*]]]] \
+  [scan_data_pins clk_core [all_registers -clock hclk -clock_pins]] \
   [get_pins {u_ch0/img_done$_DFF_P_/D u_ch0/u_sram0/u_macro/csb0}]]
-# Scan data from hclk registers into hclk flops
-set_false_path -to [scan_data_pins hclk [all_registers -clock hclk -clock_pins]]
+# Scan data of the hclk flops, fed from hclk registers
+set_false_path -to [scan_data_pins hclk [concat [all_registers -clock clk_core -clock_pins] [get_ports scan_in[*]]]]
 
 # --------------------------------------------------------------------
 # Register bridge between hclk and clk_core
