@@ -48,7 +48,14 @@ if {$::env(CHECK_STEP) eq "extracted"} {
   set count $::env(CHECK_PATHS)
   set out [open $paths_name.partial w]
   set written 0
-  foreach path_end [find_timing_paths -path_delay max -path_group $clock \
+
+  # The worst paths of the clock's group, or those from the named ports
+  if {[info exists ::env(CHECK_FROM)] && $::env(CHECK_FROM) ne ""} {
+    set scope [list -from [get_ports $::env(CHECK_FROM)]]
+  } else {
+    set scope [list -path_group $clock]
+  }
+  foreach path_end [find_timing_paths -path_delay max {*}$scope \
                       -group_path_count $count -endpoint_path_count 1] {
     set path [$path_end path]
     set start [[$path start_path] pin]
