@@ -217,6 +217,19 @@ $(CLOCK_SKEW_RUNS): clock-skew-%: $(if $(check_routed),$(CHECK_WORK)/%.spef)
 	  CHECK_CLOCK=clk_core CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -exit -no_init scripts/clock_skew.tcl)
 
 # --------------------------------------------------------------------
+# Clock-gate lead on the built tree
+# --------------------------------------------------------------------
+
+# The lead of each gate ahead of its registers at the slow corner, fitted
+# and set against the lead that placement plans. A measurement for the
+# run records and the settings, not one of the own checks.
+clock-gate-lead: $(if $(check_routed),$(CHECK_WORK)/slow.spef)
+	$(call run_check,$(CHECK_WORK)/clock_gate_lead.log,$(call timing_env,slow,func,propagated,$(call stage_parasitics,slow)) \
+	  $(OPENROAD) -exit -no_init scripts/clock_gate_lead.tcl)
+
+.PHONY: clock-gate-lead
+
+# --------------------------------------------------------------------
 # Per-layer RC against extraction
 # --------------------------------------------------------------------
 
@@ -236,6 +249,26 @@ $(RC_RUNS): rc-correlation-%: $(CHECK_WORK)/rc_paths_%.txt
 	$(call run_check,$(CHECK_WORK)/rc_correlation_$*.log,$(call timing_env,$*,func,propagated,global_routing) \
 	  CHECK_STEP=estimated CHECK_TOLERANCE=$(RC_TOLERANCE) CHECK_OUT=$(CHECK_WORK)/rc_compared_$*.txt \
 	  CHECK_PATHS_FILE=$< $(ROUTER) -exit scripts/rc_correlation.tcl)
+
+# The scan input path that the per-layer values fit worst, timed in mode
+# shift, since mode func takes scan data out of timing. A measurement for
+# the run records, not one of the own checks.
+RC_PORT      := scan_in[1]
+RC_PORT_RUNS := rc-port-slow rc-port-fast
+
+$(CHECK_WORK)/rc_port_%.txt: $(CHECK_WORK)/%.spef $(TDEC_ROOT)/scripts/rc_correlation.tcl
+	$(call run_check,$(CHECK_WORK)/rc_port_paths_$*.log,$(call timing_env,$*,shift,propagated,$<) \
+	  CHECK_STEP=extracted CHECK_CLOCK=clk_core CHECK_FROM='$(RC_PORT)' CHECK_PATHS=1 \
+	  CHECK_PATHS_FILE=$@ $(OPENROAD) -exit -no_init scripts/rc_correlation.tcl)
+
+$(RC_PORT_RUNS): rc-port-%: $(CHECK_WORK)/rc_port_%.txt
+	$(call run_check,$(CHECK_WORK)/rc_port_$*.log,$(call timing_env,$*,shift,propagated,global_routing) \
+	  CHECK_STEP=estimated CHECK_TOLERANCE=$(RC_TOLERANCE) CHECK_OUT=$(CHECK_WORK)/rc_port_compared_$*.txt \
+	  CHECK_PATHS_FILE=$< $(ROUTER) -exit scripts/rc_correlation.tcl)
+
+rc-port: $(RC_PORT_RUNS)
+
+.PHONY: rc-port $(RC_PORT_RUNS)
 
 # --------------------------------------------------------------------
 # Stage setup margins against routed extraction
@@ -316,7 +349,9 @@ WORST_PATH_DIR   := $(CHECK_WORK)/worst_paths
 WORST_PATH_COUNT := 5
 WORST_PATH_RUNS  := worst-paths-slow-func worst-paths-slow-shift worst-paths-fast-func worst-paths-fast-shift
 
-worst_reports_slow_func  := setup:clk_core setup:hclk
+worst_reports_slow_func  := setup:clk_core setup:hclk \
+  $(foreach channel,0 1,setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/context_* \
+    setup:u_ch$(channel)/u_walker/context_*>u_ch$(channel)/u_sram*/u_macro/addr0*)
 worst_reports_slow_shift := setup:all
 worst_reports_fast_func  := hold:all
 worst_reports_fast_shift := hold:all
