@@ -41,6 +41,9 @@ FLOW_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 # 0.27 ns leaves room.
 FLOW_TOOL_SETTINGS ?= {set_signoff_parts -noise_cures 0} {set_opt_config -keep_port_buffers 1}
 FLOW_CTS_OPTIONS   ?= -max_skew 0.5 -max_sink_slew 0.27
+# After placement, setup repair changes only the cells of paths under their
+# margin, where the router would otherwise size every cell for area too
+FLOW_REPAIR_OPTIONS ?= -few_cells
 
 # The stage whose layout is handed to sign-off: final, or eco once it runs
 FINAL_STAGE ?= final
@@ -50,7 +53,7 @@ ECO_SPEF_DIR ?= $(BUILD)/signoff/timing_try/parasitics
 
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_TECH_LEF FLOW_CELL_LEF FLOW_SRAM_LEF \
   FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_RC FLOW_DONT_USE FLOW_CLOCK_CELLS \
-  FLOW_TOOL_SETTINGS FLOW_CTS_OPTIONS FLOW_RCX_RULES ECO_SPEF_DIR
+  FLOW_TOOL_SETTINGS FLOW_CTS_OPTIONS FLOW_REPAIR_OPTIONS FLOW_RCX_RULES ECO_SPEF_DIR
 
 PLACED_DEF := $(FLOW_DIR)/place.def
 
@@ -92,7 +95,7 @@ PDN_INPUTS       := $(FLOW_DIR)/floorplan.odb $(TDEC_ROOT)/flow/pdn.tcl
 SCAN_INPUTS      := $(FLOW_DIR)/pdn.odb $(TDEC_ROOT)/flow/scan_replace.tcl
 PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl $(TDEC_ROOT)/flow/clock_plan.tcl \
   $(TDEC_ROOT)/flow/scan_stitch.tcl $(TDEC_ROOT)/flow/macro_pins.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
-  $(FLOW_DONT_USE) $(FLOW_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+  $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 
 $(FLOW_DIR)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call flow_stamp,$(FLOORPLAN_INPUTS),Common|Floorplan)
@@ -137,7 +140,7 @@ ECO_INPUTS   := $(FLOW_DIR)/final.odb $(TDEC_ROOT)/flow/eco.tcl $(TDEC_ROOT)/flo
 # The tool settings change the tree and the repairs, so they are an input
 $(FLOW_DIR)/stamps/tool.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo '$(FLOW_TOOL_SETTINGS) | $(FLOW_CTS_OPTIONS)' > $@.new
+	@echo '$(FLOW_TOOL_SETTINGS) | $(FLOW_CTS_OPTIONS) | $(FLOW_REPAIR_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/stamps/cts.sha: $(CTS_INPUTS) FORCE
