@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/rc_fit.mk
 include tools/views.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci signoff picture tags clean
+.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff picture tags clean
 
 # --------------------------------------------------------------------
 # Tests
@@ -46,7 +46,12 @@ bench-signoff:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early
+# The proof of the functional scan data exception, on the placed layout
+# and on its bad inputs
+ci-scan-exception: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-scan-exception check-scan-exception-fails CHECK_STAGE=place
+
+ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception
 
 # The whole sign-off: every stage from a clean checkout to GDS, the ECO
 # stage included, then the sign-off command and the project's own checks.

@@ -49,10 +49,14 @@ set_output_delay {*}$ahb -max 10.0 $ahb_out
 set_output_delay {*}$ahb -min 0.0  $ahb_out
 
 # Scan
-set scan_in  [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max 10.0 $scan_in
-set_input_delay  {*}$core -min 0.0  $scan_in
+# Chain 0 starts with the hclk flops, so its input counts from hclk
+set scan_core_in [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_ahb_in  [get_ports {scan_in[0]}]
+set scan_out     [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max 10.0 $scan_core_in
+set_input_delay  {*}$core -min 0.0  $scan_core_in
+set_input_delay  {*}$ahb  -max 10.0 $scan_ahb_in
+set_input_delay  {*}$ahb  -min 0.0  $scan_ahb_in
 set_output_delay {*}$core -max 10.0 $scan_out
 set_output_delay {*}$core -min 0.0  $scan_out
 
@@ -62,9 +66,9 @@ set_output_delay {*}$core -min 0.0  $scan_out
 
 # Mode func holds scan_en low, so every scan flop's SCE is constant 0 and
 # no SCD input is captured. Paths into SCD are not timed here, except
-# where a source of the other clock feeds it (a lockup latch, or scan_in
-# at the head of an hclk chain). Those hops stay under the crossing bounds
-# below, which sign-off requires of every crossing.
+# where a register or scan input of the other clock feeds it (the lockup
+# latch between the clocks in chain 0). Such a hop stays under the
+# crossing bounds below, which sign-off requires of every crossing.
 proc scan_data_pins {clock foreign} {
   set names [dict create]
   foreach source $foreign {
@@ -85,10 +89,10 @@ proc scan_data_pins {clock foreign} {
   return $pins
 }
 
-# Scan data of the clk_core flops, fed from clk_core registers and scan_in
-set_false_path -to [scan_data_pins clk_core [all_registers -clock hclk -clock_pins]]
-# Scan data of the hclk flops, fed from hclk registers
-set_false_path -to [scan_data_pins hclk [concat [all_registers -clock clk_core -clock_pins] [get_ports scan_in[*]]]]
+# Scan data of the clk_core flops, fed from clk_core registers and scan inputs
+set_false_path -to [scan_data_pins clk_core [concat [all_registers -clock hclk -clock_pins] $scan_ahb_in]]
+# Scan data of the hclk flops, fed from hclk registers and scan_in[0]
+set_false_path -to [scan_data_pins hclk [concat [all_registers -clock clk_core -clock_pins] $scan_core_in]]
 
 # --------------------------------------------------------------------
 # Register bridge between hclk and clk_core

@@ -1,29 +1,41 @@
 # ==================================================================
-# clock_plan.tcl    planned clock-gate lead before the tree
+# clock_plan.tcl    planned clock arrival before the tree
 # ==================================================================
 
-# Until the tree is built every clock pin is timed at the clock's edge,
-# yet the tree clocks each gate ahead of its registers, by more the more
-# registers it drives, and the gate's enable check loses that lead. Each
-# gate's clock pin gets the planned lead as a negative ideal latency. A
-# stage that builds or reads a propagated tree drops it.
-proc plan_clock_gate_lead {} {
+# After the tree, port budgets count from each clock's mean arrival at
+# its registers, and the tree clocks each gate ahead of its registers,
+# by more the more registers it drives. Before the tree, each clock gets
+# its planned mean arrival as ideal latency, each gate's clock pin that
+# less its planned lead, and the gate's output the mean again, so that
+# the registers behind it stay on time. A stage that builds or reads a
+# propagated tree drops all of it.
+proc plan_clock_arrival {} {
+  foreach {clock latency} $::clock_plan_latency {
+    set_clock_latency $latency [get_clocks $clock]
+  }
+
   lassign $::clock_gate_lead base step
   set leads {}
   foreach pattern $::clock_gate_cells {
     foreach cell [get_cells -quiet -filter "ref_name =~ $pattern"] {
       set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == $::clock_gate_in"]
       set gated_pin [get_pins -of_objects $cell -filter "lib_pin_name == $::clock_gate_out"]
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] != 1} {
+        error "clock gate [get_full_name $cell] is reached by [llength $clocks] clocks"
+      }
+      set latency [dict get $::clock_plan_latency [get_name [lindex $clocks 0]]]
       set registers [llength [get_pins -quiet -of_objects [get_nets -of_objects $gated_pin] \
         -filter "direction == input"]]
       set lead [expr {$base + $step * log(max(1, $registers)) / log(2)}]
-      set_clock_latency [format %.3f [expr {-$lead}]] $clock_pin
+      set_clock_latency [format %.3f [expr {$latency - $lead}]] $clock_pin
+      set_clock_latency $latency $gated_pin
       lappend leads $lead
     }
   }
   if {![llength $leads]} {
     error "no clock gate matches $::clock_gate_cells"
   }
-  puts [format "report: %d clock gates timed with a planned lead of %.2f to %.2f ns" \
-    [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  puts [format "report: clocks timed at their planned mean arrival {%s}, %d clock gates with a lead of %.2f to %.2f ns" \
+    $::clock_plan_latency [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }

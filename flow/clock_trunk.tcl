@@ -237,7 +237,7 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__
 }
 set_dont_use $barred
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS) \
-  -max_sink_slew $clock_tap_sink_slew
+  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew -distance_between_buffers $clock_gate_reach
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
   -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew
 unset_dont_use $barred
@@ -302,6 +302,10 @@ for {set round 0} {$round < $clock_pad_limit} {incr round} {
   if {!$padded} {
     break
   }
+
+  # Each round's pads stand on one spot until they are legalized, and
+  # timed there they came out 15 to 20 ps a pad early on routed wires
+  detailed_placement
   estimate_parasitics -placement
   dict for {name net} $tap_nets {
     dict set arrivals $name [tree_arrival [sta::db_to_sta_net $net]]

@@ -63,7 +63,7 @@ report_clock_skew -hold
 # ------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$::env(FLOW_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin $cts_hold_margin
 
 # ------------------------------------------------------------------

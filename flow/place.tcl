@@ -28,7 +28,7 @@ proc um {value} {
 # A constraint that names nothing is a fault here, not a warning
 set unmatched 0
 foreach sdc $::env(FLOW_SDC) {
-  tee -variable sdc_log [list read_sdc $sdc]
+  tee -variable sdc_log [list read_sdc -mode func $sdc]
   foreach line [split $sdc_log \n] {
     if {[regexp {not found|does nothing|matches nothing} $line]} {
       puts "constraint: $line"
@@ -40,7 +40,7 @@ if {$unmatched} {
   error "$unmatched constraints match nothing"
 }
 source flow/clock_plan.tcl
-plan_clock_gate_lead
+plan_clock_arrival
 
 source $::env(FLOW_RC)
 set dont_use {}
@@ -59,7 +59,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Macros
 # ------------------------------------------------------------------
 
-set core [$block getCoreArea]
+set core_box [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     error "macro $name is not fixed"
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
     error "macro $name lies outside the core"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
@@ -142,8 +142,20 @@ foreach inst [$block getInsts] {
 set clock_nets [lsort -unique $clock_nets]
 set_dont_touch $clock_nets
 repair_timing -setup -setup_margin $place_setup_margin
+
+# Shift mode joins for the hold repair, since the tester's clocks in phase
+# and the reset bypass give its port paths hold needs of their own
+foreach sdc $::env(FLOW_SHIFT_SDC) {
+  read_sdc -mode shift $sdc
+}
+define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
+set_mode shift
+plan_clock_arrival
+set_mode func
+repair_timing -hold -hold_margin $place_hold_margin
 unset_dont_touch $clock_nets
-puts "report: placement repaired to a setup margin of $place_setup_margin ns, [llength $clock_nets] clock nets kept out"
+puts "report: placement repaired to a setup margin of $place_setup_margin ns and a hold margin of $place_hold_margin ns, [llength $clock_nets] clock nets kept out"
 
 # ------------------------------------------------------------------
 # Detailed placement
@@ -197,7 +209,7 @@ if {$open_ends} {
 # Reports
 # ------------------------------------------------------------------
 
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / ($dbu * $dbu)}]
 set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0

@@ -36,8 +36,15 @@ puts [format "report: global route, setup %.3f ns, hold %.3f ns" \
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$::env(FLOW_REPAIR_OPTIONS)
+
+# Hold misses left after the tree are tens of ps at the fast corner, and
+# a delay cell that mends one adds over 1 ns at the slow corner, so this
+# repair pads with buffers alone
+set delay_cells [get_lib_cells -quiet $route_hold_barred]
+set_dont_use $delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+unset_dont_use $delay_cells
 detailed_placement
 
 # Repair splits and moves long nets. The RC check assigns layers again on

@@ -91,7 +91,11 @@ set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 # ------------------------------------------------------------------
 
 set place_density       0.60
-set place_setup_margin  0.70
+set place_setup_margin  2.30
+
+# Port budgets hold against the planned clock, so the hold repair of port
+# paths is done here, ahead of the setup margin that sees its delay
+set place_hold_margin   0.10
 set place_seed          1
 set max_fanout          24
 # The global route and the router may put a long net on different
@@ -103,9 +107,11 @@ set macro_slew_pin_count 104
 set macro_driver_cell   sky130_fd_sc_hd__buf_2
 set macro_driver_gap    2.0
 
-# The tree clocks a gate ahead of its registers, so placement times each
-# gate's clock pin early by base + step x log2(registers) ns (slow corner),
-# as fitted on the built trunk (tdec specification, section 10.3)
+# Before the tree, placement times each clock at the mean arrival that
+# the trunk gives its registers, and each gate's clock pin early by
+# base + step x log2(registers), in ns at the slow corner, as measured
+# on the built trunk (tdec specification, section 10.3)
+set clock_plan_latency  {clk_core 4.9 hclk 4.6}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
@@ -133,6 +139,10 @@ set clock_tap_span      800.0
 # skew adds to the spread that remains between the taps
 set clock_tap_skew      0.30
 set clock_tap_sink_slew 0.22
+
+# A gate can stand at one end of registers spread over 1 mm, so the trees
+# behind gates keep their cells at most this far apart (um)
+set clock_gate_reach    300.0
 set clock_pad_cell      sky130_fd_sc_hd__clkbuf_2
 set clock_macro_cell    sky130_fd_sc_hd__clkbuf_4
 set clock_pad_gap       0.10
@@ -167,7 +177,7 @@ set npc_padding_cells   {
   sky130_fd_sc_hd__xnor3_2 sky130_fd_sc_hd__xnor3_4 sky130_fd_sc_hd__xor3_1
   sky130_fd_sc_hd__xor3_2 sky130_fd_sc_hd__xor3_4
 }
-set cts_setup_margin    0.40
+set cts_setup_margin    1.70
 set cts_hold_margin     0.10
 set clock_delayed       hclk
 set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
@@ -186,8 +196,9 @@ set route_threads       8
 set layer_adjustments   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set long_net_length     300.0
 set long_net_layers     met3-met4
-set route_setup_margin  0.25
+set route_setup_margin  0.60
 set route_hold_margin   0.05
+set route_hold_barred   {*/*__dlygate* */*__dlymetal* */*__clkdlybuf*}
 set route_start_slack   -0.20
 set route_iterations    64
 set diode_cell          sky130_fd_sc_hd__diode_2

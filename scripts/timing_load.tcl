@@ -141,5 +141,5 @@ if {$::clock_tree_built} {
   # Before the tree, the clock as placement planned it
   source flow/settings.tcl
   source flow/clock_plan.tcl
-  plan_clock_gate_lead
+  plan_clock_arrival
 }
