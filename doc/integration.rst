@@ -221,7 +221,8 @@ Ports                                   Mode   Clock       Period  Chip's share
 ``trc0_*``, ``trc1_*``                  func   clk_core    13.333  5.3 ns
 ``rec_*``                               func   clk_core    13.333  6.0 ns
 ``hresetn``, ``hsel`` to ``hrdata``     func   hclk        20.0    10.0 ns
-``scan_*``                              func   clk_core    13.333  10.0 ns
+``scan_in[0]``                          func   hclk        20.0    10.0 ns
+other ``scan_*``                        func   clk_core    13.333  10.0 ns
 ``rst_n``                               func   none        --      none
 ``hresetn``, ``hsel`` to ``hrdata``     shift  hclk        50.0    10.0 ns
 every other port                        shift  clk_core    50.0    10.0 ns
@@ -351,6 +352,21 @@ The latch is transparent while ``hclk`` is low, so it holds the last
 ``hresetn`` are held high while the chains shift. In functional
 operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
 ``scan_out`` is then low.
+
+The constraints of mode ``func`` take the scan data out of timing. No path into the SCD input of a scan flip-flop is timed
+from its own clock, and no path from a ``scan_in`` port is timed, so a
+chip that times the block in mode ``func`` sees no scan shift path. Only
+the hop from the ``hclk`` flip-flops to the ``clk_core`` flip-flops of
+chain 0, through the lockup latch, stays under the crossing bound. This
+holds only if the chip keeps ``scan_en`` low whenever the block runs at
+its functional clocks, and changes it only with both clocks at the
+shift rate. A chip that drives ``scan_en`` from its own logic must hold
+that logic to this, and its own constraints of mode ``func`` must set
+``scan_en`` to 0 by case analysis, as the block's do. Scan shift is
+timed in mode ``shift`` alone, at 20 MHz. The ``scan_in`` ports keep a
+10 ns budget in mode ``func`` (``scan_in[0]`` counts from ``hclk``, the
+others from ``clk_core``), although nothing inside the block is timed
+from them.
 
 8 Power grid
 ============

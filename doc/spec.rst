@@ -439,10 +439,15 @@ Ports                                      Clock     Mode      Input delay    Ou
 ``trc0_*``, ``trc1_*``                     clk_core  func      5.3 ns         5.3 ns
 ``rec_*``                                  clk_core  func      6.0 ns         6.0 ns
 ``hresetn``, ``hsel`` to ``hrdata``        hclk      func      10 ns          10 ns
-``scan_*``                                 both      func      10 ns          10 ns
+``scan_in[0]``                             hclk      func      10 ns          --
+other ``scan_*``                           clk_core  func      10 ns          10 ns
 every port                                 both      shift     10 ns          10 ns
 ``rst_n``                                  none      any       asynchronous   none
 =========================================  ========  ========  =============  ============
+
+``scan_in[0]`` feeds the ``hclk`` flip-flops at the head of chain 0
+(section 8.1), so its budget counts from ``hclk``. Mode ``func`` times no
+path from a scan input (section 8.4).
 
 5.4 Core reset
 --------------
@@ -732,6 +737,28 @@ functional enables act in capture. Each gate is placed near its
 registers, and its enable is timed to the rising edge like a register
 input.
 
+8.4 Scan data in mode func
+--------------------------
+
+Mode ``func`` holds ``scan_en`` low by case analysis, so the SCE pin of
+every scan flip-flop is constant 0 and no SCD input is ever captured in
+that mode. The kit's scan flip-flops still carry setup and hold checks
+on SCD without a condition on SCE, so the constraints of mode ``func``
+take every path into an SCD input out of timing, and with them the scan
+inputs' paths. The one hop where chain 0 passes from the ``hclk`` tree to
+the ``clk_core`` tree through its lockup latch stays timed, under the
+bound of the crossings between the two clocks (section 6.1), which
+sign-off requires of every crossing. Mode ``shift`` times every SCD
+input and scan port.
+
+The exception holds only while ``scan_en`` is low whenever the block
+runs at its functional clocks. The project's scan exception check
+proves on the layout that every pin the exception names is the SCD input
+of a scan flip-flop whose SCE is held at 0 by the case analysis of mode
+``func``, that it names no D pin, macro pin or functional port, and that
+mode ``shift`` has no such exception. It runs in CI on the placed
+layout and in every sign-off run on the final one.
+
 9 Floorplan and clocking
 ========================
 
@@ -893,17 +920,21 @@ channel 1, macros        4,080         4       7                6
 =======================  ============  ======  ===============  ===========
 
 The tree builder grows the leaf trees in two passes. The first builds a
-tree on every net behind a clock gate or macro driver. The second builds
-one tree under each tap, which balances the gates and macro drivers
-against the trees that already stand below them, with a skew limit of
-0.30 ns of its own, so that no skew is spent on purpose inside a tap.
-Both passes build to a sink slew of 0.22 ns at the slow corner, since
-routing slows the leaves (with 0.27 ns behind the gates, one gated tree
-reached 0.62 ns at the tree stage, run 009). The cells of both passes
-are clock buffers and inverters only. A tap
-whose sinks arrive early is then padded with ``clkbuf_2`` cells ahead of
-its tap buffer, until its mean arrival at the slow corner on the
-placement estimate lies within 0.1 ns of the latest tap's. The macro
+tree on every net behind a clock gate or macro driver, with its cells at
+most 300 um apart, because a gate can stand at one end of registers
+spread over 1 mm (one such tree gave 0.67 ns of clock slew, run 013).
+The second builds one tree under each tap, which balances the gates and
+macro drivers against the trees that already stand below them. Both
+passes have a skew limit of 0.30 ns of their own, so that no skew is
+spent on purpose inside a tap, and build to a sink slew of 0.22 ns at
+the slow corner, since routing slows the leaves (with 0.27 ns behind the
+gates, one gated tree reached 0.62 ns at the tree stage, run 009). The
+cells of both passes are clock buffers and inverters only. A tap whose
+sinks arrive early is then padded with ``clkbuf_2`` cells ahead of its
+tap buffer, until its mean arrival at the slow corner on the placement
+estimate lies within 0.1 ns of the latest tap's. The pads of each round
+are legalized before they are timed, because pads timed on one spot
+came out 15 to 20 ps a pad early on routed wires (run 013). The macro
 clocks are thus balanced with the registers that read and address
 them.
 
@@ -991,7 +1022,10 @@ corrected to 22,000 placed cells, and the placed count must lie within
 10% of it (19,800 to 24,200). The project's size check judges the routed
 layout against this corrected plan. The outline, which the macros
 dominate, is not affected. It is 4819.42 by 1204.96 um at 44.9%
-utilization on the synthesized netlist with scan.
+utilization on the synthesized netlist with scan. Placement repaired to
+the margin of section 10.3 (2.30 ns) takes about 1,000 more cells than
+at 0.70 ns, which brings the routed layout to about 24,000 cells, near
+the top of that range (run 013).
 
 10.2 Area and utilization
 -------------------------
@@ -1020,52 +1054,87 @@ unpacker's aligner, not by density.
 ------------------
 
 Each stage of the flow carries a setup margin that covers its drift to
-routed extraction. An endpoint that meets the margin after placement or
-after clock tree synthesis must not fail after routed extraction. The
-margins are derived below for a loop stage of about 12 ns, of which about
-2 ns depend on wire.
+routed extraction, and is repaired to it. The drift of an endpoint is
+its setup slack at the stage less its slack on the routed layout, at the
+slow corner in mode ``func``. The check judges every endpoint of that
+mode, and no endpoint may drift past its stage's margin. Endpoints that
+meet a margin and fail after routing (escapes) are the second figure.
 
-=================================================  ===============  =============
-Source of drift                                    After placement  After CTS
-=================================================  ===============  =============
-clock skew and latency on a local path             0.3 ns           built
-routed length and layers against the estimate      0.3 ns           0.3 ns
-(about 15% of 2 ns)
-extraction against the per-layer RC                0.1 ns           0.1 ns
-margin                                             0.7 ns           0.4 ns
-=================================================  ===============  =============
+The drift of each endpoint is split into three parts on its worst path.
+The clock part is the change of capture less launch arrival, CRPR
+included. The cell part is the delay of cells inserted or resized on the
+path after the stage, with hold cells counted apart. The rest is the
+change in delay of the same cells and nets, and of the check time. The
+release 1.0 layout gave the split below (run 013), in ns.
 
-The margins are 5% and 3% of the period, and the route stage closes to
-0.25 ns. Placement is repaired to its margin with ideal clocks. Every
-net that reaches a clock pin is kept out of that repair, because it
-would otherwise buffer the gated clock nets as data, and the clock tree
-is built on those nets in the next stage. The first routed layout
-measured a drift of 0.29 ns at the 99th percentile from the clock tree
-to routed extraction and at most 0.22 ns from global to detailed
-routing. The runs record, for every endpoint, its slack at each stage
-against its routed slack. If any endpoint that met the margin fails
-after routing, the margin is raised and the run record gives the new
-figure and the reason.
+==================================  ==============  ==============  ==============
+Part, worst and 99.9th percentile   After placement After CTS       After route
+==================================  ==============  ==============  ==============
+clock                               4.71 / 1.44     0.54 / 0.34     0.29 / 0.26
+hold cells                          2.51 / 2.23     2.51 / 0.53     0 / 0
+other inserted cells                2.16 / 1.29     0.41 / 0.28     0 / 0
+resized cells                       2.40 / 1.25     2.47 / 0.66     0 / 0
+same cells, nets and check time     1.53 / 1.09     1.08 / 1.04     0.51 / 0.39
+total                               6.67 / 2.50     2.21 / 1.14     0.51 / 0.40
+==================================  ==============  ==============  ==============
 
-On the release layout (run 011) no endpoint that met a margin failed
-after routing, but the margins do not cover every endpoint's drift.
-Over all 12,295 endpoints, 2,317 drifted past the placement margin,
-1,533 past the CTS margin and 66 past the route margin, with worst
-drifts of 6.67, 2.21 and 0.51 ns. The drift grows with the slack. Of the
-endpoints whose slack after placement lay under 2.7 ns, 9 drifted past
-0.70 ns (up to 0.89 ns, a ``scan_in`` port path into the register bank).
-Of those under 2.4 ns after the clock tree, one drifted past 0.40 ns
-(0.63 ns, a walker register). The margins stand as derived above, and
-the miss is listed as open.
+The scan data inputs of mode ``func`` were the largest drift, because
+their input budget counts from the mean clock arrival, which is zero
+before the tree. They are out of timing in that mode now (section 8.4).
+The flow removes the other parts it can foresee at their cause, as
+listed below.
+
+==============================================  ================================================
+Cause                                           What the flow does
+==============================================  ================================================
+port budgets count from the mean clock          placement times each clock at its planned mean
+arrival after the tree                          arrival (``clk_core`` 4.9 ns, ``hclk`` 4.6 ns)
+the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
+                                                0.11 + 0.17 x log2(registers) ns, fitted on the
+                                                release 1.0 trunk (rms error 0.18 ns)
+hold cells on port paths (``hresetn``,          placement repairs hold in both modes against
+``rst_n`` through the scan bypass)              that planned clock, so these cells are placed
+setup repair resized cells on paths that met    after placement, setup repair changes only the
+                                                cells of paths under the stage's margin
+a delay cell added 2.5 ns of setup delay to     the route stage pads hold with buffers only
+mend 0.05 ns of hold
+==============================================  ================================================
+
+The clock tree still adds its skew and the planned lead's error, the
+clock tree stage and the route stage add the hold cells that skew
+needs, and the placement and global-route estimates differ from
+extraction. The margins are derived from these remaining parts on the
+built trunk (run 013), each with about 0.1 to 0.3 ns in hand.
+
+==================================  ==============  ==============  ==============
+Part, worst and 99.9th percentile   After placement After CTS       After route
+==================================  ==============  ==============  ==============
+clock                               0.85 (99.9th)   0.44 / 0.33     0.17 (99.9th)
+hold cells                          0.92 / 0.57     0.92 / 0.53     0 / 0
+other inserted cells                0.51 / 0.33     0.51 / 0.33     0 / 0
+resized cells                       0.56 / 0.35     0.21 / 0.04     0 / 0
+same cells, nets and check time     1.41 / 1.36     1.33 (99.9th)   0.43 / 0.35
+total                               1.96 / 1.91     1.47 / 1.42     0.49 / 0.41
+margin                              2.30            1.70            0.60
+==================================  ==============  ==============  ==============
+
+A clock part given as a 99.9th percentile alone has a larger worst value
+on a few endpoints whose worst path starts elsewhere after routing, and
+which the same-cells part offsets. Each stage is repaired to its margin,
+so a larger margin is a tighter stage. Placement repaired to 2.30 ns
+costs about 1,000 cells against a margin of 0.70 ns (section 10.1).
 
 10.4 Hold margin
 ----------------
 
 Hold is checked at the fast corner ``ff_n40C_1v95`` as well as at the
-slow one, with 0.05 ns of uncertainty. Hold repair after clock tree
-synthesis aims at 0.1 ns of slack, which covers the change of local skew
-when the clock nets are routed. The macro hold figures rest on the
-typical view (section 7.3).
+slow one, with 0.05 ns of uncertainty. Placement repairs hold in both
+modes to 0.1 ns against the planned clock of section 10.3, which takes
+in the port paths whose budgets hold against the mean clock arrival.
+Hold repair after clock tree synthesis aims at 0.1 ns of slack, which
+covers the change of local skew when the clock nets are routed, and the
+route stage aims at 0.05 ns with buffers alone. The macro hold figures
+rest on the typical view (section 7.3).
 
 10.5 Electrical limits
 ----------------------
@@ -1091,7 +1160,14 @@ worst ``clk_core`` paths is computed twice, once from those per-layer
 values on a new global route of the layout and once from the extracted
 parasitics. The two must agree within 5% on every path at the slow
 corner (max rules). The fast corner (min rules) is reported as a second
-figure.
+figure. The paths are those of mode ``func``, which times no scan data
+(section 8.4). A path from an input counts from the pin that the port
+drives, because the port's driving cell is no part of the layout, and
+the estimate's timer books its delay ahead of the port while the
+extracted timer books it after (78 ps at the slow corner into the
+``buf_12`` of ``rec_ready``, which made the one path beyond 5% in run
+013). The ``scan_in[1]`` path, which lay beyond 5% in release 1.0, is
+measured in mode ``shift`` as a third figure.
 
 Every net whose pins span more than 300 um (half the perimeter of their
 bounding box), clock nets included, is kept to met3 and met4, both in

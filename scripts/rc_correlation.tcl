@@ -10,13 +10,16 @@ source scripts/timing_load.tcl
 set paths_name $::env(CHECK_PATHS_FILE)
 
 # The delay that the layout gives a path: the arrival at its endpoint
-# from the launching clock edge, or from the port for an input, whose
-# external delay is no part of the layout. The router's timer gives no
-# clock edge times, so the estimate takes the extracted delay and adds
-# the change in arrival.
+# from the launching clock edge, or for an input from the pin that the
+# port drives. The port's external delay and driving cell are no part of
+# the layout, and the two timers book that cell's delay on either side
+# of the port (78 ps at the slow corner into a buf_12), while the port
+# net runs a few um to the buffer against the pin. The router's timer
+# gives no clock edge times, so the estimate takes the extracted delay
+# and adds the change in arrival.
 proc port_delay {path_end} {
-  set start_path [[$path_end path] start_path]
-  return [expr {([$path_end data_arrival_time] - [$start_path arrival]) * 1e9}]
+  set first [lindex [get_property $path_end points] 1]
+  return [expr {[$path_end data_arrival_time] * 1e9 - [get_property $first arrival]}]
 }
 
 proc clock_delay {path_end} {
