@@ -350,8 +350,8 @@ WORST_PATH_COUNT := 5
 WORST_PATH_RUNS  := worst-paths-slow-func worst-paths-slow-shift worst-paths-fast-func worst-paths-fast-shift
 
 worst_reports_slow_func  := setup:clk_core setup:hclk \
-  $(foreach channel,0 1,setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/context_* \
-    setup:u_ch$(channel)/u_walker/context_*>u_ch$(channel)/u_sram*/u_macro/addr0*)
+  $(foreach channel,0 1,setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/end_* \
+    setup:u_ch$(channel)/u_walker/end_*>u_ch$(channel)/u_sram*/u_macro/addr0*)
 worst_reports_slow_shift := setup:all
 worst_reports_fast_func  := hold:all
 worst_reports_fast_shift := hold:all
