@@ -220,11 +220,13 @@ foreach clock [all_clocks] {
 }
 puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers, then on [llength $root_nets] tap and clock nets"
 
-# The tap trees add to the spread between taps, so they get a skew
-# limit of their own in place of the flow's, which the builder would
-# otherwise spend on purpose. Their leaves also delay the registers that
-# no gate drives, and routing slows those edges, so the sink slew is
-# held tighter there and behind the gates too.
+# The tap trees and the trees behind gates add to the spread between
+# taps, so they get a skew limit of their own in place of the flow's,
+# which the builder would otherwise spend on purpose. Their leaves also
+# delay the registers that no gate drives, and routing slows those
+# edges, so the sink slew is held tighter there and behind the gates
+# too. A gate can stand at one end of registers spread over 1 mm, so
+# the cells of a gated tree stand at most a reach apart.
 #
 # Given a list of nets, the builder picks root and inner cells from the
 # whole library, so every other buffer and inverter is barred while it
