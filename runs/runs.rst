@@ -26,6 +26,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 010    7de17c0   RC check       --              --      --         --        --   --      --
 011    7de17c0   stage margins  --              --      --         --        --   --      --
 012    1295cd3   sign-off       +1.017          0       +0.086     0         0    23,005  282,543
+013    4d0bea3   route (final)  +2.633          0       +0.059     0         0    24,002  290,863
+014    2821a4e   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -51,3 +53,12 @@ check finding every main figure within 2% of run 009's, and every
 project figure came out as in run 009. The per-layer RC and the stage
 margins failed as listed, every check failed on its bad input, and
 every view check passed and failed on its bad input.
+
+Run 013 took the scan data out of mode func, split the drift of every
+endpoint from each stage to routed extraction by its cause, and removed
+the causes that the flow can foresee (``runs/013_drift_by_cause.rst``).
+Its layouts were built from the working tree, and its figure row is the
+final stage's timing of the last of them, whose inputs commit 4d0bea3
+holds. Run 014 is the clean ``make signoff`` and ``make views`` of
+release 1.1 (``runs/014_release_1_1.rst``): SIGNOFF PASS with 29 checks
+passed, and every project check passed and failed on its bad input.
