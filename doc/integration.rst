@@ -11,17 +11,17 @@ tdec integration notes
 
 ``tdec`` is handed over as one hardened block on the sky130hd cells of
 the sky130A PDK. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros and about 23,000 placed cells, has one supply pair at 1.80 V and
+macros and about 24,000 placed cells, has one supply pair at 1.80 V and
 two clocks, ``clk_core`` (75 MHz) and ``hclk`` (50 MHz). Its ports and
 their behaviour are defined in the tdec interface description. The chip
 sees the block only through the views of section 2.
 
 Each table below names the source of its figures. The figures come from
-the release layout, the final stage of commit 7de17c0, on which the
-sign-off command gave SIGNOFF PASS in run 009. The views were made from
+the release 1.1 layout, the final stage of commit 2821a4e, on which the
+sign-off command gave SIGNOFF PASS in run 014. The views were made from
 that layout by ``make views``, and their figures by ``make check-views``
 and ``make view-figures``. Figures that were not measured again on the
-release layout are marked as such.
+release 1.1 layout are marked as such.
 
 2 Views
 =======
@@ -114,27 +114,27 @@ SDC        nothing sourced, no warning in OpenSTA with the netlist,        an SD
 =========  ==============================================================  ===============================
 
 The plain OpenSTA session of the SDC check reports the worst slack of
-each mode and corner, listed below (views of the release layout, run
-009). ``make view-figures`` prints the latency, period and arc figures
+each mode and corner, listed below (views of the release 1.1 layout, run
+014). ``make view-figures`` prints the latency, period and arc figures
 of sections 4 and 5 from the timing models.
 
 =====  =======  ============  ==========
 Mode   Corner   Setup slack   Hold slack
 =====  =======  ============  ==========
-func   slow     +1.031 ns     +0.330 ns
-func   typical  +1.954 ns     +0.154 ns
-func   fast     +2.305 ns     +0.085 ns
-shift  slow     +20.533 ns    +0.330 ns
-shift  typical  +22.321 ns    +0.154 ns
-shift  fast     +23.064 ns    +0.085 ns
+func   slow     +2.425 ns     +0.338 ns
+func   typical  +4.198 ns     +0.182 ns
+func   fast     +4.859 ns     +0.095 ns
+shift  slow     +21.008 ns    +0.338 ns
+shift  typical  +22.532 ns    +0.182 ns
+shift  fast     +23.192 ns    +0.093 ns
 =====  =======  ============  ==========
 
 3 Outline and pins
 ==================
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
-left corner. The pins are placed as given below (views of the release
-layout, run 009). Positions are pin centres from the block origin. No
+left corner. The pins are placed as given below (views of the release 1.1
+layout, run 014). Positions are pin centres from the block origin. No
 pin lies on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide,
 and a met2 pin 0.14 um wide and 0.485 um deep.
 
@@ -185,17 +185,17 @@ the lockup latch gives (section 7).
 The latencies from each clock port to the block's registers are read
 from the timing models at zero input transition, for the rising edge.
 They are listed below with the models' minimum periods, which are the
-same in both modes (views of the release layout, run 009).
+same in both modes (views of the release 1.1 layout, run 014).
 
 =======  ============  =============  ============  ==============
 Corner   Clock         Early latency  Late latency  Minimum period
 =======  ============  =============  ============  ==============
-slow     ``clk_core``  4.229 ns       4.730 ns      12.041 ns
-slow     ``hclk``      4.385 ns       4.492 ns      4.635 ns
-typical  ``clk_core``  2.351 ns       2.569 ns      6.150 ns
-typical  ``hclk``      2.347 ns       2.414 ns      2.532 ns
-fast     ``clk_core``  1.570 ns       1.690 ns      4.484 ns
-fast     ``hclk``      1.548 ns       1.596 ns      1.731 ns
+slow     ``clk_core``  4.045 ns       4.634 ns      10.909 ns
+slow     ``hclk``      4.152 ns       4.271 ns      4.462 ns
+typical  ``clk_core``  2.243 ns       2.542 ns      5.814 ns
+typical  ``hclk``      2.221 ns       2.301 ns      2.493 ns
+fast     ``clk_core``  1.499 ns       1.668 ns      4.227 ns
+fast     ``hclk``      1.462 ns       1.519 ns      1.714 ns
 =======  ============  =============  ============  ==============
 
 The chip's tree must deliver each clock to the block's port earlier, by
@@ -235,8 +235,8 @@ The project's own constraints find the mean arrival while they are read.
 The hand-off SDC resolves it. Each budget there is set with
 ``-reference_pin`` on the clock pin of the register whose arrival is
 nearest the mean of its clock at every corner, and a comment in the file
-gives the mean arrivals below and names that pin (views of the release
-layout, run 009). They count from the clock edge at the source, through
+gives the mean arrivals below and names that pin (views of the release 1.1
+layout, run 014). They count from the clock edge at the source, through
 the ``buf_2`` that drives the port and with the on-chip-variation
 derates, which the models' latencies of section 4.2 leave out. The
 reference pins are found again whenever the views are made.
@@ -244,9 +244,9 @@ reference pins are found again whenever the views are made.
 =======  ============  ============  ============
 Corner   Extraction    ``clk_core``  ``hclk``
 =======  ============  ============  ============
-slow     max           4.561 ns      4.554 ns
-typical  nominal       2.513 ns      2.445 ns
-fast     min           1.669 ns      1.615 ns
+slow     max           4.484 ns      4.299 ns
+typical  nominal       2.476 ns      2.311 ns
+fast     min           1.648 ns      1.527 ns
 =======  ============  ============  ============
 
 5.2 Arcs of the timing models
@@ -257,22 +257,22 @@ transition and a 20 fF load, and are referred to the clock edge at the
 block's port, so they contain the latency of section 4.2. A setup or
 hold value is the worst over the group and both data edges, and a
 clock-to-output value is the range over the group and both edges
-(views of the release layout, run 009).
+(views of the release 1.1 layout, run 014).
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``trcN_data``, ``_valid``,     setup             -0.866 ns           -0.741 ns           -0.590 ns
+``trcN_data``, ``_valid``,     setup             -0.671 ns           -0.628 ns           -0.508 ns
 ``_sync``
-``trcN_data``, ``_valid``,     hold              3.574 ns            2.037 ns            1.387 ns
+``trcN_data``, ``_valid``,     hold              3.478 ns            1.977 ns            1.328 ns
 ``_sync``
-``trcN_ready``                 clock-to-output   5.827 to 5.947 ns   3.150 to 3.226 ns   2.065 to 2.132 ns
-``rec_ready``                  setup             -0.048 ns           -0.235 ns           -0.289 ns
-``rec_ready``                  hold              3.210 ns            1.823 ns            1.221 ns
-``rec_valid``, ``rec_data``    clock-to-output   5.163 to 6.538 ns   2.834 to 3.565 ns   1.882 to 2.340 ns
-AHB-Lite inputs                setup             -0.369 ns           -0.111 ns           -0.030 ns
-AHB-Lite inputs                hold              3.896 ns            2.095 ns            1.386 ns
-AHB-Lite outputs               clock-to-output   5.570 to 5.935 ns   2.975 to 3.153 ns   1.959 to 2.067 ns
+``trcN_ready``                 clock-to-output   5.670 to 5.825 ns   3.067 to 3.159 ns   2.025 to 2.077 ns
+``rec_ready``                  setup             -0.741 ns           -0.474 ns           -0.367 ns
+``rec_ready``                  hold              3.479 ns            1.961 ns            1.317 ns
+``rec_valid``, ``rec_data``    clock-to-output   5.287 to 6.421 ns   2.904 to 3.490 ns   1.927 to 2.300 ns
+AHB-Lite inputs                setup             -1.098 ns           -0.683 ns           -0.426 ns
+AHB-Lite inputs                hold              3.698 ns            1.954 ns            1.302 ns
+AHB-Lite outputs               clock-to-output   5.416 to 5.686 ns   2.872 to 3.010 ns   1.887 to 1.980 ns
 =============================  ================  ==================  ==================  ==================
 
 The hold values are large because the data reach the registers well
@@ -280,18 +280,21 @@ before the clock does. With the chip's tree balanced as in section 4.2,
 they are met by the chip's own clock-to-output delay.
 
 In mode ``shift`` the same arcs hold, and the scan ports add those below
-(views of the release layout, run 009). A ``scan_in`` value is the worst
+(views of the release 1.1 layout, run 014). A ``scan_in`` value is the worst
 over both clocks. ``scan_out`` is held low in mode ``func`` and has no
-arc there.
+arc there. The models of mode ``func`` carry the same ``scan_in`` arcs as
+those of mode ``shift``, because the model writer leaves out the
+exception that takes the scan data out of timing (section 7), and a
+chip that times mode ``func`` from the models must set them aside.
 
 =============================  ================  ==================  ==================  ==================
 Ports                          Arc               Slow                Typical             Fast
 =============================  ================  ==================  ==================  ==================
-``scan_in``                    setup             -1.084 ns           -0.551 ns           -0.384 ns
-``scan_in``                    hold              3.821 ns            2.122 ns            1.415 ns
-``scan_out``                   clock-to-output   5.718 to 6.190 ns   3.058 to 3.302 ns   2.006 to 2.143 ns
-``rst_n``                      setup             7.696 ns            3.750 ns            2.170 ns
-``rst_n``                      hold              3.482 ns            1.888 ns            1.206 ns
+``scan_in``                    setup             -2.042 ns           -1.125 ns           -0.769 ns
+``scan_in``                    hold              3.269 ns            1.823 ns            1.215 ns
+``scan_out``                   clock-to-output   5.605 to 5.882 ns   2.983 to 3.136 ns   1.948 to 2.047 ns
+``rst_n``                      setup             6.763 ns            3.428 ns            2.021 ns
+``rst_n``                      hold              3.213 ns            1.700 ns            1.126 ns
 =============================  ================  ==================  ==================  ==================
 
 6 Resets
@@ -328,7 +331,7 @@ mode ``shift`` both are held high.
 
 Every flip-flop is in one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains and the shift are given below (views of the
-release layout, run 009).
+release 1.1 layout, run 014).
 
 ==============================  ===================================================
 Item                            Value
@@ -377,7 +380,7 @@ from them.
 The block's grid has met1 rails under the cell rows, vertical met4
 straps and horizontal met5 straps. The supply pins ``VDD`` and ``VSS``
 are the met5 straps, listed below with their lower edges from the block
-origin (views of the release layout, run 009). The straps of the two
+origin (views of the release 1.1 layout, run 014). The straps of the two
 nets alternate every 13.6 um, so each net has a pitch of 27.2 um.
 
 =======  ==========  ======  ======  ===================================  ==================
@@ -406,21 +409,21 @@ block's strap at the west or east edge.
 
 The static drop inside the block is held to 3% of the supply on each
 rail (54 mV at 1.80 V), counting 6 mW for each macro. The block draws
-about 40 mA on each rail at 75 MHz (71.2 mW in run 009, estimate). The
+about 40 mA on each rail at 75 MHz (71.2 mW in run 014, estimate). The
 drop is measured from the met5 pins with every strap fed, and the chip
 grid's own drop to the pins is outside this budget, so the chip grid
 must reach every strap.
 
 The figures are below and rest on the typical-only macro view. The drop
-with every strap fed is the sign-off command's figure in run 009 on the
-release layout. The drop with each strap fed only at its two ends was
-taken at placement in the same build of commit 7de17c0.
+with every strap fed is the sign-off command's figure in run 014 on the
+release 1.1 layout. The drop with each strap fed only at its two ends was
+taken at placement in the same build of commit 2821a4e.
 
 ==========================================  ======  ======
 Case                                        VDD     VSS
 ==========================================  ======  ======
 every met5 strap fed                        0.03%   0.03%
-each strap fed only at its two ends         0.45%   0.37%
+each strap fed only at its two ends         0.45%   0.36%
 ==========================================  ======  ======
 
 9 Estimates
@@ -430,8 +433,9 @@ The macros have a typical view only (1.80 V, 25 C), which is used at
 every corner with a derate of 0.90 on early and 1.10 on late delays.
 The figures below rest on it and are estimates. The slack figures come
 from a plain OpenSTA session in mode ``func`` on the views of the
-release layout (run 009), with the hand-off SDC and the parasitics of
-each corner. The macro power is the value that the flow and the sign-off
+release 1.0 layout (run 009), with the hand-off SDC and the parasitics of
+each corner, and were not measured again on the release 1.1 layout,
+whose setup slack is 1.7 ns larger at the slow corner (run 014). The macro power is the value that the flow and the sign-off
 configuration set for the static drop.
 
 =============================================  ======================
@@ -450,28 +454,23 @@ the macro clock pins only as loads of the tree.
 10 Open items
 =============
 
-The items below are open at the block. The first two stand in the
-sign-off configuration's list of open items with the figures given here,
-which were measured on the release layout.
+No check of the block is open, and the sign-off configuration lists no
+open item. The weaknesses below are known (release 1.1 layout, run 014).
 
 ==================================  ======================================================  ============
 Item                                Figure                                                  Source
 ==================================  ======================================================  ============
-per-layer RC                        1 of the 1,000 worst ``clk_core`` paths beyond 5% at    run 010
-                                    the slow corner (-5.54%, ``scan_in[1]`` into the
-                                    register bank), 9 at the fast corner (worst -8.91%,
-                                    short ``trc0_data`` port paths)
-stage margins                       2,317 endpoints drift past the 0.70 ns placement        run 011
-                                    margin (worst +6.674 ns), 1,533 past the 0.40 ns
-                                    clock-tree margin (worst +2.205 ns) and 66 past the
-                                    0.25 ns route margin (worst +0.513 ns), and none that
-                                    met a margin fails after routing
+per-layer RC, fast corner           37 of the 1,000 worst ``clk_core`` paths beyond 5%      run 014
+                                    (worst +10.41%, short trace input paths); the slow
+                                    corner, which has the target, has none
+skew within ``clk_core``            0.665 ns against 0.7 ns at the slow corner              run 014
 short core reset                    one mutant alive, the lost reset of a walker error      block
                                     flag, which only a ``rst_n`` shorter than 40 ns shows   README,
                                                                                             section 3
 macro timing view                   typical only, every figure of section 9 an estimate     section 9
 timing models                       exceptions with ``-to`` or ``-through`` left out, so    section 2.2
-                                    the models may be tighter than the block
+                                    the models may be tighter than the block, and the
+                                    models of mode ``func`` keep the ``scan_in`` arcs
 met5 supply join                    the chip-level join of the block's met5 supply pins     block
                                     has not been tried                                      README,
                                                                                             section 3

@@ -16,6 +16,9 @@ Release  Commit    Flow   Changes                                              S
 =======  ========  =====  ===================================================  ========
 1.0      1295cd3   1.0    first release: full layout with the clk_core trunk,  009, 012
                           hand-off views, integration notes
+1.1      2821a4e   2.0    scan data out of timing in mode func, stage drift    014
+                          removed at its causes and margins re-derived,
+                          RC check on input paths from the port's pin
 =======  ========  =====  ===================================================  ========
 
 A repository that is handed over carries branch ``main`` and no tags.

@@ -1067,16 +1067,16 @@ path after the stage, with hold cells counted apart. The rest is the
 change in delay of the same cells and nets, and of the check time. The
 release 1.0 layout gave the split below (run 013), in ns.
 
-==================================  ==============  ==============  ==============
-Part, worst and 99.9th percentile   After placement After CTS       After route
-==================================  ==============  ==============  ==============
-clock                               4.71 / 1.44     0.54 / 0.34     0.29 / 0.26
-hold cells                          2.51 / 2.23     2.51 / 0.53     0 / 0
-other inserted cells                2.16 / 1.29     0.41 / 0.28     0 / 0
-resized cells                       2.40 / 1.25     2.47 / 0.66     0 / 0
-same cells, nets and check time     1.53 / 1.09     1.08 / 1.04     0.51 / 0.39
-total                               6.67 / 2.50     2.21 / 1.14     0.51 / 0.40
-==================================  ==============  ==============  ==============
+==================================  ===============  ===============  ===============
+Part, worst and 99.9th percentile   After placement  After CTS        After route
+==================================  ===============  ===============  ===============
+clock                               4.71 / 1.44      0.54 / 0.34      0.29 / 0.26
+hold cells                          2.51 / 2.23      2.51 / 0.53      0 / 0
+other inserted cells                2.16 / 1.29      0.41 / 0.28      0 / 0
+resized cells                       2.40 / 1.25      2.47 / 0.66      0 / 0
+same cells, nets and check time     1.53 / 1.09      1.08 / 1.04      0.51 / 0.39
+total                               6.67 / 2.50      2.21 / 1.14      0.51 / 0.40
+==================================  ===============  ===============  ===============
 
 The scan data inputs of mode ``func`` were the largest drift, because
 their input budget counts from the mean clock arrival, which is zero
@@ -1106,17 +1106,17 @@ needs, and the placement and global-route estimates differ from
 extraction. The margins are derived from these remaining parts on the
 built trunk (run 013), each with about 0.1 to 0.3 ns in hand.
 
-==================================  ==============  ==============  ==============
-Part, worst and 99.9th percentile   After placement After CTS       After route
-==================================  ==============  ==============  ==============
-clock                               0.85 (99.9th)   0.44 / 0.33     0.17 (99.9th)
-hold cells                          0.92 / 0.57     0.92 / 0.53     0 / 0
-other inserted cells                0.51 / 0.33     0.51 / 0.33     0 / 0
-resized cells                       0.56 / 0.35     0.21 / 0.04     0 / 0
-same cells, nets and check time     1.41 / 1.36     1.33 (99.9th)   0.43 / 0.35
-total                               1.96 / 1.91     1.47 / 1.42     0.49 / 0.41
-margin                              2.30            1.70            0.60
-==================================  ==============  ==============  ==============
+==================================  ===============  ===============  ===============
+Part, worst and 99.9th percentile   After placement  After CTS        After route
+==================================  ===============  ===============  ===============
+clock                               0.85 (99.9th)    0.44 / 0.33      0.17 (99.9th)
+hold cells                          0.92 / 0.57      0.92 / 0.53      0 / 0
+other inserted cells                0.51 / 0.33      0.51 / 0.33      0 / 0
+resized cells                       0.56 / 0.35      0.21 / 0.04      0 / 0
+same cells, nets and check time     1.41 / 1.36      1.33 (99.9th)    0.43 / 0.35
+total                               1.96 / 1.91      1.47 / 1.42      0.49 / 0.41
+margin                              2.30             1.70             0.60
+==================================  ===============  ===============  ===============
 
 A clock part given as a 99.9th percentile alone has a larger worst value
 on a few endpoints whose worst path starts elsewhere after routing, and
