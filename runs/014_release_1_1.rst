@@ -135,7 +135,15 @@ The mean register arrival is 4.662 ns for ``clk_core`` and 4.433 ns for
 
 The ``scan_in[1]`` path into the head of chain 1, timed in mode shift,
 lies at -0.25% (slow) and -1.05% (fast) between estimate and extraction
-(``make rc-port``). At the fast corner, 37 of the 1,000 worst paths lie
+(``make rc-port``). Its port net is 6 um of met1 to a ``clkbuf_1``
+against the pin, and a ``buf_4`` then drives 741 um (199 um of met3,
+542 um of met4) to the buffers at the chain's head. The port's driving
+cell takes 22 ps into the ``clkbuf_1``. In release 1.0 the buffer
+against that pin was a ``buf_12``, like ``rec_ready``'s in run 013, into
+which the driving cell took 78 ps. That is more than the 50 ps by which
+the path missed there (-5.54%), so the booking of the driving cell can
+explain that miss, but the release 1.0 layout was not measured again
+with the new count. At the fast corner, 37 of the 1,000 worst paths lie
 beyond 5% (worst +10.41%, 99th percentile 6.93%), all short
 ``trc0_data``, ``trc1_data`` and ``rec_ready`` input paths of 0.3 to
 0.5 ns. The fast corner has no target.
