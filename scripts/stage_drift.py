@@ -4,10 +4,11 @@
 # ==================================================================
 
 import argparse
-import math
 import re
 import sys
 from collections import defaultdict
+
+from stage_margins import percentile, read_margins
 
 # Times that must agree, such as the parts and the drift, in ns
 TOLERANCE = 0.001
@@ -167,15 +168,6 @@ def cell_delays(paths):
     return delays
 
 
-def read_margins(path, stages):
-    margins = {}
-    for line in open(path):
-        match = re.match(r"^\s*set\s+(\w+)_setup_margin\s+(\S+)\s*$", line)
-        if match and match.group(1) in stages:
-            margins[match.group(1)] = float(match.group(2))
-    return margins
-
-
 # ------------------------------------------------------------------
 # Drift split
 # ------------------------------------------------------------------
@@ -235,11 +227,6 @@ def block(path):
         return "(ports)"
     levels = instance.split("/")[:-1]
     return "/".join(levels[:2]) if levels else "(top)"
-
-
-def percentile(values, share):
-    ordered = sorted(values)
-    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
 
 
 # ------------------------------------------------------------------
