@@ -933,8 +933,9 @@ cells of both passes are clock buffers and inverters only. A tap whose
 sinks arrive early is then padded with ``clkbuf_2`` cells ahead of its
 tap buffer, until its mean arrival at the slow corner on the placement
 estimate lies within 0.1 ns of the latest tap's. The pads of each round
-are legalized before they are timed, because pads timed on one spot
-came out 15 to 20 ps a pad early on routed wires (run 013). The macro
+are legalized before they are timed, because with pads timed while
+they stood on one spot, their tap arrived 13 to 22 ps a pad later on
+routed wires than timed (run 013). The macro
 clocks are thus balanced with the registers that read and address
 them.
 

@@ -306,7 +306,7 @@ for {set round 0} {$round < $clock_pad_limit} {incr round} {
   }
 
   # Each round's pads stand on one spot until they are legalized, and
-  # timed there they came out 15 to 20 ps a pad early on routed wires
+  # timed there, their tap arrived 13 to 22 ps a pad later on routed wires
   detailed_placement
   estimate_parasitics -placement
   dict for {name net} $tap_nets {
