@@ -13,6 +13,8 @@ The architecture plan was reviewed before design work by working
 concrete cases through it. Findings R1 to R12 came from the first
 review of the plan. Cases C1 to C6 came from a later review of the
 revised plan, and their fixes are in the tdec interface description.
+Cases E1 and E2 came from the review of the release 1.2 change, the
+stall counter ``RECSTALL``, before it was built into the layout.
 Sections named below without a document are those of the tdec
 specification, and runs are those of its section 11.
 
@@ -118,3 +120,30 @@ C6   A core reset changes the macro address and      medium    Every register th
      the setup window it can corrupt an image                  clock edges (sections 4.4 and 5.4).
      write.
 ===  ==============================================  ========  ==============================================  ========================
+
+4 Release 1.2 review
+====================
+
+The change was worked through against the interface text and its RTL
+patch, in a simulation of the register bank, the AHB-Lite slave and the
+reset synchronizer with a random record link at four ``hclk`` phases.
+No fault was found in the RTL. The cases below concern the interface
+text.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+E1   A stall closes at a ``clk_core`` edge and       low       The interface description (8.1) gives the       recstall run (reset
+     ``rst_n`` falls 3 ns later. The count still               edges at which a core reset clears              during a stall)
+     rises at the next edge and clears one or two              ``RECSTALL`` and allows the one late count.
+     edges after, while the text said that no
+     stall is counted while ``rst_n`` is low.
+E2   ``WINDOWSn`` and ``SPANn`` are read in two      low       The interface description (8) says that the     not tested
+     transfers. On a running channel a fetch can               two form a pair only while the channel
+     fall between them, so their ratio is not the              fetches no window.
+     mean interval the text promises.
+===  ==============================================  ========  ==============================================  ========================
+
+The review also named the new wires from ``rec_valid`` and ``rec_ready``
+on the north edge to ``record_stall`` in the register bank as a timing
+risk. The ECO's sign-off times them (tdec ECO recstall).

@@ -431,7 +431,9 @@ A transfer gets an ERROR response in each case below, and an OKAY response
 otherwise.
 
 * ``hsize`` is not 2, or ``haddr[1:0]`` is not 0.
-* The address is not mapped, or names no register.
+* The address is not mapped, or names no register. In release 1.1,
+  offset 0x403C names no register. From release 1.2 it names ``RECSTALL``
+  and gets an OKAY response like any other register.
 * A write to a read-only register, a write of 0 or more than
   ``RAS_DEPTH`` to ``DEPTHn``, or a write to ``BASEn`` or ``DEPTHn`` while
   channel N is enabled.
@@ -473,15 +475,56 @@ Offset   Name         Type  Reset             Fields
 0x4034   WINDOWS1     RC    0                 [31:0] channel 1 windows fetched
 0x4038   SPAN1        RC    0                 [31:0] channel 1 cycles from the
                                               first to the last window fetch
+0x403C   RECSTALL     RC    0                 [31:0] record link stall cycles
+                                              (release 1.2, section 8.1)
 =======  ===========  ====  ================  =================================
 
 A register of type RC is read normally, and any write sets it to 0. The
 error counters stop at 0xFFFF. ``SPANn`` counts the ``clk_core`` cycles
 from the first window fetch after ``SPANn`` was cleared to the latest
 one, so the mean fetch interval is ``SPANn / (WINDOWSn - 1)``. ``WINDOWSn``
-and ``SPANn`` are cleared together by a write to either. A channel is
+and ``SPANn`` are cleared together by a write to either. ``WINDOWSn``
+wraps from 0xFFFFFFFF to 0, and ``SPANn`` holds the cycle count modulo
+2^32, so the mean interval is only valid while fewer than 2^32 cycles
+have passed since the first fetch. The two are read in separate
+transfers, so they form a pair only while the channel fetches no window,
+for example once it is disabled. A channel is
 idle when it is disabled and its walker has no window read in flight; it
 becomes idle within four ``clk_core`` cycles of being disabled.
+
+8.1 Record link stall counter
+-----------------------------
+
+``RECSTALL`` is added in release 1.2. Release 1.1 has no register at
+0x403C (section 7.3).
+
+A stall cycle is a ``clk_core`` cycle at whose closing rising edge
+``rec_valid`` is high and ``rec_ready`` is low. ``RECSTALL`` counts the
+stall cycles in every channel state, with the channels enabled or not,
+and wraps from 0xFFFFFFFF to 0. The stall condition is registered before
+it reaches the counter, so the count lags the link by one cycle. A stall
+cycle that closes at edge *k* is counted in the value that ``RECSTALL``
+holds after edge *k* + 1. A core reset sets it to 0 at the third
+``clk_core`` edge after ``rst_n`` falls, or at the fourth when the reset
+synchronizer's first flip-flop resolves late (tdec specification,
+section 5.4). A stall cycle that closed before ``rst_n`` fell may still
+be counted at the first edge after the fall. No stall cycle closes while
+``rst_n`` is low, since ``rec_valid`` is low then.
+
+A register transfer crosses to ``clk_core`` at an unknown phase
+(section 7.1), so a read or a write acts at one ``clk_core`` rising edge
+that lies after the ``hclk`` edge that starts the transfer and before the
+``hclk`` edge at which ``hreadyout`` returns high.
+
+* A read returns the value that ``RECSTALL`` holds after one such edge
+  *R*. It counts the stall cycles that close at edges up to *R* - 1.
+* A write sets ``RECSTALL`` to 0 at one such edge *W*. Afterwards it
+  counts the stall cycles that close at edge *W* and later. A stall cycle
+  that closes at edge *W* - 1 is not counted, since its increment falls
+  on edge *W* and the write wins (section 9).
+
+A read takes the same number of ``hclk`` cycles as any other register
+read.
 
 9 Requests that meet
 ====================
@@ -493,7 +536,8 @@ The outcome of requests that meet on one resource is given below.
 * Both channels with a record in one cycle: the channel that did not send
   the last record goes first (6.1).
 * A write to a counter in the same cycle as an increment: the write wins
-  and the increment is lost.
+  and the increment is lost. This holds for ``RECSTALL`` too (section
+  8.1).
 * A write to ``CTRL`` that disables a channel in the cycle of a word
   transfer on its ingress: the word is discarded.
 * A transfer hit by ``hresetn``: the transfer does not complete. A write

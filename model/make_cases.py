@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_format import HEADER, Case, CaseError, Channel, verify_case, write_case
 from rv_program import Generator, execute, path_records
-from tdec_model import Packet, Unpacker, decode_channel, pack
+from tdec_model import MASK32, Packet, StallCounter, Unpacker, decode_channel, pack
 from trace_encoder import AmbiguousTrace
 import directed_cases
 
@@ -144,6 +144,20 @@ def check_robustness(seeds):
                             f"{result.walk_errors} walk and {result.format_errors} format errors")
 
 
+def check_stall_counter():
+    # Interface description, section 8.1: one edge of lag, the write wins
+    # over the increment it meets, and the count wraps at 2^32
+    link = [(1, 0), (1, 0), (1, 1), (0, 0), (1, 0), (1, 0), (1, 0), (0, 1), (0, 1)]
+    counter = StallCounter()
+    values = [counter.edge(valid, ready, clear=(index == 6)) for index, (valid, ready) in enumerate(link)]
+    if values != [0, 1, 2, 2, 2, 3, 0, 1, 1]:
+        raise CaseError(f"stall counter: {values}")
+    counter.value = MASK32
+    counter.pending = True
+    if counter.edge(0, 1) != 0:
+        raise CaseError("stall counter: no wrap at 2^32")
+
+
 def check_random(seeds, first=0):
     failures = 0
     for seed in range(first, first + seeds):
@@ -228,6 +242,7 @@ def main():
     if arguments.check:
         check_packing(arguments.seeds)
         check_robustness(arguments.seeds)
+        check_stall_counter()
         failures = check_random(arguments.seeds, arguments.first)
         passed = arguments.seeds - failures
         print(f"cross-check: {passed} passed, {failures} failed")

@@ -571,3 +571,30 @@ def decode_channel(image_words, stream, base, depth=RAS_DEPTH):
             walker.take(entry)
     return ChannelResult(walker.records, unpacker.format_errors, walker.walk_errors,
                          walker.windows, walker.highest_word, entries)
+
+
+# ====================================================================
+# Record link stall counter (release 1.2)
+# ====================================================================
+
+class StallCounter:
+    """RECSTALL, one clk_core rising edge at a time."""
+
+    def __init__(self):
+        self.value = 0
+        self.pending = False
+
+    def edge(self, rec_valid, rec_ready, clear=False, reset=False):
+        """Value after this edge, given the link at the edge."""
+        if reset:
+            self.value = 0
+            self.pending = False
+            return self.value
+        # The stall is registered first, so it counts one edge later, and a
+        # write in the cycle of an increment wins
+        if clear:
+            self.value = 0
+        elif self.pending:
+            self.value = (self.value + 1) & MASK32
+        self.pending = bool(rec_valid) and not rec_ready
+        return self.value
