@@ -16,10 +16,31 @@ Release  Commit    Flow   Changes                                              S
 =======  ========  =====  ===================================================  ========
 1.0      1295cd3   1.0    first release: full layout with the clk_core trunk,  009, 012
                           hand-off views, integration notes
-1.1      2821a4e   2.0    scan data out of timing in mode func, stage drift    014
+1.1      231cdf5   2.0    scan data out of timing in mode func, stage drift    014, 015
                           removed at its causes and margins re-derived,
                           RC check on input paths from the port's pin
 =======  ========  =====  ===================================================  ========
+
+Release 1.1's layout inputs are those of commit 2821a4e, where run 014
+was recorded. Its figures, open items and documents came in the later
+commits up to 231cdf5, which is the release: run 015 signed it off from
+a clean checkout without renewing the figures.
+
+A release is made in three steps.
+
+1. From a clean checkout, build the layout and run the sign-off with
+   ``make signoff SIGNOFF_ARGS=--record``, and for an ECO release also
+   ``make eco-signoff SIGNOFF_ARGS=--record``. This renews the release's
+   rows of ``runs/signoff.csv``.
+2. Commit those rows with everything that describes the layout: the run
+   record, ``signoff/pending``, the README's figures and status, and the
+   excerpts. This commit is the release candidate. Its layout inputs must
+   be those of the recorded run.
+3. From a clean checkout of that commit, with an empty build folder, run
+   the same targets without ``--record``, and the views with their
+   checks. The sign-off's record check then holds the new build to the
+   committed figures. The commit becomes the release when every target
+   passes, and the table above names it in a later commit, with the run.
 
 A repository that is handed over carries branch ``main`` and no tags.
 ``make tags`` creates the annotated tags ``tdec-RELEASE`` and

@@ -28,6 +28,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 012    1295cd3   sign-off       +1.017          0       +0.086     0         0    23,005  282,543
 013    4d0bea3   route (final)  +2.633          0       +0.059     0         0    24,002  290,863
 014    2821a4e   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
+015    231cdf5   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -62,3 +63,7 @@ final stage's timing of the last of them, whose inputs commit 4d0bea3
 holds. Run 014 is the clean ``make signoff`` and ``make views`` of
 release 1.1 (``runs/014_release_1_1.rst``): SIGNOFF PASS with 29 checks
 passed, and every project check passed and failed on its bad input.
+
+Run 015 is the clean ``make signoff`` of commit 231cdf5 without
+``--record`` (``runs/015_release_1_1_clean.rst``). Its record check held
+every figure within 2% of run 014's, so 231cdf5 is release 1.1.
