@@ -27,6 +27,7 @@ FLOW_SRAM_LIB ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 CHECK_STAGE    ?= $(FINAL_STAGE)
 CHECK_FLOW_DIR ?= $(FLOW_DIR)
 CHECK_THREADS  ?= 4
+CHECK_DESIGN   ?= design.json
 
 CHECKS_DIR     := $(BUILD)/checks
 CHECK_WORK     := $(CHECKS_DIR)/$(CHECK_STAGE)
@@ -127,7 +128,7 @@ check-four-state: check-four-state-rtl check-four-state-netlist
 
 check-four-state-rtl:
 	$(call run_check,$(CHECKS_DIR)/rtl/four_state.log,$(PYTHON) scripts/four_state_reset.py \
-	  --design design.json --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
+	  --design $(CHECK_DESIGN) --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
 	  --work $(CHECKS_DIR)/rtl/four_state --simulator "$(SIM_FOUR_STATE)")
 
 check-four-state-netlist:

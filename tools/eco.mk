@@ -1,0 +1,191 @@
+# ====================================================================
+# eco.mk    functional ECO on the signed-off layout: patched sources,
+#           their synthesis, the ECO layout, its views and checks
+# ====================================================================
+
+TDEC_ROOT := $(or $(TDEC_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))..))
+BUILD     ?= $(TDEC_ROOT)/build
+PYTHON    ?= python3
+ROUTER    ?= laypnr
+
+# The ECO: its folder of patches and document, and its build folder.
+# ECO_MUTANT names a patch of tests/cases/ECO/mutants, applied on top of
+# the ECO's sources for a fault run; it is empty for the real design.
+ECO        ?= recstall
+ECO_SRC    := $(TDEC_ROOT)/eco/$(ECO)
+ECO_DIR    := $(BUILD)/eco/$(ECO)
+ECO_MUTANT ?=
+ECO_MUTANT_PATCH := $(if $(ECO_MUTANT),$(TDEC_ROOT)/tests/cases/$(ECO)/mutants/$(ECO_MUTANT).patch)
+ECO_CONFIG := signoff/tdec_$(ECO).toml
+ECO_NAME   := tdec-$(ECO)
+
+# The base layout that the ECO starts from, and the ECO's own stage
+ECO_BASE_STAGE ?= final
+ECO_FLOW_DIR   := $(ECO_DIR)/flow
+ECO_STAGE      := $(ECO)
+ECO_DB         := $(ECO_FLOW_DIR)/$(ECO_STAGE).odb
+ECO_DEF        := $(ECO_FLOW_DIR)/$(ECO_STAGE).def
+ECO_GDS        := $(ECO_FLOW_DIR)/$(ECO_STAGE).gds
+
+ECO_RTL_FILES = $(shell cd $(TDEC_ROOT) && $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ECO_SOURCES   = $(addprefix $(ECO_DIR)/,$(ECO_RTL_FILES))
+ECO_NETLIST   := $(ECO_DIR)/synth/1_2_yosys.v
+
+.PHONY: eco-sources eco-synth eco-eqcheck eco-layout eco-views eco-check-views eco-check-views-fail \
+  eco-own-checks eco-own-checks-fail eco-stage-margins eco-picture
+
+# --------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------
+
+# Copies of the RTL and the bench, with the ECO's patches applied, and
+# a mutant's patch on top when one is named
+ECO_PATCHES := $(ECO_SRC)/rtl.patch $(ECO_SRC)/tb.patch $(ECO_MUTANT_PATCH)
+
+$(ECO_DIR)/sources.sha: FORCE
+	@mkdir -p $(dir $@)
+	@( cd $(TDEC_ROOT) && sha256sum rtl/*.sv tb/*.sv $(ECO_PATCHES) ) > $@.list
+	@sha256sum < $@.list > $@.new && rm -f $@.list
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco $(ECO) sources: inputs changed"; fi
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
+	mkdir -p $(ECO_DIR)
+	cp -r $(TDEC_ROOT)/rtl $(TDEC_ROOT)/tb $(ECO_DIR)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(patch) &&) true
+	@echo "eco $(ECO): sources patched$(if $(ECO_MUTANT), with mutant $(ECO_MUTANT))"
+	@touch $@
+
+eco-sources: $(ECO_DIR)/sources.done
+
+# --------------------------------------------------------------------
+# Synthesis and its proof
+# --------------------------------------------------------------------
+
+# The base synthesis settings on the patched sources. The ECO's folder
+# shares the technology set-up of the base build.
+ECO_SYNTH = $(MAKE) --no-print-directory -f $(TDEC_ROOT)/tools/synth.mk BUILD=$(ECO_DIR) \
+  SYNTH_SOURCES="$(ECO_SOURCES)"
+
+$(ECO_DIR)/tech:
+	@mkdir -p $(ECO_DIR)
+	ln -sfn ../../tech $@
+
+$(ECO_NETLIST): $(ECO_DIR)/sources.done $(BUILD)/tech/tech.mk FORCE | $(ECO_DIR)/tech
+	$(ECO_SYNTH) synth
+
+eco-synth: $(ECO_NETLIST)
+
+eco-eqcheck: $(ECO_NETLIST)
+	$(ECO_SYNTH) eqcheck
+
+# --------------------------------------------------------------------
+# Bench
+# --------------------------------------------------------------------
+
+# The ECO's bench runs in Verilator, as sign-off runs them
+eco-sim: $(ECO_DIR)/sources.done
+	$(MAKE) --no-print-directory sim SIM_DESIGN=eco/$(ECO)/design.json SIM_DIR=$(ECO_DIR)/sim
+
+.PHONY: eco-sim
+
+# --------------------------------------------------------------------
+# ECO layout
+# --------------------------------------------------------------------
+
+# The stage starts from a copy of the base layout's database and chains
+ECO_LAYOUT_INPUTS := $(FLOW_DIR)/$(ECO_BASE_STAGE).odb $(FLOW_DIR)/scan_chains.txt $(ECO_NETLIST) \
+  $(ECO_SRC)/registers.txt $(TDEC_ROOT)/flow/eco_patch.tcl $(wildcard $(TDEC_ROOT)/flow/eco_plan.py) \
+  $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
+  $(FLOW_RCX_RULES) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+  $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
+
+$(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_LAYOUT_INPUTS),Common|Scan|Clock tree|Routing|Final|ECO|Functional ECO)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v &: $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	cp $(FLOW_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
+	cd $(TDEC_ROOT) && FLOW_DIR=$(ECO_FLOW_DIR) ECO_NAME=$(ECO) ECO_BASE_DIR=$(FLOW_DIR) \
+	  ECO_BASE_DB=$(ECO_FLOW_DIR)/base.odb ECO_NETLIST=$(ECO_NETLIST) ECO_REGISTERS=$(ECO_SRC)/registers.txt \
+	  $(ROUTER) -exit flow/eco_patch.tcl > $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log 2>&1 \
+	  || (tail -30 $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log; rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false)
+	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log || true
+
+$(ECO_GDS): $(ECO_DEF) $(TDEC_ROOT)/scripts/merge_gds.py $(FLOW_LYT)
+	$(PYTHON) $(TDEC_ROOT)/scripts/merge_gds.py --def $< --lyt $(FLOW_LYT) \
+	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_SRAM_LEF) \
+	  --gds $(FLOW_CELL_GDS) --gds $(FLOW_SRAM_GDS) --out $@ \
+	  > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/logs/gds.log; false)
+	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/gds.log || true
+
+eco-layout: $(ECO_GDS)
+
+# --------------------------------------------------------------------
+# Own checks on the ECO layout
+# --------------------------------------------------------------------
+
+# The placed-cell plan of the ECO's release: the base plan and the
+# added register's budget (tdec specification, section 10.1)
+ECO_PLANNED_CELLS ?= 22220
+
+ECO_CHECKS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=$(ECO_STAGE) CHECKS_DIR=$(ECO_DIR)/checks \
+  ROUTED_STAGES=$(ECO_STAGE) CHECK_DESIGN=eco/$(ECO)/design.json PLANNED_CELLS=$(ECO_PLANNED_CELLS) \
+  FLOORPLAN_DEF=$(FLOW_DIR)/scan.def
+
+# The ECO has no placement or clock-tree stage of its own, so only its
+# global route is held to the route stage's margin
+ECO_OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) check-route-margin
+
+check-route-margin: $(CHECK_WORK)/slow.spef
+	$(call run_check,$(MARGIN_DIR)/route.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  CHECK_DEF=$(CHECK_FLOW_DIR)/$(CHECK_STAGE)_groute.def CHECK_OUT=$(MARGIN_DIR)/route.txt \
+	  $(ROUTER) -exit scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/routed.log,$(call timing_env,slow,func,propagated,$<) \
+	  CHECK_OUT=$(MARGIN_DIR)/routed.txt $(OPENROAD) -exit -no_init scripts/endpoint_slacks.tcl)
+	$(call run_check,$(MARGIN_DIR)/judge.log,$(PYTHON) scripts/stage_margins.py \
+	  --settings flow/settings.tcl --stage route=$(MARGIN_DIR)/route.txt \
+	  --routed $(MARGIN_DIR)/routed.txt --list $(MARGIN_DIR)/over_margin.txt)
+
+eco-own-checks: $(ECO_GDS)
+	$(ECO_CHECKS) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+eco-own-checks-fail:
+	$(ECO_CHECKS) own-checks-fail
+
+eco-stage-margins:
+	$(ECO_CHECKS) check-route-margin
+
+.PHONY: check-route-margin
+
+# --------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------
+
+ECO_VIEWS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  FLOW_DIR=$(ECO_FLOW_DIR) FINAL_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_DIR)/views \
+  VIEW_CHECKS_DIR=$(ECO_DIR)/checks/views CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-views: $(ECO_GDS)
+	$(ECO_VIEWS) views
+
+eco-check-views: $(ECO_GDS)
+	$(ECO_VIEWS) check-views
+
+eco-check-views-fail: $(ECO_GDS)
+	$(ECO_VIEWS) check-views-fail
+
+# --------------------------------------------------------------------
+# Frozen-layout table of the ECO's sign-off
+# --------------------------------------------------------------------
+
+# The removed base cells and the added clock sinks come from the ECO
+# stage's lists. The table is committed, and sign-off's frozen check
+# fails if a later ECO run removes or adds other cells.
+eco-frozen: $(ECO_DB)
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_frozen.py --eco $(ECO) \
+	  --start build/flow/$(ECO_BASE_STAGE).def --removed $(ECO_FLOW_DIR)/$(ECO_STAGE)_removed.txt \
+	  --plan $(ECO_FLOW_DIR)/$(ECO_STAGE)_plan.txt --out signoff/tdec_$(ECO)_frozen.toml
+
+.PHONY: eco-frozen
