@@ -219,3 +219,22 @@ set eco_hold_margin     0.05
 set eco_antenna_rounds  3
 set eco_spef_slow       ss_100C_1v60
 set eco_spef_fast       ff_n40C_1v95
+
+# ------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------
+
+set eco_name_prefix     eco_
+set eco_place_rounds    40
+
+# A leaf of a copied cone pulls its cell at a quarter of a net's weight,
+# so that the cone gathers at the registers it feeds. At full weight the
+# cells spread along the channels between the macros, and the router
+# moved more clock wires there to make room.
+set eco_leaf_weight     0.25
+
+# A new sink joins a clock net within this reach (um), chosen from this
+# many trials, and keeps this far (ns) inside the base arrival range
+set eco_clock_reach     150.0
+set eco_clock_trials    6
+set eco_clock_guard     0.05
