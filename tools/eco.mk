@@ -170,11 +170,31 @@ ECO_VIEWS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 eco-views: $(ECO_GDS)
 	$(ECO_VIEWS) views
 
+# The ECO moves no pin, so its abstract must equal the base release's
+ECO_LEF_CHECK = $(PYTHON) scripts/views/compare_lef.py --base $(BUILD)/views/tdec.lef
+
+eco-check-lef: $(ECO_GDS) $(BUILD)/views/tdec.lef
+	$(ECO_VIEWS) $(ECO_DIR)/views/tdec.lef
+	$(call run_check,$(ECO_DIR)/checks/views/lef_base.log,$(ECO_LEF_CHECK) --lef $(ECO_DIR)/views/tdec.lef)
+
+# The bad abstract blocks met5 over the whole outline
+eco-check-lef-fails: $(BUILD)/views/tdec.lef
+	$(call expect_failure,$(ECO_DIR)/checks/views/bad/lef_base.log,$(ECO_LEF_CHECK) \
+	  --lef tests/cases/views/tdec_met5_blocked.lef,'FAIL  abstract differs from the base')
+
 eco-check-views: $(ECO_GDS)
-	$(ECO_VIEWS) check-views
+	@status=0; \
+	$(ECO_VIEWS) check-views || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-lef || status=1; \
+	exit $$status
 
 eco-check-views-fail: $(ECO_GDS)
-	$(ECO_VIEWS) check-views-fail
+	@status=0; \
+	$(ECO_VIEWS) check-views-fail || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-check-lef-fails || status=1; \
+	exit $$status
+
+.PHONY: eco-check-lef eco-check-lef-fails
 
 # --------------------------------------------------------------------
 # Frozen-layout table of the ECO's sign-off
@@ -186,6 +206,19 @@ eco-check-views-fail: $(ECO_GDS)
 eco-frozen: $(ECO_DB)
 	cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_frozen.py --eco $(ECO) \
 	  --start build/flow/$(ECO_BASE_STAGE).def --removed $(ECO_FLOW_DIR)/$(ECO_STAGE)_removed.txt \
-	  --plan $(ECO_FLOW_DIR)/$(ECO_STAGE)_plan.txt --out signoff/tdec_$(ECO)_frozen.toml
+	  --plan $(ECO_FLOW_DIR)/$(ECO_STAGE)_plan.txt --clock-cells $(ECO_FLOW_DIR)/$(ECO_STAGE)_clock_cells.txt \
+	  --out signoff/tdec_$(ECO)_frozen.toml
 
 .PHONY: eco-frozen
+
+# --------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------
+
+# The ECO layout with the cells it added highlighted, committed beside
+# the base layout's picture
+eco-picture: $(ECO_DEF) $(TDEC_ROOT)/flow/picture.tcl
+	cd $(TDEC_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_DEF) \
+	  FLOW_PICTURE=$(TDEC_ROOT)/doc/tdec_$(ECO)_layout.png FLOW_PICTURE_MARK=$(ECO_FLOW_DIR)/$(ECO_STAGE)_added.txt \
+	  FLOW_PICTURE_RESOLUTION=6 $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW_DIR)/logs/picture.log; false)
