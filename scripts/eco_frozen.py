@@ -39,12 +39,14 @@ def main():
     parser.add_argument("--start", required=True, help="the base layout's DEF")
     parser.add_argument("--removed", required=True, help="base cells that the ECO stage removed")
     parser.add_argument("--plan", required=True, help="the ECO stage's plan, with its new registers")
+    parser.add_argument("--clock-cells", required=True, help="clock cells that the ECO stage added")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
         removed = read_names(arguments.removed, None)
         added = read_names(arguments.plan, "target")
+        clock_cells = read_names(arguments.clock_cells, None)
     except (OSError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -63,17 +65,20 @@ def main():
 [frozen]
 start  = "{arguments.start}"
 keep   = [{keep}]
-reason = "the base cells in the fan-in of the changed registers that drive nothing once the new cones are in ({len(removed)}, removed), and the new registers and clock gate on the base clock tree ({len(added)}, added sinks); no clock cell is added"
+reason = "the base cells in the fan-in of the changed registers that drive nothing once the new cones are in ({len(removed)}, removed), the new registers and clock gate on the base clock tree ({len(added)}, added sinks), and the clock cells of the tree behind the new gate ({len(clock_cells)}, added); no base clock cell moves"
 except = [
   # base cells that drive nothing once the new cones are in
 {quoted(removed)},
   # new registers and clock gate, as sinks of the base clock tree
-{quoted(added)}
+{quoted(added)}{"," if clock_cells else ""}
+  # clock cells of the tree behind the new gate
+{quoted(clock_cells)}
 ]
 """
     with open(arguments.out, "w") as handle:
         handle.write(text)
-    print(f"PASS  {arguments.out}: {len(removed)} removed cells, {len(added)} added sinks")
+    print(f"PASS  {arguments.out}: {len(removed)} removed cells, {len(added)} added sinks, "
+          f"{len(clock_cells)} added clock cells")
     return 0
 
 
