@@ -1028,6 +1028,13 @@ the margin of section 10.3 (2.30 ns) takes about 1,000 more cells than
 at 0.70 ns, which brings the routed layout to about 24,000 cells, near
 the top of that range (run 013).
 
+Release 1.2 adds the stall counter of section 12 by an ECO on the
+routed layout of release 1.1. In the patch's synthesis the register
+bank, the AHB-Lite slave and the top level together grow by 162 cells.
+At release 1.1's ratio of placed to synthesized cells (24,002 to 17,734,
+1.35) that is about 220 placed cells, so release 1.2 is planned at
+22,220 placed cells, and its size check allows 19,998 to 24,442.
+
 10.2 Area and utilization
 -------------------------
 
@@ -1311,3 +1318,62 @@ placed slow-corner timing of the walk loop on the trial netlist, each       R11
 stage with at least the placement margin of section 10.3
 first full layout pass, placed-cell count by the project's own script       R12
 ==========================================================================  ============
+
+12 Release 1.2: record link stall counter
+=========================================
+
+12.1 Function
+-------------
+
+Release 1.2 adds ``RECSTALL`` (tdec interface description, sections 8
+and 8.1), which counts the cycles in which the record link is held back.
+The register bank registers ``rec_valid`` and not ``rec_ready`` in
+``record_stall``, one flip-flop on the ungated ``clk_core`` tree, and
+counts it in ``stall_count``, 32 flip-flops behind their own clock gate
+``u_stall_gate``. Registering the stall first gives the long wires from
+the record pins on the north edge to the register bank in the west
+column a whole cycle. The read mux takes the count at offset 0xF, and the
+AHB-Lite slave no longer rejects 0x403C.
+
+The RTL of release 1.1 stays frozen in ``rtl/``. The change is a patch in
+the ECO's folder (tdec ECO recstall), which make applies to copies of
+the sources, and the bench change is a second patch there.
+
+12.2 ECO on the layout
+----------------------
+
+The change is built into the final routed layout of release 1.1 by the
+flow's functional ECO stage, not by a new layout. The patched RTL is
+synthesized with the base settings. Synthesis is timing-driven over the
+whole block, so even unchanged modules come out with other gates and gate
+names, and only registers and ports are matched by name. The stage takes
+the registers that the new netlist adds and those that the ECO lists as
+changed, copies their fan-in cones from the new netlist into the
+database, and removes the base cells that then drive nothing. A cone
+input joins the nearest copy of its signal, at a register's output or
+behind its buffers.
+
+The new cells are placed by their connections with every base cell
+locked. The new flip-flops become scan flip-flops and join the chains
+between two flip-flops of their clock, so that the eight chains stay
+within 1% of each other (section 8.1). The new clock gate takes its
+clock from the ``clk_core`` tree of its tap, and ``record_stall`` joins a
+leaf of that tree, each chosen so that the new registers arrive within
+the base registers' arrival range at the slow corner. No base clock-tree
+cell moves. An incremental global route, setup and hold repair on the new
+and touched cells, detailed routing, antenna repair, fill and the final
+checks follow, as in the base flow's last stages.
+
+12.3 Targets
+------------
+
+The targets of the ECO follow from the patch's synthesis. The ECO's
+document (tdec ECO recstall, section 3) derives them, and the ECO's
+sign-off configuration sets them as goals on the figures that compare
+the ECO layout with its start: at most 780 cells added, at most 501
+removed and none moved. Release 1.2 is planned at 22,220 placed cells
+(section 10.1).
+
+The stage margin of the route stage (section 10.3) holds for the ECO's
+global route, and the skew limit of ``clk_core`` (0.7 ns) for the whole
+layout.
