@@ -453,7 +453,9 @@ proc load_count {net} {
   return $loads
 }
 
-# The copy whose driver lies nearest, among those with room for a load
+# The copy whose driver lies nearest, among those with room for a load.
+# A copy that feeds a macro pin is taken last, since its wire already
+# runs far and a macro input has little slew to spare.
 proc nearest_copy {copies location} {
   set best ""
   foreach item $copies {
@@ -461,6 +463,12 @@ proc nearest_copy {copies location} {
     set distance [span $driver $location]
     if {[load_count $net] >= $::max_fanout} {
       set distance [expr {$distance + 1e9}]
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set distance [expr {$distance + 1e9}]
+        break
+      }
     }
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -692,6 +700,149 @@ for {set round 0} {$round < $eco_place_rounds} {incr round} {
   set position $moved
 }
 
+# Nets of a tree below a net, through clock buffers only, trunk left out
+proc tree_below {root} {
+  set nets {}
+  set level [list $root]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set name [$net getName]
+      if {![dict exists $::tree_nets $name] || ![dict get $::tree_nets $name trunk]} {
+        lappend nets $net
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::clock_masters && [[$iterm getMTerm] getName] eq "A"} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return $nets
+}
+
+# A new register whose data cone reads an input port, other than the
+# asynchronous reset and the scan controls, stands with the cells of
+# that cone near the port's nearest copy, so that the long wire
+# to the rest of its logic starts at the register, with a whole cycle,
+# rather than ending there behind the port's budget
+set leaf_of {}
+foreach item $leaf_pins {
+  lassign $item iterm net_name is_clock
+  dict set leaf_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net_name
+}
+foreach inst $new_registers {
+  if {[is_gate [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cone  {}
+  set ports {}
+  set stack [list $inst]
+  while {[llength $stack]} {
+    set cell  [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $eco_scan_clock_pins} {
+        continue
+      }
+      set key "[$cell getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $leaf_of $key]} {
+        set leaf [dict get $leaf_of $key]
+        lassign [dict get $leaves $leaf] kind port
+        if {$kind eq "port" && $port ni [concat $async_ports $scan_mode_port $scan_enable_port]} {
+          lappend ports $leaf
+        }
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[dict exists $new_set [$driver getName]] && ![[$driver getMaster] isSequential] && $driver ni $cone} {
+        lappend cone  $driver
+        lappend stack $driver
+      }
+    }
+  }
+  if {![llength $ports]} {
+    continue
+  }
+
+  # Only cells that feed nothing outside the cone go with the register
+  set members [concat [list $inst] $cone]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell $cone {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ni $members} {
+            set cone    [lsearch -all -inline -not -exact $cone $cell]
+            set members [concat [list $inst] $cone]
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+  }
+
+  set here [dict get $position [$inst getName]]
+  set port_copy ""
+  foreach copy [leaf_copies [lindex $ports 0]] {
+    set distance [span [lindex $copy 1] $here]
+    if {$port_copy eq "" || $distance < $best} {
+      set best      $distance
+      set port_copy [lindex $copy 1]
+    }
+  }
+
+  # Beside the base flip-flop nearest that copy on the register's own
+  # free-running tree, whose leaf then lies close by
+  set clock_key "[$inst getName]/CLK"
+  if {![dict exists $leaf_of $clock_key]} {
+    error "[$inst getName] has no clock leaf"
+  }
+  set free_nets {}
+  foreach net [tree_below [lindex [leaf_root [dict get $leaf_of $clock_key]] 0]] {
+    dict set free_nets [$net getName] 1
+  }
+  set target ""
+  foreach base_inst [$block getInsts] {
+    set master [$base_inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [is_gate [$master getName]] ||
+        [dict exists $new_set [$base_inst getName]]} {
+      continue
+    }
+    set clock_pin [$base_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![dict exists $free_nets [[$clock_pin getNet] getName]]} {
+      continue
+    }
+    set distance [span [centre $base_inst] $port_copy]
+    if {$target eq "" || $distance < $nearest} {
+      set nearest $distance
+      set target  [centre $base_inst]
+      set beside  [$base_inst getName]
+    }
+  }
+  foreach cell $members {
+    dict set position [$cell getName] $target
+  }
+  puts "report: [$inst getName] captures port [lindex $ports 0] and stands with [llength $cone] cells\
+    beside $beside, [microns $nearest] um from the port's copy and [microns [span $target $here]] um\
+    from its place by connections"
+}
+
 set core [$block getCoreArea]
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
@@ -824,32 +975,6 @@ puts "report: trees behind new gates on [llength $gated_nets] nets, [llength $cl
 # Clocks
 # ------------------------------------------------------------------
 
-# Nets of a tree below a net, through clock buffers only, trunk left out
-proc tree_below {root} {
-  set nets {}
-  set level [list $root]
-  while {[llength $level]} {
-    set next {}
-    foreach net $level {
-      set name [$net getName]
-      if {![dict exists $::tree_nets $name] || ![dict get $::tree_nets $name trunk]} {
-        lappend nets $net
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in $::clock_masters && [[$iterm getMTerm] getName] eq "A"} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set level $next
-  }
-  return $nets
-}
 
 proc net_span {net location} {
   return [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {span [centre [$iterm getInst]] $location}]]
@@ -863,7 +988,9 @@ proc tree_arrival {net} {
   return [dict get $::tree_nets $name arrival]
 }
 
-# Each candidate is joined in turn and timed on global routes. A base
+# Each candidate is joined in turn and timed on global routes. One whose
+# sinks would pass the tree builder's sink slew loses to any that keeps
+# within it, and among those that all pass it the least slew wins. A base
 # register counts at its base arrival plus the shift that the join gives
 # it, and a new sink at the base arrival of the joined net plus its own
 # delay behind it, so that the estimate's offset from the extraction
@@ -880,6 +1007,18 @@ proc try_joins {iterm candidates sinks clock} {
   set best ""
   foreach net $candidates {
     $iterm connect $net
+
+    # The new wire has no global route yet, so the sink slew is taken on
+    # the placement estimate, against the tree builder's sink limit
+    estimate_parasitics -placement
+    set slew 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $load] slew_max])}]
+      }
+    }
+    set slow_sink [expr {$slew > $::clock_tap_sink_slew}]
+
     estimate_parasitics -global_routing
     set shift 0.0
     set predicted {}
@@ -897,11 +1036,13 @@ proc try_joins {iterm candidates sinks clock} {
     set overflow [expr {max(0.0, $spread - ($high - $low))}]
     set sink_low  [tcl::mathfunc::min {*}$sink_values]
     set sink_high [tcl::mathfunc::max {*}$sink_values]
-    puts [format "report: clock trial %s on %s, new sinks %.3f to %.3f ns, base shifted up to %.3f ns, spread %.3f ns" \
-      [[$iterm getInst] getName] [$net getName] $sink_low $sink_high $shift $spread]
-    if {$best eq "" || $overflow < [lindex $best 1] ||
-        ($overflow == [lindex $best 1] && $shift < [lindex $best 2])} {
-      set best [list $net $overflow $shift $sink_low $sink_high]
+    puts [format "report: clock trial %s on %s, new sinks %.3f to %.3f ns, base shifted up to %.3f ns, spread %.3f ns, sink slew %.3f ns" \
+      [[$iterm getInst] getName] [$net getName] $sink_low $sink_high $shift $spread $slew]
+    if {$best eq "" || $slow_sink < [lindex $best 5] ||
+        ($slow_sink && [lindex $best 5] && $slew < [lindex $best 6]) ||
+        (!$slow_sink && ![lindex $best 5] && $overflow < [lindex $best 1]) ||
+        (!$slow_sink && ![lindex $best 5] && $overflow == [lindex $best 1] && $shift < [lindex $best 2])} {
+      set best [list $net $overflow $shift $sink_low $sink_high $slow_sink $slew]
     }
     $iterm disconnect
   }
@@ -910,7 +1051,7 @@ proc try_joins {iterm candidates sinks clock} {
 }
 
 # A new flip-flop tries the leaf nets of its nearest ungated base
-# registers. A new gate tries the nets, within reach, whose base arrival
+# registers and the nearest nets of its tap's tree. A new gate tries the nets, within reach, whose base arrival
 # plus the gate's own delay lies inside its clock's base range, nearest
 # first. That delay is measured on the net at the clock pin of the
 # nearest base gate.
@@ -945,6 +1086,20 @@ foreach item $leaf_pins {
       if {[lindex $pair 0] ni $tried && [llength $tried] < $eco_clock_trials} {
         lappend tried [lindex $pair 0]
       }
+    }
+
+    # Any net of the tree within reach is tried too, since the leaves of
+    # the nearest free-running registers can end far from a new register
+    # that stands among gated ones
+    set within {}
+    foreach net $candidates {
+      set distance [net_span $net $location]
+      if {$distance <= $reach && [tree_arrival $net] ne "" && $net ni $tried} {
+        lappend within [list $net $distance]
+      }
+    }
+    foreach pair [lrange [lsort -integer -index 1 $within] 0 [expr {$eco_clock_trials - 1}]] {
+      lappend tried [lindex $pair 0]
     }
     if {![llength $tried]} {
       error "no register clock net for [$inst getName]"
@@ -1166,14 +1321,15 @@ foreach net [$block getNets] {
 }
 
 # New nets have no global route until the incremental route ends, so
-# repair sees every wire on the placement estimate
+# repair sees every wire on the placement estimate, and keeps a margin
+# on transition and capacitance for what routing adds to it
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 set delay_cells [get_lib_cells -quiet $route_hold_barred]
 set_dont_use $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_patch_hold_margin
 unset_dont_use $delay_cells
 
 foreach inst $kept_insts {
@@ -1320,19 +1476,82 @@ puts [format "report: on global routes, setup %.3f ns, hold %.3f ns" [sta::worst
 
 # Rerouted long nets can break the antenna rule again, so repair and
 # routing repeat until the check is clean
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  detailed_route \
-    -output_drc ${out}_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-  set antenna_nets [check_antennas]
-  puts "report: ECO route round $round, antenna violations $antenna_nets"
-  if {!$antenna_nets} {
-    break
+proc route_rounds {label} {
+  for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+    detailed_route \
+      -output_drc ${::out}_route_drc.rpt \
+      -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+      -top_routing_layer [lindex [split $::signal_layers -] 1] \
+      -droute_end_iter $::route_iterations \
+      -verbose 1
+    set antenna_nets [check_antennas]
+    puts "report: $label route round $round, antenna violations $antenna_nets"
+    if {!$antenna_nets} {
+      break
+    }
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
   }
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
+}
+route_rounds ECO
+
+# ------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------
+
+# Routed wires can come out longer than their estimate, and the router
+# reroutes base nets beside the new ones. One round on the router's
+# extraction buffers what then breaks a transition or capacitance limit,
+# base cells kept as they are, and routes the changed nets again.
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef ${out}_routed.spef
+read_spef ${out}_routed.spef
+set routed_insts {}
+foreach inst [$block getInsts] {
+  dict set routed_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  dict set routed_nets [$net getName] [net_pins $net]
+}
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+}
+global_route -start_incremental
+repair_design
+foreach inst $kept_insts {
+  $inst setDoNotTouch 0
+}
+legalize_new
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set changed [expr {![dict exists $routed_nets [$net getName]] ||
+    [dict get $routed_nets [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $routed_insts $name] ||
+        [dict get $routed_insts $name] ne [list [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file ${out}_congestion_routed.rpt
+puts "report: repair on the routed wires changed $rerouted nets"
+if {$rerouted} {
+  route_rounds "repair"
 }
 
 # ------------------------------------------------------------------

@@ -233,6 +233,17 @@ set eco_place_rounds    40
 # moved more clock wires there to make room.
 set eco_leaf_weight     0.25
 
+# Pins left out when a new register's data cone is traced back to ports
+set eco_scan_clock_pins {CLK CLK_N SCD SCE}
+
+# New port paths are short and are timed on estimates until sign-off
+# extracts them, so hold repair keeps twice the timing ECO's margin (ns)
+set eco_patch_hold_margin 0.10
+
+# Transition and capacitance margin of the repair (%), since routed nets
+# of the first ECO layout came out up to 4% over their placement estimate
+set eco_slew_margin     20
+
 # A new sink joins a clock net within this reach (um), chosen from this
 # many trials, and keeps this far (ns) inside the base arrival range
 set eco_clock_reach     150.0
