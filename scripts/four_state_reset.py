@@ -269,6 +269,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--core-reset-ns", type=float, default=40.0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--root", default=".", help="project root, against which design.json names its files")
     parser.add_argument("--timeout", type=float, default=300.0)
     args = parser.parse_args()
 
@@ -276,8 +277,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         if args.design:
-            root = Path(args.design).parent
-            design = [root / name for name in json.load(open(args.design))["files"]]
+            design = [Path(args.root) / name for name in json.load(open(args.design))["files"]]
         else:
             design = [Path(args.netlist)]
         models = [Path(args.cells) / "primitives.v", Path(args.cells) / "sky130_fd_sc_hd.v",
