@@ -19,8 +19,11 @@ ECO_MUTANT_PATCH := $(if $(ECO_MUTANT),$(TDEC_ROOT)/tests/cases/$(ECO)/mutants/$
 ECO_CONFIG := signoff/tdec_$(ECO).toml
 ECO_NAME   := tdec-$(ECO)
 
-# The base layout that the ECO starts from, and the ECO's own stage
+# The base layout that the ECO starts from, and the ECO's own stage. The
+# base folder is named from BUILD, since the ECO's views run the view
+# rules with FLOW_DIR set to the ECO's folder.
 ECO_BASE_STAGE ?= final
+ECO_BASE_DIR   := $(BUILD)/flow
 ECO_FLOW_DIR   := $(ECO_DIR)/flow
 ECO_STAGE      := $(ECO)
 ECO_DB         := $(ECO_FLOW_DIR)/$(ECO_STAGE).odb
@@ -94,7 +97,7 @@ eco-sim: $(ECO_DIR)/sources.done
 # --------------------------------------------------------------------
 
 # The stage starts from a copy of the base layout's database and chains
-ECO_LAYOUT_INPUTS := $(FLOW_DIR)/$(ECO_BASE_STAGE).odb $(FLOW_DIR)/scan_chains.txt $(ECO_NETLIST) \
+ECO_LAYOUT_INPUTS := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_BASE_DIR)/scan_chains.txt $(ECO_NETLIST) \
   $(ECO_SRC)/registers.txt $(TDEC_ROOT)/flow/eco_patch.tcl $(wildcard $(TDEC_ROOT)/flow/eco_plan.py) \
   $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
   $(FLOW_RCX_RULES) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
@@ -105,8 +108,8 @@ $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha: $(ECO_LAYOUT_INPUTS) FORCE
 
 $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v &: $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha
 	@mkdir -p $(ECO_FLOW_DIR)/logs
-	cp $(FLOW_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
-	cd $(TDEC_ROOT) && FLOW_DIR=$(ECO_FLOW_DIR) ECO_NAME=$(ECO) ECO_BASE_DIR=$(FLOW_DIR) \
+	cp $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
+	cd $(TDEC_ROOT) && FLOW_DIR=$(ECO_FLOW_DIR) ECO_NAME=$(ECO) ECO_BASE_DIR=$(ECO_BASE_DIR) \
 	  ECO_BASE_DB=$(ECO_FLOW_DIR)/base.odb ECO_NETLIST=$(ECO_NETLIST) ECO_REGISTERS=$(ECO_SRC)/registers.txt \
 	  $(ROUTER) -exit flow/eco_patch.tcl > $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log 2>&1 \
 	  || (tail -30 $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log; rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false)
@@ -132,7 +135,7 @@ ECO_PLANNED_CELLS ?= 22220
 ECO_CHECKS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=$(ECO_STAGE) CHECKS_DIR=$(ECO_DIR)/checks \
   ROUTED_STAGES=$(ECO_STAGE) CHECK_DESIGN=eco/$(ECO)/design.json PLANNED_CELLS=$(ECO_PLANNED_CELLS) \
-  FLOORPLAN_DEF=$(FLOW_DIR)/scan.def
+  FLOORPLAN_DEF=$(ECO_BASE_DIR)/scan.def
 
 # The ECO has no placement or clock-tree stage of its own, so only its
 # global route is held to the route stage's margin
