@@ -1354,15 +1354,22 @@ input joins the nearest copy of its signal, at a register's output or
 behind its buffers.
 
 The new cells are placed by their connections with every base cell
-locked. The new flip-flops become scan flip-flops and join the chains
-between two flip-flops of their clock, so that the eight chains stay
-within 1% of each other (section 8.1). The new clock gate takes its
-clock from the ``clk_core`` tree of its tap, and ``record_stall`` joins a
-leaf of that tree, each chosen so that the new registers arrive within
-the base registers' arrival range at the slow corner. No base clock-tree
-cell moves. An incremental global route, setup and hold repair on the new
-and touched cells, detailed routing, antenna repair, fill and the final
-checks follow, as in the base flow's last stages.
+locked. A new register whose data cone reads an input port stands
+instead beside the free-running flip-flop nearest that port, so
+``record_stall`` and its two gates stand beside the record arbiter's
+``rec_valid`` flip-flop, and the long wire to the register bank starts
+at ``record_stall`` with a whole cycle. The new flip-flops become scan
+flip-flops and join the chains between two flip-flops of their clock,
+so that the eight chains stay within 1% of each other (section 8.1).
+The new clock gate takes its clock from the ``clk_core`` tree of its tap
+and gets a tree of its own, built as the clock-tree stage builds them.
+``record_stall`` joins a net of its tap's tree. Each join is chosen so
+that the new registers arrive within the base registers' arrival range
+at the slow corner and within the tree builder's sink slew. No base
+clock-tree cell moves. An incremental global route, setup and hold
+repair on the new and touched cells with margins for what routing adds,
+detailed routing, antenna repair, one repair round on the routed wires,
+fill and the final checks follow, as in the base flow's last stages.
 
 12.3 Targets
 ------------
