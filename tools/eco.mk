@@ -218,10 +218,27 @@ eco-frozen: $(ECO_DB)
 # Picture
 # --------------------------------------------------------------------
 
-# The ECO layout with the cells it added highlighted, committed beside
-# the base layout's picture
-eco-picture: $(ECO_DEF) $(TDEC_ROOT)/flow/picture.tcl
-	cd $(TDEC_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_DEF) \
-	  FLOW_PICTURE=$(TDEC_ROOT)/doc/tdec_$(ECO)_layout.png FLOW_PICTURE_MARK=$(ECO_FLOW_DIR)/$(ECO_STAGE)_added.txt \
-	  FLOW_PICTURE_RESOLUTION=6 $(OPENROAD) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 \
-	  || (tail -20 $(ECO_FLOW_DIR)/logs/picture.log; false)
+# The ECO layout's placement with the cells it added in red, committed
+# beside the base layout's picture. OpenROAD cannot highlight cells
+# without its window, so the picture is drawn from the DEF.
+eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(FLOW_SRAM_LEF) \
+	  --added $(ECO_FLOW_DIR)/$(ECO_STAGE)_added.txt --resolution 4 --out doc/tdec_$(ECO)_layout.png
+
+# --------------------------------------------------------------------
+# Worst paths
+# --------------------------------------------------------------------
+
+# The block's worst paths on the ECO layout, and the worst path of each
+# part of the new logic: the counter's increment, the stall register to
+# the counter's gate, the count into the read data, and the port path
+ECO_WORST_REPORTS := setup:clk_core setup:hclk \
+  setup:u_reg_bank/stall_count*>u_reg_bank/stall_count* \
+  setup:u_reg_bank/record_stall*>u_reg_bank/u_stall_gate/u_cell \
+  setup:u_reg_bank/stall_count*>u_reg_bank/bridge_rdata* \
+  setup:*>u_reg_bank/record_stall*
+
+eco-worst-paths: $(ECO_GDS)
+	$(ECO_CHECKS) worst-paths worst_reports_slow_func="$(ECO_WORST_REPORTS)"
+
+.PHONY: eco-worst-paths
