@@ -454,8 +454,12 @@ the macro clock pins only as loads of the tree.
 10 Open items
 =============
 
-No check of the block is open, and the sign-off configuration lists no
-open item. The weaknesses below are known (release 1.1 layout, run 014).
+No check of release 1.1 is open. Release 1.2 has two open items of the
+project's own checks on its ECO layout, the capacitance table's met4
+value against a refit (0.0060 fF/um, 0.005 allowed) and one endpoint's
+drift past the route margin (+0.618 ns against 0.600 ns, no escape),
+listed in ``signoff/pending`` (run 017). The weaknesses below are known
+(release 1.1 layout, run 014).
 
 ==================================  ======================================================  ============
 Item                                Figure                                                  Source
@@ -478,3 +482,42 @@ met5 supply join                    the chip-level join of the block's met5 supp
 
 The surviving mutant makes a difference only with a shorter core reset,
 so the chip must hold ``rst_n`` low for at least 40 ns.
+
+11 Release 1.2
+==============
+
+Release 1.2 is the recstall ECO on the release 1.1 layout (tdec ECO
+recstall). ``make eco-signoff`` builds it and ``make eco-views`` writes
+its views into ``build/eco/recstall/views``, under the same names as
+those of section 2. What changes for the chip is given below (run 017).
+
+* Register map: 0x403C names ``RECSTALL``, the record link stall
+  counter, and gets an OKAY response (tdec interface description,
+  sections 7.3, 8 and 8.1). 0x4040 and above are still not mapped.
+* Outline, pins and abstract are unchanged. The release 1.2 LEF equals
+  release 1.1's statement by statement, as ``make eco-check-views``
+  checks, and the GDS keeps every pin shape.
+* Scan chains grow to 732 to 739 flip-flops (731 to 732 before) and
+  keep their ports.
+* The timing models change where the new logic reads a port or adds to
+  a path, as listed below (mode ``func``, slow corner, models of the
+  release 1.2 layout against section 5.2 and 4.2). The other groups move
+  by less than 20 ps.
+
+=============================  ================  ==================  ==================
+Ports                          Arc               Release 1.1         Release 1.2
+=============================  ================  ==================  ==================
+AHB-Lite inputs                setup             -1.098 ns           -0.161 ns
+``rec_ready``                  hold              3.479 ns            3.852 ns
+``rst_n``                      setup             no arc              -1.646 ns
+``hclk``                       minimum period    4.462 ns            6.109 ns
+``clk_core``                   minimum period    10.909 ns           11.017 ns
+=============================  ================  ==================  ==================
+
+The AHB-Lite address decode of the slave is a new cone, placed by its
+connections, so the address inputs reach the response registers later,
+and the budgets of section 5.1 still hold in the sign-off run. ``rec_ready`` now reaches ``record_stall`` beside the record
+arbiter. The counter's reset comes through a copy of the reset
+synchronizer's bypass for mode ``shift``, which adds a ``rst_n`` arc to
+the models of mode ``func``. ``rst_n`` is asynchronous there, so that
+arc is set aside like the ``scan_in`` arcs of section 5.2.

@@ -29,6 +29,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 013    4d0bea3   route (final)  +2.633          0       +0.059     0         0    24,002  290,863
 014    2821a4e   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
 015    231cdf5   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
+016    e585ca8   ECO (trials)   +2.116          0       +0.074     0         0    24,231  292,843
+017    e9b48c6   ECO sign-off   +2.497          0       +0.080     0         0    24,203  293,187
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -67,3 +69,11 @@ passed, and every project check passed and failed on its bad input.
 Run 015 is the clean ``make signoff`` of commit 231cdf5 without
 ``--record`` (``runs/015_release_1_1_clean.rst``). Its record check held
 every figure within 2% of run 014's, so 231cdf5 is release 1.1.
+
+Runs 016 and 017 are those of the recstall ECO of release 1.2 on the
+release 1.1 layout (tdec ECO recstall). Run 016's row is the first ECO
+layout's sign-off, which failed on clock slew, transition, the faults'
+build and the missing record (``runs/016_recstall_trials.rst``). Run 017
+recorded the ECO level's figures: SIGNOFF PASS with 31 checks passed,
+and two own checks missed on the ECO layout
+(``runs/017_recstall_record.rst``).

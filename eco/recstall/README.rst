@@ -105,4 +105,63 @@ size check judges the placed cells against 22,220 within 10%.
 4 Results
 =========
 
-RESULTS
+The recorded run (run 017) gave the figures below against the targets.
+
+==================  ==========  ==============================================
+Figure              Target      Run 017
+==================  ==========  ==============================================
+registers added     33          33, and the gate
+registers changed   35          35
+cells added         780 at      702: 451 cone cells, 34 registers and gate,
+                    most        215 repair buffers, 2 clock buffers
+cells removed       501 at      501
+                    most
+cells moved         0           0, and no base cell resized
+nets rerouted       recorded    2,738
+placed cells        22,220      24,203 (ratio 1.089)
+                    planned
+==================  ==========  ==============================================
+
+The sign-off command gave SIGNOFF PASS (setup +2.497 ns and hold
++0.080 ns at the worst corners, skew 0.648 ns). Two own checks miss on
+the ECO layout, the capacitance table against a refit on its paths and
+one endpoint's drift past the route margin (run 017), so release 1.2 is
+not signed off.
+
+5 Tests
+=======
+
+The bench gains the run ``recstall``, written from the interface text.
+It checks the count under single-cycle and long holds of ``rec_ready``
+with both channels sending, an idle link, a read and a clear inside a
+stall against the window of ``clk_core`` edges of the interface
+description (section 8.1), counting with both channels disabled and a
+record waiting, core resets during a stall, and the OKAY response at
+0x403C with 0x4040 still ERROR. Every other run of the base bench passes
+on the patched design. The one change is the unmapped-address check of
+the run ``ahb``, where 0x40FC replaces 0x403C, because 0x403C names a
+register from release 1.2.
+
+The mutants of the new logic below are the faults of the ECO's sign-off
+configuration, and each fails the bench.
+
+==================  ==================================================  ============================
+Mutant              Change                                              Caught by
+==================  ==================================================  ============================
+stall_on_ready      the stall taken with ``rec_ready`` high             recstall
+write_no_clear      a write leaves the count                            recstall
+increment_lost      the last cycle of each stall is not counted         recstall
+wrong_offset        the counter decoded at offset 0xE                   recstall
+count_in_reset      the counter's reset term lost                       ahb, core_reset, reset_min,
+                                                                        recstall
+write_loses         the increment wins over the write                   recstall
+enabled_only        counting only while a channel is enabled            recstall
+==================  ==================================================  ============================
+
+A mutant that counts the stall without registering it first changes
+only the edge at which a count lands, which lies inside the window of
+edges that the interface allows a read, so no test at the ports can
+tell it from the design. It is not a fault of the configuration. The
+wrap from 0xFFFFFFFF to 0 is not tested, since no bench run reaches
+2^32 stall cycles, and the exact edge at which a core reset clears the
+count is not observed.
