@@ -19,12 +19,21 @@ Release  Commit    Flow   Changes                                              S
 1.1      231cdf5   2.0    scan data out of timing in mode func, stage drift    014, 015
                           removed at its causes and margins re-derived,
                           RC check on input paths from the port's pin
+1.2      a2e52af   2.1    recstall ECO on the release 1.1 layout: RECSTALL     017, 018
+                          at 0x403C, functional ECO stage; not signed off,
+                          two own checks open on the ECO layout
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
 was recorded. Its figures, open items and documents came in the later
 commits up to 231cdf5, which is the release: run 015 signed it off from
 a clean checkout without renewing the figures.
+
+Release 1.2 is commit a2e52af. Run 017 recorded the ECO level's
+figures on the working tree whose layout inputs that commit holds, and
+run 018 built both levels from a clean checkout of it without
+``--record``. Both gave SIGNOFF PASS. Two of the project's own checks
+stay open on the ECO layout, so release 1.2 is not signed off.
 
 A release is made in three steps.
 

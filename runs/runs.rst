@@ -31,6 +31,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 015    231cdf5   sign-off       +2.690          0       +0.083     0         0    24,002  290,863
 016    e585ca8   ECO (trials)   +2.116          0       +0.074     0         0    24,231  292,843
 017    e9b48c6   ECO sign-off   +2.497          0       +0.080     0         0    24,203  293,187
+018    a2e52af   sign-off, ECO  +2.497          0       +0.080     0         0    24,203  293,187
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -77,3 +78,7 @@ build and the missing record (``runs/016_recstall_trials.rst``). Run 017
 recorded the ECO level's figures: SIGNOFF PASS with 31 checks passed,
 and two own checks missed on the ECO layout
 (``runs/017_recstall_record.rst``).
+Run 018 is the clean run of release 1.2's commit a2e52af without
+``--record`` (``runs/018_release_1_2.rst``): both levels gave SIGNOFF
+PASS with their record checks within 2% of runs 014 and 017, and the
+ECO layout came out as in run 017, with the same two own checks open.
