@@ -38,7 +38,9 @@ File                Contents
 ``make eco-sources`` applies both patches to copies under
 ``build/eco/recstall``, from which the ECO's synthesis, bench and sign-off
 read. The mutants of the new logic are patches on top of those copies,
-in ``tests/cases/recstall/mutants``.
+in ``tests/cases/recstall/mutants``. ``ECO_MUTANT=NAME`` applies one of
+them, and must be given to every target of that run, since a target
+without it patches the copies again without the mutant.
 
 2 Build
 =======
