@@ -501,8 +501,8 @@ those of section 2. What changes for the chip is given below (run 017).
   keep their ports.
 * The timing models change where the new logic reads a port or adds to
   a path, as listed below (mode ``func``, slow corner, models of the
-  release 1.2 layout against section 5.2 and 4.2). The other groups move
-  by less than 20 ps.
+  release 1.2 layout against section 5.2 and 4.2). The other arcs move
+  by 25 ps or less, and the late ``clk_core`` latency by 36 ps.
 
 =============================  ================  ==================  ==================
 Ports                          Arc               Release 1.1         Release 1.2
