@@ -98,7 +98,7 @@ eco-sim: $(ECO_DIR)/sources.done
 
 # The stage starts from a copy of the base layout's database and chains
 ECO_LAYOUT_INPUTS := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_BASE_DIR)/scan_chains.txt $(ECO_NETLIST) \
-  $(ECO_SRC)/registers.txt $(TDEC_ROOT)/flow/eco_patch.tcl $(wildcard $(TDEC_ROOT)/flow/eco_plan.py) \
+  $(ECO_SRC)/change.txt $(wildcard $(TDEC_ROOT)/flow/eco_*.tcl) $(TDEC_ROOT)/flow/eco_plan.py \
   $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
   $(FLOW_RCX_RULES) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
@@ -110,7 +110,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v &: $(ECO_FLOW_DIR)/stamps/$(
 	@mkdir -p $(ECO_FLOW_DIR)/logs
 	cp $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
 	cd $(TDEC_ROOT) && FLOW_DIR=$(ECO_FLOW_DIR) ECO_NAME=$(ECO) ECO_BASE_DIR=$(ECO_BASE_DIR) \
-	  ECO_BASE_DB=$(ECO_FLOW_DIR)/base.odb ECO_NETLIST=$(ECO_NETLIST) ECO_REGISTERS=$(ECO_SRC)/registers.txt \
+	  ECO_BASE_DB=$(ECO_FLOW_DIR)/base.odb ECO_NETLIST=$(ECO_NETLIST) ECO_CHANGE=$(ECO_SRC)/change.txt \
 	  $(ROUTER) -exit flow/eco_patch.tcl > $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log 2>&1 \
 	  || (tail -30 $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log; rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false)
 	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log || true
