@@ -65,9 +65,9 @@ def main():
 [frozen]
 start  = "{arguments.start}"
 keep   = [{keep}]
-reason = "the base cells in the fan-in of the changed registers that drive nothing once the new cones are in ({len(removed)}, removed), the new registers and clock gate on the base clock tree ({len(added)}, added sinks), and the clock cells of the tree behind the new gate ({len(clock_cells)}, added); no base clock cell moves"
+reason = "the base cells that the written change removes and those that then drive nothing ({len(removed)}, removed), the new registers and clock gate on the base clock tree ({len(added)}, added sinks), and the clock cells of the tree behind the new gate ({len(clock_cells)}, added); no base clock cell moves"
 except = [
-  # base cells that drive nothing once the new cones are in
+  # base cells that the change removes, and those that then drive nothing
 {quoted(removed)},
   # new registers and clock gate, as sinks of the base clock tree
 {quoted(added)}{"," if clock_cells else ""}

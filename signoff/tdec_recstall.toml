@@ -96,11 +96,15 @@ reason = "the macro's typical view sets 0.04 ns on these pins, which no cell of 
 
 [[goal]]
 figure = "cells_added"
-max    = 780
+max    = 210
 
 [[goal]]
 figure = "cells_removed"
-max    = 501
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -1,9 +1,9 @@
 .. ====================================================================
-.. README.rst    recstall ECO of tdec release 1.2
+.. README.rst    recstall ECO of tdec releases 1.2 and 1.2.1
 .. ====================================================================
 
 ==========================================
-tdec ECO recstall (release 1.2)
+tdec ECO recstall (release 1.2.1)
 ==========================================
 
 1 Change
@@ -21,6 +21,49 @@ counts it in ``stall_count``, a 32-bit counter behind its own clock gate
 ``u_stall_gate`` like the other counters. Its read mux takes the count at
 offset 0xF. The AHB-Lite slave no longer rejects 0x403C as unmapped.
 
+Release 1.2 (commit a2e52af) made this change by copying the patched
+synthesis' whole fan-in of every changed register into the layout.
+Release 1.2.1 makes the same functional change as the smallest change
+on the same release 1.1 layout: the changed registers keep their base
+logic, and the change joins it where the old and new functions part.
+
+The change as a netlist change
+------------------------------
+
+``change.txt`` holds the part of the change that is special to this ECO,
+written against the release 1.1 layout's netlist. The ECO stage
+(``flow/eco_patch.tcl`` and ``flow/eco_plan.py``) applies it, and takes
+the rest from the patched synthesis.
+
+* AHB-Lite slave. In the base layout ``u_ahb_slave/_066_`` (a nand4 of
+  ``haddr[5:2]``) is the offset-0xF term of ``unmapped``, and
+  ``u_ahb_slave/_067_`` (a nand3) joins it with the two halves of the
+  test ``haddr[13:6] != 0``. Both are removed, and one nand2 of the same
+  two halves drives the nand3's output net. Every other cell of the next
+  state of ``state[1:0]`` and ``hresp`` stays.
+* Register bank. The base read mux gives 0 at offset 0xF
+  (``read_value``'s default), and ``bridge_rdata`` takes the read mux
+  where ``address[12]`` is set. Each bit's new next state is therefore
+  the base one, or the count bit where ``address[12]`` is set and the
+  offset is 0xF: an and4 decodes the offset from the base address
+  register, an and2 adds ``address[12]``, and one a21o a bit joins the
+  count bit to the base net on the register's data pin.
+* New registers. ``record_stall``, ``stall_count[31:0]``, the gate
+  ``u_stall_gate`` and the cells of their fan-in come from the patched
+  synthesis, except where a base net already computes the same signal:
+  the synchronized reset, ``scan_en``, the partial address decodes and
+  write strobes of the register bank and the record link's handshake
+  are taken from the base nets that carry them.
+
+Before the stage joins anything, the plan checks by simulation that
+every register, macro and output port of the changed base sees the same
+inputs as in the patched synthesis. That check failed on a change that
+joined the same count bit into every read-data bit (31 data pins). It
+does not see a difference that only rare inputs reach: a change without
+the slave's decode term passed it, since 0x403C is one address in 2^16.
+The proof is the sign-off command's ``equiv``, which holds the ECO
+layout's netlist equal to the patched synthesis (``files.synth``).
+
 The files of the ECO are listed below.
 
 ==================  ===============================================================
@@ -30,8 +73,9 @@ File                Contents
                     decode, top-level connection)
 ``tb.patch``        the testbench change against ``tb/``: the run ``recstall`` and
                     the unmapped-address check without 0x403C
-``registers.txt``   the registers whose next state the change alters, for the ECO
-                    stage
+``change.txt``      the change as a netlist change on the release 1.1 layout:
+                    the base cells it removes and the cells that join the
+                    changed registers, for the ECO stage
 ``design.json``     the design of the ECO level: the patched sources and runs
 ==================  ===============================================================
 
@@ -64,71 +108,50 @@ Target                    Work
 3 Targets
 =========
 
-The targets below follow from the patch's synthesis, set against the
-release 1.1 synthesis and layout, before the ECO layout that is signed
-off was built. A cone holds every cell in the fan-in of a register's
-data, enable and reset pins, back to registers and ports.
+The targets below were set from the plan of the change's own cells
+before the recorded run (run 020). Run 019 built the trial layouts of
+this change; its repair count set the repair estimate, as said below.
 
 ==================  ==========  ==================================================
 Figure              Target      Derivation
 ==================  ==========  ==================================================
 registers added     33          ``record_stall`` and ``stall_count[31:0]``
 clock gates added   1           ``u_stall_gate``
-registers changed   35          ``bridge_rdata[31:0]`` in the register bank,
-                                ``state[1:0]`` and ``hresp`` in the AHB-Lite slave
-cells added         780 at      the 451 cells of the new and changed registers'
-                    most        cones in the patch's synthesis, grown by 1.65 as
-                                repair grew the base cones, with the 34 registers
-                                and gate
-cells removed       501 at      the release 1.1 layout's cells in the changed
-                    most        registers' cones that feed no other register:
-                                304 cells of synthesis and the buffers that
-                                repair and antenna repair added to them
-cells moved         0           every base cell is locked; no repair that moves a
-                                base cell is planned
-nets rerouted       recorded    the router also rewires neighbours of new wires,
-                                and antenna rounds reroute long nets
+registers rejoined  32          ``bridge_rdata[31:0]``; ``state[1:0]`` and
+                                ``hresp`` keep their cells and change through
+                                the slave's decode
+cells added         210 at      34 registers and gate, 108 cells of the new
+                    most        registers' fan-in that no base net computes
+                                (the counter's increment and clear, the stall
+                                condition, the gate's enable), 35 cells of the
+                                written change, 2 clock buffers for the tree
+                                behind the new gate (as the base flow builds
+                                those), and 31 for repair: the trial layout
+                                (run 019) needed 20 buffers, and half as many
+                                again are allowed
+cells removed       2 at most   ``u_ahb_slave/_066_`` and ``u_ahb_slave/_067_``
+cells resized       0           every base cell is kept out of repair
+cells moved         0           every base cell is locked
+nets rerouted       recorded    the router also rewires neighbours of new wires
 placed cells        22,220      the base plan of 22,000 and about 220 for the
                     planned     change (tdec specification, section 10.1)
 ==================  ==========  ==================================================
 
-The first targets were 600 cells added and 400 removed, from the
-synthesis alone. The trial ECO layout (run 016) added 729 and removed
-501, since in the release 1.1 layout the changed registers' cones hold
-1.65 times their synthesized cells, mostly buffers of transition and
-length repair on the read data mux, whose inputs span the block. The
-targets above count that growth on both sides.
+The sign-off configuration of the ECO level sets these as goals:
+``cells_added`` at most 210, ``cells_removed`` at most 2,
+``cells_resized`` and ``cells_moved`` 0, and ``nets_rerouted`` without a
+bound. Its ``[frozen]`` table lists the two removed cells, the 34 new
+clock sinks and the 2 clock buffers, and nothing else. Its size check
+judges the placed cells against 22,220 within 10%.
 
-The sign-off configuration of the ECO level sets the first figures of
-the layout as goals: ``cells_added`` at most 780, ``cells_removed`` at
-most 501, ``cells_moved`` 0 and ``nets_rerouted`` without a bound. Its
-size check judges the placed cells against 22,220 within 10%.
+Release 1.2's targets were 780 cells added and 501 removed (run 017: 702
+and 501), since it copied the changed registers' whole fan-in.
 
 4 Results
 =========
 
-The recorded run (run 017) gave the figures below against the targets.
-
-==================  ==========  ==============================================
-Figure              Target      Run 017
-==================  ==========  ==============================================
-registers added     33          33, and the gate
-registers changed   35          35
-cells added         780 at      702: 451 cone cells, 34 registers and gate,
-                    most        215 repair buffers, 2 clock buffers
-cells removed       501 at      501
-                    most
-cells moved         0           0, and no base cell resized
-nets rerouted       recorded    2,738
-placed cells        22,220      24,203 (ratio 1.089)
-                    planned
-==================  ==========  ==============================================
-
-The sign-off command gave SIGNOFF PASS (setup +2.497 ns and hold
-+0.080 ns at the worst corners, skew 0.648 ns). Two own checks miss on
-the ECO layout, the capacitance table against a refit on its paths and
-one endpoint's drift past the route margin (run 017), so release 1.2 is
-not signed off.
+The figures of the recorded run stand in the run record (run 020) and
+below once it has run.
 
 5 Tests
 =======
