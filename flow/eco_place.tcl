@@ -90,7 +90,8 @@ for {set round 0} {$round < $eco_place_rounds} {incr round} {
 }
 
 # A new register whose data cone reads an input port, other than the
-# asynchronous reset and the scan controls, stands with the cells of
+# asynchronous reset and the scan controls, through new cells or through
+# base logic (the plan lists the ports), stands with the new cells of
 # that cone near the port's nearest copy, so that the long wire
 # to the rest of its logic starts at the register, with a whole cycle,
 # rather than ending there behind the port's budget
@@ -130,6 +131,15 @@ foreach inst $new_registers {
       if {[dict exists $new_set [$driver getName]] && ![[$driver getMaster] isSequential] && $driver ni $cone} {
         lappend cone  $driver
         lappend stack $driver
+      }
+    }
+  }
+  set plan_name [plain_name [$inst getName]]
+  if {[dict exists $reads $plan_name]} {
+    foreach port [dict get $reads $plan_name] {
+      if {$port ni [concat $async_ports $scan_mode_port $scan_enable_port] && "port:$port" ni $ports} {
+        dict set leaves port:$port [list port $port]
+        lappend ports port:$port
       }
     }
   }

@@ -760,6 +760,29 @@ def main():
             if not is_output(cells, master, pin):
                 visit(net)
 
+    # The input ports that each new register reads through logic alone,
+    # in the patched synthesis, for the stage's placement
+    reads = []
+    for name in new:
+        master = patched.masters[name]
+        stack = [net for pin, net in patched.instances[name].items()
+                 if not is_output(cells, master, pin) and pin not in cells[master].clocks]
+        visited, ports = set(), set()
+        while stack:
+            net = stack.pop()
+            if isinstance(net, tuple) or net in visited:
+                continue
+            visited.add(net)
+            if net in patched_drivers:
+                cell, _pin = patched_drivers[net]
+                cell_master = patched.masters[cell]
+                if not sequential(cells, cell_master):
+                    stack.extend(item for pin, item in patched.instances[cell].items()
+                                 if not is_output(cells, cell_master, pin))
+            elif patched.ports.get(patched.net_names[net]) == net:
+                ports.add(patched.net_names[net])
+        reads.extend((name, port) for port in sorted(ports))
+
     # A net is named by its label in the changed base where the change
     # made it, and by its patched name otherwise
     def net_label(net):
@@ -775,6 +798,8 @@ def main():
         lines.append(f"target {braced(name)} {patched.masters[name]} new")
     for name in sorted({register for register, _pin in rewired}):
         lines.append(f"target {braced(name)} {base.masters[name]} changed")
+    for name, port in reads:
+        lines.append(f"reads {braced(name)} {braced(port)}")
     for name in change.removed:
         lines.append(f"remove {braced(name)}")
     for name in cone:

@@ -43,6 +43,7 @@ puts [exec python3 flow/eco_plan.py --netlist $::env(ECO_NETLIST) --base $base_n
 
 set targets    {}
 set removals   {}
+set reads      {}
 set cone_cells {}
 set plan_pins  {}
 set clock_pins {}
@@ -56,6 +57,7 @@ foreach line [split [read $plan] \n] {
   switch $kind {
     target  {lappend targets $fields}
     remove  {lappend removals [lindex $fields 0]}
+    reads   {dict lappend reads [lindex $fields 0] [lindex $fields 1]}
     cell    {lappend cone_cells $fields}
     pin     {lappend plan_pins $fields}
     clock   {lappend clock_pins $fields}

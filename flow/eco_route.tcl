@@ -41,7 +41,7 @@ foreach net [$block getNets] {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_patch_setup_margin
 set delay_cells [get_lib_cells -quiet $route_hold_barred]
 set_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_patch_hold_margin

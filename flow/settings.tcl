@@ -240,6 +240,11 @@ set eco_scan_clock_pins {CLK CLK_N SCD SCE}
 # extracts them, so hold repair keeps twice the timing ECO's margin (ns)
 set eco_patch_hold_margin 0.10
 
+# New logic is repaired on the placement estimate, as placement repairs
+# the base, so setup repair keeps the placement stage's margin (ns,
+# specification section 10.3). Repair sizes and buffers new cells only.
+set eco_patch_setup_margin $place_setup_margin
+
 # Transition and capacitance margin of the repair (%), since routed nets
 # of the first ECO layout came out up to 4% over their placement estimate
 set eco_slew_margin     20
