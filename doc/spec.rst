@@ -1034,6 +1034,8 @@ bank, the AHB-Lite slave and the top level together grow by 162 cells.
 At release 1.1's ratio of placed to synthesized cells (24,002 to 17,734,
 1.35) that is about 220 placed cells, so release 1.2 is planned at
 22,220 placed cells, and its size check allows 19,998 to 24,442.
+Release 1.2.1 makes the same change as a smaller ECO and keeps that
+plan.
 
 10.2 Area and utilization
 -------------------------
@@ -1265,7 +1267,7 @@ disable          disable and enable in mid-stream, image access while the   R7
                  channel is not idle
 review cases     idle loop then trap sync, sync after branches, and the     R1, C1, C2, C3, C5
                  cases of review items C1 to C5 with their addresses
-recstall         release 1.2 only: ``RECSTALL`` under back-pressure, a      E1
+recstall         releases 1.2, 1.2.1: ``RECSTALL`` under back-pressure, a      E1
                  read and a clear inside a stall, channels disabled, core
                  resets, the OKAY response at 0x403C
 ===============  =========================================================  ==================
@@ -1322,8 +1324,8 @@ stage with at least the placement margin of section 10.3
 first full layout pass, placed-cell count by the project's own script       R12
 ==========================================================================  ============
 
-12 Release 1.2: record link stall counter
-=========================================
+12 Releases 1.2 and 1.2.1: record link stall counter
+=====================================================
 
 12.1 Function
 -------------
@@ -1349,39 +1351,46 @@ The change is built into the final routed layout of release 1.1 by the
 flow's functional ECO stage, not by a new layout. The patched RTL is
 synthesized with the base settings. Synthesis is timing-driven over the
 whole block, so even unchanged modules come out with other gates and gate
-names, and only registers and ports are matched by name. The stage takes
-the registers that the new netlist adds and those that the ECO lists as
-changed, copies their fan-in cones from the new netlist into the
-database, and removes the base cells that then drive nothing. A cone
-input joins the nearest copy of its signal, at a register's output or
-behind its buffers.
+names, and only registers, macros and ports are matched by name.
+
+Release 1.2.1 makes the change as the smallest change. The changed
+registers keep their base logic, and a written netlist change joins it
+where the old and new functions part (tdec ECO recstall, section 1): the
+slave's offset-0xF term of ``unmapped`` (two base cells) gives way to
+one nand2, and each bit of ``bridge_rdata`` takes the count through one
+a21o behind an offset decode of the base address register, since the
+base read mux gives 0 at offset 0xF. The new registers, the gate and the
+counter's own logic come from the patched synthesis, except where a base
+net already computes a signal they read (the synchronized reset,
+``scan_en``, partial decodes, the record link's handshake): the stage
+pairs nets by their simulated function and joins the nearest base copy.
+Release 1.2 instead copied the changed registers' whole fan-in from the
+new netlist and removed the base cells that then drove nothing.
 
 The new cells are placed by their connections with every base cell
-locked. A new register whose data cone reads an input port stands
-instead beside the free-running flip-flop nearest that port, so
-``record_stall`` and its two gates stand beside the record arbiter's
-``rec_valid`` flip-flop, and the long wire to the register bank starts
-at ``record_stall`` with a whole cycle. The new flip-flops become scan
-flip-flops and join the chains between two flip-flops of their clock,
-so that the eight chains stay within 1% of each other (section 8.1).
-The new clock gate takes its clock from the ``clk_core`` tree of its tap
-and gets a tree of its own, built as the clock-tree stage builds them.
-``record_stall`` joins a net of its tap's tree. Each join is chosen so
-that the new registers arrive within the base registers' arrival range
-at the slow corner and within the tree builder's sink slew. No base
-clock-tree cell moves. An incremental global route, setup and hold
-repair on the new and touched cells with margins for what routing adds,
-detailed routing, antenna repair, one repair round on the routed wires,
-fill and the final checks follow, as in the base flow's last stages.
+locked. The new flip-flops become scan flip-flops and join the chains
+between two flip-flops of their clock, so that the eight chains stay
+within 1% of each other (section 8.1). The new clock gate takes its
+clock from the ``clk_core`` tree of its tap and gets a tree of its own,
+built as the clock-tree stage builds them. ``record_stall`` joins a
+register leaf net of its tap's tree, never a macro's clock net. Each join
+is chosen so that the new registers arrive within the base registers'
+arrival range at the slow corner and within the tree builder's sink
+slew. No base clock-tree cell moves. An incremental global route, setup
+and hold repair on the new and touched cells with margins for what
+routing adds, detailed routing, antenna repair, one repair round on the
+routed wires, fill and the final checks follow, as in the base flow's
+last stages.
 
 12.3 Targets
 ------------
 
-The targets of the ECO follow from the patch's synthesis. The ECO's
-document (tdec ECO recstall, section 3) derives them, and the ECO's
-sign-off configuration sets them as goals on the figures that compare
-the ECO layout with its start: at most 780 cells added, at most 501
-removed and none moved. Release 1.2 is planned at 22,220 placed cells
+The targets of the ECO follow from the plan of the change's own cells.
+The ECO's document (tdec ECO recstall, section 3) derives them, and the
+ECO's sign-off configuration sets them as goals on the figures that
+compare the ECO layout with its start: at most 230 cells added, at most
+2 removed, none resized and none moved (release 1.2: 780 and 501).
+Release 1.2.1, like release 1.2, is planned at 22,220 placed cells
 (section 10.1).
 
 The stage margin of the route stage (section 10.3) holds for the ECO's

@@ -96,7 +96,7 @@ reason = "the macro's typical view sets 0.04 ns on these pins, which no cell of 
 
 [[goal]]
 figure = "cells_added"
-max    = 210
+max    = 230
 
 [[goal]]
 figure = "cells_removed"

@@ -53,7 +53,11 @@ the rest from the patched synthesis.
   synthesis, except where a base net already computes the same signal:
   the synchronized reset, ``scan_en``, the partial address decodes and
   write strobes of the register bank and the record link's handshake
-  are taken from the base nets that carry them.
+  are taken from the base nets that carry them. ``record_stall`` reads
+  the port ``rec_ready`` through base logic, so it stands beside the
+  record arbiter's ``rec_valid`` flip-flop, and the long wire to the
+  counter's gate in the register bank is a register-to-gate path with a
+  whole cycle (tdec specification, section 12.1).
 
 Before the stage joins anything, the plan checks by simulation that
 every register, macro and output port of the changed base sees the same
@@ -110,7 +114,10 @@ Target                    Work
 
 The targets below were set from the plan of the change's own cells
 before the recorded run (run 020). Run 019 built the trial layouts of
-this change; its repair count set the repair estimate, as said below.
+this change. Its repair count set the repair estimate: a first target
+of 210 cells added, from the 20 repair buffers of its first layouts, was
+raised to 230 once setup repair of the new logic kept the placement
+stage's margin and needed 32 (run 019, section 3).
 
 ==================  ==========  ==================================================
 Figure              Target      Derivation
@@ -120,15 +127,15 @@ clock gates added   1           ``u_stall_gate``
 registers rejoined  32          ``bridge_rdata[31:0]``; ``state[1:0]`` and
                                 ``hresp`` keep their cells and change through
                                 the slave's decode
-cells added         210 at      34 registers and gate, 108 cells of the new
+cells added         230 at      34 registers and gate, 108 cells of the new
                     most        registers' fan-in that no base net computes
                                 (the counter's increment and clear, the stall
                                 condition, the gate's enable), 35 cells of the
                                 written change, 2 clock buffers for the tree
                                 behind the new gate (as the base flow builds
-                                those), and 31 for repair: the trial layout
-                                (run 019) needed 20 buffers, and half as many
-                                again are allowed
+                                those): 179; and 48 for repair, the 32
+                                buffers of the last trial layout (run 019)
+                                and half as many again
 cells removed       2 at most   ``u_ahb_slave/_066_`` and ``u_ahb_slave/_067_``
 cells resized       0           every base cell is kept out of repair
 cells moved         0           every base cell is locked
@@ -138,7 +145,7 @@ placed cells        22,220      the base plan of 22,000 and about 220 for the
 ==================  ==========  ==================================================
 
 The sign-off configuration of the ECO level sets these as goals:
-``cells_added`` at most 210, ``cells_removed`` at most 2,
+``cells_added`` at most 230, ``cells_removed`` at most 2,
 ``cells_resized`` and ``cells_moved`` 0, and ``nets_rerouted`` without a
 bound. Its ``[frozen]`` table lists the two removed cells, the 34 new
 clock sinks and the 2 clock buffers, and nothing else. Its size check
