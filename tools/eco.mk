@@ -242,3 +242,16 @@ eco-worst-paths: $(ECO_GDS)
 	$(ECO_CHECKS) worst-paths worst_reports_slow_func="$(ECO_WORST_REPORTS)"
 
 .PHONY: eco-worst-paths
+
+# --------------------------------------------------------------------
+# Wires
+# --------------------------------------------------------------------
+
+# The base nets and clock nets whose wires the ECO changed, against the
+# base layout's DEF
+eco-wires: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_wires.py
+	@mkdir -p $(ECO_DIR)/checks
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_wires.py --base $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def \
+	  --eco $(ECO_DEF) --out $(ECO_DIR)/checks/wires.txt
+
+.PHONY: eco-wires
