@@ -454,11 +454,12 @@ the macro clock pins only as loads of the tree.
 10 Open items
 =============
 
-No check of release 1.1 is open. Release 1.2 has two open items of the
-project's own checks on its ECO layout, the capacitance table's met4
-value against a refit (0.0060 fF/um, 0.005 allowed) and one endpoint's
-drift past the route margin (+0.618 ns against 0.600 ns, no escape),
-listed in ``signoff/pending`` (run 017). The weaknesses below are known
+No check of release 1.1 or of release 1.2.1 is open (runs 014 and 020).
+Release 1.2 had two open items of the project's own checks on its ECO
+layout, the capacitance table's met4 value against a refit (0.0060
+fF/um, 0.005 allowed) and one endpoint's drift past the route margin
+(+0.618 ns against 0.600 ns, no escape, run 017); release 1.2.1 makes the
+same change and passes both. The weaknesses below are known
 (release 1.1 layout, run 014).
 
 ==================================  ======================================================  ============
@@ -483,41 +484,61 @@ met5 supply join                    the chip-level join of the block's met5 supp
 The surviving mutant makes a difference only with a shorter core reset,
 so the chip must hold ``rst_n`` low for at least 40 ns.
 
-11 Release 1.2
-==============
+11 Releases 1.2 and 1.2.1
+=========================
 
-Release 1.2 is the recstall ECO on the release 1.1 layout (tdec ECO
-recstall). ``make eco-signoff`` builds it and ``make eco-views`` writes
-its views into ``build/eco/recstall/views``, under the same names as
-those of section 2. What changes for the chip is given below (run 017).
+Releases 1.2 and 1.2.1 are the recstall ECO on the release 1.1 layout
+(tdec ECO recstall), and have the same function. Release 1.2.1 makes the
+change as the smallest change and replaces release 1.2 for integration.
+``make eco-signoff`` builds it and ``make eco-views`` writes its views
+into ``build/eco/recstall/views``, under the same names as those of
+section 2. What changes for the chip is given below (run 020).
 
 * Register map: 0x403C names ``RECSTALL``, the record link stall
   counter, and gets an OKAY response (tdec interface description,
   sections 7.3, 8 and 8.1). 0x4040 and above are still not mapped.
-* Outline, pins and abstract are unchanged. The release 1.2 LEF equals
+* Outline, pins and abstract are unchanged. The release 1.2.1 LEF equals
   release 1.1's statement by statement, as ``make eco-check-views``
   checks, and the GDS keeps every pin shape.
-* Scan chains grow to 732 to 739 flip-flops (731 to 732 before) and
+* Scan chains grow to 731 to 738 flip-flops (731 to 732 before) and
   keep their ports.
-* The timing models change where the new logic reads a port or adds to
-  a path, as listed below (mode ``func``, slow corner, models of the
-  release 1.2 layout against section 5.2 and 4.2). The other arcs move
-  by 25 ps or less, and the late ``clk_core`` latency by 36 ps.
+* The timing models hold the same arcs as release 1.1's in every mode
+  and corner (393 in mode ``func``, 403 in mode ``shift``). Every arc
+  was compared with release 1.1's (section 5.2 and 4.2), port by port,
+  at every corner of both modes: the arcs below moved by more than
+  20 ps, and every other arc by 20 ps or less (at most 21 ps, the
+  ``scan_out[4]`` clock-to-output at the slow corner).
 
-=============================  ================  ==================  ==================
-Ports                          Arc               Release 1.1         Release 1.2
-=============================  ================  ==================  ==================
-AHB-Lite inputs                setup             -1.098 ns           -0.161 ns
-``rec_ready``                  hold              3.479 ns            3.852 ns
-``rst_n``                      setup             no arc              -1.646 ns
-``hclk``                       minimum period    4.462 ns            6.109 ns
-``clk_core``                   minimum period    10.909 ns           11.017 ns
-=============================  ================  ==================  ==================
+=============================  ================  ===================  ===================
+Ports                          Arc, slow corner  Release 1.1          Release 1.2.1
+=============================  ================  ===================  ===================
+``haddr[5:2]``                 setup             -1.716 to -1.768 ns  -2.541 to -2.743 ns
+``haddr[5:2]``                 hold              3.520 to 3.609 ns    3.418 to 3.493 ns
+``haddr[13:6]``                setup             up to -1.098 ns      up to -1.232 ns
+``rec_ready``                  hold              3.479 ns             3.626 ns
+``rst_n``, mode ``shift``      setup             6.763 ns             6.798 ns
+``clk_core``                   minimum period    10.909 ns            11.980 ns
+=============================  ================  ===================  ===================
 
-The AHB-Lite address decode of the slave is a new cone, placed by its
-connections, so the address inputs reach the response registers later,
-and the budgets of section 5.1 still hold in the sign-off run. ``rec_ready`` now reaches ``record_stall`` beside the record
-arbiter. The counter's reset comes through a copy of the reset
-synchronizer's bypass for mode ``shift``, which adds a ``rst_n`` arc to
-the models of mode ``func``. ``rst_n`` is asynchronous there, so that
-arc is set aside like the ``scan_in`` arcs of section 5.2.
+The same ports move at the typical and fast corners in the same
+direction and by less: ``haddr[5:2]`` setup by up to 0.441 and 0.227 ns,
+``rec_ready`` hold by 0.074 and 0.038 ns, and the ``clk_core`` minimum
+period by 24 and 22 ps. The slave's decode lost its offset-0xF term, so
+``haddr[5:2]`` now reach only the address registers, and the other
+address bits pass one gate of two inputs where there were three: the
+AHB-Lite inputs keep their release 1.1 budgets with more room. Their
+worst setup arc over the group is -1.232 ns (-1.098 ns in release 1.1,
+-0.161 ns in release 1.2), and the AHB-Lite outputs moved by 3 ps or
+less. ``rec_ready`` reaches ``record_stall`` beside the record arbiter,
+so its hold arc grows by 0.147 ns, and its setup arc moves by 25 ps
+(-0.741 to -0.716 ns). The counter's 32-bit increment is the block's
+slowest register-to-register path at the slow corner, which sets the
+``clk_core`` minimum period at 11.980 ns against the 13.333 ns clock.
+``hclk``'s minimum period stays at 4.463 ns (6.109 ns in release 1.2).
+
+Release 1.1's models of mode ``func`` already hold a ``rst_n`` setup arc
+(-1.608 ns slow, into the slave's core-reset synchronizer), which
+release 1.2.1 keeps at -1.619 ns. Release 1.2's notes listed it as new
+in release 1.2, which was wrong: release 1.2 had the same arcs as
+release 1.1, with that one at -1.646 ns. No release adds a ``rst_n``
+arc to mode ``func``.

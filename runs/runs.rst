@@ -32,6 +32,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 016    e585ca8   ECO (trials)   +2.116          0       +0.074     0         0    24,231  292,843
 017    e9b48c6   ECO sign-off   +2.497          0       +0.080     0         0    24,203  293,187
 018    a2e52af   sign-off, ECO  +2.497          0       +0.080     0         0    24,203  293,187
+019    261f231   ECO (trials)   +1.627          0       +0.060     0         0    24,204  292,735
+020    ec4e196   ECO sign-off   +2.071          0       +0.083     0         0    24,204  292,735
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -82,3 +84,11 @@ Run 018 is the clean run of release 1.2's commit a2e52af without
 ``--record`` (``runs/018_release_1_2.rst``): both levels gave SIGNOFF
 PASS with their record checks within 2% of runs 014 and 017, and the
 ECO layout came out as in run 017, with the same two own checks open.
+
+Runs 019 and 020 are those of the recstall ECO of release 1.2.1, the
+same change as the smallest change on the release 1.1 layout. Run 019's
+row is its last trial layout, on the ECO stage's own timing
+(``runs/019_recstall_smallest_change.rst``). Run 020 recorded the ECO
+level's figures: SIGNOFF PASS with 31 checks passed, and every own check
+passed on the ECO layout and failed on its bad input
+(``runs/020_recstall_smallest_record.rst``).

@@ -14,16 +14,16 @@ tdec,synth_cells,17734
 tdec,timed_endpoints,18743
 tdec,wire_length_um,1.79339e+06
 tdec-recstall,bench_window_cycles,3
-tdec-recstall,cell_area_um2,293187
+tdec-recstall,cell_area_um2,292735
 tdec-recstall,core_area_um2,5.74159e+06
 tdec-recstall,die_area_um2,5.80721e+06
-tdec-recstall,excepted_endpoints,6070
+tdec-recstall,excepted_endpoints,6068
 tdec-recstall,exceptions,10
-tdec-recstall,hold_slack_ns,0.079847
+tdec-recstall,hold_slack_ns,0.083439
 tdec-recstall,max_delays_ns,33.333
 tdec-recstall,period_ns,13.333
-tdec-recstall,power_mw,71.2755
-tdec-recstall,setup_slack_ns,2.49711
+tdec-recstall,power_mw,71.2401
+tdec-recstall,setup_slack_ns,2.07052
 tdec-recstall,synth_cells,17762
-tdec-recstall,timed_endpoints,18845
-tdec-recstall,wire_length_um,1.86695e+06
+tdec-recstall,timed_endpoints,18844
+tdec-recstall,wire_length_um,1.80825e+06

@@ -157,8 +157,33 @@ and 501), since it copied the changed registers' whole fan-in.
 4 Results
 =========
 
-The figures of the recorded run stand in the run record (run 020) and
-below once it has run.
+The recorded run (run 020) gave the figures below against the targets.
+
+==================  ==========  ==============================================
+Figure              Target      Run 020 (release 1.2, run 017)
+==================  ==========  ==============================================
+registers added     33          33, and the gate
+registers rejoined  32          32 (35 changed)
+cells added         230 at      204: 34 registers and gate, 101 fan-in cells,
+                    most        35 change cells, 32 cells of repair (12
+                                buffers, 4 hold buffers, 16 gates that
+                                remapped 7 of the 108 planned fan-in cells),
+                                2 clock buffers (702)
+cells removed       2 at most   2 (501)
+cells resized       0           0 (0)
+cells moved         0           0 (0)
+nets rerouted       recorded    722 (2,738)
+placed cells        22,220      24,204, ratio 1.089 (24,203)
+                    planned
+==================  ==========  ==============================================
+
+The sign-off command gave SIGNOFF PASS (setup +2.071 ns and hold
++0.083 ns at the worst corners), and every own check passed on the ECO
+layout and failed on its bad input, the two that release 1.2 missed
+included: the worst drift from the ECO's global route to routed
+extraction is +0.513 ns (0.600 ns allowed; release 1.2: +0.618 ns), and
+the capacitance table lies within 0.0049 fF/um of a refit (0.005;
+release 1.2: 0.0060).
 
 5 Tests
 =======
