@@ -22,6 +22,10 @@ Release  Commit    Flow   Changes                                              S
 1.2      a2e52af   2.1    recstall ECO on the release 1.1 layout: RECSTALL     017, 018
                           at 0x403C, functional ECO stage; not signed off,
                           two own checks open on the ECO layout
+1.2.1    1df28d7   2.2    the recstall ECO of 1.2 as the smallest change:      020, 021
+                          base logic kept, a written netlist change joined
+                          where old and new functions part; both open
+                          items closed
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -34,6 +38,12 @@ figures on the working tree whose layout inputs that commit holds, and
 run 018 built both levels from a clean checkout of it without
 ``--record``. Both gave SIGNOFF PASS. Two of the project's own checks
 stay open on the ECO layout, so release 1.2 is not signed off.
+
+Release 1.2.1 is commit 1df28d7. Run 020 recorded the ECO level's
+figures on the inputs of commit ec4e196, which 1df28d7 keeps, and run
+021 built both levels from a clean checkout of 1df28d7 without
+``--record``. Both gave SIGNOFF PASS, and every own check passed on both
+layouts, so release 1.2.1 is signed off. It replaces release 1.2.
 
 A release is made in three steps.
 

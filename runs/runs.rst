@@ -34,6 +34,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 018    a2e52af   sign-off, ECO  +2.497          0       +0.080     0         0    24,203  293,187
 019    261f231   ECO (trials)   +1.627          0       +0.060     0         0    24,204  292,735
 020    ec4e196   ECO sign-off   +2.071          0       +0.083     0         0    24,204  292,735
+021    1df28d7   sign-off, ECO  +2.071          0       +0.083     0         0    24,204  292,735
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -92,3 +93,7 @@ row is its last trial layout, on the ECO stage's own timing
 level's figures: SIGNOFF PASS with 31 checks passed, and every own check
 passed on the ECO layout and failed on its bad input
 (``runs/020_recstall_smallest_record.rst``).
+Run 021 is the clean run of release 1.2.1's commit 1df28d7 without
+``--record`` (``runs/021_release_1_2_1.rst``): both levels gave SIGNOFF
+PASS with their record checks within 2% of runs 014 and 020, every own
+check passed on both layouts, and the ECO layout came out as in run 020.

@@ -185,6 +185,9 @@ extraction is +0.513 ns (0.600 ns allowed; release 1.2: +0.618 ns), and
 the capacitance table lies within 0.0049 fF/um of a refit (0.005;
 release 1.2: 0.0060).
 
+Run 021, a clean checkout of the release commit 1df28d7 without
+``--record``, built the same ECO layout and repeated every figure.
+
 5 Tests
 =======
 
