@@ -154,13 +154,24 @@ check-route-margin: $(CHECK_WORK)/slow.spef
 eco-own-checks: $(ECO_GDS)
 	$(ECO_CHECKS) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
+# The route margin's own bad input: an endpoint that meets the margin on
+# the ECO's global route and fails routed
+ECO_OWN_CHECKS_FAIL := $(OWN_CHECKS_FAIL) check-route-margin-fails
+
+check-route-margin-fails:
+	$(call expect_failure,$(BAD_DIR)/route_margin.log,$(PYTHON) scripts/stage_margins.py \
+	  --settings $(CHECK_CASES)/route_margin_bad/settings.tcl \
+	  --stage route=$(CHECK_CASES)/route_margin_bad/route.txt \
+	  --routed $(CHECK_CASES)/route_margin_bad/routed.txt --list $(BAD_DIR)/route_over_margin.txt, \
+	  'escape route  u_a/D' 'FAIL  route')
+
 eco-own-checks-fail:
-	$(ECO_CHECKS) own-checks-fail
+	$(ECO_CHECKS) own-checks-fail OWN_CHECKS_FAIL="$(ECO_OWN_CHECKS_FAIL)"
 
 eco-stage-margins:
 	$(ECO_CHECKS) check-route-margin
 
-.PHONY: check-route-margin
+.PHONY: check-route-margin check-route-margin-fails
 
 # --------------------------------------------------------------------
 # Views
