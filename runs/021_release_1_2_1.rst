@@ -54,3 +54,12 @@ and the checkout stayed clean.
 Commit 1df28d7 is release 1.2.1 (tdec releases). It is signed off: the
 sign-off command gave SIGNOFF PASS at both levels and every own check
 passed on both layouts, and ``signoff/pending`` is empty.
+
+In runs 020 and 021 the ECO's route-margin check counted as failing on
+its bad input through the stage-margin case, whose route line passes
+while placement and clock tree fail; the judge is the same script. After
+run 021 the check got a bad input of its own
+(``tests/cases/checks/route_margin_bad``), and ``make
+eco-own-checks-fail`` saw it fail there (one endpoint 0.750 ns over the
+margin, one escape), with every other bad input failing as before. That
+changes no layout input.
