@@ -506,8 +506,8 @@ section 2. What changes for the chip is given below (run 020).
   and corner (393 in mode ``func``, 403 in mode ``shift``). Every arc
   was compared with release 1.1's (section 5.2 and 4.2), port by port,
   at every corner of both modes: the arcs below moved by more than
-  20 ps, and every other arc by 20 ps or less (at most 21 ps, the
-  ``scan_out[4]`` clock-to-output at the slow corner).
+  21 ps, the ``scan_out[4]`` clock-to-output of mode ``shift`` at the
+  slow corner by 21 ps, and every other arc by 20 ps or less.
 
 =============================  ================  ===================  ===================
 Ports                          Arc, slow corner  Release 1.1          Release 1.2.1

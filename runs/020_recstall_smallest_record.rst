@@ -81,8 +81,10 @@ nand2 stands beside the slave at the west edge (20, 724 um).
 ``record_stall`` and its one gate stand beside the record arbiter's
 ``rec_valid`` flip-flop (2,275, 838 um), 688 um from the ``rec_ready``
 port's buffer, so the 1.5 mm to the counter's gate is a
-register-to-gate path (+8.107 ns); the buffers of that wire are the
-red cells along the spine in ``doc/tdec_recstall_layout.png``.
+register-to-gate path (+8.107 ns). The three red cells along the spine
+in ``doc/tdec_recstall_layout.png`` are two inverters of repair on that
+wire (at 1,348 and 1,972 um) and a buffer on the scan wire from a new
+counter flip-flop to its chain neighbour (at 1,161 um).
 
 The counter's gate joins ``clknet_leaf_1_clock_tap_channel0_1_net`` and
 ``record_stall`` joins ``clknet_leaf_0_clock_tap_centre_1_net``, as in
