@@ -62,7 +62,8 @@
       "+test=errors +cases=walk_errors,error_with_queued_sync,realign_unknown_format,format3_subformat2,jump_out_of_image,run_off_image_end,branch_below_image,target_beyond_image,count_full +seed=6",
       "+test=stack +cases=stack_depth,random_depth16_a,random_shallow,longjmp +seed=7",
       "+test=disable +case=context_switch +seed=8",
-      "+test=review +cases=idle_loop_trap,periodic_sync,sync_after_branches,trap,longjmp,context_switch,unwind,interrupt_before_jump,revisited_stop_address,walk_limit +intact=random_depth32_a +seed=9"
+      "+test=review +cases=idle_loop_trap,periodic_sync,sync_after_branches,trap,longjmp,context_switch,unwind,interrupt_before_jump,revisited_stop_address,walk_limit +intact=random_depth32_a +seed=9",
+      "+test=recstall +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

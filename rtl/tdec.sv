@@ -233,7 +233,9 @@ module tdec
     .img_word           (img_word),
     .img_wdata          (img_wdata),
     .img_done           (img_done),
-    .img_rdata          (img_rdata)
+    .img_rdata          (img_rdata),
+    .rec_valid          (rec_valid),
+    .rec_ready          (rec_ready)
   );
 
 endmodule

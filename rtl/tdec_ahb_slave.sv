@@ -97,7 +97,8 @@ module tdec_ahb_slave (
 
   assign start      = (state == STATE_IDLE) & hsel & hready & htrans[1];
   assign bad_format = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
-  assign unmapped   = haddr[15] | (haddr[14] & ((haddr[13:6] != 8'd0) | (haddr[5:2] == 4'hF)));
+  // Every offset from 0x4000 to 0x403C names a register
+  assign unmapped   = haddr[15] | (haddr[14] & (haddr[13:6] != 8'd0));
   assign reject     = bad_format | unmapped | !core_ready;
 
   assign complete = (state == STATE_WAIT) & acknowledge_sync & core_ready;

@@ -36,7 +36,11 @@ module tdec_reg_bank
   output logic [1:0][WORD_W-1:0]  img_word,
   output logic [1:0][31:0]        img_wdata,
   input  logic [1:0]              img_done,
-  input  logic [1:0][31:0]        img_rdata
+  input  logic [1:0][31:0]        img_rdata,
+
+  // Record link, for the stall counter
+  input  logic                    rec_valid,
+  input  logic                    rec_ready
 );
 
   // Register offsets, address bits [5:2]
@@ -55,6 +59,7 @@ module tdec_reg_bank
   localparam logic [3:0] REG_SPAN0    = 4'hC;
   localparam logic [3:0] REG_WINDOWS1 = 4'hD;
   localparam logic [3:0] REG_SPAN1    = 4'hE;
+  localparam logic [3:0] REG_RECSTALL = 4'hF;
 
   localparam logic [DEPTH_W-1:0] DEPTH_RESET = DEPTH_W'(RAS_DEPTH);
 
@@ -91,6 +96,11 @@ module tdec_reg_bank
   logic [1:0][15:0]     walk_count;
   logic [1:0][31:0]     windows;
   logic [1:0][31:0]     span;
+  logic                 record_stall;
+  logic                 stall_clear;
+  logic                 stall_enable;
+  logic                 stall_clk;
+  logic [31:0]          stall_count;
 
   // --------------------------------------------------------------------
   // Request handshake
@@ -184,6 +194,7 @@ module tdec_reg_bank
       REG_SPAN0:        read_value = span[0];
       REG_WINDOWS1:     read_value = windows[1];
       REG_SPAN1:        read_value = span[1];
+      REG_RECSTALL:     read_value = stall_count;
       default:          read_value = 32'd0;
     endcase
   end
@@ -266,6 +277,39 @@ module tdec_reg_bank
       enable <= 2'b00;
     end else if (register_write & (offset == REG_CTRL)) begin
       enable <= wdata[1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Record link stalls
+  // --------------------------------------------------------------------
+
+  // The stall condition is registered on its way to the counter, so the
+  // count lags the link by one cycle. A write clears the counter and wins
+  // over a count in the same cycle; the count wraps modulo 2^32.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      record_stall <= 1'b0;
+    end else begin
+      record_stall <= rec_valid & !rec_ready;
+    end
+  end
+
+  assign stall_clear  = register_write & (offset == REG_RECSTALL);
+  assign stall_enable = stall_clear | record_stall | !rst_sync_n;
+
+  tdec_clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (stall_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clk)
+  );
+
+  always_ff @(posedge stall_clk) begin
+    if (!rst_sync_n | stall_clear) begin
+      stall_count <= '0;
+    end else begin
+      stall_count <= stall_count + 32'd1;
     end
   end
 
