@@ -19,7 +19,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff eco-bench-signoff picture tags clean
+.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture tags clean
 
 # --------------------------------------------------------------------
 # Tests
@@ -39,10 +39,14 @@ check-cases:
 # --------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/tdec.toml
-CI_CHECKS      := lock,design,bench,coverage,mutants
+CI_CHECKS      := lock,design,bench,coverage,mutants,faults
+
+# The faults are planted in the sign-off's own copy of the project, which
+# must find its own root and build folder rather than this run's
+SIGNOFF_RUN = env -u TDEC_ROOT -u BUILD $(SIGNOFF)
 
 bench-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF_RUN) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -52,37 +56,25 @@ early: $(PLACED_DEF)
 ci-scan-exception: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-exception check-scan-exception-fails CHECK_STAGE=place
 
-# The ECO's patched design: its bench, coverage and mutants, and the
-# mutants of its new logic as the faults of its configuration
-ECO_CI_CHECKS := lock,design,bench,coverage,mutants,faults
+ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception
 
-# The faults are built by make in a copy of the project, which must find
-# its own root and build folder rather than this run's
-ECO_SIGNOFF = env -u TDEC_ROOT -u BUILD $(SIGNOFF)
-
-eco-bench-signoff: eco-sources
-	$(ECO_SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/ci-$(ECO)
-
-ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
-  eco-bench-signoff
-
-# The whole sign-off: every stage from a clean checkout to GDS, the ECO
-# stage included, then the sign-off command and the project's own checks.
-# Both always run; the target fails if either does. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# The whole sign-off: every stage from a clean checkout to GDS, the
+# timing ECO stage included, then the sign-off command and the project's
+# own checks. Both always run; the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: layout eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tdec || status=1; \
+	$(SIGNOFF_RUN) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/tdec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-fail || status=1; \
 	exit $$status
 
-# The ECO of the next release on the base layout that make signoff
-# builds: the ECO stage, its sign-off and the own checks on its layout.
-# SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
+# A functional ECO named by ECO=NAME on the base layout that make
+# signoff builds: the ECO stage, its sign-off and the own checks on its
+# layout. SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
 eco-signoff: layout eco-layout
 	@status=0; \
-	$(ECO_SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(ECO_NAME) || status=1; \
+	$(SIGNOFF_RUN) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(ECO_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks-fail || status=1; \
 	exit $$status

@@ -65,7 +65,7 @@ def read_def(path, sites):
     components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise ValueError(f"{path}: {len(components)} components read, {section.group(1)} declared")
-    return die, core, max(steps), [master for _, master in components]
+    return die, core, max(steps), components
 
 
 # ------------------------------------------------------------------
@@ -73,18 +73,23 @@ def read_def(path, sites):
 # ------------------------------------------------------------------
 
 
-def areas(masters, macros, path):
-    unknown = sorted({master for master in masters if master not in macros})
+def areas(components, macros, path, spare_prefix):
+    unknown = sorted({master for _, master in components if master not in macros})
     if unknown:
         raise ValueError(f"{path}: no LEF size for {', '.join(unknown[:4])}")
-    figures = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "placed": 0, "macro_count": 0}
-    for master in masters:
+    figures = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "placed": 0, "macro_count": 0,
+               "spares": 0, "spare_area": 0.0}
+    for name, master in components:
         area, kind = macros[master]
         if kind in ("BLOCK", "RING", "COVER"):
             figures["macros"] += area
             figures["macro_count"] += 1
         elif TAP.search(master):
             figures["taps"] += area
+        elif spare_prefix and name.startswith(spare_prefix):
+            figures["cells"] += area
+            figures["spares"] += 1
+            figures["spare_area"] += area
         elif not UNCOUNTED.search(master):
             figures["cells"] += area
             figures["placed"] += 1
@@ -104,16 +109,17 @@ def main():
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--utilization", type=float, default=45.0, help="percent at the floorplan")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="percentage points")
-    parser.add_argument("--cells", type=int, required=True, help="planned placed cells")
+    parser.add_argument("--cells", type=int, required=True, help="planned placed logic cells")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells and their ties")
     parser.add_argument("--cells-tolerance", type=float, required=True, help="percent")
     args = parser.parse_args()
 
     try:
         sites, macros = read_lef(args.lef)
-        die, core, site_width, masters = read_def(args.layout, sites)
-        plan_die, plan_core, _, plan_masters = read_def(args.floorplan, sites)
-        figures = areas(masters, macros, args.layout)
-        plan_figures = areas(plan_masters, macros, args.floorplan)
+        die, core, site_width, components = read_def(args.layout, sites)
+        plan_die, plan_core, _, plan_components = read_def(args.floorplan, sites)
+        figures = areas(components, macros, args.layout, args.spare_prefix)
+        plan_figures = areas(plan_components, macros, args.floorplan, args.spare_prefix)
     except (OSError, ValueError) as error:
         print(f"FAIL  block size cannot be measured: {error}")
         return 1
@@ -147,13 +153,18 @@ def main():
          f"(cells {figures['cells']:.0f}, taps {figures['taps']:.0f}, "
          f"{figures['macro_count']} macros {figures['macros']:.0f} um2)")
 
-    # Placed cells
+    # Placed logic cells, spares apart
     ratio = figures["placed"] / args.cells
     item("placed cells", abs(ratio - 1.0) * 100.0 <= args.cells_tolerance,
-         f"{figures['placed']} against {args.cells}, ratio {ratio:.3f} "
-         f"(+/- {args.cells_tolerance:g} % allowed)")
+         f"{figures['placed']} logic cells against {args.cells}, ratio {ratio:.3f} "
+         f"(+/- {args.cells_tolerance:g} % allowed), {figures['spares']} spare cells apart")
 
+    # Spares and their ties
+    share = 100.0 * figures["spares"] / max(figures["placed"], 1)
     print(f"FIGURE placed_cells {figures['placed']}")
+    print(f"FIGURE spare_cells {figures['spares']}")
+    print(f"FIGURE spare_cells_pct {share:.2f}")
+    print(f"FIGURE spare_area_um2 {figures['spare_area']:.1f}")
     print(f"FIGURE placed_cells_ratio {ratio:.3f}")
     print(f"FIGURE utilization_floorplan_pct {plan_percent:.2f}")
     print(f"FIGURE utilization_pct {percent:.2f}")

@@ -88,3 +88,45 @@ reason = "response payload, held while the acknowledge is high and taken on the 
 [[timing.macro_pin]]
 name   = ["u_ch*/u_sram*/u_macro/addr0", "u_ch*/u_sram*/u_macro/wmask0"]
 reason = "the macro's typical view sets 0.04 ns on these pins, which no cell of the kit reaches; the run-time macro view drops that limit, each pin has its own driver placed against it, and the project's macro-pin slew check holds every such pin to 0.17 ns at every corner and mode"
+
+# ------------------------------------------------------------------
+# Mutants of the record link's stall counter
+# ------------------------------------------------------------------
+
+# Each patch applies to the sign-off's copy of rtl/, and the bench
+# builds from it, so no build step is needed
+
+[[fault]]
+name  = "stall_on_ready"
+patch = "tests/cases/recstall/mutants/stall_on_ready.patch"
+fails = "bench"
+
+[[fault]]
+name  = "write_no_clear"
+patch = "tests/cases/recstall/mutants/write_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name  = "increment_lost"
+patch = "tests/cases/recstall/mutants/increment_lost.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wrong_offset"
+patch = "tests/cases/recstall/mutants/wrong_offset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "count_in_reset"
+patch = "tests/cases/recstall/mutants/count_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "write_loses"
+patch = "tests/cases/recstall/mutants/write_loses.patch"
+fails = "bench"
+
+[[fault]]
+name  = "enabled_only"
+patch = "tests/cases/recstall/mutants/enabled_only.patch"
+fails = "bench"

@@ -1,153 +1,0 @@
-# ------------------------------------------------------------------
-# tdec_recstall.toml    sign-off of the recstall ECO layout
-# ------------------------------------------------------------------
-
-include  = ["signoff/tdec.limits.toml", "signoff/tdec_recstall_frozen.toml"]
-name     = "tdec-recstall"
-design   = "eco/recstall/design.json"
-patience = 3
-
-[files]
-synth = "build/eco/recstall/synth/1_2_yosys.v"
-def   = "build/eco/recstall/flow/recstall.def"
-gds   = "build/eco/recstall/flow/recstall.gds"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tdec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tdec_shift.sdc"]
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/sram_macro_model.sv"]
-
-# ------------------------------------------------------------------
-# Scan, added in layout
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched after the first global placement; scan_out is tied low in the RTL"
-
-# ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the hclk tree to the clk_core tree"
-
-[[allow]]
-what   = "unread_input"
-names  = ["htrans"]
-reason = "htrans[0] tells SEQ from NONSEQ, and every transfer is served alike"
-
-# ------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb_slave.bridge_request", "u_reg_bank.bridge_acknowledge"]
-reason = "level request and acknowledge of the four-phase register bridge"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_n"]
-reason = "core reset, asserted asynchronously and released through two-flop synchronizers in both domains"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
-reason = "request payload, held while the request is high and taken once on the synchronized request's rising edge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_bank.bridge_rdata", "u_reg_bank.bridge_error"]
-reason = "response payload, held while the acknowledge is high and taken on the synchronized acknowledge's rising edge"
-
-# ------------------------------------------------------------------
-# Timing cases
-# ------------------------------------------------------------------
-
-[[timing.macro_pin]]
-name   = ["u_ch*/u_sram*/u_macro/addr0", "u_ch*/u_sram*/u_macro/wmask0"]
-reason = "the macro's typical view sets 0.04 ns on these pins, which no cell of the kit reaches; the run-time macro view drops that limit, each pin has its own driver placed against it, and the project's macro-pin slew check holds every such pin to 0.17 ns at every corner and mode"
-
-# ------------------------------------------------------------------
-# ECO targets (tdec ECO recstall, section 3)
-# ------------------------------------------------------------------
-
-[[goal]]
-figure = "cells_added"
-max    = 230
-
-[[goal]]
-figure = "cells_removed"
-max    = 2
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# ------------------------------------------------------------------
-# Mutants of the new logic, each on top of the ECO's patches
-# ------------------------------------------------------------------
-
-[[fault]]
-name  = "stall_on_ready"
-build = "make eco-sources ECO_MUTANT=stall_on_ready"
-fails = "bench"
-
-[[fault]]
-name  = "write_no_clear"
-build = "make eco-sources ECO_MUTANT=write_no_clear"
-fails = "bench"
-
-[[fault]]
-name  = "increment_lost"
-build = "make eco-sources ECO_MUTANT=increment_lost"
-fails = "bench"
-
-[[fault]]
-name  = "wrong_offset"
-build = "make eco-sources ECO_MUTANT=wrong_offset"
-fails = "bench"
-
-[[fault]]
-name  = "count_in_reset"
-build = "make eco-sources ECO_MUTANT=count_in_reset"
-fails = "bench"
-
-[[fault]]
-name  = "write_loses"
-build = "make eco-sources ECO_MUTANT=write_loses"
-fails = "bench"
-
-[[fault]]
-name  = "enabled_only"
-build = "make eco-sources ECO_MUTANT=enabled_only"
-fails = "bench"
