@@ -43,12 +43,14 @@ KIT_RULES      := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
 
 # Targets: placed cells, utilization at the floorplan, clock slew and
-# skew, macro pin slew, estimate against extraction. The placed cells are
-# judged against the corrected plan (tdec specification, section 10.1),
-# not the requirements' estimate of 36,000, and the macro pin limit is
-# the one that the technology set-up derives (section 7.4).
-PLANNED_CELLS           := 22000
+# skew, macro pin slew, estimate against extraction. The placed logic
+# cells are judged against the corrected plan (tdec specification,
+# section 10.1), not the requirements' estimate of 36,000, with the spare
+# cells and their ties counted apart by their name. The macro pin limit
+# is the one that the technology set-up derives (section 7.4).
+PLANNED_CELLS           := 22220
 PLANNED_CELLS_TOLERANCE := 10
+SPARE_PREFIX            := spare_
 FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
 CLOCK_SLEW_LIMIT   := 0.6
 MACRO_PIN_SLEW     := $(TECH_DIR)/macro_pin_slew.txt
@@ -144,7 +146,7 @@ check-block-size:
 	$(call run_check,$(CHECK_WORK)/block_size.log,$(PYTHON) scripts/block_size.py \
 	  --def $(CHECK_LAYOUT) --floorplan $(FLOORPLAN_DEF) \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --cells $(PLANNED_CELLS) \
-	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE))
+	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE) --spare-prefix $(SPARE_PREFIX))
 
 # --------------------------------------------------------------------
 # Extraction
@@ -351,8 +353,13 @@ WORST_PATH_COUNT := 5
 WORST_PATH_RUNS  := worst-paths-slow-func worst-paths-slow-shift worst-paths-fast-func worst-paths-fast-shift
 
 worst_reports_slow_func  := setup:clk_core setup:hclk \
-  $(foreach channel,0 1,setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/end_* \
-    setup:u_ch$(channel)/u_walker/end_*>u_ch$(channel)/u_sram*/u_macro/addr0*)
+  $(foreach channel,0 1,setup:u_ch$(channel)/u_sram*/u_macro>u_ch$(channel)/u_walker/window_data_q* \
+    setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/end_* \
+    setup:u_ch$(channel)/u_walker/end_*>u_ch$(channel)/u_sram*/u_macro/addr0*) \
+  setup:u_reg_bank/stall_count*>u_reg_bank/stall_count* \
+  setup:u_reg_bank/record_stall*>u_reg_bank/u_stall_gate/u_cell \
+  setup:u_reg_bank/stall_count*>u_reg_bank/bridge_rdata* \
+  setup:*>u_reg_bank/record_stall*
 worst_reports_slow_shift := setup:all
 worst_reports_fast_func  := hold:all
 worst_reports_fast_shift := hold:all

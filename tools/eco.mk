@@ -11,7 +11,14 @@ ROUTER    ?= laypnr
 # The ECO: its folder of patches and document, and its build folder.
 # ECO_MUTANT names a patch of tests/cases/ECO/mutants, applied on top of
 # the ECO's sources for a fault run; it is empty for the real design.
-ECO        ?= recstall
+# No ECO is open on this release: eco/recstall holds releases 1.2 and
+# 1.2.1, which build from their own commits, so a run names its ECO.
+ECO        ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the functional ECO with ECO=NAME, whose patches and change lie in eco/NAME)
+endif
+endif
 ECO_SRC    := $(TDEC_ROOT)/eco/$(ECO)
 ECO_DIR    := $(BUILD)/eco/$(ECO)
 ECO_MUTANT ?=
@@ -128,9 +135,9 @@ eco-layout: $(ECO_GDS)
 # Own checks on the ECO layout
 # --------------------------------------------------------------------
 
-# The placed-cell plan of the ECO's release: the base plan and the
-# added register's budget (tdec specification, section 10.1)
-ECO_PLANNED_CELLS ?= 22220
+# The placed-cell plan of the ECO's release: the base plan, and the
+# budget of what the ECO adds when it adds cells
+ECO_PLANNED_CELLS ?= $(PLANNED_CELLS)
 
 ECO_CHECKS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=$(ECO_STAGE) CHECKS_DIR=$(ECO_DIR)/checks \
@@ -240,14 +247,9 @@ eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
 # Worst paths
 # --------------------------------------------------------------------
 
-# The block's worst paths on the ECO layout, and the worst path of each
-# part of the new logic: the counter's increment, the stall register to
-# the counter's gate, the count into the read data, and the port path
-ECO_WORST_REPORTS := setup:clk_core setup:hclk \
-  setup:u_reg_bank/stall_count*>u_reg_bank/stall_count* \
-  setup:u_reg_bank/record_stall*>u_reg_bank/u_stall_gate/u_cell \
-  setup:u_reg_bank/stall_count*>u_reg_bank/bridge_rdata* \
-  setup:*>u_reg_bank/record_stall*
+# The block's worst paths on the ECO layout, and those of its new logic
+# that the ECO's document names
+ECO_WORST_REPORTS ?= setup:clk_core setup:hclk
 
 eco-worst-paths: $(ECO_GDS)
 	$(ECO_CHECKS) worst-paths worst_reports_slow_func="$(ECO_WORST_REPORTS)"
