@@ -110,6 +110,122 @@ foreach region [$block getRegions] {
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # ------------------------------------------------------------------
+# Port captures of the west column
+# ------------------------------------------------------------------
+
+# A register of the west column that captures a port of another edge
+# (record_stall takes rec_valid and rec_ready) is placed with its private
+# cone beside that port's other loads. Pulled west by its one output, it
+# would bring a 2 mm wire into the port's budget, where the wire from the
+# register onward has a whole cycle.
+proc in_west_column {inst} {
+  foreach pattern $::region_west {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc west_edge_port {name} {
+  foreach pattern [concat $::pins_west $::async_ports] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set captures 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || ![in_west_column $inst]} {
+    continue
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+
+  # Data cone back to registers and ports
+  set cone {}
+  set ports {}
+  set nets [list [$data getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && ![west_edge_port [$bterm getName]]} {
+          lappend ports $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential] ||
+            [[$driver getMaster] isBlock] || $driver in $cone} {
+          continue
+        }
+        lappend cone $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {![llength $ports]} {
+    continue
+  }
+
+  # Private cone cells of the west column only
+  set moved [list $inst]
+  foreach cell $cone {
+    set private [in_west_column $cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni [concat $cone $inst]} {
+          set private 0
+        }
+      }
+    }
+    if {$private} {
+      lappend moved $cell
+    }
+  }
+
+  # Centre of the port's loads outside the west column
+  set xs {}
+  set ys {}
+  foreach bterm $ports {
+    foreach load [[$bterm getNet] getITerms] {
+      if {[in_west_column [$load getInst]]} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach cell $moved {
+    $cell setLocation $x $y
+  }
+  puts "report: [$inst getName] captures [lsort -unique [lmap bterm $ports {$bterm getName}]] and is placed\
+    with [expr {[llength $moved] - 1}] cone cells at ([um $x], [um $y]) um, beside the port's loads"
+  incr captures
+}
+puts "report: $captures registers of the west column placed beside the ports they capture"
+
+# ------------------------------------------------------------------
 # Scan chains and repair
 # ------------------------------------------------------------------
 
