@@ -381,6 +381,46 @@ worst-paths: $(WORST_PATH_RUNS)
 	@echo "worst paths: $$(grep -c '^Startpoint: ' $(WORST_PATHS)) written to $(WORST_PATHS)"
 
 # --------------------------------------------------------------------
+# Base layer digest
+# --------------------------------------------------------------------
+
+# Die area, rows and every component of the final layout, without its
+# wiring. A release commits the record, and a metal-only change must
+# start from a layout that reproduces it.
+DIGEST_DEF    ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+DIGEST_FILE   := $(CHECKS_DIR)/digest/layout_digest.txt
+DIGEST_RECORD ?= $(TDEC_ROOT)/runs/layout_digest.txt
+DIGEST_MOVED   = $(BAD_DIR)/layout_digest_moved.def
+DIGEST         = $(PYTHON) scripts/layout_digest.py
+
+layout-digest:
+	@mkdir -p $(dir $(DIGEST_FILE))
+	cd $(TDEC_ROOT) && $(DIGEST) --def $(DIGEST_DEF) --out $(DIGEST_FILE)
+
+layout-digest-record: layout-digest
+	cp $(DIGEST_FILE) $(DIGEST_RECORD)
+
+check-layout-digest:
+	$(call run_check,$(CHECKS_DIR)/digest/check.log,$(DIGEST) --def $(DIGEST_DEF) --check $(DIGEST_RECORD))
+
+# The bad layout is a copy of the built one with the case's cell moved by
+# its dx. The copy is refused unless exactly one component line moved,
+# because an unmoved copy would pass for the wrong reason.
+check-layout-digest-fails: layout-digest
+	@mkdir -p $(dir $(DIGEST_MOVED))
+	@awk 'FNR == NR { if ($$1 == "instance") name = $$2; if ($$1 == "dx") dx = $$2; next } \
+	  /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 == name { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += dx; moved++; break } } \
+	  { print } END { exit (moved != 1 || dx == 0) }' \
+	  $(CHECK_CASES)/digest_moved.txt $(DIGEST_DEF) > $(DIGEST_MOVED) \
+	  || { echo "digest_moved.txt moves no single component of $(DIGEST_DEF)"; false; }
+	$(call expect_failure,$(BAD_DIR)/layout_digest.log,$(DIGEST) --def $(DIGEST_MOVED) \
+	  --check $(DIGEST_FILE),'FAIL  cells' 'FAIL  whole' 'PASS  rows' 'PASS  macros' 'PASS  taps' \
+	  'PASS  fill')
+
+.PHONY: layout-digest layout-digest-record check-layout-digest check-layout-digest-fails
+
+# --------------------------------------------------------------------
 # All checks, and each on its bad input
 # --------------------------------------------------------------------
 
