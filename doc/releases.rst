@@ -50,7 +50,9 @@ A release is made in three steps.
 1. From a clean checkout, build the layout and run the sign-off with
    ``make signoff SIGNOFF_ARGS=--record``, and for an ECO release also
    ``make eco-signoff SIGNOFF_ARGS=--record``. This renews the release's
-   rows of ``runs/signoff.csv``.
+   rows of ``runs/signoff.csv``. ``make layout-digest-record`` then
+   writes the digest of the layout's base layers to
+   ``runs/layout_digest.txt``, which is committed with the records.
 2. Commit those rows with everything that describes the layout: the run
    record, ``signoff/pending``, the README's figures and status, and the
    excerpts. This commit is the release candidate. Its layout inputs must
@@ -58,8 +60,17 @@ A release is made in three steps.
 3. From a clean checkout of that commit, with an empty build folder, run
    the same targets without ``--record``, and the views with their
    checks. The sign-off's record check then holds the new build to the
-   committed figures. The commit becomes the release when every target
-   passes, and the table above names it in a later commit, with the run.
+   committed figures. ``make check-layout-digest
+   check-layout-digest-fails`` shows that the build reproduces the
+   committed digest exactly, and that the check fails on a copy with one
+   cell moved. The commit becomes the release when every target passes,
+   and the table above names it in a later commit, with the run.
+
+The digest holds the die area, the rows and every component with its
+master, placement status, position and orientation, and leaves out the
+wiring. A metal-only change must start from exactly the layout that was
+signed off, so its base layers are checked against the digest of the
+release.
 
 A repository that is handed over carries branch ``main`` and no tags.
 ``make tags`` creates the annotated tags ``tdec-RELEASE`` and
