@@ -230,9 +230,11 @@ puts "report: leaf trees on [llength $gated_nets] nets behind gates and drivers,
 #
 # Given a list of nets, the builder picks root and inner cells from the
 # whole library, so every other buffer and inverter is barred while it
-# runs
+# runs. The kit's low-power clock inverters (clkinvlp) count among them,
+# since the builder once took one for a leaf of a gated tree.
 set barred {}
-foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__inv_* */*__clkdlybuf* */*__dly*}] {
+foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__inv_* */*__clkbuf_* */*__clkinv*
+    */*__clkdlybuf* */*__dly*}] {
   if {![get_property $cell dont_use] && [get_name $cell] ni $clock_masters} {
     lappend barred $cell
   }
