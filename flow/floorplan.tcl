@@ -557,8 +557,36 @@ foreach port [get_ports *] {
   }
 }
 
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-  -corner_avoidance $pin_corner_space -min_distance $pin_spacing
+# A block that keeps its pins from a release places each where that
+# release has it, since the pin placer orders them by the netlist
+if {$pin_places eq ""} {
+  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
+    -corner_avoidance $pin_corner_space -min_distance $pin_spacing
+} else {
+  set held {}
+  set place_file [open $pin_places]
+  foreach line [split [read $place_file] \n] {
+    if {[regexp {^\s*(#|pin\s|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "$pin_places: unread line '$line'"
+    }
+    lassign $line name layer x y width height
+    if {$name ni $placed_ports} {
+      error "$pin_places names $name, which is no port of the block"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend held $name
+  }
+  close $place_file
+  foreach port $placed_ports {
+    if {$port ni $held} {
+      error "port $port has no place in $pin_places"
+    }
+  }
+  puts "pins: [llength $held] placed as $pin_places holds them"
+}
 
 # ==================================================================
 # Utilization

@@ -55,6 +55,9 @@ set pins_north          {rec_*}
 set pin_corner_space    30.0
 set pin_spacing         4.0
 
+# Release 1.3 keeps the pins of release 1.1 (scripts/pin_places.py)
+set pin_places          flow/pin_places.txt
+
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
