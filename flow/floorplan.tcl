@@ -557,8 +557,8 @@ foreach port [get_ports *] {
   }
 }
 
-# A block that keeps its pins from a release places each where that
-# release has it, since the pin placer orders them by the netlist
+# A block that keeps its pins from a release places each shape where
+# that release has it, since the pin placer orders them by the netlist
 if {$pin_places eq ""} {
   place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
     -corner_avoidance $pin_corner_space -min_distance $pin_spacing
@@ -572,11 +572,17 @@ if {$pin_places eq ""} {
     if {[llength $line] != 6} {
       error "$pin_places: unread line '$line'"
     }
-    lassign $line name layer x y width height
-    if {$name ni $placed_ports} {
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || $name ni $placed_ports} {
       error "$pin_places names $name, which is no port of the block"
     }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    foreach old_pin [$bterm getBPins] {
+      odb::dbBPin_destroy $old_pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $pin setPlacementStatus PLACED
     lappend held $name
   }
   close $place_file
