@@ -113,8 +113,9 @@ set macro_driver_gap    2.0
 # Before the tree, placement times each clock at the mean arrival that
 # the trunk gives its registers, and each gate's clock pin early by
 # base + step x log2(registers), in ns at the slow corner, as measured
-# on the built trunk (tdec specification, section 10.3)
-set clock_plan_latency  {clk_core 4.9 hclk 4.6}
+# on the built trunk (tdec specification, section 10.3). The arrivals
+# are those of the release 1.3 trunk.
+set clock_plan_latency  {clk_core 4.2 hclk 4.0}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
