@@ -61,12 +61,18 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--group", action="append", default=[], metavar="LABEL=PATTERN,PATTERN",
                         help="ports reported together")
+    parser.add_argument("--each-port", action="store_true", help="one group for every port but the clocks")
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF")
     args = parser.parse_args()
 
     groups = [(label, patterns.split(",")) for label, patterns in (group.split("=", 1) for group in args.group)]
     for mode, corner, path in args.model:
         templates, tables = read_tables(path)
+        if args.each_port:
+            with open(path) as source:
+                declared = re.findall(r"^\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", source.read(), re.M)
+            ports = sorted(set(declared) - set(args.clock))
+            groups = [(port, [port.replace("[", "[[]")]) for port in ports]
 
         # Clock latency at zero transition, rising edge, and minimum period
         for clock in args.clock:
