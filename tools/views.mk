@@ -167,6 +167,24 @@ view-figures: $(VIEWS_MODELS)
 	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	    --model $(mode) $(corner) $(VIEWS_DIR)/$(VIEWS_NAME)_$(mode)_$(corner).lib))
 
+# Every port's arcs at every corner and mode, and those that moved by
+# more than 20 ps against the release before
+MODEL_BASE_FIGURES ?= runs/excerpts/021_port_figures.txt
+MODEL_BASE_NAME    ?= release 1.2.1
+MODEL_NEW_NAME     ?= this layout
+
+model-changes: $(VIEWS_MODELS)
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/views/model_figures.py --clock clk_core --clock hclk --each-port \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	    --model $(mode) $(corner) $(VIEWS_DIR)/$(VIEWS_NAME)_$(mode)_$(corner).lib)) \
+	  > $(VIEW_CHECKS_DIR)/port_figures.txt
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/views/model_changes.py --base $(MODEL_BASE_FIGURES) \
+	  --new $(VIEW_CHECKS_DIR)/port_figures.txt --base-name "$(MODEL_BASE_NAME)" --new-name "$(MODEL_NEW_NAME)" \
+	  --out $(VIEW_CHECKS_DIR)/model_changes.txt
+
+.PHONY: model-changes
+
 # --------------------------------------------------------------------
 # View checks on their bad inputs
 # --------------------------------------------------------------------
