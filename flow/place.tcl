@@ -226,6 +226,12 @@ foreach inst [$block getInsts] {
 puts "report: $captures registers of the west column placed beside the ports they capture"
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# ------------------------------------------------------------------
 # Scan chains and repair
 # ------------------------------------------------------------------
 

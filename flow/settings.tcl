@@ -128,6 +128,72 @@ set supply_volts        1.8
 set ir_limit            3.0
 
 # ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+set spare_prefix        spare_
+set spare_tie_cell      sky130_fd_sc_hd__conb_1
+set spare_tie_pin       LO
+
+# Kind, cell and count of each group's gates and scan flops. A change of
+# a few gates and one or two registers is built from one group, and the
+# buffers and the delay cell mend slew, long wires and hold, since a
+# change in metal alone can add no cell.
+set spare_gates {
+  inverter  sky130_fd_sc_hd__inv_2          2
+  buffer    sky130_fd_sc_hd__buf_4          2
+  nand      sky130_fd_sc_hd__nand2_2        2
+  nor       sky130_fd_sc_hd__nor2_2         2
+  aoi       sky130_fd_sc_hd__a21oi_2        1
+  mux       sky130_fd_sc_hd__mux2_2         1
+  xor       sky130_fd_sc_hd__xor2_2         1
+  delay     sky130_fd_sc_hd__dlygate4sd3_1  1
+}
+set spare_flops {
+  reset     sky130_fd_sc_hd__sdfrtp_2       2
+  set       sky130_fd_sc_hd__sdfstp_2       1
+}
+
+# One group for each this many synthesized cells of a unit, at least one
+# a unit (tdec specification, section 13.2)
+set spare_cells_per_group 800
+
+# Unit, clock and cell names. A cell joins the first unit that matches
+# it, so each return stack comes ahead of its walker.
+set spare_units {
+  ahb       hclk      {u_ahb_slave/*}
+  bank      clk_core  {u_reg_bank/* u_reset_sync/*}
+  stream0   clk_core  {u_ch0/u_unpacker/* u_ch0/u_queue/*}
+  stack0    clk_core  {u_ch0/u_walker/u_stack/*}
+  walker0   clk_core  {u_ch0/u_walker/*}
+  format0   clk_core  {u_ch0/u_formatter/*}
+  stream1   clk_core  {u_ch1/u_unpacker/* u_ch1/u_queue/*}
+  stack1    clk_core  {u_ch1/u_walker/u_stack/*}
+  walker1   clk_core  {u_ch1/u_walker/*}
+  format1   clk_core  {u_ch1/u_formatter/*}
+  record    clk_core  {u_record_arbiter/*}
+}
+
+# Reset of each clock's spare flops: a port, or the synchronizer register
+# whose output becomes the reset past the scan bypass
+set spare_resets {
+  clk_core  {register u_reset_sync/sync_stage?1?*}
+  hclk      {port hresetn}
+}
+
+# Free sites are sought this far from a group's spot (um)
+set spare_spot_reach    40.0
+
+# Manhattan reach (um) from every placed cell to the nearest spare gate
+# of each kind and to a clk_core spare flop, and from every hclk register
+# to an hclk spare flop (tdec specification, section 13.3)
+set spare_reach {
+  gate      700.0
+  clk_core  1100.0
+  hclk      400.0
+}
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
