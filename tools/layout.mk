@@ -94,7 +94,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRA
 PDN_INPUTS       := $(FLOW_DIR)/floorplan.odb $(TDEC_ROOT)/flow/pdn.tcl
 SCAN_INPUTS      := $(FLOW_DIR)/pdn.odb $(TDEC_ROOT)/flow/scan_replace.tcl
 PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl $(TDEC_ROOT)/flow/clock_plan.tcl \
-  $(TDEC_ROOT)/flow/scan_stitch.tcl $(TDEC_ROOT)/flow/macro_pins.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
+  $(TDEC_ROOT)/flow/spares.tcl $(TDEC_ROOT)/flow/scan_stitch.tcl $(TDEC_ROOT)/flow/macro_pins.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) \
   $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 
 $(FLOW_DIR)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -116,7 +116,7 @@ $(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def &: $(FLOW_DIR)/stamps/scan.sha
 	$(call flow_run,scan_replace,scan)
 
 $(FLOW_DIR)/stamps/place.sha: $(PLACE_INPUTS) FORCE
-	$(call flow_stamp,$(PLACE_INPUTS),Common|Scan|Placement)
+	$(call flow_stamp,$(PLACE_INPUTS),Common|Scan|Placement|Spares)
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/stamps/place.sha
 	$(call flow_run,place,place)
