@@ -62,10 +62,15 @@ puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" \
 
 # Clock nets take diodes only, since a load gate or repeater there would
 # be a cell outside the clock lists on the tree. Long clock nets on the
-# upper layers gave such a gate on a macro clock net.
+# upper layers gave such a gate on a macro clock net. Nets that earlier
+# stages keep from repair (macro pin drivers, spare ties) are left out of
+# both lists, so that their mark outlasts this step.
 set clock_nets {}
 set other_nets {}
 foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_nets [$net getName]
   } elseif {[$net getSigType] ni {POWER GROUND}} {
