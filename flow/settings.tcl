@@ -154,8 +154,8 @@ set spare_flops {
   set       sky130_fd_sc_hd__sdfstp_2       1
 }
 
-# One group for each this many synthesized cells of a unit, at least one
-# a unit (tdec specification, section 13.2)
+# One group for each this many placed cells of a unit, and at least one
+# for each unit (tdec specification, section 13.2)
 set spare_cells_per_group 800
 
 # Unit, clock and cell names. A cell joins the first unit that matches
@@ -181,16 +181,18 @@ set spare_resets {
   hclk      {port hresetn}
 }
 
-# Free sites are sought this far from a group's spot (um)
+# Free sites are sought this far from a group's spot, and a trunk clock's
+# spare flop keeps this far inside the box of its tap part's sinks (um)
 set spare_spot_reach    40.0
+set spare_box_margin    10.0
 
-# Manhattan reach (um) from every placed cell to the nearest spare gate
-# of each kind and to a clk_core spare flop, and from every hclk register
-# to an hclk spare flop (tdec specification, section 13.3)
+# Manhattan reach (um) to the nearest spare gate of each kind and to a
+# spare flop of each clock, from every placed cell but the ties or from
+# the clock's registers only (tdec specification, section 13.5)
 set spare_reach {
-  gate      700.0
-  clk_core  1100.0
-  hclk      400.0
+  gate      cells      1200.0
+  clk_core  cells      1350.0
+  hclk      registers  450.0
 }
 
 # ------------------------------------------------------------------

@@ -212,11 +212,13 @@ foreach number [array names taken] {
   set taken($number) [lsort -integer -index 0 $taken($number)]
 }
 
-# Nearest free run of sites within the reach, taken at once
-proc free_spot {master x y} {
+# Nearest free run of sites within the reach and a box, if one is given,
+# taken at once
+proc free_spot {master x y {box ""}} {
   global taken segments row_base row_height widest
   set width [$master getWidth]
   set reach [expr {round($::spare_spot_reach * $::dbu)}]
+  lassign [expr {$box eq "" ? [list -1e12 -1e12 1e12 1e12] : $box}] box_x0 box_y0 box_x1 box_y1
   set centre_row [expr {round(double($y - $row_base) / $row_height - 0.5)}]
   set rows_away [expr {$reach / $row_height}]
   set best ""
@@ -234,9 +236,12 @@ proc free_spot {master x y} {
     }
     foreach segment [dict get $segments $number] {
       lassign $segment segment_x0 segment_x1 row_y orient site
+      if {$row_y < $box_y0 || $row_y + $row_height > $box_y1} {
+        continue
+      }
       set dy [expr {abs($row_y + $row_height / 2 - $y)}]
-      set low  [expr {max($segment_x0, $x - $reach)}]
-      set high [expr {min($segment_x1, $x + $reach)}]
+      set low  [expr {max($segment_x0, $x - $reach, $box_x0)}]
+      set high [expr {min($segment_x1, $x + $reach, $box_x1)}]
       set cursor $low
       foreach item [concat $near [list [list $high $high]]] {
         lassign $item item_x0 item_x1
@@ -259,7 +264,7 @@ proc free_spot {master x y} {
     }
   }
   if {$best eq ""} {
-    error "no free site within $::spare_spot_reach um of [um $x] [um $y] for [$master getName]"
+    return ""
   }
   lassign $best cost at row_y orient number
   set item [list $at [expr {$at + $width}]]
@@ -352,11 +357,13 @@ foreach {unit clock patterns} $spare_units {
   dict set spare_clock_nets $clock $net
   dict set spare_reset_nets $clock [reset_net $clock]
 
-  # Registers and gates on the port net
+  # Registers and gates on the port net, with the x of the clock pin
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend sinks [list {*}[centre [$iterm getInst]] [$iterm getInst]]
+      set pin [$iterm getBBox]
+      lappend sinks [list {*}[centre [$iterm getInst]] [$iterm getInst] \
+        [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     }
   }
   if {![llength $sinks]} {
@@ -372,10 +379,83 @@ if {$enable_term eq "NULL" || [$enable_term getNet] eq "NULL"} {
 set enable_net [$enable_term getNet]
 
 # ------------------------------------------------------------------
+# Tap parts
+# ------------------------------------------------------------------
+
+# The trunk cuts the block by x into the part west of the macros, each
+# macro cluster and the centre, each cut again to at most the tap span,
+# and gives a tap to each part with sinks (clock_trunk.tcl). A trunk
+# clock's spare flop stands inside the box of its part's sinks, so that
+# it neither adds a tap nor widens a tap's tree.
+set core [$block getCoreArea]
+set spans {}
+foreach {cluster pattern} $clock_clusters {
+  set low  ""
+  set high ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set low  [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+      set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+    }
+  }
+  if {$low eq ""} {
+    error "clock cluster $cluster has no macro matching $pattern"
+  }
+  lappend spans $low $high
+}
+set regions [concat [list [$core xMin] [lindex $spans 0]] $spans [list [lindex $spans 1] [lindex $spans end-1]]]
+set tap_parts {}
+foreach {low high} $regions {
+  set count [expr {max(1, int(ceil(($high - $low) / ($clock_tap_span * $dbu))))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend tap_parts [list [expr {$low + ($high - $low) * ($index - 1) / $count}] \
+      [expr {$low + ($high - $low) * $index / $count}]]
+  }
+}
+
+proc tap_part {x} {
+  set found ""
+  set index 0
+  foreach part $::tap_parts {
+    if {$x >= [lindex $part 0] && $x <= [lindex $part 1]} {
+      set found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# Box of each part's sinks, inside the part and a margin
+set part_boxes [dict create]
+if {[dict exists $spare_clock_sinks $clock_trunk_clock]} {
+  foreach sink [dict get $spare_clock_sinks $clock_trunk_clock] {
+    set box [[lindex $sink 2] getBBox]
+    set part [tap_part [lindex $sink 3]]
+    if {![dict exists $part_boxes $part]} {
+      dict set part_boxes $part [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $part_boxes $part] x0 y0 x1 y1
+    dict set part_boxes $part [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set margin [expr {round($spare_box_margin * $dbu)}]
+dict for {part box} $part_boxes {
+  lassign $box x0 y0 x1 y1
+  lassign [lindex $tap_parts $part] low high
+  dict set part_boxes $part [list [expr {max($x0, $low) + $margin}] [expr {$y0 + $margin}] \
+    [expr {min($x1, $high) - $margin}] [expr {$y1 - $margin}]]
+}
+
+# ------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------
 
 proc place_at {inst spot} {
+  if {$spot eq ""} {
+    error "no free site within $::spare_spot_reach um for [$inst getName]"
+  }
   lassign $spot x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -404,6 +484,7 @@ foreach {unit clock patterns} $spare_units {
     set group $spare_prefix${unit}_$index
     set cells {}
     set kept {}
+    set beside {}
 
     # Tie and gates at the group's spot
     set tie [odb::dbInst_create $block $spare_tie_master ${group}_tie]
@@ -413,15 +494,13 @@ foreach {unit clock patterns} $spare_units {
     lappend cells $tie
 
     # Flops stand beside the nearest cell already on their clock's port
-    # net, so that the trunk hands them to a tap that exists
-    set nearest ""
+    # net, within its part's box on the trunk clock, or beside the next
+    # nearest where that box has no room
+    set nearest {}
     foreach sink [dict get $spare_clock_sinks $clock] {
-      set distance [span $anchor_x $anchor_y {*}[lrange $sink 0 1]]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance {*}$sink]
-      }
+      lappend nearest [list [span $anchor_x $anchor_y {*}[lrange $sink 0 1]] {*}$sink]
     }
-    lassign $nearest -> sink_x sink_y sink
+    set nearest [lsort -integer -index 0 $nearest]
 
     dict for {kind entry} $spare_kinds {
       lassign $entry master number flop
@@ -439,7 +518,20 @@ foreach {unit clock patterns} $spare_units {
           lappend kept $inst
           continue
         }
-        place_at $inst [free_spot $master $sink_x $sink_y]
+        set spot ""
+        foreach candidate $nearest {
+          lassign $candidate -> sink_x sink_y sink pin_x
+          set box ""
+          if {$clock eq $clock_trunk_clock} {
+            set box [dict get $part_boxes [tap_part $pin_x]]
+          }
+          set spot [free_spot $master $sink_x $sink_y $box]
+          if {$spot ne ""} {
+            break
+          }
+        }
+        place_at $inst $spot
+        lappend beside [plain [$sink getName]]
         [$inst findITerm D] connect $tie_net
         [$inst findITerm CLK] connect [dict get $spare_clock_nets $clock]
         [$inst findITerm SCE] connect $enable_net
@@ -473,7 +565,7 @@ foreach {unit clock patterns} $spare_units {
         [$master getName] [um $x] [um $y]]
     }
     puts [format "report: spare group %s of unit %s (%d cells) at x %.1f y %.1f um, %s flops beside %s" \
-      $group $unit $members [um $anchor_x] [um $anchor_y] $clock [plain [$sink getName]]]
+      $group $unit $members [um $anchor_x] [um $anchor_y] $clock [join [lsort -unique $beside] {, }]]
   }
 }
 close $plan
