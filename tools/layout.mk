@@ -116,7 +116,7 @@ $(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def &: $(FLOW_DIR)/stamps/scan.sha
 	$(call flow_run,scan_replace,scan)
 
 $(FLOW_DIR)/stamps/place.sha: $(PLACE_INPUTS) FORCE
-	$(call flow_stamp,$(PLACE_INPUTS),Common|Scan|Placement|Spares)
+	$(call flow_stamp,$(PLACE_INPUTS),Common|Scan|Placement|Spares|Clock tree)
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/stamps/place.sha
 	$(call flow_run,place,place)
