@@ -149,6 +149,18 @@ check-block-size:
 	  --cells-tolerance $(PLANNED_CELLS_TOLERANCE) --spare-prefix $(SPARE_PREFIX))
 
 # --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Groups, wiring and reach, judged against the Spares settings and not
+# against the stage's own list
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+check-spares:
+	$(call run_check,$(CHECK_WORK)/spares.log,$(SPARE_CHECK) --settings flow/settings.tcl \
+	  --def $(CHECK_LAYOUT) --chains $(CHECK_CHAINS))
+
+# --------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------
 
@@ -426,7 +438,7 @@ check-layout-digest-fails: layout-digest
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
   check-clock-slew check-macro-pin-slew check-scan-exception check-clock-skew check-rc-correlation \
-  check-layer-capacitance check-stage-margins
+  check-layer-capacitance check-stage-margins check-spares
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -508,9 +520,20 @@ check-stage-margins-fails:
 	  --list $(BAD_DIR)/over_margin.txt, \
 	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
+# A gate input off its tie, a flop clock behind a clock gate and a group
+# without its xor, then settings that hold a computed value
+check-spares-fails:
+	$(call expect_failure,$(BAD_DIR)/spares.log,$(SPARE_CHECK) --settings flow/settings.tcl \
+	  --def $(CHECK_CASES)/spares_bad/layout.def --chains $(CHECK_CASES)/spares_bad/scan_chains.txt, \
+	  'FAIL  group mix .*spare_walker0_1 has 0 xor' 'FAIL  gate inputs .*spare_bank_1_nand_1/B on' \
+	  'FAIL  flop clocks .*behind clock gate')
+	$(call expect_failure,$(BAD_DIR)/spares_plan.log,$(SPARE_CHECK) \
+	  --settings $(CHECK_CASES)/spares_bad/settings.tcl --def $(CHECK_CASES)/spares_bad/layout.def \
+	  --chains $(CHECK_CASES)/spares_bad/scan_chains.txt,'FAIL  plan .*cannot parse')
+
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
-  check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails
+  check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails
 
 own-checks-fail:
 	@failed=""; \
@@ -525,6 +548,6 @@ own-checks-fail:
   check-rc-correlation check-stage-margins check-scan-exception \
   check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
   check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
-  check-scan-exception-fails \
+  check-scan-exception-fails check-spares check-spares-fails \
   worst-paths $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS) $(WORST_PATH_RUNS) \
   $(SCAN_EXCEPTION_RUNS)
