@@ -1396,3 +1396,253 @@ Release 1.2.1, like release 1.2, is planned at 22,220 placed cells
 The stage margin of the route stage (section 10.3) holds for the ECO's
 global route, and the skew limit of ``clk_core`` (0.7 ns) for the whole
 layout.
+
+13 Spare cells
+==============
+
+The base layout carries spare cells, so that a later change of a few
+gates and one or two registers can be made in metal alone. The spares
+stand in groups beside the logic they serve. Their inputs are tied off,
+and their flip-flops are clocked, reset and scanned like the block's own
+registers. The figures of this section come from the trial layout of run
+022, which is a development layout and no release.
+
+13.1 Mix
+--------
+
+Each group holds the cells below, 16 in all and 198 um2.
+
+=========  ===================================  ======  ==========================================
+Kind       Cell                                 Count   Use in a change
+=========  ===================================  ======  ==========================================
+inverter   ``sky130_fd_sc_hd__inv_2``           2       polarity, and with nand or nor any small
+                                                        function
+buffer     ``sky130_fd_sc_hd__buf_4``           2       slew and long wires
+nand       ``sky130_fd_sc_hd__nand2_2``         2       gating and decode terms
+nor        ``sky130_fd_sc_hd__nor2_2``          2       gating and decode terms
+aoi        ``sky130_fd_sc_hd__a21oi_2``         1       an AND-OR term in one stage
+mux        ``sky130_fd_sc_hd__mux2_2``          1       a choice between an old and a new value
+xor        ``sky130_fd_sc_hd__xor2_2``          1       compare, parity and toggle
+delay      ``sky130_fd_sc_hd__dlygate4sd3_1``   1       hold
+reset      ``sky130_fd_sc_hd__sdfrtp_2``        2       register with an asynchronous reset
+set        ``sky130_fd_sc_hd__sdfstp_2``        1       register with an asynchronous set
+tie        ``sky130_fd_sc_hd__conb_1``          1       the group's inputs
+=========  ===================================  ======  ==========================================
+
+The gates have drive 2, so that a spare can drive a few loads across a
+unit. The flip-flops are the scan cells that the block's own reset and
+set registers become, and the drive-1 flip-flops are barred by the
+technology set-up. A change cannot add a cell, so the buffers and the
+delay cell are there for the slew and hold that its new wires need
+(section 13.6).
+
+13.2 Groups
+-----------
+
+Each unit gets one group for each 800 of its placed cells, and at least
+one. Its cells are counted by name after global placement, and a cell
+belongs to the first unit whose names match it, so that each return
+stack is counted apart from its walker. The units and their groups in
+run 022 are given below.
+
+========  ================================================  ========  =====  ======
+Unit      Names                                             Clock     Cells  Groups
+========  ================================================  ========  =====  ======
+ahb       ``u_ahb_slave``                                   hclk      128    1
+bank      ``u_reg_bank``, ``u_reset_sync``                  clk_core  2,207  3
+stream0   ``u_ch0/u_unpacker``, ``u_ch0/u_queue``           clk_core  2,202  3
+stack0    ``u_ch0/u_walker/u_stack``                        clk_core  1,365  2
+walker0   ``u_ch0/u_walker`` without its stack              clk_core  3,682  5
+format0   ``u_ch0/u_formatter``                             clk_core  267    1
+stream1   ``u_ch1/u_unpacker``, ``u_ch1/u_queue``           clk_core  2,246  3
+stack1    ``u_ch1/u_walker/u_stack``                        clk_core  1,371  2
+walker1   ``u_ch1/u_walker`` without its stack              clk_core  3,602  5
+format1   ``u_ch1/u_formatter``                             clk_core  268    1
+record    ``u_record_arbiter``                              clk_core  561    1
+========  ================================================  ========  =====  ======
+
+The AHB-Lite slave is a unit of its own on ``hclk``. The register bank
+is a ``clk_core`` unit, because its clock gates and most of its cells
+stand in the spine of channel 0 and not in the west column (section
+9.6). The 27 groups hold 432
+cells, 27 of them tie cells, in 5,338 um2. That is 1.8% of the 23,738
+other placed cells and of their area, and it raises the utilization at
+placement from 45.35% to 45.44%.
+
+The count follows from the reach. At one group for each 800 cells every
+placed cell but the ties has a spare of each gate kind within 1.1 mm
+(section 13.5), which a spare buffer drives on met3 within the
+transition limit. Twice the groups would shorten the reach by only
+about a factor of 1.4, since it falls with the square root of the
+count, and would take twice the area.
+
+13.3 Places
+-----------
+
+The groups follow the data flow. A unit's cells are cut by x into shares
+of equal count, the shares are refined as clusters, and each group
+stands at the unit cell nearest the centre of its share. Its gates and
+tie take the nearest free sites within 40 um as global placement left
+them, with every blockage counted as taken, and detailed placement
+legalizes them with the rest.
+
+A flip-flop stands beside the nearest cell that already hangs on the
+port net of its clock, a register or a clock gate. The clock trunk
+gives a tap to each part of the block that holds such sinks (section
+9.6), and a part without sinks gets no tap. So a ``clk_core`` spare
+flip-flop stands inside the box of its part's other sinks, kept 10 um
+in, where it neither adds a tap nor widens a tap's tree. Where that box
+has no free site, it stands beside the next nearest sink. The west
+column holds no ``clk_core`` sink, so a ``clk_core`` spare there would
+add a ninth tap with its own tree and pads. The west column's group
+therefore holds ``hclk`` flip-flops only, and ``hclk`` flip-flops stand
+nowhere else, since the AHB-Lite slave is the only ``hclk`` logic.
+
+The centre's middle part holds 11 sinks within a box of 29 by 35 um.
+The flip-flops of the formatters' and the record link's groups
+therefore stand 490 to 720 um from their gates in run 022, and the
+other groups' within 270 um.
+
+13.4 Wiring
+-----------
+
+A spare is wired so that using it changes only metal. Every spare
+instance, its tie and their nets carry the prefix ``spare_``, and the
+placed count can leave them apart by that name. The connections are
+given below.
+
+=============================  ==========================================================
+Pin                            Net
+=============================  ==========================================================
+gate inputs                    the group's tie, output ``LO``
+gate outputs                   none
+flip-flop ``D``                the group's tie, output ``LO``
+flip-flop ``CLK``              the port net of the unit's clock before the tree is built,
+                               ``clk_core`` or ``hclk``, so that the tree builder gives it
+                               a leaf of the ungated tree
+flip-flop reset or set         ``rst_sync_n`` for ``clk_core`` (section 5.4), the port
+                               ``hresetn`` for ``hclk`` (section 5.5)
+flip-flop ``SCE``              ``scan_en``
+flip-flop ``SCD``, ``Q``       the scan chains, stitched by location like every other
+                               flip-flop, the ``hclk`` spares at the head of chain 0
+                               before the lockup latch
+=============================  ==========================================================
+
+The resets are those of the registers each clock already serves, so no
+spare adds a clock-domain or reset crossing. ``rst_sync_n`` is found
+from the synchronizer's last register, as the net that its output
+drives past the scan bypass mux. The gates, the ties and the tie nets
+are kept from repair, so that no stage removes, sizes or buffers them,
+and the route stage keeps that mark to the final layout. The
+flip-flops stay free, because the tree builder refuses a sink that it
+may not touch. Repair may then size a spare flip-flop, which keeps its
+function. One ``sdfstp_2`` on a long scan wire became an ``sdfstp_4`` in
+run 022.
+
+13.5 Reach
+----------
+
+The reach is the Manhattan distance from a placed cell to the nearest
+spare of a kind. Every placed cell but the ties must lie within the
+reach of a spare of each gate kind and of a ``clk_core`` spare
+flip-flop, and every ``hclk`` register within that of an ``hclk`` spare
+flip-flop. The ties hold constants and no change alters them, and the
+macros' port 1 ties stand at the far corners of the macro columns, 1,661
+um from the nearest group in run 022. The reach and the worst distances
+of run 022 are given below.
+
+========================  ==========  ===========  ==============================
+Spare                     Reach (um)  Worst (um)   Farthest cell
+========================  ==========  ===========  ==============================
+each gate kind            1,200       1,079 to     a repeater of the read data at
+                                      1,102        the east end of channel 1's
+                                                   spine
+``clk_core`` flip-flop    1,350       1,211        the same, south of the spine
+``hclk`` flip-flop        450         397          ``u_ahb_slave/hrdata[30]``
+========================  ==========  ===========  ==============================
+
+Each reach is the worst distance of run 022 with about a tenth added for
+the drift between layouts. The cost of a new wire is set by the spare
+buffer that drives it. The delay that a wire on met3 behind a ``buf_4``
+adds at the slow corner, and the slew at its far end, are given below,
+with the resistance and capacitance of the technology set-up's max rules
+and a ``buf_4`` load at the far end.
+
+============  ==========  ==========
+Wire (um)     Delay (ns)  Slew (ns)
+============  ==========  ==========
+600           0.41        0.47
+900           0.65        0.69
+1,200         0.87        0.91
+1,500         1.09        1.14
+1,800         1.31        1.37
+============  ==========  ==========
+
+Up to 1,350 um a spare buffer keeps the far end within the data
+transition limit of 1.2 ns (section 10.5). A path with a setup slack of
+1 ns or more at the slow corner can take that wire at once.
+
+13.6 Changes in metal
+---------------------
+
+A change disconnects a spare's inputs from its tie and joins them, its
+output and the loads by new wires, and the replaced gate keeps its
+place with its output left open. A spare flip-flop keeps its clock,
+reset, scan enable and chain, and its ``Q`` may drive new loads beside
+its next scan input. The unused spares keep their ties. A new wire is
+repaired with the cells below, since no cell can be added.
+
+==================  ============================================================
+Need                Repair
+==================  ============================================================
+slew                a spare ``buf_4`` at the far end of a long wire, or at its
+                    middle, taken from a group on the way
+long wire           upper layers, met3 and met4, as the flow keeps nets over
+                    300 um (section 10.6)
+hold                the group's delay cell, 0.42 ns at the fast corner and
+                    1.23 ns at the slow one, or spare buffers in series, each
+                    0.09 ns at the fast corner
+antenna             a jumper to the layer above next to the gate, so that the
+                    wire on the lower layers that charges the gate stays short,
+                    or a spare buffer next to the gate that splits the wire
+==================  ============================================================
+
+The delay cell mends hold only where the setup slack at the slow corner
+allows its 1.23 ns. The route stage bars it for the same reason (section
+10.4).
+
+13.7 Trial layout
+-----------------
+
+Run 022 built the layout with spares from the RTL of release 1.2.1 and
+compared it with a layout of the same RTL and flow without them. The
+figures below are the flow's own and the project's checks.
+
+=============================================  ===============  ===============
+Figure                                         Without spares   With spares
+=============================================  ===============  ===============
+placed cells at placement                      22,462           22,890
+utilization at placement                       45.35%           45.44%
+scan chains                                    8 of 735 to 736  8 of 746
+``clk_core`` taps                              8                8
+parts without a tap                            west_1,          west_1,
+                                               channel1_2       channel1_2
+tap sinks, channel 0 west, macros, east        45, 4, 27        48, 4, 51
+tap sinks, centre first, second, third         158, 11, 145     176, 11, 160
+tap sinks, channel 1 west, macros              26, 4            44, 4
+``clk_core`` latency spread at the tree stage  0.198 ns         0.237 ns
+skew within ``clk_core``, slow corner          0.640 ns         0.439 ns
+worst clock slew, slow corner                  0.466 ns         0.433 ns
+setup at the slow corner, final stage          +2.443 ns        +2.378 ns
+hold at the fast corner, final stage           +0.032 ns        +0.060 ns
+placed cells, routed                           23,701           24,170
+=============================================  ===============  ===============
+
+The 78 ``clk_core`` spare flip-flops joined five taps that already had
+sinks, and each stood inside the box of its part's other sinks at the
+placement, clock-tree and final stages. Every tap stayed on its trunk
+segment. Each layout builds and pads its trees afresh, so the skew of
+the two layouts differs by the noise of the tree as much as by the
+spares (release 1.2.1: 0.664 ns). The placed count of 24,170 lies
+within 10% of the plan of 22,000 (section 10.1) only by a ratio of
+1.099, so the size check counts the spares apart.
