@@ -855,6 +855,11 @@ west    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``         18     met
 The 112 west pins spread over about 1,185 um, about 10 um apart. No pin
 is placed on the east edge.
 
+The pin placer orders the pins of an edge by the netlist, and on the
+release 1.3 netlist it moved 242 of them. From release 1.3 the floorplan
+therefore draws every pin shape where the release 1.1 layout has it, so
+that the block's abstract keeps its pins.
+
 9.5 Layers and power grid
 -------------------------
 
@@ -1037,6 +1042,12 @@ At release 1.1's ratio of placed to synthesized cells (24,002 to 17,734,
 Release 1.2.1 makes the same change as a smaller ECO and keeps that
 plan.
 
+Release 1.3 takes the change into the RTL and lays the block out anew,
+so its logic is planned at the same 22,220 placed cells, and the size
+check allows 19,998 to 24,442 logic cells as before. The spare cells of
+section 13 and their tie cells are planned and counted apart from the
+logic, by their name.
+
 10.2 Area and utilization
 -------------------------
 
@@ -1098,7 +1109,8 @@ listed below.
 Cause                                           What the flow does
 ==============================================  ================================================
 port budgets count from the mean clock          placement times each clock at its planned mean
-arrival after the tree                          arrival (``clk_core`` 4.9 ns, ``hclk`` 4.6 ns)
+arrival after the tree                          arrival (``clk_core`` 4.2 ns, ``hclk`` 4.0 ns on
+                                                the release 1.3 trunk, 4.9 and 4.6 ns before)
 the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
                                                 0.11 + 0.17 x log2(registers) ns, fitted on the
                                                 release 1.0 trunk (rms error 0.18 ns)
@@ -1324,8 +1336,8 @@ stage with at least the placement margin of section 10.3
 first full layout pass, placed-cell count by the project's own script       R12
 ==========================================================================  ============
 
-12 Releases 1.2 and 1.2.1: record link stall counter
-=====================================================
+12 Record link stall counter
+============================
 
 12.1 Function
 -------------
@@ -1340,9 +1352,11 @@ the record pins on the north edge to the register bank in the west
 column a whole cycle. The read mux takes the count at offset 0xF, and the
 AHB-Lite slave no longer rejects 0x403C.
 
-The RTL of release 1.1 stays frozen in ``rtl/``. The change is a patch in
-the ECO's folder (tdec ECO recstall), which make applies to copies of
-the sources, and the bench change is a second patch there.
+In releases 1.2 and 1.2.1 the RTL of release 1.1 stayed frozen in
+``rtl/``, and the change was a patch in the ECO's folder (tdec ECO
+recstall), which make applied to copies of the sources, with the bench
+change as a second patch there. From release 1.3 both patches are part
+of ``rtl/`` and ``tb/`` (section 12.4).
 
 12.2 ECO on the layout
 ----------------------
@@ -1396,6 +1410,33 @@ Release 1.2.1, like release 1.2, is planned at 22,220 placed cells
 The stage margin of the route stage (section 10.3) holds for the ECO's
 global route, and the skew limit of ``clk_core`` (0.7 ns) for the whole
 layout.
+
+12.4 Release 1.3
+----------------
+
+The RTL is frozen again at commit 99fcc62 for release 1.3. Its only
+change from the freeze of release 1.1 (commit 25b3c58) is the change
+request of release 1.2: the ECO's RTL patch, applied to ``rtl/``
+unchanged, and its bench change with the bench run ``recstall``. The
+sign-off command's equivalence check proved the release 1.2.1 layout's
+netlist equal to the synthesis of that patched RTL (runs 020 and 021),
+so release 1.3 has the function and interface of release 1.2.1.
+
+The block is laid out anew from this RTL. ``record_stall`` captures
+``rec_valid`` and ``rec_ready``, which meet at the record link on the
+north edge, while the register bank is held in the west column. After
+the second global placement, a register of the west column whose data
+cone captures a port of another edge is therefore placed, with the cone
+cells that only it uses, at the centre of that port's other loads. The
+rule finds ``record_stall`` by its cone. The port path then stays short,
+and the wire from ``record_stall`` to the counter's clock gate in the
+west column is a register-to-gate path with a whole ``clk_core`` cycle.
+Without the rule, the ECO of release 1.2 moved the ``rec_ready`` setup
+arc from -0.741 to -0.019 ns (run 019).
+
+The seven mutants of the counter's logic are faults of the block's
+sign-off configuration, each a patch on the sign-off's copy of
+``rtl/``, and each must fail the bench.
 
 13 Spare cells
 ==============

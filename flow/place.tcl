@@ -110,14 +110,15 @@ foreach region [$block getRegions] {
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # ------------------------------------------------------------------
-# Port captures of the west column
+# Port captures of the west units
 # ------------------------------------------------------------------
 
-# A register of the west column that captures a port of another edge
-# (record_stall takes rec_valid and rec_ready) is placed with its private
-# cone beside that port's other loads. Pulled west by its one output, it
-# would bring a 2 mm wire into the port's budget, where the wire from the
-# register onward has a whole cycle.
+# A register of the units that the first pass holds in the west column
+# that captures a port of another edge (record_stall takes rec_valid and
+# rec_ready) is placed with its private cone beside that port's other
+# loads. Pulled west by its one output, it would bring a 2 mm wire into
+# the port's budget, where the wire from the register onward has a whole
+# cycle.
 proc in_west_column {inst} {
   foreach pattern $::region_west {
     if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -223,7 +224,7 @@ foreach inst [$block getInsts] {
     with [expr {[llength $moved] - 1}] cone cells at ([um $x], [um $y]) um, beside the port's loads"
   incr captures
 }
-puts "report: $captures registers of the west column placed beside the ports they capture"
+puts "report: $captures registers of the west units placed beside the ports they capture"
 
 # ------------------------------------------------------------------
 # Spare cells
