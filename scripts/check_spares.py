@@ -13,6 +13,11 @@ SKIPPED = re.compile(r"__(tapvpwrvgnd|fill|decap)\w*$|^sky130_ef_sc_hd__decap")
 BUFFER = re.compile(r"__(clk)?buf_\d+$|__dlygate|__dlymetal|__clkdlybuf")
 INVERTER = re.compile(r"__(clk)?inv(lp)?_\d+$")
 DRIVE = re.compile(r"_\d+$")
+
+# The stage counts a unit's cells at global placement, and the repairs
+# after it add up to a fifth more (13% to walker1 on the release 1.3
+# layout), so the routed count is taken back by up to this factor
+REPAIR_GROWTH = 1.25
 WORD = re.compile(r"[^\s{}\[\]$\"\\;]+")
 
 
@@ -475,9 +480,8 @@ def main():
     item("spare names", strangers, f"{sum(1 for c in layout.cells if plain(c).startswith(prefix))} "
          f"cells named {prefix}, each of a planned unit and kind, and their ties' nets")
 
-    # Groups of each unit, against the share of its cells. Repair adds
-    # cells to a unit after the stage has counted it, so either rounding
-    # of the count here is taken.
+    # Groups of each unit, against the share of its cells, from the count
+    # before repair to the routed count
     unit_cells = {unit: 0 for unit in unit_clock}
     logic = []
     for cell, data in layout.cells.items():
@@ -491,7 +495,7 @@ def main():
     faults = []
     for unit in unit_clock:
         share = unit_cells[unit] / plan["per_group"]
-        low, high = max(1, math.floor(share)), max(1, math.ceil(share))
+        low, high = max(1, math.floor(share / REPAIR_GROWTH)), max(1, math.ceil(share))
         found = sum(1 for group in groups.values() if group["unit"] == unit)
         if not low <= found <= high:
             faults.append(f"{unit} has {found} groups for {unit_cells[unit]} cells, "
