@@ -10,7 +10,7 @@ import sys
 from fnmatch import fnmatchcase
 
 SKIPPED = re.compile(r"__(tapvpwrvgnd|fill|decap)\w*$|^sky130_ef_sc_hd__decap")
-BUFFER = re.compile(r"__(clk)?buf_\d+$|__dlygate|__dlymetal|__clkdlybuf")
+BUFFER = re.compile(r"__(clk)?buf_\d+$|__bufbuf_\d+$|__dlygate|__dlymetal|__clkdlybuf")
 INVERTER = re.compile(r"__(clk)?inv(lp)?_\d+$")
 DRIVE = re.compile(r"_\d+$")
 
