@@ -1424,13 +1424,16 @@ so release 1.3 has the function and interface of release 1.2.1.
 
 The block is laid out anew from this RTL. ``record_stall`` captures
 ``rec_valid`` and ``rec_ready``, which meet at the record link on the
-north edge, while the register bank is held in the west column. After
-the second global placement, a register of the west column whose data
-cone captures a port of another edge is therefore placed, with the cone
-cells that only it uses, at the centre of that port's other loads. The
+north edge of the centre, while the register bank is held in the west
+column by the first placement pass and ends near the west end of
+channel 0's spine. After the second global placement, a register of
+the units that the first pass holds in the west column, whose data cone
+captures a port of another edge, is therefore placed with the cone
+cells that only it uses at the centre of that port's other loads. The
 rule finds ``record_stall`` by its cone. The port path then stays short,
 and the wire from ``record_stall`` to the counter's clock gate in the
-west column is a register-to-gate path with a whole ``clk_core`` cycle.
+register bank, about 1.9 mm, is a register-to-gate path with a whole
+``clk_core`` cycle.
 Without the rule, the ECO of release 1.2 moved the ``rec_ready`` setup
 arc from -0.741 to -0.019 ns (run 019).
 
