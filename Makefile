@@ -19,7 +19,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture tags clean
+.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean
 
 # --------------------------------------------------------------------
 # Tests
@@ -83,6 +83,15 @@ eco-signoff: layout eco-layout
 picture: $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(TDEC_ROOT)/doc/tdec_layout.png \
 	  FLOW_PICTURE_RESOLUTION=6 openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# The README's picture of the final layout, with every spare cell and
+# a ring round it in red, drawn from the DEF as the ECO pictures are
+SPARE_PICTURE := doc/tdec_spares_layout.png
+
+spare-picture: $(FLOW_DIR)/final.def scripts/eco_picture.py
+	awk '!/^#/ && NF == 6 { print $$3 }' $(FLOW_DIR)/spares.txt > $(FLOW_DIR)/spare_cells.txt
+	$(PYTHON) scripts/eco_picture.py --def $< --lef $(FLOW_SRAM_LEF) --added $(FLOW_DIR)/spare_cells.txt \
+	  --resolution 4 --ring 5 --out $(SPARE_PICTURE)
 
 # Annotated tags of every release in the release table
 tags:

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
     parser.add_argument("--added", required=True, help="names of the cells to mark, one a line")
     parser.add_argument("--resolution", type=float, default=4.0, help="microns a pixel")
+    parser.add_argument("--ring", type=int, default=0, help="pixels of a square ring round each marked cell")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -123,6 +124,13 @@ def main():
             if density[row][column] and pixels[row][column] == BACKGROUND:
                 shade = 230 - int(170 * density[row][column] / peak)
                 pixels[row][column] = (shade, shade, shade)
+    # Small groups of marked cells stand out by a ring round each
+    ring = arguments.ring
+    for column, row in marked if ring else []:
+        for step in range(-ring, ring + 1):
+            for ring_column, ring_row in ((column + step, row - ring), (column + step, row + ring),
+                                          (column - ring, row + step), (column + ring, row + step)):
+                pixels[min(height - 1, max(0, ring_row))][min(width - 1, max(0, ring_column))] = NEW
     for column, row in marked:
         for step_row in (-1, 0, 1):
             for step_column in (-1, 0, 1):
