@@ -77,12 +77,18 @@ set core_need [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($target 
 set margin_x [dbu $core_margin_x]
 set margin_y [dbu $core_margin_y]
 set rows [expr {int(sqrt($core_need / $aspect_ratio) / [um $row_height])}]
+
+# A block that keeps the outline of its RTL freeze starts from that many
+# rows, since its netlist's area would size the outline afresh
+if {$outline_rows ne ""} {
+  set rows $outline_rows
+}
 while {1} {
   set core_height [expr {$rows * $row_height}]
   set die_height  [expr {$core_height + 2 * $margin_y}]
   set die_width   [expr {int($aspect_ratio * $die_height / $site_width) * $site_width}]
   set core_width  [expr {$die_width - 2 * $margin_x}]
-  if {[um $core_width] * [um $core_height] >= $core_need} {
+  if {[um $core_width] * [um $core_height] >= $core_need || $outline_rows ne ""} {
     break
   }
   incr rows

@@ -25,6 +25,10 @@ set scan_twin_prefix    sky130_fd_sc_hd__s
 
 set utilization         45.0
 set aspect_ratio        4.0
+
+# The outline fixed at RTL freeze, 4819.42 by 1204.96 um (439 rows), is
+# kept, and the utilization check still holds the netlist to it
+set outline_rows        439
 set core_margin_x       5.52
 set core_margin_y       5.44
 set tap_distance        14.0
