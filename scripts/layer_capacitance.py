@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--source", required=True, help="the layout, as the table names it")
     parser.add_argument("--out", required=True, help="table to write")
     parser.add_argument("--compare", help="written table that the fit must reproduce")
+    parser.add_argument("--mean-with", help="the table in force, to be averaged with the fit")
     args = parser.parse_args()
 
     lengths = read_lengths(args.lengths)
@@ -137,8 +138,18 @@ def main():
         capacitance = read_spef(getattr(args, f"spef_{rules}"))
         results[rules] = fit(lengths, capacitance, clocks)
 
+    # Successive refits can swing about the table that their layouts were
+    # built with. The mean of that table and the fit is then written, a
+    # damped step towards the table that its own layout reproduces.
+    values_of = {rules: results[rules][0] for rules in RULES}
+    summary = [f"counts it, over {results['max'][2]} nets without clock nets. A refit of a layout"]
+    if args.mean_with:
+        before = read_table(args.mean_with)
+        values_of = {rules: (numpy.array(before[rules]) + results[rules][0]) / 2 for rules in RULES}
+        summary = [f"counts it, over {results['max'][2]} nets without clock nets, averaged with",
+                   "the table that the layout was built with. A refit of a layout"]
+
     # Table
-    nets = results["max"][2]
     lines = [
         "# " + "=" * 68,
         "# layer_capacitance.txt    signal layer capacitance fitted to extraction",
@@ -148,14 +159,15 @@ def main():
         "#",
         "# Capacitance per um of global route in fF/um, least squares of each",
         "# net's extracted capacitance on its length per layer as the estimate",
-        f"# counts it, over {nets} nets without clock nets. A refit of a layout",
+        *[f"# {line}" for line in summary],
         f"# built with this table reproduces every value within {PRECISION:.4f} fF/um.",
         "",
         f"{'rules':<6} " + " ".join(f"{layer:>7}" for layer in LAYERS) + f" {'nets':>6} {'rms_fF':>7}",
     ]
     for rules in RULES:
-        values, _, count, rms = results[rules]
-        lines.append(f"{rules:<6} " + " ".join(f"{value:7.4f}" for value in values) + f" {count:6d} {rms:7.2f}")
+        _, _, count, rms = results[rules]
+        lines.append(f"{rules:<6} " + " ".join(f"{value:7.4f}" for value in values_of[rules])
+                     + f" {count:6d} {rms:7.2f}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}")
     for rules in RULES:
