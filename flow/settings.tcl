@@ -118,10 +118,10 @@ set macro_driver_gap    2.0
 # the trunk gives its registers, and each gate's clock pin early by
 # base + step x log2(registers), in ns at the slow corner, as measured
 # on the built trunk (tdec specification, section 10.3). The arrivals
-# are those of the release 1.3 trunk with its spare flops, 4.29 and
-# 4.13 ns, rounded up, so that hold repair of the port paths at
-# placement errs on the safe side.
-set clock_plan_latency  {clk_core 4.3 hclk 4.2}
+# are those of the release 1.3 trunk with its spare flops and the
+# capacitance table of release 1.3, 4.75 and 4.72 ns, rounded up, so
+# that hold repair of the port paths at placement errs on the safe side.
+set clock_plan_latency  {clk_core 4.8 hclk 4.8}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
