@@ -542,3 +542,61 @@ release 1.2.1 keeps at -1.619 ns. Release 1.2's notes listed it as new
 in release 1.2, which was wrong: release 1.2 had the same arcs as
 release 1.1, with that one at -1.646 ns. No release adds a ``rst_n``
 arc to mode ``func``.
+
+12 Release 1.3
+==============
+
+Release 1.3 is the block laid out anew with ``RECSTALL`` in the RTL and
+spare cells placed by the flow (tdec specification, sections 12.4 and
+13). It has the function and register map of release 1.2.1. ``make
+signoff`` builds it and ``make views`` writes its views into
+``build/views``, under the names of section 2. What changes for the chip
+against releases 1.1 and 1.2.1 is given below (run 023).
+
+* Outline, pins, macro places and power grid are those of release 1.1.
+  The floorplan draws every pin shape where the release 1.1 layout has
+  it. The release 1.3 LEF equals release 1.1's in every statement but
+  the antenna figures (2,245 statements): the pins, layers, obstructions
+  and macro size are the same. The antenna figures of 230 of the 263
+  pins differ, since they follow the wires that reach each pin on the
+  new routing; ``runs/excerpts/023_lef_antenna_changes.txt`` lists them
+  pin by pin. The chip-level antenna check reads them as it did release
+  1.1's.
+* Scan chains hold 745 to 746 flip-flops (731 to 738 before), the 78
+  spare flip-flops included, and keep their ports. The ``hclk`` spare
+  flip-flops stand at the head of chain 0, before its lockup latch.
+* The timing models hold the same arcs as release 1.2.1's at every
+  corner of both modes, and 1,361 of the 1,584 port figures moved by
+  more than 20 ps, since every stage of the layout was run again.
+  ``runs/excerpts/023_model_changes.txt`` lists each of them, largest
+  first, and ``make model-changes`` writes the list from the built
+  views. The groups are summarized below at the slow corner of mode
+  ``func``, as the worst figure of the group in each release.
+
+================================  ===============  ===================  ===================
+Ports                             Arc              Release 1.2.1        Release 1.3
+================================  ===============  ===================  ===================
+``trc0_data``, valid, sync        setup, hold      -0.878, 3.481 ns     -1.256, 3.667 ns
+``trc1_data``, valid, sync        setup, hold      -0.673, 3.448 ns     -0.784, 3.288 ns
+``trc0_ready``, ``trc1_ready``    clock-to-output  5.828 ns             5.932 ns
+``rec_ready``                     setup, hold      -0.716, 3.626 ns     -0.643, 3.332 ns
+``rec_valid``, ``rec_data``       clock-to-output  6.423 ns             6.999 ns
+AHB-Lite inputs                   setup, hold      -1.232, 3.700 ns     -0.473, 3.666 ns
+AHB-Lite outputs                  clock-to-output  5.686 ns             5.621 ns
+scan inputs                       setup, hold      -2.043, 3.288 ns     -1.977, 3.266 ns
+``rst_n``                         setup            -1.619 ns            -1.856 ns
+``clk_core``                      minimum period   11.980 ns            10.823 ns
+``hclk``                          minimum period   4.463 ns             5.616 ns
+================================  ===============  ===================  ===================
+
+Single ports moved further inside their groups: ``haddr[15]`` setup by
+1.311 ns (-1.849 to -0.538 ns), ``trc1_sync`` by 1.152 ns and
+``rec_data[79]`` clock-to-output by 0.837 ns at the slow corner. Every
+arc still lies inside its port budget, as the views' SDC check shows.
+The typical and fast corners move the same ways and by about half and a
+third as much. The counter's increment has +3.581 ns of slack in release 1.3, so it no
+longer sets the ``clk_core`` minimum period, which falls to 10.823 ns at
+the slow corner (5.688 ns typical, 4.137 ns fast). The
+``clk_core`` latency of the models is 4.175 to 4.622 ns at the slow
+corner (4.047 to 4.636 ns in release 1.2.1), and a top that balances to
+it takes the new figures.

@@ -45,6 +45,14 @@ figures on the inputs of commit ec4e196, which 1df28d7 keeps, and run
 ``--record``. Both gave SIGNOFF PASS, and every own check passed on both
 layouts, so release 1.2.1 is signed off. It replaces release 1.2.
 
+Run 023 recorded release 1.3's figures on the inputs of commit 9e99000:
+the block laid out anew with ``RECSTALL`` in the RTL and spare cells,
+with flow and technology set-up 3.0. The sign-off command gave SIGNOFF
+PASS, but the project's per-layer RC check fails on two paths of the
+record link, so release 1.3 is not signed off until that item closes
+(``signoff/pending``). Run 024 builds it from a clean checkout of the
+commit that carries those records.
+
 A release is made in three steps.
 
 1. From a clean checkout, build the layout and run the sign-off with

@@ -1109,8 +1109,9 @@ listed below.
 Cause                                           What the flow does
 ==============================================  ================================================
 port budgets count from the mean clock          placement times each clock at its planned mean
-arrival after the tree                          arrival (``clk_core`` 4.2 ns, ``hclk`` 4.0 ns on
-                                                the release 1.3 trunk, 4.9 and 4.6 ns before)
+arrival after the tree                          arrival (``clk_core`` 4.3 ns, ``hclk`` 4.2 ns on
+                                                the release 1.3 trunk with its spare flops,
+                                                4.9 and 4.6 ns before)
 the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
                                                 0.11 + 0.17 x log2(registers) ns, fitted on the
                                                 release 1.0 trunk (rms error 0.18 ns)
@@ -1228,6 +1229,14 @@ when the floorplan, the routing layers, the long-net rule above or the
 extraction rules change, and whenever the reproduction check fails.
 Because the table is an input of synthesis and of every layout stage, a
 new table is followed by a rebuild and a second check.
+
+Release 1.3 missed the table of release 1.1 by 0.0079 fF/um on met2. The
+long runs on met2, 120 um and more, move that value most, since their
+capacitance per um rises with their neighbours and the fit weights them
+by their length. The table was fitted on the release 1.3 layout, and,
+when the rebuilt layout missed that fit by 0.0115 fF/um on met4, again
+on the rebuilt layout. The layout built with the second fit reproduces
+it within 0.0047 fF/um (run 022).
 
 11 Verification plan
 ====================
@@ -1448,8 +1457,8 @@ The base layout carries spare cells, so that a later change of a few
 gates and one or two registers can be made in metal alone. The spares
 stand in groups beside the logic they serve. Their inputs are tied off,
 and their flip-flops are clocked, reset and scanned like the block's own
-registers. The figures of this section come from the trial layout of run
-022, which is a development layout and no release.
+registers. The figures of this section come from the release 1.3 layout
+of run 023.
 
 13.1 Mix
 --------
@@ -1487,31 +1496,32 @@ Each unit gets one group for each 800 of its placed cells, and at least
 one. Its cells are counted by name after global placement, and a cell
 belongs to the first unit whose names match it, so that each return
 stack is counted apart from its walker. The units and their groups in
-run 022 are given below.
+run 023 are given below.
 
 ========  ================================================  ========  =====  ======
 Unit      Names                                             Clock     Cells  Groups
 ========  ================================================  ========  =====  ======
-ahb       ``u_ahb_slave``                                   hclk      128    1
-bank      ``u_reg_bank``, ``u_reset_sync``                  clk_core  2,207  3
-stream0   ``u_ch0/u_unpacker``, ``u_ch0/u_queue``           clk_core  2,202  3
-stack0    ``u_ch0/u_walker/u_stack``                        clk_core  1,365  2
+ahb       ``u_ahb_slave``                                   hclk      127    1
+bank      ``u_reg_bank``, ``u_reset_sync``                  clk_core  2,191  3
+stream0   ``u_ch0/u_unpacker``, ``u_ch0/u_queue``           clk_core  2,222  3
+stack0    ``u_ch0/u_walker/u_stack``                        clk_core  1,366  2
 walker0   ``u_ch0/u_walker`` without its stack              clk_core  3,682  5
-format0   ``u_ch0/u_formatter``                             clk_core  267    1
-stream1   ``u_ch1/u_unpacker``, ``u_ch1/u_queue``           clk_core  2,246  3
-stack1    ``u_ch1/u_walker/u_stack``                        clk_core  1,371  2
-walker1   ``u_ch1/u_walker`` without its stack              clk_core  3,602  5
-format1   ``u_ch1/u_formatter``                             clk_core  268    1
-record    ``u_record_arbiter``                              clk_core  561    1
+format0   ``u_ch0/u_formatter``                             clk_core  268    1
+stream1   ``u_ch1/u_unpacker``, ``u_ch1/u_queue``           clk_core  2,250  3
+stack1    ``u_ch1/u_walker/u_stack``                        clk_core  1,357  2
+walker1   ``u_ch1/u_walker`` without its stack              clk_core  3,598  4
+format1   ``u_ch1/u_formatter``                             clk_core  270    1
+record    ``u_record_arbiter``                              clk_core  535    1
 ========  ================================================  ========  =====  ======
 
 The AHB-Lite slave is a unit of its own on ``hclk``. The register bank
 is a ``clk_core`` unit, because its clock gates and most of its cells
 stand in the spine of channel 0 and not in the west column (section
-9.6). The 27 groups hold 432
-cells, 27 of them tie cells, in 5,338 um2. That is 1.8% of the 23,738
-other placed cells and of their area, and it raises the utilization at
-placement from 45.35% to 45.44%.
+9.6). One group is planned for each 800 cells, rounded to the nearest
+whole number, so walker1's 3,598 cells get 4. The 26 groups hold 416
+cells, 26 of them tie cells, in 5,140 um2. That is 1.7% of the 23,778
+placed logic cells, and it raises the utilization at placement from
+45.36% to 45.45%.
 
 The count follows from the reach. At one group for each 800 cells every
 placed cell but the ties has a spare of each gate kind within 1.1 mm
@@ -1542,10 +1552,11 @@ add a ninth tap with its own tree and pads. The west column's group
 therefore holds ``hclk`` flip-flops only, and ``hclk`` flip-flops stand
 nowhere else, since the AHB-Lite slave is the only ``hclk`` logic.
 
-The centre's middle part holds 11 sinks within a box of 29 by 35 um.
-The flip-flops of the formatters' and the record link's groups
-therefore stand 490 to 720 um from their gates in run 022, and the
-other groups' within 270 um.
+The centre's middle part holds no sink in release 1.3, with or without
+spares, so it has no tap, and the formatters' and the record link's
+groups take their flip-flops beside the record arbiter's clock gate in
+the first part of the centre. Those flip-flops can stand several
+hundred um from their group's gates.
 
 13.4 Wiring
 -----------
@@ -1580,8 +1591,7 @@ are kept from repair, so that no stage removes, sizes or buffers them,
 and the route stage keeps that mark to the final layout. The
 flip-flops stay free, because the tree builder refuses a sink that it
 may not touch. Repair may then size a spare flip-flop, which keeps its
-function. One ``sdfstp_2`` on a long scan wire became an ``sdfstp_4`` in
-run 022.
+function, and the check accepts another drive of the same cell.
 
 13.5 Reach
 ----------
@@ -1591,22 +1601,22 @@ spare of a kind. Every placed cell but the ties must lie within the
 reach of a spare of each gate kind and of a ``clk_core`` spare
 flip-flop, and every ``hclk`` register within that of an ``hclk`` spare
 flip-flop. The ties hold constants and no change alters them, and the
-macros' port 1 ties stand at the far corners of the macro columns, 1,661
-um from the nearest group in run 022. The reach and the worst distances
-of run 022 are given below.
+macros' port 1 ties stand at the far corners of the macro columns,
+about 1.7 mm from the nearest group. The reach and the worst distances
+of run 023 are given below.
 
 ========================  ==========  ===========  ==============================
 Spare                     Reach (um)  Worst (um)   Farthest cell
 ========================  ==========  ===========  ==============================
-each gate kind            1,200       1,079 to     a repeater of the read data at
-                                      1,102        the east end of channel 1's
+each gate kind            1,200       1,087 to     a repeater of the read data at
+                                      1,103        the east end of channel 1's
                                                    spine
-``clk_core`` flip-flop    1,350       1,211        the same, south of the spine
-``hclk`` flip-flop        450         397          ``u_ahb_slave/hrdata[30]``
+``clk_core`` flip-flop    1,350       1,172        another, south of the spine
+``hclk`` flip-flop        450         267          ``u_ahb_slave/hrdata[29]``
 ========================  ==========  ===========  ==============================
 
-Each reach is the worst distance of run 022 with about a tenth added for
-the drift between layouts. The cost of a new wire is set by the spare
+Each reach is the worst distance of the first trial layout with spares
+(run 022) with about a tenth added for the drift between layouts. The cost of a new wire is set by the spare
 buffer that drives it. The delay that a wire on met3 behind a ``buf_4``
 adds at the slow corner, and the slew at its far end, are given below,
 with the resistance and capacitance of the technology set-up's max rules
@@ -1655,38 +1665,40 @@ The delay cell mends hold only where the setup slack at the slow corner
 allows its 1.23 ns. The route stage bars it for the same reason (section
 10.4).
 
-13.7 Trial layout
------------------
+13.7 Effect of the spares
+-------------------------
 
-Run 022 built the layout with spares from the RTL of release 1.2.1 and
-compared it with a layout of the same RTL and flow without them. The
-figures below are the flow's own and the project's checks.
+Run 023 built the release 1.3 layout and a layout of the same inputs
+without the spare stage. The figures below are the flow's own and the
+project's checks.
 
 =============================================  ===============  ===============
 Figure                                         Without spares   With spares
 =============================================  ===============  ===============
-placed cells at placement                      22,462           22,890
-utilization at placement                       45.35%           45.44%
-scan chains                                    8 of 735 to 736  8 of 746
-``clk_core`` taps                              8                8
+placed logic cells, routed                     23,827           23,778
+spare cells and their ties                     --               416, 5,140 um2
+leakage of the spares, tt 25 C and ss 100 C    --               2.3 nW, 3.3 uW
+utilization at placement                       45.36%           45.45%
+scan chains                                    8 of 735 to 736  8 of 745 to 746
+``clk_core`` taps                              7                7
 parts without a tap                            west_1,          west_1,
+                                               centre_2,        centre_2,
                                                channel1_2       channel1_2
 tap sinks, channel 0 west, macros, east        45, 4, 27        48, 4, 51
-tap sinks, centre first, second, third         158, 11, 145     176, 11, 160
+tap sinks, centre first and third              163, 151         181, 163
 tap sinks, channel 1 west, macros              26, 4            44, 4
-``clk_core`` latency spread at the tree stage  0.198 ns         0.237 ns
-skew within ``clk_core``, slow corner          0.640 ns         0.439 ns
-worst clock slew, slow corner                  0.466 ns         0.433 ns
-setup at the slow corner, final stage          +2.443 ns        +2.378 ns
-hold at the fast corner, final stage           +0.032 ns        +0.060 ns
-placed cells, routed                           23,701           24,170
+``clk_core`` latency spread at the tree stage  0.268 ns         0.325 ns
+skew within ``clk_core``, slow corner          0.510 ns         0.483 ns
+worst clock slew, slow corner                  0.496 ns         0.522 ns
+setup at the slow corner, final stage          +2.510 ns        +2.659 ns
+hold at the fast corner, final stage           +0.088 ns        +0.093 ns
 =============================================  ===============  ===============
 
-The 78 ``clk_core`` spare flip-flops joined five taps that already had
-sinks, and each stood inside the box of its part's other sinks at the
-placement, clock-tree and final stages. Every tap stayed on its trunk
-segment. Each layout builds and pads its trees afresh, so the skew of
-the two layouts differs by the noise of the tree as much as by the
-spares (release 1.2.1: 0.664 ns). The placed count of 24,170 lies
-within 10% of the plan of 22,000 (section 10.1) only by a ratio of
-1.099, so the size check counts the spares apart.
+The 75 ``clk_core`` spare flip-flops joined five taps that already had
+sinks, and each stood inside the box of its part's other sinks. The
+centre's second part holds no sink in either layout, unlike release
+1.1's, so both trunks have seven taps. Each layout builds and pads its
+trees afresh, so the skew of the two layouts differs by the noise of the
+tree as much as by the spares (release 1.1: 0.665 ns). The leakage is
+the kit's cell leakage of the spare cells at the typical and slow
+corners.

@@ -35,6 +35,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 019    261f231   ECO (trials)   +1.627          0       +0.060     0         0    24,204  292,735
 020    ec4e196   ECO sign-off   +2.071          0       +0.083     0         0    24,204  292,735
 021    1df28d7   sign-off, ECO  +2.071          0       +0.083     0         0    24,204  292,735
+022    9e99000   route (trial)  +2.659          0       +0.093     0         0    24,194  295,923
+023    9e99000   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -97,3 +99,13 @@ Run 021 is the clean run of release 1.2.1's commit 1df28d7 without
 ``--record`` (``runs/021_release_1_2_1.rst``): both levels gave SIGNOFF
 PASS with their record checks within 2% of runs 014 and 020, every own
 check passed on both layouts, and the ECO layout came out as in run 020.
+
+Runs 022 and 023 are those of release 1.3, the block laid out anew with
+``RECSTALL`` in the RTL and spare cells. Run 022's row is its last trial
+layout, on the flow's own extraction; its record lists the twelve trial
+layouts, their faults and the refits of the capacitance table
+(``runs/022_release_1_3_trials.rst``). Run 023 recorded the block's
+figures: SIGNOFF PASS with 30 checks passed, and every own check passed
+on the layout and failed on its bad input but the per-layer RC check,
+which fails on two paths of the record link
+(``runs/023_release_1_3_record.rst``).
