@@ -1288,7 +1288,7 @@ disable          disable and enable in mid-stream, image access while the   R7
                  channel is not idle
 review cases     idle loop then trap sync, sync after branches, and the     R1, C1, C2, C3, C5
                  cases of review items C1 to C5 with their addresses
-recstall         releases 1.2, 1.2.1: ``RECSTALL`` under back-pressure, a      E1
+recstall         from release 1.2: ``RECSTALL`` under back-pressure, a         E1
                  read and a clear inside a stall, channels disabled, core
                  resets, the OKAY response at 0x403C
 ===============  =========================================================  ==================

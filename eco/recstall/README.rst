@@ -14,7 +14,9 @@ Release 1.2 adds the register ``RECSTALL`` at 0x403C, which counts the
 (tdec interface description, sections 7.3, 8 and 8.1). The probe's
 firmware reads it to size the drain of the host buffer block. The change
 is made on the routed layout of release 1.1 as a functional ECO, and
-``rtl/`` stays the frozen RTL of release 1.1.
+``rtl/`` stays the frozen RTL of release 1.1. From release 1.3 the
+change is part of ``rtl/`` and ``tb/``, so this folder is the record of
+releases 1.2 and 1.2.1 and builds only from their commits.
 
 The register bank registers the stall condition in ``record_stall`` and
 counts it in ``stall_count``, a 32-bit counter behind its own clock gate
