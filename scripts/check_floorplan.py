@@ -332,6 +332,9 @@ def check_chains(layout, settings, report):
             net = pin_net.get((owner, "A")) or pin_net.get((owner, "CLK"))
         return ""
 
+    def same_cell(master, wanted):
+        return re.sub(r"_\d+$", "", master) == re.sub(r"_\d+$", "", wanted)
+
     def following(net):
         # scan inputs reachable from a net through buffers and inverters
         found = []
@@ -345,7 +348,8 @@ def check_chains(layout, settings, report):
                             found.append(("PIN", pin))
                         continue
                     master = components[owner][0]
-                    if pin == "SCD" or (pin == "D" and master == settings["lockup_cell"]):
+                    # repair may size the lockup latch, which keeps it one
+                    if pin == "SCD" or (pin == "D" and same_cell(master, settings["lockup_cell"])):
                         found.append((owner, pin))
                     elif pin == "A" and re.search(REPEATER, master):
                         output = pin_net.get((owner, "X")) or pin_net.get((owner, "Y"))
