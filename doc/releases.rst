@@ -26,6 +26,10 @@ Release  Commit    Flow   Changes                                              S
                           base logic kept, a written netlist change joined
                           where old and new functions part; both open
                           items closed
+1.3      c40d67e   3.0    base layout anew with RECSTALL in the RTL and 26     023, 024
+                          groups of spare cells; outline, pins, macros and
+                          grid of 1.1; not signed off, the per-layer RC
+                          check open
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -50,8 +54,10 @@ the block laid out anew with ``RECSTALL`` in the RTL and spare cells,
 with flow and technology set-up 3.0. The sign-off command gave SIGNOFF
 PASS, but the project's per-layer RC check fails on two paths of the
 record link, so release 1.3 is not signed off until that item closes
-(``signoff/pending``). Run 024 builds it from a clean checkout of the
-commit that carries those records.
+(``signoff/pending``). Run 024 built commit c40d67e, which carries
+those records, from a clean checkout without ``--record``: SIGNOFF PASS,
+the record check within 2%, the layout digest reproduced exactly and the
+same item open. Commit c40d67e is release 1.3.
 
 A release is made in three steps.
 

@@ -94,9 +94,10 @@ into the stall register                     ``u_record_arbiter/rec_valid`` to   
 north edge, and its wire of about 1.9 mm to the counter's gate in the
 register bank has a whole cycle (+10.500 ns). The ``rec_ready`` setup arc
 of the models is -0.643 ns (release 1.2.1: -0.716 ns, release 1.1:
--0.741 ns). The RC check put the ``rec_ready`` path into
-``record_stall`` at -5.83% on trial K of run 022 and within 5% on this
-layout; the two paths beyond 5% here are the arbiter's, listed below. The counter is a ripple of 34 gates, as in
+-0.741 ns). The RC check puts the ``rec_ready`` path into
+``record_stall`` at -4.87% on this layout (2.496 ns estimated, 2.624 ns
+extracted; -5.83% on trial K of run 022); the two paths beyond 5% here
+are the arbiter's, listed below. The counter is a ripple of 34 gates, as in
 release 1.2.1, and now lies 0.9 ns behind the walk loop.
 
 3 Own checks

@@ -37,6 +37,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 021    1df28d7   sign-off, ECO  +2.071          0       +0.083     0         0    24,204  292,735
 022    9e99000   route (trial)  +2.659          0       +0.093     0         0    24,194  295,923
 023    9e99000   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
+024    c40d67e   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -109,3 +110,7 @@ figures: SIGNOFF PASS with 30 checks passed, and every own check passed
 on the layout and failed on its bad input but the per-layer RC check,
 which fails on two paths of the record link
 (``runs/023_release_1_3_record.rst``).
+Run 024 is the clean run of release 1.3's commit c40d67e without
+``--record`` (``runs/024_release_1_3.rst``): SIGNOFF PASS with the record
+check within 2% of run 023, the layout digest reproduced exactly, and
+the same RC item open.
