@@ -560,8 +560,7 @@ against releases 1.1 and 1.2.1 is given below (run 023).
   and macro size are the same. The antenna figures of 230 of the 263
   pins differ, since they follow the wires that reach each pin on the
   new routing; ``runs/excerpts/023_lef_antenna_changes.txt`` lists them
-  pin by pin. The chip-level antenna check reads them as it did release
-  1.1's.
+  pin by pin.
 * Scan chains hold 745 to 746 flip-flops (731 to 738 before), the 78
   spare flip-flops included, and keep their ports. The ``hclk`` spare
   flip-flops stand at the head of chain 0, before its lockup latch.
@@ -592,7 +591,8 @@ scan inputs                       setup, hold      -2.043, 3.288 ns     -1.977, 
 Single ports moved further inside their groups: ``haddr[15]`` setup by
 1.311 ns (-1.849 to -0.538 ns), ``trc1_sync`` by 1.152 ns and
 ``rec_data[79]`` clock-to-output by 0.837 ns at the slow corner. Every
-arc still lies inside its port budget, as the views' SDC check shows.
+arc still meets its port budget, as the sign-off command's slack check
+shows at every corner and mode (run 023).
 The typical and fast corners move the same ways and by about half and a
 third as much. The counter's increment has +3.581 ns of slack in release 1.3, so it no
 longer sets the ``clk_core`` minimum period, which falls to 10.823 ns at

@@ -1109,9 +1109,8 @@ listed below.
 Cause                                           What the flow does
 ==============================================  ================================================
 port budgets count from the mean clock          placement times each clock at its planned mean
-arrival after the tree                          arrival (``clk_core`` 4.3 ns, ``hclk`` 4.2 ns on
-                                                the release 1.3 trunk with its spare flops,
-                                                4.9 and 4.6 ns before)
+arrival after the tree                          arrival (``clk_core`` and ``hclk`` 4.8 ns on the
+                                                release 1.3 trunk, 4.9 and 4.6 ns before)
 the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
                                                 0.11 + 0.17 x log2(registers) ns, fitted on the
                                                 release 1.0 trunk (rms error 0.18 ns)
@@ -1233,10 +1232,13 @@ new table is followed by a rebuild and a second check.
 Release 1.3 missed the table of release 1.1 by 0.0079 fF/um on met2. The
 long runs on met2, 120 um and more, move that value most, since their
 capacitance per um rises with their neighbours and the fit weights them
-by their length. The table was fitted on the release 1.3 layout, and,
-when the rebuilt layout missed that fit by 0.0115 fF/um on met4, again
-on the rebuilt layout. The layout built with the second fit reproduces
-it within 0.0047 fF/um (run 022).
+by their length. Fitted on the release 1.3 layout and again on each
+rebuilt layout, the table never reproduced itself: successive refits
+swung about the table that their layout was built with by 0.0056 to
+0.0115 fF/um. The table is therefore the mean of the table in force and
+the refit of the layout built with it (``make layer-capacitance
+FIT_DAMPED=1``), and the layout built with that table reproduces it
+within 0.0031 fF/um (runs 022 and 023).
 
 11 Verification plan
 ====================
@@ -1616,11 +1618,14 @@ each gate kind            1,200       1,087 to     a repeater of the read data a
 ========================  ==========  ===========  ==============================
 
 Each reach is the worst distance of the first trial layout with spares
-(run 022) with about a tenth added for the drift between layouts. The cost of a new wire is set by the spare
+(trial E of run 022, 1,094 and 1,216 um) with about a tenth added for
+the drift between layouts. The cost of a new wire is set by the spare
 buffer that drives it. The delay that a wire on met3 behind a ``buf_4``
 adds at the slow corner, and the slew at its far end, are given below,
 with the resistance and capacitance of the technology set-up's max rules
-and a ``buf_4`` load at the far end.
+before the refit of release 1.3 and a ``buf_4`` load at the far end. They
+were computed once by a timing run outside the make targets, and are
+estimates.
 
 ============  ==========  ==========
 Wire (um)     Delay (ns)  Slew (ns)

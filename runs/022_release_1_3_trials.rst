@@ -36,7 +36,7 @@ D      6c148f7   clocks planned at the trunk's 4.2 and 4.0 ns        every own c
                                                                      / 1.352 / 0.505 ns; sign-off failed only its
                                                                      record (6,068 excepted endpoints against
                                                                      6,035 recorded)
-E      e7f4965   spare cells at placement                            6 endpoints past the clock-tree margin (worst
+E      7312552   spare cells at placement                            6 endpoints past the clock-tree margin (worst
                                                                      1.98 ns), RC +5.26% on one path, the spare
                                                                      check failed walker1's group count
 F      0370d12   clocks planned at 4.3 and 4.2 ns                    2 endpoints 1.81 ns past the clock-tree
