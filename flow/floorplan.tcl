@@ -533,72 +533,74 @@ foreach group $tie_groups {
 # Pins
 # ==================================================================
 
-set west_x1   [um [expr {$column(0,W) - $halo}]]
 set centre_x0 [expr {$column(0,E) + $sram_width + $halo}]
 set centre_x1 [expr {$column(1,W) - $halo}]
 set centre_xm [expr {($centre_x0 + $centre_x1) / 2}]
 set edges [list \
-  $pins_west       left:* \
+  $pins_west       left: \
   $pins_south_west bottom:[um $centre_x0]-[um $centre_xm] \
   $pins_south_east bottom:[um $centre_xm]-[um $centre_x1] \
   $pins_north      top:[um $centre_x0]-[um $centre_x1]]
 
-set placed_ports {}
+# Each port takes the edge that the settings give it, and each pin the
+# place that the pin plan gives it, drawn from its shape's corners
+set die [$block getDieArea]
+set places $::env(FLOW_DIR)/pin_places.txt
+exec python3 scripts/pin_plan.py --plan $pin_plan --die [um [$die dx]] [um [$die dy]] --out $places
+
+set sides {}
 foreach {patterns region} $edges {
-  set ports {}
+  lassign [split $region :] side range
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
-      lappend ports [get_full_name $port]
+      dict set sides [get_full_name $port] [list $side {*}[split $range -]]
     }
   }
-  if {![llength $ports]} {
-    error "no port matches $patterns"
-  }
-  set_io_pin_constraint -pin_names $ports -region $region
-  lappend placed_ports {*}$ports
 }
 foreach port [get_ports *] {
-  if {[get_full_name $port] ni $placed_ports} {
+  if {![dict exists $sides [get_full_name $port]]} {
     error "port [get_full_name $port] has no edge"
   }
 }
 
-# A block that keeps its pins from a release places each shape where
-# that release has it, since the pin placer orders them by the netlist
-if {$pin_places eq ""} {
-  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-    -corner_avoidance $pin_corner_space -min_distance $pin_spacing
-} else {
-  set held {}
-  set place_file [open $pin_places]
-  foreach line [split [read $place_file] \n] {
-    if {[regexp {^\s*(#|pin\s|$)} $line]} {
-      continue
-    }
-    if {[llength $line] != 6} {
-      error "$pin_places: unread line '$line'"
-    }
-    lassign $line name layer x0 y0 x1 y1
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || $name ni $placed_ports} {
-      error "$pin_places names $name, which is no port of the block"
-    }
-    foreach old_pin [$bterm getBPins] {
-      odb::dbBPin_destroy $old_pin
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    $pin setPlacementStatus PLACED
-    lappend held $name
+set held {}
+set place_file [open $places]
+foreach line [split [read $place_file] \n] {
+  if {[regexp {^\s*(#|pin\s|$)} $line]} {
+    continue
   }
-  close $place_file
-  foreach port $placed_ports {
-    if {$port ni $held} {
-      error "port $port has no place in $pin_places"
-    }
+  if {[llength $line] != 6} {
+    error "$places: unread line '$line'"
   }
-  puts "pins: [llength $held] placed as $pin_places holds them"
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![dict exists $sides $name]} {
+    error "the pin plan names $name, which is no port of the block"
+  }
+  lassign [dict get $sides $name] side low high
+  set centre_x [expr {($x0 + $x1) / 2.0}]
+  set on_side [dict get [dict create \
+    left   [expr {$x0 == 0}] \
+    bottom [expr {$y0 == 0}] \
+    top    [expr {abs($y1 - [um [$die yMax]]) < 0.001}]] $side]
+  if {!$on_side || ($low ne "" && ($centre_x < $low || $centre_x > $high))} {
+    error "the pin plan puts $name off its edge, $side $low $high"
+  }
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $pin setPlacementStatus PLACED
+  lappend held $name
 }
+close $place_file
+foreach port [dict keys $sides] {
+  if {$port ni $held} {
+    error "port $port has no place in the pin plan"
+  }
+}
+puts "pins: [llength $held] placed from the pin plan $pin_plan"
 
 # ==================================================================
 # Utilization

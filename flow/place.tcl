@@ -21,6 +21,10 @@ proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
 # ------------------------------------------------------------------
 # Constraints and wire model
 # ------------------------------------------------------------------
@@ -107,7 +111,106 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# ------------------------------------------------------------------
+# Interface cells at their pins
+# ------------------------------------------------------------------
+
+# The first cells that an input reaches and the cell that drives an
+# output are found through buffers and placed at their pin, then held
+# there while the timing-driven pass places the rest of the logic.
+proc port_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  foreach pattern $::port_buffer_cells {
+    if {[string match sky130_fd_sc_hd__$pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc exempt_port {name} {
+  foreach pattern $::port_cell_exempt {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc interface_cells {bterm} {
+  set cells {}
+  set nets [list [$bterm getNet]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        lappend cells $inst
+        if {![port_buffer $inst]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {($input ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_spots [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [exempt_port $name]} {
+    continue
+  }
+  set cells [interface_cells $bterm]
+  if {![llength $cells]} {
+    error "port $name reaches no cell"
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {max([$core_box xMin] + [dbu $port_cell_depth], min([$core_box xMax] - [dbu $port_cell_depth], $x))}]
+  set y [expr {max([$core_box yMin] + [dbu $port_cell_depth], min([$core_box yMax] - [dbu $port_cell_depth], $y))}]
+  foreach inst $cells {
+    dict lappend port_spots $inst [list $x $y]
+  }
+}
+
+set spot_count [dict create]
+dict for {inst spots} $port_spots {
+  set x [expr {round([tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 0}]] / double([llength $spots]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 1}]] / double([llength $spots]))}]
+  set key "$x $y"
+  dict incr spot_count $key
+  set step [expr {([dict get $spot_count $key] - 1) * $row_height}]
+  if {$y < [$core_box yMin] + [dbu [expr {2 * $port_cell_depth}]]} {
+    set y [expr {$y + $step}]
+  } elseif {$y > [$core_box yMax] - [dbu [expr {2 * $port_cell_depth}]]} {
+    set y [expr {$y - $step}]
+  } else {
+    set x [expr {$x + $step}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+puts "report: [dict size $port_spots] interface cells placed at the pins of their ports"
+
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+dict for {inst spots} $port_spots {
+  $inst setPlacementStatus PLACED
+}
 
 # ------------------------------------------------------------------
 # Port captures of the west units

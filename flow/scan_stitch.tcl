@@ -221,6 +221,10 @@ if {[llength $head_flops]} {
       set head_span $span
     }
   }
+  # The constraints and the specification put the lockup latch in chain 0
+  if {$head_chain != 0} {
+    error "scan_in\[$head_chain\] lies nearest the $head_clock flops, which must head chain 0"
+  }
   if {[llength $head_flops] >= [dict get $chain_length $head_chain]} {
     error "[llength $head_flops] $head_clock flops do not fit one chain"
   }

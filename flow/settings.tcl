@@ -56,11 +56,7 @@ set pins_west           {clk_core hclk rst_n hresetn hsel haddr* htrans* hwrite 
 set pins_south_west     {trc0_*}
 set pins_south_east     {trc1_*}
 set pins_north          {rec_*}
-set pin_corner_space    30.0
-set pin_spacing         4.0
-
-# Release 1.3 keeps the pins of release 1.1 (scripts/pin_places.py)
-set pin_places          flow/pin_places.txt
+set pin_plan            flow/pin_plan.txt
 
 # ------------------------------------------------------------------
 # Power grid
@@ -104,6 +100,13 @@ set place_setup_margin  2.30
 # paths is done here, ahead of the setup margin that sees its delay
 set place_hold_margin   0.10
 set place_seed          1
+
+# Interface cells of every data port stand this far inside the core at
+# their pin, each next one at the same pin a row further in (um). The
+# slave reads no htrans[0], so that port has no interface cell.
+set port_cell_exempt    {clk_core hclk rst_n hresetn scan_en scan_mode scan_in* scan_out* {htrans\[0\]}}
+set port_cell_depth     5.0
+set port_buffer_cells   {buf_* bufbuf_* clkbuf_* dlygate* dlymetal* clkdlybuf*}
 set max_fanout          24
 # The global route and the router may put a long net on different
 # layers, so repeaters bound what that costs in estimated delay
