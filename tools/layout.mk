@@ -90,7 +90,8 @@ define flow_run
 endef
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF) \
-  $(FLOW_SLOW_LIBS) $(TDEC_ROOT)/flow/floorplan.tcl $(wildcard $(TDEC_ROOT)/flow/pin_places.txt)
+  $(FLOW_SLOW_LIBS) $(TDEC_ROOT)/flow/floorplan.tcl \
+  $(TDEC_ROOT)/flow/pin_plan.txt $(TDEC_ROOT)/scripts/pin_plan.py
 PDN_INPUTS       := $(FLOW_DIR)/floorplan.odb $(TDEC_ROOT)/flow/pdn.tcl
 SCAN_INPUTS      := $(FLOW_DIR)/pdn.odb $(TDEC_ROOT)/flow/scan_replace.tcl
 PLACE_INPUTS     := $(FLOW_DIR)/scan.odb $(TDEC_ROOT)/flow/place.tcl $(TDEC_ROOT)/flow/clock_plan.tcl \
