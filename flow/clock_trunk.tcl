@@ -102,6 +102,38 @@ foreach {name low high} $parts {
     puts "report: clock part $name holds no sink of $clock_trunk_clock and gets no tap"
   }
 }
+
+# A stray register that placement pulled into a part of its own would
+# get a tap and a padded tree for itself, so a part with fewer sinks
+# than the minimum joins the tap nearest its sinks
+set full_parts [dict filter $part_xs script {name xs} {
+  expr {[string match *_macros $name] || [llength $xs] >= $clock_tap_min_sinks}
+}]
+dict for {name xs} $part_xs {
+  if {[dict exists $full_parts $name]} {
+    continue
+  }
+  set centre [mean $xs]
+  set nearest ""
+  dict for {other other_xs} $full_parts {
+    if {[string match *_macros $other]} {
+      continue
+    }
+    set gap [expr {abs([mean $other_xs] - $centre)}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $other
+      set nearest_gap $gap
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock part $name has [llength $xs] sinks and no part to join"
+  }
+  dict set part_sinks $nearest [concat [dict get $part_sinks $nearest] [dict get $part_sinks $name]]
+  dict unset part_sinks $name
+  dict unset part_xs $name
+  puts [format "report: clock part %s holds %d sinks of %s, hung on the tap of %s %.1f um away" \
+    $name [llength $xs] $clock_trunk_clock $nearest [microns $nearest_gap]]
+}
 set taps {}
 dict for {name xs} $part_xs {
   lappend taps [list [expr {round([mean $xs])}] $name]

@@ -275,6 +275,7 @@ foreach inst $free {
 }
 set by_y [lsort -integer -index 1 $by_y]
 
+set strip_height [expr {round($scan_strip_height * $dbu)}]
 set start 0
 foreach entry [lsort -integer -index 1 $order] {
   set chain [lindex $entry 0]
@@ -282,22 +283,24 @@ foreach entry [lsort -integer -index 1 $order] {
   set band [lrange $by_y $start [expr {$start + $length - 1}]]
   incr start $length
 
-  set middle [lindex $band [expr {$length / 2}] 1]
-  set outbound {}
-  set inbound {}
-  foreach item $band {
-    if {[lindex $item 1] < $middle} {
-      lappend outbound $item
-    } else {
-      lappend inbound $item
-    }
-  }
+  # An even count of strips, none taller than the strip height
+  set low  [lindex $band 0 1]
+  set high [lindex $band end 1]
+  set strips [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $strip_height))))}]
   set cells [dict get $heads $chain]
-  foreach item [lsort -integer -index 2 $outbound] {
-    lappend cells [lindex $item 0]
-  }
-  foreach item [lsort -integer -decreasing -index 2 $inbound] {
-    lappend cells [lindex $item 0]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members {}
+    foreach item $band {
+      set index [expr {$strips == 2 ? ([lindex $item 1] >= [lindex $band [expr {$length / 2}] 1]) :
+        min($strips - 1, int(($strips * ([lindex $item 1] - $low)) / max(1, $high - $low)))}]
+      if {$index == $strip} {
+        lappend members $item
+      }
+    }
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer $direction -index 2 $members] {
+      lappend cells [lindex $item 0]
+    }
   }
   lappend cells [dict get $tails $chain]
   dict set chain_cells $chain $cells

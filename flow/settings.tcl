@@ -86,6 +86,12 @@ set scan_mode_port      scan_mode
 set scan_out_gate_cell  sky130_fd_sc_hd__and2_2
 set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
 set scan_clock_order    {hclk clk_core}
+
+# A band is walked east and west in strips no taller than this (um), so
+# that the registers at a pin are chained to each other and not to
+# registers far below them, whose wire would load the port's path
+set scan_strip_height   40.0
+
 set async_ports         {rst_n}
 set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 
@@ -106,7 +112,7 @@ set place_seed          1
 # slave reads no htrans[0], so that port has no interface cell.
 set port_cell_exempt    {clk_core hclk rst_n hresetn scan_en scan_mode scan_in* scan_out* {htrans\[0\]}}
 set port_cell_depth     5.0
-set port_buffer_cells   {buf_* bufbuf_* clkbuf_* dlygate* dlymetal* clkdlybuf*}
+set port_buffer_cells   {buf_* bufbuf_* clkbuf_* inv_* clkinv_* dlygate* dlymetal* clkdlybuf*}
 set max_fanout          24
 # The global route and the router may put a long net on different
 # layers, so repeaters bound what that costs in estimated delay
@@ -215,6 +221,7 @@ set clock_trunk_cell    sky130_fd_sc_hd__clkbuf_16
 set clock_entry_offset  10.0
 set clock_trunk_step    600.0
 set clock_tap_span      800.0
+set clock_tap_min_sinks 8
 
 # The tap trees are held well below the flow's skew limit, because their
 # skew adds to the spread that remains between the taps
