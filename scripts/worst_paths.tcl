@@ -25,27 +25,68 @@ proc path_objects {pattern} {
   return $pins
 }
 
+# The ports of the given direction that a comma list of patterns names
+proc port_objects {patterns direction} {
+  set ports {}
+  foreach pattern [split $patterns ,] {
+    set matched [get_ports -quiet $pattern]
+    if {![llength $matched]} {
+      error "no port matches $pattern"
+    }
+    foreach port $matched {
+      if {[get_property $port direction] eq $direction} {
+        lappend ports $port
+      }
+    }
+  }
+  if {![llength $ports]} {
+    error "no $direction port among $patterns"
+  }
+  return $ports
+}
+
+# One side of FROM>TO: option, objects and the words of the title
+proc path_side {side option direction anything} {
+  if {$side eq ""} {
+    return [list {} $anything]
+  }
+  if {[string match ports:* $side]} {
+    set patterns [string range $side 6 end]
+    return [list [list $option [port_objects $patterns $direction]] \
+      "ports [join [split $patterns ,] {, }]"]
+  }
+  return [list [list $option [path_objects $side]] $side]
+}
+
 # Each report is a check (setup or hold) and a path group, "all" for the
 # worst endpoints of every group together, or FROM>TO for the worst path
-# between two sets of cells or pins
+# between two sets of cells or pins. A side of FROM>TO may instead be
+# ports:PATTERN,PATTERN (the inputs on the left, the outputs on the
+# right), or be left empty for any startpoint or endpoint.
 foreach report $::env(CHECK_REPORTS) {
-  lassign [split $report :] check group
+  if {![regexp {^([a-z]+):(.+)$} $report -> check group]} {
+    error "report $report is not CHECK:GROUP"
+  }
   set delay [dict get {setup max hold min} $check]
   set wanted $count
-  if {$group eq "all"} {
-    set title "$check, every path group"
-  } elseif {[string first > $group] >= 0} {
-    set title "$check, worst path from [string map {> " to "} $group]"
-  } else {
-    set title "$check, path group $group"
-  }
 
+  # A FROM>TO set may span both clocks' path groups, and report_checks
+  # gives the worst path of each, so the one worst path is found first
+  # and reported from the same set to its endpoint.
   if {[string first > $group] >= 0} {
     lassign [split $group >] from to
+    lassign [path_side $from -from input "any startpoint"] from_option from_words
+    lassign [path_side $to -to output "any endpoint"] to_option to_words
+    set title "$check, worst path from $from_words to $to_words"
     set wanted 1
-    with_output_to_variable text [list report_checks -path_delay $delay -from [path_objects $from] \
-      -to [path_objects $to] -format full -digits 3]
+    set paths [find_timing_paths -path_delay $delay {*}$from_option {*}$to_option -sort_by_slack]
+    set text ""
+    if {[llength $paths]} {
+      with_output_to_variable text [list report_checks -path_delay $delay {*}$from_option \
+        -to [[lindex $paths 0] pin] -format full -digits 3]
+    }
   } elseif {$group eq "all"} {
+    set title "$check, every path group"
     set paths [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack]
     set text ""
     foreach path [lrange $paths 0 $count-1] {
@@ -54,6 +95,7 @@ foreach report $::env(CHECK_REPORTS) {
       append text $part
     }
   } else {
+    set title "$check, path group $group"
     with_output_to_variable text \
       [list report_checks -path_delay $delay -path_group $group -group_path_count $count -format full -digits 3]
   }
