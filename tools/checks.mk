@@ -364,6 +364,12 @@ WORST_PATH_DIR   := $(CHECK_WORK)/worst_paths
 WORST_PATH_COUNT := 5
 WORST_PATH_RUNS  := worst-paths-slow-func worst-paths-slow-shift worst-paths-fast-func worst-paths-fast-shift
 
+# Port groups of mode func, for setup and for hold: trace in to any
+# register, trace ready out, record out, rec_ready in, AHB-Lite in and
+# AHB-Lite out. hresetn only resets, so it is no AHB-Lite input here.
+WORST_PORT_GROUPS := ports:trc0_*,trc1_*>* >ports:trc0_ready,trc1_ready >ports:rec_data*,rec_valid \
+  ports:rec_ready> ports:hsel,haddr*,htrans*,hwrite,hsize*,hwdata*,hready> >ports:hrdata*,hreadyout,hresp
+
 worst_reports_slow_func  := setup:clk_core setup:hclk \
   $(foreach channel,0 1,setup:u_ch$(channel)/u_sram*/u_macro>u_ch$(channel)/u_walker/window_data_q* \
     setup:u_ch$(channel)/u_walker/window_data_q*>u_ch$(channel)/u_walker/end_* \
@@ -371,9 +377,10 @@ worst_reports_slow_func  := setup:clk_core setup:hclk \
   setup:u_reg_bank/stall_count*>u_reg_bank/stall_count* \
   setup:u_reg_bank/record_stall*>u_reg_bank/u_stall_gate/u_cell \
   setup:u_reg_bank/stall_count*>u_reg_bank/bridge_rdata* \
-  setup:*>u_reg_bank/record_stall*
+  setup:*>u_reg_bank/record_stall* \
+  $(addprefix setup:,$(WORST_PORT_GROUPS))
 worst_reports_slow_shift := setup:all
-worst_reports_fast_func  := hold:all
+worst_reports_fast_func  := hold:all $(addprefix hold:,$(WORST_PORT_GROUPS))
 worst_reports_fast_shift := hold:all
 
 $(WORST_PATH_RUNS): worst-paths-%: $(CHECK_WORK)/slow.spef $(CHECK_WORK)/fast.spef
