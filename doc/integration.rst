@@ -568,9 +568,11 @@ against releases 1.1 and 1.2.1 is given below (run 023).
   corner of both modes, and 1,361 of the 1,584 port figures moved by
   more than 20 ps, since every stage of the layout was run again.
   ``runs/excerpts/023_model_changes.txt`` lists each of them, largest
-  first, and ``make model-changes`` writes the list from the built
-  views. The groups are summarized below at the slow corner of mode
-  ``func``, as the worst figure of the group in each release.
+  first, as ``make model-changes`` wrote it from the built views against
+  release 1.2.1's figures. The target now sets a layout against release
+  1.3's figures (``runs/excerpts/024_port_figures.txt``). The groups are
+  summarized below at the slow corner of mode ``func``, as the worst
+  figure of the group in each release.
 
 ================================  ===============  ===================  ===================
 Ports                             Arc              Release 1.2.1        Release 1.3
