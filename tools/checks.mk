@@ -161,6 +161,54 @@ check-spares:
 	  --def $(CHECK_LAYOUT) --chains $(CHECK_CHAINS))
 
 # --------------------------------------------------------------------
+# Interface cells at their port pins
+# --------------------------------------------------------------------
+
+# The distance from each port pin to its interface cells, and the routed
+# length of the nets between them. htrans[0] has no load, because the
+# slave decodes htrans[1] alone. A stage before routing is judged on the
+# distance alone.
+PORT_CELL_REACH  ?= 100
+PORT_WIRE_LENGTH ?= 300
+PORT_CELL_EXEMPT ?= clk_core hclk rst_n hresetn scan_en scan_mode scan_in* scan_out* htrans[0]
+PORT_CELL_CHECK   = $(PYTHON) scripts/check_port_cells.py $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+  --reach $(PORT_CELL_REACH) --length $(PORT_WIRE_LENGTH) \
+  $(foreach pattern,$(PORT_CELL_EXEMPT),--exempt '$(pattern)')
+PORT_CELL_MOVED   = $(BAD_DIR)/port_cells_moved.def
+PORT_WIRE_LONG    = $(BAD_DIR)/port_wire_long.def
+
+check-port-cells:
+	$(call run_check,$(CHECK_WORK)/port_cells.log,$(PORT_CELL_CHECK) --def $(CHECK_LAYOUT) \
+	  $(if $(check_routed),,--placed) --out $(CHECK_WORK)/port_cells.txt)
+
+# Two copies of the checked layout: one with the register of its case
+# moved far from the pin, and one with a long wire added to the port net
+# of its case. A copy is refused unless exactly one statement changed,
+# because an unchanged copy would fail for the wrong reason.
+check-port-cells-fails:
+	@mkdir -p $(BAD_DIR)
+	@awk 'FNR == NR { if ($$1 == "instance") name = $$2; if ($$1 == "dy") dy = $$2; next } \
+	  /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 == name { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 2) += dy; moved++; break } } \
+	  { print } END { exit (moved != 1 || dy == 0) }' \
+	  $(CHECK_CASES)/port_cells_moved.txt $(CHECK_LAYOUT) > $(PORT_CELL_MOVED) \
+	  || { echo "port_cells_moved.txt moves no single component of $(CHECK_LAYOUT)"; false; }
+	@awk 'FNR == NR { if ($$1 == "port") name = $$2; if ($$1 == "length") extra = $$2; next } \
+	  /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
+	  inside && $$1 == "-" { net = $$2 } \
+	  inside && net == name && $$1 == "+" && $$2 == "ROUTED" && !added { \
+	    sub(/\+ ROUTED /, "+ ROUTED met4 ( " $$5 " " $$6 " ) ( * " ($$6 - extra) " )\n      NEW "); added++ } \
+	  { print } END { exit (added != 1 || extra <= 0) }' \
+	  $(CHECK_CASES)/port_wire_long.txt $(CHECK_LAYOUT) > $(PORT_WIRE_LONG) \
+	  || { echo "port_wire_long.txt adds no wire to a port net of $(CHECK_LAYOUT)"; false; }
+	$(call expect_failure,$(BAD_DIR)/port_cells_moved.log,$(PORT_CELL_CHECK) --def $(PORT_CELL_MOVED) \
+	  --out $(BAD_DIR)/port_cells_moved.txt,'FAIL  port rec_data\[15\] .* from the pin' 'FAIL  reach')
+	$(call expect_failure,$(BAD_DIR)/port_wire_long.log,$(PORT_CELL_CHECK) --def $(PORT_WIRE_LONG) \
+	  --out $(BAD_DIR)/port_wire_long.txt,'FAIL  port rec_ready .* routed' 'FAIL  length')
+
+.PHONY: check-port-cells check-port-cells-fails
+
+# --------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------
 
