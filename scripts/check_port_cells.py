@@ -8,7 +8,8 @@ import re
 import sys
 from fnmatch import fnmatchcase
 
-BUFFER = re.compile(r"__(clk)?buf_\d+$|__bufbuf_\d+$|__dlygate\w+$|__dlymetal\w+$|__clkdlybuf\w+$")
+BUFFER = re.compile(r"__(clk)?buf_\d+$|__bufbuf_\d+$|__(clk)?inv_\d+$|__dlygate\w+$|__dlymetal\w+$|__clkdlybuf\w+$")
+SEQUENTIAL = re.compile(r"__(s?e?df\w+|s?dl(x|r|clkp)\w*)_\d+$")
 DELAY = re.compile(r"__dlygate|__dlymetal|__clkdlybuf")
 DIODE = re.compile(r"__diode_\d+$")
 MACRO = re.compile(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", re.M | re.S)
@@ -384,6 +385,15 @@ def path_of(layout, port):
                         queue.append(outputs[0])
                 else:
                     found["cells"].append(owner)
+
+        # A gate's output still carries the port's budget up to a register
+        for cell in found["cells"]:
+            if SEQUENTIAL.search(layout.master(cell)):
+                continue
+            for pin in layout.signal_pins(cell, "OUTPUT"):
+                output = layout.cells[cell]["pins"].get(pin)
+                if output is not None and output not in found["nets"]:
+                    found["nets"].append(output)
         return found
 
     # Output ports, back through buffer-like drivers
