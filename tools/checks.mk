@@ -517,6 +517,53 @@ check-layout-digest-fails: layout-digest
 .PHONY: layout-digest layout-digest-record check-layout-digest check-layout-digest-fails
 
 # --------------------------------------------------------------------
+# Pins against the pin plan
+# --------------------------------------------------------------------
+
+# Shapes, order, tracks and clock room of every pin, and the router's
+# markers near them where the layout is the final one. CI passes the
+# placed DEF, which has no DRC report.
+PINS_DEF  ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+PINS_DRC  ?= $(if $(filter $(FLOW_DIR)/$(FINAL_STAGE).def,$(PINS_DEF)),$(FLOW_DIR)/$(FINAL_STAGE)_drc.rpt)
+PIN_PLAN  := flow/pin_plan.txt
+PINS_DIR  := $(CHECKS_DIR)/pins
+PIN_CHECK  = $(PYTHON) scripts/check_pins.py --plan $(PIN_PLAN)
+
+check-pins:
+	$(call run_check,$(PINS_DIR)/$(notdir $(basename $(PINS_DEF))).log,$(PIN_CHECK) --def $(PINS_DEF) \
+	  $(if $(PINS_DRC),--drc $(PINS_DRC)))
+
+# A bad layout is a copy of the built one with the case's pins moved by
+# their dx and dy. The copy is refused unless each named pin moved once,
+# because an unmoved copy would pass for the wrong reason.
+define pins_moved
+	@mkdir -p $(BAD_DIR)
+	@awk 'FNR == NR { if (NF == 3 && $$1 !~ /^#/ && $$1 != "pin") { dx[$$1] = $$2; dy[$$1] = $$3; wanted++ } next } \
+	  /^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+	  inside && $$1 == "-" { pin = $$2 } \
+	  inside && (pin in dx) && ($$2 == "PLACED" || $$2 == "FIXED") && $$3 == "(" { \
+	    $$4 += dx[pin]; $$5 += dy[pin]; moved[pin]++ } \
+	  { print } \
+	  END { for (name in dx) if (moved[name] != 1 || (dx[name] == 0 && dy[name] == 0)) bad = 1; exit (bad || !wanted) }' \
+	  $(CHECK_CASES)/pins_$(1).txt $(PINS_DEF) > $(BAD_DIR)/pins_$(1).def \
+	  || { echo "pins_$(1).txt does not move each of its pins once in $(PINS_DEF)"; false; }
+endef
+
+# Two bits of a bus swapped, a signal pin 2 tracks from a clock pin and
+# router markers beside two pins
+check-pins-fails:
+	$(call pins_moved,swapped)
+	$(call expect_failure,$(BAD_DIR)/pins_swapped.log,$(PIN_CHECK) --def $(BAD_DIR)/pins_swapped.def, \
+	  'FAIL  pins  *262 of 264' 'FAIL  order  *3 steps' 'PASS  tracks' 'PASS  clock room')
+	$(call pins_moved,clock_neighbour)
+	$(call expect_failure,$(BAD_DIR)/pins_clock_neighbour.log,$(PIN_CHECK) --def $(BAD_DIR)/pins_clock_neighbour.def, \
+	  'FAIL  pins  *263 of 264' 'FAIL  clock room  *1 signal pins' 'PASS  order' 'PASS  tracks')
+	$(call expect_failure,$(BAD_DIR)/pins_drc.log,$(PIN_CHECK) --def $(PINS_DEF) \
+	  --drc $(CHECK_CASES)/pins_drc.rpt,'FAIL  drc  *2 markers of 3' 'PASS  pins' 'PASS  clock room')
+
+.PHONY: check-pins check-pins-fails
+
+# --------------------------------------------------------------------
 # All checks, and each on its bad input
 # --------------------------------------------------------------------
 
