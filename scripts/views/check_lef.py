@@ -4,14 +4,21 @@
 # ==================================================================
 
 import argparse
+import os
+import sys
 
 import klayout.db as db
 
 from viewlib import Verdicts, read_def_summary, read_lef_macro, read_netlist, sample
 
+# The pin plan reader sits in scripts/
+sys.path.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from pin_plan import PlanError, pin_places, read_plan
+
 # sky130 GDS layer of each metal, drawing datatype
 METAL_LAYERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 DRAWING = 20
+PLAN_TOLERANCE = 0.0005
 
 
 def region(rects, scale):
@@ -36,6 +43,40 @@ def gds_metal(path, layer):
     return db.Region(tops[0].begin_shapes_rec(index)).merged(), layout.dbu
 
 
+def check_pin_plan(macro, path, verdicts):
+    try:
+        if not macro["size"]:
+            raise PlanError("the abstract has no SIZE")
+        places = pin_places(read_plan(path), macro["size"])
+    except (OSError, PlanError) as error:
+        verdicts.check(False, "pin plan", f"cannot be read: {error}")
+        return
+
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = []
+    for name in sorted(set(places) | set(signals)):
+        if name not in signals:
+            problems.append(f"{name}: planned, not in the abstract")
+            continue
+        if name not in places:
+            problems.append(f"{name}: not in the plan")
+            continue
+        place = places[name]
+        rects = signals[name]["rects"]
+        if len(rects) != 1 or rects[0][0] != place["layer"] or \
+                any(abs(value - planned) > PLAN_TOLERANCE for value, planned in zip(rects[0][1:], place["box"])):
+            found = "; ".join(f"{rect[0]} {' '.join(f'{value:.3f}' for value in rect[1:])}" for rect in rects)
+            problems.append(f"{name}: {found or 'no shape'}, planned {place['layer']} "
+                            f"{' '.join(f'{value:.3f}' for value in place['box'])}")
+    if problems:
+        detail = f"{len(problems)} of {len(signals)} signal pins off the plan, missing or extra"
+    else:
+        detail = f"{len(signals)} signal pins at their planned layer and rectangle within {PLAN_TOLERANCE} um"
+    verdicts.check(not problems, "pin plan", detail)
+    for problem in problems:
+        print(f"      {problem}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="the abstract")
@@ -43,6 +84,7 @@ def main():
     parser.add_argument("--gds", required=True, help="the layout's GDS")
     parser.add_argument("--netlist", required=True, help="timing netlist, for the ports")
     parser.add_argument("--supply-layer", required=True, help="layer of the supply straps")
+    parser.add_argument("--pin-plan", help="the block's pin plan, which every signal pin must follow")
     args = parser.parse_args()
 
     verdicts = Verdicts()
@@ -57,6 +99,8 @@ def main():
     signals = {name for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     verdicts.check(signals == ports, "pins", f"{len(signals)} signal pins, {len(ports)} ports"
                    + (f", differing: {sample(signals ^ ports)}" if signals != ports else ""))
+    if args.pin_plan:
+        check_pin_plan(macro, args.pin_plan, verdicts)
 
     # A supply pin over every strap of its net
     stripes = {}
