@@ -107,7 +107,7 @@ NETLIST_CHECK = $(PYTHON) scripts/views/check_netlist.py --netlist $(VIEW_NETLIS
   --cell-lef $(FLOW_CELL_LEF) --cell-lef $(FLOW_SRAM_LEF) --def $(VIEWS_DEF)
 SPEF_CHECK    = $(PYTHON) scripts/views/check_spef.py --netlist $(VIEW_NETLIST)
 LEF_CHECK     = $(PYTHON) scripts/views/check_lef.py --def $(VIEWS_DEF) --gds $(VIEW_GDS) \
-  --netlist $(VIEW_NETLIST) --supply-layer $(VIEWS_SUPPLY_LAYER)
+  --netlist $(VIEW_NETLIST) --supply-layer $(VIEWS_SUPPLY_LAYER) --pin-plan flow/pin_plan.txt
 LIBERTY_CHECK = $(PYTHON) scripts/views/check_liberty.py --netlist $(VIEW_NETLIST) --sta $(STA)
 SDC_CHECK     = $(PYTHON) scripts/views/check_sdc.py --netlist $(VIEW_NETLIST) --sta $(STA)
 
@@ -207,9 +207,11 @@ check-view-spef-fails: $(VIEW_NETLIST) $(VIEWS_SPEFS)
 	  --spef $(VIEW_CASES)/tdec_bad.spef --spef $(VIEWS_DIR)/$(VIEWS_NAME)_max.spef,\
 	  'FAIL  design' 'FAIL  annotation' 'FAIL  corner order')
 
+# The first abstract handed off blocks met5 over the whole outline, and
+# its pins predate the pin plan
 check-view-lef-fails: $(VIEW_GDS) $(VIEW_NETLIST)
 	$(call expect_failure,$(VIEW_BAD_DIR)/lef.log,$(LEF_CHECK) --lef $(VIEW_CASES)/tdec_met5_blocked.lef,\
-	  'FAIL  $(VIEWS_SUPPLY_LAYER) obstructions' 'FAIL  $(VIEWS_SUPPLY_LAYER) pins open')
+	  'FAIL  $(VIEWS_SUPPLY_LAYER) obstructions' 'FAIL  $(VIEWS_SUPPLY_LAYER) pins open' 'FAIL  pin plan')
 
 # The bad model stands as the slow corner of mode func
 check-view-liberty-fails: $(VIEW_NETLIST) $(VIEWS_MODELS) $(VIEWS_SDCS)
