@@ -561,7 +561,16 @@ check-pins-fails:
 	$(call expect_failure,$(BAD_DIR)/pins_drc.log,$(PIN_CHECK) --def $(PINS_DEF) \
 	  --drc $(CHECK_CASES)/pins_drc.rpt,'FAIL  drc  *2 markers of 3' 'PASS  pins' 'PASS  clock room')
 
-.PHONY: check-pins check-pins-fails
+# Every pin that the plan moves from the pins of releases 1.1 and 1.3,
+# which commit c40d67e holds. The die comes from PINS_DEF.
+PIN_BASE_COMMIT := c40d67e
+PIN_CHANGES     := runs/excerpts/025_pin_changes.txt
+
+pin-changes:
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/pin_changes.py --plan $(PIN_PLAN) --def $(PINS_DEF) \
+	  --commit $(PIN_BASE_COMMIT) --places flow/pin_places.txt --releases "1.1 and 1.3" --out $(PIN_CHANGES)
+
+.PHONY: check-pins check-pins-fails pin-changes
 
 # --------------------------------------------------------------------
 # All checks, and each on its bad input
