@@ -257,7 +257,26 @@ set keep          [expr {$halo + [dbu $region_margin]}]
 set spine_y0      [expr {$south_top + $keep}]
 set spine_y1      [expr {$row_y(N) - $keep}]
 set centre_middle [expr {($column(0,E) + $sram_width + $column(1,W)) / 2}]
+# The record arbiter and the formatters stand under the record span, so
+# that the record link's ready and valid logic lies at its pins and the
+# long wires carry the formatters' registered inputs instead
+set die [$block getDieArea]
+set places $::env(FLOW_DIR)/pin_places.txt
+exec python3 scripts/pin_plan.py --plan $pin_plan --die [um [$die dx]] [um [$die dy]] --out $places
+set record_xs {}
+foreach line [split [exec cat $places] \n] {
+  if {[string match $record_pins [lindex $line 0]]} {
+    lappend record_xs [dbu [lindex $line 2]] [dbu [lindex $line 4]]
+  }
+}
+if {![llength $record_xs]} {
+  error "the pin plan holds no pin matching $record_pins"
+}
+set record_x0 [expr {max($column(0,E) + $sram_width + $keep, [tcl::mathfunc::min {*}$record_xs] - [dbu $record_overhang])}]
+set record_x1 [expr {[tcl::mathfunc::max {*}$record_xs] + [dbu $record_overhang]}]
+
 set region_boxes [dict create \
+  record  [list $record_x0 [expr {$core_y1 - [dbu $record_depth]}] $record_x1 $core_y1] \
   west    [list $core_x0 $core_y0 [expr {$column(0,W) - $keep}] $core_y1] \
   spine0  [list $column(0,W) $spine_y0 [expr {$column(0,E) + $sram_width}] $spine_y1] \
   spine1  [list $column(1,W) $spine_y0 [expr {$column(1,E) + $sram_width}] $spine_y1] \
@@ -544,10 +563,6 @@ set edges [list \
 
 # Each port takes the edge that the settings give it, and each pin the
 # place that the pin plan gives it, drawn from its shape's corners
-set die [$block getDieArea]
-set places $::env(FLOW_DIR)/pin_places.txt
-exec python3 scripts/pin_plan.py --plan $pin_plan --die [um [$die dx]] [um [$die dy]] --out $places
-
 set sides {}
 foreach {patterns region} $edges {
   lassign [split $region :] side range

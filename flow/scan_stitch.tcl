@@ -183,6 +183,42 @@ proc nearest {candidates x y} {
   return $best
 }
 
+proc drives_port {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_} [$master getName]]} {
+          lappend next [[[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# The hop from the last register of a head or a band onward can be a
+# millimetre, so a register that drives an output port ends neither
+proc end_off_port {cells} {
+  for {set last [expr {[llength $cells] - 1}]} {$last > 0} {incr last -1} {
+    if {![drives_port [lindex $cells $last]]} {
+      break
+    }
+  }
+  return [concat [lreplace $cells $last $last] [list [lindex $cells $last]]]
+}
+
 set head_clock [lindex $scan_clock_order 0]
 set base  [expr {$flop_count / $scan_chains}]
 set extra [expr {$flop_count % $scan_chains}]
@@ -238,7 +274,7 @@ if {[llength $head_flops]} {
     set x [dict get $flop_info $next x]
     set y [dict get $flop_info $next y]
   }
-  dict set heads $head_chain $walk
+  dict set heads $head_chain [end_off_port $walk]
 }
 
 # Heads and tails of the other clock
@@ -302,6 +338,7 @@ foreach entry [lsort -integer -index 1 $order] {
       lappend cells [lindex $item 0]
     }
   }
+  set cells [end_off_port $cells]
   lappend cells [dict get $tails $chain]
   dict set chain_cells $chain $cells
 }

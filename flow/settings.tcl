@@ -48,8 +48,12 @@ set region_margin       30.0
 set region_west         {u_ahb_slave/* u_reg_bank/* u_reset_sync/*}
 set region_spine0       {u_ch0/u_walker/*}
 set region_spine1       {u_ch1/u_walker/*}
-set region_centre0      {u_ch0/u_unpacker/* u_ch0/u_queue/* u_ch0/u_formatter/*}
-set region_centre1      {u_ch1/u_unpacker/* u_ch1/u_queue/* u_ch1/u_formatter/*}
+set region_centre0      {u_ch0/u_unpacker/* u_ch0/u_queue/*}
+set region_centre1      {u_ch1/u_unpacker/* u_ch1/u_queue/*}
+set region_record       {u_record_arbiter/* u_ch0/u_formatter/* u_ch1/u_formatter/*}
+set record_pins         rec_*
+set record_depth        200.0
+set record_overhang     40.0
 set pin_layer_h         met3
 set pin_layer_v         met2
 set pins_west           {clk_core hclk rst_n hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* scan_*}
@@ -127,14 +131,14 @@ set macro_driver_gap    2.0
 # the trunk gives its registers, and each gate's clock pin early by
 # base + step x log2(registers), in ns at the slow corner, as measured
 # on the built trunk (tdec specification, section 10.3). The arrivals
-# are those of the release 1.3 trunk with its spare flops and the
-# capacitance table of release 1.3, 4.75 and 4.72 ns, rounded up, so
-# that hold repair of the port paths at placement errs on the safe side.
-set clock_plan_latency  {clk_core 4.8 hclk 4.8}
+# are those of a trial layout with the release 1.4 pins, 4.32 and 4.14
+# ns, rounded up, so that hold repair of the port paths at placement errs
+# on the safe side.
+set clock_plan_latency  {clk_core 4.4 hclk 4.2}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
-set clock_gate_lead     {0.11 0.17}
+set clock_gate_lead     {0.23 0.15}
 
 set max_tie_distance    60.0
 set sram_power          0.006
