@@ -578,7 +578,7 @@ pin-changes:
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
   check-clock-slew check-macro-pin-slew check-scan-exception check-clock-skew check-rc-correlation \
-  check-layer-capacitance check-stage-margins check-spares
+  check-layer-capacitance check-stage-margins check-spares check-port-cells check-pins
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -673,7 +673,8 @@ check-spares-fails:
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
-  check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails
+  check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails \
+  check-port-cells-fails check-pins-fails
 
 own-checks-fail:
 	@failed=""; \
