@@ -19,7 +19,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean
+.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins
 
 # --------------------------------------------------------------------
 # Tests
@@ -56,7 +56,12 @@ early: $(PLACED_DEF)
 ci-scan-exception: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-exception check-scan-exception-fails CHECK_STAGE=place
 
-ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception
+# The pin plan on the placed layout, and on its bad inputs
+ci-pins: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-pins check-pins-fails PINS_DEF=$(PLACED_DEF)
+
+ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
+  ci-pins
 
 # The whole sign-off: every stage from a clean checkout to GDS, the
 # timing ECO stage included, then the sign-off command and the project's
