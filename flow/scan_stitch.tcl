@@ -219,6 +219,34 @@ proc end_off_port {cells} {
   return [concat [lreplace $cells $last $last] [list [lindex $cells $last]]]
 }
 
+set strip_height [expr {round($scan_strip_height * $dbu)}]
+
+# Flops sorted by y, as {inst y x}, walked east and west in an even
+# count of strips, none taller than the strip height, so that the walk
+# begins and ends at the western end
+proc strip_walk {items} {
+  set low  [lindex $items 0 1]
+  set high [lindex $items end 1]
+  set count [llength $items]
+  set strips [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $::strip_height))))}]
+  set walk {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members {}
+    foreach item $items {
+      set index [expr {$strips == 2 ? ([lindex $item 1] >= [lindex $items [expr {$count / 2}] 1]) :
+        min($strips - 1, int(($strips * ([lindex $item 1] - $low)) / max(1, $high - $low)))}]
+      if {$index == $strip} {
+        lappend members $item
+      }
+    }
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer $direction -index 2 $members] {
+      lappend walk [lindex $item 0]
+    }
+  }
+  return $walk
+}
+
 set head_clock [lindex $scan_clock_order 0]
 set base  [expr {$flop_count / $scan_chains}]
 set extra [expr {$flop_count % $scan_chains}]
@@ -238,7 +266,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   dict set heads $chain {}
 }
 
-# Head of the first clock, walked from the port to each next nearest flop
+# Head of the first clock, walked in strips from the south as a band is
 set head_chain ""
 if {[llength $head_flops]} {
   set sum_x 0
@@ -264,16 +292,8 @@ if {[llength $head_flops]} {
   if {[llength $head_flops] >= [dict get $chain_length $head_chain]} {
     error "[llength $head_flops] $head_clock flops do not fit one chain"
   }
-  lassign [dict get $in_location $head_chain] x y
-  set walk {}
-  set left $head_flops
-  while {[llength $left]} {
-    set next [nearest $left $x $y]
-    lappend walk $next
-    set left [lsearch -all -inline -exact -not $left $next]
-    set x [dict get $flop_info $next x]
-    set y [dict get $flop_info $next y]
-  }
+  set items [lmap inst $head_flops {list $inst [dict get $flop_info $inst y] [dict get $flop_info $inst x]}]
+  set walk [strip_walk [lsort -integer -index 1 $items]]
   dict set heads $head_chain [end_off_port $walk]
 }
 
@@ -311,7 +331,6 @@ foreach inst $free {
 }
 set by_y [lsort -integer -index 1 $by_y]
 
-set strip_height [expr {round($scan_strip_height * $dbu)}]
 set start 0
 foreach entry [lsort -integer -index 1 $order] {
   set chain [lindex $entry 0]
@@ -319,25 +338,7 @@ foreach entry [lsort -integer -index 1 $order] {
   set band [lrange $by_y $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # An even count of strips, none taller than the strip height
-  set low  [lindex $band 0 1]
-  set high [lindex $band end 1]
-  set strips [expr {2 * max(1, int(ceil(($high - $low) / (2.0 * $strip_height))))}]
-  set cells [dict get $heads $chain]
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members {}
-    foreach item $band {
-      set index [expr {$strips == 2 ? ([lindex $item 1] >= [lindex $band [expr {$length / 2}] 1]) :
-        min($strips - 1, int(($strips * ([lindex $item 1] - $low)) / max(1, $high - $low)))}]
-      if {$index == $strip} {
-        lappend members $item
-      }
-    }
-    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-    foreach item [lsort -integer $direction -index 2 $members] {
-      lappend cells [lindex $item 0]
-    }
-  }
+  set cells [concat [dict get $heads $chain] [strip_walk $band]]
   set cells [end_off_port $cells]
   lappend cells [dict get $tails $chain]
   dict set chain_cells $chain $cells
