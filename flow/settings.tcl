@@ -127,14 +127,15 @@ set macro_slew_pin_count 104
 set macro_driver_cell   sky130_fd_sc_hd__buf_2
 set macro_driver_gap    2.0
 
-# Before the tree, placement times each clock at the mean arrival that
-# the trunk gives its registers, and each gate's clock pin early by
-# base + step x log2(registers), in ns at the slow corner, as measured
-# on the built trunk (tdec specification, section 10.3). The arrivals
-# are those of a trial layout with the release 1.4 pins, 4.32 and 4.14
-# ns, rounded up, so that hold repair of the port paths at placement errs
-# on the safe side.
-set clock_plan_latency  {clk_core 4.4 hclk 4.2}
+# Before the tree, placement times each clock at a planned mean arrival,
+# and each gate's clock pin early by base + step x log2(registers), in ns
+# at the slow corner, as measured on the built trunk (tdec specification,
+# section 10.3). A trial layout with the release 1.4 pins measured 4.32
+# ns (clk_core) and 4.14 ns (hclk). Planned at those arrivals, the
+# route stage padded rst_n into the reset synchronizers with 2 ns of
+# hold buffers, so both clocks are planned at 4.8 ns, as in release 1.3,
+# and placement pads the port paths itself.
+set clock_plan_latency  {clk_core 4.8 hclk 4.8}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
