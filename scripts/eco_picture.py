@@ -9,11 +9,81 @@ import struct
 import sys
 import zlib
 
+from pin_plan import PlanError, pin_places, read_plan
+
 BACKGROUND = (250, 250, 250)
 OUTLINE = (0, 0, 0)
 MACRO = (150, 170, 205)
 NEW = (215, 30, 30)
 SKIPPED = re.compile(r"__(fill|decap|tapvpwrvgnd)")
+LEGEND_TEXT = (60, 60, 60)
+
+# Pin span colours by kind
+SPAN_COLOURS = {
+    "trace":    (0, 135, 65),
+    "record":   (225, 115, 0),
+    "AHB-Lite": (105, 55, 170),
+    "scan":     (0, 130, 160),
+    "reset":    (140, 85, 30),
+    "clock":    (225, 0, 150),
+}
+SPAN_PREFIXES = (("trc", "trace"), ("rec_", "record"), ("scan_", "scan"), ("rst", "reset"), ("h", "AHB-Lite"))
+
+# Margin lanes, in pixels out from the die outline
+BAR_FROM = 2
+BAR_DEPTH = 6
+MARK_FROM = 9
+MARK_DEPTH = 7
+ELBOW = 17
+SIDE_LABEL_FROM = 42
+END_LABEL_FROM = 24
+MARGIN = 6
+
+# Label font, 5 x 9 font pixels a character, drawn at twice that size
+SCALE = 2
+CELL_HEIGHT = 9 * SCALE
+ADVANCE = 6 * SCALE
+FONT = {
+    "a": "..... ..... .###. ....# .#### #...# .####",
+    "b": "#.... #.... ####. #...# #...# #...# ####.",
+    "c": "..... ..... .#### #.... #.... #.... .####",
+    "d": "....# ....# .#### #...# #...# #...# .####",
+    "e": "..... ..... .###. #...# ##### #.... .####",
+    "f": "..### .#... ####. .#... .#... .#... .#...",
+    "g": "..... ..... .#### #...# #...# #...# .#### ....# .###.",
+    "h": "#.... #.... ####. #...# #...# #...# #...#",
+    "i": "..#.. ..... .##.. ..#.. ..#.. ..#.. .###.",
+    "j": "...#. ..... ..##. ...#. ...#. ...#. ...#. #..#. .##..",
+    "k": "#.... #.... #..#. #.#.. ##... #.#.. #..#.",
+    "l": ".##.. ..#.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "m": "..... ..... ##.#. #.#.# #.#.# #.#.# #.#.#",
+    "n": "..... ..... ####. #...# #...# #...# #...#",
+    "o": "..... ..... .###. #...# #...# #...# .###.",
+    "p": "..... ..... ####. #...# #...# #...# ####. #.... #....",
+    "q": "..... ..... .#### #...# #...# #...# .#### ....# ....#",
+    "r": "..... ..... #.##. ##..# #.... #.... #....",
+    "s": "..... ..... .#### #.... .###. ....# ####.",
+    "t": ".#... .#... ####. .#... .#... .#... ..##.",
+    "u": "..... ..... #...# #...# #...# #...# .####",
+    "v": "..... ..... #...# #...# #...# .#.#. ..#..",
+    "w": "..... ..... #...# #...# #.#.# #.#.# .#.#.",
+    "x": "..... ..... #...# .#.#. ..#.. .#.#. #...#",
+    "y": "..... ..... #...# #...# #...# #...# .#### ....# .###.",
+    "z": "..... ..... ##### ...#. ..#.. .#... #####",
+    "0": ".###. #...# #..## #.#.# ##..# #...# .###.",
+    "1": "..#.. .##.. ..#.. ..#.. ..#.. ..#.. .###.",
+    "2": ".###. #...# ....# ...#. ..#.. .#... #####",
+    "3": "####. ....# ....# .###. ....# ....# ####.",
+    "4": "...#. ..##. .#.#. #..#. ##### ...#. ...#.",
+    "5": "##### #.... ####. ....# ....# #...# .###.",
+    "6": "..##. .#... #.... ####. #...# #...# .###.",
+    "7": "##### ....# ...#. ..#.. .#... .#... .#...",
+    "8": ".###. #...# #...# .###. #...# #...# .###.",
+    "9": ".###. #...# #...# .#### ....# ...#. .##..",
+    "-": "..... ..... ..... ..... .###.",
+    "_": "..... ..... ..... ..... ..... ..... ..... #####",
+    " ": "",
+}
 
 
 def macro_sizes(paths):
@@ -55,6 +125,218 @@ def read_def(path):
     return units, die, cells
 
 
+def text_width(text):
+    for character in text:
+        if character not in FONT:
+            raise ValueError(f"no glyph for '{character}' in label '{text}'")
+    return len(text) * ADVANCE - SCALE
+
+
+def draw_text(canvas, left, top, text, colour):
+    for index, character in enumerate(text):
+        for row, bits in enumerate(FONT[character].split()):
+            for column, bit in enumerate(bits):
+                if bit == "#":
+                    fill(canvas, left + index * ADVANCE + column * SCALE, top + row * SCALE, SCALE, SCALE, colour)
+
+
+def fill(canvas, left, top, width, height, colour):
+    for row in range(max(0, top), min(len(canvas), top + height)):
+        for column in range(max(0, left), min(len(canvas[0]), left + width)):
+            canvas[row][column] = colour
+
+
+def draw_line(canvas, start, end, colour):
+    (x, y), (end_x, end_y) = start, end
+    step_x = 1 if end_x >= x else -1
+    step_y = 1 if end_y >= y else -1
+    run, rise = abs(end_x - x), -abs(end_y - y)
+    error = run + rise
+    while True:
+        fill(canvas, x, y, 1, 1, colour)
+        if (x, y) == (end_x, end_y):
+            return
+        double = 2 * error
+        if double >= rise:
+            error += rise
+            x += step_x
+        if double <= run:
+            error += run
+            y += step_y
+
+
+def spread(wanted, sizes, low, high):
+    """Centres as near the wanted ones as the sizes allow, in low..high."""
+    clusters = []
+    for index in range(len(wanted)):
+        clusters.append([index, index, wanted[index] - sizes[index] / 2])
+        while len(clusters) > 1:
+            first, last, start = clusters[-2]
+            if start + sum(sizes[first:last + 1]) <= clusters[-1][2]:
+                break
+            last = clusters[-1][1]
+            members = range(first, last + 1)
+            starts = [wanted[member] - sum(sizes[first:member]) - sizes[member] / 2 for member in members]
+            clusters[-2:] = [[first, last, sum(starts) / len(starts)]]
+
+    centres = []
+    for first, last, start in clusters:
+        start = max(low, min(start, high - sum(sizes[first:last + 1])))
+        for member in range(first, last + 1):
+            centres.append(start + sum(sizes[first:member]) + sizes[member] / 2)
+    for index in range(1, len(centres)):
+        centres[index] = max(centres[index], centres[index - 1] + (sizes[index - 1] + sizes[index]) / 2)
+    return [round(centre) for centre in centres]
+
+
+def span_kind(span):
+    if span["free"]:
+        return "clock"
+    for prefix, kind in SPAN_PREFIXES:
+        if span["pins"][0].startswith(prefix):
+            return kind
+    raise ValueError(f"{span['line']}: span {span['span']} is of no known kind")
+
+
+def mark_plan(pixels, plan_path, units, die, scale):
+    """The die picture in a frame with the pin plan's spans drawn on its edges."""
+    plan = read_plan(plan_path)
+    places = pin_places(plan, ((die[2] - die[0]) / units, (die[3] - die[1]) / units))
+    height, width = len(pixels), len(pixels[0])
+
+    # Spans along the die, in its own pixels
+    spans = []
+    for span in plan[2]:
+        edge = span["edge"]
+        ends = []
+        for pin in (span["pins"][0], span["pins"][-1]):
+            centre = places[pin]["centre"] * units
+            if edge in ("west", "east"):
+                ends.append(min(height - 1, max(0, height - 1 - int(centre / scale))))
+            else:
+                ends.append(min(width - 1, max(0, int(centre / scale))))
+        kind = span_kind(span)
+        spans.append({"name": span["span"], "edge": edge, "kind": kind, "colour": SPAN_COLOURS[kind],
+                      "low": min(ends), "high": max(ends), "label": text_width(span["span"])})
+
+    # Frame
+    widest = {edge: max([span["label"] for span in spans if span["edge"] == edge], default=0)
+              for edge in ("west", "east")}
+    left = SIDE_LABEL_FROM + widest["west"] + MARGIN if widest["west"] else MARGIN
+    right = SIDE_LABEL_FROM + widest["east"] + MARGIN if widest["east"] else MARGIN
+    top = bottom = END_LABEL_FROM + CELL_HEIGHT + MARGIN
+    canvas = [[BACKGROUND] * (left + width + right) for _ in range(top + height + bottom)]
+    for row in range(height):
+        canvas[top + row][left:left + width] = pixels[row]
+
+    def point(edge, along, across):
+        if edge == "west":
+            return left - 1 - across, top + along
+        if edge == "east":
+            return left + width + across, top + along
+        if edge == "north":
+            return left + along, top - 1 - across
+        return left + along, top + height + across
+
+    # Bars, cut back where two would touch
+    for edge in ("west", "east", "north", "south"):
+        bars = sorted((span for span in spans if span["edge"] == edge and span["kind"] != "clock"),
+                      key=lambda span: span["low"])
+        for span in bars:
+            if span["high"] - span["low"] < 2:
+                middle = (span["low"] + span["high"]) // 2
+                span["low"], span["high"] = middle - 1, middle + 1
+        for before, after in zip(bars, bars[1:]):
+            if after["low"] <= before["high"] + 1:
+                if before["high"] - before["low"] > after["high"] - after["low"]:
+                    before["high"] = after["low"] - 2
+                else:
+                    after["low"] = before["high"] + 2
+        for span in bars:
+            for along in range(span["low"], span["high"] + 1):
+                for across in range(BAR_FROM, BAR_FROM + BAR_DEPTH):
+                    fill(canvas, *point(edge, along, across), 1, 1, span["colour"])
+
+    # Clock pins as arrow heads on the die
+    for span in spans:
+        if span["kind"] == "clock":
+            middle = (span["low"] + span["high"]) // 2
+            for across in range(MARK_FROM, MARK_FROM + MARK_DEPTH):
+                half = (across - MARK_FROM + 1) // 2
+                for along in range(middle - half, middle + half + 1):
+                    fill(canvas, *point(span["edge"], along, across), 1, 1, span["colour"])
+
+    # Labels with their leaders
+    boxes = []
+    for edge in ("west", "east", "north", "south"):
+        labelled = sorted((span for span in spans if span["edge"] == edge),
+                          key=lambda span: span["low"] + span["high"])
+        if not labelled:
+            continue
+        side = edge in ("west", "east")
+        label_from = SIDE_LABEL_FROM if side else END_LABEL_FROM
+        sizes = [CELL_HEIGHT + 2 if side else span["label"] + 3 * ADVANCE for span in labelled]
+        wanted = [(span["low"] + span["high"]) / 2 for span in labelled]
+        if side:
+            positions = spread(wanted, sizes, -top, height + bottom)
+        else:
+            positions = spread(wanted, sizes, -left, width + right)
+        for span, centre, place in zip(labelled, wanted, positions):
+            centre = round(centre)
+            start = MARK_FROM + MARK_DEPTH if span["kind"] == "clock" else BAR_FROM + BAR_DEPTH
+            path = [(centre, start), (centre, ELBOW), (place, label_from - 6), (place, label_from - 3)]
+            for one, two in zip(path, path[1:]):
+                draw_line(canvas, point(edge, *one), point(edge, *two), span["colour"])
+            x, y = point(edge, place, label_from)
+            if edge == "west":
+                x, y = x - span["label"] + 1, y - CELL_HEIGHT // 2
+            elif edge == "east":
+                y -= CELL_HEIGHT // 2
+            elif edge == "north":
+                x, y = x - span["label"] // 2, y - 7 * SCALE + 1
+            else:
+                x -= span["label"] // 2
+            draw_text(canvas, x, y, span["name"], span["colour"])
+            boxes.append((x, y, x + span["label"], y + CELL_HEIGHT))
+
+    # Legend in a free corner of the frame
+    entries = [("macros", "macro"), ("cells", "cells"), ("spare cells", "spare"), ("pin spans", "spans"),
+               ("clocks", "clock")]
+    swatch = 15
+    gap = 4 * SCALE
+    legend_width = sum(swatch + gap + text_width(text) + 2 * ADVANCE for text, _ in entries) - 2 * ADVANCE
+    corners = [(left + width - legend_width, top - END_LABEL_FROM - 7 * SCALE + 1),
+               (left + width - legend_width, top + height + END_LABEL_FROM),
+               (left, top - END_LABEL_FROM - 7 * SCALE + 1),
+               (left, top + height + END_LABEL_FROM)]
+    for x, y in corners:
+        if not any(x < box[2] + ADVANCE and box[0] < x + legend_width + ADVANCE
+                   and y < box[3] and box[1] < y + CELL_HEIGHT for box in boxes):
+            break
+    else:
+        raise ValueError(f"{plan_path}: no room for the legend beside the labels")
+    middle = y + 4 * SCALE
+    for text, sample in entries:
+        if sample == "macro":
+            fill(canvas, x, middle - 6, swatch, 13, MACRO)
+        elif sample == "cells":
+            for step in range(0, swatch, 2):
+                fill(canvas, x + step, middle - 6 + (step // 2) % 2, 1, 13, (140, 140, 140))
+        elif sample == "spare":
+            fill(canvas, x + 1, middle - 6, 13, 13, NEW)
+            fill(canvas, x + 2, middle - 5, 11, 11, BACKGROUND)
+            fill(canvas, x + 6, middle - 1, 3, 3, NEW)
+        elif sample == "spans":
+            for index, kind in enumerate(("trace", "record", "AHB-Lite", "scan", "reset")):
+                fill(canvas, x + 3 * index, middle - 3, 3, BAR_DEPTH, SPAN_COLOURS[kind])
+        else:
+            for row in range(MARK_DEPTH):
+                fill(canvas, x + 7 - row // 2, middle - 3 + row, row // 2 * 2 + 1, 1, SPAN_COLOURS["clock"])
+        draw_text(canvas, x + swatch + gap, y, text, LEGEND_TEXT)
+        x += swatch + gap + text_width(text) + 2 * ADVANCE
+    return canvas, len(spans)
+
+
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
 
@@ -76,6 +358,7 @@ def main():
     parser.add_argument("--added", required=True, help="names of the cells to mark, one a line")
     parser.add_argument("--resolution", type=float, default=4.0, help="microns a pixel")
     parser.add_argument("--ring", type=int, default=0, help="pixels of a square ring round each marked cell")
+    parser.add_argument("--pin-plan", help="pin plan whose spans are drawn on the die edges")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -140,10 +423,21 @@ def main():
     for row in range(height):
         pixels[row][0] = pixels[row][width - 1] = OUTLINE
 
+    spans = 0
+    if arguments.pin_plan:
+        try:
+            pixels, spans = mark_plan(pixels, arguments.pin_plan, units, die, scale)
+        except (OSError, PlanError, ValueError) as error:
+            print(f"FAIL  picture: {error}")
+            return 1
+        width, height = len(pixels[0]), len(pixels)
+
     write_png(arguments.out, width, height, pixels)
     missing = len(added) - len(marked)
     print(f"picture: {width} x {height} pixels at {arguments.resolution} um, {len(marked)} added cells marked, "
           f"{missing} of the list not placed")
+    if spans:
+        print(f"picture: {spans} pin spans of {arguments.pin_plan} drawn on the die edges")
     if missing:
         print(f"FAIL  picture: {missing} added cells not found in {arguments.def_file}")
         return 1
