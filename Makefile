@@ -90,13 +90,14 @@ picture: $(FLOW_DIR)/$(FINAL_STAGE).def flow/picture.tcl
 	  FLOW_PICTURE_RESOLUTION=6 openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # The README's picture of the final layout, with every spare cell and
-# a ring round it in red, drawn from the DEF as the ECO pictures are
+# a ring round it in red and the pin plan's spans on the die edges,
+# drawn from the DEF as the ECO pictures are
 SPARE_PICTURE := doc/tdec_spares_layout.png
 
-spare-picture: $(FLOW_DIR)/final.def scripts/eco_picture.py
+spare-picture: $(FLOW_DIR)/final.def scripts/eco_picture.py scripts/pin_plan.py flow/pin_plan.txt
 	awk '!/^#/ && NF == 6 { print $$3 }' $(FLOW_DIR)/spares.txt > $(FLOW_DIR)/spare_cells.txt
 	$(PYTHON) scripts/eco_picture.py --def $< --lef $(FLOW_SRAM_LEF) --added $(FLOW_DIR)/spare_cells.txt \
-	  --resolution 4 --ring 5 --out $(SPARE_PICTURE)
+	  --resolution 4 --ring 5 --pin-plan flow/pin_plan.txt --out $(SPARE_PICTURE)
 
 # Annotated tags of every release in the release table
 tags:
