@@ -14,7 +14,8 @@ concrete cases through it. Findings R1 to R12 came from the first
 review of the plan. Cases C1 to C6 came from a later review of the
 revised plan, and their fixes are in the tdec interface description.
 Cases E1 and E2 came from the review of the release 1.2 change, the
-stall counter ``RECSTALL``, before it was built into the layout.
+stall counter ``RECSTALL``, before it was built into the layout. Items
+P1 to P5 came from the plan of release 1.4, the designed pins.
 Sections named below without a document are those of the tdec
 specification, and runs are those of its section 11.
 
@@ -147,3 +148,32 @@ E2   ``WINDOWSn`` and ``SPANn`` are read in two      low       The interface des
 The review also named the new wires from ``rec_valid`` and ``rec_ready``
 on the north edge to ``record_stall`` in the register bank as a timing
 risk. The ECO's sign-off times them (tdec ECO recstall).
+
+5 Release 1.4 review
+====================
+
+The plan of release 1.4 was worked through against release 1.3's
+layout and records before the trials. The items below name what each
+check or run answers.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+P1   A port whose pin is beside its first gate       high      ``make check-port-cells`` measures every data   check-port-cells, runs
+     passes a distance check, while the gate's                 port through its port buffer, repeaters and     025 to 027; release
+     output runs 600 um to the logic behind it                 hold cells, and for a gate counts its output    1.3 fails at
+     (release 1.3's ``rec_ready``).                            net (section 9.7).                              ``rec_ready``
+P2   With the port logic at the pins, the port       medium    ``make rc-port`` measures every data port's     rc-port, runs 024 and
+     paths leave the 1,000 worst paths, and their              worst path on the release layout and a second   026
+     RC error is no longer measured.                           trial, against release 1.3 (section 10.6).
+P3   The new pins move every port net on met2, and   medium    The capacitance check runs first on the first   check-layer-capacitance,
+     RC figures on a table that no longer fits the             layout with the new pins; the table is          run 025 trial A
+     layout would count.                                       refitted by the damped rule before RC counts.
+P4   The planned clock arrival of release 1.3 no     medium    ``make clock-gate-lead`` measures the arrival   clock-gate-lead, run 025
+     longer matches the trunk with the new pins,               and gate lead on a trial with the new pins,     trial E
+     and hold repair of port paths at placement                and the plan is set from it (section 10.3).
+     misjudges them.
+P5   Release 1.3's per-port model figures were       low       Run 024's figures are on record, and ``make     model-changes, run 024
+     never recorded, so the models' changes in                 model-changes`` compares against them.
+     release 1.4 have no base.
+===  ==============================================  ========  ==============================================  ========================

@@ -133,23 +133,44 @@ shift  fast     +23.192 ns    +0.093 ns
 ==================
 
 The outline is 4,819.42 um by 1,204.96 um with its origin at the lower
-left corner. The pins are placed as given below (views of the release 1.1
-layout, run 014). Positions are pin centres from the block origin. No
-pin lies on the east edge. A met3 pin is 0.8 um deep and 0.3 um wide,
-and a met2 pin 0.14 um wide and 0.485 um deep.
+left corner. From release 1.4 the pins follow the block's pin plan
+(tdec specification, section 9.4), which is the interface that the
+capture block, the host buffer block and the chip's AHB-Lite fabric
+route to. Each span below lists its pins in order of rising coordinate
+along its edge, with the centres of its first and last pins from the
+block origin. No pin lies on the east edge. A met3 pin is 0.8 um deep
+and 0.3 um wide, and a met2 pin 0.14 um wide and 0.485 um deep. Every
+centre lies on a track of its layer: met3 at 0.34 um plus a multiple of
+0.68 um, met2 at 0.23 um plus a multiple of 0.46 um.
 
-======  =======================================  ====  =====  ======================
-Edge    Ports                                    Pins  Layer  Position (um)
-======  =======================================  ====  =====  ======================
-west    ``scan_*``                               18    met3   y 30.94 to 1,169.26
-west    ``clk_core``                             1     met3   y 483.82
-west    ``hclk``                                 1     met3   y 675.58
-west    ``rst_n``                                1     met3   y 532.78
-west    ``hresetn``, ``hsel`` to ``hrdata``      91    met3   y 491.98 to 1,173.34
-south   ``trc0_*``                               35    met2   x 1,831.49 to 1,972.25
-south   ``trc1_*``                               35    met2   x 3,102.47 to 3,243.23
-north   ``rec_*``                                82    met2   x 1,740.41 to 3,359.15
-======  =======================================  ====  =====  ======================
+========  ======  =============================================================  =====  =====================
+Span      Edge    Pins, in order                                                 Layer  Centres (um)
+========  ======  =============================================================  =====  =====================
+scan      west    ``scan_mode``, ``scan_en``, then ``scan_out[i]``,              met3   y 518.50 to 587.86
+                  ``scan_in[i]`` for i from 7 down to 0, 4.08 um apart
+reset     west    ``rst_n``                                                      met3   y 591.94
+core      west    ``clk_core``, 11 free tracks on each side                      met3   y 600.10
+host      west    ``hresetn``, ``hsel``, ``htrans[0]``, ``htrans[1]``,           met3   y 608.26 to 649.06
+                  ``hwrite``, ``hsize[0]`` to ``[2]``, ``hready``,
+                  ``hreadyout``, ``hresp``, 4.08 um apart
+address   west    ``haddr[0]`` to ``haddr[15]``, 4.08 um apart                   met3   y 653.14 to 714.34
+bus       west    ``hclk``, 11 free tracks on each side                          met3   y 722.50
+write     west    ``hwdata[0]`` to ``hwdata[31]``, 4.08 um apart                 met3   y 730.66 to 857.14
+read      west    ``hrdata[0]`` to ``hrdata[31]``, 4.08 um apart                 met3   y 861.22 to 987.70
+trace0    south   ``trc0_valid``, ``trc0_sync``, ``trc0_ready``,                 met2   x 1,809.41 to 1,950.17
+                  ``trc0_data[0]`` to ``[31]``, 4.14 um apart
+trace1    south   ``trc1_valid``, ``trc1_sync``, ``trc1_ready``,                 met2   x 3,122.71 to 3,263.47
+                  ``trc1_data[0]`` to ``[31]``, 4.14 um apart
+record    north   ``rec_data[0]`` to ``[39]``, ``rec_valid``, ``rec_ready``,     met2   x 1,781.81 to 2,117.15
+                  ``rec_data[40]`` to ``[79]``, 4.14 um apart
+========  ======  =============================================================  =====  =====================
+
+A neighbour that routes a bus to the block keeps its bits in this order,
+so that no bus crosses itself at the boundary. No chip signal should run
+on the met3 tracks beside ``clk_core`` and ``hclk`` at the west edge,
+which the block keeps free over the 8.16 um to its nearest signal pins.
+Every signal pin moved against releases 1.1 and 1.3, which had the same
+pins (section 13).
 
 The chip must route no signal over the block on met1 to met4. met5
 between the supply straps is free, but a chip signal there would couple
@@ -602,3 +623,54 @@ the slow corner (5.688 ns typical, 4.137 ns fast). The
 ``clk_core`` latency of the models is 4.175 to 4.622 ns at the slow
 corner (4.047 to 4.636 ns in release 1.2.1), and a top that balances to
 it takes the new figures.
+
+13 Release 1.4
+==============
+
+Release 1.4 is the block of release 1.3 with designed pins (tdec
+specification, sections 9.4 and 9.7): the pin plan of section 3, and
+each data port's first logic at its pin. It has the function, register
+map, spare cells and scan chains of release 1.3. What changes for the
+chip is given below (run 026).
+
+* Every signal pin moved, none changed edge or layer, and the outline,
+  supply pins and obstructions are those of release 1.3. The table
+  below counts the moves by span along the edge;
+  ``runs/excerpts/025_pin_changes.txt`` lists each pin with its old and
+  new centre. The neighbours' routes to the block follow section 3.
+
+========  =====  ============================================
+Span      Pins   Largest move along the edge (um)
+========  =====  ============================================
+scan      18     -581.40 (``scan_in[0]``)
+reset     1      +59.16 (``rst_n``)
+core      1      +116.28 (``clk_core``)
+host      11     -556.92 (``htrans[0]``)
+address   16     -67.32 (``haddr[5]``)
+bus       1      +46.92 (``hclk``)
+write     32     +340.68 (``hwdata[29]``)
+read      32     +291.72 (``hrdata[9]``)
+trace0    35     -125.58 (``trc0_data[6]``)
+trace1    35     +132.02 (``trc1_data[28]``)
+record    82     -1,577.34 (``rec_data[0]``)
+========  =====  ============================================
+
+* The reason is the data flow: each span now lies over the logic that
+  it serves, in bit order, and no signal pin stands within 8.16 um of a
+  clock pin. The interface cells stand within 49.3 um of their pins
+  with at most 173.0 um of routed net between them, where release 1.3
+  had up to 1,397.8 um and 1,403.6 um.
+* The timing models hold the same arcs as release 1.3's at every corner
+  of both modes, and 1,538 of the 1,584 port figures moved by more than
+  20 ps. ``runs/excerpts/026_model_changes.txt`` lists each of them,
+  largest first, as ``make model-changes`` wrote it from the built views
+  against release 1.3's figures (``runs/excerpts/024_port_figures.txt``).
+  The output figures fell most: ``rec_data[79]``'s clock-to-output from
+  6.694 to 6.999 ns to 4.932 to 5.073 ns at the slow corner of mode
+  ``func``, since its register now drives the pin over 20.7 um.
+* The ``clk_core`` minimum period of the models is 10.615 ns at the slow
+  corner (5.690 ns typical, 4.268 ns fast; release 1.3: 10.823 ns). The
+  ``clk_core`` latency of the models is 3.816 to 4.222 ns at the slow
+  corner, and a top that balances to it takes the new figures.
+* The abstract's pins are checked against the pin plan by the view
+  check (``check-view-lef``), which passes on the release 1.4 LEF.

@@ -59,6 +59,15 @@ those records, from a clean checkout without ``--record``: SIGNOFF PASS,
 the record check within 2%, the layout digest reproduced exactly and the
 same item open. Commit c40d67e is release 1.3.
 
+Run 026 recorded release 1.4's figures on the inputs of commit 219adc5:
+the block of release 1.3 with designed pins and its interface cells at
+the pins, with flow and technology set-up 3.1. The sign-off command
+gave SIGNOFF PASS, but three of the project's own checks fail on the
+layout (the capacitance table's reproduction, the per-layer RC and the
+placement margin), so release 1.4 is not signed off until those items
+close (``signoff/pending``). The commit that carries those records is
+the release candidate, built again from a clean checkout by run 027.
+
 A release is made in three steps.
 
 1. From a clean checkout, build the layout and run the sign-off with

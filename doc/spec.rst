@@ -707,8 +707,21 @@ short.
 
 Each chain starts at the flip-flop nearest its ``scan_in`` pin and ends
 at the one nearest its ``scan_out`` pin, which keeps the port nets of
-mode shift short (run 008). The ``hclk`` flip-flops (about 100, all in
-the west column) form the head of one chain, which passes once from the
+mode shift short (run 008). The other flip-flops are cut into bands of
+equal count from south to north, one for each chain. A band is walked
+east and west in an even count of strips, each no taller than 40 um, so
+that it begins and ends at its western end. With two strips a band, as
+before release 1.4, the top band alternated between the record
+registers at the north edge and the formatters 300 um below them, and
+30 record outputs carried 300 to 400 um of scan wire on their port
+nets. A register that drives an output port never ends a band or the
+``hclk`` head, since the hop from there to the chain's tail or to the
+lockup latch can be a millimetre long. The ``hclk`` flip-flops (about
+100, all in the west column) form the head of chain 0, whose
+``scan_in`` pin lies nearest them (section 9.4). They are walked in
+strips as a band is, since a walk from each flop to the nearest one left
+ended its run up the read-data registers at ``hrdata[31]`` and jumped
+318 um back. Chain 0 passes once from the
 ``hclk`` tree to the ``clk_core`` tree, through a lockup latch. The
 latch is transparent while ``hclk`` is low, so it holds the last
 ``hclk`` bit for half a period, and a ``clk_core`` flip-flop whose clock
@@ -831,6 +844,13 @@ x (um)          Region           Contents
 3,454 to 4,880  channel 1        as channel 0
 ==============  ===============  ==========================================================
 
+From release 1.4 the record arbiter and both formatters form a region
+of their own under the record span (section 9.4), 200 um deep and
+reaching 40 um past each end of the span (1,766 to 2,157 um), in place
+of the formatters' places in the centre regions. With the formatters at
+the spine, the net from the ``rec_ready`` gate at the pin to the
+arbiter's control logic beside them ran 629 um on a trial layout.
+
 The cluster centre lies in the gap between the columns, on the middle of
 the spine. From there the farthest ``dout0`` pin is about 740 um of
 Manhattan distance away, the ``din0`` pins about 500 um and the address
@@ -840,25 +860,95 @@ them.
 9.4 Pins
 --------
 
-The pins are placed by edge, as given below.
+The pins are the block's interface, and the capture block, the host
+buffer block and the chip's AHB-Lite fabric are routed to them. They
+are placed from the data flow: each span lies over the logic that it
+serves, the bits of a bus lie in order, and no signal pin stands beside
+a clock pin. The edges follow the requirements: trace ingress south,
+records north, AHB-Lite and the clocks west, nothing east. The table
+below gives every span in order of rising coordinate along its edge (y
+on the west edge, x on the south and north edges), with the centres of
+its first and last pins. Every pin centre lies on a track of its layer.
 
-======  ============================================================  =====  =======
-Edge    Ports                                                         Pins   Layer
-======  ============================================================  =====  =======
-south   ``trc0_*`` (west half of the centre), ``trc1_*`` (east half)  70     met2
-north   ``rec_*``, over the centre region                             82     met2
-west    AHB-Lite ``hresetn`` to ``hrdata``                            91     met3
-west    ``clk_core``, ``hclk``, ``rst_n``                             3      met3
-west    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``         18     met3
-======  ============================================================  =====  =======
+========  ======  =============================================================  =====  =====================  =========
+Span      Edge    Pins, in order                                                 Dir    Centres (um)           Pitch
+========  ======  =============================================================  =====  =====================  =========
+scan      west    ``scan_mode``, ``scan_en``, then ``scan_out[i]``,              mixed  518.50 to 587.86       4.08 um
+                  ``scan_in[i]`` for i from 7 down to 0
+reset     west    ``rst_n``                                                      in     591.94                 --
+core      west    ``clk_core``                                                   in     600.10                 11 free
+host      west    ``hresetn``, ``hsel``, ``htrans[0]``, ``htrans[1]``,           mixed  608.26 to 649.06       4.08 um
+                  ``hwrite``, ``hsize[0]`` to ``[2]``, ``hready``,
+                  ``hreadyout``, ``hresp``
+address   west    ``haddr[0]`` to ``haddr[15]``                                  in     653.14 to 714.34       4.08 um
+bus       west    ``hclk``                                                       in     722.50                 11 free
+write     west    ``hwdata[0]`` to ``hwdata[31]``                                in     730.66 to 857.14       4.08 um
+read      west    ``hrdata[0]`` to ``hrdata[31]``                                out    861.22 to 987.70       4.08 um
+trace0    south   ``trc0_valid``, ``trc0_sync``, ``trc0_ready``,                 mixed  1,809.41 to 1,950.17   4.14 um
+                  ``trc0_data[0]`` to ``[31]``
+trace1    south   ``trc1_valid``, ``trc1_sync``, ``trc1_ready``,                 mixed  3,122.71 to 3,263.47   4.14 um
+                  ``trc1_data[0]`` to ``[31]``
+record    north   ``rec_data[0]`` to ``[39]``, ``rec_valid``, ``rec_ready``,     mixed  1,781.81 to 2,117.15   4.14 um
+                  ``rec_data[40]`` to ``[79]``
+========  ======  =============================================================  =====  =====================  =========
 
-The 112 west pins spread over about 1,185 um, about 10 um apart. No pin
-is placed on the east edge.
+The west pins are met3 shapes of 0.30 by 0.80 um on the horizontal met3
+tracks (0.34 um plus a multiple of 0.68 um), and the south and north
+pins met2 shapes of 0.14 by 0.485 um on the vertical met2 tracks (0.23
+um plus a multiple of 0.46 um). Each shape has the layer's minimum
+width and the depth that gives its minimum area. The signal pitch is
+six met3 tracks (4.08 um) or nine met2 tracks (4.14 um). That is the
+4 um spacing of the earlier releases' pins, which routed clean, on the
+track grid, and it leaves five met3 or eight met2 tracks free between
+two pins for the wires that turn into the block and for the
+neighbour's wiring at the boundary. A 35-pin trace span is then 141 um
+wide and the 82-pin record span 335 um, each narrower than the unit
+below it.
 
-The pin placer orders the pins of an edge by the netlist, and on the
-release 1.3 netlist it moved 242 of them. From release 1.3 the floorplan
-therefore draws every pin shape where the release 1.1 layout has it, so
-that the block's abstract keeps its pins.
+Each span is placed from the regions of section 9.3 and the clock parts
+of section 9.6, so that the interface cells that it pulls to the edge
+(section 9.7) lie inside a part that holds sinks already and no clock
+tap is added:
+
+- ``trace0`` is centred over channel 0's unpacker in the centre's first
+  clock part (1,732 to 2,277 um), and ``trace1`` over channel 1's
+  unpacker in its third part (2,822 to 3,367 um).
+- ``record`` lies in the centre's first part, over the record region of
+  section 9.3. On a first trial layout the span ran from 1,832 to
+  2,168 um, and the second formatter then reached past 2,277 um and put
+  a register into the centre's second part. The span therefore starts
+  50 um further west. ``rec_valid`` and ``rec_ready`` stand in the
+  middle of the data, where the arbiter's control logic lies between
+  the formatters and the data registers. At the west end of the span
+  the net from the ``rec_ready`` gate to that logic ran 328 um.
+- The AHB-Lite spans lie in the west column beside the slave, in signal
+  groups (control, ``haddr``, ``hwdata``, ``hrdata``), and the reset
+  and scan spans below them, where the core reset synchronizer stands
+  on the spine. The west column holds no ``clk_core`` part (section
+  9.6).
+
+Each clock pin stands where its tree starts and keeps 11 free met3
+tracks on both sides, so that its nearest signal pin lies 12 tracks
+(8.16 um) away, twice the signal pitch. No signal wire can then run on
+the tracks beside the clock's entry wire. ``clk_core`` stands 0.08 um
+below the spine line (600.18 um), so that its trunk runs straight east
+from the entry buffer. ``hclk`` stands 122.3 um above the spine line,
+between the address and write-data spans, near the middle of the slave's
+registers, where its tree's root buffer stands. No supply shield is
+added, and the supply pins and grid are those of section 9.5.
+
+``scan_in[0]`` is the scan input nearest the slave. The ``hclk``
+registers head chain 0 (section 8.1), and the scan stitch stops with an
+error if another chain's input would lie nearer them.
+
+The floorplan draws every pin from the pin plan (``flow/pin_plan.txt``,
+expanded by ``scripts/pin_plan.py``), and no pin placer chooses a place.
+``make check-pins`` finds every pin at its planned shape, every span in
+order at its pitch, every pin centre on its layer's tracks as the
+layout gives them, the free tracks beside each clock pin, and no router
+marker within 1 um of a pin. It was seen failing on two bad inputs: two
+bits of ``rec_data`` swapped, and ``rst_n`` moved to two tracks from
+``clk_core``.
 
 9.5 Layers and power grid
 -------------------------
@@ -908,8 +998,12 @@ clock pins of each cluster have a tap of their own at the cluster
 centre, and each pin has a ``clkbuf_4`` against it, which keeps the
 wire into the macro short. The west column holds no ``clk_core`` sink
 of its own, because its 31 ``clk_core`` registers lie behind a clock
-gate of the register bank in channel 0, so it has no tap. The taps of
-run 007 are listed below.
+gate of the register bank in channel 0, so it has no tap. A part that
+holds fewer than 8 sinks hangs them on the tap nearest them, because a
+lone register that placement pulls across a part's edge would
+otherwise get a tap and a padded tree of its own (a formatter register
+at 2,278 um and an unpacker register at 2,645 um did so on two trial
+layouts of release 1.4). The taps of run 007 are listed below.
 
 =======================  ============  ======  ===============  ===========
 Tap                      x (um)        Sinks   Trunk segment    Pad cells
@@ -968,6 +1062,79 @@ worst clock slew at any pin (ns)            0.498     0.301     0.221
 
 The clock network takes 3.25 mW of the block's 33.3 mW at the typical
 corner, with the data inputs at an activity of 0.2 (run 007).
+
+9.7 Interface cells
+-------------------
+
+Every data port has an interface cell, its first logic inside the
+block, and that cell stands at the port's pin. For an input these are
+the first cells that the port reaches through its port buffer,
+repeaters (buffers and inverter pairs) and hold cells. For an output it
+is the cell that drives the port through them, which is a register for
+every output of the block. The cells of each interface are given below.
+
+============================================  ===========================================================
+Ports                                         Interface cells
+============================================  ===========================================================
+``trc0_data``, ``trc0_sync`` (and channel 1)  the unpacker's input muxes ahead of its three word registers
+``trc0_valid`` (and channel 1)                the unpacker's accept gate
+``trc0_ready`` (and channel 1)                the unpacker's ``trc_ready`` register
+``rec_data``, ``rec_valid``                   the record arbiter's ``rec_data`` and ``rec_valid`` registers
+``rec_ready``                                 the first gate of ``rec_ready`` towards the arbiter and
+                                              ``record_stall`` (the arbiter's room term)
+``hsel``, ``htrans[1]``, ``hready``,          the slave's start and reject gates and its address-phase
+``hsize``, ``haddr``, ``hwrite``              registers (``bridge_address``, ``bridge_write``)
+``hwdata``                                    the slave's write-data registers (``bridge_wdata``)
+``hrdata``, ``hreadyout``, ``hresp``          the slave's read-data and response registers
+============================================  ===========================================================
+
+The ports below have no interface cell, for the reason given.
+
+==============================  ===================================================================
+Ports                           Reason
+==============================  ===================================================================
+``clk_core``, ``hclk``          clock roots: the trunk's entry buffer and the ``hclk`` root buffer
+                                stand at the pin (section 9.6)
+``rst_n``                       asynchronous reset into the core reset synchronizer, which stands on
+                                the spine with the reset tree that it drives (section 5.4)
+``hresetn``                     asynchronous reset of every ``hclk`` register and synchronizer
+``scan_en``, ``scan_mode``      held constant in every mode; ``scan_en`` drives a buffer tree to
+                                every scan flip-flop
+``scan_in``, ``scan_out``       the chain's first and last flip-flops, chosen nearest the pins by the
+                                scan stitch (section 8.1)
+``htrans[0]``                   not read by the slave, which tells transfers by ``htrans[1]`` alone
+==============================  ===================================================================
+
+Placement finds these cells by that rule, without a list of names. After
+the first global placement each interface cell is placed 5 um inside
+the core at its pin (at the mean of its pins, where it serves several),
+further cells at the same pin a row further in, and the cells are held
+there while the timing-driven pass places the rest of the logic. The
+record arbiter and both formatters form a region under the record span
+(section 9.3), so that the logic behind ``rec_ready`` and ``rec_valid``
+lies at their pins as well. Release 1.3's placement rule for
+``record_stall``, which puts a register of the west units that captures
+a port of another edge beside that port's other loads, is kept, and it
+now places ``record_stall`` at the ``rec_ready`` pin.
+
+Each interface cell must stand within 100 um of its pin centre
+(Manhattan distance between the pin's centre and the cell's centre), and
+the routed length of the nets between a pin and its interface cells may
+total 300 um. For an input whose interface cell is a gate, the gate's
+output net counts as well, because the port's budget runs on to the
+register behind it. The 100 um allow a span's registers five to seven
+rows of depth and their width along the edge (the 82 record registers
+need about 1,600 um of row under a span of 335 um). The 300 um lie
+below half the 619 um net that carried release 1.3's worst RC error,
+and below the width of the record region, the widest unit that a span
+serves. ``make check-port-cells`` measures both on the routed layout,
+with the port buffers, repeaters and hold cells on the way. On release
+1.3's layout it fails at 190 of 241 ports for the distance and 155 for
+the length, among them ``rec_ready`` (the nand2b at the pin drives a
+619.3 um net to the arbiter, 634.8 um in total) and ``rec_data[79]``
+(its register 1,397.8 um from the pin). It was also seen failing on two
+bad inputs: the register of ``rec_data[15]`` moved 600 um, and a 400 um
+wire added to the ``rec_ready`` port net.
 
 10 Sizes and margins
 ====================
@@ -1108,12 +1275,13 @@ listed below.
 ==============================================  ================================================
 Cause                                           What the flow does
 ==============================================  ================================================
-port budgets count from the mean clock          placement times each clock at its planned mean
-arrival after the tree                          arrival (``clk_core`` and ``hclk`` 4.8 ns on the
-                                                release 1.3 trunk, 4.9 and 4.6 ns before)
+port budgets count from the mean clock          placement times each clock at a planned mean
+arrival after the tree                          arrival (``clk_core`` and ``hclk`` 4.8 ns, above
+                                                the 4.32 and 4.14 ns that a release 1.4 trial
+                                                measured)
 the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
-                                                0.11 + 0.17 x log2(registers) ns, fitted on the
-                                                release 1.0 trunk (rms error 0.18 ns)
+                                                0.23 + 0.15 x log2(registers) ns, measured on a
+                                                release 1.4 trial (rms error 0.18 ns)
 hold cells on port paths (``hresetn``,          placement repairs hold in both modes against
 ``rst_n`` through the scan bypass)              that planned clock, so these cells are placed
 setup repair resized cells on paths that met    after placement, setup repair changes only the
@@ -1121,6 +1289,18 @@ setup repair resized cells on paths that met    after placement, setup repair ch
 a delay cell added 2.5 ns of setup delay to     the route stage pads hold with buffers only
 mend 0.05 ns of hold
 ==============================================  ================================================
+
+The planned arrival lies above the measured one on purpose. The port
+budgets count from each clock's mean arrival, while the reset
+synchronizers and the interface registers of release 1.4, which stand
+at their pins with almost no wire ahead of them, see their own
+register's arrival, which can lie after that mean (0.10 ns for the core
+reset synchronizer at the fast corner in trial I of run 025). Planned at
+the measured 4.4 and 4.2 ns, and at 4.4 ns for both, placement left
+those paths to the route stage, which padded ``rst_n`` into the
+synchronizers with 1.9 to 2.0 ns of hold buffers at the slow corner,
+and they drifted up to 2.64 ns past placement (run 025). Planned at 4.8
+ns for both, as in release 1.3, placement pads them itself.
 
 The clock tree still adds its skew and the planned lead's error, the
 clock tree stage and the route stage add the hold cells that skew
@@ -1239,6 +1419,32 @@ swung about the table that their layout was built with by 0.0056 to
 the refit of the layout built with it (``make layer-capacitance
 FIT_DAMPED=1``), and the layout built with that table reproduces it
 within 0.0031 fF/um (runs 022 and 023).
+
+Release 1.4 moved every port net and put the unpackers' input stages at
+the south pins, so their word-register outputs now run about 300 um to
+the aligner in parallel met2 bundles. Its first trial layout missed
+release 1.3's table by 0.0100 fF/um (met4, max rules), and without the
+247 long met2-dominant nets met2 refitted to the old value (run 025).
+The table was refitted by the damped rule on trials F, J, L and O, and
+over the 13 trial layouts of run 025 whose fit was measured the refit
+lay 0.0029 to 0.0124 fF/um from the table that each was built with. That spread is larger
+than the 0.005 fF/um of the reproduction check, so whether a layout
+passes turns on the layout. On the release 1.4 layout the table lies
+0.0051 fF/um from its refit (met1, max rules), and the item stays open
+(run 026).
+
+The RC check's misses on release 1.4's trials are channel 1 macro reads
+(``u_ch1/u_sram1`` to the walker's window registers), estimated up to
+0.36 ns late. Part of it lies on the clock, which the estimate puts
+0.16 ns late at channel 1 through the seven trunk segments, and the
+rest on repeater nets along the lower edge of the north macro row,
+where the estimate counts up to 1.5 times the length of the net's own
+global route (887.9 um of met3 for a net of about 620 um, run 025).
+Neither is the per-layer table's. The record link's paths stayed within
+5% on every trial but one: on trial Q, whose table passes its check,
+repair hung an inverter pair 470 um south of the pins on the net of the
+``rec_ready`` gate, and that path lay at +8.06%. The port cell check of
+section 9.7 fails on that layout as well (595.3 um).
 
 11 Verification plan
 ====================
@@ -1524,6 +1730,14 @@ whole number, so walker1's 3,598 cells get 4. The 26 groups hold 416
 cells, 26 of them tie cells, in 5,140 um2. That is 1.7% of the 23,778
 placed logic cells, and it raises the utilization at placement from
 45.36% to 45.45%.
+
+On the release 1.4 netlist and layout, walker1 counts 3,645 cells and
+gets a fifth group, so the 27 groups hold 432 cells, 27 of them tie
+cells, in 5,338 um2, 1.8% of the 24,011 placed logic cells (run 026).
+The reach, measured again on that layout, is 1,026 um for the gate kinds
+(the delay cell's is the longest), 1,136 um for the ``clk_core`` flip-flops
+and 266 um for the ``hclk`` flip-flops, within the bounds of section
+13.5.
 
 The count follows from the reach. At one group for each 800 cells every
 placed cell but the ties has a spare of each gate kind within 1.1 mm

@@ -38,6 +38,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 022    9e99000   route (trial)  +2.659          0       +0.093     0         0    24,194  295,923
 023    9e99000   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
 024    c40d67e   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
+025    219adc5   route (trial)  +2.542          0       +0.110     0         0    24,443  295,341
+026    219adc5   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -114,3 +116,13 @@ Run 024 is the clean run of release 1.3's commit c40d67e without
 ``--record`` (``runs/024_release_1_3.rst``): SIGNOFF PASS with the record
 check within 2% of run 023, the layout digest reproduced exactly, and
 the same RC item open.
+
+Runs 025 and 026 are those of release 1.4, the designed pins. Run 025's
+row is its trial P, whose inputs run 026 recorded; its record lists the
+17 trial layouts, the faults found and fixed on the way and the refits
+of the capacitance table (``runs/025_release_1_4_trials.rst``). Run 026
+recorded the block's figures: SIGNOFF PASS with 30 checks passed, the
+pin and port cell checks passing, and three own checks open: the
+capacitance table 0.0051 fF/um off its refit, 11 RC paths beyond 5%,
+and two ``rst_n`` endpoints past the placement margin
+(``runs/026_release_1_4_record.rst``).
