@@ -152,7 +152,13 @@ corner the record link's 82 ports lie between +1.87% and +2.91%, with
 their largest nets 13.8 to 117.3 um long. On release 1.3 they lay
 between -2.04% and +6.54%, with nets up to 830.2 um, and ``rec_ready``'s
 path to ``rec_valid`` at -6.23% (run 023). The mean is +1.37% over the
-241 ports. Four trace input paths lie beyond 5%:
+241 ports. On two other trial layouts of the same flow (run 025) the
+record link's ports lay between +1.24% and +2.82% (trial Q, whose table
+passes its check; no port beyond 5%) and between +0.78% and +2.35%
+(trial N, placement seed 3; three trace inputs beyond 5%, worst -6.17%).
+Trial Q's worst path from ``rec_ready`` is not the one through the
+repair detour of run 025, section 4, which the 1,000-path check puts at
++8.06%. On the release layout four trace input paths lie beyond 5%:
 
 ===================================================  ===========  ===============================
 Path                                                 Difference   Release 1.3
