@@ -30,6 +30,10 @@ Release  Commit    Flow   Changes                                              S
                           groups of spare cells; outline, pins, macros and
                           grid of 1.1; not signed off, the per-layer RC
                           check open
+1.4      3e92fdb   3.1    designed pins from a pin plan, each port's           026, 027
+                          interface cells at its pin, record region; not
+                          signed off, the capacitance table, per-layer RC
+                          and placement margin open
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -66,7 +70,10 @@ gave SIGNOFF PASS, but three of the project's own checks fail on the
 layout (the capacitance table's reproduction, the per-layer RC and the
 placement margin), so release 1.4 is not signed off until those items
 close (``signoff/pending``). The commit that carries those records is
-the release candidate, built again from a clean checkout by run 027.
+the release candidate. Run 027 built commit 3e92fdb from a clean
+checkout without ``--record``: SIGNOFF PASS, the record check within 2%,
+the layout digest reproduced exactly, the views and their checks
+passing, and the same three items open. Commit 3e92fdb is release 1.4.
 
 A release is made in three steps.
 

@@ -40,6 +40,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 024    c40d67e   sign-off       +2.681          0       +0.082     0         0    24,194  295,923
 025    219adc5   route (trial)  +2.542          0       +0.110     0         0    24,443  295,341
 026    219adc5   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
+027    3e92fdb   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -126,3 +127,7 @@ pin and port cell checks passing, and three own checks open: the
 capacitance table 0.0051 fF/um off its refit, 11 RC paths beyond 5%,
 and two ``rst_n`` endpoints past the placement margin
 (``runs/026_release_1_4_record.rst``).
+Run 027 is the clean run of release 1.4's commit 3e92fdb without
+``--record`` (``runs/027_release_1_4.rst``): SIGNOFF PASS with the record
+check within 2% of run 026, the layout digest reproduced exactly, and
+the same three items open.
