@@ -902,8 +902,7 @@ six met3 tracks (4.08 um) or nine met2 tracks (4.14 um). That is the
 track grid, and it leaves five met3 or eight met2 tracks free between
 two pins for the wires that turn into the block and for the
 neighbour's wiring at the boundary. A 35-pin trace span is then 141 um
-wide and the 82-pin record span 335 um, each narrower than the unit
-below it.
+wide and the 82-pin record span 335 um.
 
 Each span is placed from the regions of section 9.3 and the clock parts
 of section 9.6, so that the interface cells that it pulls to the edge
@@ -933,8 +932,8 @@ tracks on both sides, so that its nearest signal pin lies 12 tracks
 the tracks beside the clock's entry wire. ``clk_core`` stands 0.08 um
 below the spine line (600.18 um), so that its trunk runs straight east
 from the entry buffer. ``hclk`` stands 122.3 um above the spine line,
-between the address and write-data spans, near the middle of the slave's
-registers, where its tree's root buffer stands. No supply shield is
+between the address and write-data spans, beside the slave's registers
+that its tree serves. No supply shield is
 added, and the supply pins and grid are those of section 9.5.
 
 ``scan_in[0]`` is the scan input nearest the slave. The ``hclk``
@@ -1122,9 +1121,11 @@ Each interface cell must stand within 100 um of its pin centre
 the routed length of the nets between a pin and its interface cells may
 total 300 um. For an input whose interface cell is a gate, the gate's
 output net counts as well, because the port's budget runs on to the
-register behind it. The 100 um allow a span's registers five to seven
-rows of depth and their width along the edge (the 82 record registers
-need about 1,600 um of row under a span of 335 um). The 300 um lie
+register behind it. The 100 um leave room for a span's registers in
+several rows and for their spread along the edge: the 81 record
+registers (``sdfxtp_2`` and one ``sdfrtp_4``, 10.12 and 12.88 um wide)
+need about 820 um of row under a span of 335 um, about three rows. The
+300 um lie
 below half the 619 um net that carried release 1.3's worst RC error,
 and below the width of the record region, the widest unit that a span
 serves. ``make check-port-cells`` measures both on the routed layout,
