@@ -597,6 +597,14 @@ check-scan-flush-fails:
 	  --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) --work $(BAD_DIR)/scan_flush \
 	  --simulator "$(SIM_FLUSH)",'FAIL  chain 2' 'FAIL  chain 5')
 
+# The layout's own chains with rst_n pulsed low for one cycle in the
+# middle of the shift, against the test protocol
+check-scan-flush-reset-fails:
+	$(call expect_failure,$(BAD_DIR)/scan_flush_reset.log,$(PYTHON) scripts/scan_flush.py \
+	  --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --sram-model $(SRAM_MODEL) \
+	  --cells $(KIT_MODELS) --work $(BAD_DIR)/scan_flush_reset --simulator "$(SIM_FLUSH)" \
+	  --reset-pulse 300,'FAIL  reset low with scan_mode high' 'FAIL  scan flush: 1 reset changes')
+
 check-four-state-fails:
 	$(call expect_failure,$(BAD_DIR)/four_state.log,$(PYTHON) scripts/four_state_reset.py \
 	  --netlist $(CHECK_CASES)/tdec_bad.v --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
@@ -671,7 +679,7 @@ check-spares-fails:
 	  --settings $(CHECK_CASES)/spares_bad/settings.tcl --def $(CHECK_CASES)/spares_bad/layout.def \
 	  --chains $(CHECK_CASES)/spares_bad/scan_chains.txt,'FAIL  plan .*cannot parse')
 
-OWN_CHECKS_FAIL := check-scan-flush-fails check-four-state-fails check-block-size-fails \
+OWN_CHECKS_FAIL := check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
   check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails \
   check-port-cells-fails check-pins-fails
@@ -687,7 +695,7 @@ own-checks-fail:
 .PHONY: own-checks own-checks-fail check-scan-flush check-four-state check-four-state-rtl \
   check-four-state-netlist check-block-size check-clock-slew check-macro-pin-slew check-clock-skew \
   check-rc-correlation check-stage-margins check-scan-exception \
-  check-scan-flush-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
+  check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails check-clock-slew-fails \
   check-macro-pin-slew-fails check-clock-skew-fails check-rc-correlation-fails check-stage-margins-fails \
   check-scan-exception-fails check-spares check-spares-fails \
   worst-paths $(CLOCK_SLEW_RUNS) $(MACRO_PIN_RUNS) $(CLOCK_SKEW_RUNS) $(RC_RUNS) $(WORST_PATH_RUNS) \
