@@ -35,6 +35,9 @@ module {top};
 
   logic              clock   = 1'b0;
   logic [7:0]        scan_in = 8'd0;
+  logic              rst_n   = 1'b1;
+  logic              hresetn = 1'b1;
+  wire               scan_mode = 1'b1;
   wire  [7:0]        scan_out;
   logic [7:0]        stimulus [0:CYCLES-1];
   logic [CYCLES-1:0] observed [0:7];
@@ -45,8 +48,8 @@ module {top};
   tdec dut (
     .clk_core   (clock),
     .hclk       (clock),
-    .rst_n      (1'b1),
-    .hresetn    (1'b1),
+    .rst_n      (rst_n),
+    .hresetn    (hresetn),
     .trc0_valid (1'b0),
     .trc0_ready (),
     .trc0_data  (32'd0),
@@ -69,16 +72,30 @@ module {top};
     .hresp      (),
     .hrdata     (),
     .scan_en    (1'b1),
-    .scan_mode  (1'b1),
+    .scan_mode  (scan_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // The test protocol holds both resets high whenever scan_mode is high
+  // (tdec specification, section 8.2)
+  always @(scan_mode or rst_n or hresetn) begin
+    if (scan_mode === 1'b1 && (rst_n !== 1'b1 || hresetn !== 1'b1)) begin
+      $display("FLUSH reset low with scan_mode high at %0d ns: rst_n %b hresetn %b", $time, rst_n, hresetn);
+      $error("reset low with scan_mode high");
+    end
+  end
 
   // Sample each output before the next bit goes in
   initial begin
     $readmemb("{stimulus}", stimulus);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clock);
+      if (cycle == {pulse_cycle}) begin
+        rst_n = 1'b0;
+      end else if (cycle == {pulse_cycle} + 1) begin
+        rst_n = 1'b1;
+      end
       for (int chain = 0; chain < 8; chain++) begin
         observed[chain][cycle] = scan_out[chain];
       end
@@ -179,6 +196,9 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs, given a file list")
     parser.add_argument("--timeout", type=float, default=120.0)
+    parser.add_argument("--reset-pulse", type=int, default=-1, metavar="CYCLE",
+                        help="pulse rst_n low for one cycle at this shift cycle, "
+                             "against the test protocol (a bad input)")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -199,7 +219,7 @@ def main():
         for cycle in range(cycles):
             out.write("".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
     (work / "defines.v").write_text(f"`define FUNCTIONAL\n`define UNIT_DELAY {Q_DELAY}\n")
-    (work / f"{TOP}.sv").write_text(BENCH.format(top=TOP, cycles=cycles, period=PERIOD_NS,
+    (work / f"{TOP}.sv").write_text(BENCH.format(top=TOP, cycles=cycles, period=PERIOD_NS, pulse_cycle=args.reset_pulse,
                                                  stimulus=os.path.abspath(work / "stimulus.txt")))
     files = [work / "defines.v", f"{args.cells}/primitives.v", f"{args.cells}/sky130_fd_sc_hd.v",
              args.sram_model, args.netlist, work / f"{TOP}.sv"]
@@ -221,6 +241,12 @@ def main():
     (work / "simulation.log").write_text(run.stdout)
 
     # Judge
+    resets = [line.strip() for line in run.stdout.splitlines() if line.strip().startswith("FLUSH reset low")]
+    for line in resets[:4]:
+        print(f"FAIL  {line[len('FLUSH '):]}")
+    if resets:
+        print(f"FAIL  scan flush: {len(resets)} reset changes against the test protocol")
+        return 1
     seen = {}
     for line in run.stdout.splitlines():
         match = re.match(r"^FLUSH chain (\d+) ([01xzXZ]+)$", line.strip())
