@@ -232,6 +232,12 @@ set clock_tap_min_sinks 8
 set clock_tap_skew      0.30
 set clock_tap_sink_slew 0.22
 
+# The kit's clock cells reach about 1.4 ns of slew at their capacitance
+# limit at the slow corner, and the builder sizes inner cells against
+# that limit. A gated tree once had one clkinv_16 drive 16 others (0.61
+# pF, 0.68 ns), so new cells drive at most this share of it (0.45 ns).
+set clock_cap_share     0.30
+
 # A gate can stand at one end of registers spread over 1 mm, so the trees
 # behind gates keep their cells at most this far apart (um)
 set clock_gate_reach    300.0
