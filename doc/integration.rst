@@ -344,8 +344,9 @@ later transfers are served.
 ``hresetn`` resets only the AHB-Lite slave, and the channels keep
 running. The system must release it on an ``hclk`` rising edge, because
 it is timed as an AHB-Lite input with the budget of section 5.1. Both
-resets may be low together, and each is then released as if alone. In
-mode ``shift`` both are held high.
+resets may be low together, and each is then released as if alone.
+Whenever ``scan_mode`` is high, in shift and in capture, both must be
+held high (section 7).
 
 7 Scan
 ======
@@ -372,8 +373,16 @@ chain load                      732 cycles, 36.6 us
 ==============================  ===================================================
 
 The latch is transparent while ``hclk`` is low, so it holds the last
-``hclk`` bit for half a period (25 ns at 20 MHz). ``rst_n`` and
-``hresetn`` are held high while the chains shift. In functional
+``hclk`` bit for half a period (25 ns at 20 MHz).
+
+The test protocol holds ``rst_n`` and ``hresetn`` high for as long as
+``scan_mode`` is high, through every shift and every capture. With
+``scan_mode`` high a low ``rst_n`` bypasses the synchronizer and clears
+the chains at once, and the block's constraints of mode ``shift`` set
+both resets to 1, so no reset edge is timed in that mode. The core
+reset is left to patterns with ``scan_mode`` low.
+
+In functional
 operation the chip must hold ``scan_en`` and ``scan_mode`` low, and
 ``scan_out`` is then low.
 

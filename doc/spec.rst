@@ -425,6 +425,16 @@ shift      1            1              both ports driven in phase by the tester 
                                        20 MHz, under the same clock names
 =========  ===========  =============  =============================================
 
+The tester holds ``rst_n`` and ``hresetn`` high whenever ``scan_mode`` is
+high, in capture as well as in shift. With ``scan_mode`` high a low
+``rst_n`` passes the synchronizer bypass and clears every register with
+a reset in the same cycle, so a pattern that pulsed it would test the
+bypass rather than the logic, and its removal would need timing against
+both trees at every corner. The core reset and its synchronizers are
+left to patterns with ``scan_mode`` low. Mode ``shift`` therefore sets both resets to 1
+by case analysis, as it sets ``scan_en`` and ``scan_mode``, and times no
+reset edge.
+
 5.3 Port budgets
 ----------------
 
@@ -733,7 +743,10 @@ arrives late still takes the right bit. At 20 MHz that half period is
 
 In mode ``shift`` both clock ports are driven in phase at 20 MHz.
 ``scan_mode`` bypasses the core reset synchronizer, and ``rst_n`` and
-``hresetn`` are held high while the chains shift. A chain load takes
+``hresetn`` are held high whenever ``scan_mode`` is high, capture included
+(section 5.2). The scan flush check drives both resets and stops with an
+error if either is low while ``scan_mode`` is high, and it fails on a
+``rst_n`` pulse of one cycle in the middle of a shift. A chain load takes
 about 625 cycles, or 31 us. ``scan_en`` reaches every scan flip-flop and
 clock gate through a buffer tree, and its 10 ns budget is loose at a
 50 ns period.
