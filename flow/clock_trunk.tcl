@@ -272,12 +272,13 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__
   }
 }
 set_dont_use $barred
+set_max_fanout $clock_tree_fanout [current_design]
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS) \
-  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew -distance_between_buffers $clock_gate_reach \
-  -sink_buffer_max_cap_derate $clock_cap_share
+  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew -distance_between_buffers $clock_gate_reach
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
-  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew -sink_buffer_max_cap_derate $clock_cap_share
+  -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew
 unset_dont_use $barred
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

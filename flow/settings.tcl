@@ -232,11 +232,11 @@ set clock_tap_min_sinks 8
 set clock_tap_skew      0.30
 set clock_tap_sink_slew 0.22
 
-# The kit's clock cells reach about 1.4 ns of slew at their capacitance
-# limit at the slow corner, and the builder sizes inner cells against
-# that limit. A gated tree once had one clkinv_16 drive 16 others (0.61
-# pF, 0.68 ns), so new cells drive at most this share of it (0.45 ns).
-set clock_cap_share     0.30
+# The builder bounds the slew at registers but not inside a tree. Behind
+# each walker's read gate it had one clkinv_16 drive sixteen others
+# (0.61 pF, 0.68 ns at the slow corner), and the stage stopped. With at
+# most 12 loads on a tree cell, twelve clkinv_16 inputs come to 0.46 pF.
+set clock_tree_fanout   12
 
 # A gate can stand at one end of registers spread over 1 mm, so the trees
 # behind gates keep their cells at most this far apart (um)
