@@ -130,15 +130,15 @@ set macro_driver_gap    2.0
 # Before the tree, placement times each clock at a planned mean arrival,
 # and each gate's clock pin early by base + step x log2(registers), in ns
 # at the slow corner, as measured on the built trunk (tdec specification,
-# section 10.3). The release 1.4 layout measured 4.309 ns (clk_core),
-# 4.107 ns (hclk) and a lead of 0.319 + 0.136 x log2(registers) ns. Its
-# plan of 4.8 ns was there because the route stage padded rst_n for a
-# removal check of mode shift; that mode now holds both resets high.
-set clock_plan_latency  {clk_core 4.31 hclk 4.11}
+# section 10.3). With both resets held high in mode shift, a trial at
+# seed 1 measured 4.400 ns (clk_core), 4.391 ns (hclk, whose root is
+# delayed to the trunk's arrival) and a lead of 0.312 + 0.150 x
+# log2(registers) ns.
+set clock_plan_latency  {clk_core 4.40 hclk 4.39}
 set clock_gate_cells    {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 set clock_gate_in       CLK
 set clock_gate_out      GCLK
-set clock_gate_lead     {0.32 0.14}
+set clock_gate_lead     {0.31 0.15}
 
 set max_tie_distance    60.0
 set sram_power          0.006
