@@ -19,7 +19,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins
+.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
 
 # --------------------------------------------------------------------
 # Tests
@@ -60,8 +60,12 @@ ci-scan-exception: $(PLACED_DEF)
 ci-pins: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-pins check-pins-fails PINS_DEF=$(PLACED_DEF)
 
+# The scan flush on the placed layout, and on a rst_n pulse in the shift
+ci-scan-flush: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-scan-flush check-scan-flush-reset-fails CHECK_STAGE=place
+
 ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
-  ci-pins
+  ci-pins ci-scan-flush
 
 # The whole sign-off: every stage from a clean checkout to GDS, the
 # timing ECO stage included, then the sign-off command and the project's
