@@ -7,8 +7,9 @@
 # by more the more registers it drives. Before the tree, each clock gets
 # its planned mean arrival as ideal latency, each gate's clock pin that
 # less its planned lead, and the gate's output the mean again, so that
-# the registers behind it stay on time. A stage that builds or reads a
-# propagated tree drops all of it.
+# the registers behind it stay on time. A reset port's hold checks start
+# early by its lead. A stage that builds or reads a propagated tree drops
+# all of it.
 proc plan_clock_arrival {} {
   foreach {clock latency} $::clock_plan_latency {
     set_clock_latency $latency [get_clocks $clock]
@@ -33,6 +34,11 @@ proc plan_clock_arrival {} {
       lappend leads $lead
     }
   }
+  # The budget's minimum input delay is 0 ns
+  foreach {port clock lead} $::reset_hold_lead {
+    set_input_delay -clock $clock -min [expr {-$lead}] [get_ports $port]
+  }
+
   if {![llength $leads]} {
     error "no clock gate matches $::clock_gate_cells"
   }
