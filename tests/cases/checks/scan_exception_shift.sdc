@@ -15,6 +15,11 @@ create_clock -name hclk     -period 50.0 [get_ports hclk]
 # Scan shift keeps scan_en and scan_mode high, which selects the chains and
 # takes rst_n straight to the registers.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Resets held off
+# The tester holds rst_n and hresetn high whenever scan_mode is high, in
+# shift and in capture (tdec specification, sections 5.2 and 8.2), so no
+# reset edge reaches a register in this mode and none is timed.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 source constraints/tdec_common.tcl
 
