@@ -573,12 +573,32 @@ pin-changes:
 .PHONY: check-pins check-pins-fails pin-changes
 
 # --------------------------------------------------------------------
+# Cells on the reset ports after placement
+# --------------------------------------------------------------------
+
+RESET_PORTS  := rst_n hresetn
+RESET_STAGES := place cts route $(CHECK_STAGE)
+RESET_CHECK   = $(PYTHON) scripts/reset_cells.py $(foreach port,$(RESET_PORTS),--port $(port))
+
+check-reset-cells:
+	$(call run_check,$(CHECK_WORK)/reset_cells.log,$(RESET_CHECK) \
+	  $(foreach stage,$(RESET_STAGES),--stage $(stage)=$(CHECK_FLOW_DIR)/$(stage).def))
+
+# A delay cell added on rst_n at the route stage
+check-reset-cells-fails:
+	$(call expect_failure,$(BAD_DIR)/reset_cells.log,$(PYTHON) scripts/reset_cells.py --port rst_n \
+	  --stage place=$(CHECK_CASES)/reset_cells_bad/place.def --stage route=$(CHECK_CASES)/reset_cells_bad/route.def,\
+	  'FAIL  rst_n route: 1 cells added after place')
+
+.PHONY: check-reset-cells check-reset-cells-fails
+
+# --------------------------------------------------------------------
 # All checks, and each on its bad input
 # --------------------------------------------------------------------
 
 OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
   check-clock-slew check-macro-pin-slew check-scan-exception check-clock-skew check-rc-correlation \
-  check-layer-capacitance check-stage-margins check-spares check-port-cells check-pins
+  check-layer-capacitance check-stage-margins check-spares check-port-cells check-pins check-reset-cells
 
 # Every check runs, and the summary names those that failed
 own-checks:
@@ -682,7 +702,7 @@ check-spares-fails:
 OWN_CHECKS_FAIL := check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
   check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails \
-  check-port-cells-fails check-pins-fails
+  check-port-cells-fails check-pins-fails check-reset-cells-fails
 
 own-checks-fail:
 	@failed=""; \
