@@ -25,6 +25,10 @@ FLOW_SRAM_LIB  ?= $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 FLOW_SLOW_LIBS ?= $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_SRAM_LIB)
 FLOW_FAST_LIBS ?= $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FLOW_SRAM_LIB)
 FLOW_RC        ?= $(TECH_DIR)/layer_rc.tcl
+# One set of wire values for every corner: with differing values the
+# router estimates global routes between gcell centres with a met1 wire
+# from each pin, and taut and weighted by crowding only with one set
+FLOW_RC_SETUP  ?= $(TECH_DIR)/layer_rc_max.tcl
 FLOW_DONT_USE  ?= $(TECH_DIR)/dont_use.txt
 FLOW_CLOCK_CELLS ?= $(TECH_DIR)/clock_cells.txt
 FLOW_CELL_GDS  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -52,14 +56,14 @@ FINAL_STAGE ?= final
 ECO_SPEF_DIR ?= $(BUILD)/signoff/timing_try/parasitics
 
 export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_TECH_LEF FLOW_CELL_LEF FLOW_SRAM_LEF \
-  FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_RC FLOW_DONT_USE FLOW_CLOCK_CELLS \
+  FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_RC FLOW_RC_SETUP FLOW_DONT_USE FLOW_CLOCK_CELLS \
   FLOW_TOOL_SETTINGS FLOW_CTS_OPTIONS FLOW_REPAIR_OPTIONS FLOW_RCX_RULES ECO_SPEF_DIR
 
 PLACED_DEF := $(FLOW_DIR)/place.def
 
 # The technology set-up writes the macro views, wire model and cell bars
 ifdef TECH_INPUTS
-$(FLOW_CELL_LEF) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_DONT_USE): | $(TECH_DIR)/tech.mk
+$(FLOW_CELL_LEF) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) $(FLOW_RC) $(FLOW_RC_SETUP) $(FLOW_DONT_USE): | $(TECH_DIR)/tech.mk
 endif
 
 .PHONY: floorplan pdn scan place place-picture check-floorplan check-floorplan-fails \
@@ -128,7 +132,7 @@ CTS_INPUTS   := $(FLOW_DIR)/place.odb $(TDEC_ROOT)/flow/cts.tcl $(TDEC_ROOT)/flo
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 ROUTE_INPUTS := $(FLOW_DIR)/cts.odb $(TDEC_ROOT)/flow/route.tcl $(TDEC_ROOT)/flow/long_nets.tcl \
   $(TDEC_ROOT)/tools/net_routing.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_DIR)/stamps/tool.txt \
-  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RC_SETUP) $(FLOW_DONT_USE) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
   $(wildcard $(TDEC_ROOT)/constraints/*.tcl)
 FINAL_INPUTS := $(FLOW_DIR)/route.odb $(TDEC_ROOT)/flow/final.tcl $(TDEC_ROOT)/flow/load.tcl $(FLOW_SLOW_LIBS) \
   $(FLOW_FAST_LIBS) $(FLOW_RC) $(FLOW_RCX_RULES) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
