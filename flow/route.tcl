@@ -25,10 +25,18 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 set_placement_padding -masters $npc_padding_cells -left 1 -right 1
 puts "report: [assign_long_net_layers] nets over $long_net_length um kept to $long_net_layers"
 
+# Setup on one set of wire values
+# With wire values that differ between corners, the router estimates a
+# global route as wires between gcell centres plus a met1 wire from every
+# pin to its centre, which counted 151 mm of clock wire against 128 mm
+# drawn. With one set it takes taut routes whose capacitance is weighted
+# by crowding, which is what the RC check judges and the capacitance fit
+# fits. Setup is repaired on the max rules at every corner, and hold on
+# each corner's own.
+source $::env(FLOW_RC_SETUP)
 global_route -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
-puts [format "report: global route, setup %.3f ns, hold %.3f ns" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "report: global route, setup %.3f ns" [sta::worst_slack -max]]
 
 # ------------------------------------------------------------------
 # Repair on global routes
@@ -41,6 +49,9 @@ repair_timing -setup -setup_margin $route_setup_margin {*}$::env(FLOW_REPAIR_OPT
 # Hold misses left after the tree are tens of ps at the fast corner, and
 # a delay cell that mends one adds over 1 ns at the slow corner, so this
 # repair pads with buffers alone
+source $::env(FLOW_RC)
+estimate_parasitics -global_routing
+puts [format "report: hold on each corner's wire values %.3f ns" [sta::worst_slack -min]]
 set delay_cells [get_lib_cells -quiet $route_hold_barred]
 set_dont_use $delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
@@ -52,9 +63,11 @@ detailed_placement
 assign_long_net_layers
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/route_congestion.rpt
 estimate_parasitics -global_routing
+set hold_slack [sta::worst_slack -min]
+source $::env(FLOW_RC_SETUP)
+estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
-puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" \
-  $setup_slack [sta::worst_slack -min]]
+puts [format "report: repaired on global routes, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # ------------------------------------------------------------------
 # Antennas
