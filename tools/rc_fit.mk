@@ -57,7 +57,7 @@ net-layers: $(FIT_WORK)/drawn.txt $(FIT_WORK)/global.txt
 # Writes the table that the technology set-up reads; FIT_DAMPED=1 writes
 # the mean of the fit and the table in force
 layer-capacitance: $(FIT_LENGTHS) $(FIT_SPEFS)
-	cd $(TDEC_ROOT) && $(FIT_COMMAND) --source "$(FIT_SOURCE)" --out $(FIT_TABLE) \
+	cd $(TDEC_ROOT) && $(FIT_COMMAND) --source "$(FIT_SOURCE)" --built-with $(FIT_TABLE) --out $(FIT_TABLE) \
 	  $(if $(FIT_DAMPED),--mean-with $(FIT_TABLE))
 
 # The committed table must come out of a refit of the given layout
