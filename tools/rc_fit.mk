@@ -44,10 +44,10 @@ $(FIT_WORK)/drawn.txt: $(CHECK_LAYOUT) $(TDEC_ROOT)/scripts/net_layers.tcl
 	  CHECK_DEF=$(CHECK_LAYOUT) CHECK_LEFS="$(CHECK_LEFS)" $(ROUTER) -threads 1 -exit scripts/net_layers.tcl)
 
 # Global-route layer against drawn layer of every net over LONG_NET_SPAN um
-net-layers: $(FIT_WORK)/drawn.txt $(FIT_WORK)/global.txt
+net-layers: $(FIT_WORK)/drawn.txt $(FIT_WORK)/global.txt $(FIT_LENGTHS)
 	@cd $(TDEC_ROOT) && $(PYTHON) scripts/net_layers.py --drawn $(FIT_WORK)/drawn.txt \
 	  --global-route $(FIT_WORK)/global.txt --kinds $(FIT_WORK)/kinds.txt \
-	  --path-nets $(FIT_WORK)/path_nets.txt --min-length $(LONG_NET_SPAN) \
+	  --path-nets $(FIT_WORK)/path_nets.txt --min-length $(LONG_NET_SPAN) --counted $(FIT_WORK)/length \
 	  --out $(FIT_WORK)/long_nets.txt | tee $(FIT_WORK)/net_layers.log
 
 # --------------------------------------------------------------------
