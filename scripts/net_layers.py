@@ -42,6 +42,49 @@ def read_lengths(path, tag):
     return lengths
 
 
+def read_counted(prefix):
+    """{net: {layer: um}} that the estimate counts, from its SPEF of each
+    layer at 1 fF/um and none on the others."""
+    counted = {}
+    for layer in LAYERS:
+        path = f"{prefix}_{layer}.spef"
+        names = {}
+        unit = None
+        in_names = False
+        for line in Path(path).read_text().splitlines():
+            if line.startswith("*C_UNIT"):
+                value, scale = line.split()[1:3]
+                unit = float(value) * {"PF": 1e3, "FF": 1.0}[scale.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_names = True
+            elif in_names and line.startswith("*") and line[1:2].isdigit():
+                key, name = line.split(maxsplit=1)
+                names[key] = plain(name.strip())
+            elif line.startswith("*D_NET"):
+                in_names = False
+                words = line.split()
+                if len(words) != 3 or unit is None:
+                    raise SystemExit(f"{path}: bad line {line}")
+                name = names.get(words[1], plain(words[1]))
+                counted.setdefault(name, {other: 0.0 for other in LAYERS})[layer] = float(words[2]) * unit
+        if unit is None:
+            raise SystemExit(f"{path}: no capacitance unit")
+    if not counted:
+        raise SystemExit(f"{prefix}_*.spef: no net")
+    return counted
+
+
+def ratio_lines(label, names, counted, drawn):
+    """Counted over drawn length on each layer and in all, over the nets named."""
+    cells = []
+    for layer in LAYERS + ["all"]:
+        layers = LAYERS if layer == "all" else [layer]
+        length = sum(drawn[name][item] for name in names for item in layers)
+        count = sum(counted.get(name, {}).get(item, 0.0) for name in names for item in layers)
+        cells.append(f"{layer} {count / length:.3f}" if length else f"{layer} -")
+    return f"{label:<24} {len(names):5d} nets  " + "  ".join(cells)
+
+
 def read_kinds(path):
     kinds = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
@@ -95,6 +138,9 @@ def main():
     parser.add_argument("--path-nets", help="nets of the RC check's worst paths, a line each")
     parser.add_argument("--min-length", type=float, default=300.0, help="um, drawn or global")
     parser.add_argument("--out", required=True, help="table of the long nets")
+    parser.add_argument("--counted", help="prefix of the estimate's SPEF of each layer at 1 fF/um")
+    parser.add_argument("--ratio-length", type=float, default=200.0,
+                        help="um drawn from which a signal net enters the counted/drawn ratio")
     args = parser.parse_args()
 
     drawn = read_lengths(args.drawn, "drt")
@@ -146,6 +192,15 @@ def main():
     print("largest moves:")
     for moved, name, length, global_length in long_nets[:12]:
         print(f"  {moved:6.0f} um of {length:5.0f} um  {kind_of(name, kinds[name]):<14} {name}")
+
+    if args.counted:
+        counted = read_counted(args.counted)
+        signal = [name for name, row in drawn.items() if not kinds[name]["clock"]
+                  and sum(row[layer] for layer in LAYERS) >= args.ratio_length]
+        clocks = [name for name in drawn if kinds[name]["clock"]]
+        print("length that the estimate counts over drawn length:")
+        print(ratio_lines(f"signal, {args.ratio_length:.0f} um or more", signal, counted, drawn))
+        print(ratio_lines("clock nets", clocks, counted, drawn))
 
     if args.path_nets:
         paths = [line.split() for line in Path(args.path_nets).read_text().splitlines()]
