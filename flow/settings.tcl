@@ -141,11 +141,12 @@ set clock_gate_out      GCLK
 set clock_gate_lead     {0.31 0.15}
 
 # The plan gives every register of a clock one arrival. At the fast
-# corner the registers that hresetn reaches took their clock up to 0.122
-# ns after the mean on a trial's tree (the AHB spare flops), and the
-# clock-tree stage padded the port for it, so placement starts the
-# port's hold checks this much earlier: port, clock, lead in ns
-set reset_hold_lead     {hresetn hclk 0.15}
+# corner the flops that hresetn resets took their clock up to 0.16 ns
+# after the mean on the trees of seeds 1 and 2 (the AHB spare flops),
+# and the route stage pads every endpoint within about 0.03 ns of its
+# 0.05 ns hold margin, so placement starts the port's hold checks this
+# much earlier: port, clock, lead in ns
+set reset_hold_lead     {hresetn hclk 0.25}
 
 set max_tie_distance    60.0
 set sram_power          0.006
