@@ -35,6 +35,21 @@ proc clock_delay {path_end} {
   return [expr {([$path_end data_arrival_time] - $launch) * 1e9}]
 }
 
+# Clock arrival at the register that launches a path, 0 for a port; the
+# difference between the two timers is the path's clock part
+proc launch_clock {name} {
+  set pin [find_pin $name]
+  if {[llength [get_ports -quiet $name]] == 1} {
+    return 0.0
+  }
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate direction] eq "input" && [sta::is_clock $candidate]} {
+      return [get_property $candidate arrival_max_rise]
+    }
+  }
+  error "the cell of $name has no clock pin"
+}
+
 proc find_pin {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
@@ -153,9 +168,12 @@ if {$::env(CHECK_STEP) eq "extracted"} {
   # The worst paths of the clock's group, one an endpoint
   set clock $::env(CHECK_CLOCK)
   set count $::env(CHECK_PATHS)
-  foreach path_end [find_timing_paths -path_delay max -path_group $clock \
-                      -group_path_count $count -endpoint_path_count 1] {
-    puts $out [path_record $path_end]
+  # The launching clocks are read once the paths are written down, since
+  # a pin's arrival query drops the path ends that the search returned
+  set records [lmap path_end [find_timing_paths -path_delay max -path_group $clock \
+                                -group_path_count $count -endpoint_path_count 1] {path_record $path_end}]
+  foreach record $records {
+    puts $out [concat $record [format %.5f [launch_clock [lindex $record 4]]]]
     incr written
   }
   close $out
@@ -175,7 +193,7 @@ set tolerance $::env(CHECK_TOLERANCE)
 
 # Every line is read before any is timed, so that a file cut short fails
 # as a whole
-set fields [expr {$named_ports ? 10 : 7}]
+set fields [expr {$named_ports ? 10 : 8}]
 set records {}
 set paths_file [open $paths_name]
 set number 0
@@ -190,7 +208,7 @@ foreach line [split [read $paths_file] \n] {
   lassign $line extracted arrival from_port end_edge
   if {![string is double -strict $extracted] || $extracted <= 0 || ![string is double -strict $arrival]
       || $from_port ni {0 1} || $end_edge ni {^ v}
-      || ($named_ports && ![string is double -strict [lindex $line 9]])} {
+      || ![string is double -strict [lindex $line end]]} {
     error "$paths_name:$number: unread path"
   }
   lappend records $line
@@ -204,6 +222,9 @@ set differences {}
 set lost 0
 foreach record $records {
   lassign $record extracted arrival from_port end_edge start through end port net net_extracted
+  if {!$named_ports} {
+    set extracted_clock $port
+  }
   set arguments [list -path_delay max -from [find_pin $start] \
     [expr {$end_edge eq "^" ? "-rise_to" : "-fall_to"}] [find_pin $end]]
   foreach name $through {
@@ -222,6 +243,9 @@ foreach record $records {
     set estimated [expr {$extracted + [$path_end data_arrival_time] * 1e9 - $arrival}]
   }
   set item [list [expr {100.0 * ($estimated - $extracted) / $extracted}] $estimated $extracted $start $end]
+  if {!$named_ports} {
+    lappend item [expr {[launch_clock $start] - $extracted_clock}]
+  }
   if {$named_ports} {
     if {[llength [get_nets -quiet $net]] != 1} {
       error "net $net of the path $start to $end is not in this layout"
@@ -242,14 +266,22 @@ set ranked [lsort -real -decreasing -index 0 [lmap item $differences {
   list [expr {abs([lindex $item 0])}] {*}$item
 }]]
 set beyond 0
+set rank 0
 foreach item $ranked {
-  lassign $item magnitude percent estimated extracted start end
+  lassign $item magnitude percent estimated extracted start end clock_part
   if {$magnitude > $tolerance} {
     incr beyond
     if {$beyond <= 20} {
       puts [format "beyond  %+.2f %%  estimated %.3f ns, extracted %.3f ns  %s to %s" \
         $percent $estimated $extracted $start $end]
     }
+  }
+
+  # Clock and data parts of the 20 worst and of every path beyond
+  incr rank
+  if {!$named_ports && ($rank <= 20 || $magnitude > $tolerance)} {
+    puts [format "split   %+.2f %%  clock %+.3f ns, data %+.3f ns  %s to %s" \
+      $percent $clock_part [expr {$estimated - $extracted - $clock_part}] $start $end]
   }
 }
 set worst [lindex $ranked 0 1]
