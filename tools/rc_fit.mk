@@ -16,9 +16,13 @@ FIT_SPEFS := $(CHECK_WORK)/fast.spef $(CHECK_WORK)/typical.spef $(CHECK_WORK)/sl
 .SECONDARY: $(FIT_SPEFS)
 
 FIT_LENGTHS := $(foreach layer,met1 met2 met3 met4,$(FIT_WORK)/length_$(layer).spef)
-FIT_COMMAND = $(PYTHON) scripts/layer_capacitance.py --lengths $(FIT_WORK)/length \
-  --kinds $(FIT_WORK)/kinds.txt --spef-min $(CHECK_WORK)/fast.spef --spef-nom $(CHECK_WORK)/typical.spef \
-  --spef-max $(CHECK_WORK)/slow.spef
+
+# Check folders of other layouts whose nets join this one's in the fit
+FIT_POOL ?=
+fit_layout = --lengths $(1)/fit/length --kinds $(1)/fit/kinds.txt --spef-min $(1)/fast.spef \
+  --spef-nom $(1)/typical.spef --spef-max $(1)/slow.spef
+FIT_COMMAND = $(PYTHON) scripts/layer_capacitance.py $(call fit_layout,$(CHECK_WORK)) \
+  $(foreach folder,$(FIT_POOL),$(call fit_layout,$(folder)))
 
 .PHONY: net-layers layer-capacitance check-layer-capacitance check-layer-capacitance-fails
 
