@@ -120,11 +120,13 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lengths", required=True,
-                        help="prefix of the estimate's SPEF files, one a layer at 1 fF/um")
-    parser.add_argument("--kinds", required=True, help="kind of each net, for the clock nets")
+    parser.add_argument("--lengths", required=True, action="append",
+                        help="prefix of the estimate's SPEF files, one a layer at 1 fF/um; "
+                             "given once for each layout whose nets are fitted together")
+    parser.add_argument("--kinds", required=True, action="append", help="kind of each net, for the clock nets")
     for rules in RULES:
-        parser.add_argument(f"--spef-{rules}", required=True, help=f"extraction with the {rules} rules")
+        parser.add_argument(f"--spef-{rules}", required=True, action="append",
+                            help=f"extraction with the {rules} rules")
     parser.add_argument("--source", required=True, help="the layout, as the table names it")
     parser.add_argument("--out", required=True, help="table to write")
     parser.add_argument("--compare", help="written table that the fit must reproduce")
@@ -133,31 +135,43 @@ def main():
                                              "from the fit the new table's header gives")
     args = parser.parse_args()
 
-    lengths = read_lengths(args.lengths)
-    clocks = read_clock_nets(args.kinds)
-    results = {}
-    for rules in RULES:
-        capacitance = read_spef(getattr(args, f"spef_{rules}"))
-        results[rules] = fit(lengths, capacitance, clocks)
+    # Several layouts are fitted as one set of nets, each name kept apart
+    layouts = len(args.lengths)
+    if any(len(getattr(args, name)) != layouts for name in ["kinds"] + [f"spef_{rules}" for rules in RULES]):
+        raise SystemExit("each layout needs its lengths, kinds and three extractions")
+    lengths = {}
+    clocks = set()
+    capacitance = {rules: {} for rules in RULES}
+    for index in range(layouts):
+        lengths.update({(index, name): value for name, value in read_lengths(args.lengths[index]).items()})
+        clocks.update((index, name) for name in read_clock_nets(args.kinds[index]))
+        for rules in RULES:
+            capacitance[rules].update({(index, name): value for name, value
+                                       in read_spef(getattr(args, f"spef_{rules}")[index]).items()})
+    results = {rules: fit(lengths, capacitance[rules], clocks) for rules in RULES}
 
     # Successive refits can swing about the table that their layouts were
     # built with. The mean of that table and the fit is then written, a
     # damped step towards the table that its own layout reproduces.
     values_of = {rules: results[rules][0] for rules in RULES}
-    summary = f"counts it, over {results['max'][2]} nets without clock nets."
+    summary = (f"counts it, over {results['max'][2]} nets without clock nets"
+               + (f" of {layouts} layouts." if layouts > 1 else "."))
     if args.mean_with:
         before = read_table(args.mean_with)
         values_of = {rules: (numpy.array(before[rules]) + results[rules][0]) / 2 for rules in RULES}
         summary = (f"counts it, over {results['max'][2]} nets without clock nets, averaged with "
                    "the table that the layout was built with.")
+        if layouts > 1:
+            raise SystemExit("the damped step takes one layout")
 
     # What the source layout measured, and no claim about other layouts
     if args.built_with:
         built = read_table(args.built_with)
         distance, rules, layer = max((abs(new - old), rules, layer) for rules in RULES
                                      for layer, old, new in zip(LAYERS, built[rules], results[rules][0]))
-        summary += (f" The layout was built with the table before this one, which lay {distance:.4f} "
-                    f"fF/um from this fit at most ({layer}, {rules} rules).")
+        summary += (f" {'Each layout was' if layouts > 1 else 'The layout was'} built with the table "
+                    f"before this one, which lay {distance:.4f} fF/um from this fit at most "
+                    f"({layer}, {rules} rules).")
 
     # Table
     lines = [
