@@ -383,6 +383,44 @@ repair_timing -hold -hold_margin $place_hold_margin
 unset_dont_touch $clock_nets
 puts "report: placement repaired to a setup margin of $place_setup_margin ns and a hold margin of $place_hold_margin ns, [llength $clock_nets] clock nets kept out"
 
+# Input ports that meet logic
+# Setup repair can rebuffer a port's own net so that a register hangs on
+# the port beside the buffer (rst_n at seed 2), and sign-off wants a
+# buffer between every switching port and its logic, so such a net gets
+# one at its pin. The test-mode ports hold one value in every mode.
+set rebuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [$bterm getName] in [list $scan_enable_port $scan_mode_port]} {
+    continue
+  }
+  set logic 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      set clock 1
+    }
+    set buffer 0
+    foreach pattern $port_repair_passes {
+      if {[string match $pattern [regsub {^.*__} [[[$iterm getInst] getMaster] getName] {}]]} {
+        set buffer 1
+      }
+    }
+    if {!$buffer} {
+      set logic 1
+    }
+  }
+  if {!$logic || $clock} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_repair_cell \
+    -location [list [um $x] [um $y]] -buffer_name port_repair -net_name port_repair_net
+  lappend rebuffered [$bterm getName]
+}
+puts "report: [llength $rebuffered] input ports given a buffer again after repair: $rebuffered"
+
 # ------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------

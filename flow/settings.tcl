@@ -117,6 +117,10 @@ set place_seed          1
 set port_cell_exempt    {clk_core hclk rst_n hresetn scan_en scan_mode scan_in* scan_out* {htrans\[0\]}}
 set port_cell_depth     5.0
 set port_buffer_cells   {buf_* bufbuf_* clkbuf_* inv_* clkinv_* dlygate* dlymetal* clkdlybuf*}
+# An input port whose net reaches any other cell after repair gets a
+# buffer again; inverters count as logic at a port for sign-off
+set port_repair_cell    sky130_fd_sc_hd__buf_4
+set port_repair_passes  {buf_* bufbuf_* clkbuf_* dlygate* dlymetal* clkdlybuf*}
 set max_fanout          24
 # The global route and the router may put a long net on different
 # layers, so repeaters bound what that costs in estimated delay
