@@ -177,3 +177,35 @@ P5   Release 1.3's per-port model figures were       low       Run 024's figures
      never recorded, so the models' changes in                 model-changes`` compares against them.
      release 1.4 have no base.
 ===  ==============================================  ========  ==============================================  ========================
+
+6 Release 1.5 review
+====================
+
+The plan of release 1.5 was worked through against release 1.4's layout
+and records before the trials. The items below name what each check or
+run answers.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+C1   The resets are held high while the chains       high      The test protocol holds ``rst_n`` and           check-scan-flush,
+     shift, but capture runs with ``scan_mode``                ``hresetn`` high whenever ``scan_mode`` is      check-scan-flush-reset-
+     high too, and a reset pulsed there would                  high, capture included (sections 5.2 and        fails (in CI), run 028
+     clear the chains through the bypass while                 8.2). The shift constraints hold both at 1,
+     the constraints time it in shift alone.                   and the flush bench stops on a reset pulse.
+C2   If the sign-off command refused the held        medium    ``hresetn`` stays timed in mode ``func``, and   check-reset-cells, runs
+     values, or for a reset that stays timed,                  placement starts its hold checks 0.25 ns        028 to 030 at seeds
+     placement, with one planned clock for every               early for the fast-corner skew of its           1 to 4
+     corner, cannot see the fast-corner hold need.             registers (section 10.3). The reset cells
+                                                               check fails if a later stage adds a cell.
+C3   The estimate's length is judged against the     high      ``make net-layers`` sets the counted length     net-layers, run 028
+     global route's report, which adds about a                 against the drawn wire per layer. The cause     sections 2 and 3
+     gcell a wire, so an error in the report                   found was two estimates, not a length error
+     would pass as a cause.                                    (section 10.6).
+C4   A looser bound would let a refit table pass     medium    The bound stays 0.005 fF/um, and the check      check-layer-capacitance-
+     where the layout moves it.                                still fails on the refit table with met3 at     fails, runs 028 to 030
+                                                               the max rules raised by 0.010 fF/um.
+C5   An item closed on the one layout of the         medium    Each item is judged at placement seeds 1 to     run 028 section 4,
+     release passes or fails with the seed, as                 3 (and 4), and stays open with its worst        ``signoff/pending``
+     run 025's trials showed.                                  seed's figure where any seed misses.
+===  ==============================================  ========  ==============================================  ========================

@@ -1290,31 +1290,33 @@ listed below.
 Cause                                           What the flow does
 ==============================================  ================================================
 port budgets count from the mean clock          placement times each clock at a planned mean
-arrival after the tree                          arrival (``clk_core`` and ``hclk`` 4.8 ns, above
-                                                the 4.32 and 4.14 ns that a release 1.4 trial
-                                                measured)
+arrival after the tree                          arrival (``clk_core`` 4.40 and ``hclk`` 4.39 ns,
+                                                as a release 1.5 trial measured)
 the tree clocks a gate ahead of its registers   placement times each gate's clock pin early by
-                                                0.23 + 0.15 x log2(registers) ns, measured on a
-                                                release 1.4 trial (rms error 0.18 ns)
-hold cells on port paths (``hresetn``,          placement repairs hold in both modes against
-``rst_n`` through the scan bypass)              that planned clock, so these cells are placed
+                                                0.31 + 0.15 x log2(registers) ns, measured on
+                                                that trial (rms error 0.15 ns)
+hold cells on port paths (``hresetn``)          placement repairs hold against that planned
+                                                clock, and starts the checks of ``hresetn``
+                                                0.25 ns early for the fast-corner skew of the
+                                                registers it reaches; mode ``shift`` holds
+                                                both resets high (section 5.2)
 setup repair resized cells on paths that met    after placement, setup repair changes only the
                                                 cells of paths under the stage's margin
 a delay cell added 2.5 ns of setup delay to     the route stage pads hold with buffers only
 mend 0.05 ns of hold
 ==============================================  ================================================
 
-The planned arrival lies above the measured one on purpose. The port
-budgets count from each clock's mean arrival, while the reset
-synchronizers and the interface registers of release 1.4, which stand
-at their pins with almost no wire ahead of them, see their own
-register's arrival, which can lie after that mean (0.10 ns for the core
-reset synchronizer at the fast corner in trial I of run 025). Planned at
-the measured 4.4 and 4.2 ns, and at 4.4 ns for both, placement left
-those paths to the route stage, which padded ``rst_n`` into the
-synchronizers with 1.9 to 2.0 ns of hold buffers at the slow corner,
-and they drifted up to 2.64 ns past placement (run 025). Planned at 4.8
-ns for both, as in release 1.3, placement pads them itself.
+Until release 1.4 the constraints of mode ``shift`` timed ``rst_n`` as
+a switching input, so the removal check of the scan bypass at the fast
+corner left the clock-tree and route stages to pad ``rst_n`` with up to
+2 ns of hold buffers, and the plan stood at 4.8 ns to make placement pad
+it instead. With both resets held high in that mode, the plan is the
+measured arrival. The one hold need the plan still hides is the skew of
+the registers behind ``hresetn`` at the fast corner, up to 0.16 ns after
+the mean on the release 1.5 trials (the AHB spare flops). The route
+stage pads every endpoint within about 0.03 ns of its 0.05 ns hold
+margin, so the lead of 0.25 ns covers both. The project's reset cells check fails if any stage
+after placement adds a cell on ``rst_n`` or ``hresetn``.
 
 The clock tree still adds its skew and the planned lead's error, the
 clock tree stage and the route stage add the hold cells that skew
@@ -1405,10 +1407,12 @@ the set-up's own model. The inputs of the fit are listed below.
 ======================  ================================================
 Input                   Source
 ======================  ================================================
-routed layout           final stage of the flow
+routed layout           final stage of the flow, at one placement seed
+                        or several pooled
 extracted capacitance   the kit's OpenRCX rules, min, nom and max
 length per layer        the estimate's global route at the slow corner,
-                        with 1 fF/um on one layer at a time
+                        weighted by crowding, with 1 fF/um on one layer
+                        at a time
 clock nets              nets that carry a clock in mode func
 ======================  ================================================
 
@@ -1435,30 +1439,45 @@ FIT_DAMPED=1``), and the layout built with that table reproduces it
 within 0.0031 fF/um (runs 022 and 023).
 
 Release 1.4 moved every port net and put the unpackers' input stages at
-the south pins, so their word-register outputs now run about 300 um to
-the aligner in parallel met2 bundles. Its first trial layout missed
-release 1.3's table by 0.0100 fF/um (met4, max rules), and without the
-247 long met2-dominant nets met2 refitted to the old value (run 025).
-The table was refitted by the damped rule on trials F, J, L and O, and
-over the 13 trial layouts of run 025 whose fit was measured the refit
-lay 0.0029 to 0.0124 fF/um from the table that each was built with. That spread is larger
-than the 0.005 fF/um of the reproduction check, so whether a layout
-passes turns on the layout. On the release 1.4 layout the table lies
-0.0051 fF/um from its refit (met1, max rules), and the item stays open
-(run 026).
+the south pins, and over the 13 trial layouts of run 025 the refit lay
+0.0029 to 0.0124 fF/um from the table that each was built with, so
+whether a layout passed turned on the layout (0.0051 fF/um on release
+1.4's, run 026).
 
-The RC check's misses on release 1.4's trials are channel 1 macro reads
-(``u_ch1/u_sram1`` to the walker's window registers), estimated up to
-0.36 ns late. Part of it lies on the clock, which the estimate puts
-0.16 ns late at channel 1 through the seven trunk segments, and the
-rest on repeater nets along the lower edge of the north macro row,
-where the estimate counts up to 1.5 times the length of the net's own
-global route (887.9 um of met3 for a net of about 620 um, run 025).
-Neither is the per-layer table's. The record link's paths stayed within
-5% on every trial but one: on trial Q, whose table passes its check,
-repair hung an inverter pair 470 um south of the pins on the net of the
-``rec_ready`` gate, and that path lay at +8.06%. The port cell check of
-section 9.7 fails on that layout as well (595.3 um).
+The router has two estimates of a global route (run 028). With one set
+of wire values for every corner it takes taut routes from pin to pin
+and weights each wire's capacitance by how full the global route leaves
+its gcells, from 0.68 for a lone wire to 1.64 in a full channel. With
+values that differ between corners it uses wires between gcell centres
+and a met1 wire from every pin to the centre of its gcell, whatever is
+asked. Until release 1.5 the route stage, which reads both corners,
+repaired on the second, while the RC check and the fit, which read one,
+measured the first. What run 025 took for counted length (887.9 um of
+met3 for a net of about 620 um) was the weight: the same net routed
+alone counts 484 um, and with the weight at 1, 656 um. The weight is a
+real effect, since straight met3 nets extract at 0.113 fF/um alone and
+0.217 fF/um in a full channel, and length alone fits extraction worse.
+The route stage now repairs setup on the max rules at every corner, so
+that route repair, the RC check and the fit share the weighted
+estimate, and hold at the fast corner on each corner's own values. The
+length in the fit is the weighted one, as the estimate uses it.
+
+Refitted on one layout, the table sat at that layout's end of the
+spread between layouts: met1 at the max rules refitted from 0.1643 to
+0.1694 fF/um over four seeds, against a standard error of 0.0009 within
+one fit. The table of release 1.5 is therefore the fit of the pooled
+nets of the four seed layouts of run 028 (``make layer-capacitance
+FIT_POOL=...``), and the layouts built with it lay 0.0025 to 0.0043
+fF/um from their refits. The header of the table gives what its source
+layouts measured, and the run records give the reproduction.
+
+The estimate's weight follows extraction on average, within about 0.01
+fF/um on long met3 nets, but single nets spread 15 to 20% around it,
+both ways. The RC check's remaining misses are nets estimated heavier
+than they extract, on the channel 1 macro reads of release 1.4 (one
+path at seeds 3 and 4, worst +5.99%), and the clock is estimated late
+at channel 1 because the trunk extracts at 0.157 fF/um against the
+table's 0.178 fF/um for met3, which is fitted on signal nets.
 
 11 Verification plan
 ====================
