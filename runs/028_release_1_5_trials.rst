@@ -140,16 +140,16 @@ macros bend ``net7258``'s route by about 5 um.
 
 ``net7258`` segment by segment (slow corner, max rules) is given below.
 
-====================================  ===========  ===========
+====================================  ===========  =================
 Measure                               met3 um      fF
-====================================  ===========  ===========
+====================================  ===========  =================
 drawn                                 638.9        123.6 (extracted)
 global route segments                 634.8        --
 weighted estimate (RC check, before)  851.5        156.9
 the same net routed alone             484.2        --
 estimate with weight 1                656.1        --
 gcell centres (route stage, before)   634.8        119.3
-====================================  ===========  ===========
+====================================  ===========  =================
 
 The 887.9 um of run 025 was therefore the crowding weight, not length.
 The trunk's length is counted within 3% of the drawn wire by both
@@ -170,7 +170,7 @@ Estimate                               met1    met2    met3    met4    all     c
 route stage before (gcell centres)     1.469   1.181   0.964   0.892   1.012   1.180
 RC check and fit before (weighted)     1.340   1.356   1.163   0.885   1.127   1.137
 weighted, weight 1 (length alone)      1.273   1.384   0.993   0.881   1.019   1.130
-both after, trial G1 (weighted)        see section 4
+both after, trial G1 (weighted)        1.257   1.329   1.192   0.891   1.134   1.128
 =====================================  ======  ======  ======  ======  ======  ======
 
 Neither estimate counts length that the net does not have on long
