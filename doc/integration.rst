@@ -683,3 +683,38 @@ record    82     -1,577.34 (``rec_data[0]``)
   corner, and a top that balances to it takes the new figures.
 * The abstract's pins are checked against the pin plan by the view
   check (``check-view-lef``), which passes on the release 1.4 LEF.
+
+14 Release 1.5
+==============
+
+Release 1.5 is the block of release 1.4 laid out again with flow 3.2
+(tdec specification, sections 5.2, 8.2, 10.3 and 10.6). It has the
+function, register map, pins, spare cells and scan chains of release
+1.4. What changes for the chip is given below (run 029).
+
+* The test protocol holds ``rst_n`` and ``hresetn`` high whenever
+  ``scan_mode`` is high, capture included (sections 6 and 7). The
+  block's constraints of mode ``shift`` set both to 1, so the shift
+  models have no arc on either port.
+* The timing models lost six arcs against release 1.4, the setup and
+  hold of ``rst_n`` and ``hresetn`` in mode ``shift`` at each corner,
+  and gained none. 1,488 of the 1,584 port figures moved by more than
+  20 ps. ``runs/excerpts/029_model_changes.txt`` lists each of them,
+  largest first, as ``make model-changes`` wrote it from the built views
+  against release 1.4's figures (``runs/excerpts/027_port_figures.txt``,
+  from the clean build of commit 3e92fdb). The largest move is
+  ``scan_in[0]``'s setup and hold at the slow corner, from -0.740 and
+  1.678 ns to -2.827 and 3.622 ns, and ``rst_n``'s setup in mode
+  ``func`` from -0.953 to -2.640 ns.
+* The ``clk_core`` minimum period of the models is 11.218 ns at the slow
+  corner (5.934 ns typical, 4.173 ns fast; release 1.4: 10.615 ns), and
+  its latency 4.032 to 4.516 ns at the slow corner, which a top that
+  balances to it takes up.
+* The pins are those of the pin plan, and the view check
+  (``check-view-lef``) passes on the release 1.5 LEF.
+* Two of the project's own checks stay open on release 1.5 (block
+  README, section 3): the stage margins, on which four ``din0``
+  endpoints of channel 1 drift 0.671 ns from the route stage against
+  0.60 ns with 6.9 ns of routed slack, and the per-layer RC, which the
+  release layout passes but two other placement seeds miss by one path.
+  Neither moves a figure of the views, which come from extraction.

@@ -106,3 +106,143 @@ A repository that is handed over carries branch ``main`` and no tags.
 ``make tags`` creates the annotated tags ``tdec-RELEASE`` and
 ``flow-FLOW`` on each listed commit. A tag that already exists is kept
 if it names the same commit, and the target fails if it names another.
+
+Open items and weaknesses of earlier releases
+=============================================
+
+The open items and weaknesses below were listed for earlier releases,
+each with the run that found it, and moved here when a later release
+came. Those that still hold stand in the README with the current
+release's.
+
+Release 1.4 (runs 025 to 027)
+-----------------------------
+
+Release 1.4 has three open items, with their figures from run 026. Each
+came and went over the trial layouts of run 025, which were built from
+one flow with small changes, so none is closed by choosing a layout.
+
+- Capacitance table: the table lies 0.0051 fF/um from its refit on the
+  release layout (met1, max rules), against 0.005 allowed. Over the 13
+  trial layouts of run 025 whose fit was measured, the refit lay 0.0029
+  to 0.0124 fF/um from the table that each was built with, after four
+  damped refits by release 1.3's rule.
+- Per-layer RC: 11 of the 1,000 worst ``clk_core`` paths lie beyond 5%
+  (worst +5.65%), and the figure does not count while the table misses.
+  They are channel 1 macro reads, estimated late by the clock through
+  the trunk (about 0.16 ns at channel 1) and by repeater nets along the
+  lower edge of the north macro row, whose length the estimate counts
+  up to 1.5 times their own global route's. The record link's port
+  paths, release 1.3's item, lie within 3% (``make rc-port``).
+- Stage margins: the two ``async_stage`` endpoints of the core reset
+  synchronizer drift 2.61 ns from placement, against 2.30 ns, with 13.9
+  ns of routed slack. The clock-tree and route stages pad ``rst_n`` with
+  hold buffers for the removal check of mode ``shift`` at the fast
+  corner, which placement, with one planned clock for every corner,
+  cannot see.
+
+Its weaknesses were the following.
+
+- The release 1.4 flow is not robust to its placement seed: with seed 2
+  the clock-tree stage stopped on 0.676 ns of clock slew at a channel 1
+  walker leaf (run 025, trial M), and with seed 3 the RC check had 10
+  paths beyond 5% and the table missed its refit by 0.0072 fF/um (trial
+  N).
+  Release 1.5 bounds the fanout of the tree's cells while the builder
+  runs, and seeds 1 to 4 pass the stage (run 028).
+- Placement plans both clocks at 4.8 ns, 0.5 ns above the 4.32 ns that
+  a trial measured, because planned at the measured arrivals the route
+  stage padded ``rst_n`` with about 2 ns of hold buffers (tdec
+  specification, section 10.3). The same padding still appears on some
+  layouts, as on the release's (section 3 above).
+  Release 1.5 holds both resets high in mode ``shift`` and plans the
+  measured arrival (run 028).
+- Four trace input paths of the named RC set lie beyond 5% (worst
+  ``trc0_sync`` at +7.84%, run 026). They are 1.47 to 1.65 ns long, and
+  the estimate overstates the capacitance of the short nets in the
+  unpackers' dense input stage by up to a third.
+- The unpackers' input stages stand at the south pins, so their word
+  registers' outputs run about 300 um to the aligner in met2 bundles,
+  which moved the capacitance fit (run 025).
+- The pin check's DRC marker file was rewritten after the record run of
+  release 1.4 (run 026).
+
+Release 1.3 (runs 022 to 024)
+-----------------------------
+
+Release 1.3 has one open item, with its figures from run 023.
+
+- Per-layer RC: 2 of the 1,000 worst ``clk_core`` paths lie beyond 5%
+  between the estimate and extraction at the slow corner. Both are port
+  paths of the record link on the north edge: ``rec_ready`` to the
+  arbiter's ``rec_valid`` register at -6.23% (1.239 ns estimated, 1.321
+  ns extracted, 0.074 ns of it on the ``nand2_1`` behind a 619 um net on
+  met3 and met4) and ``rec_data[79]`` at +5.15%. The 99th percentile is
+  3.92%. The per-layer values fit the block's nets on average, and a
+  short path that one long net dominates carries that net's own
+  deviation. Across the trial layouts of run 022 the record link's port
+  paths lay between +4.15% and -6.99%.
+
+Its weaknesses were the following.
+
+- The capacitance table of release 1.3 is the mean of the table in
+  force and the refit of the layout built with it, because four
+  successive refits swung about their tables by 0.005 to 0.012 fF/um
+  (run 022). It reproduces within 0.0031 fF/um on the release 1.3
+  layout and lies 0.0056 fF/um from a refit of release 1.1's.
+- Placement plans each clock at the trunk's mean arrival, which moved
+  from 4.2 to 4.75 ns as the netlist, the spares and the capacitance
+  table changed. With the plan behind it, the route stage padded
+  ``rst_n`` towards the reset synchronizers with up to 2.1 ns of buffers
+  at the slow corner, and those endpoints drifted past the clock-tree
+  margin in four trials of run 022. The plan is rounded up to 4.8 ns.
+
+Releases 1.2 and 1.2.1 (runs 016 to 021)
+----------------------------------------
+
+Releases 1.1 and 1.2.1 had no open item. Release 1.2 (commit a2e52af)
+had the two below, which release 1.2.1 closes at their cause: release 1.2 copied the changed registers'
+whole fan-in, whose read mux spanned 2 mm of the block and rerouted
+2,738 nets, where release 1.2.1 keeps the base read mux and joins the
+count to it.
+
+- The capacitance table's met4 values lay 0.0060 fF/um from a refit on
+  the ECO layout, against 0.005 allowed (release 1.2.1: 0.0049).
+- ``u_reg_bank/bridge_rdata[15]``, on the copied read mux, drifted
+  0.618 ns from the ECO's global route to routed extraction, past the
+  0.600 ns route margin (release 1.2.1: worst +0.513 ns, on a base SRAM
+  data pin).
+
+Their weaknesses were the following.
+
+- The ECO's own checks that judge a fresh global route of the whole
+  layout (the RC check, the capacitance fit and the route margin) lie
+  close to their bounds on an ECO layout: on release 1.2.1 the met4
+  refit passes with 0.0001 fF/um to spare, and it moved by 0.0025 fF/um
+  between two trial layouts that differ by nine cells (run 019).
+- The counter's 32-bit increment is a ripple of 34 gates in the patched
+  synthesis and the worst setup path of release 1.2.1 (+2.068 ns on the
+  project's extraction, +2.071 ns in sign-off), which set the
+  ``clk_core`` minimum period of that release's timing models at 11.980
+  ns.
+- Release 1.2's integration notes listed a ``rst_n`` arc of mode
+  ``func`` as new in release 1.2; release 1.1's models already had it.
+  The notes now say so (section 11).
+
+Releases 1.0 and 1.1 (runs 009 to 015)
+--------------------------------------
+
+- The skew within ``clk_core`` is 0.665 ns against 0.7 ns at the slow
+  corner on release 1.1, 0.683 ns on release 1.2, 0.664 ns on release
+  1.2.1 and 0.483 ns on release 1.3; it moved between 0.40 and 0.56 ns
+  over the trial layouts of release 1.3. The router still moved 18 clock
+  nets beside the new wires of release 1.2.1 (71 in release 1.2). The taps are balanced on the
+  placement estimate, routed wires move their means by up to 0.1 ns,
+  and the centre's second tap spreads 0.42 ns within itself.
+- Placement plans one clock for every corner, so the hold repair there
+  cannot see a relation between the trees that only the fast corner
+  has. The planned clock-gate lead misses the release 1.1 trunk by
+  0.27 ns rms, and the margins take in that error.
+- The placed count lay near the 10% bound of its plan on releases 1.1
+  to 1.2.1 (ratio 1.089 to 1.091); release 1.3 has 1.070, with its spare
+  cells apart.

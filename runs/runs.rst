@@ -41,6 +41,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 025    219adc5   route (trial)  +2.542          0       +0.110     0         0    24,443  295,341
 026    219adc5   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
 027    3e92fdb   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
+028    000b2ec   route (trial)  +2.413          0       +0.090     0         0    24,779  303,749
+029    899a655   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -131,3 +133,14 @@ Run 027 is the clean run of release 1.4's commit 3e92fdb without
 ``--record`` (``runs/027_release_1_4.rst``): SIGNOFF PASS with the record
 check within 2% of run 026, the layout digest reproduced exactly, and
 the same three items open.
+
+Runs 028 and 029 are those of release 1.5, which closes release 1.4's
+items at their causes. Run 028's row is its trial G1, the release flow
+at placement seed 1, whose inputs run 029 recorded; its record lists the
+trials, the reset cells at each stage, the two estimates of a global
+route, and the capacitance, RC and drift figures at seeds 1 to 4
+(``runs/028_release_1_5_trials.rst``). Run 029 recorded the block's
+figures: SIGNOFF PASS with 30 checks passed, the capacitance table and
+the RC check passing, no cell on the resets after placement, and one
+own check open, four ``din0`` endpoints of channel 1 past the route
+margin (``runs/029_release_1_5_record.rst``).
