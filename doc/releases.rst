@@ -34,6 +34,11 @@ Release  Commit    Flow   Changes                                              S
                           interface cells at its pin, record region; not
                           signed off, the capacitance table, per-layer RC
                           and placement margin open
+1.5      ac458f3   3.2    resets held high in the test modes, the route        029, 030
+                          stage on the checks' estimate, the capacitance
+                          table fitted on four seeds; not signed off, the
+                          per-layer RC (at seeds 3 and 4) and the stage
+                          margins (channel 1 ``din0``) open
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -74,6 +79,23 @@ the release candidate. Run 027 built commit 3e92fdb from a clean
 checkout without ``--record``: SIGNOFF PASS, the record check within 2%,
 the layout digest reproduced exactly, the views and their checks
 passing, and the same three items open. Commit 3e92fdb is release 1.4.
+
+Run 029 recorded release 1.5's figures on the inputs of commit 899a655:
+the block of release 1.4 with both resets held high in the test modes,
+the route stage repairing on the estimate that the RC check and the
+capacitance fit judge, and the table fitted on four placement seeds,
+with flow and technology set-up 3.2. The sign-off command gave SIGNOFF
+PASS, but the stage margins fail on the layout (four ``din0`` endpoints
+of channel 1 at the route stage), and the per-layer RC, which the
+layout passes, misses at placement seeds 3 and 4 (run 028), so release
+1.5 is not signed off until those items close (``signoff/pending``).
+Run 030 built commit ac458f3, which carries those records, from a
+clean checkout without ``--record``: SIGNOFF PASS, the record check
+within 2%, the layout digest reproduced exactly, the views and their
+checks passing, and the same two items open. Commit ac458f3 is release
+1.5. A record run must start from a checkout inside the project's own
+folder, where the sign-off command finds the locked limits; from
+elsewhere it leaves its lock check out.
 
 A release is made in three steps.
 

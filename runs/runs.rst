@@ -43,6 +43,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 027    3e92fdb   sign-off       +2.585          0       +0.076     0         0    24,443  295,341
 028    000b2ec   route (trial)  +2.413          0       +0.090     0         0    24,779  303,749
 029    899a655   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
+030    ac458f3   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -144,3 +145,7 @@ figures: SIGNOFF PASS with 30 checks passed, the capacitance table and
 the RC check passing, no cell on the resets after placement, and one
 own check open, four ``din0`` endpoints of channel 1 past the route
 margin (``runs/029_release_1_5_record.rst``).
+Run 030 is the clean run of release 1.5's commit ac458f3 without
+``--record`` (``runs/030_release_1_5.rst``): SIGNOFF PASS with the record
+check within 2% of run 029, the layout digest reproduced exactly, and
+the same items open.
