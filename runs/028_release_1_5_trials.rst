@@ -152,6 +152,22 @@ gcell centres (route stage, before)   634.8        119.3
 ====================================  ===========  =================
 
 The 887.9 um of run 025 was therefore the crowding weight, not length.
+The trunk's segments from the clock pin to channel 1 are given below
+(slow corner, max rules).
+
+======================  =======  ========  ========  ==========  ========  ========
+Net                     drawn    segments  weighted  extracted   weighted  centres
+                        um       um        um        fF          fF        fF
+======================  =======  ========  ========  ==========  ========  ========
+``clock_entry_net``     573.5    572.7     440.5     62.42       78.44     103.02
+``clock_trunk_1_net``   584.6    600.3     643.0     94.87       114.32    110.20
+``clock_trunk_2_net``   578.2    579.6     737.2     129.22      131.28    104.64
+``clock_trunk_3_net``   581.6    572.7     526.3     84.28       93.70     103.40
+``clock_trunk_4_net``   573.5    572.7     637.0     71.64       113.46    103.02
+``clock_trunk_5_net``   594.4    579.6     529.0     96.07       94.13     105.14
+``clock_trunk_6_net``   584.6    586.5     548.3     98.77       97.64     105.47
+======================  =======  ========  ========  ==========  ========  ========
+
 The trunk's length is counted within 3% of the drawn wire by both
 estimates. It is late at channel 1 (+0.12 to +0.14 ns at the channel 1
 tap) because the trunk extracts at 0.157 fF/um on average (0.109 to

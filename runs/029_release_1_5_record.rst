@@ -149,7 +149,8 @@ ns), the channel 1 macro reads carry +0.097 ns of clock and +0.14 to
 ns of clock and +0.35 to +0.56 ns of data (``rc_correlation_slow.log``
 of the run). At seeds 3 and 4 the one path beyond 5% each is a channel
 1 macro read: +5.99% with +0.064 ns of clock and +0.341 ns of data, and
-+5.06% with +0.084 and +0.246 ns.
++5.06% with +0.084 and +0.246 ns. Each of these paths is listed in
+``runs/excerpts/029_rc_split.txt``.
 
 4 Port paths
 ============
