@@ -26,10 +26,11 @@ release keeps seed 1.
 =====  ========  ====================================================  ==============================================
 Trial  Commit    Change                                                Result
 =====  ========  ====================================================  ==============================================
-A      e204685   resets held high in mode ``shift``, clocks planned    seeds 1, 2 and 3 stopped at the clock-tree
-                 at release 1.4's measured 4.31 and 4.11 ns            stage on 0.678, 0.745 ns and more of slew
-                                                                       behind a walker read gate
-A2     67ab537   inner tree cells at 0.30 of their capacitance limit   no effect, the same 0.678 ns
+A      e204685   resets held high in mode ``shift``, clocks planned    seeds 1 and 2 stopped at the clock-tree
+                 at release 1.4's measured 4.31 and 4.11 ns            stage on 0.678 and 0.745 ns of slew behind
+                                                                       a walker read gate
+A2     67ab537   inner tree cells at 0.30 of their capacitance limit   no effect: the same 0.678 ns at seed 1, and
+                                                                       seed 3 stopped at the same stage
 B      cba6c06   at most 12 loads on a tree cell while the builder     seeds 1 to 3 pass the stage (0.444 to 0.447
                  runs                                                  ns); seed 1 drift 1.809 / 1.490 / 0.341 ns,
                                                                        mean arrival 4.400 and 4.391 ns, gate lead
@@ -61,8 +62,9 @@ G1-G4  000b2ec   table fitted on the pooled nets of F1 to F4           section 4
 The test protocol holds ``rst_n`` and ``hresetn`` high whenever
 ``scan_mode`` is high, in shift and in capture (tdec specification,
 sections 5.2 and 8.2). Mode ``shift`` sets both to 1 by case analysis,
-and the sign-off command's timing groups pass with it (trial B: slack,
-electrical, constrained, clocks, exceptions and sdc, 8 of 8). The scan
+and the sign-off command's timing groups pass with it (trial B:
+parasitics, corners, slack, electrical, constrained, clocks, exceptions
+and sdc, 8 of 8). The scan
 flush bench drives both resets and stops on a reset that is low while
 ``scan_mode`` is high. On the release 1.4 netlist it passes, and with
 ``rst_n`` pulsed for one cycle at shift cycle 300 it fails::
@@ -103,7 +105,7 @@ padding that called for it is. The plan against each seed's measurement
 is in section 4.
 
 The clock-tree stop of trial M in run 025 recurred at every seed once
-the plan moved (trial A). The tree behind each walker's read gate had
+the plan moved (trials A and A2). The tree behind each walker's read gate had
 one ``clkinv_16`` drive sixteen ``clkinv_16`` leaves over 212 by 206 um
 (0.614 pF, 0.68 to 0.75 ns at the slow corner). The builder bounds the
 slew at registers (``-max_sink_slew``) but not inside a tree, and

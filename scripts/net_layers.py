@@ -10,6 +10,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from layer_capacitance import read_spef
+
 LAYERS = ["met1", "met2", "met3", "met4"]
 LOW = ("met1", "met2")
 
@@ -47,30 +49,8 @@ def read_counted(prefix):
     layer at 1 fF/um and none on the others."""
     counted = {}
     for layer in LAYERS:
-        path = f"{prefix}_{layer}.spef"
-        names = {}
-        unit = None
-        in_names = False
-        for line in Path(path).read_text().splitlines():
-            if line.startswith("*C_UNIT"):
-                value, scale = line.split()[1:3]
-                unit = float(value) * {"PF": 1e3, "FF": 1.0}[scale.upper()]
-            elif line.startswith("*NAME_MAP"):
-                in_names = True
-            elif in_names and line.startswith("*") and line[1:2].isdigit():
-                key, name = line.split(maxsplit=1)
-                names[key] = plain(name.strip())
-            elif line.startswith("*D_NET"):
-                in_names = False
-                words = line.split()
-                if len(words) != 3 or unit is None:
-                    raise SystemExit(f"{path}: bad line {line}")
-                name = names.get(words[1], plain(words[1]))
-                counted.setdefault(name, {other: 0.0 for other in LAYERS})[layer] = float(words[2]) * unit
-        if unit is None:
-            raise SystemExit(f"{path}: no capacitance unit")
-    if not counted:
-        raise SystemExit(f"{prefix}_*.spef: no net")
+        for name, length in read_spef(f"{prefix}_{layer}.spef").items():
+            counted.setdefault(name, {other: 0.0 for other in LAYERS})[layer] = length
     return counted
 
 
