@@ -60,6 +60,9 @@ def judge(name, slacks, routed, margin, listing):
         return 1
     faults = 0
     unmatched = len(set(slacks) ^ set(routed))
+    print(f"only   {name:<6} {len(set(slacks) - set(routed))} endpoints timed at {name} alone, "
+          f"{len(set(routed) - set(slacks))} routed alone")
+    print(f"FIGURE setup_endpoints_one_side_{name} {unmatched}")
     if unmatched > UNMATCHED_LIMIT * len(routed):
         print(f"FAIL  {name:<6} {unmatched} endpoints are timed at only one of {name} and routed")
         faults += 1
