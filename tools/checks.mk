@@ -430,6 +430,29 @@ stage-drift-fails:
 .PHONY: stage-drift stage-drift-fails
 
 # --------------------------------------------------------------------
+# Placed cells by kind and by stage
+# --------------------------------------------------------------------
+
+# Every placed cell of the final layout by its kind and by the stage that
+# added it, with what each stage removed and resized. It judges nothing,
+# so it fails only when a stage DEF cannot be read or a cell has no kind.
+cell-kinds:
+	$(call run_check,$(CHECK_WORK)/cell_kinds.log,$(PYTHON) scripts/cell_kinds.py \
+	  --flow $(CHECK_FLOW_DIR) --spare-prefix $(SPARE_PREFIX))
+
+# A cell that no kind matches, components short of their count, a DEF
+# cut off before its end, and a missing final stage
+cell-kinds-fails:
+	$(call expect_failure,$(BAD_DIR)/cell_kinds.log,$(PYTHON) scripts/cell_kinds.py \
+	  --flow $(CHECK_CASES)/cell_kinds_bad, \
+	  'FAIL  cell kinds cannot be counted: .*place.def:12: cell u_ch0/stray7 ' \
+	  'FAIL  cell kinds cannot be counted: .*cts.def: 4 of 5 declared components read' \
+	  'FAIL  cell kinds cannot be counted: .*route.def: no END COMPONENTS' \
+	  'FAIL  cell kinds cannot be counted: .*final.def: No such file')
+
+.PHONY: cell-kinds cell-kinds-fails
+
+# --------------------------------------------------------------------
 # Worst paths on record
 # --------------------------------------------------------------------
 

@@ -73,3 +73,35 @@ check-layer-capacitance: $(FIT_LENGTHS) $(FIT_SPEFS)
 check-layer-capacitance-fails: $(FIT_LENGTHS) $(FIT_SPEFS)
 	$(call expect_failure,$(BAD_DIR)/layer_capacitance.log,$(FIT_COMMAND) --source "$(FIT_SOURCE)" \
 	  --out $(BAD_DIR)/layer_capacitance.txt --compare $(FIT_BAD_TABLE),'FAIL  met3 max')
+
+# --------------------------------------------------------------------
+# Estimated against extracted capacitance of chosen nets
+# --------------------------------------------------------------------
+
+# The write data paths of channel 1's macros (worst routed path of each
+# din0 endpoint, from make stage-drift) and the nets that channel 1's
+# second macro reads through to the walker's window registers
+NET_CAPS_SETS ?= --path-set din0_ch1 'u_ch1/u_sram*/u_macro/din0*' \
+  --read-set dout0_ch1_sram1 'u_ch1/u_sram1/u_macro/dout0*' 'u_ch1/u_walker/window_data_q*'
+NET_CAPS_ARGS = --def $(CHECK_LAYOUT) --macro-lef $(FLOW_SRAM_LEF) --extracted $(CHECK_WORK)/slow.spef \
+  --estimate $(FIT_WORK)/estimate.spef --lengths $(FIT_WORK)/length --global-route $(FIT_WORK)/global.txt \
+  --kinds $(FIT_WORK)/kinds.txt --layer-rc $(TECH_DIR)/layer_rc_max.tcl --paths $(CHECK_WORK)/drift/routed.txt
+
+$(FIT_WORK)/estimate.spef: $(CHECK_LAYOUT) $(TDEC_ROOT)/scripts/net_estimate.tcl $(TDEC_ROOT)/scripts/timing_load.tcl \
+    $(TDEC_ROOT)/flow/long_nets.tcl $(TDEC_ROOT)/flow/settings.tcl $(TECH_DIR)/layer_rc_max.tcl
+	$(call run_check,$(FIT_WORK)/estimate.log,$(call timing_env,slow,func,propagated,global_routing) \
+	  ESTIMATE_SPEF=$@ $(ROUTER) -exit scripts/net_estimate.tcl)
+
+net-caps: $(FIT_WORK)/estimate.spef $(FIT_WORK)/global.txt $(FIT_LENGTHS) $(CHECK_WORK)/slow.spef
+	$(call run_check,$(FIT_WORK)/net_caps.log,$(PYTHON) scripts/net_caps.py $(NET_CAPS_ARGS) \
+	  $(NET_CAPS_SETS) --out $(FIT_WORK)/net_caps.txt)
+
+net-caps-fails:
+	$(call expect_failure,$(BAD_DIR)/net_caps.log,$(PYTHON) scripts/net_caps.py \
+	  $(foreach f,def:layout.def macro-lef:macro.lef extracted:extracted.spef estimate:estimate.spef \
+	  global-route:global.txt kinds:kinds.txt layer-rc:layer_rc.tcl paths:paths.txt,\
+	  --$(word 1,$(subst :, ,$(f))) $(CHECK_CASES)/net_caps_bad/$(word 2,$(subst :, ,$(f)))) \
+	  --lengths $(CHECK_CASES)/net_caps_bad/length --path-set wire 'u_second/*' --out $(BAD_DIR)/net_caps.txt, \
+	  'FAIL  net capacitance table cannot be made: .*extracted.spef:22: unread line')
+
+.PHONY: net-caps net-caps-fails
