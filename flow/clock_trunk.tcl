@@ -273,8 +273,14 @@ foreach cell [get_lib_cells -quiet {*/*__buf_* */*__bufbuf_* */*__bufinv_* */*__
 }
 set_dont_use $barred
 set_max_fanout $clock_tree_fanout [current_design]
-clock_tree_synthesis -buf_list $clock_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS) \
+set gated_masters [lmap cell $clock_masters {
+  if {[regsub {^.*__} $cell {}] in $clock_gated_barred} continue
+  set cell
+}]
+set_dont_use [get_lib_cells [lmap cell $clock_gated_barred {string cat */sky130_fd_sc_hd__ $cell}]]
+clock_tree_synthesis -buf_list $gated_masters -clk_nets $gated_nets {*}$::env(FLOW_CTS_OPTIONS) \
   -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew -distance_between_buffers $clock_gate_reach
+unset_dont_use [get_lib_cells [lmap cell $clock_gated_barred {string cat */sky130_fd_sc_hd__ $cell}]]
 clock_tree_synthesis -buf_list $clock_masters -clk_nets $root_nets {*}$::env(FLOW_CTS_OPTIONS) \
   -max_skew $clock_tap_skew -max_sink_slew $clock_tap_sink_slew
 unset_dont_use $barred

@@ -62,7 +62,7 @@ report_clock_skew -hold
 # Timing repair
 # ------------------------------------------------------------------
 
-repair_design
+repair_design_around_chains
 repair_timing -setup -setup_margin $cts_setup_margin {*}$::env(FLOW_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin $cts_hold_margin
 

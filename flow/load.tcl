@@ -59,3 +59,35 @@ source $::env(FLOW_RC)
 foreach setting $::env(FLOW_TOOL_SETTINGS) {
   {*}$setting
 }
+
+# Nets of the repeater chains that placement keeps, from each chain's
+# source on
+proc chain_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] && [regexp {__(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Design repair without the kept chains, which hold padding still reaches
+proc repair_design_around_chains {} {
+  set nets [chain_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  puts "report: design repaired around [llength $nets] nets of kept repeater chains"
+}

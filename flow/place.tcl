@@ -346,6 +346,156 @@ buffer_ports
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Long repeater chains
+# ------------------------------------------------------------------
+
+# Each channel's write data, address and enables run up to 3 mm from the
+# register bank to its macros, and the image read data back, through the
+# weak repeaters of the timing-driven pass. A weak repeater's delay
+# follows its wire's capacitance, which the estimates miss by up to a
+# third on single nets, and later stages buffered these chains again
+# after the clock tree. The chains are therefore built again here from
+# strong repeaters at a shorter length, and the repeaters are kept from
+# resizing and removal to the end. Later design repair leaves their nets
+# alone, and hold padding still reaches them.
+proc repeater {inst} {
+  set kind [regsub {^.*__} [[$inst getMaster] getName] {}]
+  foreach pattern $::bus_repeater_kinds {
+    if {[string match $pattern $kind]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The chain of a load pin back to its source, as nets and repeaters
+proc chain_of {iterm} {
+  set net [$iterm getNet]
+  set nets {}
+  set cells {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell getMaster] eq [$::db findMaster $::tie_cell]} {
+      return {}
+    }
+    if {![$net isDoNotTouch]} {
+      lappend nets $net
+    }
+    if {![repeater $cell]} {
+      break
+    }
+    if {![$cell isDoNotTouch]} {
+      lappend cells $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [list $nets $cells]
+}
+
+proc chain_span {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+# Chains into a macro input over bus_net_length, and chains into any other
+# cell over bus_route_length
+proc long_chains {} {
+  set nets {}
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set macro [[$inst getMaster] isBlock]
+    if {!$macro && [repeater $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        continue
+      }
+      if {!$macro} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![repeater [$driver getInst]] || [[$driver getInst] isDoNotTouch]} {
+          continue
+        }
+      }
+      lassign [chain_of $iterm] chain_nets chain_cells
+      if {[llength $chain_nets] &&
+          [chain_span $chain_nets] > ($macro ? $::bus_net_length : $::bus_route_length)} {
+        lappend nets {*}$chain_nets
+        lappend cells {*}$chain_cells
+      }
+    }
+  }
+  return [list [lsort -unique $nets] [lsort -unique $cells]]
+}
+
+# Buffers of the chains go, inverters stay for their polarity
+lassign [long_chains] bus_nets bus_cells
+set old_buffers [lmap cell $bus_cells {
+  if {[string match *inv* [[$cell getMaster] getName]]} continue
+  $cell getName
+}]
+if {[llength $old_buffers]} {
+  remove_buffers {*}$old_buffers
+}
+
+lassign [long_chains] bus_nets bus_cells
+set held [lmap net [$block getNets] {
+  if {[$net isDoNotTouch] || $net in $bus_nets || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+  set net
+}]
+set barred [lmap cell [get_lib_cells [lmap pattern $bus_barred_cells {string cat */sky130_fd_sc_hd__ $pattern}]] {
+  if {[get_name $cell] in $dont_use} continue
+  set cell
+}]
+set_dont_use $barred
+repair_design -max_wire_length $bus_wire_length -slew_margin $bus_slew_margin -cap_margin $bus_slew_margin
+unset_dont_use $barred
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+lassign [long_chains] bus_nets bus_cells
+set resized 0
+foreach cell $bus_cells {
+  if {[string match *inv* [[$cell getMaster] getName]] && [[$cell getMaster] getName] ne $bus_inverter_cell} {
+    replace_cell [$cell getName] $bus_inverter_cell
+    incr resized
+  }
+  $cell setDoNotTouch 1
+}
+puts "report: [llength $bus_nets] nets of long repeater chains, [llength $old_buffers]\
+  buffers taken out, [llength $bus_cells] repeaters kept, $resized inverters made $bus_inverter_cell"
+
 # Both modes hold the scan enable constant, and a constant net gets no
 # slew repair, yet the enable switches between shift and capture and
 # sign-off judges its tree. It is freed for the repair only.

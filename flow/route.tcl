@@ -43,7 +43,7 @@ puts [format "report: global route, setup %.3f ns" [sta::worst_slack -max]]
 # ------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design_around_chains
 repair_timing -setup -setup_margin $route_setup_margin {*}$::env(FLOW_REPAIR_OPTIONS)
 
 # Hold misses left after the tree are tens of ps at the fast corner, and

@@ -125,6 +125,18 @@ set max_fanout          24
 # The global route and the router may put a long net on different
 # layers, so repeaters bound what that costs in estimated delay
 set max_wire_length     800.0
+# Repeater chains into the macros that span more than bus_net_length
+# (um), and any other chain over bus_route_length, are built again from
+# strong repeaters at bus_wire_length, with a transition margin in
+# percent of each limit
+set bus_net_length      300.0
+set bus_route_length    2000.0
+set bus_wire_length     600.0
+set bus_slew_margin     0
+set bus_repeater_kinds  {buf_* clkbuf_* inv_* clkinv_* clkinvlp_* bufbuf_* bufinv_*}
+set bus_barred_cells    {buf_1 buf_2 buf_4 buf_6 inv_1 inv_2 inv_4 inv_6 clkbuf_* clkinv_* clkinvlp_*
+                         bufbuf_* bufinv_* dlygate* dlymetal* clkdlybuf* dlyb*}
+set bus_inverter_cell   sky130_fd_sc_hd__inv_8
 set tie_padding         1
 set macro_slew_pins     {addr0* wmask0*}
 set macro_slew_pin_count 104
@@ -246,9 +258,12 @@ set clock_tap_sink_slew 0.22
 
 # The builder bounds the slew at registers but not inside a tree. Behind
 # each walker's read gate it had one clkinv_16 drive sixteen others
-# (0.61 pF, 0.68 ns at the slow corner), and the stage stopped. With at
-# most 12 loads on a tree cell, twelve clkinv_16 inputs come to 0.46 pF.
-set clock_tree_fanout   12
+# (0.61 pF, 0.68 ns at the slow corner), and the stage stopped. The trees
+# behind gates are built without the 16-strength cells, whose inputs
+# load their driver about twice as much as an 8-strength cell's. Twelve
+# loads on a tree cell, which release 1.5 held instead, cost 316 cells.
+set clock_gated_barred  {clkinv_16 clkbuf_16}
+set clock_tree_fanout   $max_fanout
 
 # A gate can stand at one end of registers spread over 1 mm, so the trees
 # behind gates keep their cells at most this far apart (um)
