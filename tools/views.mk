@@ -169,8 +169,8 @@ view-figures: $(VIEWS_MODELS)
 
 # Every port's arcs at every corner and mode, and those that moved by
 # more than 20 ps against the release before
-MODEL_BASE_FIGURES ?= runs/excerpts/027_port_figures.txt
-MODEL_BASE_NAME    ?= release 1.4
+MODEL_BASE_FIGURES ?= runs/excerpts/030_port_figures.txt
+MODEL_BASE_NAME    ?= release 1.5
 MODEL_NEW_NAME     ?= this layout
 
 model-changes: $(VIEWS_MODELS)
