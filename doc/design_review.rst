@@ -15,7 +15,8 @@ review of the plan. Cases C1 to C6 came from a later review of the
 revised plan, and their fixes are in the tdec interface description.
 Cases E1 and E2 came from the review of the release 1.2 change, the
 stall counter ``RECSTALL``, before it was built into the layout. Items
-P1 to P5 came from the plan of release 1.4, the designed pins.
+P1 to P5 came from the plan of release 1.4, the designed pins, and
+items C1 to C5 and D1 to D5 from the plans of releases 1.5 and 1.6.
 Sections named below without a document are those of the tdec
 specification, and runs are those of its section 11.
 
@@ -208,4 +209,36 @@ C4   A looser bound would let a refit table pass     medium    The bound stays 0
 C5   An item closed on the one layout of the         medium    Each item is judged at placement seeds 1 to     run 028 section 4,
      release passes or fails with the seed, as                 3 (and 4), and stays open with its worst        ``signoff/pending``
      run 025's trials showed.                                  seed's figure where any seed misses.
+===  ==============================================  ========  ==============================================  ========================
+
+7 Release 1.6 review
+====================
+
+The plan of release 1.6 was worked through against release 1.5's
+layouts at four seeds and its records before the trials. The items
+below name what each check or run answers.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+D1   A weight or override that names the ``din0``    high      No rule names a net. The estimate's error was   net-caps, net-caps-
+     nets would pass the margins and hide the                  traced on sets chosen by rule (the worst paths  fails, run 031 section
+     estimate's error on every other net.                      to a pin pattern, a macro's reads) against the  2 at seeds 1 to 4
+                                                               long met3 population: the weight follows a
+                                                               net's own surroundings half way (section
+                                                               10.6).
+D2   Repeaters kept from every later repair could    high      The chains are built at the transition limit    sign-off runs 032 and
+     leave a transition or hold miss that no stage             from strong cells, design repair alone is       033, slack, clocks and
+     mends after the clock tree.                               held off their nets, and hold and antenna       electrical groups at
+                                                               repair still reach them (section 10.7).         seeds 2 to 4 (run 031)
+D3   Moving the image path's stage or giving its     medium    No endpoint left the margins' population and    check-stage-margins
+     endpoints an exception would pass the margins             none gained an exception; the check prints      (its "only" lines),
+     without a mend.                                           the endpoints that one side alone times at      run 031 section 3
+                                                               each stage (0 in releases 1.5 and 1.6).
+D4   The placed count stood at 1.096 of its plan,    medium    Cells are counted by kind and stage; the        check-block-size at
+     so a mend that adds repeaters could cross the             gated trees' twelve loads a cell (316 cells)    seeds 1 to 4, cell-
+     10% bound at some seed.                                   gave way to barring 16-strength cells there.    kinds, cell-kinds-fails
+D5   A hold or antenna cell on the write bus after   medium    The drift table splits hold cells from other    stage-drift, run 031
+     the clock tree would bring the drift back                 inserted cells; hold cells stay allowed, and    sections 3 and 4
+     unseen.                                                   antenna repeaters on kept chains are counted.
 ===  ==============================================  ========  ==============================================  ========================

@@ -1040,7 +1040,13 @@ passes have a skew limit of 0.30 ns of their own, so that no skew is
 spent on purpose inside a tap, and build to a sink slew of 0.22 ns at
 the slow corner, since routing slows the leaves (with 0.27 ns behind the
 gates, one gated tree reached 0.62 ns at the tree stage, run 009). The
-cells of both passes are clock buffers and inverters only. A tap whose
+cells of both passes are clock buffers and inverters only, and the
+first pass takes none of strength 16. The builder bounds slew at the
+registers alone, and behind a walker's read gate it once had one
+``clkinv_16`` drive sixteen others (0.61 pF, 0.68 ns of slew at the slow
+corner). A ``clkinv_16`` input loads its driver with 38 fF against
+20 fF for a ``clkinv_8``. Release 1.5 held every tree cell to 12 loads
+instead, which cost 316 cells (run 031). A tap whose
 sinks arrive early is then padded with ``clkbuf_2`` cells ahead of its
 tap buffer, until its mean arrival at the slow corner on the placement
 estimate lies within 0.1 ns of the latest tap's. The pads of each round
@@ -1304,6 +1310,10 @@ setup repair resized cells on paths that met    after placement, setup repair ch
                                                 cells of paths under the stage's margin
 a delay cell added 2.5 ns of setup delay to     the route stage pads hold with buffers only
 mend 0.05 ns of hold
+weak repeaters on the 3 mm chains between the   placement builds the long chains again from
+register bank and the macros, whose delay       strong repeaters, keeps them, and later design
+follows the estimates' error, and buffers       repair leaves their nets alone (section 10.7)
+that later stages added to them
 ==============================================  ================================================
 
 Until release 1.4 the constraints of mode ``shift`` timed ``rst_n`` as
@@ -1478,6 +1488,73 @@ than they extract, on the channel 1 macro reads of release 1.4 (one
 path at seeds 3 and 4, worst +5.99%), and the clock is estimated late
 at channel 1 because the trunk extracts at 0.157 fF/um against the
 table's 0.178 fF/um for met3, which is fitted on signal nets.
+
+The spread was traced net by net on the write data of channel 1 and on
+the read nets of ``u_ch1/u_sram1`` (run 031, ``make net-caps``). The
+weight rises with a net's extracted capacitance per um, but only about
+half as fast (a slope of 0.56 in logarithms over the 1,036 long met3
+nets of release 1.5), so a net among more neighbours than its gcells
+show is counted light, and one with fewer is counted heavy. The light
+nets of the write data also draw 18 to 21% of their wire as met4 jogs,
+against 4 to 7% that the global route counts. The bus's coupling to its
+own bits, the layer prices, the macro edge and gcells that a macro
+covers in part lie within a few percent of the population and explain
+none of it. The weight is the router's, and no setting tells it a net's
+own neighbours, so the long chains are built so that their delay
+follows it less (section 10.7).
+
+10.7 Long repeater chains
+-------------------------
+
+Each channel's image request stage drives the ``din0``, address and
+write enable pins of its four macros from the register bank at x 1,025
+um, 3 mm from channel 1's macros, and the image read data come back the
+same way to the register bridge. The timing-driven placement pass
+buffers such nets with the weakest cells that meet the transition
+limit. A weak repeater's delay follows its wire's capacitance, which
+the estimates miss by 15 to 30% on single nets (section 10.6). On
+release 1.5 the five repeaters on channel 1's ``din0[17]`` (a
+``buf_4`` and ``inv_2`` to ``inv_8``, each on 300 to 950 um of wire)
+took 3.9 ns routed against 2.8 ns at placement. The route stage's
+design repair also buffers nets that meet their limits narrowly on its
+heavier estimate, and at seed 4 it put a ``buf_2`` into such a chain
+after the clock tree (0.92 ns of drift).
+
+Placement therefore builds these chains again before the rest of its
+repair, by the rule below, and keeps them.
+
+=============  ================================================================
+Step           Rule
+=============  ================================================================
+chain          the nets and repeaters from a cell input back to the first cell
+               that is no buffer or inverter
+chosen         a chain into a macro that spans more than 300 um (half perimeter
+               of its pins), and any other over 2,000 um
+built again    buffers removed, inverters kept for polarity and made
+               ``inv_8``, repeaters of strength 8 and up at most 600 um apart,
+               at the transition limit
+kept           repeaters kept from resizing and removal to the end; the
+               clock-tree and route stages' design repair leaves the chains'
+               nets alone, while hold and antenna repair still reach them
+=============  ================================================================
+
+No endpoint leaves the stage margins' population and none gains a
+timing exception. The worst drift of the image path's endpoints
+(``din0``, address, enables and the stage registers) at placement seeds
+1 to 4 is given below (runs 028 and 031), in ns.
+
+=============  =====================  =====================
+Stage          Release 1.5            Release 1.6
+=============  =====================  =====================
+placement      1.93 to 2.23           1.53 to 1.60
+clock tree     1.54 to 1.91           1.06 to 1.21
+route          0.33 to 0.67           0.29 to 0.37
+=============  =====================  =====================
+
+After the clock tree, only hold cells are added on the image path, on
+channel 0's write data beside its macros (up to 0.36 ns). The worst
+drift of the block now lies on the image read data into the register
+bridge at the clock-tree stage (up to 1.44 ns).
 
 11 Verification plan
 ====================
