@@ -718,3 +718,58 @@ function, register map, pins, spare cells and scan chains of release
   0.60 ns with 6.9 ns of routed slack, and the per-layer RC, which the
   release layout passes but two other placement seeds miss by one path.
   Neither moves a figure of the views, which come from extraction.
+
+The figures of release 1.5 that moved by more than 0.5 ns against
+release 1.4 were traced to the paths inside the block (run 031, section
+5). They ask the following of the chip.
+
+===============================  ================================================================
+Figures                          What the chip must allow
+===============================  ================================================================
+``scan_in[0]``, setup and hold   hold ``scan_in[0]`` stable 3.62 ns after the clock edge at the
+in both modes                    slow corner (1.98 typical, 1.32 fast), about 2 ns longer than in
+                                 release 1.4, whose route stage had padded the port with ten hold
+                                 buffers; a scan source launched on the same edge with little
+                                 delay needs delay of its own or the other edge
+``rst_n`` setup in ``func``      nothing new: the deassertion may come up to 1.69 ns later at the
+                                 slow corner, since nine hold buffers of release 1.4 are gone
+``haddr[6]``, ``haddr[8]`` to    present these address bits 0.55 to 0.72 ns earlier, within the
+``haddr[11]``, ``haddr[13]``     slave's input budget, since the address decode was mapped anew
+``trc0_data[14]``, ``[16]``,     hold the data 0.5 ns longer after the clock edge (3.46 ns at the
+``[28]``                         slow corner), with 0.24 to 0.56 ns more setup room
+``scan_out[7]`` in ``shift``     capture ``scan_out[7]`` 0.7 ns later, which the 50 ns shift
+                                 period takes
+``clk_core`` minimum period      no shorter ``clk_core`` than 11.218 ns at the slow corner
+===============================  ================================================================
+
+15 Release 1.6
+==============
+
+Release 1.6 is the block of release 1.5 laid out again with flow 3.3
+(tdec specification, sections 9.6, 10.6 and 10.7). It has the function,
+register map, pins, spare plan, scan chains and reset protocol of
+release 1.5. What changes for the chip is given below (run 032).
+
+* The timing models lost and gained no arc against release 1.5. 1,323
+  of the 1,584 port figures moved by more than 20 ps, none by more than
+  0.62 ns. ``runs/excerpts/032_model_changes.txt`` lists each of them,
+  largest first, as ``make model-changes`` wrote it from the built views
+  against release 1.5's figures (``runs/excerpts/030_port_figures.txt``,
+  from the clean build of commit ac458f3). The largest moves are
+  ``trc0_data[29]`` at the slow corner, from setup -2.347 and hold 3.347
+  ns to -1.727 and 3.193 ns (its farthest interface cell now stands 19.5
+  um from its pin, against 96.0 um), and ``trc1_sync``, from -0.871 and
+  3.226 ns to -1.346 and 3.121 ns. The trace source gives 0.62 ns less
+  setup room on ``trc0_data[29]`` and 0.48 ns more on ``trc1_sync``, and
+  every other figure moved by at most 0.33 ns. Only ``trc0_data[29]``
+  moved by more than 0.5 ns.
+* The ``clk_core`` minimum period of the models is 11.004 ns at the slow
+  corner (5.832 ns typical, 4.067 ns fast; release 1.5: 11.218 ns), and
+  its latency 3.938 to 4.422 ns at the slow corner (release 1.5: 4.032
+  to 4.516 ns), which a top that balances to it takes up.
+* The pins are those of the pin plan, and the view check
+  (``check-view-lef``) passes on the release 1.6 LEF.
+* One of the project's own checks stays open on release 1.6 (block
+  README, section 3): the per-layer RC, which the release layout and
+  seeds 3 and 4 pass and seed 2 misses by two paths. It moves no figure
+  of the views, which come from extraction.
