@@ -137,6 +137,61 @@ each with the run that found it, and moved here when a later release
 came. Those that still hold stand in the README with the current
 release's.
 
+Release 1.5 (runs 028 to 030)
+-----------------------------
+
+Release 1.5 has two open items, with their figures from runs 028 and
+029, judged at placement seeds 1 to 4.
+
+- Per-layer RC: the release layout passes (worst +4.82%) and so does
+  seed 2, but one of the 1,000 worst ``clk_core`` paths lies beyond 5%
+  at seeds 3 and 4 (worst +5.99%, a channel 1 macro read). What limits
+  the figure is the estimate's crowding weight on single nets, and the
+  trunk's clock at channel 1.
+  Release 1.6 traced the weight net by net and builds the long chains
+  to depend on it less; it passes at seeds 1, 3 and 4 and misses at
+  seed 2 (run 031).
+- Stage margins: the write data ``din0`` of channel 1's four macros
+  drifts past a margin at seeds 1, 2 and 4: 0.671 ns from the route
+  stage against 0.60 ns on the release layout, and 1.907 ns from the
+  clock-tree stage against 1.70 ns at seed 4, all with about 6.5 ns of
+  routed slack.
+  Release 1.6 builds these chains again at placement and keeps them,
+  and passes at seeds 1 to 4 (run 031).
+
+Its weaknesses were the following.
+
+- The router's global-route estimate depends on the wire values of the
+  corners, so the route stage repairs setup on the max rules at every
+  corner, and hold on the gcell-centre estimate with each corner's
+  values (tools notes, section 6).
+- The estimate's crowding weight spreads 15 to 20% around extraction
+  net by net, and a fit of the weights per layer with the capacitance
+  did not narrow it (run 028).
+- At seed 2, setup repair at placement left the slave's core reset
+  synchronizer on the ``rst_n`` port beside a new buffer, which the
+  sign-off command's electrical group fails (run 028, trial G2). The
+  flow gives such a port a buffer at its pin after repair, a mend after
+  the fact.
+- ``hresetn``'s lead of 0.25 ns rests on the skew measured at seeds 1
+  and 2 (up to 0.16 ns) and on the route stage's narrow-hold band.
+- The plan is trial B's measurement (4.40 and 4.39 ns, lead 0.31 + 0.15
+  x log2); the release layout measured 4.466 and 4.282 ns and a lead of
+  0.185 + 0.167 x log2 (run 029).
+- The placed count lay at 1.096 of its plan, and the worst interface
+  cell at 96.0 um from its pin (``trc0_data[29]``), near the 100 um
+  bound (run 029). Release 1.6 traced both: the tree builder's twelve
+  loads a cell took 316 cells, and the far cell is one that placement's
+  repair made after the interface cells were held (run 031).
+- The setup slack fell from +2.585 to +2.413 ns and the models'
+  ``clk_core`` minimum period rose from 10.615 to 11.218 ns against
+  release 1.4; release 1.6 traced both to the netlist that the refitted
+  table drew and to the deeper clock trees (run 031, section 5).
+- One trace input path of the named RC set lay beyond 5%,
+  ``trc1_data[14]`` at +7.55% (run 029).
+- On trial F2 (seed 2) the extracted load of one SRAM read-data pin
+  came to 28.47 fF against its 27.56 fF limit.
+
 Release 1.4 (runs 025 to 027)
 -----------------------------
 

@@ -44,6 +44,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 028    000b2ec   route (trial)  +2.413          0       +0.090     0         0    24,779  303,749
 029    899a655   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
 030    ac458f3   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
+031    373f8ee   route (trial)  +2.507          0       +0.096     0         0    24,755  309,031
+032    88547df   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -149,3 +151,13 @@ Run 030 is the clean run of release 1.5's commit ac458f3 without
 ``--record`` (``runs/030_release_1_5.rst``): SIGNOFF PASS with the record
 check within 2% of run 029, the layout digest reproduced exactly, and
 the same items open.
+
+Runs 031 and 032 are those of release 1.6, which builds the long
+repeater chains again at placement. Run 031's row is its trial AA1, the
+release flow at placement seed 1, whose inputs run 032 recorded; its
+record lists the trials, the estimate against extraction net by net,
+the drift of the write bus by part, the figures at seeds 1 to 4 and
+what release 1.5 left untraced (``runs/031_release_1_6_trials.rst``).
+Run 032 recorded the block's figures: SIGNOFF PASS with 30 checks
+passed and every own check passing on the layout, with the per-layer
+RC open at seed 2 of run 031 (``runs/032_release_1_6_record.rst``).
