@@ -188,8 +188,9 @@ stages hold the kept chains' nets from design repair, and hold and
 antenna repair still reach them. After the clock tree, only hold cells
 were added on the image path: on channel 0's write data beside its
 macros, up to 0.357 ns, at seeds 1 to 3. Antenna repair put one
-``antbuf`` on a kept chain at seeds 2 and 4, each on a branch to a scan
-data input that mode ``func`` does not time. The endpoints that only
+``antbuf`` on a kept chain at each seed, each on a branch to a scan data
+input (a spare flip-flop's at seed 1) that mode ``func`` does not time,
+and none on a path to a macro pin or a stage register. The endpoints that only
 one side times were 0 at every stage and seed, in release 1.5 and in
 1.6.
 
