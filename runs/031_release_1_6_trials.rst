@@ -332,6 +332,11 @@ antenna loads          0        0        0        -6       -6
 placed logic cells     -28      +79      -131     +56      -24
 =====================  =======  =======  =======  =======  =======
 
+Placement, the clock tree and the route stage resized 1,506, 110 and 3
+cells (release 1.5: 1,333, 113 and 8), and both releases hold 432 spare
+cells apart. The flip-flops, ties, clock gates, scan cells, macro pin
+drivers and port buffers are the same in number.
+
 The timing models moved on 1,488 port figures against release 1.4, 30
 of them by more than 0.5 ns, in five groups traced on both layouts.
 
