@@ -98,25 +98,39 @@ table's price of the drawn wire over its extraction. The nets of the
 worst routed path to ``u_ch1/u_sram3/u_macro/din0[17]`` on the release
 1.5 layout are given below (fF and um).
 
-=======================  ======  ======  ======  ========  =============  ======  =====  =======
-Driver                   Est.    Ext.    Ground  Coupling  Drawn met3/4   Weight  G/D    Est/ext
-=======================  ======  ======  ======  ========  =============  ======  =====  =======
-``wdata_value[17]``      74.4    104.0   42.1    61.9      326 / 107      1.16    0.84   0.716
-``load_slew4612``        168.9   203.7   97.1    106.5     628 / 235      1.18    0.95   0.830
-``rebuffer1453``         143.1   140.2   45.5    94.7      640 / 65       1.29    0.90   1.020
-``rebuffer1451``         205.7   257.3   85.0    172.3     947 / 140      1.22    0.89   0.800
-``rebuffer1455``         69.2    83.2    28.9    54.3      314 / 25       1.12    1.04   0.831
-``rebuffer1450``         186.8   173.9   115.1   58.7      501 / 648      0.92    1.03   1.075
-path                     848.1   962.2   413.7   548.5                    1.13    0.94   0.881
-=======================  ======  ======  ======  ========  =============  ======  =====  =======
+=====================  ======  ======  ======  ========  ============  ============  ======  =====  =======
+Driver                 Est.    Ext.    Ground  Coupling  Drawn met3/4  Counted 3/4   Weight  G/D    Est/ext
+=====================  ======  ======  ======  ========  ============  ============  ======  =====  =======
+``wdata_value[17]``    74.4    104.0   42.1    61.9      326 / 107     415 / 6       1.16    0.84   0.716
+``load_slew4612``      168.9   203.7   97.1    106.5     628 / 235     851 / 115     1.18    0.95   0.830
+``rebuffer1453``       143.1   140.2   45.5    94.7      640 / 65      816 / 0       1.29    0.90   1.020
+``rebuffer1451``       205.7   257.3   85.0    172.3     947 / 140     1158 / 0      1.22    0.89   0.800
+``rebuffer1455``       69.2    83.2    28.9    54.3      314 / 25      386 / 6       1.12    1.04   0.831
+``rebuffer1450``       186.8   173.9   115.1   58.7      501 / 648     517 / 577     0.92    1.03   1.075
+path                   848.1   962.2   413.7   548.5                                  1.13    0.94   0.881
+=====================  ======  ======  ======  ========  ============  ============  ======  =====  =======
+
+The counted length is weighted by crowding, so it exceeds the drawn
+length where the weight is above 1.
 
 Four of the six nets are 17 to 28% light and two are 2% and 8% heavy.
 Summed over all 32 bits, channel 1's write data is not light (1.003),
 and its spread is the population's: 20 of its 208 nets over 200 um lie
 below 0.85 and 30 above 1.15, against 88 and 187 of the 1,036 long met3
-nets. The seed 3 RC miss, ``u_ch1/u_sram1/u_macro/dout0[26]`` to
-``window_data_q[122]``, carries nets estimated heavy: 1.181 and 1.127 on
-its two repeater nets of 314 and 659 um, 1.166 over the path.
+nets. The nets of the seed 3 RC miss, ``u_ch1/u_sram1/u_macro/dout0[26]``
+to ``window_data_q[122]``, are given below (fF and um). None has wire
+within 10 um of a macro or in a gcell that a macro covers in part.
+
+==============================  ======  ======  ======  ========  ======  ======  =====  =======
+Driver                          Est.    Ext.    Ground  Coupling  Drawn   Weight  G/D    Est/ext
+==============================  ======  ======  ======  ========  ======  ======  =====  =======
+``u_sram1`` ``dout0[26]``       6.3     7.3     7.3     0.0       52      0.67    1.18   0.855
+``u_sram1/rebuffer2976``        53.7    45.5    21.9    23.6      314     0.95    1.03   1.181
+``u_sram1/rebuffer2977``        147.9   131.3   47.2    84.0      659     1.23    1.05   1.127
+``u_walker/_5321_``             19.0    13.1    7.0     6.1       66      1.02    1.76   1.454
+``u_walker/_5396_``             16.8    11.8    6.9     4.9       75      1.34    1.00   1.424
+path                            243.6   208.9   90.4    118.6     1,166                  1.166
+==============================  ======  ======  ======  ========  ======  ======  =====  =======
 
 The candidates compare as below, for the nets over 200 um.
 
