@@ -39,6 +39,10 @@ Release  Commit    Flow   Changes                                              S
                           table fitted on four seeds; not signed off, the
                           per-layer RC (at seeds 3 and 4) and the stage
                           margins (channel 1 ``din0``) open
+1.6      5993f4b   3.3    long repeater chains built again at placement        032, 033
+                          and kept, gated clock trees without 16-strength
+                          cells; not signed off, the per-layer RC (at
+                          seed 2) open
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -89,6 +93,7 @@ PASS, but the stage margins fail on the layout (four ``din0`` endpoints
 of channel 1 at the route stage), and the per-layer RC, which the
 layout passes, misses at placement seeds 3 and 4 (run 028), so release
 1.5 is not signed off until those items close (``signoff/pending``).
+
 Run 030 built commit ac458f3, which carries those records, from a
 clean checkout without ``--record``: SIGNOFF PASS, the record check
 within 2%, the layout digest reproduced exactly, the views and their
@@ -96,6 +101,15 @@ checks passing, and the same two items open. Commit ac458f3 is release
 1.5. A record run must start from a checkout inside the project's own
 folder, where the sign-off command finds the locked limits; from
 elsewhere it leaves its lock check out.
+
+Run 032 recorded release 1.6's figures on the inputs of commit 88547df:
+SIGNOFF PASS with every own check passing on the layout. Its records
+and documents are commit 5993f4b, and run 033 built that commit from a
+clean checkout without ``--record``: SIGNOFF PASS, the record check
+within 2%, the layout digest reproduced exactly and the views' checks
+passing. Commit 5993f4b is release 1.6. The per-layer RC misses at
+placement seed 2 of the release flow (run 031), so release 1.6 is not
+signed off until that item closes (``signoff/pending``).
 
 A release is made in three steps.
 

@@ -46,6 +46,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 030    ac458f3   sign-off       +2.413          0       +0.090     0         0    24,779  303,749
 031    373f8ee   route (trial)  +2.507          0       +0.096     0         0    24,755  309,031
 032    88547df   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
+033    5993f4b   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -161,3 +162,8 @@ what release 1.5 left untraced (``runs/031_release_1_6_trials.rst``).
 Run 032 recorded the block's figures: SIGNOFF PASS with 30 checks
 passed and every own check passing on the layout, with the per-layer
 RC open at seed 2 of run 031 (``runs/032_release_1_6_record.rst``).
+Run 033 is the clean run of release 1.6's commit 5993f4b without
+``--record`` (``runs/033_release_1_6.rst``): SIGNOFF PASS with the record
+check within 2% of run 032, the layout digest reproduced exactly, the
+same final DEF byte for byte, and the per-layer RC item still open at
+seed 2.
