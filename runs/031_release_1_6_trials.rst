@@ -31,8 +31,8 @@ Trial  Change                                                Result
 A      placement's design repair with a 20% transition and   seed 1: 13 endpoints past the clock-tree
        load margin                                           margin (1.829 ns); seed 4: margins met, RC 2
                                                              beyond (+10.49%, ``rec_ready``)
-L      A with the long-net layers set before placement's     stopped at placement: four port 1 pins 296
-       repair                                                um from their shared tie cell
+L      A with the long-net layers set before placement's     stopped at placement: 40 port 1 pins about
+       repair                                                300 um from their shared tie cells
 B      the nets into the macros over 300 um repaired first   margins met at seeds 1 and 4; seed 1 24,697
        with a 60% margin, their repeaters kept               cells; the margin gave eleven weak stages
                                                              of 0.4 to 1.0 ns on ``din0``
@@ -184,10 +184,11 @@ At seed 4 of release 1.5 the route stage's design repair, which buffers
 nets that meet their limits narrowly for what routing may add
 (``RSZ-9914``), inserted ``load_slew8731`` (``buf_2``) into the write
 data of channel 1 and made ``load_slew4746`` a ``buf_2``: 0.92 ns of the
-1.907 ns drift at the clock-tree stage. The chain came from the
-timing-driven placement pass, which buffers with the weakest cells
-that meet the limit, and the route stage's max-rule estimate, 20 to 30%
-heavier on these nets than placement's, put them within its reach.
+1.907 ns drift at the clock-tree stage. The chain came from
+placement's repairs, which buffer with the weakest cells that meet the
+limit, and the route stage's estimate, heavier on long met3 nets than
+placement's (0.175 fF/um and a weight of about 1.1, against 0.161
+fF/um), put them within its reach.
 Antenna repair put further repeaters (``antbuf``) on such chains at the
 route stage. Placement's 800 um bound applied again did not help,
 because it buffered the chains again with the same weak cells: applied
@@ -204,9 +205,9 @@ were added on the image path: on channel 0's write data beside its
 macros, up to 0.357 ns, at seeds 1 to 3. Antenna repair put one
 ``antbuf`` on a kept chain at each seed, each on a branch to a scan data
 input (a spare flip-flop's at seed 1) that mode ``func`` does not time,
-and none on a path to a macro pin or a stage register. The endpoints that only
-one side times were 0 at every stage and seed, in release 1.5 and in
-1.6.
+and none on a path to a macro pin or a stage register. The endpoints
+that only one side times were 0 at every stage and seed, in release 1.5
+and in 1.6.
 
 The drift of ``din0[17]`` of channel 1 (the worst of its four macros)
 and of the worst endpoint of each seed are given below by part, in ns:
