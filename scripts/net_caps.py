@@ -17,6 +17,9 @@ from pathlib import Path
 
 import numpy
 
+from layer_capacitance import read_clock_nets
+from net_layers import read_lengths
+
 LAYERS = ["met1", "met2", "met3", "met4"]
 UPPER = ("met3", "met4")
 
@@ -448,35 +451,19 @@ def read_layer_rc(path):
 
 def read_global(path):
     """{net: {layer: um}} of the router's global-route length table."""
-    lengths = {}
-    header = None
-    for number, line in enumerate(Path(need_file(path)).read_text().splitlines(), start=1):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "tool":
-            header = words
-            continue
-        if header is None or words[0] != "grt:" or len(words) != len(header):
-            raise ParseError(f"{path}:{number}: not a 'grt:' line of the header's width: {line}")
-        row = dict(zip(header[2:], words[2:]))
-        lengths[plain(words[1])] = {layer: float(row[layer + "_wl"]) for layer in LAYERS}
-    if not lengths:
-        raise ParseError(f"{path}: no net")
-    return lengths
+    try:
+        lengths = read_lengths(need_file(path), "grt")
+    except SystemExit as error:
+        raise ParseError(str(error)) from None
+    return {net: {layer: row[layer] for layer in LAYERS} for net, row in lengths.items()}
 
 
-def read_clock_nets(path):
-    clocks = set()
-    for number, line in enumerate(Path(need_file(path)).read_text().splitlines(), start=1):
-        if line.startswith("#") or not line.strip():
-            continue
-        words = line.split()
-        if len(words) != 8 or words[7] not in ("0", "1"):
-            raise ParseError(f"{path}:{number}: expected 8 fields ending in the clock flag: {line}")
-        if words[7] == "1":
-            clocks.add(plain(words[0]))
-    return clocks
+def read_kinds(path):
+    """Clock nets of the fit's table of net kinds."""
+    try:
+        return read_clock_nets(need_file(path))
+    except SystemExit as error:
+        raise ParseError(str(error)) from None
 
 
 def read_path_pins(path, pattern):
@@ -708,7 +695,7 @@ def main():
     estimate = Spef(args.estimate, detail=False)
     counted = {layer: Spef(f"{args.lengths}_{layer}.spef", detail=False) for layer in LAYERS}
     routed = read_global(args.global_route)
-    clocks = read_clock_nets(args.kinds)
+    clocks = read_kinds(args.kinds)
     table = read_layer_rc(args.layer_rc)
     layout = Layout(args.layout, read_macro_sizes(args.macro_lef))
 
