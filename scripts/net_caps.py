@@ -455,6 +455,8 @@ def read_global(path):
         lengths = read_lengths(need_file(path), "grt")
     except SystemExit as error:
         raise ParseError(str(error)) from None
+    except (KeyError, ValueError) as error:
+        raise ParseError(f"{path}: unread length column or value ({error})") from None
     return {net: {layer: row[layer] for layer in LAYERS} for net, row in lengths.items()}
 
 
