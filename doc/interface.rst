@@ -453,7 +453,8 @@ as 0 and ignore writes.
 Offset   Name         Type  Reset             Fields
 =======  ===========  ====  ================  =================================
 0x4000   CTRL         RW    0                 [0] channel 0 enable, [1] channel
-                                              1 enable
+                                              1 enable, [2] stall count hold
+                                              (release 1.7, section 8.2)
 0x4004   STATUS       RO    0x3               [0] channel 0 idle, [1] channel 1
                                               idle, [2] channel 0 not in
                                               unsync, [3] channel 1 not in
@@ -525,6 +526,44 @@ that lies after the ``hclk`` edge that starts the transfer and before the
 
 A read takes the same number of ``hclk`` cycles as any other register
 read.
+
+8.2 Stall count hold
+--------------------
+
+``CTRL`` bit 2 is added in release 1.7. In release 1.6 and earlier it
+reads as 0 and ignores writes. Firmware sets it to keep ``RECSTALL``
+still while it reads the counters of a window, or while it drains the
+record link on purpose. Every write to ``CTRL`` writes bits [2:0]
+together, and a read returns all three. A write of 0 to bit 2 leaves
+the block exactly as in release 1.6.
+
+While the hold is set, no stall cycle is counted and ``RECSTALL`` keeps
+its value. A write to ``RECSTALL`` still sets it to 0, held or not.
+
+A write to ``CTRL`` acts at one ``clk_core`` rising edge *W* (section
+8.1), and bit 2 takes the written value at that edge. A stall cycle that
+closes at edge *k* is counted at edge *k* + 1 (section 8.1), and only if
+bit 2 is 0 after edge *k*. Hence:
+
+* A write that sets the hold at edge *W*: stall cycles that close at
+  edge *W* - 1 and earlier are counted, those that close at edge *W* and
+  later are not.
+* A write that clears the hold at edge *W*: stall cycles that close at
+  edge *W* and later are counted again.
+* A write that leaves bit 2 as it was changes nothing in the count.
+
+A read of ``RECSTALL`` while the hold has been set since an earlier
+transfer returns the same value every time, until the hold is cleared
+or ``RECSTALL`` is written.
+
+The hold clears on a core reset only, and an AHB reset leaves it as it
+was, like bits [1:0]. Its register takes ``rst_sync_n`` asynchronously,
+so bit 2 clears just after the second ``clk_core`` edge after ``rst_n``
+falls, one edge before bits [1:0] and ``RECSTALL``, or after the third
+when the reset synchronizer's first flip-flop resolves late (tdec
+specification, section 5.4). The hold does not act on the channels. Disabling a
+channel with the hold set keeps the hold, provided the write sets bit 2
+again.
 
 9 Requests that meet
 ====================
