@@ -379,3 +379,13 @@ set eco_slew_margin     20
 set eco_clock_reach     150.0
 set eco_clock_trials    6
 set eco_clock_guard     0.05
+
+# ------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------
+
+# The changed nets route on met1 to met3 only, so that met4, met5 and
+# their vias stay the base layout's masks
+set metal_eco_threads     4
+set metal_eco_layers      met1-met3
+set metal_eco_iterations  64

@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# tdec_stallhold.toml    sign-off of the stallhold ECO layout
+# ------------------------------------------------------------------
+
+include  = "signoff/tdec.limits.toml"
+name     = "tdec-stallhold"
+design   = "eco/stallhold/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/stallhold/synth/1_2_yosys.v"
+def   = "build/eco/stallhold/flow/stallhold.def"
+gds   = "build/eco/stallhold/flow/stallhold.gds"
+
+# ------------------------------------------------------------------
+# Metal only
+# ------------------------------------------------------------------
+
+# The spares take the change, so every base cell, place, clock-tree
+# wire and pin stays, and the changed nets route on met1 to met3 only
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met4", "via3", "met5", "via4"]
+reason = "a metal-only change on release 1.6's routed layout, made from its spare cells (tdec specification, sections 13.4 and 13.6)"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tdec_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_macro_model.sv"]
+
+# ------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after the first global placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the hclk tree to the clk_core tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans"]
+reason = "htrans[0] tells SEQ from NONSEQ, and every transfer is served alike"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.bridge_request", "u_reg_bank.bridge_acknowledge"]
+reason = "level request and acknowledge of the four-phase register bridge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
+reason = "request payload, held while the request is high and taken once on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bank.bridge_rdata", "u_reg_bank.bridge_error"]
+reason = "response payload, held while the acknowledge is high and taken on the synchronized acknowledge's rising edge"
+
+# ------------------------------------------------------------------
+# Timing cases
+# ------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_ch*/u_sram*/u_macro/addr0", "u_ch*/u_sram*/u_macro/wmask0"]
+reason = "the macro's typical view sets 0.04 ns on these pins, which no cell of the kit reaches; the run-time macro view drops that limit, each pin has its own driver placed against it, and the project's macro-pin slew check holds every such pin to 0.17 ns at every corner and mode"
+
+# ------------------------------------------------------------------
+# ECO targets (tdec ECO stallhold, section 3)
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min    = 16
+max    = 16
