@@ -500,6 +500,32 @@ worst-paths: $(WORST_PATH_RUNS)
 	@echo "worst paths: $$(grep -c '^Startpoint: ' $(WORST_PATHS)) written to $(WORST_PATHS)"
 
 # --------------------------------------------------------------------
+# Paths through used spares
+# --------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one through every output
+# of the spares that a metal-only change used, on the layout's own
+# extraction. SPARES_USED lists them, one instance a line.
+SPARES_USED     ?=
+SPARE_PATH_DIR  := $(CHECK_WORK)/spare_paths
+SPARE_PATH_RUNS := spare-paths-slow-func spare-paths-slow-shift spare-paths-fast-func spare-paths-fast-shift
+
+$(SPARE_PATH_RUNS): spare-paths-%: $(CHECK_WORK)/slow.spef $(CHECK_WORK)/fast.spef
+	$(call run_check,$(SPARE_PATH_DIR)/$*.log,$(call timing_env,$(call run_corner,$*),$(call run_mode,$*),propagated,$(CHECK_WORK)/$(call run_corner,$*).spef) \
+	  CHECK_SPARES=$(SPARES_USED) CHECK_OUT=$(SPARE_PATH_DIR)/$*.txt $(ROUTER) -exit scripts/spare_paths.tcl)
+
+spare-paths: $(SPARE_PATH_RUNS)
+
+# An unused spare, whose output drives nothing, has no path to judge
+spare-paths-fails: $(CHECK_WORK)/slow.spef
+	$(call expect_failure,$(BAD_DIR)/spare_paths.log,$(call timing_env,slow,func,propagated,$(CHECK_WORK)/slow.spef) \
+	  CHECK_SPARES=$(CHECK_CASES)/spare_paths_unused.txt CHECK_OUT=$(BAD_DIR)/spare_paths.txt \
+	  $(ROUTER) -exit scripts/spare_paths.tcl,'FAIL  no setup path through spare_bank_2_nand_1/Y' \
+	  'FAIL  spare paths at slow corner')
+
+.PHONY: spare-paths spare-paths-fails $(SPARE_PATH_RUNS)
+
+# --------------------------------------------------------------------
 # Base layer digest
 # --------------------------------------------------------------------
 

@@ -103,6 +103,12 @@ eco-sim: $(ECO_DIR)/sources.done
 # ECO layout
 # --------------------------------------------------------------------
 
+# An ECO with a file of joins is made in metal alone, from spare cells;
+# one without is a functional ECO with cells of its own
+ECO_JOINS := $(wildcard $(ECO_SRC)/joins.txt)
+
+ifeq ($(ECO_JOINS),)
+
 # The stage starts from a copy of the base layout's database and chains
 ECO_LAYOUT_INPUTS := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_BASE_DIR)/scan_chains.txt $(ECO_NETLIST) \
   $(ECO_SRC)/change.txt $(wildcard $(TDEC_ROOT)/flow/eco_*.tcl) $(TDEC_ROOT)/flow/eco_plan.py \
@@ -121,6 +127,66 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v &: $(ECO_FLOW_DIR)/stamps/$(
 	  $(ROUTER) -exit flow/eco_patch.tcl > $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log 2>&1 \
 	  || (tail -30 $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log; rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false)
 	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/$(ECO_STAGE).log || true
+
+else
+
+# Release 1.6's routed layout is checked against the digests committed
+# with it before the change is applied. The wiring digests of the base
+# and of the ECO layout are committed with the ECO's release.
+ECO_BASE_DEF        := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).def
+ECO_BASE_DIGEST     ?= $(TDEC_ROOT)/runs/layout_digest.txt
+ECO_BASE_WIRES      ?= $(TDEC_ROOT)/runs/wire_digest.txt
+ECO_WIRES           ?= $(TDEC_ROOT)/runs/wire_digest_$(ECO).txt
+ECO_CHANGED_NETS    := $(ECO_FLOW_DIR)/changed_nets.txt
+ECO_USED_SPARES     := $(ECO_FLOW_DIR)/used_spares.txt
+WIRE_DIGEST          = $(PYTHON) scripts/wire_digest.py $(foreach lef,$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF),--lef $(lef))
+
+ECO_LAYOUT_INPUTS := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_BASE_DEF) $(ECO_JOINS) \
+  $(wildcard $(TDEC_ROOT)/flow/spare_*.tcl) $(TDEC_ROOT)/scripts/def_splice.py \
+  $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF)
+
+$(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call flow_stamp,$(ECO_LAYOUT_INPUTS),Final|Metal-only ECO)
+
+define metal_eco_step
+	cd $(TDEC_ROOT) && FLOW_DIR=$(ECO_FLOW_DIR) ECO_NAME=$(ECO) ECO_BASE_DB=$(ECO_FLOW_DIR)/base.odb \
+	  ECO_JOINS=$(ECO_JOINS) $(ROUTER) -exit flow/spare_$(1).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -30 $(ECO_FLOW_DIR)/logs/$(1).log; rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false)
+	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/$(1).log || true
+endef
+
+# Read and check the base, join the spares, hold the other nets and
+# route the changed ones, splice their wiring into the joined layout and
+# write it. The non-default spacing of the clock nets is read from the
+# checker's summary, which has no report file.
+$(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v $(ECO_CHANGED_NETS) $(ECO_USED_SPARES) &: \
+  $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/layout_digest.py --def $(ECO_BASE_DEF) --check $(ECO_BASE_DIGEST)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_BASE_DEF) --check $(ECO_BASE_WIRES)
+	cp $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
+	$(call metal_eco_step,join)
+	$(call metal_eco_step,route)
+	cd $(TDEC_ROOT) && $(PYTHON) scripts/def_splice.py --def $(ECO_FLOW_DIR)/joined.def \
+	  --routed $(ECO_FLOW_DIR)/spare_routed.def --nets $(ECO_CHANGED_NETS) --out $(ECO_FLOW_DIR)/spliced.def \
+	  | tee $(ECO_FLOW_DIR)/logs/splice.log
+	$(call metal_eco_step,write)
+	@if grep -h 'DRT-9801' $(ECO_FLOW_DIR)/logs/write.log; then \
+	  rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false; fi
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_DEF) --against $(ECO_BASE_DEF) --expect $(ECO_CHANGED_NETS) \
+	  --nets-out $(ECO_FLOW_DIR)/wire_changes.txt | tee $(ECO_FLOW_DIR)/logs/wire_changes.log
+
+# The wiring digests: written by a recorded run, checked by any other
+eco-wire-digest-record: $(ECO_DEF)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_DEF) --out $(ECO_WIRES)
+
+eco-check-wire-digest: $(ECO_DEF)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_BASE_DEF) --check $(ECO_BASE_WIRES)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_DEF) --check $(ECO_WIRES)
+
+.PHONY: eco-wire-digest-record eco-check-wire-digest
+
+endif
 
 $(ECO_GDS): $(ECO_DEF) $(TDEC_ROOT)/scripts/merge_gds.py $(FLOW_LYT)
 	$(PYTHON) $(TDEC_ROOT)/scripts/merge_gds.py --def $< --lyt $(FLOW_LYT) \
