@@ -6,6 +6,7 @@
 import argparse
 import math
 import re
+import statistics
 import sys
 from fnmatch import fnmatchcase
 
@@ -354,27 +355,61 @@ def read_chains(path):
         raise InputError(f"{path}: {error.strerror}")
     flops = {}
     heads = set()
+    order = []
     chain = None
     past_lockup = False
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
-        opening = re.fullmatch(r"chain (\d+) \S+", line)
-        lockup = re.fullmatch(r"  lockup \S+ (\S+) \S+", line)
+        opening = re.fullmatch(r"chain (\d+) (\S+)", line)
+        lockup = re.fullmatch(r"  lockup (\S+) (\S+) \S+", line)
         flop = re.fullmatch(r"  (\S+) (\S+) (rise|fall)", line)
+        tail = re.fullmatch(r"  \S+ through (\S+).*", line)
         if opening:
             chain = int(opening.group(1))
             past_lockup = False
+            order.append(("PIN", opening.group(2)))
         elif chain is not None and lockup:
             past_lockup = True
-            heads.add(lockup.group(1))
+            heads.add(lockup.group(2))
+            order.append(("cell", lockup.group(1)))
         elif chain is not None and flop:
             flops[flop.group(1)] = (chain, flop.group(2), past_lockup)
-        elif chain is None or not re.fullmatch(r"  \S+ through .*", line):
+            order.append(("flop", flop.group(1)))
+        elif chain is not None and tail:
+            order.append(("cell", tail.group(1)))
+        else:
             raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
     if not flops:
         raise InputError(f"{path}: no scan cells")
-    return flops, heads
+
+    # Neighbours of each scan cell along its chain
+    links = {}
+    for index, (kind, name) in enumerate(order):
+        if kind == "flop":
+            after = order[index + 1] if index + 1 < len(order) and order[index + 1][0] != "PIN" else None
+            links[name] = (order[index - 1], after)
+    return flops, heads, links
+
+
+def read_used(path):
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    names = []
+    faults = []
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if len(text.split()) != 1:
+            faults.append(f"{path}:{number}: cannot parse '{text}', one instance a line")
+        elif plain(text) in names:
+            faults.append(f"{path}:{number}: {plain(text)} is listed twice")
+        else:
+            names.append(plain(text))
+    return names, faults
 
 
 # ------------------------------------------------------------------
@@ -420,6 +455,9 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--used", help="spares that a change in metal takes, one instance a line")
+    parser.add_argument("--reach-from", action="append", metavar="UNIT",
+                        help="unit whose cells the reach of the spares left is measured from")
     args = parser.parse_args()
 
     failed = 0
@@ -445,10 +483,16 @@ def main():
     try:
         masters = read_lefs(args.lef)
         layout = Layout(masters, *read_def(args.layout, masters))
-        chains, head_clocks = read_chains(args.chains)
+        chains, head_clocks, links = read_chains(args.chains)
         resets = {clock: reset_source(layout, *source) for clock, source in plan["resets"].items()}
+        used_names, used_faults = read_used(args.used) if args.used else ([], [])
     except InputError as error:
         print(f"FAIL  layout             cannot be read: {error}")
+        return 1
+    reach_units = args.reach_from or []
+    unknown = [unit for unit in reach_units if unit not in {unit for unit, _, _ in plan["units"]}]
+    if unknown:
+        print(f"FAIL  reach from         no unit {', '.join(unknown)} in the plan")
         return 1
 
     # Spare cells by group, from their names
@@ -537,27 +581,102 @@ def main():
         net, source = layout.driver(cell, pin)
         return source == (tie_of(group), plan["tie_pin"])
 
-    # Gates: every input on the group's tie, every output open
-    inputs, outputs = [], []
+    # Used spares, each a gate or flop of a group
+    kind_of = {}
+    for name, group in groups.items():
+        for kind, cells in group["kinds"].items():
+            for cell in cells:
+                kind_of[cell] = (name, kind)
+    spare_names = {plain(cell): cell for cell in kind_of}
+    ties = {tie for group in groups.values() for tie in group["tie"]}
+    tie_pins = {(tie, plan["tie_pin"]) for tie in ties}
+    used = set()
+    if args.used:
+        placed = {plain(cell) for cell in layout.cells}
+        for name in used_names:
+            if name in spare_names:
+                used.add(spare_names[name])
+            elif name in {plain(tie) for tie in ties}:
+                used_faults.append(f"{name} is a tie cell, not a spare")
+            elif name in placed:
+                used_faults.append(f"{name} is not a spare")
+            else:
+                used_faults.append(f"{name} is not in the layout")
+        item("used list", used_faults, f"{len(used)} spares listed in {args.used}")
+
+        faults = []
+        for cell in sorted(used):
+            master = plan["kinds"][kind_of[cell][1]][0]
+            if layout.cells[cell]["master"] != master:
+                faults.append(f"{plain(cell)} is a {layout.cells[cell]['master']}, not {master}")
+        item("used masters", faults, "every used spare keeps the cell of its kind")
+    unlisted = ", and is not listed as used" if args.used else ""
+
+    def used_input(cell, pin):
+        net, source = layout.driver(cell, pin)
+        if net is None:
+            return f"{plain(cell)}/{pin} is open"
+        if source in tie_pins:
+            return f"{plain(cell)}/{pin} is still on {plain(net)}"
+        if source is None:
+            return f"{plain(cell)}/{pin} is on {plain(net)}, which has no driver"
+        return None
+
+    # Gates: every input on the group's tie and every output open, but a
+    # used gate's inputs off the ties and its output loaded
+    inputs, outputs, used_gates = [], [], []
     pins = 0
     for name, group in groups.items():
         for kind, cells in group["kinds"].items():
             if plan["kinds"][kind][2]:
                 continue
             for cell in cells:
+                if cell in used:
+                    used_gates += [fault for fault in (used_input(cell, pin) for pin in layout.inputs(cell)) if fault]
+                    if not any(layout.loads.get(layout.cells[cell]["pins"].get(pin)) for pin in layout.outputs(cell)):
+                        used_gates.append(f"{plain(cell)} drives no load")
+                    continue
                 for pin in layout.inputs(cell):
                     pins += 1
                     if not on_tie(group, cell, pin):
                         net = layout.cells[cell]["pins"].get(pin, "no net")
-                        inputs.append(f"{plain(cell)}/{pin} on {plain(net)}, not on {tie_of(group)}/{plan['tie_pin']}")
+                        inputs.append(f"{plain(cell)}/{pin} on {plain(net)}, not on {tie_of(group)}/{plan['tie_pin']}"
+                                      + unlisted)
                 for pin in layout.outputs(cell):
                     net = layout.cells[cell]["pins"].get(pin)
                     if net and layout.loads.get(net):
-                        outputs.append(f"{plain(cell)}/{pin} drives {plain(net)}")
-    if not pins:
+                        outputs.append(f"{plain(cell)}/{pin} drives {plain(net)}{unlisted}")
+    if not pins and not used:
         inputs.append("no spare gate input found")
     item("gate inputs", inputs, f"{pins} gate inputs on their group's tie")
-    item("gate outputs", outputs, "every spare gate output open")
+    item("gate outputs", outputs, f"every {'unused ' if args.used else ''}spare gate output open")
+    if args.used:
+        count = sum(1 for cell in used if not plan["kinds"][kind_of[cell][1]][2])
+        item("used gates", used_gates, f"{count} used gates with every input off the ties and a load")
+
+    # The scan cells before and after a used flop must still be its
+    # neighbours on the layout, since its Q joins new loads
+    def scan_links(cell):
+        if cell not in links:
+            return [f"{plain(cell)} is in no scan chain"]
+        before, after = links[cell]
+        faults = []
+        source, _ = layout.trace(cell, "SCD")
+        if before[0] == "PIN" and source != before:
+            faults.append(f"{plain(cell)}/SCD reaches {named(source)}, not port {before[1]}")
+        elif before[0] != "PIN" and (source is None or source[0] != before[1]):
+            faults.append(f"{plain(cell)}/SCD reaches {named(source)}, not {plain(before[1])} before it in the chain")
+        if after is None:
+            faults.append(f"{plain(cell)} ends its chain with no scan out")
+        elif after[1] not in layout.cells:
+            faults.append(f"{plain(after[1])}, next in the chain, is not in the layout")
+        else:
+            outputs = {(cell, pin) for pin in layout.outputs(cell)}
+            scan_inputs = ["SCD"] if after[0] == "flop" else layout.inputs(after[1])
+            if not any(layout.trace(after[1], pin)[0] in outputs for pin in scan_inputs):
+                faults.append(f"{plain(cell)} no longer reaches {plain(after[1])}/"
+                              f"{'SCD' if after[0] == 'flop' else 'its inputs'}, next in the chain")
+        return faults
 
     # Flops: data, clock, reset, scan enable and chain
     flops = []
@@ -565,18 +684,23 @@ def main():
         for kind, cells in group["kinds"].items():
             if plan["kinds"][kind][2]:
                 flops += [(group, cell) for cell in cells]
-    data, clocks, resets_bad, enables, chained = [], [], [], [], []
+    data, clocks, resets_bad, enables, chained, used_data, used_links = [], [], [], [], [], [], []
     for group, cell in flops:
         clock = unit_clock[group["unit"]]
-        if not on_tie(group, cell, "D"):
-            data.append(f"{plain(cell)}/D is not on {tie_of(group)}/{plan['tie_pin']}")
+        mark = ", a used spare" if cell in used else ""
+        if cell in used:
+            fault = used_input(cell, "D")
+            used_data += [fault] if fault else []
+            used_links += scan_links(cell)
+        elif not on_tie(group, cell, "D"):
+            data.append(f"{plain(cell)}/D is not on {tie_of(group)}/{plan['tie_pin']}{unlisted}")
 
         source, inverted = layout.trace(cell, "CLK")
         if source and source[0] != "PIN" and "GCLK" in layout.master(source[0])["pins"]:
-            clocks.append(f"{plain(cell)}/CLK behind clock gate {plain(source[0])}")
+            clocks.append(f"{plain(cell)}/CLK behind clock gate {plain(source[0])}{mark}")
         elif source != ("PIN", clock) or inverted % 2:
             clocks.append(f"{plain(cell)}/CLK reaches {named(source)} through {inverted} inverters, "
-                          f"not port {clock}")
+                          f"not port {clock}{mark}")
 
         reset_pins = [pin for pin in ("RESET_B", "SET_B") if pin in layout.master(cell)["pins"]]
         if len(reset_pins) != 1:
@@ -585,38 +709,43 @@ def main():
             source, inverted = layout.trace(cell, reset_pins[0])
             if source != resets[clock] or inverted % 2:
                 resets_bad.append(f"{plain(cell)}/{reset_pins[0]} reaches {named(source)} through "
-                                  f"{inverted} inverters, not {named(resets[clock])}")
+                                  f"{inverted} inverters, not {named(resets[clock])}{mark}")
 
         source, inverted = layout.trace(cell, "SCE")
         if source != ("PIN", plan["scan_enable"]) or inverted % 2:
             enables.append(f"{plain(cell)}/SCE reaches {named(source)} through {inverted} inverters, "
-                           f"not port {plan['scan_enable']}")
+                           f"not port {plan['scan_enable']}{mark}")
 
         entry = chains.get(cell)
         if entry is None:
-            chained.append(f"{plain(cell)} is in no scan chain")
+            chained.append(f"{plain(cell)} is in no scan chain{mark}")
         elif entry[1] != clock:
-            chained.append(f"{plain(cell)} is listed on {entry[1]}, not {clock}")
+            chained.append(f"{plain(cell)} is listed on {entry[1]}, not {clock}{mark}")
         elif clock in head_clocks and entry[2]:
-            chained.append(f"{plain(cell)} lies past the lockup latch of chain {entry[0]}")
+            chained.append(f"{plain(cell)} lies past the lockup latch of chain {entry[0]}{mark}")
     if not flops:
         data.append("no spare flop found")
-    item("flop data", data, f"{len(flops)} flops with D on their group's tie")
+    used_flops = sum(1 for _, cell in flops if cell in used)
+    item("flop data", data, f"{len(flops) - used_flops} flops with D on their group's tie")
     item("flop clocks", clocks, "every flop clock from its unit's clock port, no gate between")
     item("flop resets", resets_bad, "every flop reset from its clock's reset ("
          + ", ".join(f"{clock} {named(source)}" for clock, source in resets.items()) + ")")
     item("flop scan enable", enables, f"every flop SCE from port {plan['scan_enable']}")
     item("flop chains", chained, "every flop in a chain, on its clock's side of the lockup latch")
+    if args.used:
+        item("used flop data", used_data, f"{used_flops} used flops with D off the ties")
+        item("used scan links", used_links, f"{used_flops} used flops between their chain neighbours")
 
-    # Reach: from every placed cell to the nearest spare of each gate kind
-    # and of each clock's flops, or from that clock's registers only. Tie
-    # cells hold constants and are left out, since the macros' port 1 ties
-    # stand at the far corners of the macro columns.
+    # Reach: from every placed cell to the nearest spare left of each gate
+    # kind and of each clock's flops, or from that clock's registers only.
+    # Tie cells hold constants and are left out, since the macros' port 1
+    # ties stand at the far corners of the macro columns.
     spares = {}
     for group in groups.values():
         for kind, cells in group["kinds"].items():
             key = unit_clock[group["unit"]] if plan["kinds"][kind][2] else kind
-            spares.setdefault(key, []).extend((layout.cells[c]["x"], layout.cells[c]["y"]) for c in cells)
+            spares.setdefault(key, []).extend((layout.cells[c]["x"], layout.cells[c]["y"])
+                                              for c in cells if c not in used)
     registers = {}
     for cell in logic:
         if layout.is_register(cell):
@@ -624,6 +753,12 @@ def main():
             if source and source[0] == "PIN":
                 registers.setdefault(source[1], []).append(cell)
     targets_all = [cell for cell in logic if layout.cells[cell]["master"] != plan["tie_cell"]]
+    left = " left" if args.used else ""
+
+    def nearest(cell, points):
+        x, y = layout.cells[cell]["x"], layout.cells[cell]["y"]
+        return min(abs(x - px) + abs(y - py) for px, py in points)
+
     figures = []
     for key in [kind for kind, entry in plan["kinds"].items() if not entry[2]] + \
             sorted({clock for clock in unit_clock.values()}):
@@ -631,16 +766,12 @@ def main():
         targets = targets_all if over == "cells" else registers.get(key, [])
         points = spares.get(key, [])
         if not points or not targets:
-            item(f"reach {key}", [f"no spare {key} or no cell to reach"], f"within {reach:g} um")
+            item(f"reach {key}", [f"no spare {key}{left} or no cell to reach"], f"within {reach:g} um")
             continue
-        worst, worst_cell = -1.0, None
-        for cell in targets:
-            x, y = layout.cells[cell]["x"], layout.cells[cell]["y"]
-            distance = min(abs(x - px) + abs(y - py) for px, py in points)
-            if distance > worst:
-                worst, worst_cell = distance, cell
+        worst_cell = max(targets, key=lambda cell: nearest(cell, points))
+        worst = nearest(worst_cell, points)
         text = (f"every {'placed cell but ties' if over == 'cells' else key + ' register'} of {len(targets)} "
-                f"within {reach:g} um of a spare {key}, worst {worst:.0f} um at {plain(worst_cell)}")
+                f"within {reach:g} um of a spare {key}{left}, worst {worst:.0f} um at {plain(worst_cell)}")
         item(f"reach {key}", [f"{plain(worst_cell)} {worst:.0f} um away"] if worst > reach else [], text)
         figures.append(f"FIGURE spare_reach_um {key} {worst:.0f}")
 
@@ -653,6 +784,48 @@ def main():
     print(f"FIGURE spare_area_um2 {area:.1f}")
     for figure in figures:
         print(figure)
+
+    # Spares left by group and kind
+    kinds = list(plan["kinds"])
+    if args.used:
+        units = [unit for unit, _, _ in plan["units"]]
+        ordered = sorted(groups, key=lambda name: (units.index(groups[name]["unit"]), int(name.rsplit("_", 1)[1])))
+        width = max(len(name) for name in ["group"] + ordered)
+        spans = [max(3, len(kind)) for kind in kinds]
+
+        def row(label, values):
+            return f"FIGURE spares_left {label:<{width}}" + "".join(f"  {value:>{span}}"
+                                                                     for value, span in zip(values, spans))
+        print(row("group", kinds))
+        totals = [0] * len(kinds)
+        for name in ordered:
+            counts = [sum(1 for cell in groups[name]["kinds"].get(kind, []) if cell not in used) for kind in kinds]
+            totals = [total + value for total, value in zip(totals, counts)]
+            print(row(name, counts))
+        print(row("all", totals))
+        taken = {kind: sum(1 for cell in used if kind_of[cell][1] == kind) for kind in kinds}
+        print(f"FIGURE spares_used {len(used)}: "
+              + (", ".join(f"{value} {kind}" for kind, value in taken.items() if value) or "none"))
+
+    # Reach of the spares left from the cells of the units asked for, the
+    # flops of the unit's own clock only
+    for unit in reach_units:
+        clock = unit_clock[unit]
+        targets = [cell for cell in targets_all if unit_of(plain(cell), plan["units"]) == unit]
+        faults = []
+        for kind in kinds:
+            flop = plan["kinds"][kind][2]
+            points = [(layout.cells[cell]["x"], layout.cells[cell]["y"])
+                      for group in groups.values() if not flop or unit_clock[group["unit"]] == clock
+                      for cell in group["kinds"].get(kind, []) if cell not in used]
+            if not points or not targets:
+                faults.append(f"no {kind}{left} or no cell of {unit}")
+                continue
+            distances = sorted((nearest(cell, points), cell) for cell in targets)
+            worst, worst_cell = distances[-1]
+            print(f"FIGURE spare_reach_from {unit:<8} {kind:<9} worst {worst:6.0f} um  median "
+                  f"{statistics.median(distance for distance, _ in distances):6.0f} um  at {plain(worst_cell)}")
+        item(f"reach from {unit}", faults, f"{len(targets)} cells of {unit} to the nearest spare{left} of each kind")
     return 1 if failed else 0
 
 
