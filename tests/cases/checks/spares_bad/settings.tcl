@@ -14,6 +14,12 @@ set scan_mode_port      scan_mode
 set scan_out_gate_cell  sky130_fd_sc_hd__and2_2
 set scan_out_buffer_cell sky130_fd_sc_hd__buf_2
 set scan_clock_order    {hclk clk_core}
+
+# A band is walked east and west in strips no taller than this (um), so
+# that the registers at a pin are chained to each other and not to
+# registers far below them, whose wire would load the port's path
+set scan_strip_height   40.0
+
 set async_ports         {rst_n}
 set sync_first_names    {*_sync?stage* *async_stage?0?* *sync_stage?0?*}
 
