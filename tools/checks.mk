@@ -153,12 +153,17 @@ check-block-size:
 # --------------------------------------------------------------------
 
 # Groups, wiring and reach, judged against the Spares settings and not
-# against the stage's own list
+# against the stage's own list. SPARES_USED names the spares that a
+# change in metal takes, one instance a line, and the spares left are
+# then reported with their reach from the units of SPARE_REACH_UNITS.
+SPARES_USED       ?=
+SPARE_REACH_UNITS := bank record
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+SPARE_USED_ARGS = --used $(1) $(foreach unit,$(SPARE_REACH_UNITS),--reach-from $(unit))
 
 check-spares:
 	$(call run_check,$(CHECK_WORK)/spares.log,$(SPARE_CHECK) --settings flow/settings.tcl \
-	  --def $(CHECK_LAYOUT) --chains $(CHECK_CHAINS))
+	  --def $(CHECK_LAYOUT) --chains $(CHECK_CHAINS) $(if $(SPARES_USED),$(call SPARE_USED_ARGS,$(SPARES_USED))))
 
 # --------------------------------------------------------------------
 # Interface cells at their port pins
@@ -712,7 +717,8 @@ check-stage-margins-fails:
 	  'over   place  u_a/D' 'over   cts    u_a/D' 'FAIL  place' 'FAIL  cts' 'PASS  route')
 
 # A gate input off its tie, a flop clock behind a clock gate and a group
-# without its xor, then settings that hold a computed value
+# without its xor, then settings that hold a computed value, then used
+# spares out of their chain or clock, unlisted or not spares at all
 check-spares-fails:
 	$(call expect_failure,$(BAD_DIR)/spares.log,$(SPARE_CHECK) --settings flow/settings.tcl \
 	  --def $(CHECK_CASES)/spares_bad/layout.def --chains $(CHECK_CASES)/spares_bad/scan_chains.txt, \
@@ -721,6 +727,14 @@ check-spares-fails:
 	$(call expect_failure,$(BAD_DIR)/spares_plan.log,$(SPARE_CHECK) \
 	  --settings $(CHECK_CASES)/spares_bad/settings.tcl --def $(CHECK_CASES)/spares_bad/layout.def \
 	  --chains $(CHECK_CASES)/spares_bad/scan_chains.txt,'FAIL  plan .*cannot parse')
+	$(call expect_failure,$(BAD_DIR)/spares_used.log,$(SPARE_CHECK) --settings flow/settings.tcl \
+	  --def $(CHECK_CASES)/spares_used_bad/layout.def --chains $(CHECK_CASES)/spares_used_bad/scan_chains.txt \
+	  $(call SPARE_USED_ARGS,$(CHECK_CASES)/spares_used_bad/used.txt), \
+	  'FAIL  used list .*u_record_arbiter/logic is not a spare' \
+	  'FAIL  used scan links .*spare_walker1_1_reset_2 no longer reaches spare_walker1_1_set_1/SCD' \
+	  'FAIL  flop clocks .*spare_stream0_1_reset_2/CLK behind clock gate' \
+	  'FAIL  gate inputs .*spare_stream1_1_nor_2/B on .*not listed as used' \
+	  'PASS  used gates' 'PASS  used flop data')
 
 OWN_CHECKS_FAIL := check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
