@@ -15,8 +15,20 @@ BACKGROUND = (250, 250, 250)
 OUTLINE = (0, 0, 0)
 MACRO = (150, 170, 205)
 NEW = (215, 30, 30)
+USED = (20, 90, 230)
 SKIPPED = re.compile(r"__(fill|decap|tapvpwrvgnd)")
 LEGEND_TEXT = (60, 60, 60)
+
+# Routed wires by layer, or all in one colour
+LAYER_COLOURS = {
+    "li1":  (150, 100, 200),
+    "met1": (0, 170, 200),
+    "met2": (235, 150, 0),
+    "met3": (200, 0, 200),
+    "met4": (110, 70, 20),
+    "met5": (40, 40, 40),
+}
+WIRE = (235, 120, 0)
 
 # Pin span colours by kind
 SPAN_COLOURS = {
@@ -125,6 +137,63 @@ def read_def(path):
     return units, die, cells
 
 
+def read_wires(path, wanted):
+    """Path segments (layer, start, end) in DEF units of each wanted net."""
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise ValueError(f"{path}: no NETS section")
+    wires = {}
+    for statement in text[text.find(";", start) + 1:end].split(";"):
+        words = statement.split(None, 2)
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in wanted:
+            continue
+        wires[words[1].replace("\\", "")] = route_segments(statement)
+    return wires
+
+
+def route_segments(statement):
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    segments = []
+    layer = None
+    previous = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token == "+":
+            wiring = index < len(tokens) and tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            layer = tokens[index + 1] if wiring and index + 1 < len(tokens) else None
+            index += 2 if wiring else 1
+            previous = None
+        elif layer is None:
+            continue
+        elif token == "NEW":
+            layer = tokens[index]
+            index += 1
+            previous = None
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 1
+        elif token in ("RECT", "VIRTUAL"):
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            index = close + 1
+            if token == "VIRTUAL":
+                previous = (previous[0] if values[0] == "*" else int(values[0]),
+                            previous[1] if values[1] == "*" else int(values[1]))
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index:close]
+            index = close + 1
+            point = (previous[0] if values[0] == "*" else int(values[0]),
+                     previous[1] if values[1] == "*" else int(values[1]))
+            if previous is not None and point != previous:
+                segments.append((layer, previous, point))
+            previous = point
+    return segments
+
+
 def text_width(text):
     for character in text:
         if character not in FONT:
@@ -144,6 +213,18 @@ def fill(canvas, left, top, width, height, colour):
     for row in range(max(0, top), min(len(canvas), top + height)):
         for column in range(max(0, left), min(len(canvas[0]), left + width)):
             canvas[row][column] = colour
+
+
+def draw_thick(canvas, start, end, colour, width):
+    (x, y), (end_x, end_y) = start, end
+    low = width // 2
+    if x == end_x or y == end_y:
+        fill(canvas, min(x, end_x) - low, min(y, end_y) - low, abs(end_x - x) + width, abs(end_y - y) + width, colour)
+        return
+    steps = max(abs(end_x - x), abs(end_y - y))
+    for step in range(steps + 1):
+        fill(canvas, round(x + (end_x - x) * step / steps) - low, round(y + (end_y - y) * step / steps) - low,
+             width, width, colour)
 
 
 def draw_line(canvas, start, end, colour):
@@ -198,7 +279,7 @@ def span_kind(span):
     raise ValueError(f"{span['line']}: span {span['span']} is of no known kind")
 
 
-def mark_plan(pixels, plan_path, units, die, scale):
+def mark_plan(pixels, plan_path, units, die, scale, extra=()):
     """The die picture in a frame with the pin plan's spans drawn on its edges."""
     plan = read_plan(plan_path)
     places = pin_places(plan, ((die[2] - die[0]) / units, (die[3] - die[1]) / units))
@@ -300,7 +381,7 @@ def mark_plan(pixels, plan_path, units, die, scale):
             boxes.append((x, y, x + span["label"], y + CELL_HEIGHT))
 
     # Legend in a free corner of the frame
-    entries = [("macros", "macro"), ("cells", "cells"), ("spare cells", "spare"), ("pin spans", "spans"),
+    entries = [("macros", "macro"), ("cells", "cells"), ("spare cells", "spare"), *extra, ("pin spans", "spans"),
                ("clocks", "clock")]
     swatch = 15
     gap = 4 * SCALE
@@ -322,10 +403,13 @@ def mark_plan(pixels, plan_path, units, die, scale):
         elif sample == "cells":
             for step in range(0, swatch, 2):
                 fill(canvas, x + step, middle - 6 + (step // 2) % 2, 1, 13, (140, 140, 140))
-        elif sample == "spare":
-            fill(canvas, x + 1, middle - 6, 13, 13, NEW)
+        elif sample in ("spare", "used"):
+            colour = NEW if sample == "spare" else USED
+            fill(canvas, x + 1, middle - 6, 13, 13, colour)
             fill(canvas, x + 2, middle - 5, 11, 11, BACKGROUND)
-            fill(canvas, x + 6, middle - 1, 3, 3, NEW)
+            fill(canvas, x + 6, middle - 1, 3, 3, colour)
+        elif isinstance(sample, tuple):
+            fill(canvas, x, middle - 1, swatch, 3, sample)
         elif sample == "spans":
             for index, kind in enumerate(("trace", "record", "AHB-Lite", "scan", "reset")):
                 fill(canvas, x + 3 * index, middle - 3, 3, BAR_DEPTH, SPAN_COLOURS[kind])
@@ -351,22 +435,35 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def read_names(path):
+    return {line.strip().replace("\\", "") for line in open(path) if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser(description="placement picture with added cells marked")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
-    parser.add_argument("--added", required=True, help="names of the cells to mark, one a line")
+    parser.add_argument("--added", help="names of the cells to mark, one a line")
+    parser.add_argument("--used", help="names of the spares that a change takes, one a line")
+    parser.add_argument("--nets", help="names of the nets whose routed wires are drawn, one a line")
+    parser.add_argument("--wire-colour", choices=("layer", "single"), default="layer")
+    parser.add_argument("--wire-width", type=int, default=3, help="pixels across a drawn wire")
+    parser.add_argument("--used-ring", type=int, default=7, help="pixels of the ring round each used spare")
     parser.add_argument("--resolution", type=float, default=4.0, help="microns a pixel")
     parser.add_argument("--ring", type=int, default=0, help="pixels of a square ring round each marked cell")
     parser.add_argument("--pin-plan", help="pin plan whose spans are drawn on the die edges")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if not (arguments.added or arguments.used or arguments.nets):
+        parser.error("nothing to mark: give --added, --used or --nets")
 
     try:
         units, die, cells = read_def(arguments.def_file)
         sizes = macro_sizes(arguments.lef)
-        added = {line.strip().replace("\\", "") for line in open(arguments.added)
-                 if line.strip() and not line.startswith("#")}
+        added = read_names(arguments.added) if arguments.added else set()
+        used = read_names(arguments.used) if arguments.used else set()
+        nets = read_names(arguments.nets) if arguments.nets else set()
+        wires = read_wires(arguments.def_file, nets) if nets else {}
     except (OSError, ValueError) as error:
         print(f"FAIL  picture: {error}")
         return 1
@@ -385,6 +482,7 @@ def main():
     # Cells shade their pixel by count, macros are drawn as boxes, and
     # the added cells go on top
     marked = []
+    marked_used = []
     for name, master, x, y, orient in cells:
         plain = name.replace("\\", "")
         if master in sizes:
@@ -396,6 +494,8 @@ def main():
             for row in range(top, bottom + 1):
                 for column in range(left, right + 1):
                     pixels[row][column] = MACRO
+        elif plain in used:
+            marked_used.append(pixel(x, y))
         elif plain in added:
             marked.append(pixel(x, y))
         elif not SKIPPED.search(master):
@@ -407,17 +507,38 @@ def main():
             if density[row][column] and pixels[row][column] == BACKGROUND:
                 shade = 230 - int(170 * density[row][column] / peak)
                 pixels[row][column] = (shade, shade, shade)
+
+    # Routed wires under the marks
+    layers = []
+    for net in sorted(wires):
+        for layer, start, end in wires[net]:
+            if arguments.wire_colour == "layer" and layer not in LAYER_COLOURS:
+                print(f"FAIL  picture: net {net} has a wire on {layer}, which has no colour")
+                return 1
+            colour = LAYER_COLOURS[layer] if arguments.wire_colour == "layer" else WIRE
+            draw_thick(pixels, pixel(*start), pixel(*end), colour, arguments.wire_width)
+            if layer not in layers:
+                layers.append(layer)
+
     # Small groups of marked cells stand out by a ring round each
-    ring = arguments.ring
-    for column, row in marked if ring else []:
-        for step in range(-ring, ring + 1):
-            for ring_column, ring_row in ((column + step, row - ring), (column + step, row + ring),
-                                          (column - ring, row + step), (column + ring, row + step)):
-                pixels[min(height - 1, max(0, ring_row))][min(width - 1, max(0, ring_column))] = NEW
-    for column, row in marked:
-        for step_row in (-1, 0, 1):
-            for step_column in (-1, 0, 1):
-                pixels[min(height - 1, max(0, row + step_row))][min(width - 1, max(0, column + step_column))] = NEW
+    def ring_round(points, size, colour):
+        for column, row in points if size else []:
+            for step in range(-size, size + 1):
+                for ring_column, ring_row in ((column + step, row - size), (column + step, row + size),
+                                              (column - size, row + step), (column + size, row + step)):
+                    pixels[min(height - 1, max(0, ring_row))][min(width - 1, max(0, ring_column))] = colour
+
+    def dot(points, colour):
+        for column, row in points:
+            for step_row in (-1, 0, 1):
+                for step_column in (-1, 0, 1):
+                    pixels[min(height - 1, max(0, row + step_row))][min(width - 1, max(0, column + step_column))] = colour
+
+    ring_round(marked, arguments.ring, NEW)
+    dot(marked, NEW)
+    ring_round(marked_used, arguments.used_ring, USED)
+    ring_round(marked_used, arguments.used_ring + 1, USED)
+    dot(marked_used, USED)
     for column in range(width):
         pixels[0][column] = pixels[height - 1][column] = OUTLINE
     for row in range(height):
@@ -425,23 +546,45 @@ def main():
 
     spans = 0
     if arguments.pin_plan:
+        extra = [("used spares", "used")] if used else []
+        if arguments.wire_colour == "layer":
+            extra += [(layer, LAYER_COLOURS[layer]) for layer in sorted(layers)]
+        elif layers:
+            extra.append(("wires", WIRE))
         try:
-            pixels, spans = mark_plan(pixels, arguments.pin_plan, units, die, scale)
+            pixels, spans = mark_plan(pixels, arguments.pin_plan, units, die, scale, extra)
         except (OSError, PlanError, ValueError) as error:
             print(f"FAIL  picture: {error}")
             return 1
         width, height = len(pixels[0]), len(pixels)
 
     write_png(arguments.out, width, height, pixels)
-    missing = len(added) - len(marked)
+    failed = 0
+    missing = len(added) - len(marked) - len(added & used)
     print(f"picture: {width} x {height} pixels at {arguments.resolution} um, {len(marked)} added cells marked, "
           f"{missing} of the list not placed")
     if spans:
         print(f"picture: {spans} pin spans of {arguments.pin_plan} drawn on the die edges")
     if missing:
         print(f"FAIL  picture: {missing} added cells not found in {arguments.def_file}")
-        return 1
-    return 0
+        failed = 1
+    if used:
+        print(f"picture: {len(marked_used)} used spares marked")
+        if len(marked_used) != len(used):
+            print(f"FAIL  picture: {len(used) - len(marked_used)} used spares not found in {arguments.def_file}")
+            failed = 1
+    if nets:
+        drawn = sum(len(segments) for segments in wires.values())
+        print(f"picture: {len(wires)} nets drawn, {drawn} wire segments on {', '.join(sorted(layers)) or 'no layer'}")
+        absent = sorted(nets - set(wires))
+        bare = sorted(net for net, segments in wires.items() if not segments)
+        if absent:
+            print(f"FAIL  picture: {len(absent)} nets not in {arguments.def_file}, first {absent[0]}")
+            failed = 1
+        if bare:
+            print(f"FAIL  picture: {len(bare)} nets without routed wires, first {bare[0]}")
+            failed = 1
+    return failed
 
 
 if __name__ == "__main__":
