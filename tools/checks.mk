@@ -511,7 +511,6 @@ worst-paths: $(WORST_PATH_RUNS)
 # Setup at the slow corner and hold at the fast one through every output
 # of the spares that a metal-only change used, on the layout's own
 # extraction. SPARES_USED lists them, one instance a line.
-SPARES_USED     ?=
 SPARE_PATH_DIR  := $(CHECK_WORK)/spare_paths
 SPARE_PATH_RUNS := spare-paths-slow-func spare-paths-slow-shift spare-paths-fast-func spare-paths-fast-shift
 

@@ -208,11 +208,15 @@ ECO_PLANNED_CELLS ?= $(PLANNED_CELLS)
 ECO_CHECKS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=$(ECO_STAGE) CHECKS_DIR=$(ECO_DIR)/checks \
   ROUTED_STAGES=$(ECO_STAGE) CHECK_DESIGN=eco/$(ECO)/design.json PLANNED_CELLS=$(ECO_PLANNED_CELLS) \
-  FLOORPLAN_DEF=$(ECO_BASE_DIR)/scan.def
+  FLOORPLAN_DEF=$(ECO_BASE_DIR)/scan.def \
+  $(if $(ECO_JOINS),SPARES_USED=$(ECO_USED_SPARES) CHECK_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt)
 
 # The ECO has no placement or clock-tree stage of its own, so only its
 # global route is held to the route stage's margin
-ECO_OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) check-route-margin
+# A metal-only change runs no stage that the margins judge, and its
+# used spares are timed instead
+ECO_OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) \
+  $(if $(ECO_JOINS),spare-paths,check-route-margin)
 
 check-route-margin: $(CHECK_WORK)/slow.spef
 	$(call run_check,$(MARGIN_DIR)/route.log,$(call timing_env,slow,func,propagated,global_routing) \
@@ -229,7 +233,8 @@ eco-own-checks: $(ECO_GDS)
 
 # The route margin's own bad input: an endpoint that meets the margin on
 # the ECO's global route and fails routed
-ECO_OWN_CHECKS_FAIL := $(OWN_CHECKS_FAIL) check-route-margin-fails
+ECO_OWN_CHECKS_FAIL := $(if $(ECO_JOINS),$(filter-out check-stage-margins-fails,$(OWN_CHECKS_FAIL)) \
+  spare-paths-fails,$(OWN_CHECKS_FAIL) check-route-margin-fails)
 
 check-route-margin-fails:
 	$(call expect_failure,$(BAD_DIR)/route_margin.log,$(PYTHON) scripts/stage_margins.py \
