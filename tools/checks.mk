@@ -540,6 +540,69 @@ check-layout-digest-fails: layout-digest
 .PHONY: layout-digest layout-digest-record check-layout-digest check-layout-digest-fails
 
 # --------------------------------------------------------------------
+# Wire digest and net-by-net wiring comparison
+# --------------------------------------------------------------------
+
+# Every wire, via, pin shape and fill of the final layout, hashed by
+# layer, and the nets whose wiring differs between two layouts. A
+# metal-only change must keep the wiring of every net it does not name.
+# WIRE_EXPECT lists those names, one a line, and is optional.
+WIRE_DEF      ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+WIRE_RECORD   ?= $(TDEC_ROOT)/runs/wire_digest.txt
+WIRE_LAYOUT   ?= $(FLOW_DIR)/eco.def
+WIRE_BASE     ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+WIRE_EXPECT   ?=
+WIRE_DIR      := $(CHECKS_DIR)/wire
+WIRE_FILE     := $(WIRE_DIR)/wire_digest.txt
+WIRE_COMPARED := $(WIRE_DIR)/compare.txt
+WIRE_CASES    := $(CHECK_CASES)/wire_digest_bad
+WIRE_DIGEST    = $(PYTHON) scripts/wire_digest.py $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# The hand-written cases use the technology LEF's layers and vias alone
+WIRE_CASE_DIGEST = $(PYTHON) scripts/wire_digest.py --lef $(FLOW_TECH_LEF)
+
+wire-digest:
+	@mkdir -p $(WIRE_DIR)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(WIRE_DEF) --out $(WIRE_FILE)
+
+wire-digest-record: wire-digest
+	cp $(WIRE_FILE) $(WIRE_RECORD)
+
+check-wire-digest:
+	$(call run_check,$(WIRE_DIR)/check.log,$(WIRE_DIGEST) --def $(WIRE_DEF) --check $(WIRE_RECORD))
+
+wire-compare:
+	@mkdir -p $(WIRE_DIR)
+	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(WIRE_LAYOUT) --against $(WIRE_BASE) \
+	  --nets-out $(WIRE_COMPARED) $(if $(WIRE_EXPECT),--expect $(WIRE_EXPECT))
+
+# Copies of one small layout against its own digest: a met2 wire moved
+# by one track, a via swapped for another, a spare net routed beside a
+# net that the list does not name, an unknown routing option, an unknown
+# via and a missing SPECIALNETS section
+check-wire-digest-fails:
+	@mkdir -p $(BAD_DIR)
+	@cd $(TDEC_ROOT) && $(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/base.def --out $(BAD_DIR)/wire_digest_base.txt
+	$(call expect_failure,$(BAD_DIR)/wire_moved.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/wire_moved.def \
+	  --check $(BAD_DIR)/wire_digest_base.txt,'FAIL  met2 ' 'FAIL  whole ' 'PASS  met1 ' 'PASS  via ' \
+	  'PASS  via2 ' 'PASS  met3 ')
+	$(call expect_failure,$(BAD_DIR)/wire_via_swapped.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/via_swapped.def \
+	  --check $(BAD_DIR)/wire_digest_base.txt,'FAIL  met1 ' 'FAIL  via ' 'FAIL  met2 ' 'PASS  li1 ' \
+	  'PASS  via2 ' 'PASS  met3 ')
+	$(call expect_failure,$(BAD_DIR)/wire_rerouted.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/rerouted.def \
+	  --against $(WIRE_CASES)/base.def --nets-out $(BAD_DIR)/wire_rerouted.txt \
+	  --expect $(WIRE_CASES)/rerouted_expect.txt,'FAIL  changed nets  *1 nets differ that the list does not name: n1$$' \
+	  'PASS  listed nets')
+	$(call expect_failure,$(BAD_DIR)/wire_net_unread.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/net_unread.def \
+	  --check $(BAD_DIR)/wire_digest_base.txt,'FAIL  wire digest cannot be made: .*net_unread.def:64: net n1: unread option .ROTUED.')
+	$(call expect_failure,$(BAD_DIR)/wire_via_unknown.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/via_unknown.def \
+	  --check $(BAD_DIR)/wire_digest_base.txt,'FAIL  wire digest cannot be made: .*via M2M3_PR_X is in neither')
+	$(call expect_failure,$(BAD_DIR)/wire_special_missing.log,$(WIRE_CASE_DIGEST) --def $(WIRE_CASES)/special_missing.def \
+	  --check $(BAD_DIR)/wire_digest_base.txt,'FAIL  wire digest cannot be made: .*special_missing.def: no SPECIALNETS$$')
+
+.PHONY: wire-digest wire-digest-record check-wire-digest wire-compare check-wire-digest-fails
+
+# --------------------------------------------------------------------
 # Pins against the pin plan
 # --------------------------------------------------------------------
 
