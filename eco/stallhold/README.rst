@@ -84,8 +84,7 @@ replaced, so no output is left open.
 ----------
 
 The change takes eight of the sixteen cells of group ``spare_bank_1``,
-listed below. The group's two buffers, second nand, xor, delay cell,
-second ``sdfrtp_2`` and ``sdfstp_2`` keep their tie.
+listed below.
 
 ===========================  ===========  ==========================================
 Spare                        Cell         Use
@@ -99,16 +98,26 @@ Spare                        Cell         Use
 ``spare_bank_1_nand_1``      nand2_2      read decode, first half
 ``spare_bank_1_nor_2``       nor2_2       read decode: ``address[12]`` and offset 0
 ``spare_bank_1_aoi_1``       a21oi_2      read data bit 2 with the hold, inverted
-``spare_bank_1_inverter_2``  inv_2        read data bit 2 into ``bridge_rdata[2]``
+``spare_bank_1_nand_2``      nand2_2      both inputs joined, read data bit 2 into
+                                          ``bridge_rdata[2]``
 ===========================  ===========  ==========================================
+
+The plan first took ``spare_bank_1_inverter_2`` for the last inversion.
+Its input lies under the met1 of the group's tie net, which still
+serves the unused spares, and the router found no access to it (run
+034, trial B), so the second nand with both inputs joined inverts
+instead. The group's two buffers, xor, delay cell, second inverter,
+second ``sdfrtp_2`` and ``sdfstp_2`` keep their tie.
 
 2.3 Wires and paths
 -------------------
 
 The changed nets are the seven new ones, the group's tie net and the
-eight base nets above whose pins change, 16 in all. Each is routed
-again whole, on met1 to met3 only, so that met4, met5 and their vias
-stay the base masks. The placed span of each new net is its half
+eight base nets above whose pins change, 16 in all. A base net keeps
+its wiring but for the pieces that only reached the pins it lost, and
+the pins it gained are joined to that wiring by new branches. New nets
+and branches are routed on met1 to met3 only, so that met4, met5 and
+their vias stay the base masks. The placed span of each new net is its half
 perimeter, and no new net reaches 200 um, so none needs a spare buffer
 (section 13.5 gives 0.41 ns for 600 um behind a ``buf_4``).
 

@@ -25,7 +25,9 @@ u_reg_bank/u_stall_gate/_02_  B  stallhold_stall
 
 # Read of CTRL: address[12] with offset 0 (_0088_ is offset bits 3, 1
 # and 0 low, _0195_ is address[12] with bit 3 low), and bit 2 of the
-# read data into the bridge register
+# read data into the bridge register. The second inverter's input lies
+# under the tie net's met1, which still serves the unused spares, so the
+# second nand inverts instead.
 spare_bank_1_nand_1       A    u_reg_bank/_0088_
 spare_bank_1_nand_1       B    u_reg_bank/_0195_
 spare_bank_1_nand_1       Y    stallhold_read_n
@@ -36,6 +38,7 @@ spare_bank_1_aoi_1        A1   spare_bank_1_reset_1_scan_q
 spare_bank_1_aoi_1        A2   stallhold_read
 spare_bank_1_aoi_1        B1   u_reg_bank/_0354_
 spare_bank_1_aoi_1        Y    stallhold_rdata_n
-spare_bank_1_inverter_2   A    stallhold_rdata_n
-spare_bank_1_inverter_2   Y    stallhold_rdata
+spare_bank_1_nand_2       A    stallhold_rdata_n
+spare_bank_1_nand_2       B    stallhold_rdata_n
+spare_bank_1_nand_2       Y    stallhold_rdata
 u_reg_bank/bridge_rdata\[2\]$_DFF_P_  D  stallhold_rdata
