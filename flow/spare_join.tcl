@@ -72,7 +72,27 @@ foreach join $joins {
   }
 }
 
+# Pins of every net that a join touches, before and after
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return $pins
+}
+
 set changed {}
+set before  {}
+foreach join $joins {
+  lassign $join inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  foreach net [list [$iterm getNet] [$block findNet $net_name]] {
+    if {$net ne "NULL" && ![dict exists $before [$net getName]]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+}
+
 foreach join $joins {
   lassign $join inst_name pin_name net_name
   set inst  [$block findInst $inst_name]
@@ -116,12 +136,35 @@ foreach join $joins {
 # Changed nets
 # ------------------------------------------------------------------
 
-# Each changed net keeps one driver; its wiring goes, to be routed again
+# A new net is routed whole. A base net keeps its wiring: the trim step
+# takes off what only reached the pins it lost, and the pins it gained
+# are routed as branches to that wiring.
+proc pin_shapes {file net_name iterm kind} {
+  set inst      [$iterm getInst]
+  set transform [$inst getTransform]
+  set name      [$inst getName]/[[$iterm getMTerm] getName]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      puts $file "pin $net_name $name $kind [[$box getTechLayer] getName] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set changed_names [lsort [dict keys $changed]]
 set list_file [open $out/changed_nets.txt w]
+set pin_file  [open $out/changed_pins.txt w]
 foreach name $changed_names {
-  set net [$block findNet $name]
-  set drivers 0
+  set net     [$block findNet $name]
+  set drivers [llength [$net getBTerms]]
   set loads   0
   set xs {}
   set ys {}
@@ -130,24 +173,44 @@ foreach name $changed_names {
       OUTPUT  {incr drivers}
       default {incr loads}
     }
-    set cell_box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
-    lappend ys [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
-  incr drivers [llength [$net getBTerms]]
   if {$drivers != 1 || !$loads} {
     error "changed net $name has $drivers drivers and $loads loads"
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+  set old_pins [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+  set kind [expr {[$net getWire] eq "NULL" ? "new" : "base"}]
+  puts $pin_file "net $name $kind"
+  set gained {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$pin in $old_pins} {
+      pin_shapes $pin_file $name $iterm kept
+    } else {
+      pin_shapes $pin_file $name $iterm gained
+      lappend gained $iterm
+    }
   }
-  puts [format "report: changed net %-40s %2d loads, half-perimeter %7.1f um" $name $loads $span]
+  foreach pin $old_pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set iterm [[$block findInst $inst_name] findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {[$iterm getNet] ne $net} {
+      pin_shapes $pin_file $name $iterm lost
+    }
+  }
+
+  puts [format "report: changed net %-34s %-4s %2d loads, %d gained pins, half-perimeter %7.1f um" \
+    $name $kind $loads [llength $gained] $span]
   puts $list_file $name
 }
 close $list_file
+close $pin_file
 
 set list_file [open $out/used_spares.txt w]
 foreach name [lsort [dict keys $used]] {

@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--def", dest="target", required=True, help="DEF whose listed nets are unrouted")
     parser.add_argument("--routed", required=True, help="DEF that holds the listed nets' routing")
     parser.add_argument("--nets", required=True, help="file of net names, one a line")
+    parser.add_argument("--branches", help="file of routed nets, each with the net whose wiring it extends")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -121,25 +122,53 @@ def main():
         routed_nets = section(routed, "NETS", arguments.routed)
         routed_found = {name: "\n".join(routed[first:last + 1])
                         for name, first, last in statements(routed, *routed_nets, arguments.routed)}
+        branches = {}
+        if arguments.branches:
+            for line in read_lines(arguments.branches):
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 2 or fields[1] not in names:
+                    raise SpliceError(f"{arguments.branches}: cannot read '{line}'")
+                branches[fields[1]] = fields[0]
+
         replace = {}
         for name, first, last in statements(target, *target_nets, arguments.target):
             if name in names:
                 if name in replace:
                     raise SpliceError(f"{arguments.target}: net {name} is given twice")
                 replace[name] = (first, last)
+        spliced = {}
+        added = {}
         for name in names:
             if name not in replace:
                 raise SpliceError(f"{arguments.target}: no net {name}")
-            if name not in routed_found:
-                raise SpliceError(f"{arguments.routed}: no net {name}")
             first, last = replace[name]
             old = "\n".join(target[first:last + 1])
-            if connections(old) != connections(routed_found[name]):
-                raise SpliceError(f"net {name} joins other pins in the two DEFs")
-            if re.search(r"\+\s*ROUTED\b", old):
-                raise SpliceError(f"{arguments.target}: net {name} is routed already")
-            if not re.search(r"\+\s*ROUTED\b", routed_found[name]):
-                raise SpliceError(f"{arguments.routed}: net {name} has no routing")
+            source = branches.get(name, name)
+            if name not in branches and re.search(r"\+\s*ROUTED\b", old):
+                continue
+            if source not in routed_found:
+                raise SpliceError(f"{arguments.routed}: no net {source}")
+            new = routed_found[source]
+            if not re.search(r"\+\s*ROUTED\b", new):
+                raise SpliceError(f"{arguments.routed}: net {source} has no routing")
+            added[name] = new
+            if name in branches:
+                # The branch's wiring follows the base net's own
+                if not set(connections(new)) <= set(connections(old)):
+                    raise SpliceError(f"branch {source} joins pins that {name} lacks")
+                wiring = re.split(r"\+\s*ROUTED\b", new, maxsplit=1)[1].rstrip().rstrip(";").rstrip()
+                body = old.rstrip().rstrip(";").rstrip()
+                joiner = "\n      NEW" if re.search(r"\+\s*ROUTED\b", old) else "\n      + ROUTED"
+                spliced[name] = body + joiner + wiring + " ;"
+            else:
+                if connections(old) != connections(new):
+                    raise SpliceError(f"net {name} joins other pins in the two DEFs")
+                if re.search(r"\+\s*ROUTED\b", old):
+                    raise SpliceError(f"{arguments.target}: net {name} is routed already")
+                spliced[name] = new
+        replace = {name: place for name, place in replace.items() if name in spliced}
 
         output = []
         index = 0
@@ -154,7 +183,7 @@ def main():
                 continue
             if index in starts:
                 name, last = starts[index]
-                output.append(routed_found[name])
+                output.append(spliced[name])
                 index = last + 1
                 continue
             output.append(target[index])
@@ -167,12 +196,16 @@ def main():
 
     totals = {}
     for name in names:
-        lengths, vias = routing_figures(routed_found[name], dbu)
+        if name not in added:
+            print(f"net   {name:40s} base wiring kept, nothing added")
+            continue
+        lengths, vias = routing_figures(added[name], dbu)
         for layer, value in lengths.items():
             totals[layer] = totals.get(layer, 0.0) + value
-        print(f"net   {name:40s} {sum(lengths.values()):8.1f} um  {vias:3d} vias  "
+        how = f"branch {branches[name]}" if name in branches else "whole"
+        print(f"net   {name:40s} {sum(lengths.values()):8.1f} um  {vias:3d} vias  {how:22s} "
               + " ".join(f"{layer} {value:.1f}" for layer, value in sorted(lengths.items())))
-    print(f"PASS  splice        {len(names)} nets, {sum(totals.values()):.1f} um, "
+    print(f"PASS  splice        {len(names)} nets, {len(added)} with new wiring, {sum(totals.values()):.1f} um, "
           + ", ".join(f"{layer} {value:.1f}" for layer, value in sorted(totals.items()))
           + f"; {len(extra)} vias defined anew")
     return 0
