@@ -694,11 +694,12 @@ pin-changes:
 
 RESET_PORTS  := rst_n hresetn
 RESET_STAGES := place cts route $(CHECK_STAGE)
+RESET_STAGE_DEFS ?= $(foreach stage,$(RESET_STAGES),$(stage)=$(CHECK_FLOW_DIR)/$(stage).def)
 RESET_CHECK   = $(PYTHON) scripts/reset_cells.py $(foreach port,$(RESET_PORTS),--port $(port))
 
 check-reset-cells:
 	$(call run_check,$(CHECK_WORK)/reset_cells.log,$(RESET_CHECK) \
-	  $(foreach stage,$(RESET_STAGES),--stage $(stage)=$(CHECK_FLOW_DIR)/$(stage).def))
+	  $(foreach stage,$(RESET_STAGE_DEFS),--stage $(stage)))
 
 # A delay cell added on rst_n at the route stage
 check-reset-cells-fails:

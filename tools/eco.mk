@@ -139,10 +139,9 @@ ECO_BASE_WIRES      ?= $(TDEC_ROOT)/runs/wire_digest.txt
 ECO_WIRES           ?= $(TDEC_ROOT)/runs/wire_digest_$(ECO).txt
 ECO_CHANGED_NETS    := $(ECO_FLOW_DIR)/changed_nets.txt
 ECO_USED_SPARES     := $(ECO_FLOW_DIR)/used_spares.txt
-WIRE_DIGEST          = $(PYTHON) scripts/wire_digest.py $(foreach lef,$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF),--lef $(lef))
 
 ECO_LAYOUT_INPUTS := $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_BASE_DEF) $(ECO_JOINS) \
-  $(wildcard $(TDEC_ROOT)/flow/spare_*.tcl) $(TDEC_ROOT)/scripts/def_splice.py \
+  $(wildcard $(TDEC_ROOT)/flow/spare_*.tcl) $(TDEC_ROOT)/scripts/wire_trim.py $(TDEC_ROOT)/scripts/def_splice.py \
   $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_SRAM_LEF)
 
 $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha: $(ECO_LAYOUT_INPUTS) FORCE
@@ -155,9 +154,16 @@ define metal_eco_step
 	@grep -h '^report:' $(ECO_FLOW_DIR)/logs/$(1).log || true
 endef
 
-# Read and check the base, join the spares, hold the other nets and
-# route the changed ones, splice their wiring into the joined layout and
-# write it. The non-default spacing of the clock nets is read from the
+define metal_eco_script
+	@cd $(TDEC_ROOT) && $(PYTHON) $(2) > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	  cat $(ECO_FLOW_DIR)/logs/$(1).log; \
+	  if [ $$status -ne 0 ]; then rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; exit 1; fi
+endef
+
+# Read and check the base, join the spares, trim the wiring that only
+# reached lost pins, hold the other nets and route the new nets and the
+# branches to gained pins, splice that wiring into the trimmed layout
+# and write it. The non-default spacing of the clock nets is read from the
 # checker's summary, which has no report file.
 $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v $(ECO_CHANGED_NETS) $(ECO_USED_SPARES) &: \
   $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha
@@ -166,15 +172,18 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v $(ECO_CHANGED_NETS) $(ECO_US
 	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_BASE_DEF) --check $(ECO_BASE_WIRES)
 	cp $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb $(ECO_FLOW_DIR)/base.odb
 	$(call metal_eco_step,join)
+	$(call metal_eco_script,trim,scripts/wire_trim.py --def $(ECO_FLOW_DIR)/joined.def \
+	  --pins $(ECO_FLOW_DIR)/changed_pins.txt --out $(ECO_FLOW_DIR)/trimmed.def)
 	$(call metal_eco_step,route)
-	cd $(TDEC_ROOT) && $(PYTHON) scripts/def_splice.py --def $(ECO_FLOW_DIR)/joined.def \
-	  --routed $(ECO_FLOW_DIR)/spare_routed.def --nets $(ECO_CHANGED_NETS) --out $(ECO_FLOW_DIR)/spliced.def \
-	  | tee $(ECO_FLOW_DIR)/logs/splice.log
+	$(call metal_eco_script,splice,scripts/def_splice.py --def $(ECO_FLOW_DIR)/trimmed.def \
+	  --routed $(ECO_FLOW_DIR)/spare_routed.def --nets $(ECO_CHANGED_NETS) \
+	  --branches $(ECO_FLOW_DIR)/branch_nets.txt --out $(ECO_FLOW_DIR)/spliced.def)
 	$(call metal_eco_step,write)
 	@if grep -h 'DRT-9801' $(ECO_FLOW_DIR)/logs/write.log; then \
 	  rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false; fi
-	cd $(TDEC_ROOT) && $(WIRE_DIGEST) --def $(ECO_DEF) --against $(ECO_BASE_DEF) --expect $(ECO_CHANGED_NETS) \
-	  --nets-out $(ECO_FLOW_DIR)/wire_changes.txt | tee $(ECO_FLOW_DIR)/logs/wire_changes.log
+	$(call metal_eco_script,wire_changes,scripts/wire_digest.py $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	  --def $(ECO_DEF) --against $(ECO_BASE_DEF) --expect $(ECO_CHANGED_NETS) \
+	  --nets-out $(ECO_FLOW_DIR)/wire_changes.txt)
 
 # The wiring digests: written by a recorded run, checked by any other
 eco-wire-digest-record: $(ECO_DEF)
@@ -209,7 +218,9 @@ ECO_CHECKS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   CHECK_FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=$(ECO_STAGE) CHECKS_DIR=$(ECO_DIR)/checks \
   ROUTED_STAGES=$(ECO_STAGE) CHECK_DESIGN=eco/$(ECO)/design.json PLANNED_CELLS=$(ECO_PLANNED_CELLS) \
   FLOORPLAN_DEF=$(ECO_BASE_DIR)/scan.def \
-  $(if $(ECO_JOINS),SPARES_USED=$(ECO_USED_SPARES) CHECK_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt)
+  $(if $(ECO_JOINS),SPARES_USED=$(ECO_USED_SPARES) CHECK_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt \
+    RESET_STAGE_DEFS="$(foreach stage,place cts route $(ECO_BASE_STAGE),$(stage)=$(ECO_BASE_DIR)/$(stage).def) \
+    $(ECO_STAGE)=$(ECO_DEF)")
 
 # The ECO has no placement or clock-tree stage of its own, so only its
 # global route is held to the route stage's margin
