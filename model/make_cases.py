@@ -157,6 +157,16 @@ def check_stall_counter():
     if counter.edge(0, 1) != 0:
         raise CaseError("stall counter: no wrap at 2^32")
 
+    # Section 8.2: a stall on every edge, held from edge 3 to edge 6,
+    # alone and with a write to RECSTALL at edge 5
+    for clear_edge, expected in ((None, [0, 1, 2, 3, 3, 3, 3, 3, 4, 5]),
+                                 (5, [0, 1, 2, 3, 3, 0, 0, 0, 1, 2])):
+        counter = StallCounter()
+        values = [counter.edge(1, 0, clear=(index == clear_edge), hold=(3 <= index <= 6))
+                  for index in range(10)]
+        if values != expected:
+            raise CaseError(f"stall counter with the hold: {values}")
+
 
 def check_random(seeds, first=0):
     failures = 0

@@ -574,7 +574,7 @@ def decode_channel(image_words, stream, base, depth=RAS_DEPTH):
 
 
 # ====================================================================
-# Record link stall counter (release 1.2)
+# Record link stall counter (release 1.2) and its hold (release 1.7)
 # ====================================================================
 
 class StallCounter:
@@ -584,17 +584,18 @@ class StallCounter:
         self.value = 0
         self.pending = False
 
-    def edge(self, rec_valid, rec_ready, clear=False, reset=False):
-        """Value after this edge, given the link at the edge."""
+    def edge(self, rec_valid, rec_ready, clear=False, reset=False, hold=False):
+        """Value after this edge, given the link at the edge and CTRL bit 2
+        after it (release 1.7; left False, the count of release 1.6)."""
         if reset:
             self.value = 0
             self.pending = False
             return self.value
         # The stall is registered first, so it counts one edge later, and a
-        # write in the cycle of an increment wins
+        # write in the cycle of an increment wins, held or not
         if clear:
             self.value = 0
         elif self.pending:
             self.value = (self.value + 1) & MASK32
-        self.pending = bool(rec_valid) and not rec_ready
+        self.pending = bool(rec_valid) and not rec_ready and not hold
         return self.value
