@@ -94,8 +94,8 @@ stallhold checks the hold against the interface description, sections
 +
 +    // A write that acts at one edge of its window. A write to RECSTALL
 +    // sets the count to 0, held or not. A CTRL write that changes bit 2
-+    // keeps the stalls that closed before its edge, and counts those that
-+    // close from its edge on or none of them.
++    // leaves the stalls that close before its edge to the old hold, and
++    // those that close from its edge on to the new one.
 +    static function automatic void hold_event(bit clear, bit hold, int first, int last);
 +      int prior;
 +      foreach (hold_held[i]) begin
@@ -433,8 +433,8 @@ stallhold checks the hold against the interface description, sections
 +      hold_read("after single-cycle stalls", value, LINK_QUIET);
 +      if (ctrl_hold) hold_ctrl(2'b11, 1'b0, "release after single-cycle stalls", LINK_QUIET);
 +
-+      // A channel disabled with the hold kept, then bits [1:0] written
-+      // alone; a channel disabled with bit 2 at 0 while held
++      // Channel 0 disabled with the hold kept and bits [1:0] then written
++      // alone, and channel 1 disabled with bit 2 at 0 while held
 +      for (int c = 0; c < 2; c++) begin
 +        other = (c == 0) ? 2'b10 : 2'b01;
 +        hold_set_quiet("hold before a disable", kept);
