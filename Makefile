@@ -81,7 +81,7 @@ signoff: layout eco
 # A functional ECO named by ECO=NAME on the base layout that make
 # signoff builds: the ECO stage, its sign-off and the own checks on its
 # layout. SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
-eco-signoff: layout eco-layout
+eco-signoff: layout eco-synth eco-layout
 	@status=0; \
 	$(SIGNOFF_RUN) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(ECO_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

@@ -126,3 +126,50 @@ max    = 0
 figure = "nets_rerouted"
 min    = 16
 max    = 16
+
+# ------------------------------------------------------------------
+# Mutants of the stall count hold
+# ------------------------------------------------------------------
+
+# Each patch applies on top of the ECO's patches, so the build step
+# patches the copies again
+
+[[fault]]
+name  = "hold_ignored"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=hold_ignored"
+fails = "bench"
+
+[[fault]]
+name  = "hold_blocks_clear"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=hold_blocks_clear"
+fails = "bench"
+
+[[fault]]
+name  = "wrong_data_bit"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=wrong_data_bit"
+fails = "bench"
+
+[[fault]]
+name  = "any_register_write"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=any_register_write"
+fails = "bench"
+
+[[fault]]
+name  = "read_wrong_bit"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=read_wrong_bit"
+fails = "bench"
+
+[[fault]]
+name  = "hold_inverted"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=hold_inverted"
+fails = "bench"
+
+[[fault]]
+name  = "no_reset"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=no_reset"
+fails = "bench"
+
+[[fault]]
+name  = "ahb_reset_net"
+build = "make eco-sources ECO=stallhold ECO_MUTANT=ahb_reset_net"
+fails = "bench"
