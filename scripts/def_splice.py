@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--nets", required=True, help="file of net names, one a line")
     parser.add_argument("--branches", help="file of routed nets, each with the net whose wiring it extends")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wired", help="file to list the nets that gained wiring, one a line")
     arguments = parser.parse_args()
 
     try:
@@ -205,6 +206,9 @@ def main():
         how = f"branch {branches[name]}" if name in branches else "whole"
         print(f"net   {name:40s} {sum(lengths.values()):8.1f} um  {vias:3d} vias  {how:22s} "
               + " ".join(f"{layer} {value:.1f}" for layer, value in sorted(lengths.items())))
+    if arguments.wired:
+        with open(arguments.wired, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in names if name in added))
     print(f"PASS  splice        {len(names)} nets, {len(added)} with new wiring, {sum(totals.values()):.1f} um, "
           + ", ".join(f"{layer} {value:.1f}" for layer, value in sorted(totals.items()))
           + f"; {len(extra)} vias defined anew")

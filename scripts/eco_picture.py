@@ -446,6 +446,11 @@ def main():
     parser.add_argument("--added", help="names of the cells to mark, one a line")
     parser.add_argument("--used", help="names of the spares that a change takes, one a line")
     parser.add_argument("--nets", help="names of the nets whose routed wires are drawn, one a line")
+    parser.add_argument("--wires-def", help="DEF whose routing of the listed nets is drawn, the main DEF if not given")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="part of the die to draw, in microns")
+    parser.add_argument("--zoom", type=float, metavar="MARGIN",
+                        help="draw only the marked cells and wires, with this margin in microns")
     parser.add_argument("--wire-colour", choices=("layer", "single"), default="layer")
     parser.add_argument("--wire-width", type=int, default=3, help="pixels across a drawn wire")
     parser.add_argument("--used-ring", type=int, default=7, help="pixels of the ring round each used spare")
@@ -463,21 +468,38 @@ def main():
         added = read_names(arguments.added) if arguments.added else set()
         used = read_names(arguments.used) if arguments.used else set()
         nets = read_names(arguments.nets) if arguments.nets else set()
-        wires = read_wires(arguments.def_file, nets) if nets else {}
+        wires = read_wires(arguments.wires_def or arguments.def_file, nets) if nets else {}
     except (OSError, ValueError) as error:
         print(f"FAIL  picture: {error}")
         return 1
 
+    view = [int(value * units) for value in arguments.window] if arguments.window else die
+    if arguments.zoom is not None:
+        points = [(x, y) for name, _, x, y, _ in cells if name.replace("\\", "") in used | added]
+        points += [point for segments in wires.values() for _, start, end in segments for point in (start, end)]
+        if not points:
+            print("FAIL  picture: nothing marked to zoom on")
+            return 1
+        margin = int(arguments.zoom * units)
+        view = [min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
+                max(x for x, _ in points) + margin, max(y for _, y in points) + margin]
+        arguments.window = [value / units for value in view]
+    if view[2] <= view[0] or view[3] <= view[1]:
+        print("FAIL  picture: the window is empty")
+        return 1
     scale = units * arguments.resolution
-    width = int((die[2] - die[0]) / scale) + 1
-    height = int((die[3] - die[1]) / scale) + 1
+    width = int((view[2] - view[0]) / scale) + 1
+    height = int((view[3] - view[1]) / scale) + 1
     pixels = [[BACKGROUND] * width for _ in range(height)]
     density = [[0] * width for _ in range(height)]
 
     def pixel(x, y):
-        column = min(width - 1, max(0, int((x - die[0]) / scale)))
-        row = min(height - 1, max(0, height - 1 - int((y - die[1]) / scale)))
+        column = min(width - 1, max(0, int((x - view[0]) / scale)))
+        row = min(height - 1, max(0, height - 1 - int((y - view[1]) / scale)))
         return column, row
+
+    def seen(x, y):
+        return view[0] <= x <= view[2] and view[1] <= y <= view[3]
 
     # Cells shade their pixel by count, macros are drawn as boxes, and
     # the added cells go on top
@@ -498,7 +520,7 @@ def main():
             marked_used.append(pixel(x, y))
         elif plain in added:
             marked.append(pixel(x, y))
-        elif not SKIPPED.search(master):
+        elif not SKIPPED.search(master) and seen(x, y):
             column, row = pixel(x, y)
             density[row][column] += 1
     peak = max(max(row) for row in density) or 1
@@ -545,6 +567,9 @@ def main():
         pixels[row][0] = pixels[row][width - 1] = OUTLINE
 
     spans = 0
+    if arguments.pin_plan and arguments.window:
+        print("FAIL  picture: the pin plan is drawn on the whole die only")
+        return 1
     if arguments.pin_plan:
         extra = [("used spares", "used")] if used else []
         if arguments.wire_colour == "layer":
