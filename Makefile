@@ -19,7 +19,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
+.PHONY: all test cases check-cases bench-signoff eco-bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
 
 # --------------------------------------------------------------------
 # Tests
@@ -48,6 +48,14 @@ SIGNOFF_RUN = env -u TDEC_ROOT -u BUILD $(SIGNOFF)
 bench-signoff:
 	$(SIGNOFF_RUN) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
+# The open ECO level's bench and the faults of its new logic
+CI_ECO        := stallhold
+CI_ECO_CHECKS := lock,design,bench,faults
+
+eco-bench-signoff:
+	$(MAKE) --no-print-directory eco-sources ECO=$(CI_ECO)
+	$(SIGNOFF_RUN) run signoff/tdec_$(CI_ECO).toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-$(CI_ECO)
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
@@ -64,7 +72,7 @@ ci-pins: $(PLACED_DEF)
 ci-scan-flush: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-flush check-scan-flush-reset-fails CHECK_STAGE=place
 
-ci: check-cases bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
+ci: check-cases bench-signoff eco-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
   ci-pins ci-scan-flush
 
 # The whole sign-off: every stage from a clean checkout to GDS, the
