@@ -177,7 +177,8 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v $(ECO_CHANGED_NETS) $(ECO_US
 	$(call metal_eco_step,route)
 	$(call metal_eco_script,splice,scripts/def_splice.py --def $(ECO_FLOW_DIR)/trimmed.def \
 	  --routed $(ECO_FLOW_DIR)/spare_routed.def --nets $(ECO_CHANGED_NETS) \
-	  --branches $(ECO_FLOW_DIR)/branch_nets.txt --out $(ECO_FLOW_DIR)/spliced.def)
+	  --branches $(ECO_FLOW_DIR)/branch_nets.txt --out $(ECO_FLOW_DIR)/spliced.def \
+	  --wired $(ECO_FLOW_DIR)/wired_nets.txt)
 	$(call metal_eco_step,write)
 	@if grep -h 'DRT-9801' $(ECO_FLOW_DIR)/logs/write.log; then \
 	  rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false; fi
@@ -273,6 +274,16 @@ ECO_VIEWS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 eco-views: $(ECO_GDS)
 	$(ECO_VIEWS) views
 
+# Every port arc of the ECO's models against those of the base release
+ECO_MODEL_BASE      ?= runs/excerpts/033_port_figures.txt
+ECO_MODEL_BASE_NAME ?= release 1.6
+
+eco-model-changes: $(ECO_GDS)
+	$(ECO_VIEWS) model-changes MODEL_BASE_FIGURES=$(ECO_MODEL_BASE) MODEL_BASE_NAME="$(ECO_MODEL_BASE_NAME)" \
+	  MODEL_NEW_NAME="ECO $(ECO)"
+
+.PHONY: eco-model-changes
+
 # The ECO moves no pin, so its abstract must equal the base release's
 ECO_LEF_CHECK = $(PYTHON) scripts/views/compare_lef.py --base $(BUILD)/views/tdec.lef
 
@@ -320,10 +331,21 @@ eco-frozen: $(ECO_DB)
 
 # The ECO layout's placement with the cells it added in red, committed
 # beside the base layout's picture. OpenROAD cannot highlight cells
-# without its window, so the picture is drawn from the DEF.
+# without its window, so the picture is drawn from the DEF. A metal-only
+# change marks its used spares and draws its new wiring, over the whole
+# die and close up.
+ifeq ($(ECO_JOINS),)
 eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
 	cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(FLOW_SRAM_LEF) \
 	  --added $(ECO_FLOW_DIR)/$(ECO_STAGE)_added.txt --resolution 4 --out doc/tdec_$(ECO)_layout.png
+else
+ECO_PICTURE = cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(FLOW_SRAM_LEF) \
+  --used $(ECO_USED_SPARES) --nets $(ECO_FLOW_DIR)/wired_nets.txt --wires-def $(ECO_FLOW_DIR)/spare_routed.def
+
+eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
+	$(ECO_PICTURE) --resolution 4 --pin-plan flow/pin_plan.txt --out doc/tdec_$(ECO)_layout.png
+	$(ECO_PICTURE) --resolution 0.25 --zoom 15 --used-ring 8 --out doc/tdec_$(ECO)_detail.png
+endif
 
 # --------------------------------------------------------------------
 # Worst paths
