@@ -242,3 +242,36 @@ D5   A hold or antenna cell on the write bus after   medium    The drift table s
      the clock tree would bring the drift back                 inserted cells; hold cells stay allowed, and    sections 3 and 4
      unseen.                                                   antenna repeaters on kept chains are counted.
 ===  ==============================================  ========  ==============================================  ========================
+
+8 Release 1.7 review
+====================
+
+The plan of release 1.7, a change in metal from release 1.6's spare
+cells, was worked through against release 1.6's routed layout before and
+during the trials of run 034. The items below name what each check or
+run answers.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+M1   An incremental route of the changed nets        high      Every other net is held as special wiring in a  wire compare of the ECO
+     moves neighbours and clock trunks, whatever               scratch session from the DEF, and only the new  stage (changed nets
+     their wire type or marks, so the layout                   wiring leaves it (specification, section        exactly the list),
+     would no longer be the base's in metal.                   14.2).                                          nets_rerouted goal,
+                                                                                                               frozen clock_tree
+M2   A changed base net routed again whole takes     high      A base net keeps its wiring but for what only   frozen layers met4,
+     its met4 wiring off, so masks change that the             reached its lost pins, and its gained pins are  via3, met5 and via4;
+     change does not need (trial A: met4 and via3).            joined by branches on met1 to met3.             wire compare's masks
+M3   Special wiring has no non-default rule, so new  medium    Blockages around the held clock wires keep      the write step's non-
+     wires crept inside the clock nets' spacing                the rule's spacing in the scratch session.      default spacing summary
+     (trial A: 84 places).                                                                                     (0 places)
+M4   A gained pin under a base net's remaining       medium    The route stops on a pin without access; the    route step (no access
+     wiring has no router access (trial B: the                 second nand with both inputs joined inverts in  is an error), check-
+     second inverter under the tie net's met1).                place of the second inverter.                   spares with the used list
+M5   The spare flip-flop resets asynchronously on    medium    The RTL names ``stall_hold`` with an            equiv on the ECO netlist,
+     ``rst_sync_n`` while ``CTRL`` bits [1:0] reset            asynchronous reset, the interface text gives    mutants no_reset and
+     synchronously, so an RTL that kept the                    its clearing edge, and the bench checks the     ahb_reset_net; the
+     synchronous reset could not be proved equal               value after each reset; the edge itself is      clearing edge is not
+     to the layout.                                            not visible at the ports.                       tested (README, section
+                                                                                                               3)
+===  ==============================================  ========  ==============================================  ========================

@@ -138,6 +138,16 @@ wiring. A metal-only change must start from exactly the layout that was
 signed off, so its base layers are checked against the digest of the
 release.
 
+A metal-only ECO release records no layout digest again: its base is
+the earlier release, whose digest the ECO stage checks before the change
+is applied. The wiring digests take its place. ``runs/wire_digest.txt``
+holds the base layout's wiring by layer and is committed before the
+recorded run, which checks it; step 1 adds ``make eco-wire-digest-record
+ECO=NAME`` for the ECO layout's, and step 3 adds ``make
+eco-check-wire-digest check-wire-digest-fails ECO=NAME``, ``make
+eco-views eco-check-views eco-check-views-fail ECO=NAME`` and ``make
+eco-model-changes ECO=NAME``.
+
 A repository that is handed over carries branch ``main`` and no tags.
 ``make tags`` creates the annotated tags ``tdec-RELEASE`` and
 ``flow-FLOW`` on each listed commit. A tag that already exists is kept

@@ -2031,3 +2031,73 @@ trees afresh, so the skew of the two layouts differs by the noise of the
 tree as much as by the spares (release 1.1: 0.665 ns). The leakage is
 the kit's cell leakage of the spare cells at the typical and slow
 corners.
+
+14 Stall count hold
+===================
+
+14.1 Function
+-------------
+
+Release 1.7 adds the stall count hold, ``CTRL`` bit 2 (tdec interface
+description, section 8.2). The register bank holds it in ``stall_hold``,
+written with ``enable[1:0]`` by the same strobe, read back at bit 2 of
+``CTRL``, and joined to the stall term of the counter's clock-gate
+enable, so that a held counter takes no stall cycle while a write to
+``RECSTALL`` still clears it. ``stall_hold`` takes ``rst_sync_n`` as an
+asynchronous reset, because the spare flip-flop that carries it resets
+that way (section 13.4).
+
+As in release 1.2, ``rtl/`` and ``tb/`` stay those of the base release,
+1.6, and the change is a patch in the ECO's folder (tdec ECO stallhold),
+applied by make to copies of the sources.
+
+14.2 Change in metal
+--------------------
+
+The change is built into the final routed layout of release 1.6 from
+spare cells alone (sections 13.4 and 13.6). It takes eight cells of
+group ``spare_bank_1`` in the register bank, and every join lies within
+the bank, beside that group. No cell is added, removed, resized or
+moved. The stage runs in the steps below, each a script of the flow
+that a next block can run with its own file of joins.
+
+===========  ====================================================================
+Step         Work
+===========  ====================================================================
+read         the base layout is checked against its committed layout and wiring
+             digests
+join         each listed pin is put on its net, new nets are made, and each
+             changed net's pins are written as kept, lost or gained
+trim         a base net's wiring that only reached the pins it lost is taken
+             off, leaf by leaf; a net left with one pin keeps none
+hold         in a scratch session from the trimmed DEF, every other net becomes
+             special wiring shape by shape, with blockages that keep the clock
+             nets' non-default spacing; a base net that gained pins keeps its
+             wiring, held, and as the shapes of a pin of its own
+route        the new nets and the branches from gained pins to a base net's
+             wiring are routed on met1 to met3
+splice       the routed wiring is put into the trimmed DEF, after a base net's
+             own wiring
+write        the ECO layout is written and checked whole: router DRC, antennas,
+             non-default spacing and the nets whose wiring changed
+===========  ====================================================================
+
+The router moves neighbours and clock trunks on an incremental route,
+whatever their wire type or marks, which is why every other net is
+held as special wiring in a session of its own. Only routing leaves that
+session, and every other net's wiring in the ECO layout is the base
+DEF's, line for line. Routing the changed base nets whole would have
+taken their met4 wiring off, so the change keeps their wiring and adds
+branches, and met4, met5 and their vias stay the base masks.
+
+14.3 Targets
+------------
+
+The ECO's sign-off configuration holds cells added, removed, resized and
+moved at 0 and nets rerouted at the 16 changed nets, and its frozen
+table keeps the base layers, placement, clock tree, pins, pin order and
+outline against the release 1.6 final layout, with met4, via3, met5 and
+via4 unchanged. The new paths are timed by the project's own check on
+the used spares at every corner and mode, in place of the stage margins,
+since a metal-only change runs no placement, clock-tree or global-route
+stage of the block.
