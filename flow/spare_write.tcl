@@ -5,11 +5,71 @@
 source flow/settings.tcl
 set_thread_count $metal_eco_threads
 
-read_lef $::env(FLOW_TECH_LEF)
-read_lef $::env(FLOW_CELL_LEF)
-read_lef $::env(FLOW_SRAM_LEF)
-read_def $::env(FLOW_DIR)/spliced.def
-set out $::env(FLOW_DIR)/$::env(ECO_NAME)
+# The ECO database is the joined base database, with each changed net's
+# wiring written again from the splice. A database read from the DEF
+# would order the block's pins otherwise, and its abstract with them.
+read_db $::env(FLOW_DIR)/joined.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set out   $::env(FLOW_DIR)/$::env(ECO_NAME)
+
+set encoder [odb::dbWireEncoder]
+set wiring  [open $::env(FLOW_DIR)/wiring.txt]
+set net     ""
+set paths   0
+foreach line [split [read $wiring] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields]} {
+    continue
+  }
+  lassign $fields kind first
+  if {$kind ne "net" && $net eq ""} {
+    error "wiring.txt: '$line' before a net"
+  }
+  switch $kind {
+    net {
+      if {$net ne ""} {
+        $encoder end
+      }
+      set net [$block findNet $first]
+      if {$net eq "NULL"} {
+        error "wiring.txt: no net $first"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      $encoder newPath [$tech findLayer $first] ROUTED
+      incr paths
+    }
+    point {
+      $encoder addPoint {*}[lrange $fields 1 end]
+    }
+    via {
+      set via [$tech findVia $first]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } elseif {[set via [$block findVia $first]] ne "NULL"} {
+        $encoder addVia $via
+      } else {
+        error "wiring.txt: no via $first"
+      }
+    }
+    rect {
+      $encoder addRect {*}[lrange $fields 1 end]
+    }
+    default {
+      error "wiring.txt: cannot read '$line'"
+    }
+  }
+}
+if {$net ne ""} {
+  $encoder end
+}
+close $wiring
+puts "report: $paths paths written again on the changed nets"
 
 write_db      ${out}.odb
 write_def     ${out}.def

@@ -84,6 +84,41 @@ def routing_figures(text, dbu):
     return {layer: value / dbu for layer, value in lengths.items()}, vias
 
 
+def wiring_lines(text):
+    """One net's routing as paths of points, vias and patches."""
+    lines = []
+    for part in re.split(r"\+\s*ROUTED\b|\bNEW\b", text)[1:]:
+        tokens = re.findall(r"\(|\)|[^\s()]+", part.replace(";", " "))
+        if not tokens:
+            raise SpliceError("an empty routing statement")
+        lines.append(f"path {tokens[0]}")
+        index = 1
+        previous = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                if len(values) not in (2, 3):
+                    raise SpliceError(f"a point of {len(values)} values in '{part.strip()}'")
+                x = previous[0] if values[0] == "*" else int(values[0])
+                y = previous[1] if values[1] == "*" else int(values[1])
+                previous = (x, y)
+                lines.append(f"point {x} {y}" + (f" {int(values[2])}" if len(values) == 3 else ""))
+                index = end + 1
+            elif token == "RECT":
+                if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    raise SpliceError(f"a patch that cannot be read in '{part.strip()}'")
+                lines.append("rect " + " ".join(tokens[index + 2:index + 6]))
+                index += 7
+            elif re.match(r"^[A-Za-z_][\w\[\]\\.]*$", token) and previous is not None:
+                lines.append(f"via {token}")
+                index += 1
+            else:
+                raise SpliceError(f"'{token}' cannot be read in '{part.strip()}'")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Splice the routing of listed nets from one DEF into another.")
     parser.add_argument("--def", dest="target", required=True, help="DEF whose listed nets are unrouted")
@@ -92,6 +127,7 @@ def main():
     parser.add_argument("--branches", help="file of routed nets, each with the net whose wiring it extends")
     parser.add_argument("--out", required=True)
     parser.add_argument("--wired", help="file to list the nets that gained wiring, one a line")
+    parser.add_argument("--wiring", help="file to write the listed nets' whole wiring to, path by path")
     arguments = parser.parse_args()
 
     try:
@@ -169,6 +205,7 @@ def main():
                 if re.search(r"\+\s*ROUTED\b", old):
                     raise SpliceError(f"{arguments.target}: net {name} is routed already")
                 spliced[name] = new
+        replace_all = dict(replace)
         replace = {name: place for name, place in replace.items() if name in spliced}
 
         output = []
@@ -206,6 +243,17 @@ def main():
         how = f"branch {branches[name]}" if name in branches else "whole"
         print(f"net   {name:40s} {sum(lengths.values()):8.1f} um  {vias:3d} vias  {how:22s} "
               + " ".join(f"{layer} {value:.1f}" for layer, value in sorted(lengths.items())))
+    if arguments.wiring:
+        try:
+            with open(arguments.wiring, "w") as handle:
+                for name in names:
+                    handle.write(f"net {name}\n")
+                    text = spliced.get(name, "\n".join(target[replace_all[name][0]:replace_all[name][1] + 1]))
+                    for line in wiring_lines(text):
+                        handle.write(line + "\n")
+        except SpliceError as error:
+            print(f"FAIL  splice        {error}")
+            return 1
     if arguments.wired:
         with open(arguments.wired, "w") as handle:
             handle.write("".join(f"{name}\n" for name in names if name in added))
