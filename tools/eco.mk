@@ -178,7 +178,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FLOW_DIR)/$(ECO_STAGE).v $(ECO_CHANGED_NETS) $(ECO_US
 	$(call metal_eco_script,splice,scripts/def_splice.py --def $(ECO_FLOW_DIR)/trimmed.def \
 	  --routed $(ECO_FLOW_DIR)/spare_routed.def --nets $(ECO_CHANGED_NETS) \
 	  --branches $(ECO_FLOW_DIR)/branch_nets.txt --out $(ECO_FLOW_DIR)/spliced.def \
-	  --wired $(ECO_FLOW_DIR)/wired_nets.txt)
+	  --wired $(ECO_FLOW_DIR)/wired_nets.txt --wiring $(ECO_FLOW_DIR)/wiring.txt)
 	$(call metal_eco_step,write)
 	@if grep -h 'DRT-9801' $(ECO_FLOW_DIR)/logs/write.log; then \
 	  rm -f $(ECO_FLOW_DIR)/stamps/$(ECO_STAGE).sha; false; fi
@@ -343,7 +343,7 @@ ECO_PICTURE = cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_picture.py --def $(ECO_DE
   --used $(ECO_USED_SPARES) --nets $(ECO_FLOW_DIR)/wired_nets.txt --wires-def $(ECO_FLOW_DIR)/spare_routed.def
 
 eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
-	$(ECO_PICTURE) --resolution 4 --pin-plan flow/pin_plan.txt --out doc/tdec_$(ECO)_layout.png
+	$(ECO_PICTURE) --resolution 4 --pin-plan flow/pin_plan.txt --wire-colour single --out doc/tdec_$(ECO)_layout.png
 	$(ECO_PICTURE) --resolution 0.25 --zoom 15 --used-ring 8 --out doc/tdec_$(ECO)_detail.png
 endif
 
