@@ -343,7 +343,7 @@ ECO_PICTURE = cd $(TDEC_ROOT) && $(PYTHON) scripts/eco_picture.py --def $(ECO_DE
   --used $(ECO_USED_SPARES) --nets $(ECO_FLOW_DIR)/wired_nets.txt --wires-def $(ECO_FLOW_DIR)/spare_routed.def
 
 eco-picture: $(ECO_DEF) $(TDEC_ROOT)/scripts/eco_picture.py
-	$(ECO_PICTURE) --resolution 4 --pin-plan flow/pin_plan.txt --wire-colour single --out doc/tdec_$(ECO)_layout.png
+	$(ECO_PICTURE) --resolution 4 --wire-colour single --wire-width 5 --out doc/tdec_$(ECO)_layout.png
 	$(ECO_PICTURE) --resolution 0.25 --zoom 15 --used-ring 8 --out doc/tdec_$(ECO)_detail.png
 endif
 
