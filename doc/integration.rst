@@ -773,3 +773,26 @@ release 1.5. What changes for the chip is given below (run 032).
   README, section 3): the per-layer RC, which the release layout and
   seeds 3 and 4 pass and seed 2 misses by two paths. It moves no figure
   of the views, which come from extraction.
+
+16 Release 1.7
+==============
+
+Release 1.7 is release 1.6's routed layout with the stall count hold,
+``CTRL`` bit 2 (interface description, section 8.2), made in metal from
+eight spare cells of the register bank (tdec ECO stallhold). Every
+cell, place, pin and clock-tree wire is release 1.6's, and so are the
+base layers. What changes for the chip is given below (run 035).
+
+* The masks li1, mcon, met1, via, met2, via2 and met3 change; via3,
+  met4, via4 and met5 do not, nor any layer below li1. The chip takes
+  the new GDS and runs its DRC and LVS again on the changed layers.
+  The block's wiring changed on 16 nets, all inside the register bank,
+  and every other net's wiring is release 1.6's.
+* The abstract equals release 1.6's in every statement, so the chip's
+  floorplan, pin access and routing over the block stand.
+* The timing models moved no arc by more than 20 ps against release
+  1.6, and lost or added none, so the chip's timing stands; its
+  sign-off runs again on the new models.
+* Firmware that writes 1 to ``CTRL`` bit 2 now holds ``RECSTALL``. A
+  write of all ones to ``CTRL``, which release 1.6 took as both channels
+  enabled, now sets the hold too.

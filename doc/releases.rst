@@ -161,6 +161,109 @@ each with the run that found it, and moved here when a later release
 came. Those that still hold stand in the README with the current
 release's.
 
+Release 1.6 (runs 031 to 033)
+-----------------------------
+
+Release 1.6 has one open item, with its figures from runs 031 and 032,
+judged at placement seeds 1 to 4.
+
+- Per-layer RC: the release layout passes (worst +4.92%) and so do
+  seeds 3 and 4 (+4.88%, +4.91%), but at seed 2 two of the 1,000 worst
+  ``clk_core`` paths lie beyond 5%: a channel 1 macro read into
+  ``img_rdata[25]`` (+5.77%) and ``rec_ready`` to the arbiter's
+  ``rec_valid`` (-5.17%, a 1.3 ns port path). What limits it is the
+  estimate's crowding weight, which follows a net's own surroundings
+  only half way.
+  Release 1.7 keeps the release 1.6 layout, so the item stays open, and
+  the same check misses on the ECO layout by two paths (run 035).
+
+The weaknesses of release 1.6 were these. Release 1.7 keeps its layout,
+so they still hold there.
+
+- The estimate's crowding weight follows a net's own surroundings only
+  about half way (a slope of 0.56 in logarithms), and drawn met4 jogs
+  add to the light side, so single nets spread 15 to 30% around
+  extraction. No setting of the router tells it a net's neighbours, so
+  the long chains are built to depend on it less, and the RC item above
+  remains (tdec specification, sections 10.6 and 10.7).
+- The router's global-route estimate depends on the wire values of the
+  corners, and uses gcell-centre wires with a met1 wire from every pin
+  where they differ (tools notes, section 6). The route stage repairs
+  setup on the max rules at every corner and hold on each corner's own.
+- The kept chains' repeaters cannot be resized or removed by any later
+  stage, so a setup miss on a chain after the clock tree would need a
+  change by hand; none appeared at seeds 1 to 4. Antenna repair still
+  reaches them, and put one ``antbuf`` on a kept chain's branch to a scan
+  data input at each of seeds 1 to 4, on no path to a macro pin or a
+  stage register.
+- The long-chain rule's lengths (300 um into a macro, 2,000 um
+  elsewhere, repeaters at 600 um) were chosen over trials at four seeds
+  (run 031). Trials W to Y of the same rule crossed the 10% bound of the
+  placed count at one seed each, by up to 114 cells, so the count has
+  about 120 cells in hand.
+- The worst drift of the block now lies on the image read data into the
+  register bridge at the clock-tree stage (up to 1.435 ns at seed 2),
+  all of it the same cells and nets.
+- The spare plan counts each unit's cells after the timing-driven
+  placement pass, whose own buffers and sizes added 538 and 1,052
+  placed cells at seeds 4 and 1. Without them the plan gave 24 groups
+  against 27 (run 031, trials F and H).
+- The timing models' ``clk_core`` minimum period rests on the views'
+  extraction, which timed the path that sets it 0.2 to 0.3 ns slower
+  than the project's own extraction in releases 1.4 and 1.5.
+- The capacitance table is an input of synthesis, so a refit of the
+  table alone yields a new netlist (release 1.5 against 1.4).
+- Placement plans one clock for every corner at 4.40 and 4.39 ns. The
+  release layout measures 4.447 and 4.202 ns and a gate lead of 0.361 +
+  0.132 x log2 (run 032), and ``hclk`` measured 3.95 to 4.25
+  ns at seeds 2 to 4. Only ``hresetn``'s hold checks start early for
+  the fast corner, and its lead of 0.25 ns rests on the skew measured
+  at two seeds of release 1.5 and on the route stage's narrow-hold band,
+  seen at 0.069 ns against its 0.05 ns margin but not documented by the
+  router.
+- One port path of the named RC set lies beyond 5%, ``trc1_sync`` to
+  its word synchronizer at +6.92% (+5.76% at the fast corner), a 2.0 ns
+  path whose 89.7 um net in the unpacker's input stage the estimate
+  gives 12.19 fF against 8.80 fF extracted (run 032; release 1.5's
+  ``trc1_data[14]`` now lies at +0.48%).
+- On trial F2 of release 1.5 (seed 2) the extracted load of one SRAM
+  read-data pin came to 28.47 fF against its 27.56 fF limit, which the
+  route stage's estimate had kept under. The macros' read-data pins have
+  no driver of their own, and release 1.6 was not measured for it.
+- Repair can still lengthen a port path. On trial Q of run 025 it hung
+  an inverter pair 470 um south of the pins on the net of the
+  ``rec_ready`` gate; the port cell check failed there (595.3 um) and the
+  RC of ``rec_ready`` to ``rec_valid`` lay at +8.06%. Nothing in the
+  flow stops it, and the check is what catches it.
+- ``rec_valid`` and ``rec_ready`` stand in the middle of the record bus,
+  between ``rec_data[39]`` and ``rec_data[40]``, so the host buffer
+  block's bus is split by them at the boundary.
+- A clock part with fewer than 8 sinks hangs them on the nearest tap,
+  which can be several hundred um away. The rule did not act on the
+  release layout.
+- The pin check's bad inputs name pins at their planned places and are
+  written again whenever the plan moves those pins.
+- The centre's second clock part holds no sink since release 1.3, so its
+  trunk has seven taps, and the spare flip-flops of the formatters' and
+  the record link's groups stand beside the first centre part's sinks,
+  several hundred um from their gates. Repair may size a spare
+  flip-flop, since the tree builder refuses a sink marked against it.
+- The testbench leaves one mutant alive: the lost reset of a walker
+  error flag, which only a core reset shorter than the specified 40 ns
+  could show. A ``RECSTALL`` without its stall register only moves a
+  count by one edge inside the window that the interface allows, so no
+  test at the ports can catch it, and the wrap of ``RECSTALL`` at 2^32 is
+  not tested.
+- The ECO plan checks the written change by simulation, which misses a
+  difference that only rare inputs reach: a change without the slave's
+  decode term passed it, and the sign-off command's equivalence failed
+  its layout (run 019). The equivalence is the proof.
+- The hand-off timing models leave out path exceptions with ``-to`` or
+  ``-through``, and the chip-level join of the block's met5 supply pins
+  has not been tried.
+- The clock trunk assumes two macro clusters and a centre between them
+  (``flow/README.rst``).
+
 Release 1.5 (runs 028 to 030)
 -----------------------------
 

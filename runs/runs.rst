@@ -47,6 +47,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 031    373f8ee   route (trial)  +2.507          0       +0.096     0         0    24,755  309,031
 032    88547df   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
 033    5993f4b   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
+034    ae6c538   ECO (trials)   +2.507          0       +0.096     0         0    24,755  309,031
+035    c4179bb   ECO sign-off   +2.507          0       +0.096     0         0    24,755  309,031
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -167,3 +169,13 @@ Run 033 is the clean run of release 1.6's commit 5993f4b without
 check within 2% of run 032, the layout digest reproduced exactly, the
 same final DEF byte for byte, and the per-layer RC item still open at
 seed 2.
+
+Runs 034 to 036 are those of release 1.7, the stall count hold made in
+metal on release 1.6's routed layout from its spare cells. Run 034's row
+is trial C of the metal-only ECO stage; its record lists the three
+trials, the checks and views on trial C, the new paths against the plan,
+the spares left and their reach, and the ECO level's bench and mutants
+(``runs/034_release_1_7_trials.rst``). Run 035 recorded both levels'
+figures (``runs/035_release_1_7_record.rst``). Its row gives the ECO level's
+figures, which are the base's at every figure of the table.
+

@@ -27,3 +27,17 @@ tdec-recstall,setup_slack_ns,2.07052
 tdec-recstall,synth_cells,17762
 tdec-recstall,timed_endpoints,18844
 tdec-recstall,wire_length_um,1.80825e+06
+tdec-stallhold,bench_window_cycles,3
+tdec-stallhold,cell_area_um2,309031
+tdec-stallhold,core_area_um2,5.74159e+06
+tdec-stallhold,die_area_um2,5.80721e+06
+tdec-stallhold,excepted_endpoints,6149
+tdec-stallhold,exceptions,11
+tdec-stallhold,hold_slack_ns,0.095698
+tdec-stallhold,max_delays_ns,33.333
+tdec-stallhold,period_ns,13.333
+tdec-stallhold,power_mw,71.7619
+tdec-stallhold,setup_slack_ns,2.50696
+tdec-stallhold,synth_cells,17847
+tdec-stallhold,timed_endpoints,18956
+tdec-stallhold,wire_length_um,1.85522e+06

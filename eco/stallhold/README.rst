@@ -167,3 +167,36 @@ with ``nets_rerouted`` at exactly the 16 changed nets, and its
 ``[frozen]`` table keeps the base layers, placement, clock tree, pins,
 pin order and outline against the release 1.6 final layout, with met4,
 via3, met5 and via4 unchanged.
+
+4 Build
+=======
+
+The targets are listed below. Each first builds what it needs, and each
+takes ``ECO=stallhold``.
+
+==============================  ==========================================================
+Target                          Work
+==============================  ==========================================================
+``eco-sources``                 patched RTL and testbench copies
+``eco-sim``                     every testbench run of the ECO level
+``eco-synth``                   synthesis of the patched RTL with the base settings, the
+                                netlist that ``equiv`` holds the layout to
+``eco-layout``                  the metal-only ECO stage on the final layout of ``make
+                                signoff``, and its GDS (specification, section 14.2)
+``eco-signoff``                 the base layout, the ECO layout, its sign-off
+                                (``signoff/tdec_stallhold.toml``) and the own checks on it
+``eco-wire-digest-record``      the ECO layout's wiring digest,
+                                ``runs/wire_digest_stallhold.txt``
+``eco-check-wire-digest``       both wiring digests against their records
+``eco-views``                   hand-off views of the ECO layout; ``eco-check-views``,
+                                ``eco-check-views-fail`` and ``eco-model-changes`` check
+                                them
+``eco-picture``                 the pictures ``doc/tdec_stallhold_layout.png`` and
+                                ``doc/tdec_stallhold_detail.png``
+==============================  ==========================================================
+
+The hold register is the spare ``spare_bank_1_reset_1`` in the layout
+and ``stall_hold`` in the RTL. The sign-off command's equivalence check
+matches registers of other names by their function, and proved every
+register's next state, clock and reset of the ECO layout equal to the
+patched synthesis with no point left unproved (run 035).
