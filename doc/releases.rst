@@ -43,6 +43,11 @@ Release  Commit    Flow   Changes                                              S
                           and kept, gated clock trees without 16-strength
                           cells; not signed off, the per-layer RC (at
                           seed 2) open
+1.7      9ea3f0b   3.4    stall count hold (``CTRL`` bit 2) made in metal      035, 036
+                          from eight spare cells on the routed layout of
+                          1.6, metal-only ECO stage; not signed off, the
+                          per-layer RC open at seed 2 of the base and on
+                          the ECO layout
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -110,6 +115,18 @@ within 2%, the layout digest reproduced exactly and the views' checks
 passing. Commit 5993f4b is release 1.6. The per-layer RC misses at
 placement seed 2 of the release flow (run 031), so release 1.6 is not
 signed off until that item closes (``signoff/pending``).
+
+Run 035 recorded release 1.7's figures at both levels on the inputs of
+commit c4179bb: SIGNOFF PASS for the base, whose rows came out as
+before, and for the ECO level, with every own check passing on both
+layouts but the per-layer RC on the ECO layout. Its records and
+documents are commit 9ea3f0b, and run 036 built that commit from a
+clean checkout without ``--record``: SIGNOFF PASS at both levels, the
+record checks within 2%, release 1.6's layout digest and both wiring
+digests reproduced exactly, and the ECO's views and their checks
+passing. Commit 9ea3f0b is release 1.7. It is not signed off while the
+per-layer RC stays open at seed 2 of the base and on the ECO layout
+(``signoff/pending``).
 
 A release is made in three steps.
 

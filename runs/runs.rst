@@ -49,6 +49,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 033    5993f4b   sign-off       +2.507          0       +0.096     0         0    24,755  309,031
 034    ae6c538   ECO (trials)   +2.507          0       +0.096     0         0    24,755  309,031
 035    c4179bb   ECO sign-off   +2.507          0       +0.096     0         0    24,755  309,031
+036    9ea3f0b   sign-off, ECO  +2.507          0       +0.096     0         0    24,755  309,031
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -176,6 +177,11 @@ is trial C of the metal-only ECO stage; its record lists the three
 trials, the checks and views on trial C, the new paths against the plan,
 the spares left and their reach, and the ECO level's bench and mutants
 (``runs/034_release_1_7_trials.rst``). Run 035 recorded both levels'
-figures (``runs/035_release_1_7_record.rst``). Its row gives the ECO level's
-figures, which are the base's at every figure of the table.
+figures (``runs/035_release_1_7_record.rst``), and run 036 is the clean run of
+release 1.7's commit 9ea3f0b without ``--record``
+(``runs/036_release_1_7.rst``): SIGNOFF PASS at both levels with the
+record checks within 2% of run 035, release 1.6's layout digest and
+both wiring digests reproduced exactly, and the same DEFs byte for
+byte. Their rows give the ECO level's figures, which are the base's at
+every figure of the table.
 
