@@ -2078,15 +2078,17 @@ route        the new nets and the branches from gained pins to a base net's
              wiring are routed on met1 to met3
 splice       the routed wiring is put into the trimmed DEF, after a base net's
              own wiring
-write        the ECO layout is written and checked whole: router DRC, antennas,
+write        the changed nets' wiring is written again into the joined base
+             database, which keeps the base's order of pins and cells, and
+             the ECO layout is checked whole: router DRC, antennas,
              non-default spacing and the nets whose wiring changed
 ===========  ====================================================================
 
 The router moves neighbours and clock trunks on an incremental route,
 whatever their wire type or marks, which is why every other net is
 held as special wiring in a session of its own. Only routing leaves that
-session, and every other net's wiring in the ECO layout is the base
-DEF's, line for line. Routing the changed base nets whole would have
+session, and every other net's wiring in the ECO layout is the base's,
+shape for shape. Routing the changed base nets whole would have
 taken their met4 wiring off, so the change keeps their wiring and adds
 branches, and met4, met5 and their vias stay the base masks.
 
