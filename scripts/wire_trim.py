@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from def_splice import SpliceError, section, statements
+
 STACK = ["li1", "met1", "met2", "met3", "met4", "met5"]
 VIA_PREFIXES = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
                 "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
@@ -76,26 +78,6 @@ def layers_of(via, own):
         if via.startswith(prefix):
             return pair
     raise TrimError(f"via {via} has no known layers")
-
-
-def net_statements(lines):
-    start = next((index for index, line in enumerate(lines) if re.match(r"NETS\s+\d+\s*;", line)), None)
-    if start is None:
-        raise TrimError("no NETS section")
-    found = {}
-    index = start + 1
-    while index < len(lines) and lines[index].strip() != "END NETS":
-        match = re.match(r"\s*-\s+(\S+)", lines[index])
-        if not match:
-            raise TrimError(f"line {index + 1}: cannot read '{lines[index].strip()}'")
-        first = index
-        while not lines[index].rstrip().endswith(";"):
-            index += 1
-            if index >= len(lines):
-                raise TrimError(f"net {match.group(1)} has no end")
-        found[match.group(1)] = (first, index)
-        index += 1
-    return found
 
 
 # ------------------------------------------------------------------
@@ -210,13 +192,14 @@ def main():
         except OSError as error:
             raise TrimError(f"{arguments.layout}: {error.strerror}")
         own = via_layers(lines)
-        statements = net_statements(lines)
+        nets_at = {name: (first, last) for name, first, last
+                   in statements(lines, *section(lines, "NETS", arguments.layout), arguments.layout)}
         replaced = {}
         removed_total = defaultdict(int)
         for net, entry in nets.items():
-            if net not in statements:
+            if net not in nets_at:
                 raise TrimError(f"{arguments.layout}: no net {net}")
-            first, last = statements[net]
+            first, last = nets_at[net]
             text = "\n".join(lines[first:last + 1])
             head, routing = elements(text, own)
             if entry["kind"] == "new":
@@ -257,7 +240,7 @@ def main():
             index += 1
         with open(arguments.out, "w") as handle:
             handle.write("\n".join(output))
-    except TrimError as error:
+    except (TrimError, SpliceError) as error:
         print(f"FAIL  trim          {error}")
         return 1
     print(f"PASS  trim          {len(replaced)} base nets trimmed, elements taken off: "
