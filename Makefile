@@ -9,6 +9,16 @@ PYTHON    ?= python3
 
 export TDEC_ROOT BUILD
 
+# The grade: its sign-off configuration gives the clk_core period as the
+# variable CLK_CORE_PERIOD of mode func, which the constraints read. A
+# grade other than the default builds in a folder of its own (BUILD=...).
+GRADE ?= tdec
+CLK_CORE_PERIOD := $(shell $(PYTHON) $(TDEC_ROOT)/scripts/mode_var.py $(TDEC_ROOT)/signoff/$(GRADE).toml func CLK_CORE_PERIOD)
+ifeq ($(CLK_CORE_PERIOD),)
+$(error no clk_core period for grade $(GRADE): see signoff/$(GRADE).toml, mode func)
+endif
+export CLK_CORE_PERIOD
+
 .DEFAULT_GOAL := all
 
 include tools/synth.mk
@@ -19,7 +29,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff eco-bench-signoff early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
+.PHONY: all test cases check-cases bench-signoff eco-bench-signoff grade-bench-signoff check-grades check-grades-fails early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
 
 # --------------------------------------------------------------------
 # Tests
@@ -38,7 +48,7 @@ check-cases:
 # Sign-off
 # --------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/tdec.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants,faults
 
 # The faults are planted in the sign-off's own copy of the project, which
@@ -56,6 +66,30 @@ eco-bench-signoff:
 	$(MAKE) --no-print-directory eco-sources ECO=$(CI_ECO)
 	$(SIGNOFF_RUN) run signoff/tdec_$(CI_ECO).toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-$(CI_ECO)
 
+# The 100 MHz grade's configuration, bench and faults: the sources only,
+# since the grade has no layout yet
+GRADE_CONFIGS := --pair signoff/tdec.toml signoff/tdec100.toml \
+  --pair signoff/tdec_stallhold.toml signoff/tdec100_stallhold.toml
+GRADE_CASES   := tests/cases/grades
+
+grade-bench-signoff:
+	$(SIGNOFF_RUN) run signoff/tdec100.toml --only lock,design,bench --out $(BUILD)/signoff/ci-tdec100
+	$(MAKE) --no-print-directory eco-sources ECO=$(CI_ECO)
+	$(SIGNOFF_RUN) run signoff/tdec100_$(CI_ECO).toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-tdec100-$(CI_ECO)
+
+# Each grade's configuration and design file are the 75 MHz grade's but
+# for the clk_core period
+check-grades:
+	$(PYTHON) scripts/check_grades.py $(GRADE_CONFIGS) --absent files,frozen,patience,goal
+
+check-grades-fails:
+	$(call expect_failure,$(BUILD)/checks/bad/grades_fault.log,$(PYTHON) scripts/check_grades.py \
+	  --pair signoff/tdec.toml $(GRADE_CASES)/tdec100_fault_lost.toml,'FAIL  $(GRADE_CASES)/tdec100_fault_lost.toml: table fault differs')
+	$(call expect_failure,$(BUILD)/checks/bad/grades_period.log,$(PYTHON) scripts/check_grades.py \
+	  --pair signoff/tdec.toml $(GRADE_CASES)/tdec100_period_kept.toml,'FAIL  $(GRADE_CASES)/tdec100_period_kept.toml: CLK_CORE_PERIOD 13.333 but signoff/tdec100.limits.toml')
+	$(call expect_failure,$(BUILD)/checks/bad/grades_run.log,$(PYTHON) scripts/check_grades.py \
+	  --pair signoff/tdec.toml $(GRADE_CASES)/tdec100_run_lost.toml,'FAIL  $(GRADE_CASES)/design100_run_lost.json: key bench differs')
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
@@ -72,7 +106,7 @@ ci-pins: $(PLACED_DEF)
 ci-scan-flush: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-flush check-scan-flush-reset-fails CHECK_STAGE=place
 
-ci: check-cases bench-signoff eco-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
+ci: check-cases check-grades check-grades-fails bench-signoff eco-bench-signoff grade-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
   ci-pins ci-scan-flush
 
 # The whole sign-off: every stage from a clean checkout to GDS, the

@@ -6,7 +6,12 @@
 # Clocks
 # --------------------------------------------------------------------
 
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+# The grade's clk_core period (tdec specification, section 5.1), which
+# each sign-off configuration gives as the variable CLK_CORE_PERIOD of
+# mode func. The bounds below that follow from it are written from it.
+set clk_core_period $::env(CLK_CORE_PERIOD)
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name hclk     -period 20.000 [get_ports hclk]
 
 # Scan held off
@@ -102,7 +107,7 @@ set_false_path -to [scan_data_pins hclk [concat [all_registers -clock clk_core -
 # and acknowledge; payloads are held until the receiving side takes them two
 # edges after the synchronized level. Each path is bounded at one period of
 # the receiving clock, and hold is not checked across.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # Asynchronous crossing, no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
@@ -118,6 +123,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # rst_n is asynchronous. With scan_mode low it reaches the reset
 # synchronizers of both clocks, and no register through the scan bypass
 # multiplexer. It is bounded at one clk_core period.
-set_max_delay 13.333 -from [get_ports rst_n]
+set_max_delay $clk_core_period -from [get_ports rst_n]
 # Asynchronous input, no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -45,7 +45,7 @@ BENCH = """\
 
 module {top};
 
-  localparam realtime CORE_PERIOD = 13.333;
+  localparam realtime CORE_PERIOD = {core_period};
   localparam realtime AHB_PERIOD  = 20.0;
   localparam realtime AHB_PHASE   = 3.1;
   localparam realtime CORE_RESET  = {core_reset};
@@ -243,14 +243,14 @@ endmodule
 """
 
 
-def bench(cycles, core_reset, seed):
+def bench(cycles, core_reset, seed, core_period):
     transfers = "\n".join(f"    transfer(16'h{address:04X}, 1'b{write}, 32'h{data:08X});"
                           for address, write, data in TRANSFERS)
     report = [f'    $display("RESULT output {name} clk_core %0d %0d", core_samples, core_unknown[{index}]);'
               for index, name in enumerate(CORE_OUTPUTS)]
     report += [f'    $display("RESULT output {name} hclk %0d %0d", ahb_samples, ahb_unknown[{index}]);'
                for index, name in enumerate(AHB_OUTPUTS)]
-    return BENCH.format(top=TOP, cycles=cycles, core_reset=core_reset, seed=seed,
+    return BENCH.format(top=TOP, cycles=cycles, core_reset=core_reset, seed=seed, core_period=core_period,
                         transfer_count=len(TRANSFERS), transfers=transfers,
                         core_last=len(CORE_OUTPUTS) - 1, ahb_last=len(AHB_OUTPUTS) - 1,
                         report="\n".join(report))
@@ -268,6 +268,7 @@ def main():
                         help="command that compiles and runs, given a file list")
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--core-reset-ns", type=float, default=40.0)
+    parser.add_argument("--core-period-ns", type=float, required=True, help="the grade's clk_core period")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--root", default=".", help="project root, against which design.json names its files")
     parser.add_argument("--timeout", type=float, default=300.0)
@@ -290,7 +291,7 @@ def main():
         return 1
 
     (work / "defines.v").write_text(DEFINES)
-    (work / f"{TOP}.sv").write_text(bench(args.cycles, args.core_reset_ns, args.seed))
+    (work / f"{TOP}.sv").write_text(bench(args.cycles, args.core_reset_ns, args.seed, args.core_period_ns))
     files = [work / "defines.v"] + models + design + [work / f"{TOP}.sv"]
     (work / "files.f").write_text("".join(f"{os.path.abspath(path)}\n" for path in files))
 

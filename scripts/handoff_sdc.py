@@ -9,6 +9,7 @@ import re
 import sys
 
 BUDGET_CALL = re.compile(r"^\s*set\s+(\w+)\s+\[\s*at_mean_arrival\s+(\S+)\s*\]\s*$")
+ENV_READ = re.compile(r"^(\s*set\s+\w+\s+)\$::env\((\w+)\)\s*$")
 
 
 def commands(lines):
@@ -92,6 +93,18 @@ def expand(path, root, dropped, seen, counts, state):
             state["outside"].append(words[1] if len(words) > 1 else "")
             result.append(state["marker"])
             continue
+
+        # The grade's values come from the environment, and the copy
+        # holds them as numbers
+        read = ENV_READ.match(text)
+        if read:
+            prefix, variable = read.groups()
+            if variable not in os.environ:
+                raise SystemExit(f"{path}: {variable} is not set")
+            result.append(f"{prefix}{os.environ[variable]}\n")
+            continue
+        if "::env" in text:
+            raise SystemExit(f"{path}: environment read not understood: {text.strip()}")
 
         call = BUDGET_CALL.match(text)
         if call:

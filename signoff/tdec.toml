@@ -15,9 +15,12 @@ gds   = "build/flow/final.gds"
 # Modes
 # ------------------------------------------------------------------
 
+# CLK_CORE_PERIOD is the grade's clk_core period, which the constraints
+# and the build read from here
 [[mode]]
 name = "func"
 sdc  = ["constraints/tdec_func.sdc"]
+vars = { CLK_CORE_PERIOD = "13.333" }
 
 [[mode]]
 name = "shift"

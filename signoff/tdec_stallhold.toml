@@ -28,9 +28,12 @@ reason = "a metal-only change on release 1.6's routed layout, made from its spar
 # Modes
 # ------------------------------------------------------------------
 
+# CLK_CORE_PERIOD is the grade's clk_core period, which the constraints
+# read from here
 [[mode]]
 name = "func"
 sdc  = ["constraints/tdec_func.sdc"]
+vars = { CLK_CORE_PERIOD = "13.333" }
 
 [[mode]]
 name = "shift"
