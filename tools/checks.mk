@@ -129,12 +129,12 @@ check-scan-flush:
 check-four-state: check-four-state-rtl check-four-state-netlist
 
 check-four-state-rtl:
-	$(call run_check,$(CHECKS_DIR)/rtl/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	$(call run_check,$(CHECKS_DIR)/rtl/four_state.log,$(PYTHON) scripts/four_state_reset.py --core-period-ns $(CLK_CORE_PERIOD) \
 	  --design $(CHECK_DESIGN) --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
 	  --work $(CHECKS_DIR)/rtl/four_state --simulator "$(SIM_FOUR_STATE)")
 
 check-four-state-netlist:
-	$(call run_check,$(CHECK_WORK)/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	$(call run_check,$(CHECK_WORK)/four_state.log,$(PYTHON) scripts/four_state_reset.py --core-period-ns $(CLK_CORE_PERIOD) \
 	  --netlist $(CHECK_NETLIST) --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
 	  --work $(CHECK_WORK)/four_state --simulator "$(SIM_FOUR_STATE)")
 
@@ -743,7 +743,7 @@ check-scan-flush-reset-fails:
 	  --reset-pulse 300,'FAIL  reset low with scan_mode high' 'FAIL  scan flush: 1 reset changes')
 
 check-four-state-fails:
-	$(call expect_failure,$(BAD_DIR)/four_state.log,$(PYTHON) scripts/four_state_reset.py \
+	$(call expect_failure,$(BAD_DIR)/four_state.log,$(PYTHON) scripts/four_state_reset.py --core-period-ns $(CLK_CORE_PERIOD) \
 	  --netlist $(CHECK_CASES)/tdec_bad.v --sram-model $(SRAM_MODEL) --cells $(KIT_MODELS) \
 	  --work $(BAD_DIR)/four_state --simulator "$(SIM_FOUR_STATE)",'FAIL  hresp')
 

@@ -75,11 +75,12 @@ FORCE:
 # --------------------------------------------------------------------
 
 # A stage runs again when the content of its inputs changes. Its stamp
-# holds the hashes of its input files and of its sections of the settings,
-# and is rewritten only when they differ.
+# holds the hashes of its input files, the grade's clk_core period, which
+# the constraints read from CLK_CORE_PERIOD, and its sections of the
+# settings, and is rewritten only when they differ.
 define flow_stamp
 	@mkdir -p $(dir $@)
-	@( sha256sum $(1) && awk -v sections='|$(2)|' \
+	@( sha256sum $(1) && echo 'clk_core period $(CLK_CORE_PERIOD)' && awk -v sections='|$(2)|' \
 	  '/^# -+$$/ { ruler = NR; next } /^# [A-Z]/ && NR == ruler + 1 { section = substr($$0, 3) } index(sections, "|" section "|") { print }' \
 	  $(TDEC_ROOT)/flow/settings.tcl ) > $@.list
 	@sha256sum < $@.list > $@.new && rm -f $@.list

@@ -8,7 +8,7 @@ PYTHON    ?= python3
 THREADS   ?= 4
 
 SIM_DIR     := $(BUILD)/sim
-SIM_PERIOD  := 13.333
+SIM_PERIOD  := $(CLK_CORE_PERIOD)
 SIM_MODELS  := tb/sram_macro_model.sv tb/cell_models.sv
 SIM_DESIGN  ?= design.json
 

@@ -80,8 +80,10 @@ SYNTH_INPUTS = $(TDEC_ROOT)/design.json \
   $(TDEC_ROOT)/flow/config.mk $(TDEC_ROOT)/tools/synth.mk $(TDEC_ROOT)/tools/synth_hook.tcl \
   $(TDEC_ROOT)/tools/cell_counts.py $(TECH_DIR)/inputs.sha
 
+# The constraints read the grade's clk_core period from CLK_CORE_PERIOD,
+# which the stamp therefore holds too
 $(SYNTH_DIR)/inputs.sha: $(TECH_DIR)/tech.mk FORCE
-	$(call stamp,$(SYNTH_INPUTS),gatesyn --version &&)
+	$(call stamp,$(SYNTH_INPUTS),gatesyn --version && echo 'clk_core period $(CLK_CORE_PERIOD)' &&)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/reports $(SYNTH_DIR)/logs $(SYNTH_DIR)/stages $(SYNTH_NETLIST) $(SYNTH_SDC)
