@@ -16,7 +16,9 @@ revised plan, and their fixes are in the tdec interface description.
 Cases E1 and E2 came from the review of the release 1.2 change, the
 stall counter ``RECSTALL``, before it was built into the layout. Items
 P1 to P5 came from the plan of release 1.4, the designed pins, and
-items C1 to C5 and D1 to D5 from the plans of releases 1.5 and 1.6.
+items C1 to C5 and D1 to D5 from the plans of releases 1.5 and 1.6,
+items M1 to M5 from the change of release 1.7, and findings G1 to G6
+from the request for the 100 MHz grade.
 Sections named below without a document are those of the tdec
 specification, and runs are those of its section 11.
 
@@ -274,4 +276,59 @@ M5   The spare flip-flop resets asynchronously on    medium    The RTL names ``s
      synchronous reset could not be proved equal               value after each reset; the edge itself is      clearing edge is not
      to the layout.                                            not visible at the ports.                       tested (README, section
                                                                                                                3)
+===  ==============================================  ========  ==============================================  ========================
+
+9 100 MHz grade review
+======================
+
+The request for the 100 MHz grade was read against the constraints, the
+sign-off configurations, the bench, the flow settings and the records of
+releases 1.6 and 1.7, and the bench of release 1.7 was run at 10 ns. The
+configuration, constraints, bench and plans come first, and the bench is
+locked before the grade's layout work starts. G3 and G6 are answered by
+that first step (runs 037 to 039). G1, G2, G4 and G5 are answered by the
+grade's layout work, and the column below names the check or run that
+will answer each.
+
+===  ==============================================  ========  ==============================================  ========================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ========================
+G1   Once ``rtl/`` and ``tb/`` hold the stall count  high      The commit that folds the change rebases the    open: CI on the fold
+     hold, the ECO level's patches no longer apply             recstall mutants on the folded line, makes the  commit, and the faults
+     to the folded files, the recstall mutants miss            hold mutants faults of both levels, and takes   check of both levels
+     the rewritten ``stall_enable`` line, and the              the stallhold level out of CI, which then runs
+     hold mutants are still built from the ECO's               lock, design, bench, coverage, mutants, faults
+     sources.                                                  and ``--early`` of both grades.
+G2   Port budgets set against the models' clock to   high      The budget takes the sign-off figures, which    open: the grade's
+     output count the 3.9 to 4.4 ns of insertion               count from the mean clock arrival, adds         budget against its
+     delay twice, and ``rec_ready`` in (-0.106 ns              ``rec_ready`` in and trace in, and the clock    first placement and
+     at 10 ns) was left out.                                   plan aims at cycle 3's skew, the derate on the  clock-tree trial
+                                                               insertion delay and the port registers' place
+                                                               against the mean arrival (specification,
+                                                               section 15).
+G3   One SDC fixes ``clk_core`` at 13.333 ns and     high      The constraints take the period and its bounds  ``signoff run`` of
+     bounds the bridge and ``rst_n`` at that                   from ``CLK_CORE_PERIOD``, a variable of each    ``tdec100`` (lock,
+     period, so either grade is timed at the                   configuration's mode ``func``, which the build  design, bench) in CI;
+     other's period, and one design file keeps                 reads too; ``tdec100`` has its own design file  release 1.6's layout
+     the bench and the power run at 13.333 ns.                 at 10.0 ns, and a check holds the two grades'   digest reproduced (run
+                                                               files alike but for the period.                 039); check-grades and
+                                                                                                               its bad inputs
+G4   Routing a layout that only nearly meets its     high      The flow routes only a layout whose every       open: each trial's
+     stage margins ends about 1.6 ns short once                ``func`` endpoint meets its stage's margin,     endpoints against the
+     routed (release 1.6 drifted 1.604 and                     and the cell plan stands with the budget        margins at placement
+     1.190 ns), and repair to 2.30 ns at 10 ns is              before the first trial (specification,          and after the tree, and
+     where the cells go, with about 120 in hand.               section 15).                                    the placed count
+                                                                                                               against the plan
+G5   A new trunk moves the ``hclk`` hold margin of   medium    The clock plan gives ``hclk``'s root delay      open: mode ``shift``
+     the bridge in mode ``shift`` and placement's              against the new ``clk_core`` arrival, and the   hold on the bridge
+     planned arrivals (4.40 and 4.39 ns) and gate              planned arrivals and gate leads are measured    paths, planned against
+     leads, which rest on the present trunk.                   again on the new trunk before the margins are   measured arrivals of
+                                                               judged (specification, section 15).             the first trial
+G6   At 10 ns every run of release 1.7's bench       high      Every clock-dependent expectation is derived    the bench of both levels
+     fails on the register transfer check (6 edges             from both periods by one rule of the            at both periods, the
+     where it expects exactly 7), while a 10 ns                specification, and stays as it was at           derived figures against
+     core ends the transfer at the sixth or                    13.333 ns; the bench is locked after that.      release 1.6's
+     seventh edge by the specification's own                                                                   constants, the mutants
+     table.                                                                                                    at both periods (run
+                                                                                                               037)
 ===  ==============================================  ========  ==============================================  ========================

@@ -21,7 +21,8 @@ this specification does not repeat it.
 
 The block is implemented flat, as one level named ``tdec``, with the
 sky130hd cells of the sky130A PDK. The core clock ``clk_core`` runs at
-75 MHz. The two channels are instances ``u_ch0`` and ``u_ch1`` of one
+75 MHz. A second grade of the same block runs it at 100 MHz, in the
+same outline and slot (section 15). The two channels are instances ``u_ch0`` and ``u_ch1`` of one
 module, ``tdec_channel``, and are not hardened on their own. Each channel
 holds its 8 KB image in four ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros of 512 words of 32 bits, so the block contains eight macros. The
@@ -399,13 +400,17 @@ Registers that only hold data have no reset.
 
 The block has two clocks, each on the port of its name, listed below.
 They are asynchronous to each other in mode ``func``. Hold uncertainty
-is 0.05 ns for both clocks in every mode.
+is 0.05 ns for both clocks in every mode. The ``clk_core`` period of mode
+``func`` is 13.333 ns in the 75 MHz grade and 10.0 ns in the 100 MHz
+grade. Each grade's sign-off configuration gives it as the variable
+``CLK_CORE_PERIOD`` of mode ``func``, and the constraints derive every
+bound that follows the period from it.
 
 ============  ============  ============  =================  ===============================
 Clock         Period func   Period shift  Setup uncertainty  Domain
 ============  ============  ============  =================  ===============================
-``clk_core``  13.333 ns     50 ns         0.4 ns             channels, macros, register
-                                                             bank, arbiter
+``clk_core``  13.333 ns,    50 ns         0.4 ns             channels, macros, register
+              10.0 ns                                        bank, arbiter
 ``hclk``      20 ns         50 ns         0.6 ns             AHB-Lite slave
 ============  ============  ============  =================  ===============================
 
@@ -419,8 +424,8 @@ period, and it is not a mode of its own.
 =========  ===========  =============  =============================================
 Mode       ``scan_en``  ``scan_mode``  Clocks
 =========  ===========  =============  =============================================
-func       0            0              ``clk_core`` 75 MHz, ``hclk`` 50 MHz,
-                                       asynchronous
+func       0            0              ``clk_core`` 75 or 100 MHz by grade,
+                                       ``hclk`` 50 MHz, asynchronous
 shift      1            1              both ports driven in phase by the tester at
                                        20 MHz, under the same clock names
 =========  ===========  =============  =============================================
