@@ -2103,3 +2103,466 @@ via4 unchanged. The new paths are timed by the project's own check on
 the used spares at every corner and mode, in place of the stage margins,
 since a metal-only change runs no placement, clock-tree or global-route
 stage of the block.
+
+15 100 MHz grade
+================
+
+The 100 MHz grade runs ``clk_core`` at 10.0 ns in mode ``func``, in the
+slot of the 75 MHz grade. This section plans its layout before the first
+layout of the grade is built. It rests on the routed layout of release
+1.6 (run 032, slow corner unless named) and on one placement and
+clock-tree trial of release 1.6's netlist with the constraints at
+10.0 ns (run 038). A figure "at 10 ns, same delays" is release 1.6's
+layout timed at the new period. It shows what the grade must gain, not
+what a layout of the grade will reach.
+
+15.1 The grade
+--------------
+
+The grade keeps everything of the 75 MHz grade but the period of
+``clk_core`` in mode ``func``, as listed below.
+
+==============================================  ============================================
+Item                                            100 MHz grade
+==============================================  ============================================
+function                                        release 1.7 (section 14)
+outline, macro places, power grid, pin plan     release 1.6 (sections 9.1 to 9.5)
+interface cells, spare cells, reset protocol    release 1.6 (sections 9.7, 13 and 5.4 to
+                                                5.7)
+``clk_core`` in mode ``func``                   10.0 ns (100 MHz)
+``hclk``, mode ``shift``                        20 ns and 50 ns, unchanged
+uncertainty, derates, corners, electrical       unchanged (sections 5.1, 10.4 and 10.5)
+limits, layers
+port budgets                                    unchanged (section 5.3)
+bounds from ``hclk`` to ``clk_core`` and on     one ``clk_core`` period, 10.0 ns
+``rst_n``
+bound from ``clk_core`` to ``hclk``             20 ns, unchanged
+==============================================  ============================================
+
+The sign-off configurations ``signoff/tdec.toml`` and
+``signoff/tdec100.toml`` differ only in the period, which each hands to
+the constraints as ``CLK_CORE_PERIOD``. One layout serves both grades.
+It is synthesized, placed and repaired at 10.0 ns and signed off by both
+configurations. At 13.333 ns every register path and port path of that
+layout gains 3.333 ns, and the macro read, which has half a period
+(section 7.3), gains 1.667 ns.
+
+15.2 Budgets
+------------
+
+Setup is budgeted at the slow corner and hold at the fast corner, where
+each binds. Release 1.6's setup is least at ``ss_100C_1v60`` (+2.507 ns
+against +4.340 and +4.952 ns at the typical and fast corners, run 032),
+and every port hold figure at ``ff_n40C_1v95``, 0.32 to 0.78 ns below
+the slow corner's. A port budget counts from the mean clock arrival at
+the registers, as the constraints set it (4.448 ns at the slow corner on
+release 1.6). The timing models' clock-to-output figures count from the
+clock port and carry 3.9 to 4.4 ns of latency (run 032), so the budgets
+are judged on the sign-off figures and never on the models.
+
+The setup budgets are given below. The figures at 10 ns are those of run
+032's layout timed again (run 038), and they equal run 032's sign-off
+figures less 3.333 ns (1.667 ns for the macro read). The gain is what
+the grade must add to reach 0 ns routed, and its parts are those of
+section 15.3 (clock skew, derate) and of repair at 10 ns (logic and
+placement, port register placement). The parts are estimates until the
+grade's first trial layout measures them.
+
+========================================  =========  ===========  =======  ===============================================
+Path (channel 0 unless named)             13.333 ns  10 ns, same  Gain     Planned source of the gain (ns)
+                                                     delays
+========================================  =========  ===========  =======  ===============================================
+walk loop cycle 1, macro read to          +2.982     +1.316       none     gives 0.27 to cycle 3 through the macro clock
+``window_data_q``                                                          and takes 0.18 of derate back
+cycle 1, channel 1                        +3.357     +1.691       none     as channel 0, 0.07 and 0.05
+cycle 2, ``window_data_q`` to ``end_*``   +2.963     -0.370       0.370    logic and placement 0.37
+cycle 2, channel 1                        +3.182     -0.151       0.151    logic and placement 0.15
+cycle 3, ``end_stop_q`` to ``addr0``      +2.508     -0.825       0.825    clock skew 0.27, derate 0.18, logic and
+                                                                           placement 0.38
+cycle 3, channel 1                        +2.889     -0.444       0.444    clock skew 0.07, derate 0.05, logic and
+                                                                           placement 0.33
+trace in, ``trc1_valid`` to ``count[1]``  +3.994     +0.661       none     none, but the tree-stage margin asks 0.44 more
+                                                                           (section 15.5)
+trace ready out                           +6.022     +2.689       none     none
+``rec_ready`` in, to ``record_stall``     +3.227     -0.106       0.106    port register placement 0.11
+record out                                +5.480     +2.147       none     none
+AHB-Lite in (``hclk``)                    +5.333     +5.333       none     none
+AHB-Lite out (``hclk``)                   +8.064     +8.064       none     none
+bridge, ``hclk`` to ``clk_core``,         +10.888    +7.555       none     none
+one ``clk_core`` period
+bridge, ``clk_core`` to ``hclk``, 20 ns   +16.198    +16.198      none     none
+``rst_n``, one ``clk_core`` period        +12.256    +8.923       none     none
+========================================  =========  ===========  =======  ===============================================
+
+The three figures of the bridge and ``rst_n`` come from run 038's
+timing of run 032's layout, and the rest from run 032's sign-off. The
+bridge bounds ignore clock latency, so they lose exactly the change of
+period.
+
+The three cycles of a channel form a loop, so a clock moved at one
+register group gives one cycle what it takes from the next. At 10 ns
+channel 0's cycles have +1.316, -0.370 and -0.825 ns, +0.121 ns
+together, and channel 1's +1.096 ns together. The skew around each loop
+adds to about 0, while the derate takes 0.875 ns around channel 0's loop
+and 0.537 ns around channel 1's (section 15.3). The loop therefore gains
+only in its data paths and in the derate's share. Skew alone could close
+channel 0's loop only with at least 1.2 ns between the macro clocks and
+the read-data registers, which the skew limit of 0.7 ns does not allow.
+After the planned parts, channel 0's cycles stand at about +1.23, 0 and
+0 ns (estimate).
+
+The logic and placement share is what repair at 10 ns must deliver. The
+trial measured what it delivers at the tree stage, against release 1.6's
+tree stage timed at 10 ns, as given below (run 038, worst endpoint of
+each group, placement estimate).
+
+=========================================  ==================  ==============  ==========
+Endpoint group                             Release 1.6 tree    Run 038 tree    Gained
+                                           stage at 10 ns      stage
+=========================================  ==================  ==============  ==========
+cycle 1, ``window_data_q``                 +1.601              +1.940          +0.34
+cycle 2, ``end_*``                         +0.238              +1.588          +1.35
+cycle 3, ``addr0`` of channel 0            +0.071              +1.887          +1.82
+trace in, ``count``                        +0.558              +1.263          +0.71
+``rec_ready`` in, formatter ``count``      +0.112              +0.828          +0.72
+``rec_ready`` in, ``record_stall``         +0.366              +1.632          +1.27
+=========================================  ==================  ==============  ==========
+
+Repair at 10 ns thus gives each failing row more than its planned share,
+at the cost in cells of section 15.4. The port register placement of
+the ``rec_ready`` row keeps the path from the pin to ``record_stall``
+at the pin, where setup repair's cell moves stretched one of its nets
+to 1,628 um of global route on release 1.6 (run 032). The
+``rec_ready`` paths that bind at 10 ns on the trial are those into the
+formatters' ``count`` and ``read_index`` registers in the record region,
+at +0.828 ns.
+
+The hold budgets are given below. A hold check does not depend on the
+period, so the figures at 13.333 ns and at 10 ns are equal. The input
+figures count from the mean arrival with the minimum budget of 0 ns.
+The slow corner's figures and those of the bridge on release 1.6 come
+from run 038's timing of run 032's layout.
+
+==========================================  ===============  ===============  ==============
+Path                                        Fast, run 032    Slow, run 032's  Fast, run 038
+                                                             layout           tree stage
+==========================================  ===============  ===============  ==============
+trace in                                    +0.100           +0.486           +0.100
+trace ready out                             +0.149           +0.658           +0.176
+``rec_ready`` in                            +0.267           +1.045           +0.181
+record out                                  +0.192           +0.546           +0.148
+AHB-Lite in                                 +0.102           +0.424           +0.106
+AHB-Lite out                                +0.208           +0.796           +0.203
+bridge in mode ``shift``, ``hclk`` to       +0.261           --               +0.125
+``clk_core``
+bridge in mode ``shift``, ``clk_core`` to   +0.292           --               +0.256
+``hclk``
+==========================================  ===============  ===============  ==============
+
+No hold row needs a gain. Every port hold row moves with its register's
+clock against the mean arrival, so the clock changes of section 15.3
+are judged on hold at the fast corner as well, and placement repairs
+port hold against the planned clock as before (section 10.4). The
+bridge keeps its hold in mode ``shift`` through ``hclk``'s root delay
+(section 15.3).
+
+15.3 Clock plan
+---------------
+
+The trunk of section 9.6 is kept, as given below with its figures on
+the trial's tree stage and on release 1.6's routed layout.
+
+==================================  ==============================================================
+Quantity                            Value
+==================================  ==============================================================
+entry buffer                        beside the ``clk_core`` pin, on the spine line (y 600.2 um)
+segments                            7 of about 599 um, from x 11 um to the last tap at 4,080 um
+cells                               8 ``clkbuf_16``, the entry buffer included
+layers                              met3 along the spine and met4 for the jogs, by the long-net
+                                    rule (section 10.6)
+width and spacing                   met3's own, 0.30 um, with no non-default rule on the
+                                    segments (the tap nets carry the tree builder's rule,
+                                    0.30 um wide and 0.705 um apart on met3)
+delay of a stage                    0.38 to 0.40 ns slow and 0.14 ns fast (run 038, tree
+                                    stage), 0.35 to 0.44 ns slow (run 032, routed)
+last segment's output               3.085 ns slow and 1.151 ns fast (run 038), 3.002 and
+                                    1.132 ns (run 032)
+==================================  ==============================================================
+
+A 600 um segment of met3 has 139 ohm and 105 fF on the technology
+set-up's max rules, which is about 0.01 ns of delay in the wire itself
+(estimate). A stage's delay is thus the ``clkbuf_16`` driving that
+capacitance. A wider trunk adds capacitance and saves no time, and
+longer segments were slower (run 007), so the trunk stays, and with it
+an insertion delay of 4.2 to 4.7 ns at the slow corner (late arrivals,
+run 032). The record registers hang on the centre's
+first tap, whose input arrives at 2.35 ns, so a target of 2.5 ns at
+those registers is out of reach. The grade's clock plan acts on the skew
+between the groups that share a loop path and on the common part of
+their clock paths.
+
+The taps arrive as given below. An arrival is the mean late arrival
+(5% derate included, as the skew check counts it) at the register clock
+pins behind a tap, or at the macro clock pins for a macro tap, measured
+with the timer on the tree stage's placement estimate and on run 032's
+extraction (run 038). The x of each tap is the trial's.
+
+=================================  ========  =========  ===============  ==============  ===============
+Tap                                x (um)    Registers  Run 038 tree     Release 1.6     Release 1.6
+                                                        stage, slow /    tree stage,     routed, slow /
+                                                        fast (ns)        slow (ns)       fast (ns)
+=================================  ========  =========  ===============  ==============  ===============
+channel 0, west part               600       524        4.349 / 1.574    4.315           4.327 / 1.566
+channel 0, macros                  1,019     4 macros   4.366 / 1.573    4.332           4.295 / 1.554
+channel 0, east part               1,465     1,210      4.354 / 1.588    4.380           4.595 / 1.671
+centre, first part                 1,877     1,751      4.334 / 1.592    4.393           4.525 / 1.666
+centre, third part                 3,202     1,182      4.332 / 1.600    4.333           4.300 / 1.615
+channel 1, west part               3,471     1,209      4.456 / 1.650    4.414           4.385 / 1.638
+channel 1, macros                  4,080     4 macros   4.379 / 1.620    4.378           4.286 / 1.599
+every ``clk_core`` register                  5,876      4.364 / 1.603    4.376           4.448 / 1.642
+skew within ``clk_core``                                0.257 / 0.118    --              0.531 / 0.187
+=================================  ========  =========  ===============  ==============  ===============
+
+The pads balance the taps on the tree stage's estimate. On release 1.6
+the two taps with the most registers then came out later after routing
+(channel 0's east part by 0.215 ns and the centre's first part by
+0.132 ns) and both macro taps earlier (by 0.037 and 0.092 ns). Channel
+0's cycle 3 launch registers, which hang on its east part, thus arrived
+0.384 ns after their macros routed, against 0.080 ns at the tree stage.
+
+The clock's part in each loop path and port path is given below, at the
+slow corner at 10 ns. Launch is the late arrival at the launching clock
+pin and capture the early arrival at the capturing one, and for a port
+the mean arrival stands in for the port's side. The skew is the
+underated launch arrival less the underated capture arrival. The
+derate's share is 5% of each side's delay less the pessimism that the
+timer removes on their common part (CRPR). The clock's cost is their
+sum.
+
+=======================================  ======  =======  =====  ======  ======  ======  ==========
+Path                                     Launch  Capture  CRPR   Skew    Derate  Cost    Cost, run
+                                                                                         038 tree
+                                                                                         stage
+=======================================  ======  =======  =====  ======  ======  ======  ==========
+cycle 1, channel 0                       4.302   4.242    0.071  -0.368  0.357   -0.011  0.368
+cycle 2, channel 0                       4.706   4.235    0.284  +0.024  0.163   0.187   0.200
+cycle 3, channel 0                       4.679   3.886    0.072  +0.366  0.355   0.721   0.318
+cycle 1, channel 1                       4.267   4.026    0.219  -0.174  0.196   0.022   0.084
+cycle 2, channel 1                       4.458   3.995    0.276  +0.040  0.147   0.187   0.163
+cycle 3, channel 1                       4.465   3.878    0.223  +0.170  0.194   0.364   0.271
+trace in                                 4.448   3.863    --     +0.170  0.415   0.585   0.443
+``rec_ready`` in                         4.448   4.004    --     +0.021  0.423   0.444   0.527
+trace ready out                          4.570   4.024    0.154  +0.117  0.275   0.392   0.211
+record out                               4.441   4.024    0.154  -0.006  0.269   0.263   0.279
+=======================================  ======  =======  =====  ======  ======  ======  ==========
+
+The figures of release 1.6 are run 038's timing of run 032's routed
+layout (ns). Cycle 3 of channel 0 pays 0.721 ns, 0.366 ns of skew and
+0.355 ns of derate. Its launch registers and their macros share only the
+entry buffer and the first trunk buffer, so the timer gives back just
+0.072 ns, where channel 1's, which share the trunk up to its fifth
+buffer, get 0.223 ns. The trial's column is the worst path of each row,
+which for ``rec_ready`` ends at a formatter's ``count``. A port path
+shares nothing with the mean arrival and pays about 10% of the insertion
+delay, 0.42 ns for an input.
+
+The plan is given below. The targets are routed figures at the slow
+corner, and the gains are estimates until the first trial of the grade
+measures them.
+
+==============================  ==========================  =============================================
+Item                            Release 1.6 (run 032)       Plan
+==============================  ==========================  =============================================
+macro clocks                    a tap for each cluster's    the macro drivers hang on the tree of their
+                                macros, on trunk segment 1  walker's tap (channel 0 east part, channel 1
+                                (channel 0) and 7           west part), so that cycles 1 and 3 share the
+                                (channel 1)                 trunk and tap buffer, for a CRPR of about
+                                                            0.25 ns on cycles 1 and 3 of channel 0 and
+                                                            0.27 ns in channel 1 (10% of the common delay)
+pad target of each tap          the latest tap on the       the latest tap less each tap's routed offset,
+                                tree stage's estimate,      taken from the last routed layout of the same
+                                within 0.10 ns              trunk (release 1.6's to start with)
+skew, cycle 3 launch to its     0.366 ns (channel 0),       0.10 ns at most, both channels
+macros                          0.170 ns (channel 1)
+port registers against the      up to 0.170 ns early        0.10 ns at most, measured for each port group
+mean arrival                    (trace in) and 0.117 ns
+                                late (trace ready out)
+skew spent on purpose           none                        none, since the loop gives it back
+skew within ``clk_core``        0.531 ns                    0.7 ns limit (section 10.5)
+trunk                           as above                    unchanged
+==============================  ==========================  =============================================
+
+With the macro drivers on the walker's tap, cycle 3 of channel 0 gains
+0.27 ns of skew and 0.18 ns of derate, and cycle 1 gives the 0.27 ns and
+takes the 0.18 ns, as the budget table of section 15.2 books them. Run
+007 once hung the macros on the register taps, and they came out 0.13 ns
+after the latest register (0.735 ns of skew with the macros). That
+build had no skew limit of its own inside a tap and no tighter sink slew
+(section 9.6), and the grade's first trial shows whether the tap trees
+now hold the macros within them.
+
+``hclk`` keeps its rule. Its root is delayed by ``clkbuf_2`` cells until
+its mean arrival lies less than 0.50 ns before ``clk_core``'s on the
+placement estimate, which holds the bridge's hold in mode ``shift``.
+The figures below are at the slow corner unless named.
+
+======================================  ====================  ====================
+Figure                                  Run 038, tree stage   Release 1.6, routed
+======================================  ====================  ====================
+root delay                              17 cells, 3.02 ns     17 cells
+``hclk`` tree below the root            1.11 ns               --
+``hclk`` mean arrival, slow / fast      4.163 / 1.485 ns      4.202 / 1.503 ns
+``clk_core`` mean arrival, slow / fast  4.364 / 1.603 ns      4.448 / 1.642 ns
+``hclk`` ahead of ``clk_core``          0.201 / 0.118 ns      0.246 / 0.139 ns
+======================================  ====================  ====================
+
+Each ``clkbuf_2`` of the root delay adds 0.178 ns at the slow corner,
+and while the stage pads the root, the ``hclk`` tree below it takes 0.98
+ns (the stage's 4.002 ns against 4.364 ns of ``clk_core``). For a
+``clk_core`` mean arrival of A ns the root thus takes about (A - 1.48) /
+0.178 cells, rounded up (estimate from run 038). The plan keeps A near
+4.4 ns and the 17 cells. A trunk that moved A would move the bridge's
+hold in mode ``shift`` and placement's timing of the ports and gates by
+the same amount, so the root delay is stated against the new A before
+such a trunk is built.
+
+Placement times each clock at a planned mean arrival and each clock
+gate early by a planned lead (section 10.3). The plan and the measured
+figures are given below, at the slow corner.
+
+===========================  ====================  ===========================  ===========================
+Figure                       Placement plans       Run 038, tree stage          Release 1.6, routed (run
+                                                                                032)
+===========================  ====================  ===========================  ===========================
+``clk_core`` mean arrival    4.40 ns               4.364 ns                     4.447 ns
+``hclk`` mean arrival        4.39 ns               4.163 ns                     4.202 ns
+gate lead (log2 of the       0.31 + 0.15 x log2    0.239 + 0.142 x log2, rms    0.361 + 0.132 x log2, rms
+registers behind the gate)                         of the plan 0.167 ns         of the plan 0.162 ns
+===========================  ====================  ===========================  ===========================
+
+The planned ``hclk`` arrival lies 0.19 to 0.23 ns late on both layouts.
+With the macro drivers on the walker taps, the arrivals and leads are
+measured again on the grade's first layout, at the tree stage and
+routed, and the settings take the routed figures before the stage
+margins of that layout are judged.
+
+15.4 Cell plan
+--------------
+
+The placed logic cells are held to the corrected plan of 22,220 cells
+within 10%, which is 19,998 to 24,442 cells, with the spares counted
+apart (section 10.1). Release 1.6 has 24,323, so 119 cells are in hand
+(run 032). At 13.333 ns, placement repaired to 2.30 ns took about 1,000
+more cells than at 0.70 ns (run 013).
+
+The trial repaired placement to the same margin of 2.30 ns at 10 ns. The
+placed logic cells after its tree are given below by kind, against
+release 1.6's build at the same stage (run 038,
+``scripts/cell_kinds.py``).
+
+===============================================  =============  =============  ========
+Kind                                             Release 1.6,   Run 038,       Added
+                                                 13.333 ns      10.0 ns
+===============================================  =============  =============  ========
+synthesized logic                                11,074         10,053         -1,021
+flip-flops                                       5,887          5,887          0
+ties, clock gates, scan cells, macro drivers,    541            541            0
+port buffers
+setup repair, buffers (``rebuffer``)             2,934          4,225          +1,291
+setup repair, rebuilt cones (``remap``)          1,685          3,906          +2,221
+design repair, long wires (``max_length``)       272            353            +81
+design repair, slew, load and fan-out            555            459            -96
+hold cells                                       102            144            +42
+clock tree builder and trunk                     829            843            +14
+placed logic cells after the tree                23,879         26,411         +2,532
+===============================================  =============  =============  ========
+
+The cause of each added group is given below.
+
+* Setup repair at 10 ns found 994 endpoints under the placement margin
+  against 211 at 13.333 ns. It rebuilt 2,563 cones of logic against
+  994, and the new cones replace 1,021 synthesized cells, so rebuilt
+  logic adds 1,200 cells net. Its buffers add 1,291.
+* Design repair of long wires adds 81 repeaters, and the other design
+  repair takes 96 fewer cells.
+* The tree stage's hold repair adds 124 cells against 82, 42 more.
+
+Release 1.6's route stage added 444 cells (212 hold cells and 229
+antenna cells, run 032). With as many, the trial's layout would route to
+about 26,855 cells, 2,413 over the range and a ratio of 1.209
+(estimate). That count is for a layout that still misses the stage
+margins (section 15.5), and the cells that closing them takes were not
+measured. The clock plan moves 0.45 ns of channel 0's cycle 3 from
+repair to the clock, and the grade's synthesis at 10 ns may take some of
+the repair into the netlist, but neither has a measured cost in cells.
+
+The grade therefore needs more cells than the range allows, about 2,400
+more by the trial, all of them setup repair to the stage margins at
+10 ns. The plan changes neither the range nor the margins, and adds or
+removes no logic to meet them. A layout of the grade fails the size
+check in both configurations until a planned size of its own is set
+under the rule of section 10.1, from the count of its first layout that
+passes the routing gate and with the causes above. The requirements'
+36,000 placed cells bound it.
+
+15.5 Routing gate
+-----------------
+
+The flow routes only a layout whose every endpoint of mode ``func``
+meets its stage's margin: 2.30 ns after placement and 1.70 ns after the
+tree (section 10.3). Release 1.6 drifted by up to 1.604 ns from
+placement and 1.190 ns from the tree to routed extraction (run 032), so
+an endpoint that nearly meets a margin can end more than a nanosecond
+short once routed. Repair to 2.30 ns at 10 ns is also where the cells
+go (section 15.4), and a layout that passes the gate shows that they
+bought the margin.
+
+The gate reads the files that the project's stage margins check writes
+at each stage (``scripts/endpoint_slacks.tcl`` as ``make
+check-stage-margins`` runs it): the setup slack of every endpoint at the
+slow corner in mode ``func``, on the placement estimate, with the clocks
+at their planned arrival after placement and propagated after the tree.
+It takes the margins from ``flow/settings.tcl`` as
+``scripts/stage_margins.py`` does, and counts the endpoints under each.
+Both counts must be 0. It judges the grade's period, which binds both
+configurations, and it fails on a file or margin that it cannot read.
+The route stage's own start rule (-0.20 ns on the global route) stays
+behind it, and the stage margins check judges the routed layout's drift
+as before. The gate must be seen failing on the trial's files.
+
+The trial's endpoints against the gate are given below (run 038). It
+would not be routed.
+
+=====================================  ==========================  ==========================
+Endpoints under the margin             Placement, 2.30 ns          Tree, 1.70 ns
+=====================================  ==========================  ==========================
+walk loop cycle 1                      16, worst +2.224 ns         0
+walk loop cycle 2                      55, worst +1.759 ns         13, worst +1.588 ns
+walk loop cycle 3                      12, worst +2.046 ns         0
+trace in (unpacker)                    119, worst +1.658 ns        5, worst +1.263 ns
+``rec_ready`` in (formatters,          14, worst +1.244 ns         14, worst +0.828 ns
+arbiter, ``record_stall``)
+image read data (``img_rdata``)        25, worst +2.131 ns         0
+every endpoint of 6,557                241, worst +1.244 ns        32, worst +0.828 ns
+=====================================  ==========================  ==========================
+
+No endpoint of the trial is negative at either stage. If each endpoint
+drifted as the same endpoint did on release 1.6, the trial's worst
+routed slack would be about +0.81 ns, on the formatters' ``count``
+(estimate). The gate judges the margin rather than that estimate,
+because single endpoints drift by up to the worst figures above.
+
+15.6 Open items
+---------------
+
+The items below are open until the grade's first trial layout.
+
+* The trial used release 1.6's netlist, synthesized at 13.333 ns and
+  without release 1.7's stall count hold. The grade's synthesis at
+  10 ns is not yet measured.
+* The macro drivers on the walker taps, the routed pad offsets and the
+  CRPR they give are planned, not measured.
+* The routing gate is a rule of this plan and is not yet a check of the
+  flow.
+* The grade's placed count is over the size check's range (section
+  15.4).
