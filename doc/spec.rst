@@ -2552,6 +2552,14 @@ routed slack would be about +0.81 ns, on the formatters' ``count``
 (estimate). The gate judges the margin rather than that estimate,
 because single endpoints drift by up to the worst figures above.
 
+The ``rec_ready`` paths into the formatters have 4.0 ns by their budget
+at 10 ns. Less the uncertainty (0.40 ns), the register's setup
+(0.45 ns) and the clock's 0.53 ns, 2.63 ns remain, and the tree-stage
+margin leaves 0.93 ns of them to the path, which takes 1.80 ns through
+12 cells on the trial. These endpoints drifted by 0.03 ns from the tree
+to routed extraction on release 1.6 (run 038's measure of run 032's
+layout), so the margin, not their drift, holds them back.
+
 15.6 Open items
 ---------------
 
@@ -2566,3 +2574,6 @@ The items below are open until the grade's first trial layout.
   flow.
 * The grade's placed count is over the size check's range (section
   15.4).
+* The ``rec_ready`` paths into the formatters must find 0.87 ns at the
+  tree stage for the gate (section 15.5), and no planned part gives it
+  yet.
