@@ -2295,11 +2295,10 @@ set-up's max rules, which is about 0.01 ns of delay in the wire itself
 capacitance. A wider trunk adds capacitance and saves no time, and
 longer segments were slower (run 007), so the trunk stays, and with it
 an insertion delay of 4.2 to 4.7 ns at the slow corner (late arrivals,
-run 032). The record registers hang on the centre's
-first tap, whose input arrives at 2.35 ns, so a target of 2.5 ns at
-those registers is out of reach. The grade's clock plan acts on the skew
-between the groups that share a loop path and on the common part of
-their clock paths.
+run 032). The record registers hang on the centre's first tap, whose
+input arrives at 2.35 ns, so a target of 2.5 ns at those registers is
+out of reach. The grade's clock plan acts on the skew between the groups
+that share a loop path and on the common part of their clock paths.
 
 The taps arrive as given below. An arrival is the mean late arrival
 (5% derate included, as the skew check counts it) at the register clock
