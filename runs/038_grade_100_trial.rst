@@ -18,8 +18,9 @@ in mode ``func``. The stages from the floorplan to the tree ran in
 46 s. Figures that involve the SRAMs rest on their typical-only timing
 view and are estimates.
 
-The comparison is release 1.6's layout as built again for release 1.7
-from the same netlist and flow. Its stage drift (1.604, 1.190 and
+The comparison is release 1.6's layout as built again by run 036 from
+the same netlist and flow, whose layout digest equals release 1.6's
+record. Its stage drift (1.604, 1.190 and
 0.440 ns), skew (0.531 and 0.187 ns) and placed count (24,323) are run
 032's, and it is called release 1.6 below.
 
