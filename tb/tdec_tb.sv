@@ -68,6 +68,30 @@ module tdec_tb;
   real hclk_period = 20.0;
   real hclk_phase  = 7.071;
 
+  // Rising edges of each clock in ps, as the drivers below place them
+  longint core_first_ps;
+  longint core_ps;
+  longint hclk_first_ps;
+  longint hclk_ps;
+
+  // Access edges added to a register transfer in clk_core
+  localparam int REGISTER_EDGES    = 0;
+  localparam int IMAGE_WRITE_EDGES = 2;
+  localparam int IMAGE_READ_EDGES  = 3;
+
+  // Synchronizer depths and the slave's hold-off after a core reset
+  localparam int SYNC_EDGES     = 2;
+  localparam int HOLD_OFF_EDGES = 2;
+
+  // Figures derived from the clocks (tdec specification, section 6.3)
+  real reset_min_ns;
+  int  fall_either_hclk;
+  int  rise_error_hclk;
+  int  rise_either_hclk;
+  int  reset_wait_hclk;
+  int  settle_hclk;
+  int  sweep_steps;
+
   logic clk_core = 1'b0;
   logic hclk     = 1'b0;
 
@@ -273,6 +297,7 @@ module tdec_tb;
   realtime     request_start   [RING];
   realtime     request_end     [RING];
   realtime     previous_end = -1.0e9;
+  longint      request_fall_ps = -1000000;
   int          posted    = 0;
   int          issued    = 0;
   int          completed = 0;
@@ -398,6 +423,135 @@ module tdec_tb;
 
     static function automatic bit random_percent(int percent);
       return int'(random_word() % 100) < percent;
+    endfunction
+
+    // ==================================================================
+    // Clock edges and derived figures
+    // ==================================================================
+
+    static function automatic longint to_ps(realtime value);
+      return longint'(value * 1000.0);
+    endfunction
+
+    // First edge after a time, in ps. An edge at that very time counts as
+    // before it, since a flip-flop clocked then still takes the old value.
+    static function automatic longint next_edge(longint time_ps, longint first_ps, longint period_ps);
+      if (time_ps < first_ps) return first_ps;
+      return first_ps + ((time_ps - first_ps) / period_ps + 1) * period_ps;
+    endfunction
+
+    // hclk edge that raises the request of a transfer whose address phase
+    // ends at start_ps. The request of the transfer before fell at fall_ps,
+    // and the slave waits to see the core's acknowledge low.
+    static function automatic longint request_edge(longint start_ps, longint fall_ps);
+      longint dropped;
+      longint free;
+      dropped = next_edge(fall_ps, core_first_ps, core_ps) + SYNC_EDGES * core_ps;
+      free    = next_edge(dropped, hclk_first_ps, hclk_ps) + SYNC_EDGES * hclk_ps;
+      return (free > start_ps + hclk_ps) ? free : start_ps + hclk_ps;
+    endfunction
+
+    // hclk cycles from the address phase to the edge that ends the
+    // transfer with OKAY
+    static function automatic int transfer_cycles(longint start_ps, longint fall_ps, int access_edges);
+      longint request;
+      longint acknowledge;
+      longint seen;
+      request     = request_edge(start_ps, fall_ps);
+      acknowledge = next_edge(request, core_first_ps, core_ps) + (SYNC_EDGES + 1 + access_edges) * core_ps;
+      seen        = next_edge(acknowledge, hclk_first_ps, hclk_ps);
+      return int'((seen + (SYNC_EDGES + 1) * hclk_ps - start_ps) / hclk_ps);
+    endfunction
+
+    static function automatic longint gcd(longint a, longint b);
+      longint rest;
+      while (b != 0) begin
+        rest = a % b;
+        a    = b;
+        b    = rest;
+      end
+      return a;
+    endfunction
+
+    static function automatic string range_text(int low, int high);
+      return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    // Transfer lengths over every phase between the clocks that this run
+    // meets: all of them at 1 ps steps when the periods in ps are coprime,
+    // one when they are commensurate
+    static function automatic void transfer_figures();
+      int     low  [4];
+      int     high [4];
+      int     cycles [4];
+      longint phases;
+      longint start;
+      longint alone;
+      phases = core_ps / gcd(core_ps, hclk_ps);
+      for (int k = 0; k < 4; k++) begin
+        low[k]  = 1 << 30;
+        high[k] = 0;
+      end
+      for (longint m = 0; m < phases; m++) begin
+        start     = hclk_first_ps + (m + 16) * hclk_ps;
+        alone     = start - 8 * hclk_ps;
+        cycles[0] = transfer_cycles(start, alone, REGISTER_EDGES);
+        cycles[1] = transfer_cycles(start, alone, IMAGE_WRITE_EDGES);
+        cycles[2] = transfer_cycles(start, alone, IMAGE_READ_EDGES);
+        cycles[3] = transfer_cycles(start, start - hclk_ps, REGISTER_EDGES) - cycles[0];
+        for (int k = 0; k < 4; k++) begin
+          if (cycles[k] < low[k]) low[k] = cycles[k];
+          if (cycles[k] > high[k]) high[k] = cycles[k];
+        end
+      end
+      $display("DERIVED clock_phases %0d", phases);
+      $display("DERIVED register_transfer_cycles %s", range_text(low[0], high[0]));
+      $display("DERIVED image_write_cycles %s", range_text(low[1], high[1]));
+      $display("DERIVED image_read_cycles %s", range_text(low[2], high[2]));
+      $display("DERIVED back_to_back_extra_cycles %s", range_text(low[3], high[3]));
+      sweep_steps = $rtoi($ceil(high[2] * hclk_period / 7.0));
+      $display("DERIVED reset_sweep_steps %0d", sweep_steps);
+    endfunction
+
+    // Reset windows in hclk periods, from the slave's synchronizers, and
+    // the shortest rst_n that both synchronizers see
+    static function automatic void reset_figures();
+      real core_ready_ns;
+      real settle_ns;
+      fall_either_hclk = SYNC_EDGES + 1;
+      rise_error_hclk  = SYNC_EDGES + HOLD_OFF_EDGES - 1;
+      rise_either_hclk = SYNC_EDGES + HOLD_OFF_EDGES + 1;
+      reset_wait_hclk  = rise_either_hclk + 1;
+      settle_hclk      = 2 * reset_wait_hclk;
+      reset_min_ns     = SYNC_EDGES * hclk_period;
+      if ((SYNC_EDGES + 1) * core_period > reset_min_ns) reset_min_ns = (SYNC_EDGES + 1) * core_period;
+
+      // The windows hold only while the core is armed before the first
+      // request the slave serves, and its handshake is back within the
+      // window that the length check leaves out
+      core_ready_ns = (2 * SYNC_EDGES + 2) * core_period;
+      settle_ns     = (SYNC_EDGES + 1) * core_period + (SYNC_EDGES + 2) * hclk_period;
+      if (core_ready_ns > rise_either_hclk * hclk_period || settle_ns > settle_hclk * hclk_period) begin
+        fail($sformatf("clk_core %0.3f ns: the reset windows do not hold (core ready %0.3f ns, handshake back %0.3f ns)",
+                       core_period, core_ready_ns, settle_ns));
+      end
+      $display("DERIVED reset_min_ns %0.3f", reset_min_ns);
+      $display("DERIVED core_reset_windows_hclk %0d %0d %0d %0d", fall_either_hclk, rise_error_hclk, rise_either_hclk, reset_wait_hclk);
+      $display("DERIVED length_check_settle_hclk %0d", settle_hclk);
+      $display("DERIVED core_phase_ps %0d", core_ps);
+    endfunction
+
+    static function automatic void derive_figures();
+      real low;
+      void'($value$plusargs("period_ns=%f", core_period));
+      void'($value$plusargs("hclk_phase=%f", hclk_phase));
+      low           = $rtoi(core_period * 500.0) / 1000.0;
+      core_first_ps = to_ps(low);
+      core_ps       = core_first_ps + to_ps(core_period - low);
+      hclk_first_ps = to_ps(hclk_phase);
+      hclk_ps       = 2 * to_ps(hclk_period / 2.0);
+      transfer_figures();
+      reset_figures();
     endfunction
 
     static function automatic string record_text(logic [79:0] record);
@@ -689,30 +843,29 @@ module tdec_tb;
       end
     endtask
 
-    // A register transfer takes seven cycles up to its completing edge,
-    // an image transfer seven to ten. One whose address phase falls in
-    // the completing cycle of the transfer before waits two more cycles,
-    // while the four-phase handshake returns to idle. Transfers near a
-    // reset are left out.
+    // The length of each transfer follows from the clock edges around it
+    // (tdec specification, section 6.3). Transfers near a reset are left
+    // out.
     static function automatic void check_duration(int slot);
       realtime latest;
-      int      gap;
-      int      extra;
+      int      access_edges;
+      int      expected;
       latest = core_reset_fall;
       if (core_reset_rise > latest) latest = core_reset_rise;
       if (ahb_reset_fall > latest) latest = ahb_reset_fall;
       if (ahb_reset_rise > latest) latest = ahb_reset_rise;
-      if (!checks_on || latest > request_start[slot] - 12.0 * hclk_period) return;
-      gap   = $rtoi((request_start[slot] - previous_end) / hclk_period + 0.5);
-      extra = (gap == 0) ? 2 : 0;
+      if (!checks_on || latest > request_start[slot] - settle_hclk * hclk_period) return;
+      access_edges = (request_address[slot] >= CTRL) ? REGISTER_EDGES
+                   : request_write[slot] ? IMAGE_WRITE_EDGES : IMAGE_READ_EDGES;
+      expected = transfer_cycles(to_ps(request_start[slot]), request_fall_ps, access_edges);
       if (request_address[slot] >= CTRL) begin
-        check(data_waits == 6 + extra || (gap == 1 && data_waits >= 6 && data_waits <= 8),
+        check(data_waits + 1 == expected,
               $sformatf("%s %s: OKAY after %0d cycles, %0d expected",
-                        request_write[slot] ? "write" : "read", register_name(request_address[slot]), data_waits + 1, 7 + extra));
+                        request_write[slot] ? "write" : "read", register_name(request_address[slot]), data_waits + 1, expected));
       end else begin
-        check(data_waits >= 6 && data_waits <= 9 + extra + ((gap == 1) ? 2 : 0),
-              $sformatf("image %s at 0x%04h: OKAY after %0d cycles, 7 to %0d expected",
-                        request_write[slot] ? "write" : "read", request_address[slot], data_waits + 1, 10 + extra));
+        check(data_waits + 1 == expected,
+              $sformatf("image %s at 0x%04h: OKAY after %0d cycles, %0d expected",
+                        request_write[slot] ? "write" : "read", request_address[slot], data_waits + 1, expected));
       end
     endfunction
 
@@ -722,7 +875,10 @@ module tdec_tb;
       // Edge just passed
       if (s_hresetn !== 1'b1) begin
         if (address_kind == PHASE_DUT) finish_request(address_id, 1'b0, 1'b1, 32'd0);
-        if (data_owner == PHASE_DUT) finish_request(data_id, 1'b0, 1'b1, 32'd0);
+        if (data_owner == PHASE_DUT) begin
+          finish_request(data_id, 1'b0, 1'b1, 32'd0);
+          request_fall_ps = to_ps(ahb_reset_fall);
+        end
         address_kind      = PHASE_NONE;
         data_owner        = PHASE_NONE;
         other_ready       = 1'b1;
@@ -749,6 +905,15 @@ module tdec_tb;
                 fail($sformatf("%s: first ERROR cycle followed by OKAY", register_name(request_address[slot])));
               end
               if (s_hresp !== 1'b1) check_duration(slot);
+
+              // The request falls one edge before an OKAY ends and two
+              // before an ERROR does; a transfer refused in its address
+              // phase raises none
+              if (s_hresp !== 1'b1) begin
+                request_fall_ps = to_ps($realtime - 1.0) - hclk_ps;
+              end else if (data_waits > 0) begin
+                request_fall_ps = to_ps($realtime - 1.0) - 2 * hclk_ps;
+              end
               finish_request(data_id, s_hresp === 1'b1, 1'b0, s_hrdata);
               transfers_checked++;
               data_owner = PHASE_NONE;
@@ -1397,20 +1562,20 @@ module tdec_tb;
     // Wait out the core reset window of the AHB-Lite port
     static task automatic wait_after_core_reset();
       #0.1;
-      while ($realtime < core_reset_rise + 6.0 * hclk_period) @(posedge hclk);
+      while ($realtime < core_reset_rise + reset_wait_hclk * hclk_period) @(posedge hclk);
     endtask
 
     // Response of a transfer against a core reset from fall to rise. A
     // transfer that the core answered first may still complete normally
-    // up to three hclk cycles after the fall, through the synchronizer.
+    // until the slave's synchronizer shows the fall.
     static function automatic int core_reset_response(int id, realtime fall, realtime rise);
       int slot = id % RING;
       realtime start  = request_start[slot];
       realtime finish = request_end[slot];
       if (finish < fall) return OKAY;
-      if (finish <= fall + 3.0 * hclk_period) return EITHER;
-      if (start < rise + 3.0 * hclk_period) return ERROR;
-      if (start < rise + 5.0 * hclk_period) return EITHER;
+      if (finish <= fall + fall_either_hclk * hclk_period) return EITHER;
+      if (start < rise + rise_error_hclk * hclk_period) return ERROR;
+      if (start < rise + rise_either_hclk * hclk_period) return EITHER;
       return OKAY;
     endfunction
 
@@ -1945,7 +2110,7 @@ module tdec_tb;
         end
         begin
           #(random_range(0, 20000) / 1000.0);
-          core_reset(40.0);
+          core_reset(reset_min_ns);
         end
       join
       start_checks();
@@ -1957,10 +2122,10 @@ module tdec_tb;
       set_ctrl(2'b11);
       start_streams(2'b11, 10, 10);
       wait_received(expect_count[0] / 2, expect_count[1] / 2);
-      #(random_range(0, 13333) / 1000.0);
+      #(random_range(0, int'(core_ps)) / 1000.0);
       expect_mode[0] = EXPECT_IGNORED;
       expect_mode[1] = EXPECT_IGNORED;
-      core_reset(40.0);
+      core_reset(reset_min_ns);
       stop_streams();
       expect_mode[0] = EXPECT_NONE;
       expect_mode[1] = EXPECT_NONE;
@@ -2047,7 +2212,7 @@ module tdec_tb;
 
       for (int kind = 0; kind < 2; kind++) begin
         for (int operation = 0; operation < 3; operation++) begin
-          for (int step = 0; step < 26; step++) begin
+          for (int step = 0; step < sweep_steps; step++) begin
             word = 64 + 3 * step + 80 * operation + 320 * kind;
             for (int w = word - 1; w <= word + 1; w++) begin
               if (!shadow_known[1][w]) begin
@@ -2076,7 +2241,7 @@ module tdec_tb;
             if (start + 2.0 + 7.0 * step > $realtime) #(start + 2.0 + 7.0 * step - $realtime);
             if (kind == 0) begin
               fall = $realtime;
-              core_reset(40.0);
+              core_reset(reset_min_ns);
               rise = $realtime;
             end else begin
               ahb_reset(1);
@@ -2262,7 +2427,7 @@ module tdec_tb;
         repeat (1 + round) @(posedge hclk);
         @(posedge clk_core);
         #(core_period - 0.3);
-        core_reset(40.0);
+        core_reset(reset_min_ns);
         stop_streams();
         expect_mode[0] = EXPECT_NONE;
         ahb_wait(id);
@@ -2538,11 +2703,12 @@ module tdec_tb;
 
         // Keep the fall out of the first 1.5 ns after an edge, because the
         // monitor would judge the ready sampled at that edge against
-        // channels already marked disabled
-        #(1.5 + random_range(0, 11000) / 1000.0);
+        // channels already marked disabled. The fall stays in the cycle of
+        // the edge, 0.833 ns before the next one at the latest.
+        #(1.5 + random_range(0, int'(core_ps) - 2333) / 1000.0);
         expect_mode[0] = EXPECT_IGNORED;
         expect_mode[1] = EXPECT_IGNORED;
-        core_reset(40.0 + 400.0 * round);
+        core_reset(reset_min_ns + 400.0 * round);
         stop_streams();
         expect_mode[0] = EXPECT_NONE;
         expect_mode[1] = EXPECT_NONE;
@@ -2677,6 +2843,7 @@ module tdec_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
     $display("tdec_tb: test %s, clk_core %0.3f ns, hclk %0.3f ns", test_name, core_period, hclk_period);
+    bench::derive_figures();
 
     // Garbage on every input until the resets act
     for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b1;
