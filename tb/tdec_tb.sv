@@ -2820,16 +2820,20 @@ module tdec_tb;
   real   watchdog_us = 2000.0;
   int    seed;
 
-  // Every run ends within its own time limit
+  // Every run ends within its own time limit. The runs are paced by
+  // clk_core, so each limit is scaled from its 13.333 ns value.
   initial begin : watchdog
     string name;
+    real   period = 13.333;
     if (!$value$plusargs("test=%s", name)) name = "workload";
+    void'($value$plusargs("period_ns=%f", period));
     case (name)
       "workload":     watchdog_us = 3000.0;
       "ahb":          watchdog_us = 8000.0;
       "review":       watchdog_us = 8000.0;
       default:        watchdog_us = 5000.0;
     endcase
+    watchdog_us = watchdog_us * period / 13.333;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("FAIL watchdog at %0.1f us", watchdog_us);
