@@ -1,6 +1,6 @@
 ECO stallhold (release 1.7): bench changes for the stall count hold,
-CTRL bit 2, against the release 1.6 bench in tb/. Applied by make
-eco-sources to copies under build/eco/stallhold (patch -p1).
+CTRL bit 2, against the bench in tb/. Applied by make eco-sources to
+copies under build/eco/stallhold (patch -p1).
 
 The AHB test writes its reserved-bit pattern to CTRL with bit 2 clear,
 since from release 1.7 that bit holds the stall count. The new test
@@ -9,7 +9,7 @@ stallhold checks the hold against the interface description, sections
 
 --- a/tb/tdec_tb.sv
 +++ b/tb/tdec_tb.sv
-@@ -344,6 +344,17 @@
+@@ -369,6 +369,17 @@
    int          clear_base  [$];
    int          recstall_reads = 0;
  
@@ -27,7 +27,7 @@ stallhold checks the hold against the interface description, sections
    // ==================================================================
    // Images and test state
    // ==================================================================
-@@ -974,7 +985,7 @@
+@@ -1139,7 +1150,7 @@
      endtask
  
      // Stall count up to each clk_core edge. An edge that sees rst_n low
@@ -36,7 +36,7 @@ stallhold checks the hold against the interface description, sections
      static function automatic void stall_step();
        int slot = core_edges % HISTORY;
        if (s_rst_n !== 1'b1) begin
-@@ -982,6 +993,11 @@
+@@ -1147,6 +1158,11 @@
          clear_base.delete();
          clear_edge.push_back(core_edges);
          clear_base.push_back(stall_count);
@@ -48,7 +48,7 @@ stallhold checks the hold against the interface description, sections
        end
        if (s_rec_valid === 1'b1 && rec_ready_port !== 1'b1) stall_count++;
        stall_total[slot] = stall_count;
-@@ -1350,9 +1366,9 @@
+@@ -1515,9 +1531,9 @@
      endtask
  
      // Read the configuration registers and counters after a core reset
@@ -60,7 +60,7 @@ stallhold checks the hold against the interface description, sections
        reg_check(STATUS,   32'h3, what);
        reg_check(BASE0,    32'd0, what);
        reg_check(BASE1,    32'd0, what);
-@@ -1520,7 +1536,7 @@
+@@ -1685,7 +1701,7 @@
        check_reset_values("reset value");
  
        // Read-write registers, bits not listed
@@ -69,7 +69,7 @@ stallhold checks the hold against the interface description, sections
        reg_check(CTRL, 32'd0, "CTRL reserved bits");
        reg_write(BASE0, 32'hFFFF_FFFF);
        reg_check(BASE0, 32'hFFFF_E000, "BASE0 all ones");
-@@ -2568,6 +2584,485 @@
+@@ -2734,6 +2750,486 @@
        cases_run++;
      endtask
  
@@ -506,14 +506,15 @@ stallhold checks the hold against the interface description, sections
 +          repeat (random_range(20, 200)) @(posedge clk_core);
 +        end
 +
-+        // The fall keeps out of the first 1.5 ns after an edge, as in the
-+        // RECSTALL test, so the monitor never judges trc_ready sampled at
-+        // that edge against channels already marked disabled
-+        #(1.5 + random_range(0, 11000) / 1000.0);
++        // The fall keeps out of the first 1.5 ns after an edge and stays in
++        // its cycle, as in the RECSTALL test, so the monitor never judges
++        // trc_ready sampled at that edge against channels already marked
++        // disabled
++        #(1.5 + random_range(0, int'(core_ps) - 2333) / 1000.0);
 +        expect_mode[0] = EXPECT_IGNORED;
 +        expect_mode[1] = EXPECT_IGNORED;
 +        if (round < 2) begin
-+          core_reset(40.0 + 400.0 * round);
++          core_reset(reset_min_ns + 400.0 * round);
 +        end else begin
 +          fork
 +            ahb_reset(random_range(1, 4));
@@ -555,7 +556,7 @@ stallhold checks the hold against the interface description, sections
    endclass
  
    // ==================================================================
-@@ -2732,6 +3227,7 @@
+@@ -2903,6 +3399,7 @@
        "disable":      bench::test_disable();
        "review":       bench::test_review();
        "recstall":     bench::test_recstall();
