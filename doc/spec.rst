@@ -498,9 +498,11 @@ The minimum length of ``rst_n`` (40 ns, interface description, section
   them lies clear of both transitions of ``rst_n`` and samples it
   cleanly.
 * ``rst_sync_n`` samples ``rst_n`` in the same way at ``clk_core``. Two
-  ``clk_core`` periods (26.7 ns) would give one clean sample and a reset
-  of at least one whole cycle. The 40 ns set by ``hclk`` is three
-  ``clk_core`` periods, so the core side has one period of margin.
+  ``clk_core`` periods (26.7 ns, or 20 ns at the 10.0 ns grade) would give
+  one clean sample and a reset of at least one whole cycle. The 40 ns set
+  by ``hclk`` is three ``clk_core`` periods at 13.333 ns and four at
+  10.0 ns, so the core side has at least one period of margin (section
+  6.3).
 
 No pipeline of the core needs the reset for more than one edge. The
 walk loop, the queue pointers, the record FIFO and the bridge state are
@@ -538,15 +540,16 @@ answered, or will answer, with ERROR. Taking it would perform a write
 that the master was told had failed.
 
 After ``rst_n`` rises the core is ready for a new request within 80 ns,
-which is four ``hclk`` periods. This is derived below.
+which is four ``hclk`` periods, or 60 ns at the 10.0 ns grade. This is
+derived below.
 
-=============================================================  =========
-Step after ``rst_n`` rises                                     At most
-=============================================================  =========
-``rst_sync_n`` released (two edges, one more if late)          40 ns
-request synchronizer shows the low request (two edges)         66.7 ns
-capture armed (one edge)                                       80 ns
-=============================================================  =========
+=============================================================  =========  =========
+Step after ``rst_n`` rises                                     13.333 ns  10.0 ns
+=============================================================  =========  =========
+``rst_sync_n`` released (two edges, one more if late)          40 ns      30 ns
+request synchronizer shows the low request (two edges)         66.7 ns    50 ns
+capture armed (one edge)                                       80 ns      60 ns
+=============================================================  =========  =========
 
 The slave sees the rise through its own synchronizer two or three
 ``hclk`` edges after it, and holds its ERROR answer for two more edges. A
@@ -622,29 +625,162 @@ record and AHB-Lite ports are synchronous to their clocks.
 6.2 Transfer latency
 --------------------
 
-A served transfer takes about seven ``hclk`` cycles. The table below
-derives it for a register write. Edges are counted from the ``hclk``
-edge that ends the address phase, and ``clk_core`` edges run at an
-unknown phase.
+A served transfer takes six to eleven ``hclk`` cycles, by the ``clk_core``
+grade, the access and the transfer before it. The table below follows a
+register write through the bridge at both grades. Times are counted from
+the ``hclk`` edge that ends the address phase, and the ``clk_core`` edges
+run at a phase that the design does not know.
 
-====================================================  ===============
-Step                                                  Time (ns)
-====================================================  ===============
-address phase taken, ``hreadyout`` falls              0
-write data held, request raised                       20
-request through the core's synchronizer (two edges)   33.3 to 46.7
-payload taken (one edge)                              46.7 to 60
-register written, acknowledge raised (one edge)       60 to 73.3
-acknowledge through the slave's synchronizer          80 to 100
-``hreadyout`` raised (one edge)                       120
-transfer ends at the next edge                        140
-====================================================  ===============
+====================================================  =============  =============
+Step                                                  13.333 ns      10.0 ns
+                                                      (ns)           (ns)
+====================================================  =============  =============
+address phase taken, ``hreadyout`` falls              0              0
+write data held, request raised                       20             20
+request through the core's synchronizer (two edges)   33.3 to 46.7   30 to 40
+payload taken (one edge)                              46.7 to 60     40 to 50
+register written, acknowledge raised (one edge)       60 to 73.3     50 to 60
+acknowledge through the slave's synchronizer          100            80, or 100
+``hreadyout`` raised (one edge)                       120            100, or 120
+transfer ends at the next edge                        140            120, or 140
+====================================================  =============  =============
 
-A register transfer thus ends at the seventh ``hclk`` edge. An image
-access passes the register bank's stage to the channel and the macro
-cycle, which adds two ``clk_core`` cycles for a write and three for a
-read. It ends at the eighth edge for a write and the ninth for a read.
-Each synchronizer that resolves late adds one cycle of its clock.
+A register transfer thus ends at the seventh ``hclk`` edge at 13.333 ns.
+At 10.0 ns it ends at the sixth, or at the seventh when the acknowledge
+rises at the same instant as an ``hclk`` edge. An image access passes the
+register bank's stage to the channel and the macro cycle, which adds two
+``clk_core`` cycles for a write and three for a read. Each synchronizer
+that resolves late adds one cycle of its clock. Section 6.3 states the
+rule in edges and gives the figures of both grades.
+
+6.3 Clock-dependent figures
+---------------------------
+
+Every figure that depends on the clock periods, in the design and in the
+testbench, is derived from the edges below. ``H0`` is the ``hclk`` edge
+that ends the address phase, and ``Hn`` the *n*-th ``hclk`` edge after
+it. An edge of one clock that falls at the same instant as a change in
+the other domain counts as missed, and the flip-flop takes the change at
+its next edge. This is the late resolution of a synchronizer, which the
+testbench meets only at coincident edges, since it runs without delays.
+
+The transfer length follows from the steps below.
+
+1. The slave raises the request at ``HR``, the later of ``H1`` and
+   ``HB`` + 2, where ``HB`` is the first ``hclk`` edge after the core has
+   dropped the acknowledge of the transfer before (step 5).
+2. ``C1`` is the first ``clk_core`` edge after ``HR``. The core's
+   synchronizer shows the request at ``C2``, the payload is taken at
+   ``C3``, and the acknowledge rises at ``CA`` = ``C4`` + *k*, with *k* = 0
+   for a register, 2 for an image write and 3 for an image read.
+3. ``HA`` is the first ``hclk`` edge after ``CA``. The slave's
+   synchronizer shows the acknowledge at ``HA`` + 1 and ``hreadyout``
+   rises at ``HA`` + 2.
+4. The transfer ends with OKAY at ``HA`` + 3, which is its length in
+   cycles counted from ``H0``.
+5. The request falls one ``hclk`` edge before an OKAY ends and two before
+   an ERROR ends, and a transfer refused in its address phase raises
+   none. The core sees the request low at the second ``clk_core`` edge
+   after its fall and drops the acknowledge at the third.
+
+Step 5 makes a transfer whose address phase falls in the completing cycle
+of the one before wait two more cycles, at both grades, while the
+four-phase handshake returns to idle. An address phase one cycle later
+waits one more cycle, and one two or more cycles later waits none. After
+an ERROR each wait is one cycle shorter.
+
+The rule gives the figures below. A range is spread over the phase
+between the clocks. The testbench does not check a range: it computes
+each transfer's length from the run's own clock edges, which it drives,
+by the same steps, and checks that value exactly.
+
+===================================================  =================  =================
+Figure                                               13.333 ns          10.0 ns
+===================================================  =================  =================
+register transfer (cycles)                           7                  6, or 7
+image write (cycles)                                 8                  7, or 8
+image read (cycles)                                  9, or 8            8
+extra cycles, address phase in the completing cycle  2                  2
+extra cycles, address phase one cycle later          1                  1
+===================================================  =================  =================
+
+The second value at 10.0 ns needs a ``clk_core`` edge at the same instant
+as ``HR``. At 13.333 ns three ``clk_core`` periods are 39.999 ns, 1 ps short of two
+``hclk`` periods, so a ``C1`` less than 1 ps after ``HR`` would end a
+register transfer at ``H6``. The testbench counts time in whole
+picoseconds and takes an edge at ``HR`` itself as missed, so ``C1`` lies
+at least 1 ps after ``HR``, and a register transfer ends at ``H7`` at every
+phase: the figure stays exactly 7. Six periods are 79.998 ns, and an image
+read whose ``C1`` lies exactly 1 ps after ``HR`` ends at ``H8``. The
+periods 13.333 ns and 20 ns are coprime in picoseconds, so a long run
+meets every phase. 10.0 ns and 20 ns are commensurate, and a run meets
+the one phase that the testbench's ``hclk`` offset (7.071 ns) sets, which
+gives the first value of the 10.0 ns column.
+
+The interface description (sections 8.1 and 8.2) lets a register read or
+write act at any ``clk_core`` edge inside the transfer. In the design a
+read takes the register after ``C3`` (edge *R*) and a write acts at
+``C4`` (edge *W*). The testbench admits every ``clk_core`` edge strictly
+between the transfer's first and last ``hclk`` edges as *R* or *W*, as
+the interface does, and takes those edges from the run itself. Its counts
+of ``RECSTALL`` and of the stall hold around a transfer therefore follow
+the period with no figure of their own.
+
+The reset figures below are counted in ``hclk`` periods from the slave's
+synchronizer (two edges) and its hold-off (two edges), and are the same
+at both grades. They hold while the core is armed before the first
+request that the slave serves. The core needs six ``clk_core`` periods
+after ``rst_n`` rises (three for the reset synchronizer, one of them
+late, two for the request synchronizer and one to arm), which is 80 ns at
+13.333 ns and 60 ns at 10.0 ns, against the 100 ns of section 5.6.
+
+=================================================================  ==========
+Reset figure                                                       Value
+=================================================================  ==========
+shortest ``rst_n``: two ``hclk`` periods or three ``clk_core``     40 ns
+periods, whichever is longer
+transfer that ends within this many ``hclk`` periods of a          3
+``rst_n`` fall: OKAY or ERROR
+transfer that starts within this many ``hclk`` periods of a        3
+``rst_n`` rise: ERROR
+transfer that starts within this many: OKAY or ERROR               5
+first access of the testbench after a ``rst_n`` rise               6
+length check left out within this many of a reset edge             12
+=================================================================  ==========
+
+The last window is twice the one before. The handshake is back to idle
+after a reset within three ``clk_core`` periods and four ``hclk`` periods
+(120 ns at 13.333 ns, 110 ns at 10.0 ns), well inside it. The two reset
+synchronizers in ``clk_core`` release at the second edge after ``rst_n``
+rises (section 5.4), and every figure that the testbench counts in
+``clk_core`` edges (the ready outputs after a reset, ``SPANn``,
+``WINDOWSn``, ``RECSTALL`` and the window interval of section 11.2) is
+independent of the period.
+
+The testbench prints its derived figures at the start of each run, one
+line each, as listed below, and a run record compares them with the
+constants of release 1.6.
+
+==================================  =================  =================
+Line                                13.333 ns          10.0 ns
+==================================  =================  =================
+``clock_phases``                    13333              1
+``register_transfer_cycles``        7                  6
+``image_write_cycles``              8                  7
+``image_read_cycles``               8 to 9             8
+``back_to_back_extra_cycles``       2                  2
+``reset_sweep_steps``               26                 23
+``reset_min_ns``                    40.000             40.000
+``core_reset_windows_hclk``         3 3 5 6            3 3 5 6
+``length_check_settle_hclk``        12                 12
+``core_phase_ps``                   13333              10000
+==================================  =================  =================
+
+The transfer lines are taken over the phases that the run meets. The
+reset sweep of section 11.3 steps the assertion by 7 ns over the longest
+transfer, the random phase of a minimum core reset is drawn over one
+``clk_core`` period, and the time limit of each run scales with the
+``clk_core`` period.
 
 7 Memories
 ==========
@@ -1615,7 +1751,9 @@ The workload run prints ``FIGURE window_cycles N``, the cycles from the
 first to the last window fetch divided by the windows fetched less one,
 for the slower channel. Its limit is 3.0. All runs together stay within
 the time that sign-off allows, since the same runs are repeated on the
-netlists.
+netlists. Every run passes at both ``clk_core`` grades, and each
+expectation that depends on the clocks is derived by the rule of section
+6.3.
 
 11.3 Resets
 -----------
