@@ -401,10 +401,28 @@ Code   Cause       Block ended by
 The slave follows AHB-Lite. A transfer starts when ``hsel``, ``hready``
 and ``htrans[1]`` are high at a rising edge of ``hclk``. Only word
 transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are served. Every served
-transfer crosses to ``clk_core`` and takes seven to ten ``hclk`` cycles
-(seven for a register, up to ten for an image read), during which
-``hreadyout`` is low. Idle and busy transfers get an OKAY
-response with no wait state.
+transfer crosses to ``clk_core``, and ``hreadyout`` is low until its last
+cycle. Idle and busy transfers get an OKAY response with no wait state.
+
+The length of a served transfer at each grade of the block is given
+below, in ``hclk`` cycles from the address phase to the cycle in which
+``hreadyout`` is high. ``hclk`` runs at 50 MHz in both grades.
+
+=================================  ==============  ==============
+Transfer                           75 MHz grade    100 MHz grade
+=================================  ==============  ==============
+register                           7               6 or 7
+image write                        8               7 or 8
+image read                         8 or 9          8
+=================================  ==============  ==============
+
+The second value arises only at particular phases between the clocks
+(tdec specification, section 6.3). A transfer whose address phase falls
+in the cycle in which the transfer before it completes takes two cycles
+more, and one whose address phase comes one cycle later takes one more,
+while the bridge's handshake returns to idle. A synchronizer that
+resolves late adds one cycle of its clock, which can lengthen a transfer
+by one ``hclk`` cycle.
 
 An ERROR response is two cycles long: ``hresp`` high with ``hreadyout``
 low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets an
@@ -441,6 +459,7 @@ otherwise.
 * ``rst_n`` is low, or rose less than four ``hclk`` cycles before. A
   transfer that starts within three ``hclk`` cycles after ``rst_n`` falls
   may instead complete normally if the core answered it first (section 9).
+  These windows count ``hclk`` cycles and are the same at both grades.
 
 8 Registers
 ===========
@@ -599,7 +618,8 @@ The outcome of requests that meet on one resource is given below.
 
 ``rst_n`` asserts asynchronously and is released into ``clk_core``
 through a two-flop synchronizer. It must be held low for at least 40 ns
-(two ``hclk`` periods, three ``clk_core`` periods). While it is low,
+at both grades, which is two ``hclk`` periods and at least three
+``clk_core`` periods. While it is low,
 ``trc0_ready``, ``trc1_ready`` and ``rec_valid`` are low, and every AHB
 transfer gets an ERROR response. It resets every register, so both
 channels are disabled afterwards; the image contents are kept. From the
