@@ -29,7 +29,7 @@ clock in the table, except ``rst_n``, which is asynchronous.
 ================  ======  =====  ========  ==================================
 Port              Dir     Width  Clock     Function
 ================  ======  =====  ========  ==================================
-``clk_core``      in      1      --        core clock, 75 MHz
+``clk_core``      in      1      --        core clock, 75 or 100 MHz by grade
 ``rst_n``         in      1      --        core reset, active low
 ``hclk``          in      1      --        AHB-Lite clock, 50 MHz
 ``hresetn``       in      1      hclk      AHB-Lite reset, active low
