@@ -50,6 +50,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 034    ae6c538   ECO (trials)   +2.507          0       +0.096     0         0    24,755  309,031
 035    c4179bb   ECO sign-off   +2.507          0       +0.096     0         0    24,755  309,031
 036    9ea3f0b   sign-off, ECO  +2.507          0       +0.096     0         0    24,755  309,031
+037    f6f5f73   bench          --              --      --         --        --   --      --
+038    a880390   tree (trial)   +0.828          0       +0.100     --        --   26,843  --
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -184,4 +186,14 @@ record checks within 2% of run 035, release 1.6's layout digest and
 both wiring digests reproduced exactly, and the same DEFs byte for
 byte. Their rows give the ECO level's figures, which are the base's at
 every figure of the table.
+
+Runs 037 and 038 are the first step of the 100 MHz grade, which has no
+layout yet. Run 037 made the constraints read the ``clk_core`` period
+from each grade's configuration, with release 1.6's layout reproduced,
+and the bench hold at both periods: every run of both levels passes at
+13.333 and 10.0 ns, the mutants give 29 of 30 and 20 of 20 at both, and
+the faults fail at both (``runs/037_grade_100_bench.rst``). Run 038 is a
+placement and clock-tree trial of release 1.6's netlist and flow with
+``clk_core`` at 10.0 ns, whose row gives figures at that period on the
+tree stage's estimate (``runs/038_grade_100_trial.rst``).
 
