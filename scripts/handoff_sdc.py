@@ -95,16 +95,20 @@ def expand(path, root, dropped, seen, counts, state):
             continue
 
         # The grade's values come from the environment, and the copy
-        # holds them as numbers
+        # holds them as numbers wherever they are used
         read = ENV_READ.match(text)
         if read:
             prefix, variable = read.groups()
             if variable not in os.environ:
                 raise SystemExit(f"{path}: {variable} is not set")
+            state["values"][prefix.split()[1]] = os.environ[variable]
             result.append(f"{prefix}{os.environ[variable]}\n")
             continue
         if "::env" in text:
             raise SystemExit(f"{path}: environment read not understood: {text.strip()}")
+        for name, value in state["values"].items():
+            command = [re.sub(r"\$" + name + r"\b", value, line) for line in command]
+        text = "".join(command)
 
         call = BUDGET_CALL.match(text)
         if call:
@@ -141,7 +145,7 @@ def main():
 
     corners, budgets = read_budgets(args.budgets)
     marker = "\0budgets\n"
-    state = {"budgets": budgets, "variables": {}, "used": [], "outside": [], "marker": marker}
+    state = {"budgets": budgets, "variables": {}, "values": {}, "used": [], "outside": [], "marker": marker}
     counts = {name: 0 for name in args.drop}
     body = expand(os.path.abspath(args.sdc), os.path.abspath(args.root), set(args.drop), set(), counts, state)
 
