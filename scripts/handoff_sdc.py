@@ -106,8 +106,8 @@ def expand(path, root, dropped, seen, counts, state):
             continue
         if "::env" in text:
             raise SystemExit(f"{path}: environment read not understood: {text.strip()}")
-        for name, value in state["values"].items():
-            command = [re.sub(r"\$" + name + r"\b", value, line) for line in command]
+        for known, value in state["values"].items():
+            command = [re.sub(r"\$" + known + r"\b", value, line) for line in command]
         text = "".join(command)
 
         call = BUDGET_CALL.match(text)
