@@ -52,6 +52,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 036    9ea3f0b   sign-off, ECO  +2.507          0       +0.096     0         0    24,755  309,031
 037    f6f5f73   bench          --              --      --         --        --   --      --
 038    a880390   tree (trial)   +0.828          0       +0.100     --        --   26,843  --
+039    363d835   sign-off, ECO  +2.507          0       +0.096     0         0    24,755  309,031
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -195,5 +196,11 @@ and the bench hold at both periods: every run of both levels passes at
 the faults fail at both (``runs/037_grade_100_bench.rst``). Run 038 is a
 placement and clock-tree trial of release 1.6's netlist and flow with
 ``clk_core`` at 10.0 ns, whose row gives figures at that period on the
-tree stage's estimate (``runs/038_grade_100_trial.rst``).
+tree stage's estimate (``runs/038_grade_100_trial.rst``). Run 039 is the
+clean run of commit 363d835, which carries the grade's configuration,
+without ``--record`` (``runs/039_grade_100_clean.rst``): SIGNOFF PASS at
+both levels with the record checks within 2% of run 035, release 1.6's
+layout digest and both wiring digests reproduced, the same DEFs as run
+036 byte for byte, the views of both levels passing their checks, and
+the grade's lock, design, bench and faults checks passing at 10.0 ns.
 
