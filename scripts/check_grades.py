@@ -12,6 +12,8 @@ import json
 import sys
 import tomllib
 
+from mode_var import mode_variable
+
 # Keys that follow the grade rather than the block
 OWN_KEYS = {"include", "design", "name"}
 
@@ -33,13 +35,10 @@ def load_json(path):
 
 
 def mode_period(config, path):
-    modes = [mode for mode in config.get("mode", []) if mode.get("name") == "func"]
-    if len(modes) != 1:
-        raise SystemExit(f"FAIL  {path}: {len(modes)} modes named func, one expected")
-    value = modes[0].get("vars", {}).get("CLK_CORE_PERIOD")
-    if value is None:
-        raise SystemExit(f"FAIL  {path}: mode func has no CLK_CORE_PERIOD")
-    return float(value)
+    try:
+        return float(mode_variable(config, "func", "CLK_CORE_PERIOD"))
+    except ValueError as error:
+        raise SystemExit(f"FAIL  {path}: {error}")
 
 
 def design_period(design, path):

@@ -12,6 +12,22 @@ import sys
 import tomllib
 
 
+def mode_variable(config, mode, name):
+    """The value of a mode's variable in a loaded configuration, as a number's text."""
+    modes = [entry for entry in config.get("mode", []) if entry.get("name") == mode]
+    if len(modes) != 1:
+        raise ValueError(f"{len(modes)} modes named {mode}, one expected")
+    variables = modes[0].get("vars", {})
+    if name not in variables:
+        raise ValueError(f"mode {mode} has no variable {name}")
+    value = str(variables[name])
+    try:
+        float(value)
+    except ValueError:
+        raise ValueError(f"{name} = {value!r} is not a number") from None
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="sign-off configuration (TOML)")
@@ -22,21 +38,9 @@ def main():
     try:
         with open(args.config, "rb") as source:
             config = tomllib.load(source)
-    except (OSError, tomllib.TOMLDecodeError) as error:
+        print(mode_variable(config, args.mode, args.name))
+    except (OSError, tomllib.TOMLDecodeError, ValueError) as error:
         sys.exit(f"mode_var: {args.config}: {error}")
-
-    modes = [mode for mode in config.get("mode", []) if mode.get("name") == args.mode]
-    if len(modes) != 1:
-        sys.exit(f"mode_var: {args.config}: {len(modes)} modes named {args.mode}, one expected")
-    variables = modes[0].get("vars", {})
-    if args.name not in variables:
-        sys.exit(f"mode_var: {args.config}: mode {args.mode} has no variable {args.name}")
-    value = str(variables[args.name])
-    try:
-        float(value)
-    except ValueError:
-        sys.exit(f"mode_var: {args.config}: {args.name} = {value!r} is not a number")
-    print(value)
 
 
 if __name__ == "__main__":
