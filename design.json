@@ -63,7 +63,8 @@
       "+test=stack +cases=stack_depth,random_depth16_a,random_shallow,longjmp +seed=7",
       "+test=disable +case=context_switch +seed=8",
       "+test=review +cases=idle_loop_trap,periodic_sync,sync_after_branches,trap,longjmp,context_switch,unwind,interrupt_before_jump,revisited_stop_address,walk_limit +intact=random_depth32_a +seed=9",
-      "+test=recstall +seed=10"
+      "+test=recstall +seed=10",
+      "+test=stallhold +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -101,6 +101,7 @@ module tdec_reg_bank
   logic                 stall_enable;
   logic                 stall_clk;
   logic [31:0]          stall_count;
+  logic                 stall_hold;
 
   // --------------------------------------------------------------------
   // Request handshake
@@ -179,7 +180,7 @@ module tdec_reg_bank
   // Read data
   always_comb begin
     case (offset)
-      REG_CTRL:         read_value = {30'd0, enable};
+      REG_CTRL:         read_value = {29'd0, stall_hold, enable};
       REG_STATUS:       read_value = {28'd0, synced, idle};
       REG_BASE0:        read_value = {base[0], 13'd0};
       REG_BASE1:        read_value = {base[1], 13'd0};
@@ -280,6 +281,16 @@ module tdec_reg_bank
     end
   end
 
+  // The hold resets asynchronously, so it clears one edge before enable
+  // does (interface description, section 8.2).
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      stall_hold <= 1'b0;
+    end else if (register_write & (offset == REG_CTRL)) begin
+      stall_hold <= wdata[2];
+    end
+  end
+
   // --------------------------------------------------------------------
   // Record link stalls
   // --------------------------------------------------------------------
@@ -296,7 +307,7 @@ module tdec_reg_bank
   end
 
   assign stall_clear  = register_write & (offset == REG_RECSTALL);
-  assign stall_enable = stall_clear | record_stall | !rst_sync_n;
+  assign stall_enable = stall_clear | (record_stall & !stall_hold) | !rst_sync_n;
 
   tdec_clock_gate u_stall_gate (
     .clk         (clk),
