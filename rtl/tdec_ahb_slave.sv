@@ -41,6 +41,7 @@ module tdec_ahb_slave (
 
   state_t      state;
   logic        acknowledge_sync;
+  logic        core_up_stage;
   logic        core_up_sync;
   logic [1:0]  core_up_delay;
   logic        core_ready;
@@ -59,9 +60,8 @@ module tdec_ahb_slave (
   // Synchronizers
   // --------------------------------------------------------------------
 
-  // Both reset to 1 so that, after hresetn, the core is taken as busy
-  // until its real acknowledge has been seen, and a transfer in the first
-  // cycle is still served when the core is up.
+  // Reset to 1 so that, after hresetn, the core is taken as busy until
+  // its real acknowledge has been seen.
   tdec_sync #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -71,22 +71,15 @@ module tdec_ahb_slave (
     .q     (acknowledge_sync)
   );
 
-  tdec_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (core_reset_n),
-    .q     (core_up_sync)
-  );
-
-  // Core reset hold-off
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      core_up_delay <= 2'b11;
-    end else begin
-      core_up_delay <= {core_up_delay[0], core_up_sync};
-    end
+  // The slave's view of the core reset: a two-flop synchronizer of rst_n
+  // and a two-cycle hold-off. hresetn does not reset them, so that a core
+  // reset that overlaps an AHB reset is seen after the AHB reset ends in
+  // either order of release. The core is taken as up from the fourth
+  // hclk edge after the first edge that samples rst_n high.
+  always_ff @(posedge hclk) begin
+    core_up_stage <= core_reset_n;
+    core_up_sync  <= core_up_stage;
+    core_up_delay <= {core_up_delay[0], core_up_sync};
   end
 
   assign core_ready = core_up_sync & core_up_delay[0] & core_up_delay[1];

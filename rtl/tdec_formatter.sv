@@ -56,13 +56,36 @@ module tdec_formatter
     end
   end
 
+  // The base of the record on offer: taken at every edge at which no
+  // record waits at the input or one moves in, so it is the base at the
+  // edge at which the offered record was made. The channel is enabled
+  // then and BASEn cannot change, and the record keeps that base while
+  // it waits, even when the channel is disabled and BASEn rewritten
+  // before it moves in.
+  logic              offer_open;
+  logic              offer_clk;
+  logic [BASE_W-1:0] offer_base;
+
+  assign offer_open = !in_valid || in_ready;
+
+  tdec_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (offer_open),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_base <= base;
+  end
+
   // Record storage, one clock gate per entry. The base is kept with
-  // each record because it can be rewritten once the channel is off
+  // each record, since BASEn can be rewritten once the channel is off
   // while records still wait here.
   logic [HELD_W-1:0] incoming;
   logic [HELD_W-1:0] storage [DEPTH];
 
-  assign incoming = {base, in_cause, in_count, in_end, in_start};
+  assign incoming = {offer_base, in_cause, in_count, in_end, in_start};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic              entry_clk;
