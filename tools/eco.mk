@@ -12,7 +12,8 @@ ROUTER    ?= laypnr
 # ECO_MUTANT names a patch of tests/cases/ECO/mutants, applied on top of
 # the ECO's sources for a fault run; it is empty for the real design.
 # No ECO is open on this release: eco/recstall holds releases 1.2 and
-# 1.2.1, which build from their own commits, so a run names its ECO.
+# 1.2.1 and eco/stallhold release 1.7, which build from their own
+# commits (stallhold up to 58f66e0), so a run names its ECO.
 ECO        ?=
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
