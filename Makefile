@@ -29,7 +29,7 @@ include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: all test cases check-cases bench-signoff eco-bench-signoff grade-bench-signoff check-grades check-grades-fails early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
+.PHONY: all test cases check-cases bench-signoff grade-bench-signoff check-grades check-grades-fails early ci ci-scan-exception signoff eco-signoff picture spare-picture tags clean ci-pins ci-scan-flush
 
 # --------------------------------------------------------------------
 # Tests
@@ -58,24 +58,13 @@ SIGNOFF_RUN = env -u TDEC_ROOT -u BUILD $(SIGNOFF)
 bench-signoff:
 	$(SIGNOFF_RUN) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-# The open ECO level's bench and the faults of its new logic
-CI_ECO        := stallhold
-CI_ECO_CHECKS := lock,design,bench,faults
-
-eco-bench-signoff:
-	$(MAKE) --no-print-directory eco-sources ECO=$(CI_ECO)
-	$(SIGNOFF_RUN) run signoff/tdec_$(CI_ECO).toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-$(CI_ECO)
-
-# The 100 MHz grade's configuration, bench and faults: the sources only,
-# since the grade has no layout yet
-GRADE_CONFIGS := --pair signoff/tdec.toml signoff/tdec100.toml \
-  --pair signoff/tdec_stallhold.toml signoff/tdec100_stallhold.toml
+# The 100 MHz grade's checks on the sources, the same as the 75 MHz
+# grade's, since the grade has no layout yet
+GRADE_CONFIGS := --pair signoff/tdec.toml signoff/tdec100.toml
 GRADE_CASES   := tests/cases/grades
 
 grade-bench-signoff:
-	$(SIGNOFF_RUN) run signoff/tdec100.toml --only lock,design,bench --out $(BUILD)/signoff/ci-tdec100
-	$(MAKE) --no-print-directory eco-sources ECO=$(CI_ECO)
-	$(SIGNOFF_RUN) run signoff/tdec100_$(CI_ECO).toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci-tdec100-$(CI_ECO)
+	$(SIGNOFF_RUN) run signoff/tdec100.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-tdec100
 
 # Each grade's configuration and design file are the 75 MHz grade's but
 # for the clk_core period
@@ -106,7 +95,7 @@ ci-pins: $(PLACED_DEF)
 ci-scan-flush: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-flush check-scan-flush-reset-fails CHECK_STAGE=place
 
-ci: check-cases check-grades check-grades-fails bench-signoff eco-bench-signoff grade-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
+ci: check-cases check-grades check-grades-fails bench-signoff grade-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
   ci-pins ci-scan-flush
 
 # The whole sign-off: every stage from a clean checkout to GDS, the

@@ -136,3 +136,47 @@ fails = "bench"
 name  = "enabled_only"
 patch = "tests/cases/recstall/mutants/enabled_only.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------
+# Mutants of the stall count hold
+# ------------------------------------------------------------------
+
+[[fault]]
+name  = "hold_ignored"
+patch = "tests/cases/hold/mutants/hold_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "hold_blocks_clear"
+patch = "tests/cases/hold/mutants/hold_blocks_clear.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wrong_data_bit"
+patch = "tests/cases/hold/mutants/wrong_data_bit.patch"
+fails = "bench"
+
+[[fault]]
+name  = "any_register_write"
+patch = "tests/cases/hold/mutants/any_register_write.patch"
+fails = "bench"
+
+[[fault]]
+name  = "read_wrong_bit"
+patch = "tests/cases/hold/mutants/read_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+name  = "hold_inverted"
+patch = "tests/cases/hold/mutants/hold_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name  = "no_reset"
+patch = "tests/cases/hold/mutants/no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "ahb_reset_net"
+patch = "tests/cases/hold/mutants/ahb_reset_net.patch"
+fails = "bench"
