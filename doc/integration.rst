@@ -334,17 +334,20 @@ Reset        Asserted                Released                     Minimum length
 ===========  ======================  ===========================  ==================
 
 ``rst_n`` must be held for two ``hclk`` periods, which is also three
-``clk_core`` periods, so that the synchronizers of both clocks see it.
-While it is low, ``trc0_ready``, ``trc1_ready`` and ``rec_valid`` are low
-and every AHB-Lite transfer gets an ERROR response. It resets every
-register, and the image contents are kept. A transfer that starts at one
-of the first four ``hclk`` edges after ``rst_n`` rises gets ERROR, and
-later transfers are served.
+``clk_core`` periods, with both clocks running, so that the synchronizers
+of both clocks see it. While it is low, ``trc0_ready``, ``trc1_ready``
+and ``rec_valid`` are low and every AHB-Lite transfer gets an ERROR
+response. It resets every register, and the image contents are kept.
+After it rises, the first transfers get ERROR by the rule of the
+interface description, section 7.3, and later ones are served.
 
 ``hresetn`` resets only the AHB-Lite slave, and the channels keep
 running. The system must release it on an ``hclk`` rising edge, because
 it is timed as an AHB-Lite input with the budget of section 5.1. Both
-resets may be low together, and each is then released as if alone.
+resets may be low together, and each is then released as if alone, in
+either order. The slave keeps sampling ``rst_n`` while ``hresetn`` is
+low, so the rule above counts from the ``rst_n`` rise whichever reset
+rises first.
 Whenever ``scan_mode`` is high, in shift and in capture, both must be
 held high (section 7).
 

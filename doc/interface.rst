@@ -309,13 +309,15 @@ Each case below is a walk error.
   from the unpacker in walk or stop.
 * 2,048 windows in a row walked without taking a map bit or retiring an
   entry (5.7). The error is found at the first instruction of the next
-  window.
+  window, which is not fetched.
 
 A walk error emits an error record, increments ``ERRWALKn`` (an error
 entry from the unpacker emits the record but is counted only in
 ``ERRFMTn``), and puts the walker in unsync. The error record has the open
 block's ``start``, the address of the instruction at which the error was
-found as its end, and ``count`` without that instruction. In stop, both
+found as its end, and ``count`` without that instruction. An error entry
+from the unpacker and a format 3 entry outside the image are caused by
+no instruction. Such an error is found at ``pc``. In stop, both
 addresses are the stop address and the count is 0. An error found in
 unsync emits no record.
 
@@ -330,8 +332,9 @@ The walker walks the instructions that lie in the window, one after the
 other, and the window ends after the first of them
 that ends a block, takes the head entry's last map bit, or retires the
 head entry, or after the last one that lies wholly in the window. The
-next window starts at the next ``pc``. A format 3 entry or an error entry
-is taken without a window. A window is fetched at most every third ``clk_core`` cycle;
+next window starts at the next ``pc``. A format 3 entry, an error entry,
+and a format 1 or 2 entry in stop are taken without a window. A window
+is fetched at most every third ``clk_core`` cycle;
 with the queue never empty and records never held back the walker fetches
 a window every third cycle. The counters ``WINDOWSn`` and ``SPANn`` count
 the fetches.
@@ -341,8 +344,10 @@ the fetches.
 
 When ``CTRL`` disables a channel, the unpacker empties its buffer, the
 packet queue is emptied and the walker enters unsync. The open block is
-dropped without a record. Records already in the channel's record FIFO
-are still sent. Words accepted before the write reached the core may or
+dropped without a record. Every record that the walker completed before
+the disable is still sent, with the base of its walk, even when
+``BASEn`` is written or the channel enabled again before the record
+moves. Words accepted before the write reached the core may or
 may not yield records, and any records that they yield are the first
 records of the full decode of the stream.
 
@@ -426,7 +431,12 @@ by one ``hclk`` cycle.
 
 An ERROR response is two cycles long: ``hresp`` high with ``hreadyout``
 low, then ``hresp`` high with ``hreadyout`` high. A transfer that gets an
-ERROR response has no effect.
+ERROR response has no effect. The slave refuses a transfer of the wrong
+size or alignment, to an unmapped address, or that starts while it sees
+the core in reset, with the two-cycle response alone, and the core
+refuses the register writes and image transfers of section 7.3 with an
+ERROR that ends one ``hclk`` cycle later than a register transfer's OKAY
+would.
 
 7.2 Address map
 ---------------
@@ -452,14 +462,18 @@ otherwise.
 * The address is not mapped, or names no register. In release 1.1,
   offset 0x403C names no register. From release 1.2 it names ``RECSTALL``
   and gets an OKAY response like any other register.
-* A write to a read-only register, a write of 0 or more than
-  ``RAS_DEPTH`` to ``DEPTHn``, or a write to ``BASEn`` or ``DEPTHn`` while
-  channel N is enabled.
+* A write to a read-only register, a write to ``DEPTHn`` whose bits [5:0]
+  are 0 or more than ``RAS_DEPTH``, or a write to ``BASEn`` or ``DEPTHn``
+  while channel N is enabled.
 * An image transfer to a channel that is not idle (``STATUS``).
-* ``rst_n`` is low, or rose less than four ``hclk`` cycles before. A
-  transfer that starts within three ``hclk`` cycles after ``rst_n`` falls
-  may instead complete normally if the core answered it first (section 9).
-  These windows count ``hclk`` cycles and are the same at both grades.
+* ``rst_n`` is low, or the transfer starts at one of the first four
+  ``hclk`` edges after ``rst_n`` rises, or at the fifth when the first
+  flip-flop of the slave's synchronizer resolves late (tdec
+  specification, section 5.6). This holds whether ``hresetn`` was high or
+  low at the rise. A transfer that starts within three ``hclk`` cycles
+  after ``rst_n`` falls may instead complete normally if the core
+  answered it first (section 9). These windows are counted in ``hclk``
+  and are the same at both grades.
 
 8 Registers
 ===========
@@ -598,10 +612,13 @@ The outcome of requests that meet on one resource is given below.
   8.1).
 * A write to ``CTRL`` that disables a channel in the cycle of a word
   transfer on its ingress: the word is discarded.
+* A write to ``BASEn`` while records of channel N completed before its
+  disable still wait: the records keep the base of their walk (5.8).
 * A transfer hit by ``hresetn``: the transfer does not complete. A write
   whose request reached the core is done whole, one that did not is not
   done; the master cannot tell which. The next transfer after
-  ``hresetn`` rises is served normally.
+  ``hresetn`` rises is served normally, unless section 7.3 gives ERROR
+  for a core reset.
 * A transfer hit by ``rst_n``: it gets an ERROR response, unless the core
   answered it before its reset took effect. The slave sees ``rst_n``
   through a two-flop synchronizer, so such a transfer completes normally
@@ -619,11 +636,12 @@ The outcome of requests that meet on one resource is given below.
 ``rst_n`` asserts asynchronously and is released into ``clk_core``
 through a two-flop synchronizer. It must be held low for at least 40 ns
 at both grades, which is two ``hclk`` periods and at least three
-``clk_core`` periods. While it is low,
-``trc0_ready``, ``trc1_ready`` and ``rec_valid`` are low, and every AHB
-transfer gets an ERROR response. It resets every register, so both
-channels are disabled afterwards; the image contents are kept. From the
-first ``clk_core`` cycle after the release, ``trcN_ready`` is high and
+``clk_core`` periods, with both clocks running. While it is low,
+``trc0_ready``, ``trc1_ready`` and ``rec_valid`` are low, and AHB
+transfers get an ERROR response (section 7.3). It resets every register,
+so both channels are disabled afterwards; the image contents are kept.
+``trcN_ready`` rises at the third ``clk_core`` edge after ``rst_n`` rises,
+or the fourth when the synchronizer's first flip-flop resolves late, and
 words are discarded until the channel is enabled. An image write that
 reached the core before ``rst_n`` fell is done whole or not at all; no
 other write reaches an image memory during a core reset.
@@ -635,13 +653,16 @@ other write reaches an image memory during a core reset.
 for at least one ``hclk`` period. While it is low, ``hreadyout`` is high,
 ``hresp`` is low and no transfer starts. It resets only the AHB-Lite
 slave. The channels keep running. A transfer that starts in the first
-cycle after ``hresetn`` rises is served.
+cycle after ``hresetn`` rises is served, unless section 7.3 gives ERROR
+for a core reset.
 
 10.3 Both resets
 ----------------
 
 When both resets are low together, every register of the block is reset.
-Each is released as if alone.
+Each is released as if alone, in either order. The slave sees ``rst_n``
+while ``hresetn`` is low, so a transfer that starts after ``hresetn``
+rises gets the response of section 7.3, counted from the ``rst_n`` rise.
 
 11 Scan
 =======

@@ -381,7 +381,14 @@ holds ``depth`` entries drops the oldest.
 
 The walker hands each record to the formatter as a cause, a count and the
 start and end offsets, on a valid and ready pair. The formatter adds the
-base and the channel bit and keeps up to four records.
+base and the channel bit and keeps up to four records. It registers the
+base at every edge at which no record waits at its input or one moves
+in, so each record takes the value that ``BASEn`` held at the edge at
+which the walker completed it. The channel is enabled at that edge, and
+``BASEn`` cannot change while it is. A record therefore keeps the base
+of its walk while it waits, even when ``BASEn`` is written after a
+disable, or the channel is enabled again with another base, before the
+record moves.
 
 4.4 Resets
 ----------
@@ -494,14 +501,15 @@ clock edge, and an image write in flight is done whole or not at all.
 The minimum length of ``rst_n`` (40 ns, interface description, section
 10.1) follows from the two synchronizers that must see it.
 
-* The AHB-Lite slave samples ``rst_n`` through a two-flop synchronizer.
-  While it sees the core in reset it answers ERROR and drops its
-  request. It must never miss a core reset, because the core ignores a
-  request that is already high when it leaves reset (section 5.6), and a
-  slave that kept its request high would wait for ever. A low level of
-  two ``hclk`` periods contains two ``hclk`` edges, and at least one of
-  them lies clear of both transitions of ``rst_n`` and samples it
-  cleanly.
+* The AHB-Lite slave samples ``rst_n`` at every ``hclk`` edge through a
+  two-flop synchronizer, which ``hresetn`` does not reset. While it sees
+  the core in reset it answers ERROR and drops its request. It must
+  never miss a core reset, for the reason given in section 5.6. A low
+  level of two ``hclk`` periods contains two ``hclk`` edges, and at least
+  one of them lies clear of both transitions of ``rst_n`` and samples it
+  cleanly. ``hclk`` must therefore run while ``rst_n`` is low, at
+  power-up too, since the slave's view of the core is unknown until
+  ``hclk`` has sampled ``rst_n``.
 * ``rst_sync_n`` samples ``rst_n`` in the same way at ``clk_core``. Two
   ``clk_core`` periods (26.7 ns, or 20 ns at the 10.0 ns grade) would give
   one clean sample and a reset of at least one whole cycle. The 40 ns set
@@ -520,8 +528,9 @@ all reset at the same edge, and the macros keep their contents.
 running. The system releases it on an ``hclk`` rising edge, as AHB-Lite
 requires, so the slave's registers take it without a synchronizer and it
 is timed as an AHB input (tdec design review, finding R5). The registers
-are reset as soon as it falls, and a transfer can start in the first
-cycle after it rises.
+are reset as soon as it falls, except the synchronizer and hold-off of
+``rst_n`` (section 5.6), and a transfer can start in the first cycle
+after it rises.
 
 One ``hclk`` period is enough, because no handshake depends on the
 length of ``hresetn``. The slave's request falls with the reset and
@@ -556,13 +565,21 @@ request synchronizer shows the low request (two edges)         66.7 ns    50 ns
 capture armed (one edge)                                       80 ns      60 ns
 =============================================================  =========  =========
 
-The slave sees the rise through its own synchronizer two or three
-``hclk`` edges after it, and holds its ERROR answer for two more edges. A
-transfer that starts at one of the first four ``hclk`` edges after the
-rise therefore gets ERROR. A transfer that starts later is served, from
-the fifth edge, or the sixth when a synchronizer resolves late. Its
-request rises one edge after it starts, at least 100 ns after the rise,
-when the core is ready.
+A request that is high before the core has armed is never taken, and
+the slave would then wait for ever with ``hreadyout`` low. The slave's
+view of the core reset rules this out. It is a two-flop synchronizer of
+``rst_n`` and a two-cycle hold-off, clocked at every ``hclk`` edge and
+reset by neither reset, so it sees every core reset whether ``hresetn``
+is high or low. Let S be the first ``hclk`` edge at which the
+synchronizer's first flip-flop takes ``rst_n`` high: the first edge
+after the rise, or the second when that flip-flop resolves late. A
+transfer that starts at S to S + 3 gets ERROR, and one that starts at
+S + 4 or later is served. Counted from the rise, the first transfer
+served starts at the fifth ``hclk`` edge, or the sixth when the
+synchronizer resolves late, which is the rule of the interface
+description, section 7.3. Its request rises one edge after it starts
+at the earliest, more than 100 ns after the rise, when the core is
+armed.
 
 When ``rst_n`` falls, the slave sees it two or three ``hclk`` edges
 later. A transfer that the core acknowledged before its own reset took
@@ -573,16 +590,17 @@ reset gets ERROR.
 5.7 Both resets
 ---------------
 
-When both resets are low, every register of the block is reset. Either
-may be released first, and each release behaves as if it were alone.
-If ``hresetn`` rises first, the slave serves no transfer until the core
-is ready, as above. If ``rst_n`` rises first, the slave holds its
-request low, and the core arms its capture as soon as its synchronizer
-shows that. The slave's acknowledge and core-reset synchronizers both
-reset to 1 and have the same depth, so after ``hresetn`` a transfer in
-the first cycle is taken, and its request is raised only once both have
-sampled the core. If the core is still in reset at that point, the
-transfer gets ERROR.
+When both resets are low, every register of the block is reset, and
+the slave's view of the core reset keeps sampling ``rst_n``. Either may
+be released first, and each release behaves as if it were alone. If
+``hresetn`` rises first, the slave serves no transfer until the core is
+ready, by the rule of section 5.6. If ``rst_n`` rises first, the slave
+holds its request low, and the core arms its capture as soon as its
+synchronizer shows that. A transfer in the first cycle after
+``hresetn`` rises then gets ERROR when it starts before S + 4 (section
+5.6). Otherwise it is served, and its request rises once the slave's
+acknowledge synchronizer, which ``hresetn`` sets to 1, has sampled the
+core's acknowledge low.
 
 6 Clock-domain crossing
 =======================
@@ -610,7 +628,8 @@ acknowledge                clk_core  hclk      1      two-flop synchronizer     
                                                                                 slave's synchronizer
 read data, error flag      clk_core  hclk      33     qualified by the          none
                                                       synchronized acknowledge
-``rst_n``                  pin       hclk      1      two-flop synchronizer     1, by ``hresetn``
+``rst_n``                  pin       hclk      1      two-flop synchronizer     none (section 5.6)
+                                                      and two-cycle hold-off
 ``rst_n``                  pin       clk_core  1      reset synchronizer        none
 =========================  ========  ========  =====  ========================  =============================
 
@@ -761,6 +780,16 @@ rises (section 5.4), and every figure that the testbench counts in
 ``clk_core`` edges (the ready outputs after a reset, ``SPANn``,
 ``WINDOWSn``, ``RECSTALL`` and the window interval of section 11.2) is
 independent of the period.
+
+The windows after a rise are times. They follow from the rule in edges
+of section 5.6, since the *n*-th ``hclk`` edge after the rise lies more
+than *n* - 1 and at most *n* periods after it. Less than three periods
+after the rise lie only the first three edges, which always get ERROR.
+Every edge that can get ERROR, up to the fifth when the synchronizer
+resolves late, lies less than five periods after the rise. The
+testbench therefore accepts either response from three to five
+periods, where the fourth edge always gets ERROR and the fifth may, and
+expects OKAY from five on.
 
 The testbench prints its derived figures at the start of each run, one
 line each, as listed below, and a run record compares them with the
@@ -1256,7 +1285,8 @@ Ports                           Reason
                                 stand at the pin (section 9.6)
 ``rst_n``                       asynchronous reset into the core reset synchronizer, which stands on
                                 the spine with the reset tree that it drives (section 5.4)
-``hresetn``                     asynchronous reset of every ``hclk`` register and synchronizer
+``hresetn``                     asynchronous reset of every ``hclk`` register that has a reset, the
+                                acknowledge synchronizer included (section 5.5)
 ``scan_en``, ``scan_mode``      held constant in every mode; ``scan_en`` drives a buffer tree to
                                 every scan flip-flop
 ``scan_in``, ``scan_out``       the chain's first and last flip-flops, chosen nearest the pins by the
