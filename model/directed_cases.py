@@ -646,6 +646,31 @@ def format3_subformat2():
 
 
 # ====================================================================
+# Record base across a disable
+# ====================================================================
+
+def indirect_chain_channel(base):
+    code = Code(base).org(0x20).c_addi(10).label("chain")
+    for _ in range(11):
+        code.indirect(compressed=True)
+    program = code.build()
+    chain = code["chain"]
+    targets = [chain + 2 * index for index in range(1, 11)]
+    expect = [(INDIRECT, 11, chain, base + 0x20)]
+    expect += [(INDIRECT, 1, address, address) for address in targets[:-1]]
+    items = [sync_packet(base + 0x20)] + [target(address) for address in targets]
+    return hand_channel(program, items, expect)
+
+
+def indirect_chain():
+    return Case("indirect_chain", [Channel(), indirect_chain_channel(0x3911E000)])
+
+
+def indirect_chain_moved():
+    return Case("indirect_chain_moved", [Channel(), indirect_chain_channel(0x3913E000)])
+
+
+# ====================================================================
 # All directed cases
 # ====================================================================
 
@@ -656,5 +681,6 @@ def cases():
         jump_out_of_image(), run_off_image_end(), branch_below_image(),
         target_beyond_image(), interrupt_before_jump(), revisited_stop_address(),
         error_with_queued_sync(), walk_limit(), walk_errors(), count_full(),
-        realign_unknown_format(), format3_subformat2(),
+        realign_unknown_format(), format3_subformat2(), indirect_chain(),
+        indirect_chain_moved(),
     ]
