@@ -95,6 +95,10 @@ module tdec_tb;
   logic clk_core = 1'b0;
   logic hclk     = 1'b0;
 
+  // A run may stretch one low phase of clk_core to move its phase
+  // against hclk. The edges that follow keep the period.
+  real  core_stretch = 0.0;
+
   initial begin : core_clock_driver
     real low;
     real high;
@@ -103,6 +107,11 @@ module tdec_tb;
     high = core_period - low;
     forever begin
       #(low);
+      if (core_stretch > 0.0) begin
+        #(core_stretch);
+        core_first_ps = core_first_ps + longint'(core_stretch * 1000.0);
+        core_stretch  = 0.0;
+      end
       clk_core = 1'b1;
       #(high);
       clk_core = 1'b0;
@@ -294,6 +303,7 @@ module tdec_tb;
   bit          request_done    [RING];
   bit          request_error   [RING];
   bit          request_aborted [RING];
+  int          request_cycles  [RING];
   realtime     request_start   [RING];
   realtime     request_end     [RING];
   realtime     previous_end = -1.0e9;
@@ -319,6 +329,7 @@ module tdec_tb;
   bit   error_first;
   int   data_waits;
   int   other_waits;
+  bit   lengths_near_reset = 1'b0;
   logic other_ready   = 1'b1;
   bit   reset_edge_before = 1'b0;
 
@@ -453,12 +464,19 @@ module tdec_tb;
 
     // hclk edge that raises the request of a transfer whose address phase
     // ends at start_ps. The request of the transfer before fell at fall_ps,
-    // and the slave waits to see the core's acknowledge low.
+    // and the slave waits to see the core's acknowledge low. Its
+    // acknowledge synchronizer resets to 1 under hresetn, so it samples
+    // the acknowledge afresh from the first edge after hresetn rises.
     static function automatic longint request_edge(longint start_ps, longint fall_ps);
       longint dropped;
+      longint released;
+      longint seen;
       longint free;
-      dropped = next_edge(fall_ps, core_first_ps, core_ps) + SYNC_EDGES * core_ps;
-      free    = next_edge(dropped, hclk_first_ps, hclk_ps) + SYNC_EDGES * hclk_ps;
+      dropped  = next_edge(fall_ps, core_first_ps, core_ps) + SYNC_EDGES * core_ps;
+      released = next_edge(to_ps(ahb_reset_rise), hclk_first_ps, hclk_ps);
+      seen     = next_edge(dropped, hclk_first_ps, hclk_ps);
+      if (released > seen) seen = released;
+      free     = seen + SYNC_EDGES * hclk_ps;
       return (free > start_ps + hclk_ps) ? free : start_ps + hclk_ps;
     endfunction
 
@@ -856,7 +874,8 @@ module tdec_tb;
 
     // The length of each transfer follows from the clock edges around it
     // (tdec specification, section 6.3). Transfers near a reset are left
-    // out.
+    // out, unless a run that knows the slave's view of the resets asks
+    // for them.
     static function automatic void check_duration(int slot);
       realtime latest;
       int      access_edges;
@@ -865,7 +884,7 @@ module tdec_tb;
       if (core_reset_rise > latest) latest = core_reset_rise;
       if (ahb_reset_fall > latest) latest = ahb_reset_fall;
       if (ahb_reset_rise > latest) latest = ahb_reset_rise;
-      if (!checks_on || latest > request_start[slot] - settle_hclk * hclk_period) return;
+      if (!checks_on || (!lengths_near_reset && latest > request_start[slot] - settle_hclk * hclk_period)) return;
       access_edges = (request_address[slot] >= CTRL) ? REGISTER_EDGES
                    : request_write[slot] ? IMAGE_WRITE_EDGES : IMAGE_READ_EDGES;
       expected = transfer_cycles(to_ps(request_start[slot]), request_fall_ps, access_edges);
@@ -918,13 +937,15 @@ module tdec_tb;
               if (s_hresp !== 1'b1) check_duration(slot);
 
               // The request falls one edge before an OKAY ends and two
-              // before an ERROR does; a transfer refused in its address
-              // phase raises none
+              // before an ERROR does. A transfer refused in its address
+              // phase raises none, and its ERROR starts in the first
+              // data-phase cycle.
               if (s_hresp !== 1'b1) begin
                 request_fall_ps = to_ps($realtime - 1.0) - hclk_ps;
-              end else if (data_waits > 0) begin
+              end else if (data_waits > 1) begin
                 request_fall_ps = to_ps($realtime - 1.0) - 2 * hclk_ps;
               end
+              request_cycles[slot] = data_waits + 1;
               finish_request(data_id, s_hresp === 1'b1, 1'b0, s_hrdata);
               transfers_checked++;
               data_owner = PHASE_NONE;
