@@ -60,6 +60,10 @@ module tdec_tb;
   localparam int RR_STALL     = 450;
   localparam int RR_MAX_COUNT = 30;
 
+  // Records that a channel holds with rec_ready low: one on the link,
+  // four in its record FIFO and one in the walker's record register
+  localparam int RECORDS_HELD = 6;
+
   // ==================================================================
   // Clocks
   // ==================================================================
@@ -3251,6 +3255,271 @@ module tdec_tb;
       cases_run++;
     endtask
 
+    // ------------------------------------------------------------------
+    // Core reset that overlaps an AHB reset
+    // ------------------------------------------------------------------
+
+    // Move clk_core against hclk while the core is in reset. Where the two
+    // periods are commensurate, the shift keeps their rising edges apart.
+    static task automatic shift_core_phase();
+      longint step;
+      longint shift;
+      step = gcd(core_ps, hclk_ps);
+      do begin
+        shift = random_range(1, int'(core_ps) - 1);
+      end while (step > 1 && (core_first_ps + shift - hclk_first_ps) % step == 0);
+      core_stretch = shift / 1000.0;
+    endtask
+
+    // A transfer that starts at the edge S that first samples rst_n high,
+    // or at one of the three edges after it, gets the two-cycle ERROR, and
+    // a later one is served. The rise always lies at least 1 ns from an
+    // hclk edge, so S is exact. Served transfers are held to their exact
+    // length by the master.
+    static function automatic bit reset_view_judge(int id, bit core_reset_seen, longint sample_ps, string what);
+      int    slot = id % RING;
+      int    after;
+      int    expect_response;
+      string name;
+      after = int'((to_ps(request_start[slot]) - sample_ps) / hclk_ps);
+      expect_response = (core_reset_seen && after < SYNC_EDGES + HOLD_OFF_EDGES) ? ERROR : OKAY;
+      name = $sformatf("%s %s%s, %s", request_write[slot] ? "write" : "read", register_name(request_address[slot]),
+                       core_reset_seen ? $sformatf(" at S+%0d", after) : "", what);
+      judge(id, expect_response, name);
+      if (expect_response == ERROR && request_error[slot]) begin
+        check(request_cycles[slot] == 2, $sformatf("%s: ERROR in %0d cycles, 2 expected", name, request_cycles[slot]));
+      end
+      return !request_error[slot] && !request_aborted[slot];
+    endfunction
+
+    // A read of CTRL waits through the resets and starts in the first
+    // cycle after hresetn rises. Reads and a write follow it from the
+    // given number of cycles after its address phase, back to back.
+    static task automatic reset_view_transfers(int first_id, int delay, bit core_reset_seen, longint sample_ps, string what);
+      int          slot;
+      int          ids [5];
+      logic [31:0] base;
+      logic [31:0] expected [5];
+      bit          served;
+      bit          written;
+
+      slot = first_id % RING;
+      while (request_start[slot] < 0.0 && !request_done[slot]) @(posedge hclk);
+      check(to_ps(request_start[slot]) == next_edge(to_ps(ahb_reset_rise), hclk_first_ps, hclk_ps),
+            $sformatf("%s: the first read did not start in the first cycle after hresetn rose", what));
+      repeat (delay) @(posedge hclk);
+
+      base = (random_word() & 32'hFFFF_E000) | 32'h0000_2000;
+      ahb_post(1'b0, PARAM, 32'd0, 3'd2, ids[0]);
+      ahb_post(1'b1, BASE0, base, 3'd2, ids[1]);
+      ahb_post(1'b0, BASE0, 32'd0, 3'd2, ids[2]);
+      ahb_post(1'b0, BASE1, 32'd0, 3'd2, ids[3]);
+      ahb_post(1'b0, CTRL, 32'd0, 3'd2, ids[4]);
+      ahb_wait_all();
+
+      served = reset_view_judge(first_id, core_reset_seen, sample_ps, what);
+      if (served) check(request_read[slot] === 32'd0, $sformatf("%s: CTRL reads %08h", what, request_read[slot]));
+      written = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        served = reset_view_judge(ids[i], core_reset_seen, sample_ps, what);
+        if (i == 1) written = served;
+        expected[i] = (i == 0) ? ras_depth : (i == 2 && written) ? base : 32'd0;
+        if (served && i != 1) begin
+          check(request_read[ids[i] % RING] === expected[i],
+                $sformatf("%s: %s reads %08h, expected %08h", what, register_name(request_address[ids[i] % RING]),
+                          request_read[ids[i] % RING], expected[i]));
+        end
+      end
+      sweep_points++;
+    endtask
+
+    // Both resets low together for at least 70 ns. With hresetn released
+    // first, at edge H0, rst_n rises offset ns after H0. With rst_n
+    // released first, offset ns after an hclk edge, hresetn is released
+    // at edge S + release_edge, S being the first edge after the rise.
+    static task automatic overlap_point(bit core_first, int offset, int release_edge, int delay);
+      int      first_id;
+      realtime rise;
+      string   what;
+
+      ahb_wait_all();
+      repeat (random_range(2, 6)) @(posedge hclk);
+
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b0;
+      #(random_range(0, 10000) / 1000.0);
+      rst_n = 1'b0;
+      channel_enabled[0] = 1'b0;
+      channel_enabled[1] = 1'b0;
+      shift_core_phase();
+      ahb_post(1'b0, CTRL, 32'd0, 3'd2, first_id);
+
+      if (!core_first) begin
+        repeat (4) @(posedge hclk);
+        #0.5;
+        hresetn = 1'b1;
+        #(offset - 0.5);
+        rst_n = 1'b1;
+        rise  = $realtime;
+        what  = $sformatf("rst_n rose %0d ns after hresetn's edge", offset);
+      end else begin
+        repeat (4) @(posedge hclk);
+        #(offset);
+        rst_n = 1'b1;
+        rise  = $realtime;
+        repeat (release_edge + 1) @(posedge hclk);
+        #0.5;
+        hresetn = 1'b1;
+        what    = $sformatf("hresetn released at S+%0d, rst_n %0d ns after an edge", release_edge, offset);
+      end
+      reset_view_transfers(first_id, delay, 1'b1, next_edge(to_ps(rise), hclk_first_ps, hclk_ps), what);
+    endtask
+
+    // hresetn alone, rst_n high throughout
+    static task automatic ahb_alone_point(int cycles, int delay);
+      int first_id;
+      ahb_wait_all();
+      repeat (random_range(2, 6)) @(posedge hclk);
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b0;
+      ahb_post(1'b0, CTRL, 32'd0, 3'd2, first_id);
+      repeat (cycles) @(posedge hclk);
+      #0.5;
+      hresetn = 1'b1;
+      reset_view_transfers(first_id, delay, 1'b0, 0, $sformatf("hresetn alone for %0d cycles", cycles));
+    endtask
+
+    // Both flags stay set to the end of the run. Verilator 5.046 dropped
+    // the store that set them when a second store cleared them after the
+    // loops below.
+    static task automatic test_reset_overlap();
+      lengths_near_reset = 1'b1;
+      ahb_ghost          = 1'b1;
+
+      // hresetn released first
+      for (int offset = 1; offset < 20; offset++) begin
+        for (int delay = 0; delay < 4; delay++) overlap_point(1'b0, offset, 0, delay);
+      end
+
+      // rst_n released first
+      for (int release_edge = 0; release_edge < 3; release_edge++) begin
+        for (int offset = 1; offset < 20; offset++) overlap_point(1'b1, offset, release_edge, offset % 4);
+      end
+
+      for (int pulse = 0; pulse < 6; pulse++) ahb_alone_point(1 + pulse % 3, pulse % 4);
+
+      $display("reset overlap: %0d points", sweep_points);
+      cases_run++;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Record base across a disable
+    // ------------------------------------------------------------------
+
+    // Give the walker time to fill the link, the record FIFO and its own
+    // record register while rec_ready is low
+    static task automatic fill_record_path(int words);
+      int start = core_edges;
+      while (stream_position[1] < words && core_edges - start < 2000) @(posedge clk_core);
+      repeat (400) @(posedge clk_core);
+    endtask
+
+    static task automatic test_record_base();
+      logic [32:0] moved_stream [$];
+      logic [79:0] moved_expect [$];
+      int          moved_word   [$];
+      logic [31:0] moved_value  [$];
+      logic [31:0] old_base;
+      logic [31:0] new_base;
+      logic [31:0] status;
+      int          old_length;
+
+      cases_from_plusargs("indirect_chain,indirect_chain_moved");
+      if (case_list.size() != 2) begin
+        fail("record_base takes two cases, the first at the old base and the second at the new");
+        return;
+      end
+
+      // The second case gives the new base, its stream and its records
+      read_case(case_list[1]);
+      new_base = config_base[1];
+      for (int i = 0; i < stream_length[1]; i++) moved_stream.push_back(stream_words[1][i]);
+      for (int i = 0; i < expect_count[1]; i++) moved_expect.push_back(expect_record[1][i]);
+      for (int i = 0; i < image_count[1]; i++) begin
+        moved_word.push_back(image_word[1][i]);
+        moved_value.push_back(image_value[1][i]);
+      end
+
+      read_case(case_list[0]);
+      old_base   = config_base[1];
+      old_length = stream_length[1];
+      check(image_count[1] == moved_word.size(), "record_base: the two cases differ in their channel 1 image");
+      for (int i = 0; i < image_count[1] && i < moved_word.size(); i++) begin
+        check(image_word[1][i] == moved_word[i] && image_value[1][i] === moved_value[i],
+              $sformatf("record_base: channel 1 image line %0d differs between the cases", i));
+      end
+      check(expect_count[1] > RECORDS_HELD && stream_length[0] == 0 && old_base != new_base,
+            $sformatf("record_base: %0d records at base %08h, then base %08h", expect_count[1], old_base, new_base));
+      foreach (moved_stream[i]) stream_words[1][old_length + i] = moved_stream[i];
+      stream_length[1] = old_length + moved_stream.size();
+
+      stop_channels();
+      load_images();
+      apply_config();
+
+      // Records held back, channel 1 disabled and BASE1 rewritten before
+      // they move. Each keeps the base that it was walked at.
+      expect_count[1] = RECORDS_HELD;
+      ready_mode      = 1;
+      ready_percent   = 100;
+      stall_left      = 1 << 30;
+      set_ctrl(2'b10);
+      start_streams(2'b10, 0, 0);
+      stream_stop[1] = old_length;
+      fill_record_path(old_length);
+      check(received[1] == 0 && s_rec_valid === 1'b1,
+            $sformatf("record_base: %0d records moved with rec_ready low, rec_valid %b", received[1], s_rec_valid));
+      stop_streams();
+      set_ctrl(2'b00);
+      reg_write(BASE1, new_base);
+      reg_check(BASE1, new_base, "record_base: BASE1 written after the disable");
+      reg_read(STATUS, status);
+      check(status[1] === 1'b1 && status[3] === 1'b0, $sformatf("record_base: STATUS %08h after the disable", status));
+      stall_left = 0;
+      wait_records(2'b10);
+      check(received[1] == RECORDS_HELD, $sformatf("record_base: %0d records after the disable, %0d expected", received[1], RECORDS_HELD));
+
+      // Again, with channel 1 enabled at the new base and walking before
+      // the held records move. Its blocks carry the new base.
+      reg_write(BASE1, old_base);
+      foreach (moved_expect[i]) expect_record[1][RECORDS_HELD + i] = moved_expect[i];
+      expect_count[1] = RECORDS_HELD + moved_expect.size();
+      stall_left      = 1 << 30;
+      set_ctrl(2'b10);
+      start_streams(2'b10, 0, 0);
+      stream_stop[1] = old_length;
+      fill_record_path(old_length);
+      stop_streams();
+      set_ctrl(2'b00);
+      reg_write(BASE1, new_base);
+      set_ctrl(2'b10);
+      stream_position[1] = old_length;
+      stream_stop[1]     = MAX_STREAM;
+      stream_running[1]  = 1'b1;
+      fill_record_path(stream_length[1]);
+      check(received[1] == 0 && s_rec_valid === 1'b1,
+            $sformatf("record_base: %0d records moved with rec_ready low after the enable, rec_valid %b", received[1], s_rec_valid));
+      stall_left = 0;
+      wait_records(2'b10);
+      reg_check(ERRFMT1, 32'd0, "record_base");
+      reg_check(ERRWALK1, 32'd0, "record_base");
+      stop_streams();
+      stop_channels();
+      cases_run += 2;
+    endtask
+
   endclass
 
   // ==================================================================
@@ -3421,6 +3690,8 @@ module tdec_tb;
       "review":       bench::test_review();
       "recstall":     bench::test_recstall();
       "stallhold":    bench::test_stallhold();
+      "reset_overlap": bench::test_reset_overlap();
+      "record_base":  bench::test_record_base();
       default:        bench::fail($sformatf("test %s not known", test_name));
     endcase
 
