@@ -1780,6 +1780,15 @@ review cases     idle loop then trap sync, sync after branches, and the     R1, 
 recstall         from release 1.2: ``RECSTALL`` under back-pressure, a         E1
                  read and a clear inside a stall, channels disabled, core
                  resets, the OKAY response at 0x403C
+stallhold        from release 1.7: ``CTRL`` bit 2 holding ``RECSTALL``      none
+                 under back-pressure, its clear, read-back and resets
+reset overlap    both resets low together and released in either order,     none
+                 ``rst_n`` rising 1 to 19 ns after ``hresetn`` and
+                 ``hresetn`` rising at the first to third edge after
+                 ``rst_n``, a read in the first cycle after ``hresetn``,
+                 each start from S to S + 8 of section 5.6
+record base      records waiting in the walker and the record FIFO across   none
+                 a disable, a ``BASE1`` write and a new enable
 ===============  =========================================================  ==================
 
 The workload run prints ``FIGURE window_cycles N``, the cycles from the

@@ -177,3 +177,17 @@ fails = "bench"
 name  = "ahb_reset_net"
 patch = "tests/cases/hold/mutants/ahb_reset_net.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------
+# Reset overlap and record base
+# ------------------------------------------------------------------
+
+[[fault]]
+name  = "slave_reset_on_hresetn"
+patch = "tests/cases/reset_overlap/mutants/slave_reset_on_hresetn.patch"
+fails = "bench"
+
+[[fault]]
+name  = "base_at_push"
+patch = "tests/cases/record_base/mutants/base_at_push.patch"
+fails = "bench"
