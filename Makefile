@@ -25,6 +25,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/reset_race.mk
 include tools/rc_fit.mk
 include tools/views.mk
 include tools/eco.mk
@@ -96,7 +97,7 @@ ci-scan-flush: $(PLACED_DEF)
 	$(MAKE) --no-print-directory check-scan-flush check-scan-flush-reset-fails CHECK_STAGE=place
 
 ci: check-cases check-grades check-grades-fails bench-signoff grade-bench-signoff place check-floorplan check-floorplan-fails equiv-placed early ci-scan-exception \
-  ci-pins ci-scan-flush
+  ci-pins ci-scan-flush check-reset-race check-reset-race-fails
 
 # The whole sign-off: every stage from a clean checkout to GDS, the
 # timing ECO stage included, then the sign-off command and the project's
