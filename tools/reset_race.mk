@@ -76,7 +76,7 @@ check-reset-race: $(foreach corner,$(RACE_CORNERS),$(RACE_MENDED_DIR)/$(corner).
 # Synthesized in a folder of its own from copies of rtl/ with the patch
 # applied, on the technology set-up of the base build
 RACE_FAULT_DIR     := $(RACE_DIR)/unmended
-RACE_FAULT_PATCH   := tests/cases/reset_race/slave_reset_on_hresetn.patch
+RACE_FAULT_PATCH   := tests/cases/reset_overlap/mutants/slave_reset_on_hresetn.patch
 RACE_FAULT_NETLIST := $(RACE_FAULT_DIR)/synth/1_2_yosys.v
 RACE_FAULT_FILES    = $(shell cd $(TDEC_ROOT) && $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
