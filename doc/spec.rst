@@ -1550,6 +1550,13 @@ skew within ``clk_core``                    0.7 ns
 static IR drop on each rail                 3%
 ==========================================  ============
 
+The macros' read data pins drive at most 27.56 fF at the slow corner.
+Their nets run on met4 beside the grid's straps, where extraction read up
+to 1.50 times the placement estimate on the first release 1.8 layout
+(``u_ch0/u_sram0``, ``dout0[13]``, 19.4 against 29.1 fF). The flow
+therefore holds every macro output net to 18 fF in each stage's repair,
+which at that ratio stays under the pin's limit.
+
 10.6 Parasitic correlation
 --------------------------
 

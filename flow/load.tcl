@@ -44,6 +44,8 @@ proc read_constraints {} {
     read_sdc -mode func $sdc
   }
   free_scan_enable
+  set macros [get_cells -hierarchical -filter "ref_name == $::sram_cell"]
+  set_max_capacitance $::sram_read_cap_limit [get_pins -of_objects $macros -filter "direction == output"]
   if {$::clock_tree_built} {
     foreach sdc $::env(FLOW_SHIFT_SDC) {
       read_sdc -mode shift $sdc

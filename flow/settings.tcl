@@ -43,6 +43,11 @@ set sram_top_offset     {0.8 1.5}
 set sram_slots          {0 NW 1 NE 2 SW 3 SE}
 set sram_orient         {NW FN NE N SW S SE FS}
 set sram_port0_pins     {clk0 csb0 web0 wmask0* addr0* din0* dout0*}
+
+# The read data nets run on met4 beside the grid's straps, where
+# extraction reads up to 1.5 times the estimate, so the flow holds them
+# to 18 fF against the macro pin's 27.56 fF (pF)
+set sram_read_cap_limit 0.018
 set tie_reach           12.0
 set region_margin       30.0
 set region_west         {u_ahb_slave/* u_reg_bank/* u_reset_sync/*}
