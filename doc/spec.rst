@@ -1406,6 +1406,17 @@ check allows 19,998 to 24,442 logic cells as before. The spare cells of
 section 13 and their tie cells are planned and counted apart from the
 logic, by their name.
 
+Release 1.8 takes the stall count hold of release 1.7 into the RTL and
+registers the base at each formatter (section 4.3). In its synthesis the
+formatters, the register bank and the AHB-Lite slave grow by 45 cells,
+about 61 placed cells at release 1.1's ratio. The flow's bound on the
+read data nets (section 10.5) adds buffers at the macros' read pins, 66
+on the first layout with it (run 041). Release 1.8 is therefore planned
+at 22,347 placed logic cells, and its size check allows 20,113 to 24,581.
+The rest of its growth from release 1.6's 24,323 is setup repair at
+placement in the walkers and unpackers, whose synthesis moved with the
+change although their RTL did not (run 041).
+
 10.2 Area and utilization
 -------------------------
 
@@ -1657,7 +1668,11 @@ one fit. The table of release 1.5 is therefore the fit of the pooled
 nets of the four seed layouts of run 028 (``make layer-capacitance
 FIT_POOL=...``), and the layouts built with it lay 0.0025 to 0.0043
 fF/um from their refits. The header of the table gives what its source
-layouts measured, and the run records give the reproduction.
+layouts measured, and the run records give the reproduction. Release
+1.8's table is the pooled fit of its own four trial seeds in the same
+way (run 041), within 0.0020 fF/um of release 1.5's, since seed 1 of
+those trials refitted met4 0.0066 fF/um above that table and seeds 2
+to 4 within 0.0031.
 
 The estimate's weight follows extraction on average, within about 0.01
 fF/um on long met3 nets, but single nets spread 15 to 20% around it,
