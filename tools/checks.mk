@@ -48,7 +48,7 @@ SRAM_MODEL     := $(TDEC_ROOT)/tb/sram_macro_model.sv
 # section 10.1), not the requirements' estimate of 36,000, with the spare
 # cells and their ties counted apart by their name. The macro pin limit
 # is the one that the technology set-up derives (section 7.4).
-PLANNED_CELLS           := 22347
+PLANNED_CELLS           := 22220
 PLANNED_CELLS_TOLERANCE := 10
 SPARE_PREFIX            := spare_
 FLOORPLAN_DEF      ?= $(CHECK_FLOW_DIR)/scan.def
