@@ -1409,13 +1409,10 @@ logic, by their name.
 Release 1.8 takes the stall count hold of release 1.7 into the RTL and
 registers the base at each formatter (section 4.3). In its synthesis the
 formatters, the register bank and the AHB-Lite slave grow by 45 cells,
-about 61 placed cells at release 1.1's ratio. The flow's bound on the
-read data nets (section 10.5) adds buffers at the macros' read pins, 66
-on the first layout with it (run 041). Release 1.8 is therefore planned
-at 22,347 placed logic cells, and its size check allows 20,113 to 24,581.
-The rest of its growth from release 1.6's 24,323 is setup repair at
-placement in the walkers and unpackers, whose synthesis moved with the
-change although their RTL did not (run 041).
+and the flow's bound on the read data nets (section 10.5) adds buffers
+at the macros' read pins. Release 1.8 keeps the plan of 22,220 placed
+logic cells and the size check's range of 19,998 to 24,442, within
+which its layouts at seeds 1 to 4 lie (run 041).
 
 10.2 Area and utilization
 -------------------------
