@@ -1411,8 +1411,9 @@ registers the base at each formatter (section 4.3). In its synthesis the
 formatters, the register bank and the AHB-Lite slave grow by 45 cells,
 and the flow's bound on the read data nets (section 10.5) adds buffers
 at the macros' read pins. Release 1.8 keeps the plan of 22,220 placed
-logic cells and the size check's range of 19,998 to 24,442, within
-which its layouts at seeds 1 to 4 lie (run 041).
+logic cells and the size check's range of 19,998 to 24,442. Its release
+layout holds 24,361 logic cells, and placement seeds 2 and 3 lie within
+the range, while seed 4 lies 215 cells over it (run 041).
 
 10.2 Area and utilization
 -------------------------
