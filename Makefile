@@ -80,8 +80,10 @@ check-grades-fails:
 	$(call expect_failure,$(BUILD)/checks/bad/grades_run.log,$(PYTHON) scripts/check_grades.py \
 	  --pair signoff/tdec.toml $(GRADE_CASES)/tdec100_run_lost.toml,'FAIL  $(GRADE_CASES)/design100_run_lost.json: key bench differs')
 
+# Both grades' constraints on the placed layout of this one
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/tdec100.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early-tdec100
 
 # The proof of the functional scan data exception, on the placed layout
 # and on its bad inputs

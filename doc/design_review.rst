@@ -286,19 +286,20 @@ sign-off configurations, the bench, the flow settings and the records of
 releases 1.6 and 1.7, and the bench of release 1.7 was run at 10 ns. The
 configuration, constraints, bench and plans come first, and the bench is
 locked before the grade's layout work starts. G3 and G6 are answered by
-that first step (runs 037 to 039). G1, G2, G4 and G5 are answered by the
-grade's layout work, and the column below names the check or run that
-will answer each.
+that first step (runs 037 to 039), and G1 by release 1.8, which folds
+the stall count hold into ``rtl/`` and ``tb/``. G2, G4 and G5 are
+answered by the grade's layout work, and the column below names the
+check or run that will answer each.
 
 ===  ==============================================  ========  ==============================================  ========================
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ========================
-G1   Once ``rtl/`` and ``tb/`` hold the stall count  high      The commit that folds the change rebases the    open: CI on the fold
-     hold, the ECO level's patches no longer apply             recstall mutants on the folded line, makes the  commit, and the faults
-     to the folded files, the recstall mutants miss            hold mutants faults of both levels, and takes   check of both levels
-     the rewritten ``stall_enable`` line, and the              the stallhold level out of CI, which then runs
-     hold mutants are still built from the ECO's               lock, design, bench, coverage, mutants, faults
-     sources.                                                  and ``--early`` of both grades.
+G1   Once ``rtl/`` and ``tb/`` hold the stall count  high      The commit that folds the change rebases the    CI of release 1.8 on
+     hold, the ECO level's patches no longer apply             recstall mutants on the folded line, makes the  both grades: lock,
+     to the folded files, the recstall mutants miss            hold mutants faults of both levels, and takes   design, bench,
+     the rewritten ``stall_enable`` line, and the              the stallhold level out of CI, which then runs  coverage, mutants,
+     hold mutants are still built from the ECO's               lock, design, bench, coverage, mutants, faults  faults and ``--early``
+     sources.                                                  and ``--early`` of both grades.                 (runs 040 to 042)
 G2   Port budgets set against the models' clock to   high      The budget takes the sign-off figures, which    open: the grade's
      output count the 3.9 to 4.4 ns of insertion               count from the mean clock arrival, adds         budget against its
      delay twice, and ``rec_ready`` in (-0.106 ns              ``rec_ready`` in and trace in, and the clock    first placement and
