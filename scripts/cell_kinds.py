@@ -27,6 +27,7 @@ KINDS = (
     ("repair load_slew",   r"load_slew\d+"),
     ("repair max_length",  r"max_length\d+"),
     ("repair max_cap",     r"max_cap\d+"),
+    ("repair wire",        r"wire\d+"),
     ("repair fanout",      r"fanout\d+"),
     ("hold cells",         r"hold\d+"),
     ("clock tree builder", r"clkbuf_(leaf_)?\d+\w*"),
