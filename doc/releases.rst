@@ -178,6 +178,64 @@ each with the run that found it, and moved here when a later release
 came. Those that still hold stand in the README with the current
 release's.
 
+Release 1.7 (runs 034 to 036)
+-----------------------------
+
+Release 1.7 has two open items, which ``signoff/pending`` lists with
+their figures.
+
+- Per-layer RC of the base (release 1.6's row, runs 031 and 032): the
+  release layout passes (worst +4.92%) and so do seeds 3 and 4 (+4.88%,
+  +4.91%), but at seed 2 two of the 1,000 worst ``clk_core`` paths lie
+  beyond 5%: a channel 1 macro read into ``img_rdata[25]`` (+5.77%) and
+  ``rec_ready`` to the arbiter's ``rec_valid`` (-5.17%, a 1.3 ns port
+  path). What limits it is the estimate's crowding weight, which follows
+  a net's own surroundings only half way, so that read nets with few
+  neighbours are counted heavy, and on a short port path 66 ps is 5%.
+- Per-layer RC of the ECO layout (runs 034 and 035): two of the 1,000
+  worst paths lie beyond 5% (+5.38% and +5.29%), the same channel 1
+  macro reads from ``u_sram1``'s ``dout0[21]`` that are release 1.6's
+  worst (+4.92%, +4.84%). Their wiring and extraction are release
+  1.6's to the picosecond; the estimate, which routes the whole layout
+  again globally on the ECO's netlist, moved by 30 ps. Trial A of run
+  034, whose netlist differs in one spare, gave +4.73%. A metal-only
+  change cannot mend the estimate.
+
+Every other own check passed on both layouts and failed on its bad
+input. The stage margins do not apply to a metal-only change, which
+runs no placement, clock-tree or global-route stage; the paths through
+the used spares were timed at every corner and mode instead (worst
+setup +5.393 ns, hold +0.287 ns).
+
+The weaknesses of release 1.7's change were the following.
+
+- Half the register bank's cells now have their nearest spare nand,
+  nor, a21oi and mux about 600 um away (median 594 to 611 um, against
+  about 95 um before), in group ``spare_bank_2``, since the change took
+  them from ``spare_bank_1``. A second change of this size in the bank
+  would need wires of that length and spare buffers.
+- The stall term's new net runs 237 um from a ``nor2_2`` to the clock
+  gate's ``or2``, and its far-end transition at the slow corner is
+  0.924 ns against the limit of 1.2 ns.
+- The scratch session's router markers (28,533 between held wiring and
+  the blockages of non-default spacing, 111 on the nets routed there)
+  are reported and not judged; the spliced layout's DRC, antenna and
+  non-default spacing checks judge it. The non-default spacing figure
+  is a summary line of the router's checker, with no report file.
+- The trim step reads the wiring as the router writes it, one segment
+  or via a statement; other DEF forms stop it with a message. A gained
+  pin under a base net's remaining wiring has no router access, which
+  took the second inverter out of the plan (run 034, trial B).
+- The hold register is the spare ``spare_bank_1_reset_1`` in the layout
+  and ``stall_hold`` in the RTL. The sign-off command's equivalence
+  matched them by function, with no name map (every register's next
+  state proved, no point unproved), and its ``Q`` net keeps the spare's
+  scan net name.
+- The edge at which a core reset clears the hold is not tested, since
+  no port shows it, nor a ``CTRL`` write hit by a reset with the hold
+  set. Two faults of the hold that no port can tell apart are left out
+  of the mutants: the hold one edge late, and a synchronous reset.
+
 Release 1.6 (runs 031 to 033)
 -----------------------------
 

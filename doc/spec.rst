@@ -1670,7 +1670,7 @@ layouts measured, and the run records give the reproduction. Release
 1.8's table is the pooled fit of its own four trial seeds in the same
 way (run 041), within 0.0020 fF/um of release 1.5's, since seed 1 of
 those trials refitted met4 0.0066 fF/um above that table and seeds 2
-to 4 within 0.0031.
+to 4 within 0.0033.
 
 The estimate's weight follows extraction on average, within about 0.01
 fF/um on long met3 nets, but single nets spread 15 to 20% around it,
@@ -2306,6 +2306,16 @@ the used spares at every corner and mode, in place of the stage margins,
 since a metal-only change runs no placement, clock-tree or global-route
 stage of the block.
 
+14.4 Release 1.8
+----------------
+
+Release 1.8 takes both patches into ``rtl/`` and ``tb/`` and lays the
+block out anew. ``stall_hold`` keeps its asynchronous reset on
+``rst_sync_n``, so the hold clears at the same edge as in release 1.7,
+and the eight faults of the hold are faults of the block's sign-off
+configurations, as patches on ``rtl/``. The ECO's folder and its
+configurations build at commit 58f66e0 and earlier.
+
 15 100 MHz grade
 ================
 
@@ -2327,9 +2337,9 @@ The grade keeps everything of the 75 MHz grade but the period of
 ==============================================  ============================================
 Item                                            100 MHz grade
 ==============================================  ============================================
-function                                        release 1.7 (section 14)
-outline, macro places, power grid, pin plan     release 1.6 (sections 9.1 to 9.5)
-interface cells, spare cells, reset protocol    release 1.6 (sections 9.7, 13 and 5.4 to
+function                                        release 1.8 (sections 4.3, 5.6 and 14)
+outline, macro places, power grid, pin plan     release 1.8 (sections 9.1 to 9.5)
+interface cells, spare cells, reset protocol    release 1.8 (sections 9.7, 13 and 5.4 to
                                                 5.7)
 ``clk_core`` in mode ``func``                   10.0 ns (100 MHz)
 ``hclk``, mode ``shift``                        20 ns and 50 ns, unchanged
