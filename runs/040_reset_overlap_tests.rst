@@ -84,18 +84,25 @@ fault, commits 53b27e6 and 6e9362b). The sweep sets ``rst_n`` 0.05 to
 0.05 ns steps and the ``clk_core`` phase in 0.01 ns steps, 24,012
 cases a run, each a ``CTRL`` read in the first cycle and three more.
 A hang is ``hreadyout`` low past 50 ``hclk`` cycles. The counts of
-hangs are given below.
+hangs on the synthesized netlist of release 1.8 (the build of run 042)
+are given below.
 
 ==============================  ===============  ============
 Corner, added delay             Without mend     With mend
 ==============================  ===============  ============
 slow, 0                         0                0
 slow, 0.3 ns                    0                0
-slow, 1.0 ns                    119              0
+slow, 1.0 ns                    126              0
 fast, 0                         0                0
 fast, 0.3 ns                    13               0
 fast, 1.0 ns                    664              0
 ==============================  ===============  ============
+
+.. code-block:: text
+
+   FIGURE reset_race_hangs 0 (144072 cases in 6 runs, leads 0.050 to 0.900 ns by 0.050, clk_core phases by 0.010 ns, 43 s)
+   FAIL  fast skew 0.300 ns: lead 0.050 ns: 9 phases 0.260 to 0.340 ns; lead 0.100 ns: 4 phases 0.310 to 0.340 ns
+   FIGURE reset_race_hangs 803 (144072 cases in 6 runs, leads 0.050 to 0.900 ns by 0.050, clk_core phases by 0.010 ns, 54 s)
 
 Without the mend the request rises at the third ``hclk`` edge after the
 release, and it reaches the core's request synchronizer after that
