@@ -451,6 +451,32 @@ module tdec_tb;
       return int'(random_word() % 100) < percent;
     endfunction
 
+    // Item of a comma-separated list, empty past its end
+    static function automatic string list_item(string text, int index);
+      int start = 0;
+      int found = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text.getc(i) == ",") begin
+          if (found == index) return (i > start) ? text.substr(start, i - 1) : "";
+          found++;
+          start = i + 1;
+        end
+      end
+      return "";
+    endfunction
+
+    // The generator restarts from the seed of each test of a run
+    // (+seed=A,B), so that a test draws what it draws in a run of its
+    // own. A test without a seed goes on from the one before.
+    static function automatic void reseed(int index);
+      string text;
+      string item;
+      if (!$value$plusargs("seed=%s", text)) return;
+      item = list_item(text, index);
+      if (item == "") return;
+      random_state = 32'h2545_F491 ^ (item.atoi() * 32'h9E37_79B9);
+    endfunction
+
     // ==================================================================
     // Clock edges and derived figures
     // ==================================================================
@@ -1598,6 +1624,107 @@ module tdec_tb;
       repeat (cycles) @(posedge hclk);
       #0.5;
       hresetn = 1'b1;
+    endtask
+
+    // Both resets low from the start of a run, as the first test finds
+    // them: hresetn is released 0.5 ns after the fourth hclk edge and
+    // rst_n up to 5 ns later
+    static task automatic release_resets();
+      repeat (4) @(posedge hclk);
+      #0.5;
+      hresetn = 1'b1;
+      #(random_range(0, 5000) / 1000.0);
+      rst_n = 1'b1;
+    endtask
+
+    // Start of a further test of the run. Both resets go low, the bench
+    // returns to its state at the start of a run, and clk_core is
+    // stretched once so that its edges meet hclk as they do at time 0.
+    // From that new start the test draws the same numbers and meets the
+    // same clock edges as in a run of its own.
+    static task automatic restart(int index);
+      longint now;
+      longint rise;
+      longint low;
+      longint start;
+
+      ahb_wait_all();
+      stop_streams();
+      expect_mode[0] = EXPECT_IGNORED;
+      expect_mode[1] = EXPECT_IGNORED;
+      ready_mode = 0;
+      stall_left = 0;
+
+      // rst_n falls 1.5 ns after a clk_core edge, so the monitor never
+      // judges trc_ready sampled at that edge against channels already
+      // marked disabled
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b0;
+      @(posedge clk_core);
+      #1.5;
+      rst_n = 1'b0;
+
+      // Bench state as at time 0
+      for (int c = 0; c < 2; c++) begin
+        channel_enabled[c] = 1'b0;
+        expect_mode[c]     = EXPECT_NONE;
+        stream_position[c] = 0;
+        stream_stop[c]     = MAX_STREAM;
+        gap_percent[c]     = 0;
+        stream_delay[c]    = 0;
+        received[c]        = 0;
+        mismatches[c]      = 0;
+      end
+      clear_case("");
+      case_list.delete();
+      ready_percent = 100;
+      rec_ready     = 1'b1;
+      stall_cycles  = 0;
+      last_stall    = 0;
+      rr_armed      = 1'b0;
+      ctrl_pending  = 1'b0;
+      image_fill    = 1'b0;
+      background_on = 1'b0;
+      background_ids.delete();
+      ahb_noise     = 1'b0;
+      ahb_pipelined = 1'b1;
+      ahb_ghost     = 1'b0;
+      lengths_near_reset = 1'b0;
+      scan_en       = 1'b0;
+      scan_mode     = 1'b0;
+      scan_in       = 8'd0;
+
+      // The macros keep their contents through the resets, but the shadow
+      // copy is dropped, so the test loads its images whole and checks
+      // every write, as in a run of its own
+      for (int c = 0; c < 2; c++) begin
+        for (int w = 0; w < IMAGE_WORDS; w++) shadow_known[c][w] = 1'b0;
+      end
+
+      // Figures that a test prints count from its own start
+      stall_count    = 0;
+      recstall_reads = 0;
+      hold_reads     = 0;
+      hold_writes    = 0;
+      rr_checks      = 0;
+      sweep_points   = 0;
+
+      // The new start lies at least two hclk periods after the next
+      // clk_core edge, so that both synchronizers of rst_n see it low, and
+      // hclk_phase before an hclk edge. The stretch is taken at that edge.
+      now   = to_ps($realtime);
+      rise  = next_edge(now, core_first_ps, core_ps);
+      low   = to_ps($rtoi(core_period * 500.0) / 1000.0);
+      start = next_edge(rise + 2 * hclk_ps + hclk_first_ps - 1, hclk_first_ps, hclk_ps) - hclk_first_ps;
+      core_stretch = ((start + low - rise) % core_ps) / 1000.0;
+      #((start - now) / 1000.0);
+
+      reseed(index);
+      for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b1;
+      release_resets();
+      for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b0;
+      read_depth();
     endtask
 
     // Wait out the core reset window of the AHB-Lite port
@@ -3391,9 +3518,10 @@ module tdec_tb;
       reset_view_transfers(first_id, delay, 1'b0, 0, $sformatf("hresetn alone for %0d cycles", cycles));
     endtask
 
-    // Both flags stay set to the end of the run. Verilator 5.046 dropped
-    // the store that set them when a second store cleared them after the
-    // loops below.
+    // Both flags stay set to the end of the test, and a test that follows
+    // in the same run finds them cleared by the restart. Verilator 5.046
+    // dropped the store that set them when a second store in this task
+    // cleared them after the loops below.
     static task automatic test_reset_overlap();
       lengths_near_reset = 1'b1;
       ahb_ghost          = 1'b1;
@@ -3520,6 +3648,36 @@ module tdec_tb;
       cases_run += 2;
     endtask
 
+    // ------------------------------------------------------------------
+    // Tests by name
+    // ------------------------------------------------------------------
+
+    static task automatic run_test(string name, int index);
+      case (name)
+        "workload":     test_workload();
+        "backpressure": test_backpressure();
+        "ahb":          test_ahb();
+        "core_reset":   test_core_reset();
+        "ahb_reset":    test_ahb_reset();
+        "reset_min": begin
+          if (index == 0) test_reset_min();
+          else fail("test reset_min starts from power-up, so it must come first in its run");
+        end
+        "errors": begin
+          test_case_list("");
+          test_realign_cuts();
+        end
+        "stack":        test_case_list("");
+        "disable":      test_disable();
+        "review":       test_review();
+        "recstall":     test_recstall();
+        "stallhold":    test_stallhold();
+        "reset_overlap": test_reset_overlap();
+        "record_base":  test_record_base();
+        default:        fail($sformatf("test %s not known", name));
+      endcase
+    endtask
+
   endclass
 
   // ==================================================================
@@ -3604,21 +3762,26 @@ module tdec_tb;
 
   string test_name;
   real   watchdog_us = 2000.0;
-  int    seed;
 
-  // Every run ends within its own time limit. The runs are paced by
-  // clk_core, so each limit is scaled from its 13.333 ns value.
+  // Every run ends within its own time limit, the sum of those of its
+  // tests. The runs are paced by clk_core, so each limit is scaled from
+  // its 13.333 ns value.
   initial begin : watchdog
+    string names;
     string name;
     real   period = 13.333;
-    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("test=%s", names)) names = "workload";
     void'($value$plusargs("period_ns=%f", period));
-    case (name)
-      "workload":     watchdog_us = 3000.0;
-      "ahb":          watchdog_us = 8000.0;
-      "review":       watchdog_us = 8000.0;
-      default:        watchdog_us = 5000.0;
-    endcase
+    watchdog_us = 0.0;
+    for (int i = 0; bench::list_item(names, i) != ""; i++) begin
+      name = bench::list_item(names, i);
+      case (name)
+        "workload":     watchdog_us += 3000.0;
+        "ahb":          watchdog_us += 8000.0;
+        "review":       watchdog_us += 8000.0;
+        default:        watchdog_us += 5000.0;
+      endcase
+    end
     watchdog_us = watchdog_us * period / 13.333;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
@@ -3628,11 +3791,15 @@ module tdec_tb;
   end
 
   initial begin : main
-    logic [31:0] data;
+    string names;
+    string test_names [$];
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (seed * 32'h9E37_79B9);
-    $display("tdec_tb: test %s, clk_core %0.3f ns, hclk %0.3f ns", test_name, core_period, hclk_period);
+    if (!$value$plusargs("test=%s", names)) names = "workload";
+    for (int i = 0; bench::list_item(names, i) != ""; i++) test_names.push_back(bench::list_item(names, i));
+    if (test_names.size() == 0) test_names.push_back("workload");
+    test_name = test_names[0];
+    bench::reseed(0);
+    $display("tdec_tb: test %s, clk_core %0.3f ns, hclk %0.3f ns", names, core_period, hclk_period);
     bench::derive_figures();
 
     // Garbage on every input until the resets act
@@ -3663,37 +3830,22 @@ module tdec_tb;
     end else begin
       rst_n   = 1'b0;
       hresetn = 1'b0;
-      repeat (4) @(posedge hclk);
-      #0.5;
-      hresetn = 1'b1;
-      #(bench::random_range(0, 5000) / 1000.0);
-      rst_n = 1'b1;
+      bench::release_resets();
       bench::start_checks();
     end
     for (int c = 0; c < 2; c++) ingress_garbage[c] = 1'b0;
 
     if (test_name != "reset_min") bench::read_depth();
 
-    case (test_name)
-      "workload":     bench::test_workload();
-      "backpressure": bench::test_backpressure();
-      "ahb":          bench::test_ahb();
-      "core_reset":   bench::test_core_reset();
-      "ahb_reset":    bench::test_ahb_reset();
-      "reset_min":    bench::test_reset_min();
-      "errors": begin
-        bench::test_case_list("");
-        bench::test_realign_cuts();
+    // Each further test of the run starts from both resets
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        test_name = test_names[i];
+        $display("tdec_tb: test %s after both resets, at %0.1f us", test_name, $realtime / 1000.0);
+        bench::restart(i);
       end
-      "stack":        bench::test_case_list("");
-      "disable":      bench::test_disable();
-      "review":       bench::test_review();
-      "recstall":     bench::test_recstall();
-      "stallhold":    bench::test_stallhold();
-      "reset_overlap": bench::test_reset_overlap();
-      "record_base":  bench::test_record_base();
-      default:        bench::fail($sformatf("test %s not known", test_name));
-    endcase
+      bench::run_test(test_name, i);
+    end
 
     $display("checked: %0d records, %0d transfers, %0d words sent, %0d other checks, %0d cases, %0.1f us",
              records_compared, transfers_checked, words_sent, checks_done, cases_run, $realtime / 1000.0);
