@@ -63,10 +63,8 @@
       "+test=stack +cases=stack_depth,random_depth16_a,random_shallow,longjmp +seed=7",
       "+test=disable +case=context_switch +seed=8",
       "+test=review +cases=idle_loop_trap,periodic_sync,sync_after_branches,trap,longjmp,context_switch,unwind,interrupt_before_jump,revisited_stop_address,walk_limit +intact=random_depth32_a +seed=9",
-      "+test=recstall +seed=10",
-      "+test=stallhold +seed=11",
-      "+test=reset_overlap +seed=12",
-      "+test=record_base +cases=indirect_chain,indirect_chain_moved +seed=13"
+      "+test=recstall,stallhold +seed=10,11",
+      "+test=record_base,reset_overlap +cases=indirect_chain,indirect_chain_moved +seed=13,12"
     ]
   },
   "spec": "doc/spec.rst",
