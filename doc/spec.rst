@@ -1772,44 +1772,44 @@ description, section 6.1) and is not checked beyond the alternation
 rule. The runs are listed below with the review items that each covers
 (tdec design review).
 
-===============  =========================================================  ==================
-Run              Contents                                                   Review items
-===============  =========================================================  ==================
-workload         both channels, ingress never empty, ``rec_ready`` high,    R1
-                 periodic syncs, window interval printed
-back-pressure    random ``trcN_valid`` gaps and ``rec_ready`` low spells,   none
-                 full queue and full record FIFO
-AHB              every register, image load and read-back, every ERROR      none
-                 case and meeting request of interface sections 7.3
-                 and 9
-core reset       ``rst_n`` in mid-traffic and during image writes, an       R6, R7, C6
-                 access in the first cycle after it ends, image read back
-AHB reset        ``hresetn`` in mid-transfer, a write and a read in the     R5, R6
-                 first cycle after it rises
-reset lengths    both resets at their minimum length, alone and together,   R6, C6
-                 from a random start state, in each cycle of a bridge
-                 transfer
-errors           format errors, subformats 2 and 3, walk errors of          R4, R7, C3, C4, C5
-                 interface section 5.6, the walk limit, counter saturation
-stack            calls and returns past the depth in use at 32 and 16,      R2, R3
-                 reported returns (longjmp, context switch, unwind)
-disable          disable and enable in mid-stream, image access while the   R7
-                 channel is not idle
-review cases     idle loop then trap sync, sync after branches, and the     R1, C1, C2, C3, C5
-                 cases of review items C1 to C5 with their addresses
-recstall         from release 1.2: ``RECSTALL`` under back-pressure, a         E1
-                 read and a clear inside a stall, channels disabled, core
-                 resets, the OKAY response at 0x403C
-stallhold        from release 1.7: ``CTRL`` bit 2 holding ``RECSTALL``      none
-                 under back-pressure, its clear, read-back and resets
-reset overlap    both resets low together and released in either order,     none
-                 ``rst_n`` rising 1 to 19 ns after ``hresetn`` and
-                 ``hresetn`` rising at the first to third edge after
-                 ``rst_n``, a read in the first cycle after ``hresetn``,
-                 each start from S to S + 8 of section 5.6
-record base      records waiting in the walker and the record FIFO across   none
-                 a disable, a ``BASE1`` write and a new enable
-===============  =========================================================  ==================
+==========================  =========================================================  ==================
+Run                         Contents                                                   Review items
+==========================  =========================================================  ==================
+workload                    both channels, ingress never empty, ``rec_ready`` high,    R1
+                            periodic syncs, window interval printed
+back-pressure               random ``trcN_valid`` gaps and ``rec_ready`` low spells,   none
+                            full queue and full record FIFO
+AHB                         every register, image load and read-back, every ERROR      none
+                            case and meeting request of interface sections 7.3
+                            and 9
+core reset                  ``rst_n`` in mid-traffic and during image writes, an       R6, R7, C6
+                            access in the first cycle after it ends, image read back
+AHB reset                   ``hresetn`` in mid-transfer, a write and a read in the     R5, R6
+                            first cycle after it rises
+reset lengths               both resets at their minimum length, alone and together,   R6, C6
+                            from a random start state, in each cycle of a bridge
+                            transfer
+errors                      format errors, subformats 2 and 3, walk errors of          R4, R7, C3, C4, C5
+                            interface section 5.6, the walk limit, counter saturation
+stack                       calls and returns past the depth in use at 32 and 16,      R2, R3
+                            reported returns (longjmp, context switch, unwind)
+disable                     disable and enable in mid-stream, image access while the   R7
+                            channel is not idle
+review cases                idle loop then trap sync, sync after branches, and the     R1, C1, C2, C3, C5
+                            cases of review items C1 to C5 with their addresses
+recstall, stallhold         from release 1.2: ``RECSTALL`` under back-pressure, a      E1
+                            read and a clear inside a stall, channels disabled, core
+                            resets, the OKAY response at 0x403C, then from release
+                            1.7 ``CTRL`` bit 2 holding ``RECSTALL`` under
+                            back-pressure, its clear, read-back and resets
+record base, reset overlap  records waiting in the walker and the record FIFO across   none
+                            a disable, a ``BASE1`` write and a new enable, then both
+                            resets low together and released in either order,
+                            ``rst_n`` rising 1 to 19 ns after ``hresetn`` and
+                            ``hresetn`` rising at the first to third edge after
+                            ``rst_n``, a read in the first cycle after ``hresetn``,
+                            each start from S to S + 8 of section 5.6
+==========================  =========================================================  ==================
 
 The workload run prints ``FIGURE window_cycles N``, the cycles from the
 first to the last window fetch divided by the windows fetched less one,
@@ -1818,6 +1818,15 @@ the time that sign-off allows, since the same runs are repeated on the
 netlists. Every run passes at both ``clk_core`` grades, and each
 expectation that depends on the clocks is derived by the rule of section
 6.3.
+
+A run may name several tests, which it runs in turn
+(``+test=recstall,stallhold``). Before each test after the first, both
+resets are held low as at the start of a run, ``clk_core`` is stretched
+once so that it meets ``hclk`` with the phase it has at time 0, and the
+random numbers restart from the test's own seed in the list of
+``+seed``. Each test therefore draws the same stimulus and meets the
+same clock edges as in a run of its own. The sign-off allows twelve runs
+at most.
 
 11.3 Resets
 -----------
