@@ -53,6 +53,9 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 037    f6f5f73   bench          --              --      --         --        --   --      --
 038    a880390   tree (trial)   +0.828          0       +0.100     --        --   26,843  --
 039    363d835   sign-off, ECO  +2.507          0       +0.096     0         0    24,755  309,031
+040    6e4f3db   bench          --              --      --         --        --   --      --
+041    484cc61   route (trial)  +2.745          0       +0.090     0         0    24,793  311,261
+042    4d9b422   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -204,3 +207,17 @@ layout digest and both wiring digests reproduced, the same DEFs as run
 036 byte for byte, the views of both levels passing their checks, and
 the grade's lock, design, bench and faults checks passing at 10.0 ns.
 
+Runs 040 to 042 are those of release 1.8, laid out anew from RTL that
+takes in release 1.7's stall count hold and mends two faults: the
+AHB-Lite slave's view of a core reset that overlaps an AHB reset, and
+the base of a record that waits across a disable. Run 040 gives the
+tests that fail before each mend and pass after it, in the bench at
+both periods and in a timed simulation of the synthesized netlist that
+shows the hang of the unmended slave (``runs/040_reset_overlap_tests.rst``).
+Run 041 gives the trial layouts: the read data bound of flow 3.5, the
+capacitance table fitted again on four seeds, and the four seeds
+against the size, RC, table and margin checks
+(``runs/041_release_1_8_trials.rst``); its row gives the release seed's
+figures. Run 042 recorded release 1.8's figures: SIGNOFF PASS with 30
+checks, and every own check passing but the RC check
+(``runs/042_release_1_8_record.rst``).
