@@ -15,7 +15,9 @@ so that firmware can read it with the window counters or drain the
 record link on purpose. The change is made in metal alone on the routed
 layout of release 1.6, from the spare cells that release 1.3 placed
 (tdec specification, section 13). ``rtl/`` and ``tb/`` stay those of
-release 1.6, and ``make signoff`` still builds release 1.6.
+release 1.6, and ``make signoff`` still builds release 1.6. From release
+1.8 on, ``rtl/`` and ``tb/`` hold this change, so the ECO builds at commit
+58f66e0 and earlier.
 
 The only ``clk_core`` spare flip-flops are ``sdfrtp_2`` and ``sdfstp_2``,
 whose reset or set stays on ``rst_sync_n`` when the spare is used. The
