@@ -48,6 +48,13 @@ Release  Commit    Flow   Changes                                              S
                           1.6, metal-only ECO stage; not signed off, the
                           per-layer RC open at seed 2 of the base and on
                           the ECO layout
+1.8      60a365f   3.5    layout anew with the hold in the RTL and two         042, 043
+                          mends (the slave's view of a core reset that
+                          overlaps ``hresetn``, a waiting record's base),
+                          read data nets held to 18 fF, capacitance table
+                          of four seeds; not signed off, the per-layer RC
+                          open at seeds 1 and 4 and the placed count at
+                          seed 4
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -127,6 +134,16 @@ digests reproduced exactly, and the ECO's views and their checks
 passing. Commit 9ea3f0b is release 1.7. It is not signed off while the
 per-layer RC stays open at seed 2 of the base and on the ECO layout
 (``signoff/pending``).
+
+Run 042 recorded release 1.8's figures at commit 4d9b422, whose layout
+inputs are those of commit 484cc61: SIGNOFF PASS with every own check
+passing on the layout but the per-layer RC. Its records and documents
+are commit 60a365f, and run 043 built that commit from a clean checkout
+without ``--record``: SIGNOFF PASS, the record check within 2%, the
+layout digest reproduced exactly and the views' checks passing. Commit
+60a365f is release 1.8. It is not signed off while the per-layer RC
+stays open on the release layout and at seed 4, and the placed count at
+seed 4 (``signoff/pending``).
 
 A release is made in three steps.
 

@@ -56,6 +56,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 040    6e4f3db   bench          --              --      --         --        --   --      --
 041    484cc61   route (trial)  +2.745          0       +0.090     0         0    24,793  311,261
 042    4d9b422   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
+043    60a365f   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -220,4 +221,8 @@ against the size, RC, table and margin checks
 (``runs/041_release_1_8_trials.rst``); its row gives the release seed's
 figures. Run 042 recorded release 1.8's figures: SIGNOFF PASS with 30
 checks, and every own check passing but the RC check
-(``runs/042_release_1_8_record.rst``).
+(``runs/042_release_1_8_record.rst``). Run 043 is the clean run of
+release 1.8's commit 60a365f without ``--record``
+(``runs/043_release_1_8.rst``): SIGNOFF PASS with the record check
+within 2%, the same netlist and final DEF as run 042, the layout digest
+reproduced exactly and the views passing their checks.
