@@ -31,7 +31,7 @@ compares with release 1.6's figures and is renewed by the recorded run.
 The read net ran 106 um on met4 from the pin to its first repeater, which
 placement's setup repair had put there. Extraction read 1.50 times the
 placement estimate on it (19.4 against 29.1 fF), and five more read nets
-of ``u_ch0/u_sram0`` and ``u_sram1`` lay 1.2 to 1.4 times over theirs,
+of ``u_ch0/u_sram0`` and ``u_sram1`` lay 1.18 to 1.41 times over theirs,
 all on met4 beside the grid's straps. Flow 3.5 therefore holds every
 macro output net to ``sram_read_cap_limit`` in each stage's repair.
 Trial B set it at 16.5 fF and trial C at 18 fF. With C the worst read
