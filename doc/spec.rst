@@ -71,9 +71,16 @@ register bank       ``tdec_reg_bank``        ``clk_core`` side of the bridge,   
                                              registers, counters, image access
                                              stage for each channel
 clock gate          ``tdec_clock_gate``      ``sdlclkp`` with test enable          as used
-synchronizer        ``tdec_sync``            two-flop synchronizer                 as used
+synchronizer        ``tdec_sync``            two-flop synchronizer, with a reset   as used
+                                             or, with ``HAS_RESET`` at 0, without
 reset synchronizer  ``tdec_reset_sync``      ``rst_async_n`` and ``rst_sync_n``    1
 ==================  =======================  ====================================  =======
+
+Every synchronizer of the block stands behind one of the two wrappers.
+``tdec_sync`` serves the bridge's request in the register bank
+(``u_request_sync``) and, in the AHB-Lite slave, the bridge's
+acknowledge (``u_acknowledge_sync``) and the slave's view of the core
+reset (``u_core_reset_sync``, without a reset, section 5.6).
 
 The channels come to 12,600 cells each and the shared units to 2,500, so
 the planned logic is about 28,000 cells with the wrappers. Section 10.1
@@ -567,10 +574,11 @@ capture armed (one edge)                                       80 ns      60 ns
 
 A request that is high before the core has armed is never taken, and
 the slave would then wait for ever with ``hreadyout`` low. The slave's
-view of the core reset rules this out. It is a two-flop synchronizer of
-``rst_n`` and a two-cycle hold-off, clocked at every ``hclk`` edge and
-reset by neither reset, so it sees every core reset whether ``hresetn``
-is high or low. Let S be the first ``hclk`` edge at which the
+view of the core reset rules this out. It is the synchronizer
+``u_core_reset_sync`` (``tdec_sync`` without a reset) on ``rst_n`` and a
+two-cycle hold-off after it, clocked at every ``hclk`` edge and reset by
+neither reset, so it sees every core reset whether ``hresetn`` is high
+or low. Let S be the first ``hclk`` edge at which the
 synchronizer's first flip-flop takes ``rst_n`` high: the first edge
 after the rise, or the second when that flip-flop resolves late. A
 transfer that starts at S to S + 3 gets ERROR, and one that starts at

@@ -41,7 +41,6 @@ module tdec_ahb_slave (
 
   state_t      state;
   logic        acknowledge_sync;
-  logic        core_up_stage;
   logic        core_up_sync;
   logic [1:0]  core_up_delay;
   logic        core_ready;
@@ -76,9 +75,16 @@ module tdec_ahb_slave (
   // reset that overlaps an AHB reset is seen after the AHB reset ends in
   // either order of release. The core is taken as up from the fourth
   // hclk edge after the first edge that samples rst_n high.
+  tdec_sync #(
+    .HAS_RESET (1'b0)
+  ) u_core_reset_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (core_up_sync)
+  );
+
   always_ff @(posedge hclk) begin
-    core_up_stage <= core_reset_n;
-    core_up_sync  <= core_up_stage;
     core_up_delay <= {core_up_delay[0], core_up_sync};
   end
 
