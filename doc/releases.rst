@@ -195,6 +195,29 @@ each with the run that found it, and moved here when a later release
 came. Those that still hold stand in the README with the current
 release's.
 
+Release 1.8 (runs 040 to 043)
+-----------------------------
+
+Release 1.8 has two open items, with their figures from runs 041 and
+042, judged at placement seeds 1 to 4 of the release flow.
+
+- Per-layer RC: on the release layout (seed 1) six of the 1,000 worst
+  ``clk_core`` paths lie beyond 5% (worst +5.29%, ``u_ch1/u_sram1``
+  ``dout0[5]`` to ``window_data_q[69]``), and seven at seed 4 (+7.03%),
+  all of them channel 1 macro reads from ``u_sram1``'s read pins into
+  the walker's window register, which the estimate counts heavy. Seeds
+  2 and 3 pass (+4.98%, +4.35%). What limits it is the estimate's
+  crowding weight, which follows a net's own surroundings only half
+  way.
+- Placed count at seed 4: 24,657 logic cells, 215 over the size check's
+  24,442, while the release layout holds 24,361 and seeds 2 and 3 hold
+  24,160 and 23,791. The spread between the seeds, 866 cells, is wider
+  than release 1.6's (73).
+
+Every other own check passed on the release layout and failed on its
+bad input. The weaknesses of release 1.8's change hold for release 1.9,
+which keeps its function, and stand in the README.
+
 Release 1.7 (runs 034 to 036)
 -----------------------------
 

@@ -1423,6 +1423,11 @@ logic cells and the size check's range of 19,998 to 24,442. Its release
 layout holds 24,361 logic cells, and placement seeds 2 and 3 lie within
 the range, while seed 4 lies 215 cells over it (run 041).
 
+Release 1.9 changes only the RTL's structure (section 2.1), with the
+same synthesized cells, and keeps the plan and range. Its release
+layout holds 24,031 logic cells, and seeds 2 and 3 lie within the
+range, while seed 4 lies 22 cells over it (run 044).
+
 10.2 Area and utilization
 -------------------------
 
@@ -2354,9 +2359,9 @@ The grade keeps everything of the 75 MHz grade but the period of
 ==============================================  ============================================
 Item                                            100 MHz grade
 ==============================================  ============================================
-function                                        release 1.8 (sections 4.3, 5.6 and 14)
-outline, macro places, power grid, pin plan     release 1.8 (sections 9.1 to 9.5)
-interface cells, spare cells, reset protocol    release 1.8 (sections 9.7, 13 and 5.4 to
+function                                        release 1.9 (sections 4.3, 5.6 and 14)
+outline, macro places, power grid, pin plan     release 1.9 (sections 9.1 to 9.5)
+interface cells, spare cells, reset protocol    release 1.9 (sections 9.7, 13 and 5.4 to
                                                 5.7)
 ``clk_core`` in mode ``func``                   10.0 ns (100 MHz)
 ``hclk``, mode ``shift``                        20 ns and 50 ns, unchanged

@@ -57,6 +57,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 041    484cc61   route (trial)  +2.745          0       +0.090     0         0    24,793  311,261
 042    4d9b422   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
 043    60a365f   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
+044    1ee9b02   route (seeds)  +2.184          0       +0.076     0         0    --      --
+045    1ee9b02   sign-off       +2.223          0       +0.086     0         0    24,463  308,774
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -226,3 +228,14 @@ release 1.8's commit 60a365f without ``--record``
 (``runs/043_release_1_8.rst``): SIGNOFF PASS with the record check
 within 2%, the same netlist and final DEF as run 042, the layout digest
 reproduced exactly and the views passing their checks.
+
+Runs 044 and 045 are those of release 1.9, whose RTL puts the AHB-Lite
+slave's synchronizer of ``rst_n`` behind the synchronizer wrapper and is
+laid out anew with flow 3.5. Run 044 gives the layouts at placement
+seeds 2 to 4 against the size, RC, table and margin checks, and the
+bench, mutant, fault and reset race checks on the new sources
+(``runs/044_release_1_9_seeds.rst``); its row gives the worst setup and
+hold of the flow's own final report over the three seeds. Run 045
+recorded release 1.9's figures from a clean checkout of commit 1ee9b02:
+SIGNOFF PASS with 30 checks, every own check passing on the layout, and
+the views passing their checks (``runs/045_release_1_9_record.rst``).
