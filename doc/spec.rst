@@ -895,7 +895,13 @@ short.
 
 Each chain starts at the flip-flop nearest its ``scan_in`` pin and ends
 at the one nearest its ``scan_out`` pin, which keeps the port nets of
-mode shift short (run 008). The other flip-flops are cut into bands of
+mode shift short (run 008). No chain ends on a synchronizer's first
+stage: a register that takes its data from another clock or from an
+asynchronous port, or that the synchronizer names call a first stage.
+The stitch follows each register's data back through buffers, inverters
+and delay cells to find its source, since placement's timing-driven pass
+puts buffers between registers that later stages take out again (runs
+045 and 046). The other flip-flops are cut into bands of
 equal count from south to north, one for each chain. A band is walked
 east and west in an even count of strips, each no taller than 40 um, so
 that it begins and ends at its western end. With two strips a band, as

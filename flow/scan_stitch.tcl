@@ -68,6 +68,30 @@ proc signal_driver {net} {
   return "NULL"
 }
 
+# The driver of a net's data, followed back through one-input buffers,
+# inverters and delay cells: placement's timing-driven pass puts buffers
+# between registers that later stages take out again, so a register
+# that takes data from another clock must be found behind them too.
+set data_repeater {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_}
+proc data_driver {net} {
+  set driver [signal_driver $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} {
+      return $driver
+    }
+    set cell [$driver getInst]
+    if {![regexp $::data_repeater [[$cell getMaster] getName]]} {
+      return $driver
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $driver
+    }
+    set driver [signal_driver [$input getNet]]
+  }
+  return $driver
+}
+
 # ------------------------------------------------------------------
 # Scan cells
 # ------------------------------------------------------------------
@@ -107,7 +131,7 @@ if {$flop_count < $scan_chains} {
 set first_stages {}
 foreach inst $flops {
   set clock [dict get $flop_info $inst clock]
-  set driver [signal_driver [[$inst findITerm D] getNet]]
+  set driver [data_driver [[$inst findITerm D] getNet]]
   set first 0
   if {$driver ne "NULL"} {
     if {[$driver getTypeName] eq "dbBTerm"} {
