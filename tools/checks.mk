@@ -713,7 +713,7 @@ check-reset-cells-fails:
 # All checks, and each on its bad input
 # --------------------------------------------------------------------
 
-OWN_CHECKS := check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
+OWN_CHECKS := check-floorplan check-scan-flush check-four-state-rtl check-four-state-netlist check-block-size \
   check-clock-slew check-macro-pin-slew check-scan-exception check-clock-skew check-rc-correlation \
   check-layer-capacitance check-stage-margins check-spares check-port-cells check-pins check-reset-cells
 
@@ -825,7 +825,7 @@ check-spares-fails:
 	  'FAIL  gate inputs .*spare_stream1_1_nor_2/B on .*not listed as used' \
 	  'PASS  used gates' 'PASS  used flop data')
 
-OWN_CHECKS_FAIL := check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails \
+OWN_CHECKS_FAIL := check-floorplan-fails check-scan-flush-fails check-scan-flush-reset-fails check-four-state-fails check-block-size-fails \
   check-clock-slew-fails check-macro-pin-slew-fails check-scan-exception-fails check-clock-skew-fails \
   check-rc-correlation-fails check-layer-capacitance-fails check-stage-margins-fails check-spares-fails \
   check-port-cells-fails check-pins-fails check-reset-cells-fails
