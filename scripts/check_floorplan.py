@@ -416,7 +416,13 @@ def check_chains(layout, settings, report):
         if not cells:
             continue
         last = cells[-1]
+        # the data's source, back through buffers, inverters and delay
+        # cells, which placement puts in and takes out again
         source = driver(pin_net.get((last, "D"), ""))
+        for _ in range(32):
+            if not source or source[0] == "PIN" or not re.search(REPEATER, components[source[0]][0]):
+                break
+            source = driver(pin_net.get((source[0], "A"), ""))
         reason = None
         if matches(last, names):
             reason = "named as a first stage"
