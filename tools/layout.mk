@@ -223,8 +223,9 @@ FLOORPLAN_CHECK = $(PYTHON) $(TDEC_ROOT)/scripts/check_floorplan.py \
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
 
-# The bad case turns one macro and puts one pin on the wrong edge. The
-# check must fail on it, and for those two reasons.
+# The first bad case turns one macro and puts one pin on the wrong edge.
+# The check must fail on it, and for those two reasons. In the second,
+# chain 0 ends on a register whose data come from hclk through a buffer.
 check-floorplan-fails:
 	@mkdir -p $(FLOW_DIR)
 	@$(FLOORPLAN_CHECK) --def $(TDEC_ROOT)/tests/cases/floorplan_bad.def > $(FLOW_DIR)/floorplan_bad.log; \
@@ -234,6 +235,14 @@ check-floorplan-fails:
 	    echo "check_floorplan failed on tests/cases/floorplan_bad.def, as it must"; \
 	  else \
 	    echo "check_floorplan did not fail on tests/cases/floorplan_bad.def as it must"; false; \
+	  fi
+	@$(FLOORPLAN_CHECK) --def $(TDEC_ROOT)/tests/cases/chain_end_bad.def > $(FLOW_DIR)/chain_end_bad.log; \
+	  status=$$?; cat $(FLOW_DIR)/chain_end_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  chain ends .*u_bank/payload_q (data from another clock)' \
+	    $(FLOW_DIR)/chain_end_bad.log; then \
+	    echo "check_floorplan failed on tests/cases/chain_end_bad.def, as it must"; \
+	  else \
+	    echo "check_floorplan did not fail on tests/cases/chain_end_bad.def as it must"; false; \
 	  fi
 
 # Sign-off's timing checks, on the stage that the configuration names as
