@@ -1431,8 +1431,8 @@ the range, while seed 4 lies 215 cells over it (run 041).
 
 Release 1.9 changes only the RTL's structure (section 2.1), with the
 same synthesized cells, and keeps the plan and range. Its release
-layout holds 24,031 logic cells, and seeds 2 and 3 lie within the
-range, while seed 4 lies 22 cells over it (run 044).
+layout holds 24,432 logic cells, 10 under the bound, and seeds 2 to 4
+hold 23,968 to 24,328 (runs 046 and 047).
 
 10.2 Area and utilization
 -------------------------

@@ -15,8 +15,8 @@ of its own with only ``place_seed`` of ``flow/settings.tcl`` changed in
 the working tree, by ``make layout eco``, and judged each with the
 project's own checks ``check-block-size``, ``check-rc-correlation``,
 ``check-layer-capacitance``, ``check-stage-margins``,
-``check-clock-skew`` and ``check-clock-slew``. Seed 1 is the release
-layout, whose figures come from the recorded run 045. Figures that
+``check-clock-skew`` and ``check-clock-slew``. Seed 1 is the first
+layout of release 1.9, whose figures come from the recorded run 045. Figures that
 involve the SRAMs rest on their typical-only timing view and are
 estimates.
 
@@ -60,7 +60,7 @@ clock slew (0.483 to 0.505 ns) are within their limits.
   4: ``dout0[27]`` and ``dout0[21]``, +5.46% and +5.25%), each estimated
   about 0.35 to 0.40 ns slower than extracted: the family of releases 1.6
   and 1.8, read nets with few neighbours that the estimate's crowding
-  weight counts heavy. The release layout passes at +4.98%.
+  weight counts heavy. Seed 1 passes at +4.98%.
 - Size: seed 4 holds 24,464 logic cells, 22 over the bound of 24,442;
   the spread between the four seeds is 496 cells, against 866 for
   release 1.8.
@@ -97,5 +97,5 @@ bad input as it must.
 
 No trial changed the release's seed, the capacitance table or a setting
 of the flow, since the change is one of the RTL's structure alone. The
-RC check at seeds 2 to 4, the size check at seed 4 and the capacitance
-table at seed 2 stay open (``signoff/pending``).
+floorplan check was not run on these layouts. Flow 3.6 replaced these
+layouts after run 045 (runs 046 and 047).

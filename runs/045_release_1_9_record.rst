@@ -1,10 +1,10 @@
 .. ====================================================================
-.. 045_release_1_9_record.rst    recorded sign-off of release 1.9
+.. 045_release_1_9_record.rst    recorded sign-off of release 1.9's first layout
 .. ====================================================================
 
-==========================================
-Run 045: recorded sign-off of release 1.9
-==========================================
+=========================================================
+Run 045: recorded sign-off of release 1.9's first layout
+=========================================================
 
 Run 045 is ``make signoff SIGNOFF_ARGS=--record`` at commit 1ee9b02
 (flow 3.5 unchanged, placement seed 1) in a clean checkout inside the
@@ -15,6 +15,15 @@ and ``make cell-kinds``. It renews the tdec rows of
 ``runs/signoff.csv``, both digests and the layout pictures. Figures
 that involve the SRAMs rest on their typical-only timing view and are
 estimates.
+
+Its layout did not become release 1.9. The CI run of commit d647e6b,
+which carried these records, failed the floorplan check on the placed
+layout, which ``make signoff`` did not run then: scan chains 0 and 3
+ended on ``u_reg_bank/address[0]`` and ``u_reg_bank/write``, the register
+bank's bridge payload registers, whose data come from ``hclk`` registers
+(section 5). Flow 3.6 mends the stitch, ``make signoff`` now runs the
+floorplan check with the other own checks, and release 1.9 is laid out
+again (runs 046 and 047).
 
 Commit 1ee9b02 puts the AHB-Lite slave's two-flop synchronizer of
 ``rst_n`` behind the synchronizer wrapper: ``u_ahb_slave/u_core_reset_sync``
@@ -99,13 +108,34 @@ of mode ``shift``.
 
 The tdec rows of ``runs/signoff.csv``, ``runs/layout_digest.txt``
 (455,406 components, sha256 e8dab563) and ``runs/wire_digest.txt``
-(1,316,866 shapes on 11 layers, sha256 3617aa85) are those of this run.
-The layout pictures are rendered from its final DEF.
+(1,316,866 shapes on 11 layers, sha256 3617aa85) were those of this
+run in commit b4748ef, and the layout pictures were rendered from its
+final DEF; run 047 renewed all of them.
 
-5 Not done
+5 Chain ends
+============
+
+``make signoff`` ran the own checks of its list, which did not hold the
+floorplan check; ``make ci`` runs it on the placed layout. It fails on
+this layout:
+
+.. code-block:: text
+
+   FAIL  chain ends             u_reg_bank/address\[0\]$_DFF_P_ (data from another clock); u_reg_bank/write$_DFF_P_ (data from another clock)
+
+In the placed layout both registers take their data straight from the
+slave's ``bridge_address[0]`` and ``bridge_write``. When the stitch ran,
+placement's timing-driven pass had put buffers on those nets, which the
+place stage's repair took out again, and the stitch, which read only the
+first driver of each register's data, took them for free registers. The
+sign-off command's crossings check passed, since it takes the payload
+as a qualified crossing. Chains 1, 2 and 4 to 7 end on other bridge and
+counter registers of the bank that the check passes.
+
+6 Not done
 ==========
 
-The release layout passes every own check, but the same flow at
+The layout passes every own check of ``make signoff``'s list, but the same flow at
 placement seeds 2 to 4 misses the RC check at all three, the size check
 at seed 4 and the capacitance table at seed 2 (run 044), so those items
 stay open (``signoff/pending``). The timing models were not compared

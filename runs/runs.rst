@@ -59,6 +59,8 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 043    60a365f   sign-off       +2.745          0       +0.090     0         0    24,793  311,261
 044    1ee9b02   route (seeds)  +2.184          0       +0.076     0         0    --      --
 045    1ee9b02   sign-off       +2.223          0       +0.086     0         0    24,463  308,774
+046    f827168   route (seeds)  +2.181          0       +0.074     0         0    --      --
+047    f827168   sign-off       +2.989          0       +0.092     0         0    24,864  312,407
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -229,13 +231,20 @@ release 1.8's commit 60a365f without ``--record``
 within 2%, the same netlist and final DEF as run 042, the layout digest
 reproduced exactly and the views passing their checks.
 
-Runs 044 and 045 are those of release 1.9, whose RTL puts the AHB-Lite
-slave's synchronizer of ``rst_n`` behind the synchronizer wrapper and is
-laid out anew with flow 3.5. Run 044 gives the layouts at placement
-seeds 2 to 4 against the size, RC, table and margin checks, and the
-bench, mutant, fault and reset race checks on the new sources
+Runs 044 to 047 are those of release 1.9, whose RTL puts the AHB-Lite
+slave's synchronizer of ``rst_n`` behind the synchronizer wrapper. Run
+044 gives the first layouts, with flow 3.5, at placement seeds 2 to 4
+against the size, RC, table and margin checks, and the bench, mutant,
+fault and reset race checks on the new sources
 (``runs/044_release_1_9_seeds.rst``); its row gives the worst setup and
 hold of the flow's own final report over the three seeds. Run 045
-recorded release 1.9's figures from a clean checkout of commit 1ee9b02:
-SIGNOFF PASS with 30 checks, every own check passing on the layout, and
-the views passing their checks (``runs/045_release_1_9_record.rst``).
+recorded the first layout from a clean checkout of commit 1ee9b02:
+SIGNOFF PASS with 30 checks and every own check of ``make signoff``
+passing, but the CI run of its records failed the floorplan check, since
+two scan chains ended on registers that take data from ``hclk``
+(``runs/045_release_1_9_record.rst``). Flow 3.6 mends the scan stitch.
+Run 046 gives seeds 2 to 4 with flow 3.6
+(``runs/046_release_1_9_seeds_flow_3_6.rst``), and run 047 recorded
+release 1.9's figures from a clean checkout of commit f827168: SIGNOFF
+PASS with 30 checks, and every own check passing on the layout but the
+capacitance table (``runs/047_release_1_9_record.rst``).

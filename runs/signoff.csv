@@ -1,18 +1,18 @@
 name,figure,value
 tdec,bench_window_cycles,3
-tdec,cell_area_um2,308774
+tdec,cell_area_um2,312407
 tdec,core_area_um2,5.74159e+06
 tdec,die_area_um2,5.80721e+06
 tdec,excepted_endpoints,6188
 tdec,exceptions,11
-tdec,hold_slack_ns,0.08641
+tdec,hold_slack_ns,0.091752
 tdec,max_delays_ns,33.333
 tdec,period_ns,13.333
-tdec,power_mw,72.2722
-tdec,setup_slack_ns,2.22291
+tdec,power_mw,72.1711
+tdec,setup_slack_ns,2.98916
 tdec,synth_cells,17825
 tdec,timed_endpoints,19072
-tdec,wire_length_um,1.83721e+06
+tdec,wire_length_um,1.85555e+06
 tdec-recstall,bench_window_cycles,3
 tdec-recstall,cell_area_um2,292735
 tdec-recstall,core_area_um2,5.74159e+06
