@@ -55,6 +55,13 @@ Release  Commit    Flow   Changes                                              S
                           of four seeds; not signed off, the per-layer RC
                           open at seeds 1 and 4 and the placed count at
                           seed 4
+1.9      50a3ed4   3.6    layout anew with the slave's ``rst_n`` synchronizer  047, 048
+                          behind ``tdec_sync``; scan chains end clear of
+                          registers fed from another clock behind buffers;
+                          floorplan check in ``make signoff``; not signed
+                          off, the capacitance table open on the release
+                          layout and at seed 2, the per-layer RC at seeds
+                          2 to 4
 =======  ========  =====  ===================================================  ========
 
 Release 1.1's layout inputs are those of commit 2821a4e, where run 014
@@ -144,6 +151,20 @@ layout digest reproduced exactly and the views' checks passing. Commit
 60a365f is release 1.8. It is not signed off while the per-layer RC
 stays open on the release layout and at seed 4, and the placed count at
 seed 4 (``signoff/pending``).
+
+Release 1.9's first layout, with flow 3.5, was recorded in run 045 at
+commit 1ee9b02, and the CI run of its records (commit d647e6b) failed
+the floorplan check, which ``make signoff`` did not run then: two scan
+chains ended on registers that take data from ``hclk``. Flow 3.6 mends
+the scan stitch, and ``make signoff`` runs the floorplan check since
+commit f827168. Run 047 recorded release 1.9's figures at commit
+f827168: SIGNOFF PASS with every own check passing on the layout but the
+capacitance table. Its records and documents are commit 50a3ed4, and
+run 048 built that commit from a clean checkout without ``--record``:
+SIGNOFF PASS, the record check within 2%, the layout digest reproduced
+exactly and the views' checks passing. Commit 50a3ed4 is release 1.9. It is not signed off while the
+capacitance table stays open on the release layout and at seed 2, and
+the per-layer RC at seeds 2 to 4 (``signoff/pending``).
 
 A release is made in three steps.
 

@@ -61,6 +61,7 @@ Run    Commit    Stage          Setup WNS (ns)  TNS     Hold (ns)  Overflow  DRC
 045    1ee9b02   sign-off       +2.223          0       +0.086     0         0    24,463  308,774
 046    f827168   route (seeds)  +2.181          0       +0.074     0         0    --      --
 047    f827168   sign-off       +2.989          0       +0.092     0         0    24,864  312,407
+048    50a3ed4   sign-off       +2.989          0       +0.092     0         0    24,864  312,407
 =====  ========  =============  ==============  ======  =========  ========  ===  ======  ========
 
 Run 004 changed only the per-layer RC, so its figure is placement timing
@@ -248,3 +249,7 @@ Run 046 gives seeds 2 to 4 with flow 3.6
 release 1.9's figures from a clean checkout of commit f827168: SIGNOFF
 PASS with 30 checks, and every own check passing on the layout but the
 capacitance table (``runs/047_release_1_9_record.rst``).
+Run 048 is the clean run of release 1.9's commit 50a3ed4 without
+``--record`` (``runs/048_release_1_9.rst``): SIGNOFF PASS with the
+record check within 2%, the same netlist and final DEF as run 047, the
+layout digest reproduced exactly and the views passing their checks.
