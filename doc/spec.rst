@@ -80,7 +80,7 @@ Every synchronizer of the block stands behind one of the two wrappers.
 ``tdec_sync`` serves the bridge's request in the register bank
 (``u_request_sync``) and, in the AHB-Lite slave, the bridge's
 acknowledge (``u_acknowledge_sync``) and the slave's view of the core
-reset (``u_core_reset_sync``, without a reset, section 5.6).
+reset (``u_core_reset_sync``, section 5.6).
 
 The channels come to 12,600 cells each and the shared units to 2,500, so
 the planned logic is about 28,000 cells with the wrappers. Section 10.1
