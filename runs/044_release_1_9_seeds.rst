@@ -26,10 +26,13 @@ estimates.
 Synthesis of commit 1ee9b02 gives the same 17,825 cells of the same
 kinds as release 1.8's netlist (commit 60a365f, synthesized again on
 this machine for the comparison). The two synchronizer flops now sit in
-a module of their own, ``tdec_sync`` without a reset, in place of the
-slave's body, and the slave's internal net numbers shift by one; no
-other module differs. Placement follows the netlist's names and order,
-so every seed's layout differs from release 1.8's at the same seed.
+a copy of ``tdec_sync`` of their own, without a reset, in place of the
+slave's body. Module by module, with the names that synthesis gives the
+copies of ``tdec_sync`` set aside, only the slave differs: it lost the
+two flops and its internal nets are numbered one higher (``_002_``
+became ``_003_`` and so on). Every seed's layout nevertheless differs
+from release 1.8's at the same seed (the figures below against run
+041's), so placement depends on the netlist's names and order.
 
 2 Seeds
 =======

@@ -129,8 +129,11 @@ placement's timing-driven pass had put buffers on those nets, which the
 place stage's repair took out again, and the stitch, which read only the
 first driver of each register's data, took them for free registers. The
 sign-off command's crossings check passed, since it takes the payload
-as a qualified crossing. Chains 1, 2 and 4 to 7 end on other bridge and
-counter registers of the bank that the check passes.
+as a qualified crossing. Chains 1, 2, 4, 5 and 6 end on
+``address[2]``, ``[1]``, ``[3]``, ``[5]`` and ``[8]`` of the same payload,
+whose data pass a repair buffer first in the placed layout, so the check
+as it stood passed them; as strengthened in commit 0613050 it names all
+seven. Chain 7 ends on a counter register of the bank.
 
 6 Not done
 ==========

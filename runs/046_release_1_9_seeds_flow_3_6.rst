@@ -39,9 +39,11 @@ Seed  Cells           Table (fF/um)    RC worst,       Stage drift, place / CTS
 4     24,328          0.0034           +5.50%, 1       1.541 / 1.190 / 0.359 ns
 ====  ==============  ===============  ==============  =========================
 
-Seeds 2 and 3 gave every figure of run 044 again, digit for digit, so at
-those seeds the chain ends were already clear of the registers that
-flow 3.6 adds, and the chain order did not change. Seed 4 changed: its
+Seeds 2 and 3 gave every figure of run 044 again, digit for digit,
+which points to chain ends that were already clear of the registers
+that flow 3.6 adds and to an unchanged chain order; run 044's build
+folders were not kept, so their chain files and DEFs were not
+compared. Seed 4 changed: its
 count falls from 24,464 to 24,328 logic cells, within the size check's
 24,442, and one path lies beyond 5% in place of two. Every seed passes
 the floorplan check, meets the stage margins with no escape, and keeps
