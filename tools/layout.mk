@@ -236,14 +236,8 @@ check-floorplan-fails:
 	  else \
 	    echo "check_floorplan did not fail on tests/cases/floorplan_bad.def as it must"; false; \
 	  fi
-	@$(FLOORPLAN_CHECK) --def $(TDEC_ROOT)/tests/cases/chain_end_bad.def > $(FLOW_DIR)/chain_end_bad.log; \
-	  status=$$?; cat $(FLOW_DIR)/chain_end_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL  chain ends .*u_bank/payload_q (data from another clock)' \
-	    $(FLOW_DIR)/chain_end_bad.log; then \
-	    echo "check_floorplan failed on tests/cases/chain_end_bad.def, as it must"; \
-	  else \
-	    echo "check_floorplan did not fail on tests/cases/chain_end_bad.def as it must"; false; \
-	  fi
+	$(call expect_failure,$(FLOW_DIR)/chain_end_bad.log,$(FLOORPLAN_CHECK) \
+	  --def $(TDEC_ROOT)/tests/cases/chain_end_bad.def,'FAIL  chain ends .*u_bank/payload_q (data from another clock)')
 
 # Sign-off's timing checks, on the stage that the configuration names as
 # it stands, so that a change upstream does not start a new layout
